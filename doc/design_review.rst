@@ -1,0 +1,127 @@
+.. ============================================================================
+.. design_review.rst : design review findings and their cover
+.. ============================================================================
+
+=======================
+Wacke-VPU design review
+=======================
+
+1 Findings
+==========
+
+The specification was reviewed before design work began, against the
+requirements alone. The review worked concrete cases through it and reported
+only faults that it could show. Each finding below keeps its number and gives
+the failing case, the severity, the change made and the test or run that
+covers it. Tests are runs of the testbench with the plusargs shown, and runs
+are recorded in ``runs/``.
+
+Table 1 lists the serious findings.
+
+.. table:: Table 1. Serious findings
+
+   ===  ==========================================  =============================================  ==========================================
+   No.  Failing case                                Fix                                            Covered by
+   ===  ==========================================  =============================================  ==========================================
+   R1   ``lw x5`` writes at t+6, but the slot's     The turn after a load issues nothing that      ``+test=load_use``, and an assertion that
+        next turn reads at t+5, so a dependent      writes a register or reads the load's          no operation in that turn reads the
+        ``beq`` or ``sw`` uses the old x5.          destination. The scheduler makes it a bubble.  destination
+   R2   Two handlers share buffer 1 at words 16     A status-table row collects only contexts      ``+test=shared_buffer``, checked against
+        and 96. A long row of filter and            suspended at the same ``vpu.sus`` (PC match).  the reference model, and an assertion that
+        conversion pairs needs buffer 1 at both                                                    a slot never reads one buffer at two PCs
+        PCs in one cycle.
+   R3   Pair 2 splits on a ``beq``. Lane 4 goes     A pending entry per pair and slot holds the    ``+test=split``, every pair split on data
+        to the target, and lane 5's PC is kept      other lane's PC and mask. Fragments meet at
+        nowhere while the other pairs move on.      each ``vpu.sync``, where the split pair runs
+                                                    its pending path.
+   R4   One 64-byte packet suspends with five       A partial regroup starts whenever every        ``+test=lone_packet`` (a lone packet and
+        pairs long and three short. Neither row     resident iteration is suspended and no         the tail of a burst) under the bench's
+        fills, and egress order holds every later   packet can be dispatched.                      watchdog
+        packet behind it.
+   R5   A handler ends with a byte store. An        A pending read-modify-write ranks above the    ``+test=byte_store`` (final byte store in
+        ingress burst holds the banks, and the      egress read. Stores complete at the bank       an ingress burst, and a reduction passing
+        egress read then wins over the pending      write and are counted per context. Release     partial sums through the scratchpad)
+        write, so the old byte leaves.              waits for a zero count, and ``vpu.sync``
+                                                    waits for the iteration's stores.
+   R6   Four-entry queues and a grant known 7       Queues of eight entries. A slot with a late    ``+test=copy`` (``FIGURE
+        cycles after issue cap lane traffic at      operation is suspended, so at most two are     lane_ops_per_cycle``), and an assertion
+        16 x 4/7 = 9.1 operations per cycle,        ungranted per slot and lane. No credit count   that no request queue overflows
+        against a peak of 16.                       is kept.
+   R7   At 48% a 17,000 um2 scratchpad leaves       The band is sized from its register            first synthesis and placement of the
+        2,542 um2 for cells, but its registers      inventory, and the die widened to about        scratchpad, with the utilization check
+        alone take about 2,160 um2 as scan flops.   220 um.
+   R8   With lane ports at the band's corners the   Lane ports, queues, arbiters and both          global route of the placed scratchpad,
+        middle cut carries about 1,800 signals      crossbars stand at the centre of the band,     with overflow and the congestion map
+        against the tracks available.               so the worst cut carries about 1,150.
+   R9   B1's cone starts at queue-head valids up    The cone's inputs and spare sets stand at      slack of those paths in every A0 sign-off
+        to 200 um from ``ingress_win`` and adds     the centre. 400 ps is kept on every path       run, and the B1 trial on A0's routed
+        450 to 500 ps, against 250 ps kept. A       through ``ingress_win`` and on                 database
+        cloned ``ingress_win`` could leave the      ``regroup_select``. Both nets are single and
+        skid pop on A0 logic.                       feed every consumer.
+   R10  Under full traffic a waiting APB write      An APB access takes the first read cycle of    ``+test=apb_busy``, with the redirect
+        hangs ``apb_pready``, and one that takes    the buffer that is not a redirect read. The    latency assertion running
+        a redirect read delays the new path to 10   displaced slot loses one turn.
+        cycles, against the limit of 8.
+   R11  70 um clusters on a 200 um die leave        Partitions abut with channels of at most       the floorplan check, which measures every
+        60 um between ``u_cluster0`` and            10 um. The top's logic stands in a strip       gap between partitions
+        ``u_cluster1``.                             along the north edge and in the channels.
+   ===  ==========================================  =============================================  ==========================================
+
+Table 2 lists the minor findings.
+
+.. table:: Table 2. Minor findings
+
+   ===  ==========================================  =============================================  ==========================================
+   No.  Failing case                                Fix                                            Covered by
+   ===  ==========================================  =============================================  ==========================================
+   R12  A split pair classed as long stretches a    A split pair's class follows its summed        ``+test=workload`` (``FIGURE
+        regrouped iteration to long plus short.     remaining length. With one class bit that      handled_gbps``)
+                                                    sum is always long, so a long regrouped
+                                                    iteration holding a split pair can still run
+                                                    long plus short. The throughput run measures
+                                                    the cost.
+   R13  Squashed memory operations leaked credits.  Removed with the credit count (R6).            the R6 queue overflow assertion
+   R14  A core reset shorter than a ``pclk``        The core's reset state is carried into the     ``+test=short_reset`` and
+        period is not seen by the APB side.         APB domain and held until sampled. The         ``+test=core_reset`` (both in
+                                                    windows are given in cycles.                   ``+test=resets``), with an access in
+                                                                                                   flight and in the first cycle after reset
+   R15  The band's track and signal counts were     Recounted with R8.                             the R8 global-route run
+        wrong (about 1,900 signals, and more
+        tracks than stated).
+   R16  A two-beat skid buffer makes "less than     The skid buffer holds four beats.              ``+test=skid`` in A0, and the B1 testbench
+        half full" mean empty, so B1's change                                                      case
+        does nothing.
+   ===  ==========================================  =============================================  ==========================================
+
+2 Status
+========
+
+Table 3 gives the state of each cover as found. A cover is marked passed only
+when its run has passed on the current design.
+
+.. table:: Table 3. Status of the covers
+
+   ===============================  ==============  ========================================
+   Cover                            Findings        Result
+   ===============================  ==============  ========================================
+   ``+test=load_use``               R1              not run
+   ``+test=shared_buffer``          R2              not run
+   ``+test=split``                  R3              not run
+   ``+test=lone_packet``            R4              not run
+   ``+test=byte_store``             R5              not run
+   ``+test=copy``                   R6              not run
+   ``+test=apb_busy``               R10             not run
+   ``+test=workload``               R12             not run
+   ``+test=core_reset``,            R14             not run
+   ``+test=short_reset``
+   ``+test=skid``                   R16             not run
+   latency assertions               R1, R10         not run
+   queue overflow assertion         R6, R13         not run
+   two-PC buffer read assertion     R2              not run
+   scratchpad synthesis and         R7              not run
+   placement
+   scratchpad global route          R8, R15         not run
+   floorplan check                  R11             not run
+   A0 hook slack and B1 trial       R9              not run
+   B1 testbench case                R16             not run
+   ===============================  ==============  ========================================

@@ -1,0 +1,114 @@
+.. ============================================================================
+.. integration.rst : notes for chip integration of Wacke-VPU
+.. ============================================================================
+
+=============================
+Wacke-VPU integration notes
+=============================
+
+1 Unit
+======
+
+Wacke-VPU is delivered as one hard block, ``wacke_vpu``, which contains its
+four lane clusters and its scratchpad as hardened partitions. The NIC places
+four instances, one for every 100 Gb/s of traffic, and each instance needs
+only its own streams, an APB port, two clocks, two resets and the scan ports.
+It is built in ASAP7 with cells of the 7.5-track library.
+
+2 Ports and budgets
+===================
+
+The ports, their widths, budgets and edges are listed in "Wacke-VPU
+interface", section 1. The ingress stream enters on the west edge, the egress
+stream leaves on the east edge, and APB, clocks, resets and test ports are on
+the north edge.
+
+The budgets are the share of the cycle that the unit leaves to the logic
+outside it. The chip's logic must deliver ingress inputs, and take
+``s_axis_tready``, within 530 ps of the clock at the unit's registers. It must
+take egress outputs, and deliver ``m_axis_tready``, within 470 ps, and APB
+signals within 5 ns of ``pclk``. The unit was closed with a
+``BUFx2_ASAP7_75t_R`` driving every input and 5 fF on every output, so a
+stronger driver or a larger load needs a new check of the boundary.
+
+Every stream port is captured or driven by a register of the scratchpad, with
+only wire and buffers between the register and the pin. The stream pins lie
+within the span of the scratchpad band, so the streams need no turn inside the
+unit.
+
+3 Clocks, resets and test
+=========================
+
+``clk`` runs at 850 MHz and ``pclk`` at 100 MHz. They are asynchronous to each
+other, and the unit crosses between them with its own synchronizers, so the
+chip's constraints treat them as asynchronous. The budgets of section 2 count
+from the mean clock arrival at the unit's registers, so the chip's clock tree
+is balanced to the unit's clock pins with the insertion delay given in the
+Liberty view.
+
+``rst_n`` and ``presetn`` are active low and can be asserted at any time,
+asynchronously. Each is synchronized inside the unit, and either can be
+asserted alone. A reset needs its clock running to take effect and to end.
+What each reset does alone is given in "Wacke-VPU interface", section 7.
+
+In scan shift both clocks run at 10 ns and ``scan_en`` and ``test_mode`` are
+held at 1. There are eight chains, from ``scan_in[n]`` to ``scan_out[n]``, each
+in one clock domain, as "Wacke-VPU specification", section 8, gives. Chains
+invert between flops. The lengths are those of the hand-off netlist. In
+functional use ``scan_en`` and ``test_mode`` are tied to 0.
+
+4 Hand-off views
+================
+
+``make handoff`` builds every view from a clean checkout with the installed
+tools. Table 1 lists the views.
+
+.. table:: Table 1. Hand-off views
+
+   ===============  ================================================================
+   View             Content
+   ===============  ================================================================
+   GDS              the unit's layout, partitions merged, cells and macros included
+   LEF              the abstract with outline, pins and blockages on M1 to M7
+   Liberty          the unit's timing at the SS corner (0.63 V, 100 C) and the FF
+                    corner (0.77 V, 0 C), in the ``func`` mode
+   Netlist          the routed Verilog netlist with scan chains stitched
+   SPEF             parasitics of the routed unit
+   SDC              the unit's constraints for each mode, ``func`` and ``shift``
+   ===============  ================================================================
+
+The SRAM macros are the platform's abstract ``fakeram7_256x32`` and
+``fakeregfile_64x64`` views, so the timing and power of the views rest on
+abstract memory models.
+
+5 Power
+=======
+
+The unit has one supply, VDD, with its ground, VSS. Its supply pins are its
+M7 straps, which run north to south over the whole die. Below them the top has
+M5 and M6 straps and M1 and M2 rails, and each partition has its own M5 and M6
+straps joined to the M7 straps. Table 2 gives the layers the unit uses.
+
+.. table:: Table 2. Layers
+
+   ==========  ===========================================================
+   Layers      Use inside the unit
+   ==========  ===========================================================
+   M1 to M6    partition signals and grids, and the top's own signals
+   M7          top signals over the partitions and the VDD and VSS straps
+   M8 and up   free for the chip
+   ==========  ===========================================================
+
+The chip connects its grid to the M7 straps from M8. The unit's static drop
+limit of 3% of the supply is shared between its partitions and its top, and it
+assumes an ideal supply at the M7 straps, so the chip's own drop above M7 comes
+on top of it.
+
+6 Open items
+============
+
+The unit is not yet signed off. Every figure in these notes and in the views,
+such as area, outline, timing, power, drop and chain lengths, comes from the
+runs listed in ``runs/``, and the runs table there gives the latest value of
+each. Until the sign-off run passes at every level, the misses stand in
+``signoff/pending`` with their figures.

@@ -1,0 +1,486 @@
+.. ============================================================================
+.. spec.rst : Wacke-VPU specification
+.. ============================================================================
+
+=========================
+Wacke-VPU specification
+=========================
+
+1 Design
+========
+
+Wacke-VPU is the handler vector unit of a 400 Gb/s HPC SmartNIC. The NIC
+carries four of these units, one for every 100 Gb/s of traffic. Packets whose
+flow has a handler arrive on a 512-bit AXI4-Stream port and are written a row
+at a time into a 16 KB scratchpad of 16 word-interleaved banks. Sixteen lanes
+rewrite them in place by running handler loops (filtering, reduction, format
+conversion) as RV32E plus Zbb threads, and the packets then leave on a matching
+egress stream in arrival order. The unit is built in ASAP7 and runs at 850 MHz
+at the slow corner (SS, 0.63 V, 100 C).
+
+Divergent lanes are handled with the iteration-interleaving scheme of
+"Iteration interleaving-based SIMD lane partition" (sections "IISLP
+Architecture" and "Hardware Components"). Lanes that disagree at a suspension
+instruction are set aside, and lanes from several packets with paths of similar
+remaining length are later regrouped into one iteration. Here the unit of
+regrouping is a lane pair, not a single lane. Section 3 gives the scheme as
+built.
+
+The ports, registers, instruction set and ordering rules are specified in
+"Wacke-VPU interface", and the layout is derived in "Wacke-VPU floorplan". The
+findings of the design review and the tests that cover them are listed in
+"Wacke-VPU design review".
+
+1.1 Levels and units
+--------------------
+
+The design has three levels. The lane cluster is hardened once and placed four
+times. Table 1 lists the levels. Every cell count is an estimate until the first
+synthesis replaces it.
+
+.. table:: Table 1. Levels, units and macros
+
+   ================  ==========================  ==================================================  =========================  =========================
+   Level (module)    Instances                   Units                                               Macros                     Cells (estimate)
+   ================  ==========================  ==================================================  =========================  =========================
+   ``wacke_vpu``     one                         APB block, four instruction buffers and decoders,   4 x ``fakeram7_256x32``    11,000 of its own
+                                                 issue crossbar, scheduler, packet dispatch and
+                                                 release, reset and scan logic
+   ``lane_cluster``  ``u_cluster0`` to           four lanes in two pairs, register-file interface,   4 x ``fakeregfile_64x64``  18,000 each
+                     ``u_cluster3``              port registers
+   ``scratchpad``    ``u_scratchpad``            ingress skid buffer and row writer, 16 banks,       16 x ``fakeram7_256x32``   29,000
+                                                 per-lane request queues, per-bank arbiters,
+                                                 request and response crossbars, egress reader,
+                                                 ring pointers, store completion
+   ================  ==========================  ==================================================  =========================  =========================
+
+The unit holds about 112,000 cells and 36 macros in all. The scratchpad count
+includes the eight-entry request queues of section 4.2, which add about 3,000
+flops to the 26,000 cells first estimated.
+
+The sizing parameter is ``LANES_PER_CLUSTER``, set to 4. Lanes share register
+macros in pairs, so 2 is the only other legal value. At 2 the unit has 8 lanes,
+28 macros and half the throughput (50 Gb/s). The value is fixed at the first
+synthesis.
+
+Every SRAM is instantiated through a wrapper (``vpu_sram_256x32``,
+``vpu_regfile_64x64``), as is every clock gate (``vpu_clock_gate``, an ICG cell
+whose test enable is ``scan_en``) and every synchronizer (``vpu_sync``). The
+64x64 register file is a 1R1W macro with separate read and write clocks, both
+tied to ``clk``, and a write mask per bit. The behavioural model shipped with
+the PDK has different ports, so the project carries its own model of it.
+
+2 Clocks, resets and modes
+==========================
+
+The unit has two clocks, which are asynchronous to each other. Table 2 gives
+their periods.
+
+.. table:: Table 2. Clocks
+
+   ========  ========  ==================  ==========  ============================
+   Clock     Port      Functional mode     Shift mode  Domain
+   ========  ========  ==================  ==========  ============================
+   ``clk``   ``clk``   1.176 ns (850 MHz)  10 ns       everything but the APB slave
+   ``pclk``  ``pclk``  10 ns               10 ns       APB slave only
+   ========  ========  ==================  ==========  ============================
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps on every clock, at the SS
+and FF corners, with 5% OCV on cells and nets. The modes are ``func`` and
+``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 by case analysis.
+
+Each domain has one active-low reset input, ``rst_n`` for ``clk`` and
+``presetn`` for ``pclk``. Each is synchronized in its own domain by a
+three-stage ``vpu_sync`` with an asynchronous clear. These six flops are the
+only ones without scan. Every other flop has a synchronous reset. Each
+partition registers its ``rst_n`` input once and resets from that register, so
+that no reset net spans the die. In ``test_mode`` the synchronized reset is
+replaced by the pin, so that scan capture controls it.
+
+No port accepts a transfer while the logic behind it is in reset. The effect of
+a reset of one domain alone is given in "Wacke-VPU interface", section 7.
+
+3 Execution model
+=================
+
+3.1 Threads, pairs and slots
+----------------------------
+
+A thread is one handler run on one lane. A packet is handled by one vector
+iteration of sixteen threads, one per lane. Each lane holds four thread
+contexts, one per register set. The two lanes of a pair share every
+register-file row (a 64-bit row holds the same register of both lanes), so they
+always use the same register set and move together. The pair is the unit of
+issue, suspension and regrouping.
+
+Issue is a barrel of four slots, and in cycle t slot (t mod 4) issues. A slot
+holds one vector iteration or regrouped iteration. For each of the eight pairs
+it records whether the pair is active, the buffer it follows, its register set
+and its lane mask, and it keeps one word PC for every buffer that one of its
+fragments follows. Each instruction buffer is single-ported and is read once a
+cycle, for one slot. The issue crossbar then gives each pair the
+decoded operation of its own buffer, so that pairs on different paths issue in
+the same cycle.
+
+A packet is dispatched when it has been accepted, ``CTRL.dispatch_enable`` is
+set, a slot is free and every pair has a free register set. The new iteration
+has every pair active with mask 11, and its PC is the handler entry carried in
+``tuser``. A context is freed when both its lanes have stopped, its pending
+entry is empty and it has no outstanding store. A packet is released to egress,
+in acceptance order, when its sixteen threads have stopped and its contexts are
+free.
+
+3.2 Divergence within a slot
+----------------------------
+
+The pairs of a slot that follow the same buffer share that buffer's PC and form
+a fragment. When a branch divides a fragment and the taken target lies in a
+buffer that no other fragment of the slot follows (or follows at exactly that
+PC), the taken lanes move there and the others stay. Otherwise the fragment
+continues on the taken path and the not-taken lanes wait in their pair's
+pending entry.
+
+A pair whose two lanes disagree is split. It runs one path under its lane mask
+and keeps the other lane's PC and mask in its pending entry. There is one
+pending entry per context. A divergence that would need a second one stops the
+lanes concerned with a fault.
+
+A slot's fragments meet at each synchronization instruction (``vpu.sync``).
+When no fragment of the slot is running, the pending entries whose PC equals
+that of the lowest-numbered pair's pending entry are launched together and run
+to a synchronization or stop instruction. When no pending entry is left and the
+slot's contexts have no outstanding store, the waiting pairs pass the
+synchronization together. Because of that store condition, threads can pass
+data to each other through the scratchpad across a ``vpu.sync``.
+
+3.3 Suspension and regrouping
+-----------------------------
+
+A suspension instruction (``vpu.sus``) resolves like a branch and carries the
+taken PC and the path class, long or short, of both the taken and the
+fall-through path. The taken target must lie in another buffer. A ``vpu.sus``
+whose target is in its own buffer acts as a plain branch.
+
+The scheduler keeps the structures of the reference scheme. The status table
+has a long row and a short row, each with eight pair indexes (register sets)
+and a flag that is set when the row is full. Each context has a tag of class,
+timestamp and resume PC. Reschedule and reload control form regrouped
+iterations and refill the table. A suspended pair takes the class of its path.
+A pair that is split, or holds a pending entry, is classed by the summed length
+of its paths, which run one after the other. With one class bit that sum is
+always long.
+
+Both rows are bound to one suspension PC. A row collects only contexts
+suspended at the same ``vpu.sus``, so that a regrouped iteration never needs
+two PCs in one buffer. Suspended contexts that are not in the table wait, and
+the rows are refilled oldest suspension first.
+
+A full row forms a regrouped iteration in a free slot. When both rows are full,
+the row other than the last one selected is taken. A partial regroup starts
+whenever every resident iteration is suspended and no packet can be
+dispatched, so that a lone packet or the tail of a burst always finishes. It
+takes the long row and fills its gaps from the short row, provided the short
+row's resume buffers differ from the long row's.
+
+The row choice is one net, ``regroup_select`` (1 selects the short row), which
+feeds the fill, the row clear and the last-selection history. ``CTRL`` bit 1
+is reserved for the regroup order of revision B1 (section 11).
+
+3.4 Instruction-buffer loading
+------------------------------
+
+An instruction buffer is loaded over APB one word at a time. An APB access to a
+buffer takes the first read cycle of that buffer that is not a redirect read.
+The slot whose sequential read it displaces loses that turn, and no redirect is
+ever delayed.
+
+4 Memory system
+===============
+
+4.1 Scratchpad and packets
+--------------------------
+
+The scratchpad holds 256 rows of 64 bytes in 16 banks of one
+``fakeram7_256x32`` each. Byte address bits 5:2 select the bank and bits 13:6
+the row, so a 512-bit row occupies the same address in all sixteen banks. Word
+w of an ingress beat is written to bank w.
+
+Ingress writes whole rows into a ring, and a packet of L bytes takes ceil(L/64)
+consecutive rows. Egress reads whole rows of the oldest released packet. Each
+row access is all or nothing across the sixteen banks. The ingress skid buffer
+holds four beats. At most eight packets are resident, and eight packets of
+2,048 bytes fill the ring exactly.
+
+4.2 Lane requests and arbitration
+---------------------------------
+
+Each lane has a request queue of eight entries at the scratchpad input, whose
+head is the input register of the arbitration stage. Bank decode, 16-way
+arbitration and crossbar select take one cycle from that register to the macro
+pins. Each bank grants in a fixed order:
+
+1. the ingress row write,
+2. a pending read-modify-write,
+3. the egress row read,
+4. one lane, by round robin.
+
+Ingress may rank first because it writes only free rows. Byte and halfword
+stores are read-modify-writes, and a bank with one pending grants no lane until
+its write is done.
+
+The grant to the ingress row is one net, ``ingress_win``. In A0 it is driven by
+one register, ``ingress_ready``, which already holds every A0 condition for the
+row write. Every consumer takes that one net: the grant gating of the banks,
+the skid pop, the ring write pointer and the grant report.
+
+4.3 Late operations
+-------------------
+
+The scratchpad reports each grant to the top two cycles after the request
+reaches the queue head. A memory operation that is not granted in its first
+cycle at the head is late, and ``late_slot`` is set for its slot. The top turns
+that slot's turns into bubbles from its next issue decision on. It resumes the
+slot when, at two successive decisions of the slot, no operation of the slot is
+late and no cluster holds a late load word of the slot (``hold_busy``).
+
+A slot can therefore have at most two ungranted operations in any lane, one
+from each of the two turns before the report arrives. Four slots give at most
+eight, so the eight-entry queues never overflow and no credit count is kept. A
+late load's word is held by its lane and written at the slot's next free
+write-back position.
+
+4.4 Store completion
+--------------------
+
+A store is complete when its bank is written, which for a read-modify-write is
+the write and not the grant. The scratchpad reports each completed store with
+its register set (``st_done``, ``st_done_regset``), and the top counts the
+outstanding stores of each context. A synchronization instruction waits until
+its iteration's stores are complete, and a packet is released only when its
+count is zero. Egress therefore never reads a row that a store of the packet's
+own handler has yet to write.
+
+5 Pipelines and latency budgets
+===============================
+
+Every signal between levels leaves a register in the driving level and is
+captured by a register in the receiving level, with only wire and buffers in
+between. In the tables below, t is the clock edge at which the lane issue
+register is loaded.
+
+5.1 Load
+--------
+
+Table 3 follows a load through the pipeline.
+
+.. table:: Table 3. Load path
+
+   =====  ================================================================
+   Edge   Register loaded
+   =====  ================================================================
+   t      lane issue register, register-file read address to both macros
+   t+1    register-file macro read
+   t+2    lane memory request register at the cluster edge (address from
+          the address unit)
+   t+3    scratchpad request queue head
+   t+4    bank macro (decode, arbitration and crossbar select before it)
+   t+5    scratchpad response register (response crossbar before it)
+   t+6    register-file macro write (load formatting before it)
+   =====  ================================================================
+
+A load therefore takes 6 cycles from issue to register write without a bank
+conflict, against the specification's limit of 9. An ALU result is written at
+t+2, before the slot's next turn reads at t+5.
+
+The load's write at t+6 falls in the write-back position of the slot's next
+turn, which issues at t+4 and reads the macro at t+5. That turn issues nothing
+that writes a register or reads the load's destination. Such an operation is
+turned into a bubble: it is not consumed, and the same PC is fetched again at
+the following turn. The write cannot move to t+7 to t+9, because those edges
+belong to the other slots, and any further stage would push it to t+10, past
+the limit.
+
+5.2 Branch redirect
+-------------------
+
+Table 4 follows a branch issued at edge t to the first operation of its new
+path.
+
+.. table:: Table 4. Redirect path
+
+   =====  ================================================================
+   Edge   Register loaded
+   =====  ================================================================
+   t+2    lane branch outcome register at the cluster edge
+   t+3    top outcome register (all sixteen lanes)
+   t+4    scheduler state and buffer address (suspension, regroup or new
+          PC)
+   t+5    instruction buffer macro read
+   t+6    decoded operation register
+   t+7    issue register, after the issue crossbar
+   t+8    lane issue register, the slot's second turn after the branch
+   =====  ================================================================
+
+A redirect therefore takes 6 cycles from outcome to issue, against the
+specification's limit of 8.
+
+The slot's turn at t+4 was fetched before the outcome was known. It carries the
+fall-through operation with ``fall_through`` set, and each lane squashes it
+where its last control operation in this slot was taken. If the fall-through
+operation is itself a control operation, a load or a store, it is turned into a
+bubble instead. Control operations are branches, ``jal``, ``jalr``,
+``vpu.sus``, ``vpu.sync`` and ``vpu.stop``.
+
+6 Throughput
+============
+
+The reference workload is back-to-back 1,024-byte packets handled in equal
+shares by a filter, a reduction and a format-conversion handler, with egress
+always ready. The target is 100 Gb/s of handled payload with 16 lanes. The
+testbench's sustained run measures it and prints ``FIGURE handled_gbps``.
+Table 5 derives what the target asks of the unit.
+
+.. table:: Table 5. Throughput derivation
+
+   ==================================================  ======================
+   Quantity                                            Value
+   ==================================================  ======================
+   Handled payload                                     100 Gb/s = 12.5 GB/s
+   Clock period                                        1.176 ns
+   Payload per cycle                                   14.7 bytes
+   Interval between 1,024-byte packets                 about 70 cycles
+   Row accesses per packet (16 ingress, 16 egress)     32 cycles of all banks
+   Bank cycles per packet left to lanes                about 600 (54%)
+   Issue turns per thread per packet, 4 slots          about 70
+   ==================================================  ======================
+
+Rows take 32 of every 70 cycles of each bank, because every row access holds
+all sixteen banks. About 600 bank cycles per packet remain for the lanes, about
+8.6 lane accesses per cycle against a peak of 16. Each slot issues once in four
+cycles, and four packets are handled at once, so a thread has about 70 issue
+turns for its 64 bytes, bubbles included.
+
+A conversion handler that loads and stores each of its 16 words needs 512 lane
+accesses per packet. With the 512 row accesses that loads the banks to about
+92% at the target rate. A conversion stream alone is therefore measured and
+reported but not held to the target.
+
+The peak rate is one 512-bit beat per cycle at each stream and 16 lane
+operations per cycle without bank conflicts.
+
+7 Power grid and static IR drop
+===============================
+
+The partitions have M1 and M2 rails, M5 and M6 straps and their supply pins on
+M6. The top adds M7 straps over the whole die, joined to the M6 straps of the
+partitions and of its own area. "Wacke-VPU floorplan", section 6, gives the
+layers of each level.
+
+The specification limits the static drop to 3% of the supply on each rail.
+Because the drops of a partition and of the top add, the limit is split into
+1.5% for each partition and 1.5% for the top, which is 9.5 mV at 0.63 V.
+Table 6 gives the macro power assumed in the analysis.
+
+.. table:: Table 6. Macro power
+
+   =========================  ======  =======================  =====
+   Macro                      Power   Count                    Total
+   =========================  ======  =======================  =====
+   ``fakeram7_256x32``        2 mW    16 scratchpad, 4 top     40 mW
+   ``fakeregfile_64x64``      1.5 mW  4 in each cluster        24 mW
+   =========================  ======  =======================  =====
+
+Cell power is taken from the activity of the testbench's sustained workload.
+
+8 Test
+======
+
+Every flop except those of the two reset synchronizers is replaced by a scan
+flop after the floorplan, and the chains are stitched by location after the
+first global placement. ASAP7's scan flop has only an inverted output, so the
+chains invert between flops. Clock gates open while ``scan_en`` is 1.
+
+There are eight chains, and each holds flops of one clock domain only. Table 7
+lists them.
+
+.. table:: Table 7. Scan chains
+
+   =====  ==================  ======  =========================================
+   Chain  Level               Clock   Contents
+   =====  ==================  ======  =========================================
+   0      ``u_cluster0``      clk     every flop of the cluster
+   1      ``u_cluster1``      clk     every flop of the cluster
+   2      ``u_cluster2``      clk     every flop of the cluster
+   3      ``u_cluster3``      clk     every flop of the cluster
+   4      ``u_scratchpad``    clk     one half of the scratchpad, by location
+   5      ``u_scratchpad``    clk     the other half of the scratchpad
+   6      ``wacke_vpu``       clk     the top's own clk flops
+   7      ``wacke_vpu``       pclk    the APB slave
+   =====  ==================  ======  =========================================
+
+No chain ends on the first stage of a synchronizer, so that this stage drives
+only the stage after it and the scan path, and not the output port's wire.
+Chain lengths are fixed by stitching and are given in the run record of the
+first stitched placement.
+
+9 Spare cells
+=============
+
+Spare cells take about 2% of the cell area of every level, inside the starting
+utilization. A spare set holds NAND, NOR, AND-OR-invert, OR-AND-invert and XOR
+gates, inverters, buffers and one scan flop. The flop is already on a clock
+leaf and on a scan chain, and every input of the set is tied.
+
+Sets stand on a lattice of 40 um, so that no point of the die is more than
+28 um (40 um divided by the square root of 2) from one, within the
+specification's 30 um. A second lattice of 20 um covers the centre of the
+scratchpad band, beside the arbitration control, and the scheduler and APB
+registers in the top strip, where the B1 changes land. The gates of each set
+are repeated as often as the 2% of cell area allows. Signal routing
+starts at M2, so a change in V1 and above can reconnect any cell.
+
+10 Threshold voltages
+=====================
+
+Cells are taken from the LVT and RVT libraries, and SLVT cells are allowed
+where timing needs them. SLVT cells are at most 25% of the cells at every
+level.
+
+11 Metal-only revision
+======================
+
+Revision A0 is frozen at tapeout. Revision B1 may change only V1 and the layers
+above it, using spare cells, with no cell moved or added, and the lane clusters
+stay identical. A layer-by-layer comparison of the A0 and B1 layouts must show
+no difference in M1 or any layer beneath it. B1 changes two things.
+
+1. Scratchpad arbitration. In A0 an ingress row write always wins its banks. In
+   B1 it loses to a lane request whenever the skid buffer holds fewer than two
+   of its four beats. The change is about 25 gates on the one-cycle arbitration
+   path.
+2. Scheduler. ``CTRL`` bit 1 becomes a read-write bit, reset to 0. When it is
+   1, a partial regroup draws from the short-path class first. The change is
+   about 10 gates and one flop.
+
+A0 keeps the hooks that B1 needs. The arbitration change puts a cone of spare
+gates between ``ingress_ready`` and ``ingress_win``. Its inputs are the sixteen
+queue-head valids and the skid buffer count, which are all register outputs at
+the centre of the band or within 100 um of it, and its spare sets stand there
+too. The scheduler change uses the reserved ``CTRL`` bit, a spare flop and the
+``regroup_select`` net. Both ``ingress_win`` and ``regroup_select`` are kept
+from being cloned or restructured, so that one reconnection reaches every
+consumer.
+
+A0 keeps at least 400 ps of setup slack at SS on every path from a queue-head
+valid or the skid count through ``ingress_win`` to the macro pins, and on every
+path through ``regroup_select``. Before A0 is released, the B1 change is run as
+a trial on A0's routed database, and it must close to A0's limits.
+
+12 Fixed names
+==============
+
+The sign-off limits use these names, so they do not change: the levels
+``wacke_vpu``, ``lane_cluster`` and ``scratchpad``, the clocks ``clk`` and
+``pclk``, the modes ``func`` and ``shift``, the resets ``rst_n`` and
+``presetn``, the port prefixes ``s_axis_``, ``m_axis_``, ``apb_`` and
+``scan_``, and the figure ``handled_gbps``.
