@@ -1,0 +1,198 @@
+// -----------------------------------------------------------------------------
+// spad_request_queue.sv : eight-entry lane request queue
+// -----------------------------------------------------------------------------
+module spad_request_queue
+  import vpu_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+
+  input  logic             req_valid,
+  input  logic [REQW-1:0]  req_bits,
+
+  input  logic             store_hold,
+  input  logic             pop,
+
+  output logic             head_valid,
+  output logic [BANKS-1:0] head_request,
+  output logic [3:0]       head_bank,
+  output logic [7:0]       head_row,
+  output logic [31:0]      head_data,
+  output logic [3:0]       head_mask,
+  output logic             head_write,
+  output logic             head_word_store,
+  output logic             head_rmw,
+  output logic [1:0]       head_slot,
+  output logic [1:0]       head_regset,
+  output logic [TAGW-1:0]  head_tag
+);
+
+  // ---------------------------------------------------------------- layout
+  // A load keeps only the low tag bits in the payload and a store only its
+  // data, already placed on its bytes, so an entry holds 54 bits.
+  localparam int REQUEST_BITS = REQ_TAG + TAGW;
+  localparam int DEPTH        = 7;
+  localparam int TAG_LOW      = TAG_REGSET;
+
+  localparam int E_PAYLOAD = 0;
+  localparam int E_ADDR    = 32;
+  localparam int E_MASK    = 44;
+  localparam int E_WORD    = 48;
+  localparam int E_RMW     = 49;
+  localparam int E_REGSET  = 50;
+  localparam int E_SLOT    = 52;
+  localparam int E_BITS    = 54;
+
+  // ---------------------------------------------------------------- incoming request
+  logic [REQUEST_BITS-1:0] request;
+  logic                    request_write;
+  logic [1:0]              request_size;
+  logic [13:0]             request_addr;
+  logic [31:0]             request_wdata;
+  logic [31:0]             request_payload;
+  logic [3:0]              request_mask;
+  logic                    request_word;
+  logic                    request_rmw;
+  logic [E_BITS-1:0]       incoming;
+
+  assign request       = REQUEST_BITS'(req_bits);
+  assign request_write = request[REQ_WRITE];
+  assign request_size  = request[REQ_SIZE +: 2];
+  assign request_addr  = request[REQ_ADDR +: 14];
+  assign request_wdata = request[REQ_WDATA +: 32];
+  assign request_word  = request_write & request_size[1];
+  assign request_rmw   = request_write & !request_size[1];
+
+  // store data placed on its bytes
+  always_comb begin
+    request_payload = 32'(request[REQ_TAG +: TAG_LOW]);
+    request_mask    = 4'b1111;
+    if (request_word) begin
+      request_payload = request_wdata;
+    end else if (request_rmw & (request_size == SIZE_BYTE)) begin
+      request_payload = {4{request_wdata[7:0]}};
+      request_mask    = 4'b0001 << request_addr[1:0];
+    end else if (request_rmw) begin
+      request_payload = {2{request_wdata[15:0]}};
+      request_mask    = request_addr[1] ? 4'b1100 : 4'b0011;
+    end
+  end
+
+  assign incoming = {request[REQ_TAG + TAG_SLOT +: 2],
+                     request[REQ_TAG + TAG_REGSET +: 2],
+                     request_rmw,
+                     request_word,
+                     request_mask,
+                     request_addr[13:2],
+                     request_payload};
+
+  // ---------------------------------------------------------------- storage behind the head
+  logic [DEPTH-1:0]             write_select;
+  logic [DEPTH-1:0]             read_select;
+  logic [2:0]                   count;
+  logic [DEPTH-1:0][E_BITS-1:0] storage;
+  logic [E_BITS-1:0]            stored_oldest;
+  logic                         stored_any;
+
+  // The free entry at the write pointer takes every arriving request, and the
+  // pointer moves only when the request stays in storage. This keeps the late
+  // grant out of the clock-gate enables.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic              entry_clk;
+    logic [E_BITS-1:0] entry;
+
+    vpu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (req_valid & write_select[i]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= incoming;
+    end
+
+    assign storage[i] = entry;
+  end
+
+  always_comb begin
+    stored_oldest = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      stored_oldest = stored_oldest | ({E_BITS{read_select[i]}} & storage[i]);
+    end
+  end
+
+  assign stored_any = (count != 3'd0);
+
+  // ---------------------------------------------------------------- queue control
+  logic head_load;
+  logic take_input;
+  logic take_stored;
+  logic to_storage;
+
+  assign head_load   = !head_valid | pop;
+  assign take_stored = head_load & stored_any;
+  assign take_input  = head_load & !stored_any & req_valid;
+  assign to_storage  = req_valid & !take_input;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_select <= DEPTH'(1);
+      read_select  <= DEPTH'(1);
+      count        <= 3'd0;
+      head_valid   <= 1'b0;
+    end else begin
+      if (to_storage) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      end
+      if (take_stored) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+      count <= count + 3'(to_storage) - 3'(take_stored);
+      if (head_load) begin
+        head_valid <= stored_any | req_valid;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- head register
+  logic [E_BITS-1:0] candidate;
+  logic [11:0]       candidate_addr;
+  logic [BANKS-1:0]  head_onehot;
+  logic              head_eligible;
+
+  assign candidate      = stored_any ? stored_oldest : incoming;
+  assign candidate_addr = candidate[E_ADDR +: 12];
+
+  // The head is part of the queue storage and shares its clock gating. The
+  // late pop reaches one gate enable instead of seventy multiplexers.
+  logic head_clk;
+
+  vpu_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (head_load),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_onehot     <= BANKS'(1) << candidate_addr[3:0];
+    head_bank       <= candidate_addr[3:0];
+    head_row        <= candidate_addr[11:4];
+    head_data       <= candidate[E_PAYLOAD +: 32];
+    head_mask       <= candidate[E_MASK +: 4];
+    head_write      <= candidate[E_WORD] | candidate[E_RMW];
+    head_word_store <= candidate[E_WORD];
+    head_rmw        <= candidate[E_RMW];
+    head_slot       <= candidate[E_SLOT +: 2];
+    head_regset     <= candidate[E_REGSET +: 2];
+  end
+
+  // A store waits while its lane still has a read-modify-write open, so that
+  // two completions of one lane never fall on the same edge.
+  assign head_eligible = head_valid & !(head_write & store_hold);
+  assign head_request  = head_onehot & {BANKS{head_eligible}};
+  assign head_tag      = {head_slot, head_regset, head_data[TAG_LOW-1:0]};
+
+endmodule
