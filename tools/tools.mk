@@ -1,0 +1,41 @@
+# -----------------------------------------------------------------------------
+# tools.mk : synthesis, layout and equivalence commands
+# -----------------------------------------------------------------------------
+
+SYNTH_TOOL  = gatesyn
+LAYOUT_TOOL = laypnr
+EQUIV_TOOL  = eqcheck
+PICTURE     = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath build)/.runtime openroad -no_init -exit
+
+# ---------------------------------------------------------------- synthesis
+# $(call synthesize,LEVEL,SOURCES)
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) build/$(1) constraints/$(1)/func.sdc $(2)
+
+# ---------------------------------------------------------------- layout
+# $(call layout,LEVEL,STAGE)
+layout = LEVEL=$(1) $(LAYOUT_TOOL) -exit flow/$(2).tcl
+
+# ---------------------------------------------------------------- equivalence
+# The placed netlist is proved against the RTL in functional mode: scan_en is held at 0 and the scan outputs leave
+# both designs. The tool refuses linked paths and inputs in its own folder, so it runs in the level's real build
+# folder with its inputs in equiv/.
+# $(call equivalence,LEVEL,SOURCES)
+define equivalence
+mkdir -p build/$(1)/equiv
+$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+    -o build/$(1)/equiv/reference.v $(2) > build/$(1)/equiv/reference.log 2>&1
+LEVEL=$(1) $(LAYOUT_TOOL) -exit tools/equiv_netlist.tcl > build/$(1)/equiv/netlist.log 2>&1
+LEVEL=$(1) EQUIV_LIBS="$(EQUIV_LIBS)" tclsh tools/equiv_job.tcl > build/$(1)/equiv/job.yaml
+cd $(realpath build/$(1)) && $(EQUIV_TOOL) --config equiv/job.yaml > equiv/equiv.log 2>&1; \
+    status=$$?; tail -5 equiv/equiv.log; exit $$status
+endef
+
+EQUIV_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*)) \
+             $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# ---------------------------------------------------------------- presence
+tools-present:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) openroad signoff; do \
+	    command -v $$tool >/dev/null || { echo "tool missing: $$tool"; exit 1; }; \
+	done
+.PHONY: tools-present
