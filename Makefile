@@ -1,0 +1,88 @@
+# -----------------------------------------------------------------------------
+# Makefile : Wacke-VPU build, layout and checks
+# -----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+include tools/tools.mk
+
+LEVELS     = lane_cluster scratchpad wacke_vpu
+PARTITIONS = lane_cluster scratchpad
+
+# ---------------------------------------------------------------- sources
+# Packages come first in each folder.
+sources = $(sort $(filter %_pkg.sv,$(wildcard rtl/$(1)/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/$(1)/*.sv)))
+COMMON  = rtl/common/vpu_pkg.sv rtl/common/vpu_sync.sv rtl/common/vpu_clock_gate.sv \
+          rtl/common/vpu_sram_256x32.sv rtl/common/vpu_regfile_64x64.sv
+
+RTL_scratchpad   = $(COMMON) $(call sources,scratchpad)
+RTL_lane_cluster = $(COMMON) $(call sources,cluster)
+RTL_wacke_vpu    = $(COMMON) $(call sources,scratchpad) $(call sources,cluster) $(call sources,core) $(call sources,top)
+
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# ---------------------------------------------------------------- synthesis
+build/%/synth.v: $$(RTL_$$*) constraints/%/func.sdc tools/synth.tcl
+	mkdir -p build/$*
+	$(call synthesize,$*,$(RTL_$*)) > build/$*/synth.log 2>&1 || (tail -20 build/$*/synth.log; exit 1)
+	grep -A5 '^cells' build/$*/synth.log
+
+synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
+
+# ---------------------------------------------------------------- layout
+FLOW_COMMON = flow/common.tcl flow/checks.tcl constraints/%/func.sdc flow/%/setup.tcl
+
+build/%/floorplan.odb: build/%/synth.v flow/floorplan.tcl flow/%/floorplan.tcl flow/pdn.tcl flow/spares.tcl \
+                       flow/scan_swap.tcl $(FLOW_COMMON) $$(if $$(filter wacke_vpu,$$*),$(foreach p,$(PARTITIONS),build/$(p)/floorplan.odb))
+	$(call layout,$*,floorplan) > build/$*/floorplan.log 2>&1 || (tail -20 build/$*/floorplan.log; exit 1)
+
+build/%/place.odb: build/%/floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(call layout,$*,place) > build/$*/place.log 2>&1 || (tail -20 build/$*/place.log; exit 1)
+	grep -E '^(scan chain|checks:|Design area|worst slack|tns)' build/$*/place.log
+
+build/%/route.odb: build/%/place.odb flow/route.tcl $(FLOW_COMMON)
+	$(call layout,$*,route) > build/$*/route.log 2>&1 || (tail -20 build/$*/route.log; exit 1)
+	grep -E '^(Total|worst slack|tns)|GRT-0018|GRT-9010|GRT-9011' build/$*/route.log
+
+build/%/route.png: build/%/route.odb flow/picture.tcl
+	mkdir -p build/.runtime
+	LEVEL=$* STAGE=route PARTITIONS="$(if $(filter wacke_vpu,$*),$(PARTITIONS))" $(PICTURE) flow/picture.tcl > build/$*/picture.log 2>&1
+
+floorplan: $(foreach level,$(LEVELS),build/$(level)/floorplan.odb)
+place:     build/scratchpad/place.odb build/lane_cluster/place.odb
+route:     build/scratchpad/route.png
+
+# ---------------------------------------------------------------- checks
+equiv: build/scratchpad/place.odb
+	$(call equivalence,scratchpad,$(RTL_scratchpad))
+
+check-floorplan: build/scratchpad/place.odb
+	LEVEL=scratchpad $(LAYOUT_TOOL) -exit scripts/floorplan_check.tcl
+
+EARLY_scratchpad   = build/scratchpad/place.def
+EARLY_lane_cluster = build/lane_cluster/synth.v
+EARLY_wacke_vpu    = build/wacke_vpu/synth.v
+
+early-%: $$(EARLY_$$*)
+	signoff run signoff/$*.toml -j 4 --early $(EARLY_$*)
+
+early: $(foreach level,$(LEVELS),early-$(level))
+
+design-%:
+	signoff run signoff/$*.toml -j 4 --only lock,design,bench --out build/signoff/$*.design
+
+design: $(foreach level,$(LEVELS),design-$(level))
+
+# ---------------------------------------------------------------- continuous integration
+ci: design build/scratchpad/place.odb equiv early check-floorplan
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff
+
+.PHONY: synth floorplan place route equiv check-floorplan early design ci clean

@@ -1,0 +1,43 @@
+# -----------------------------------------------------------------------------
+# func.sdc : lane cluster partition, functional mode
+# -----------------------------------------------------------------------------
+
+# ---------------------------------------------------------------- clock
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ---------------------------------------------------------------- derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register macros have a typical view only, so they carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# ---------------------------------------------------------------- test mode
+# Scan shift is timed in its own mode, so the scan muxes and the reset bypass are held in their functional position here.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode keeps the synchronized reset.
+set_case_analysis 0 [get_ports test_mode]
+
+# ---------------------------------------------------------------- drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ---------------------------------------------------------------- budgets
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Ports between levels run register to register. Of the 1141 ps left after uncertainty, the driving partition takes
+# 350 ps from its clock to its pin, the top's wire and repeaters 200 ps, and the receiving partition 591 ps to its register.
+# An output therefore carries 1141 - 350 = 791 ps and an input 350 + 200 = 550 ps.
+set level_in [get_ports {rst_n cluster_id[*] issue_op[*] resp_valid[*] resp_data[*] resp_tag[*] scan_in}]
+set_input_delay {*}$core -max 550 $level_in
+set_input_delay {*}$core -min 0 $level_in
+
+set level_out [get_ports {req_valid[*] req_bits[*] ctl_valid[*] ctl_taken[*] ctl_target[*] ctl_slot[*] st_issued[*] hold_busy[*] scan_out}]
+set_output_delay {*}$core -max 791 $level_out
+set_output_delay {*}$core -min 0 $level_out

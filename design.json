@@ -1,0 +1,70 @@
+{
+  "top": "wacke_vpu",
+  "files": [
+    "rtl/common/vpu_pkg.sv",
+    "rtl/common/vpu_sync.sv",
+    "rtl/common/vpu_clock_gate.sv",
+    "rtl/common/vpu_sram_256x32.sv",
+    "rtl/common/vpu_regfile_64x64.sv",
+    "rtl/scratchpad/*.sv",
+    "rtl/cluster/*.sv",
+    "rtl/core/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vpu_tb",
+    "files": [
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/wacke_vpu/setup.tcl",
+    "sdc": [
+      "constraints/wacke_vpu/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

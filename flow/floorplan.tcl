@@ -1,0 +1,41 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl : outline, macros, pins, grid, taps, spares and scan
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_verilog $build/synth.v
+link_design $level
+source flow/checks.tcl
+read_sdc_strict constraints/$level/func.sdc
+source $platform/setRC.tcl
+
+# ---------------------------------------------------------------- outline, macros and pins
+source flow/$level/floorplan.tcl
+
+# ---------------------------------------------------------------- taps
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ---------------------------------------------------------------- power grid
+source flow/pdn.tcl
+
+# ---------------------------------------------------------------- spare cells
+source flow/spares.tcl
+
+# ---------------------------------------------------------------- scan flops
+source flow/scan_swap.tcl
+
+# ---------------------------------------------------------------- checks
+check_macros
+check_supplies -floorplanning
+
+write_db  $build/floorplan.odb
+write_def $build/floorplan.def
+
+# The top's floorplan takes a partition's outline, pins and blockages from its abstract.
+if {$level ne "wacke_vpu"} {
+    write_abstract_lef -bloat_occupied_layers $build/$level.lef
+}

@@ -1,0 +1,30 @@
+# -----------------------------------------------------------------------------
+# setup.tcl : lane cluster settings by stage
+# -----------------------------------------------------------------------------
+
+set partitions {}
+
+# ---------------------------------------------------------------- floorplan
+# Two clusters and an 8 um channel span the top's 220 um, less 2 um at each die edge.
+set utilization   0.56
+set spare_share   0.02
+set outline_width 104.0
+set core_margin   0.54
+set macro_gap     5.4
+set macro_halo    2.7
+
+# ---------------------------------------------------------------- power
+set strap_layers  {M5 M6}
+set supply_pin    M6
+
+# ---------------------------------------------------------------- spare cells
+set spare_pitch   40.0
+set spare_dense   20.0
+
+# ---------------------------------------------------------------- placement
+set signal_layers M2-M6
+set place_density 0.70
+set scan_ports    {clk {{scan_in scan_out}}}
+
+# ---------------------------------------------------------------- global route
+set route_adjust  0.25

@@ -1,0 +1,40 @@
+# -----------------------------------------------------------------------------
+# pdn.tcl : supply rails, straps and macro grids
+# -----------------------------------------------------------------------------
+
+# ---------------------------------------------------------------- connections
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------- standard-cell grid
+# M5 and M6 straps at a 5.4 um pitch carry the supply to the rails. A partition's supply pins are its M6 straps, which
+# the top joins from M7.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default cuts between M6 and M7 break the V6 spacing rule, so the top gives them a pitch of its own.
+if {"M7" in $strap_layers} {
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+# ---------------------------------------------------------------- macro grids
+# A partition's supply pins are its M6 straps, reached from the top's M7 straps.
+if {[llength $partitions]} {
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions -halo {0.5 0.5 0.5 0.5}
+    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+# Macro supply bars are on M4, joined by the M5 straps that cross them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,27 @@
+# -----------------------------------------------------------------------------
+# picture.tcl : layout and congestion pictures of a level
+# -----------------------------------------------------------------------------
+
+set level    $::env(LEVEL)
+set build    build/$level
+set platform $::env(PLATFORM_DIR)
+set stage    $::env(STAGE)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+foreach block $::env(PARTITIONS) { read_lef build/$block/$block.lef }
+read_def $build/$stage.def
+
+# ---------------------------------------------------------------- layout
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/$stage.png
+
+# ---------------------------------------------------------------- congestion
+# The layout tool draws no picture, so its overflow markers are loaded here and drawn over the placement.
+if {[file exists $build/congestion.rpt] && $stage eq "route"} {
+    odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $build/congestion.rpt
+    save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        -display_option {Nets/Signal false} -display_option {Nets/Clock false} $build/congestion.png
+}

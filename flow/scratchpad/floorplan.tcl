@@ -1,0 +1,79 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl : scratchpad outline, banks and pins
+# -----------------------------------------------------------------------------
+
+# ---------------------------------------------------------------- outline
+# The band spans the die from west to east, so its width is fixed and its height follows from the utilization.
+lassign [level_area] cell_area macro_area
+set core_area [expr {($cell_area * (1.0 + $spare_share) + $macro_area) / $utilization}]
+set core_width [expr {$outline_width - 2 * $core_margin}]
+set bank_height 42.0
+set core_height [on_rows [expr {max($core_area / $core_width, 2 * $bank_height + 10.0)}]]
+set outline_height [expr {$core_height + 2 * $core_margin}]
+puts "outline: $outline_width x $outline_height um, cells $cell_area um2, macros $macro_area um2"
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $outline_width $outline_height] \
+    -core_area [list $core_margin $core_margin [expr {$outline_width - $core_margin}] [expr {$outline_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# ---------------------------------------------------------------- banks
+# Banks 0 to 7 stand west of the centre and 8 to 15 east of it, in two columns a side. A column holds two back-to-back
+# pairs stacked at mid-height. In a pair the west macro is R0 and the east one MY, so both pin edges (M4, the macro's
+# west side in R0) face a channel.
+set banks [macros_of fakeram7_256x32]
+if {[llength $banks] != 16} { error "expected 16 bank macros, found [llength $banks]" }
+set bank_width 8.36
+set pair_width [expr {2 * $bank_width}]
+set low_y [expr {$core_margin + [on_rows [expr {($core_height - 2 * $bank_height) / 2}]]}]
+set outer_west $bank_edge_gap
+set inner_west [expr {$bank_edge_gap + $pair_width + $bank_column_gap}]
+set inner_east [expr {$outline_width - $inner_west - $pair_width}]
+set outer_east [expr {$outline_width - $outer_west - $pair_width}]
+
+set index 0
+foreach bank $banks {
+    set side   [expr {$index / 8}]
+    set column [expr {($index % 8) / 4}]
+    set stack  [expr {($index % 4) / 2}]
+    set half   [expr {$index % 2}]
+    if {$side == 0} {
+        set x [expr {$column == 0 ? $outer_west : $inner_west}]
+    } else {
+        set x [expr {$column == 0 ? $inner_east : $outer_east}]
+    }
+    set x [expr {$x + $half * $bank_width}]
+    set y [expr {$low_y + $stack * $bank_height}]
+    place_macro -macro_name [$bank getName] -location [list $x $y] -orientation [expr {$half ? "MY" : "R0"}]
+    $bank setPlacementStatus FIRM
+    incr index
+}
+
+# ---------------------------------------------------------------- pins
+# Ingress enters on the west edge and egress leaves on the east, both spread over the band's height. The lane ports
+# stand at the centre of the north and south edges, each facing the two clusters on that side, and the ports to the
+# top strip beside them on the north edge.
+set centre [expr {$outline_width / 2}]
+set lanes_north {}
+set lanes_south {}
+for {set lane 0} {$lane < 16} {incr lane} {
+    set names {}
+    foreach bus {req_valid resp_valid st_done} { lappend names "$bus\[$lane\]" }
+    for {set bit 0} {$bit < 2} {incr bit} { lappend names "st_done_regset\[[expr {2 * $lane + $bit}]\]" }
+    foreach {bus width} {req_bits 58 resp_data 32 resp_tag 11} {
+        for {set bit 0} {$bit < $width} {incr bit} { lappend names "$bus\[[expr {$width * $lane + $bit}]\]" }
+    }
+    if {$lane < 8} { lappend lanes_north {*}$names } else { lappend lanes_south {*}$names }
+}
+
+set_io_pin_constraint -pin_names [port_names {s_axis_*}] -region left:*
+set_io_pin_constraint -pin_names [port_names {m_axis_*}] -region right:*
+set_io_pin_constraint -pin_names $lanes_north -region top:[expr {$centre - 40}]-[expr {$centre + 40}]
+set_io_pin_constraint -pin_names $lanes_south -region bottom:[expr {$centre - 40}]-[expr {$centre + 40}]
+set_io_pin_constraint -pin_names [port_names {clk rst_n scan_* test_mode pkt_* late_slot*}] \
+    -region top:[expr {$centre - 60}]-[expr {$centre + 60}]
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 0.096
+
+# ---------------------------------------------------------------- spare regions
+# The arbitration control at the centre of the band gets denser spare sets for the revision's arbitration change.
+set spare_regions [list [list [expr {$centre - 36}] $core_margin [expr {$centre + 36}] [expr {$outline_height - $core_margin}]]]

@@ -1,0 +1,35 @@
+# -----------------------------------------------------------------------------
+# setup.tcl : scratchpad settings by stage
+# -----------------------------------------------------------------------------
+
+set partitions {}
+
+# ---------------------------------------------------------------- floorplan
+set utilization   0.48
+set spare_share   0.02
+set outline_width 216.0
+set core_margin   0.54
+set macro_halo    1.0
+
+# Outer bank pairs stand this far in from the west and east edges, leaving the ingress and egress registers a strip
+# of their own. The gap between the two columns of one side is 14.5 um, so that its rows get taps.
+set bank_edge_gap   24.0
+set bank_column_gap 14.5
+
+# ---------------------------------------------------------------- power
+set strap_layers   {M5 M6}
+set supply_pin     M6
+
+# ---------------------------------------------------------------- spare cells
+set spare_pitch    40.0
+set spare_dense    20.0
+
+# ---------------------------------------------------------------- placement
+set signal_layers  M2-M6
+set place_density  0.60
+
+# Two chains on clk, one per pair of scan ports.
+set scan_ports {clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}}
+
+# ---------------------------------------------------------------- global route
+set route_adjust   0.25

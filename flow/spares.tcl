@@ -1,0 +1,146 @@
+# -----------------------------------------------------------------------------
+# spares.tcl : spare cell sets for the metal-only revision
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set site  [dbu 0.054]
+set row_height [dbu 0.27]
+
+# ---------------------------------------------------------------- set contents
+# Each set holds logic gates, an inverter, a buffer and one scan flop, with inputs tied low. The flop is on the clock
+# and the scan enable from the start, and the stitch puts it on a chain.
+set gates {NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R
+           INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set gate_area 0.0
+foreach name $gates {
+    set master [[ord::get_db] findMaster $name]
+    set gate_area [expr {$gate_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# ---------------------------------------------------------------- places
+# A 40 um lattice leaves no point more than 28 um from a set. The level's busiest control logic gets a second,
+# finer lattice.
+proc lattice {llx lly urx ury pitch} {
+    set points {}
+    for {set y [expr {$lly + $pitch / 2}]} {$y < $ury} {set y [expr {$y + $pitch}]} {
+        for {set x [expr {$llx + $pitch / 2}]} {$x < $urx} {set x [expr {$x + $pitch}]} {
+            lappend points [list $x $y]
+        }
+    }
+    return $points
+}
+
+set points [lattice [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]] $spare_pitch]
+foreach region $spare_regions {
+    foreach point [lattice {*}$region $spare_dense] {
+        set near 0
+        foreach other $points {
+            if {hypot([lindex $point 0] - [lindex $other 0], [lindex $point 1] - [lindex $other 1]) < $spare_dense / 2} { set near 1 }
+        }
+        if {!$near} { lappend points $point }
+    }
+}
+
+lassign [level_area] cell_area
+set copies [expr {max(1, round($spare_share * $cell_area / ([llength $points] * $gate_area)))}]
+puts "spares: [llength $points] sets of $copies gate groups and one scan flop"
+
+# ---------------------------------------------------------------- occupied sites
+# Rows are indexed from the core's bottom; each holds a list of taken intervals in dbu.
+set taken [dict create]
+proc take {row x1 x2} {
+    global taken
+    dict lappend taken $row [list $x1 $x2]
+}
+proc is_free {row x1 x2} {
+    global taken
+    if {![dict exists $taken $row]} { return 1 }
+    foreach span [dict get $taken $row] {
+        if {$x1 < [lindex $span 1] && $x2 > [lindex $span 0]} { return 0 }
+    }
+    return 1
+}
+
+set halo [dbu $macro_halo]
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set extra [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
+    set first [expr {int(floor(double([$box yMin] - $extra - [$core yMin]) / $row_height))}]
+    set last  [expr {int(ceil(double([$box yMax] + $extra - [$core yMin]) / $row_height)) - 1}]
+    for {set row $first} {$row <= $last} {incr row} {
+        take $row [expr {[$box xMin] - $extra}] [expr {[$box xMax] + $extra}]
+    }
+}
+
+# Macros cut the rows into segments; a row here is one line of sites across the core.
+set rows {}
+foreach row [$block getRows] { lappend rows [list [[$row getBBox] yMin] [$row getOrient]] }
+set rows [lsort -unique -integer -index 0 $rows]
+
+# ---------------------------------------------------------------- sets
+set clock_net  [[$block findBTerm clk] getNet]
+set enable_net [[$block findBTerm scan_en] getNet]
+
+proc place_spare {inst row_index x} {
+    global rows core row_height
+    lassign [lindex $rows $row_index] y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+
+set index 0
+foreach point $points {
+    lassign $point px py
+    set row [expr {int(([dbu $py] - [$core yMin]) / $row_height)}]
+    set x [expr {[$core xMin] + (([dbu $px] - [$core xMin]) / $site) * $site}]
+
+    set cells {TIELOx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+    for {set copy 0} {$copy < $copies} {incr copy} { lappend cells {*}$gates }
+
+    # Cells are laid side by side from the lattice point, stepping over taps and macros, and continue on the next row
+    # up when a row is full.
+    set tie_net [odb::dbNet_create $block spare_${index}_tie]
+    set first [expr {max([$core xMin], min($x - [dbu 6.0], [$core xMax] - [dbu 12.0]))}]
+    set first [expr {[$core xMin] + (($first - [$core xMin]) / $site) * $site}]
+    set x $first
+    set count 0
+    foreach name $cells {
+        set master [[ord::get_db] findMaster $name]
+        set width [$master getWidth]
+        set tries 0
+        while {![is_free $row $x [expr {$x + $width}]] || $x + $width > [$core xMax]} {
+            incr x $site
+            if {$x + $width > [$core xMax]} {
+                set row [expr {($row + 1) % [llength $rows]}]
+                set x $first
+                if {[incr tries] > 20} { error "no room for spare set $index near $px $py" }
+            }
+        }
+        take $row $x [expr {$x + $width}]
+        set inst [odb::dbInst_create $block $master spare_${index}_$count]
+        place_spare $inst $row $x
+        set x [expr {$x + $width}]
+        foreach iterm [$inst getITerms] {
+            set term [$iterm getMTerm]
+            if {[$term getSigType] in {POWER GROUND}} continue
+            set pin [$term getName]
+            if {$name eq "TIELOx1_ASAP7_75t_R"} {
+                $iterm connect $tie_net
+            } elseif {$pin eq "CLK"} {
+                $iterm connect $clock_net
+            } elseif {$pin eq "SE"} {
+                $iterm connect $enable_net
+            } elseif {[$term getIoType] eq "INPUT"} {
+                $iterm connect $tie_net
+            }
+        }
+        incr count
+    }
+    incr index
+}
+global_connect
+# A spare flop under dont_touch stops the clock tree builder, so only the gates and ties are held.
+set_dont_touch [get_cells -filter "ref_name != SDFHx1_ASAP7_75t_R" spare_*]
