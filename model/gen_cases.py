@@ -1,0 +1,342 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# gen_cases.py : writes the test vector folders under tests/cases
+# ------------------------------------------------------------------------------
+"""Test vectors for the Wacke-VPU testbench.
+
+Usage: gen_cases.py [--out DIR] [CASE ...]      (default: every case)
+
+The handler sources in tests/cases/handlers/ are assembled into one program
+image, which every case loads. Entry points (buffer:word):
+
+    filter         0:0     suspends to 1:16 (long) or stays in buffer 0 (short)
+    reduction      2:0
+    conversion     3:0
+    convert_sus    3:96    suspends to 1:96 (long) or stays in buffer 3 (short)
+    copy           2:128
+    load_use       2:176
+    bank_conflict  2:208
+    fault          2:240
+    split          3:160   odd words take the path at 1:0
+
+Each case folder holds four files, read with $readmemh. Every file starts
+with a comment line.
+
+    programs.hex   1024 lines of 8 digits, buffer b word w on line b*256+w
+    ingress.hex    one beat a line, 137 digits: gap[7:0] last[3:0] tuser[23:0]
+                   tdata[511:0]; gap is the idle cycles before the beat
+    egress.hex     one expected beat a line, 151 digits: last[3:0] tuser[23:0]
+                   tkeep[63:0] tdata[511:0]
+    counts.hex     8 lines: ingress beats, egress beats, packets out, packets
+                   dropped, thread faults, bytes handled, 0, 0
+
+The expected results come from the model (vpu.py) and are checked against
+the direct computations in reference.py before anything is written. They do
+not depend on the ring row where a case starts, so cases can run one after
+another without a reset. Cases:
+
+    workload       36 packets of 1,024 bytes, back to back, filter, reduction
+                   and conversion in turn
+    conversion     24 conversion packets of 1,024 bytes, back to back
+    copy           24 copy packets of 1,024 bytes, back to back
+    load_use       8 load_use packets of assorted lengths
+    shared_buffer  12 packets, filter and convert_sus in turn, which resume in
+                   buffer 1 at words 16 and 96
+    split          8 split packets, every pair split on data
+    lone_packet    one 64-byte filter packet (pairs 0 to 4 long, 5 to 7
+                   short), then after 255 idle cycles a burst of 6 filters
+    byte_store     conversions and reductions of assorted lengths back to back,
+                   until a packet wraps past ring row 255, then three more
+    apb_busy       18 workload packets, back to back
+    bank_conflict  8 bank_conflict packets of assorted lengths
+    malformed      good packets mixed with lengths 0 and 2,049, tlast early
+                   and late, and one packet of the fault handler (16 faults)
+    resets         6 short packets of the three workload handlers
+"""
+
+import argparse
+import glob
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import asm  # noqa: E402
+import reference  # noqa: E402
+import vpu  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+HANDLER_SOURCES = os.path.join(ROOT, "tests", "cases", "handlers")
+CASES_FOLDER = os.path.join(ROOT, "tests", "cases")
+HEADER = vpu.HEX_HEADER
+
+
+# ------------------------------------------------------------------------------
+# Program image
+# ------------------------------------------------------------------------------
+
+def build_program():
+    paths = sorted(glob.glob(os.path.join(HANDLER_SOURCES, "*.s")))
+    image, assembler = asm.assemble_files(paths)
+    entries = {name: assembler.label(name, "entry") for name in reference.HANDLERS}
+    return image, entries
+
+
+# ------------------------------------------------------------------------------
+# Packet data
+# ------------------------------------------------------------------------------
+
+class PacketSpec:
+    """One packet offered at ingress. beats and last_beat override the framing."""
+
+    def __init__(self, handler, length, data, gap=0, beats=None, last_beat=None):
+        self.handler = handler
+        self.length = length
+        self.data = data
+        self.gap = gap
+        self.beats = beats
+        self.last_beat = last_beat
+
+
+def random_rows(rng, length):
+    rows = max(1, -(-length // 64))
+    return bytearray(rng.getrandbits(8) for _ in range(rows * 64))
+
+
+def filter_data(rng, length, selectors=None):
+    data = random_rows(rng, length)
+    for offset in range(0, len(data), 4):
+        if rng.random() < 0.5:
+            data[offset] = reference.FILTER_KEY
+    if selectors is not None:
+        for pair, bit in enumerate(selectors):
+            data[8 * pair + 1] = (data[8 * pair + 1] & 0xFE) | bit
+    return data
+
+
+def load_use_data(rng, length):
+    data = random_rows(rng, length)
+    for offset in range(0, len(data), 4):
+        if rng.random() < 0.4:
+            data[offset:offset + 4] = reference.LOAD_USE_MATCH.to_bytes(4, "little")
+    return data
+
+
+def split_data(rng, length):
+    data = random_rows(rng, length)
+    for pair in range(8):
+        odd_lane = rng.randrange(2)
+        for lane in (2 * pair, 2 * pair + 1):
+            bit = 1 if lane % 2 == odd_lane else 0
+            data[4 * lane] = (data[4 * lane] & 0xFE) | bit
+    return data
+
+
+DATA = {"filter": filter_data, "load_use": load_use_data, "split": split_data}
+
+
+def make_packet(rng, handler, length, gap=0, **options):
+    maker = DATA.get(handler, random_rows)
+    data = maker(rng, length, **options) if options else maker(rng, length)
+    return PacketSpec(handler, length, data, gap)
+
+
+def beats_of(spec, entries):
+    tuser = ((spec.length & 0x3FFF) << 10) | entries[spec.handler]
+    count = spec.beats if spec.beats is not None else max(1, -(-spec.length // 64))
+    last_beat = spec.last_beat if spec.last_beat is not None else count
+    data = bytes(spec.data)
+    beats = []
+    for index in range(count):
+        chunk = data[index * 64:(index + 1) * 64]
+        chunk = chunk + bytes(64 - len(chunk))
+        beats.append(vpu.Beat(chunk, tuser, index + 1 == last_beat, spec.gap if index == 0 else 0))
+    return beats[:last_beat]
+
+
+# ------------------------------------------------------------------------------
+# Cases
+# ------------------------------------------------------------------------------
+
+WORKLOAD = ("filter", "reduction", "conversion")
+
+
+def case_workload(rng):
+    return [make_packet(rng, WORKLOAD[index % 3], 1024) for index in range(36)]
+
+
+def case_conversion(rng):
+    return [make_packet(rng, "conversion", 1024) for _ in range(24)]
+
+
+def case_copy(rng):
+    return [make_packet(rng, "copy", 1024) for _ in range(24)]
+
+
+def case_load_use(rng):
+    return [make_packet(rng, "load_use", length)
+            for length in (64, 1, 100, 1024, 200, 2048, 513, 129)]
+
+
+def case_shared_buffer(rng):
+    lengths = (1024, 1024, 700, 1024, 1024, 333, 1024, 64, 1024, 1024, 1000, 1024)
+    return [make_packet(rng, ("filter", "convert_sus")[index % 2], length)
+            for index, length in enumerate(lengths)]
+
+
+def case_split(rng):
+    return [make_packet(rng, "split", length)
+            for length in (64, 1, 128, 1024, 77, 500, 2048, 64)]
+
+
+def case_lone_packet(rng):
+    packets = [make_packet(rng, "filter", 64, selectors=[1, 1, 1, 1, 1, 0, 0, 0])]
+    for index, length in enumerate((1024, 200, 1024, 65, 1024, 130)):
+        packets.append(make_packet(rng, "filter", length, gap=255 if index == 0 else 0))
+    return packets
+
+
+def case_byte_store(rng):
+    packets = []
+    rows = 0
+    while True:
+        handler = "reduction" if len(packets) % 3 == 2 else "conversion"
+        length = rng.choice((1, 2, 3, 5, 63, 64, 65, 130, 255, 700, 1024, 1027, 2048))
+        count = -(-length // 64)
+        if rows + count == 256:
+            continue
+        packets.append(make_packet(rng, handler, length))
+        rows += count
+        if rows > 256:
+            break
+    for length in (5, 64, 1027):
+        packets.append(make_packet(rng, "conversion", length))
+    return packets
+
+
+def case_apb_busy(rng):
+    return [make_packet(rng, WORKLOAD[index % 3], 1024) for index in range(18)]
+
+
+def case_bank_conflict(rng):
+    return [make_packet(rng, "bank_conflict", length)
+            for length in (1024, 64, 2048, 300, 1024, 1, 960, 1024)]
+
+
+def bad_packet(rng, length, beats, last_beat=None, gap=0):
+    data = bytes(rng.getrandbits(8) for _ in range(64 * beats))
+    return PacketSpec("reduction", length, data, gap, beats, last_beat)
+
+
+def case_malformed(rng):
+    def good():
+        handler = rng.choice(WORKLOAD)
+        return make_packet(rng, handler, rng.randint(1, 2048), gap=rng.randint(0, 20))
+
+    packets = [good(), good()]
+    packets.append(bad_packet(rng, 0, 1, gap=3))
+    packets.append(good())
+    packets.append(bad_packet(rng, 2049, 33))
+    packets.append(good())
+    packets.append(bad_packet(rng, 300, 5, last_beat=3))
+    packets.append(good())
+    packets.append(bad_packet(rng, 100, 4, gap=7))
+    packets.append(bad_packet(rng, 64, 2))
+    packets.append(good())
+    packets.append(make_packet(rng, "fault", 128, gap=2))
+    packets.append(bad_packet(rng, 2049, 1))
+    packets.append(bad_packet(rng, 2048, 31))
+    packets.append(good())
+    packets.append(good())
+    return packets
+
+
+def case_resets(rng):
+    specs = (("filter", 100), ("reduction", 64), ("conversion", 200), ("filter", 1024),
+             ("reduction", 37), ("conversion", 64))
+    return [make_packet(rng, handler, length) for handler, length in specs]
+
+
+CASES = {
+    "workload": case_workload,
+    "conversion": case_conversion,
+    "copy": case_copy,
+    "load_use": case_load_use,
+    "shared_buffer": case_shared_buffer,
+    "split": case_split,
+    "lone_packet": case_lone_packet,
+    "byte_store": case_byte_store,
+    "apb_busy": case_apb_busy,
+    "bank_conflict": case_bank_conflict,
+    "malformed": case_malformed,
+    "resets": case_resets,
+}
+
+
+# ------------------------------------------------------------------------------
+# Checking and writing
+# ------------------------------------------------------------------------------
+
+def build_case(name, program, entries):
+    rng = random.Random(f"wacke-vpu/{name}")
+    specs = CASES[name](rng)
+    beats = []
+    for spec in specs:
+        beats.extend(beats_of(spec, entries))
+    result = vpu.run(program, beats)
+
+    handled = [spec for spec in specs if spec.beats is None]
+    if len(handled) != len(result.accepted):
+        raise vpu.ModelError(f"{name}: {len(result.accepted)} packets accepted, "
+                             f"{len(handled)} intended")
+    offset = 0
+    for spec, packet in zip(handled, result.accepted):
+        rows = packet.rows
+        data = b"".join(beat[3] for beat in result.egress[offset:offset + rows])
+        offset += rows
+        expected = reference.HANDLERS[spec.handler](bytes(spec.data[:64 * rows]), spec.length)
+        if data != expected:
+            raise vpu.ModelError(f"{name}: packet {packet.index} ({spec.handler}, "
+                                 f"{spec.length} bytes) differs from reference.py")
+    return beats, result
+
+
+def write_case(folder, program, beats, result):
+    os.makedirs(folder, exist_ok=True)
+    vpu.write_lines(os.path.join(folder, "programs.hex"), [f"{word:08x}" for word in program])
+    vpu.write_lines(os.path.join(folder, "ingress.hex"), [vpu.ingress_line(beat) for beat in beats])
+    vpu.write_lines(os.path.join(folder, "egress.hex"),
+                    [vpu.egress_line(*beat) for beat in result.egress])
+    vpu.write_lines(os.path.join(folder, "counts.hex"), [f"{count:08x}" for count in result.counts()])
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="write the Wacke-VPU test vectors")
+    parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    parser.add_argument("--out", default=CASES_FOLDER, help="folder that receives the case folders")
+    arguments = parser.parse_args(argv)
+    names = arguments.cases or list(CASES)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        print(f"gen_cases: unknown case {unknown[0]}", file=sys.stderr)
+        return 2
+    try:
+        program, entries = build_program()
+        for name in names:
+            beats, result = build_case(name, program, entries)
+            folder = os.path.join(arguments.out, name)
+            write_case(folder, program, beats, result)
+            problems = vpu.check_case(folder)
+            if problems:
+                raise vpu.ModelError(f"{name}: written files do not read back: {problems[0]}")
+            print(f"{name:14s} packets {len(result.accepted):3d}  dropped {result.dropped}  "
+                  f"beats in {len(beats):4d} out {len(result.egress):4d}  faults {result.faults}")
+    except (asm.AsmError, vpu.ModelError) as error:
+        print(f"gen_cases: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

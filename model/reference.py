@@ -1,0 +1,132 @@
+# ------------------------------------------------------------------------------
+# reference.py : direct computation of every handler's result
+# ------------------------------------------------------------------------------
+"""Each function takes the packet rows as received (ceil(L/64) * 64 bytes) and
+the length, and returns the rows as egress must send them. They are written
+from the handler descriptions, not from the instruction simulator."""
+
+MASK32 = 0xFFFFFFFF
+FILTER_KEY = 0xA5
+CONVERSION_FORMAT = 0xC3
+LOAD_USE_MATCH = 0x600DF00D
+
+
+def words_of(rows):
+    return [int.from_bytes(rows[i:i + 4], "little") for i in range(0, len(rows), 4)]
+
+
+def bytes_of(words):
+    return b"".join((word & MASK32).to_bytes(4, "little") for word in words)
+
+
+def valid_bytes(length, word):
+    return max(0, min(4, length - 4 * word))
+
+
+def valid_mask(length, word):
+    return (1 << (8 * valid_bytes(length, word))) - 1
+
+
+def rev8(value):
+    return int.from_bytes(value.to_bytes(4, "little"), "big")
+
+
+def filter_rows(rows, length):
+    words = words_of(rows)
+    selectors = [(words[2 * (index // 2)] >> 8) & 1 for index in range(16)]
+    result = list(words)
+    for index, value in enumerate(words):
+        mask = valid_mask(length, index)
+        if not mask:
+            continue
+        if value & 0xFF != FILTER_KEY:
+            result[index] = value & ~mask & MASK32
+        elif selectors[index % 16]:
+            result[index] = value & ~0xFF & MASK32
+    return bytes_of(result)
+
+
+def reduction_rows(rows, length):
+    words = words_of(rows)
+    partial = [0] * 16
+    for index, value in enumerate(words):
+        partial[index % 16] = (partial[index % 16] + (value & valid_mask(length, index))) & MASK32
+    result = list(words)
+    result[0] = sum(partial) & MASK32
+    result[1:16] = partial[1:16]
+    return bytes_of(result)
+
+
+def conversion_rows(rows, length):
+    words = words_of(rows)
+    result = [rev8(value) if valid_bytes(length, index) == 4 else value
+              for index, value in enumerate(words)]
+    out = bytearray(bytes_of(result))
+    out[0] = CONVERSION_FORMAT
+    return bytes(out)
+
+
+def convert_sus_rows(rows, length):
+    words = words_of(rows)
+    selectors = [(words[2 * (index // 2)] >> 9) & 1 for index in range(16)]
+    result = list(words)
+    for index, value in enumerate(words):
+        if valid_bytes(length, index) != 4:
+            continue
+        if selectors[index % 16]:
+            result[index] = rev8(value)
+        else:
+            result[index] = ((value >> 16) | (value << 16)) & MASK32
+    return bytes_of(result)
+
+
+def copy_rows(rows, length):
+    count = len(rows) // 64
+    out = bytearray(rows)
+    for row in range(count - 1):
+        out[row * 64:(row + 1) * 64] = rows[(row + 1) * 64:(row + 2) * 64]
+    return bytes(out)
+
+
+def load_use_rows(rows, length):
+    return bytes_of([value if value == LOAD_USE_MATCH else ~value & MASK32
+                     for value in words_of(rows)])
+
+
+def bank_conflict_rows(rows, length):
+    words = words_of(rows)
+    count = len(rows) // 64
+    total = sum(words[16 * row] for row in range(count)) & MASK32
+    result = list(words)
+    for lane in range(min(16, count)):
+        result[16 * lane] = (total + lane) & MASK32
+    return bytes_of(result)
+
+
+def split_rows(rows, length):
+    words = words_of(rows)
+    result = list(words)
+    for lane in range(16):
+        value = words[lane]
+        value = ~value & MASK32 if value & 1 else (value + 0x100) & MASK32
+        result[lane] = (value + (lane << 24)) & MASK32
+    return bytes_of(result)
+
+
+def fault_rows(rows, length):
+    return bytes(rows)
+
+
+HANDLERS = {
+    "filter": filter_rows,
+    "reduction": reduction_rows,
+    "conversion": conversion_rows,
+    "convert_sus": convert_sus_rows,
+    "copy": copy_rows,
+    "load_use": load_use_rows,
+    "bank_conflict": bank_conflict_rows,
+    "split": split_rows,
+    "fault": fault_rows,
+}
+
+FAULTS_PER_PACKET = {"fault": 16}
