@@ -50,10 +50,12 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/vpu.py",
   "macros": [
     "fakeram7_256x32",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "lane_cluster",
+    "scratchpad"
   ],
   "platform": "asap7",
   "flow": {

@@ -60,7 +60,7 @@ for {set lane 0} {$lane < 16} {incr lane} {
     set names {}
     foreach bus {req_valid resp_valid st_done} { lappend names "$bus\[$lane\]" }
     for {set bit 0} {$bit < 2} {incr bit} { lappend names "st_done_regset\[[expr {2 * $lane + $bit}]\]" }
-    foreach {bus width} {req_bits 58 resp_data 32 resp_tag 11} {
+    foreach {bus width} {req_bits 60 resp_data 32 resp_tag 11} {
         for {set bit 0} {$bit < $width} {incr bit} { lappend names "$bus\[[expr {$width * $lane + $bit}]\]" }
     }
     if {$lane < 8} { lappend lanes_north {*}$names } else { lappend lanes_south {*}$names }
