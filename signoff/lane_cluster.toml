@@ -29,3 +29,22 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------- port budgets
+# The partition's own budgets, derived in its SDC from the top's register-to-register crossings.
+[[timing.port]]
+name      = "scan_in"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.791]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5

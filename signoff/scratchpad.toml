@@ -29,3 +29,33 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------- port budgets
+# The partition's own budgets: the streams carry the top's budgets plus 50 ps of top-level wire, and the ports
+# between levels the split derived in the SDC.
+[[timing.port]]
+name      = "s_axis_*"
+input_ns  = [0.0, 0.58]
+output_ns = [0.0, 0.58]
+
+[[timing.port]]
+name      = "m_axis_*"
+input_ns  = [0.0, 0.52]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.791]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
