@@ -238,7 +238,8 @@ A response that does not get the port is held. Each lane has a hold buffer of
 four entries, one per slot, and a held word is written at the first edge at
 which no ALU result and no response take the port. The slot of a late load is
 suspended until its word is written, so a lane never holds two words of one
-slot. A word for an entry that is already full would overwrite it.
+slot. A word for an entry that is already full would overwrite it, and a
+simulation assertion in ``lane_hold_buffer`` checks that this never happens.
 
 ``hold_busy[s]`` is loaded at every edge with the OR, over the four lanes, of
 "a word of slot s is held after this edge". It rises at the edge after the

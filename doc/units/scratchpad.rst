@@ -172,7 +172,8 @@ through ``vpu_clock_gate``, one gate per entry and one for the head. An entry
 keeps 54 bits: the address bits 13:2, slot, register set, kind and, for a
 store, its data placed on its bytes with a byte mask, or, for a load, the low
 seven tag bits. A queue never holds more than eight requests, because a slot
-with a late request issues no more, and nothing guards an overflow.
+with a late request issues no more. No logic guards an overflow, and a
+simulation assertion in ``spad_request_queue`` checks it.
 
 4.2 Arbitration
 ---------------
@@ -212,14 +213,20 @@ at least one edge later. Stores of one lane complete in order.
 4.4 Late flags
 --------------
 
-A request is late when it is at the head of its queue and is not granted in
-its first cycle there, which is the cycle after it entered an empty queue or
-became head. ``late_slot[s]`` is loaded at each edge with the OR, over the
-lanes, of "the head is a request of slot s that missed its first cycle and
-was still waiting in the cycle before". A request that reaches the head at
-t+3 and misses the edge t+4 therefore raises ``late_slot`` at t+5. The flag
-stays high until the edge after the late request is granted. A request behind
-a late head is not flagged until it becomes head and misses.
+A request is late when it is not granted at the edge after it reached its
+queue, which is edge t+4 for a request loaded at t+3. A head that stays at an
+edge, a head taken from storage and every stored entry are therefore late.
+Each queue keeps a valid bit for every stored entry and a late bit for its
+head, and ``late_slot[s]`` is loaded at each edge with the OR, over the lanes,
+of "the queue holds a late request of slot s". A request that reaches an
+empty queue at t+3 and misses the edge t+4 raises ``late_slot`` at t+5. A
+request stored at t+3 behind a late head raises it at t+4. The flag stays high
+until the edge after the last late request of the slot is granted.
+
+A request stored behind the late head of another slot is late in its own
+right. Its load word returns after the slot's next turns have issued, so that
+slot must be held as well, or a later turn reads the destination before the
+word is written.
 
 5 Load pipeline
 ===============

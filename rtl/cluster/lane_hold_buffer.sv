@@ -50,6 +50,16 @@ module lane_hold_buffer (
     end
   end
 
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------- checks
+  always_ff @(posedge clk) begin
+    if (!rst && store) begin
+      assert (!valid_q[store_slot] || (release_word && release_slot == store_slot))
+        else $error("second held word of slot %0d in one lane", store_slot);
+    end
+  end
+`endif
+
   assign valid     = valid_q;
   assign read_row  = row_q[read_slot];
   assign read_data = data_q[read_slot];

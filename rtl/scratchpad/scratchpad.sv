@@ -149,6 +149,7 @@ module scratchpad
   logic [LANES-1:0][TAGW-1:0]  head_tag;
   logic [LANES-1:0]            lane_grant;
   logic [LANES-1:0]            rmw_open;
+  logic [LANES-1:0][SLOTS-1:0] late_slots;
 
   for (genvar l = 0; l < LANES; l++) begin : g_queue
     spad_request_queue u_queue (
@@ -170,7 +171,8 @@ module scratchpad
       .head_rmw        (head_rmw[l]),
       .head_slot       (head_slot[l]),
       .head_regset     (head_regset[l]),
-      .head_tag        (head_tag[l])
+      .head_tag        (head_tag[l]),
+      .late_slots      (late_slots[l])
     );
   end
 
@@ -244,10 +246,9 @@ module scratchpad
     .rst             (rst),
     .ingress_win     (ingress_win),
     .lane_grant      (lane_grant),
-    .head_valid      (head_valid),
+    .late_slots      (late_slots),
     .head_word_store (head_word_store),
     .head_rmw        (head_rmw),
-    .head_slot       (head_slot),
     .head_regset     (head_regset),
     .rmw_open        (rmw_open),
     .st_done         (st_done),

@@ -9,10 +9,9 @@ module spad_completion
 
   input  logic                  ingress_win,
   input  logic [LANES-1:0]      lane_grant,
-  input  logic [LANES-1:0]      head_valid,
+  input  logic [LANES-1:0][3:0] late_slots,
   input  logic [LANES-1:0]      head_word_store,
   input  logic [LANES-1:0]      head_rmw,
-  input  logic [LANES-1:0][1:0] head_slot,
   input  logic [LANES-1:0][1:0] head_regset,
 
   output logic [LANES-1:0]      rmw_open,
@@ -61,15 +60,12 @@ module spad_completion
   end
 
   // ---------------------------------------------------------------- late flags
-  // waiting is set for a head that was present and not granted, so during the
-  // next cycle it marks a request that missed its first cycle.
-  logic [LANES-1:0] waiting;
+  logic [SLOTS-1:0] late_any;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      waiting <= '0;
-    end else begin
-      waiting <= head_valid & ~lane_grant;
+  always_comb begin
+    late_any = '0;
+    for (int l = 0; l < LANES; l++) begin
+      late_any = late_any | late_slots[l];
     end
   end
 
@@ -77,14 +73,7 @@ module spad_completion
     if (rst) begin
       late_slot <= '0;
     end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        late_slot[s] <= 1'b0;
-        for (int l = 0; l < LANES; l++) begin
-          if (waiting[l] & (head_slot[l] == 2'(s))) begin
-            late_slot[s] <= 1'b1;
-          end
-        end
-      end
+      late_slot <= late_any;
     end
   end
 

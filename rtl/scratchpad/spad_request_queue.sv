@@ -25,7 +25,8 @@ module spad_request_queue
   output logic             head_rmw,
   output logic [1:0]       head_slot,
   output logic [1:0]       head_regset,
-  output logic [TAGW-1:0]  head_tag
+  output logic [TAGW-1:0]  head_tag,
+  output logic [SLOTS-1:0] late_slots
 );
 
   // ---------------------------------------------------------------- layout
@@ -91,6 +92,7 @@ module spad_request_queue
   logic [DEPTH-1:0]             write_select;
   logic [DEPTH-1:0]             read_select;
   logic [2:0]                   count;
+  logic [DEPTH-1:0]             entry_valid;
   logic [DEPTH-1:0][E_BITS-1:0] storage;
   logic [E_BITS-1:0]            stored_oldest;
   logic                         stored_any;
@@ -127,6 +129,7 @@ module spad_request_queue
 
   // ---------------------------------------------------------------- queue control
   logic head_load;
+  logic head_late;
   logic take_input;
   logic take_stored;
   logic to_storage;
@@ -142,7 +145,11 @@ module spad_request_queue
       read_select  <= DEPTH'(1);
       count        <= 3'd0;
       head_valid   <= 1'b0;
+      head_late    <= 1'b0;
+      entry_valid  <= '0;
     end else begin
+      entry_valid <= (entry_valid & ~({DEPTH{take_stored}} & read_select))
+                   | ({DEPTH{to_storage}} & write_select);
       if (to_storage) begin
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
@@ -153,6 +160,7 @@ module spad_request_queue
       if (head_load) begin
         head_valid <= stored_any | req_valid;
       end
+      head_late <= head_load ? take_stored : head_valid;
     end
   end
 
@@ -194,5 +202,32 @@ module spad_request_queue
   assign head_eligible = head_valid & !(head_write & store_hold);
   assign head_request  = head_onehot & {BANKS{head_eligible}};
   assign head_tag      = {head_slot, head_regset, head_data[TAG_LOW-1:0]};
+
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------- checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(to_storage && !take_stored && count == 3'(DEPTH)))
+        else $error("lane request queue overflow");
+    end
+  end
+`endif
+
+  // ---------------------------------------------------------------- late requests
+  // A request is late once it misses the edge after it reached the queue. A
+  // head that stayed, a head taken from storage and every stored entry are
+  // therefore late, and a request stored behind a late head of another slot
+  // holds its own slot too.
+  always_comb begin
+    late_slots = '0;
+    if (head_valid & head_late) begin
+      late_slots[head_slot] = 1'b1;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry_valid[i]) begin
+        late_slots[storage[i][E_SLOT +: 2]] = 1'b1;
+      end
+    end
+  end
 
 endmodule
