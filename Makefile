@@ -58,6 +58,25 @@ floorplan: $(foreach level,$(LEVELS),build/$(level)/floorplan.odb)
 place:     build/scratchpad/place.odb build/lane_cluster/place.odb
 route:     build/scratchpad/route.png
 
+# ---------------------------------------------------------------- partition views
+# The top reads each partition as its abstract and one timing view a corner, written from the partition's placed
+# database in a session of its own.
+VIEW_CORNERS = slow typical fast
+VIEWS        = $(foreach p,$(PARTITIONS),$(foreach c,$(VIEW_CORNERS),build/$(p)/$(p)_$(c).lib))
+
+define partition_view
+build/$(1)/$(1)_$(2).lib: build/$(1)/place.odb flow/abstract.tcl flow/checks.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc
+	CORNER=$(2) $$(call layout,$(1),abstract) > build/$(1)/abstract_$(2).log 2>&1 || (tail -20 build/$(1)/abstract_$(2).log; exit 1)
+endef
+$(foreach p,$(PARTITIONS),$(foreach c,$(VIEW_CORNERS),$(eval $(call partition_view,$(p),$(c)))))
+
+build/wacke_vpu/floorplan.odb: $(VIEWS)
+
+views: $(VIEWS)
+top:   build/wacke_vpu/place.odb
+
+.PHONY: views top
+
 # ---------------------------------------------------------------- checks
 equiv: build/scratchpad/place.odb
 	$(call equivalence,scratchpad,$(RTL_scratchpad))

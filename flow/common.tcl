@@ -26,9 +26,10 @@ foreach vt {RVT LVT} {
 read_liberty $lib_dir/fakeram7_256x32.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
 
-# Hardened partitions stand in the top as their abstracts.
+# Hardened partitions stand in the top as their abstracts and slow timing views.
 foreach block $partitions {
     read_lef build/$block/$block.lef
+    read_liberty build/$block/${block}_slow.lib
 }
 
 set_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}

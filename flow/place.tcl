@@ -16,6 +16,12 @@ global_placement -timing_driven -routability_driven -density $place_density
 # ---------------------------------------------------------------- scan chains
 source flow/scan_stitch.tcl
 
+# ---------------------------------------------------------------- repair
+# Slew, capacitance and fanout first, then setup on the placement estimate. Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+
 # ---------------------------------------------------------------- legalization
 # Cells that global placement left over a macro edge or a blockage are moved to legal sites before any check.
 detailed_placement

@@ -42,6 +42,55 @@ foreach region $spare_regions {
     }
 }
 
+# A hardened partition carries sets of its own, and its rows are not the level's. A point over one moves to the nearest
+# free place just beyond its edge, in a channel or the strip, and points that meet there are merged.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partitions} continue
+    set box [$inst getBBox]
+    lappend partition_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc over_partition {x y} {
+    global partition_boxes
+    foreach box $partition_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { return 1 }
+    }
+    return 0
+}
+
+if {[llength $partition_boxes]} {
+    set clear [expr {$macro_halo + 1.0}]
+    lassign [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]] core_x1 core_y1 core_x2 core_y2
+    set moved {}
+    foreach point $points {
+        lassign $point x y
+        if {[over_partition $x $y]} {
+            set best {}
+            foreach box $partition_boxes {
+                lassign $box x1 y1 x2 y2
+                if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
+                foreach candidate [list [list [expr {$x1 - $clear}] $y] [list [expr {$x2 + $clear}] $y] \
+                                        [list $x [expr {$y1 - $clear}]] [list $x [expr {$y2 + $clear}]]] {
+                    lassign $candidate cx cy
+                    if {$cx < $core_x1 || $cx > $core_x2 || $cy < $core_y1 || $cy > $core_y2 || [over_partition $cx $cy]} continue
+                    set distance [expr {hypot($cx - $x, $cy - $y)}]
+                    if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $cx $cy] }
+                }
+            }
+            if {![llength $best]} continue
+            set point [lrange $best 1 2]
+        }
+        set near 0
+        foreach other $moved {
+            if {hypot([lindex $point 0] - [lindex $other 0], [lindex $point 1] - [lindex $other 1]) < $spare_dense / 2} { set near 1 }
+        }
+        if {!$near} { lappend moved $point }
+    }
+    set points $moved
+}
+
 lassign [level_area] cell_area
 set copies [expr {max(1, round($spare_share * $cell_area / ([llength $points] * $gate_area)))}]
 puts "spares: [llength $points] sets of $copies gate groups and one scan flop"

@@ -7,3 +7,13 @@ lane_cluster_first_layout,lane_cluster,global placement,,2315,57.5,56.2,0.0,-6.6
 scratchpad_wide_band,scratchpad,global placement,,15167,50.0,-36.1,-56.1,14.6,,,236 um wide band; 13837 scan flops in 2 chains
 scratchpad_wide_band,scratchpad,global route,,15167,50.0,-97.0,-2096.9,14.8,421,,412 gcell edges over the adjusted capacity; 3.0% of the band above 100%
 lane_cluster_wide_band,lane_cluster,global placement,9266,2321,54.0,77.8,0.0,-5.3,,,114 um wide outline; 1416 scan flops in 1 chain
+wacke_vpu_first_placement,wacke_vpu,synthesis,27921,5207,,19.1,0.0,,,,partitions as black boxes; ideal clocks and wires by fan-out
+wacke_vpu_first_placement,wacke_vpu,global placement,51886,6074,37.3,-522.9,-247842.7,34.5,,,legalized; 240 x 278.4 um die; partitions as placed views; 5518 scan flops in 2 chains; 40 spare sets
+wacke_vpu_first_placement,wacke_vpu,global route,51886,6074,37.3,-829.8,-315673.3,34.4,69915,,trial; 8.5% of the die above 100%; channels beside the band
+wacke_vpu_scan_clock,wacke_vpu,global placement,,,,-779.9,-331268.7,19.1,,,chain 7 ends timed on clk; edge gap 2 um; earlier RTL
+wacke_vpu_edge_gap_2,wacke_vpu,global placement,,,,-490.9,-257178.2,24.0,,,236 um band 2 um from the die edges; earlier RTL
+wacke_vpu_edge_gap_2,wacke_vpu,global route,,,,-520.7,-307395.0,25.4,133022,,trial; stream port buffers in the channels; 23.9% of the die above 100%
+wacke_vpu_edge_gap_4,wacke_vpu,global placement,,,,-318.1,-228873.2,19.6,,,232 um band 4 um from the die edges; earlier RTL
+wacke_vpu_edge_gap_4,wacke_vpu,global route,,,,-492.6,-428284.5,19.6,70573,,trial; 8.0% of the die above 100%
+wacke_vpu_channel_10,wacke_vpu,global placement,,,,-342.0,-293395.6,27.7,,,10 um channels; 111 um clusters; earlier RTL
+wacke_vpu_channel_10,wacke_vpu,global route,,,,-687.6,-465017.9,29.7,34829,,trial; 6.1% of the die above 100%; cluster channel 10.008 um

@@ -18,6 +18,33 @@ sdc  = ["constraints/wacke_vpu/func.sdc"]
 name = "shift"
 sdc  = ["constraints/wacke_vpu/shift.sdc"]
 
+# ---------------------------------------------------------------- port budgets
+# The specification gives the chain ends no budget, and gives the streams and APB theirs in functional mode only. The
+# chain ends are held to the ingress budget, and the functional ports keep their budgets in shift mode.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name  = "fakeram7_256x32"
@@ -58,3 +85,26 @@ scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each released through a three-stage synchronizer in its own domain"
+
+# ---------------------------------------------------------------- APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.u_slave.req$*", "u_apb.u_slave.notice_ack$*"]
+stages = 3
+reason = "APB request and reset-notice answer, levels of a four-phase handshake from pclk into three-stage synchronizers on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.u_bridge.ack$*", "u_apb.u_bridge.notice$*"]
+stages = 3
+reason = "acknowledge and core-reset notice, levels of a four-phase handshake from clk into three-stage synchronizers on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_slave.req_write$*", "u_apb.u_slave.req_addr*", "u_apb.u_slave.req_wdata*"]
+reason = "request fields held still while the request is up, loaded on clk only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_bridge.resp_rdata*", "u_apb.u_bridge.resp_error$*"]
+reason = "response held still while the acknowledge is up, taken on pclk only once the synchronized acknowledge is seen"

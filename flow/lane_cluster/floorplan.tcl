@@ -41,6 +41,6 @@ set band_side [port_names {req_valid* req_bits* resp_valid* resp_data* resp_tag*
 set inner_side [port_names {issue_op* ctl_* st_issued* hold_busy* cluster_id* clk rst_n scan_* test_mode}]
 set_io_pin_constraint -pin_names $band_side -region bottom:[expr {$outline_width - 70}]-$outline_width
 set_io_pin_constraint -pin_names $inner_side -region right:*
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 0.096
+place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 0.096
 
 set spare_regions {}

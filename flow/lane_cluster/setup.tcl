@@ -5,10 +5,10 @@
 set partitions {}
 
 # ---------------------------------------------------------------- floorplan
-# Two clusters and an 8 um channel span the top's 240 um, less 2 um at each die edge.
+# Two clusters and an 8 um channel span the top's 240 um, less 4 um at each die edge.
 set utilization   0.56
 set spare_share   0.02
-set outline_width 114.0
+set outline_width 112.0
 set core_margin   0.54
 set macro_gap     5.4
 set macro_halo    2.7

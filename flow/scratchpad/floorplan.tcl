@@ -77,3 +77,8 @@ place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 0.096
 # ---------------------------------------------------------------- spare regions
 # The arbitration control at the centre of the band gets denser spare sets for the revision's arbitration change.
 set spare_regions [list [list [expr {$centre - 36}] $core_margin [expr {$centre + 36}] [expr {$outline_height - $core_margin}]]]
+
+# ---------------------------------------------------------------- revision hooks
+# The ingress grant is one net from the ingress_ready register that every consumer takes, and the metal-only revision
+# cuts in on it. Placement repair would otherwise buffer, clone or absorb it.
+set_dont_touch [get_nets ingress_win]

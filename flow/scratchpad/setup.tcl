@@ -7,7 +7,7 @@ set partitions {}
 # ---------------------------------------------------------------- floorplan
 set utilization   0.48
 set spare_share   0.02
-set outline_width 236.0
+set outline_width 232.0
 set core_margin   0.54
 set macro_halo    1.0
 

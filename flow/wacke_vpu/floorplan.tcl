@@ -18,6 +18,16 @@ set cluster_width  [microns [$cluster getWidth]]
 set cluster_height [microns [$cluster getHeight]]
 set band_height    [microns [$band getHeight]]
 
+# The partitions' outlines are set in their own flows and must follow the die: the band spans it, and two clusters
+# and a channel span it.
+set band_width [microns [$band getWidth]]
+if {abs($band_width - ($die_width - 2 * $edge_gap)) > 0.001} {
+    error "scratchpad outline is $band_width um wide, [expr {$die_width - 2 * $edge_gap}] um planned"
+}
+if {abs($cluster_width - ($die_width - 2 * $edge_gap - $channel) / 2) > 0.001} {
+    error "lane_cluster outline is $cluster_width um wide, [expr {($die_width - 2 * $edge_gap - $channel) / 2}] um planned"
+}
+
 set south_y [on_rows $edge_gap]
 set band_y  [on_rows [expr {$south_y + $cluster_height + $channel}]]
 set north_y [on_rows [expr {$band_y + $band_height + $channel}]]
@@ -68,3 +78,8 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.096
 # ---------------------------------------------------------------- spare regions
 # The scheduler and APB registers at the centre of the strip get denser spare sets.
 set spare_regions [list [list [expr {$centre - 40}] [expr {$die_height - $strip_height}] [expr {$centre + 40}] [expr {$die_height - $core_margin}]]]
+
+# ---------------------------------------------------------------- revision hooks
+# The regroup select is one net that drives every consumer of the row choice, and the metal-only revision cuts in on
+# it. Placement repair would otherwise buffer, clone or absorb it.
+set_dont_touch [get_nets {u_core.u_status_table.regroup_select}]

@@ -5,10 +5,11 @@
 set partitions {lane_cluster scratchpad}
 
 # ---------------------------------------------------------------- floorplan
-# The scratchpad band spans the die and the clusters stand 2 x 2 around it, 2 um in from the die edges. The top's
-# own strip along the north edge holds the instruction buffers, 42 um high.
-set die_width    220.0
-set edge_gap     2.0
+# The scratchpad band spans the die and the clusters stand 2 x 2 around it, 4 um in from the die edges. The gap
+# beside the band holds the buffers of the stream ports, which find no room within 2 um once the band's halo is
+# taken. The top's own strip along the north edge holds the instruction buffers, 42 um high.
+set die_width    240.0
+set edge_gap     4.0
 set strip_height 46.0
 set channel      8.0
 set core_margin  0.54

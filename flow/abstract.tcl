@@ -1,0 +1,59 @@
+# -----------------------------------------------------------------------------
+# abstract.tcl : partition abstract and timing view, one corner
+# -----------------------------------------------------------------------------
+
+set level    $::env(LEVEL)
+set corner   $::env(CORNER)
+set build    build/$level
+set platform $::env(PLATFORM_DIR)
+set_thread_count 4
+
+source flow/$level/setup.tcl
+source flow/checks.tcl
+
+# ---------------------------------------------------------------- libraries
+# One corner a session: with several loaded, every view takes the slow clock-to-output.
+set process [dict get {slow SS typical TT fast FF} $corner]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+
+set lib_dir $platform/lib/NLDM
+foreach vt {RVT LVT} {
+    foreach group {SIMPLE AO OA INVBUF} {
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram7_256x32.lib
+read_liberty $lib_dir/fakeregfile_64x64.lib
+
+read_db $build/place.odb
+
+# ---------------------------------------------------------------- constraints
+# The model would count the port driver into every arc, and the top applies its own derates to the view, so both
+# are left out of the partition's constraints here.
+set views $build/views
+file mkdir $views
+set source [open constraints/$level/func.sdc]
+set sdc [open $views/func_$corner.sdc w]
+foreach line [split [read $source] \n] {
+    if {[regexp {^\s*set_(driving_cell|timing_derate)\M} $line]} continue
+    puts $sdc $line
+}
+close $source
+close $sdc
+read_sdc_strict $views/func_$corner.sdc
+source $platform/setRC.tcl
+
+# ---------------------------------------------------------------- views
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+
+# The abstract is written once, beside the slow view that the top's own flow reads.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/$level.lef
+}
