@@ -12,7 +12,7 @@ image, which every case loads. Entry points (buffer:word):
     filter         0:0     suspends to 1:16 (long) or stays in buffer 0 (short)
     reduction      2:0
     conversion     3:0
-    convert_sus    3:96    suspends to 1:96 (long) or stays in buffer 3 (short)
+    convert_sus    3:96    suspends to 1:176 (long) or stays in buffer 3 (short)
     copy           2:128
     load_use       2:176
     bank_conflict  2:208
@@ -41,10 +41,10 @@ another without a reset. Cases:
     copy           24 copy packets of 1,024 bytes, back to back
     load_use       8 load_use packets of assorted lengths
     shared_buffer  12 packets, filter and convert_sus in turn, which resume in
-                   buffer 1 at words 16 and 96
+                   buffer 1 at words 16 and 176
     split          8 split packets, every pair split on data
-    lone_packet    one 64-byte filter packet (pairs 0 to 4 long, 5 to 7
-                   short), then after 255 idle cycles a burst of 6 filters
+    lone_packet    one 64-byte convert_sus packet (pairs 0 to 4 long, 5 to 7
+                   short), then after 255 idle cycles a burst of 6 of them
     byte_store     conversions and reductions of assorted lengths back to back,
                    until a packet wraps past ring row 255, then three more
     apb_busy       18 workload packets, back to back
@@ -115,6 +115,14 @@ def filter_data(rng, length, selectors=None):
     return data
 
 
+def convert_sus_data(rng, length, selectors=None):
+    data = random_rows(rng, length)
+    if selectors is not None:
+        for pair, bit in enumerate(selectors):
+            data[8 * pair + 1] = (data[8 * pair + 1] & 0xFD) | (bit << 1)
+    return data
+
+
 def load_use_data(rng, length):
     data = random_rows(rng, length)
     for offset in range(0, len(data), 4):
@@ -133,7 +141,8 @@ def split_data(rng, length):
     return data
 
 
-DATA = {"filter": filter_data, "load_use": load_use_data, "split": split_data}
+DATA = {"filter": filter_data, "convert_sus": convert_sus_data, "load_use": load_use_data,
+        "split": split_data}
 
 
 def make_packet(rng, handler, length, gap=0, **options):
@@ -191,9 +200,9 @@ def case_split(rng):
 
 
 def case_lone_packet(rng):
-    packets = [make_packet(rng, "filter", 64, selectors=[1, 1, 1, 1, 1, 0, 0, 0])]
+    packets = [make_packet(rng, "convert_sus", 64, selectors=[1, 1, 1, 1, 1, 0, 0, 0])]
     for index, length in enumerate((1024, 200, 1024, 65, 1024, 130)):
-        packets.append(make_packet(rng, "filter", length, gap=255 if index == 0 else 0))
+        packets.append(make_packet(rng, "convert_sus", length, gap=255 if index == 0 else 0))
     return packets
 
 

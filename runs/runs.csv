@@ -17,3 +17,6 @@ wacke_vpu_edge_gap_4,wacke_vpu,global placement,,,,-318.1,-228873.2,19.6,,,232 u
 wacke_vpu_edge_gap_4,wacke_vpu,global route,,,,-492.6,-428284.5,19.6,70573,,trial; 8.0% of the die above 100%
 wacke_vpu_channel_10,wacke_vpu,global placement,,,,-342.0,-293395.6,27.7,,,10 um channels; 111 um clusters; earlier RTL
 wacke_vpu_channel_10,wacke_vpu,global route,,,,-687.6,-465017.9,29.7,34829,,trial; 6.1% of the die above 100%; cluster channel 10.008 um
+handler_length_before,wacke_vpu,rtl simulation,,,,,,,,,workload 23.11 Gb/s; conversion 62.27 Gb/s; copy 6.17 lane operations per cycle
+handler_length_after,wacke_vpu,rtl simulation,,,,,,,,,workload 52.64 Gb/s; conversion 70.45 Gb/s; copy 6.17 lane operations per cycle; sixteen-row handlers; filter classed long on both paths
+regroup_trigger,wacke_vpu,rtl simulation,,,,,,,,,scratch RTL only; partial regroup above dispatch: workload 52.64 Gb/s; shared_buffer 2653 cycles against 9288

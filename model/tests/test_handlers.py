@@ -63,21 +63,19 @@ class Handlers(unittest.TestCase):
     def test_fault(self):
         self.check_handler("fault")
 
-    def test_filter_diverges_and_suspends(self):
+    def test_filter_suspends_every_pair_once(self):
         rng = random.Random(3)
         spec = gen_cases.make_packet(rng, "filter", 1024, selectors=[1, 0, 1, 0, 1, 1, 0, 0])
         result = vpu.run(self.program, gen_cases.beats_of(spec, self.entries))
         threads = result.accepted[0].threads
+        self.assertEqual([len(thread.suspensions) for thread in threads], [1] * 16)
         taken = [thread.suspensions[0][1] for thread in threads]
         self.assertEqual(taken, [bool(bit) for bit in (1, 0, 1, 0, 1, 1, 0, 0) for _ in range(2)])
         classes = [thread.suspensions[0][2] for thread in threads]
-        self.assertEqual(classes, [int(flag) for flag in taken])
+        self.assertEqual(classes, [1] * 16)
         suspension_pcs = {thread.suspensions[0][0] for thread in threads}
         self.assertEqual(len(suspension_pcs), 1)
         self.assertLess(suspension_pcs.pop(), 256)
-        outcomes = [thread.control for thread in threads]
-        split_pairs = sum(outcomes[2 * pair] != outcomes[2 * pair + 1] for pair in range(8))
-        self.assertGreater(split_pairs, 0)
 
     def test_split_packets_split_every_pair(self):
         rng = random.Random(4)

@@ -45,7 +45,7 @@ swap_loop:
         vpu.stop
 
         # ---------------------------------------------------------- byte reversal
-        .org    1, 96
+        .org    1, 176
 reverse_path:
         add     x7, x2, x3
         sub     x7, x7, x6

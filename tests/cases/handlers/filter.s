@@ -3,17 +3,25 @@
 # ------------------------------------------------------------------------------
 # Every word whose tag (low byte) differs from KEY has its valid bytes cleared.
 # Bit 8 of word 2p of row 0 selects the mode of pair p. Mode 1 (long path,
-# buffer 1) also clears the tag of every matching word. Row 0 is handled with
-# a branch per word and a barrier; later rows are handled without branches.
-# The instruction after each vpu.sync and vpu.sus never reads its own
-# destination, so it gives the same result if it is issued twice.
+# buffer 1) also clears the tag of every matching word. Full rows are handled
+# without branches: orc.b and sext.b turn a tag mismatch into a word mask. In
+# mode 1 the mask is applied to the word XOR KEY, which equals the word with
+# its tag cleared wherever the tag matches.
 #
-# Rows after row 0 go in groups of five, so that a 1,024-byte packet needs
-# no single rows, and each load is followed by a store. The group limit can be
-# negative, so it is compared signed.
+# Both paths take four ALU operations a word, so both are classed long. Every
+# pair of a packet then enters the long row at its one suspension and the row
+# regroups at once, instead of waiting for pairs of other packets.
 #
-# x1 lane  x2 base  x3 length  x6 word of row 0  x8 valid mask of that word
-# x9 KEY  x10 end of the full rows  x11 row pointer  x14 group limit
+# Rows go in groups of sixteen, so that a 1,024-byte packet needs no single
+# rows. Each load is followed by the store of the word before, because the
+# turn after a load cannot write a register. The group limit can be
+# negative, so it is compared signed. The instruction after each vpu.sync and
+# vpu.sus never reads its own destination, so it gives the same result if it
+# is issued twice.
+#
+# x1 lane  x2 base (a multiple of 64, so clearing bit 2 of word l's address
+# gives word 2p)  x3 length  x9 KEY  x10 end of the full rows  x11 row pointer
+# x13 bytes in the partial row  x14 group limit
 
         .equ    KEY, 0xA5
 
@@ -22,48 +30,23 @@ entry:
         vpu.info x1, 0
         vpu.info x2, 1
         vpu.info x3, 2
-        srli    x4, x1, 1
-        slli    x4, x4, 3
-        add     x4, x4, x2
-        slli    x6, x1, 2
-        add     x6, x6, x2
-        lw      x5, 0(x4)
-        lw      x12, 0(x6)
-
-        # valid byte mask of word l
-        slli    x7, x1, 2
-        sub     x7, x3, x7
-        li      x8, 4
-        min     x8, x7, x8
-        max     x8, x8, x0
-        slli    x8, x8, 2
-        li      x4, -1
-        sll     x4, x4, x8
-        sll     x4, x4, x8
-        not     x8, x4
-
-        li      x9, KEY
-        srli    x10, x3, 6
-        slli    x10, x10, 6
+        slli    x11, x1, 2
+        add     x11, x11, x2
+        andi    x4, x11, -5
+        andi    x10, x3, -64
         add     x10, x10, x2
+        andi    x13, x3, 63
+        addi    x14, x10, -960
+        li      x9, KEY
+        lw      x5, 0(x4)
 
         # word 2p is rewritten by lane 2p, so both lanes read it before the barrier
         vpu.sync
         andi    x4, x5, 0x100
-        vpu.sus.ne x4, x0, long_path, long, short
-
-        # ---------------------------------------------------------- short, row 0
-        andi    x4, x12, 0xFF
-        beq     x4, x9, short_row0_kept
-        andn    x12, x12, x8
-        sw      x12, 0(x6)
-short_row0_kept:
-        vpu.sync
-        addi    x11, x6, 64
-        addi    x14, x10, -256
+        vpu.sus.ne x4, x0, long_path, long, long
         bge     x11, x14, short_single
 
-        # ---------------------------------------------------------- short, five rows
+        # ---------------------------------------------------------- short, sixteen rows
 short_group:
         lw      x5, 0(x11)
         xor     x4, x5, x9
@@ -94,7 +77,73 @@ short_group:
         orc.b   x4, x4
         sext.b  x4, x4
         andn    x12, x5, x4
-        addi    x11, x11, 320
+        lw      x5, 320(x11)
+        sw      x12, 256(x11)
+        xor     x4, x5, x9
+        orc.b   x4, x4
+        sext.b  x4, x4
+        andn    x12, x5, x4
+        lw      x5, 384(x11)
+        sw      x12, 320(x11)
+        xor     x4, x5, x9
+        orc.b   x4, x4
+        sext.b  x4, x4
+        andn    x12, x5, x4
+        lw      x5, 448(x11)
+        sw      x12, 384(x11)
+        xor     x4, x5, x9
+        orc.b   x4, x4
+        sext.b  x4, x4
+        andn    x12, x5, x4
+        lw      x5, 512(x11)
+        sw      x12, 448(x11)
+        xor     x4, x5, x9
+        orc.b   x4, x4
+        sext.b  x4, x4
+        andn    x12, x5, x4
+        lw      x5, 576(x11)
+        sw      x12, 512(x11)
+        xor     x4, x5, x9
+        orc.b   x4, x4
+        sext.b  x4, x4
+        andn    x12, x5, x4
+        lw      x5, 640(x11)
+        sw      x12, 576(x11)
+        xor     x4, x5, x9
+        orc.b   x4, x4
+        sext.b  x4, x4
+        andn    x12, x5, x4
+        lw      x5, 704(x11)
+        sw      x12, 640(x11)
+        xor     x4, x5, x9
+        orc.b   x4, x4
+        sext.b  x4, x4
+        andn    x12, x5, x4
+        lw      x5, 768(x11)
+        sw      x12, 704(x11)
+        xor     x4, x5, x9
+        orc.b   x4, x4
+        sext.b  x4, x4
+        andn    x12, x5, x4
+        lw      x5, 832(x11)
+        sw      x12, 768(x11)
+        xor     x4, x5, x9
+        orc.b   x4, x4
+        sext.b  x4, x4
+        andn    x12, x5, x4
+        lw      x5, 896(x11)
+        sw      x12, 832(x11)
+        xor     x4, x5, x9
+        orc.b   x4, x4
+        sext.b  x4, x4
+        andn    x12, x5, x4
+        lw      x5, 960(x11)
+        sw      x12, 896(x11)
+        xor     x4, x5, x9
+        orc.b   x4, x4
+        sext.b  x4, x4
+        andn    x12, x5, x4
+        addi    x11, x11, 1024
         sw      x12, -64(x11)
         blt     x11, x14, short_group
 
@@ -112,10 +161,7 @@ short_single:
 
         # ---------------------------------------------------------- short, partial row
 short_tail:
-        andi    x4, x3, 63
-        beqz    x4, short_done
-        li      x4, 64
-        bgeu    x4, x3, short_done
+        beqz    x13, short_done
         add     x7, x2, x3
         sub     x7, x7, x11
         li      x4, 4
@@ -136,58 +182,109 @@ short_tail:
 short_done:
         vpu.stop
 
-        # ---------------------------------------------------------- long, row 0
+        # ---------------------------------------------------------- long path
         .org    1, 16
 long_path:
-        andi    x4, x12, 0xFF
-        andi    x7, x8, 0xFF
-        beq     x4, x9, long_row0_match
-        mv      x7, x8
-long_row0_match:
-        andn    x12, x12, x7
-        sw      x12, 0(x6)
-        vpu.sync
-        addi    x11, x6, 64
-        addi    x14, x10, -256
         bge     x11, x14, long_single
 
-        # ---------------------------------------------------------- long, five rows
+        # ---------------------------------------------------------- long, sixteen rows
 long_group:
         lw      x5, 0(x11)
         xor     x4, x5, x9
-        orc.b   x4, x4
-        sext.b  x4, x4
-        ori     x4, x4, 0xFF
-        andn    x12, x5, x4
+        orc.b   x12, x4
+        sext.b  x12, x12
+        andn    x12, x4, x12
         lw      x5, 64(x11)
         sw      x12, 0(x11)
         xor     x4, x5, x9
-        orc.b   x4, x4
-        sext.b  x4, x4
-        ori     x4, x4, 0xFF
-        andn    x12, x5, x4
+        orc.b   x12, x4
+        sext.b  x12, x12
+        andn    x12, x4, x12
         lw      x5, 128(x11)
         sw      x12, 64(x11)
         xor     x4, x5, x9
-        orc.b   x4, x4
-        sext.b  x4, x4
-        ori     x4, x4, 0xFF
-        andn    x12, x5, x4
+        orc.b   x12, x4
+        sext.b  x12, x12
+        andn    x12, x4, x12
         lw      x5, 192(x11)
         sw      x12, 128(x11)
         xor     x4, x5, x9
-        orc.b   x4, x4
-        sext.b  x4, x4
-        ori     x4, x4, 0xFF
-        andn    x12, x5, x4
+        orc.b   x12, x4
+        sext.b  x12, x12
+        andn    x12, x4, x12
         lw      x5, 256(x11)
         sw      x12, 192(x11)
         xor     x4, x5, x9
-        orc.b   x4, x4
-        sext.b  x4, x4
-        ori     x4, x4, 0xFF
-        andn    x12, x5, x4
-        addi    x11, x11, 320
+        orc.b   x12, x4
+        sext.b  x12, x12
+        andn    x12, x4, x12
+        lw      x5, 320(x11)
+        sw      x12, 256(x11)
+        xor     x4, x5, x9
+        orc.b   x12, x4
+        sext.b  x12, x12
+        andn    x12, x4, x12
+        lw      x5, 384(x11)
+        sw      x12, 320(x11)
+        xor     x4, x5, x9
+        orc.b   x12, x4
+        sext.b  x12, x12
+        andn    x12, x4, x12
+        lw      x5, 448(x11)
+        sw      x12, 384(x11)
+        xor     x4, x5, x9
+        orc.b   x12, x4
+        sext.b  x12, x12
+        andn    x12, x4, x12
+        lw      x5, 512(x11)
+        sw      x12, 448(x11)
+        xor     x4, x5, x9
+        orc.b   x12, x4
+        sext.b  x12, x12
+        andn    x12, x4, x12
+        lw      x5, 576(x11)
+        sw      x12, 512(x11)
+        xor     x4, x5, x9
+        orc.b   x12, x4
+        sext.b  x12, x12
+        andn    x12, x4, x12
+        lw      x5, 640(x11)
+        sw      x12, 576(x11)
+        xor     x4, x5, x9
+        orc.b   x12, x4
+        sext.b  x12, x12
+        andn    x12, x4, x12
+        lw      x5, 704(x11)
+        sw      x12, 640(x11)
+        xor     x4, x5, x9
+        orc.b   x12, x4
+        sext.b  x12, x12
+        andn    x12, x4, x12
+        lw      x5, 768(x11)
+        sw      x12, 704(x11)
+        xor     x4, x5, x9
+        orc.b   x12, x4
+        sext.b  x12, x12
+        andn    x12, x4, x12
+        lw      x5, 832(x11)
+        sw      x12, 768(x11)
+        xor     x4, x5, x9
+        orc.b   x12, x4
+        sext.b  x12, x12
+        andn    x12, x4, x12
+        lw      x5, 896(x11)
+        sw      x12, 832(x11)
+        xor     x4, x5, x9
+        orc.b   x12, x4
+        sext.b  x12, x12
+        andn    x12, x4, x12
+        lw      x5, 960(x11)
+        sw      x12, 896(x11)
+        xor     x4, x5, x9
+        orc.b   x12, x4
+        sext.b  x12, x12
+        andn    x12, x4, x12
+        addi    x11, x11, 1024
         sw      x12, -64(x11)
         blt     x11, x14, long_group
 
@@ -196,20 +293,16 @@ long_single:
         bgeu    x11, x10, long_tail
         lw      x5, 0(x11)
         xor     x4, x5, x9
-        orc.b   x4, x4
-        sext.b  x4, x4
-        ori     x4, x4, 0xFF
-        andn    x12, x5, x4
+        orc.b   x12, x4
+        sext.b  x12, x12
+        andn    x12, x4, x12
         sw      x12, 0(x11)
         addi    x11, x11, 64
         j       long_single
 
         # ---------------------------------------------------------- long, partial row
 long_tail:
-        andi    x4, x3, 63
-        beqz    x4, long_done
-        li      x4, 64
-        bgeu    x4, x3, long_done
+        beqz    x13, long_done
         add     x7, x2, x3
         sub     x7, x7, x11
         li      x4, 4

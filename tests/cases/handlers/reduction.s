@@ -5,43 +5,65 @@
 # as zero) and stores the partial sum over word l of row 0. After the barrier
 # lane 0 adds the sixteen partial sums and stores the total over word 0.
 #
-# The last two loads of a group are added at the top of the next one, so that
-# the group branch fills the turn after a load. The group limit can be
-# negative, so it is compared signed.
+# Rows go in groups of sixteen, so that a 1,024-byte packet needs no single
+# rows. The turn after each load cannot write a register, so a word costs
+# three turns whatever the order. The group limit can be negative, so it is
+# compared signed.
 #
 # x1 lane  x2 base  x3 length  x6 row pointer  x10 end of the full rows
-# x11 sum  x14 group limit
+# x11 sum  x13 bytes in the partial row  x14 group limit  x15 word l of row 0
 
         .org    2, 0
 entry:
         vpu.info x1, 0
         vpu.info x2, 1
         vpu.info x3, 2
-        slli    x6, x1, 2
-        add     x6, x6, x2
-        srli    x10, x3, 6
-        slli    x10, x10, 6
+        slli    x15, x1, 2
+        add     x15, x15, x2
+        andi    x10, x3, -64
         add     x10, x10, x2
-        addi    x14, x10, -192
+        andi    x13, x3, 63
+        addi    x14, x10, -960
+        mv      x6, x15
         li      x11, 0
-        li      x8, 0
-        li      x9, 0
         bge     x6, x14, single
 
-        # ---------------------------------------------------------- four rows
+        # ---------------------------------------------------------- sixteen rows
 group:
-        add     x11, x11, x8
         lw      x5, 0(x6)
-        add     x11, x11, x9
-        lw      x7, 64(x6)
         add     x11, x11, x5
-        lw      x8, 128(x6)
-        add     x11, x11, x7
-        addi    x6, x6, 256
-        lw      x9, -64(x6)
+        lw      x5, 64(x6)
+        add     x11, x11, x5
+        lw      x5, 128(x6)
+        add     x11, x11, x5
+        lw      x5, 192(x6)
+        add     x11, x11, x5
+        lw      x5, 256(x6)
+        add     x11, x11, x5
+        lw      x5, 320(x6)
+        add     x11, x11, x5
+        lw      x5, 384(x6)
+        add     x11, x11, x5
+        lw      x5, 448(x6)
+        add     x11, x11, x5
+        lw      x5, 512(x6)
+        add     x11, x11, x5
+        lw      x5, 576(x6)
+        add     x11, x11, x5
+        lw      x5, 640(x6)
+        add     x11, x11, x5
+        lw      x5, 704(x6)
+        add     x11, x11, x5
+        lw      x5, 768(x6)
+        add     x11, x11, x5
+        lw      x5, 832(x6)
+        add     x11, x11, x5
+        lw      x5, 896(x6)
+        add     x11, x11, x5
+        lw      x5, 960(x6)
+        add     x11, x11, x5
+        addi    x6, x6, 1024
         blt     x6, x14, group
-        add     x11, x11, x8
-        add     x11, x11, x9
 
         # ---------------------------------------------------------- one row
 single:
@@ -53,8 +75,7 @@ single:
 
         # ---------------------------------------------------------- partial row
 tail:
-        andi    x4, x3, 63
-        beqz    x4, publish
+        beqz    x13, publish
         add     x7, x2, x3
         sub     x7, x7, x6
         li      x4, 4
@@ -71,9 +92,7 @@ tail:
 
         # ---------------------------------------------------------- exchange
 publish:
-        slli    x6, x1, 2
-        add     x6, x6, x2
-        sw      x11, 0(x6)
+        sw      x11, 0(x15)
         vpu.sync
         mv      x12, x11
         bnez    x1, done
