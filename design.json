@@ -46,7 +46,13 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=conversion",
+      "+test=copy",
+      "+test=load_use-shared_buffer-split-lone_packet",
+      "+test=byte_store-bank_conflict-malformed",
+      "+test=apb_busy-skid",
+      "+test=resets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -36,12 +36,18 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=conversion",
+      "+test=copy",
+      "+test=load_use-shared_buffer-split-lone_packet",
+      "+test=byte_store-bank_conflict-malformed",
+      "+test=apb_busy-skid",
+      "+test=resets"
     ],
     "instance": "dut.u_cluster0"
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/vpu.py",
   "macros": [
     "fakeregfile_64x64"
   ],

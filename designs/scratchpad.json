@@ -36,12 +36,18 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=conversion",
+      "+test=copy",
+      "+test=load_use-shared_buffer-split-lone_packet",
+      "+test=byte_store-bank_conflict-malformed",
+      "+test=apb_busy-skid",
+      "+test=resets"
     ],
     "instance": "dut.u_scratchpad"
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/vpu.py",
   "macros": [
     "fakeram7_256x32"
   ],

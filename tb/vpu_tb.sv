@@ -1012,10 +1012,20 @@ module vpu_tb;
     logic [31:0] data;
     logic        error;
     int          out_before;
+    int          longest;
     ready_mode = READY_ALWAYS;
     reg_write(CTRL, 32'h1);
-    start_stream(0, packet_total, 1'b0);
-    wait (failed || egress_next > 0);
+
+    // the reset falls while handlers run, egress has started and the longest packet is half in
+    longest = 0;
+    for (int p = 1; p < packet_total; p++)
+      if (packet_first[p + 1] - packet_first[p] > packet_first[longest + 1] - packet_first[longest])
+        longest = p;
+    start_stream(0, longest, 1'b0);
+    wait (failed || egress_next > 0 || (!ingress_busy && longest == 0));
+    wait (failed || !ingress_busy);
+    start_stream(longest, packet_total, 1'b0);
+    wait (failed || accepted_beats >= (packet_first[longest] + packet_first[longest + 1]) / 2);
     out_before = egress_next;
 
     @(negedge clk);
@@ -1059,7 +1069,8 @@ module vpu_tb;
     reg_write(CTRL, 32'h1);
     wait_drained();
     check_full_counts();
-    if (!failed) $display("CASE core_reset: reset after %0d egress beats", out_before);
+    if (!failed)
+      $display("CASE core_reset: reset after %0d egress beats, in packet %0d", out_before, longest);
     report_case("core_reset", packet_total);
   endtask
 
@@ -1248,7 +1259,7 @@ module vpu_tb;
     if (!$value$plusargs("test=%s", tests)) fail("no +test=NAME given");
 
     // both resets fall after time 0, so that the synchronizers see an edge
-    #1.0;
+    #0.1;
     rst_n = 1'b0;
     presetn = 1'b0;
     #50.0;
