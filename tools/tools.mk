@@ -39,3 +39,7 @@ tools-present:
 	    command -v $$tool >/dev/null || { echo "tool missing: $$tool"; exit 1; }; \
 	done
 .PHONY: tools-present
+
+# ---------------------------------------------------------------- reserve
+# $(call reserve,LEVEL)
+reserve = LEVEL=$(1) $(LAYOUT_TOOL) -exit flow/reserve.tcl
