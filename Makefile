@@ -84,6 +84,12 @@ equiv: build/scratchpad/place.odb
 check-floorplan: build/scratchpad/place.odb
 	LEVEL=scratchpad $(LAYOUT_TOOL) -exit scripts/floorplan_check.tcl
 
+# Setup reserve on the nets that the metal-only revision cuts in on (ingress_win, regroup_select).
+reserve-%: build/%/place.odb flow/reserve.tcl
+	$(call reserve,$*)
+
+reserve: reserve-scratchpad reserve-wacke_vpu
+
 EARLY_scratchpad   = build/scratchpad/place.def
 EARLY_lane_cluster = build/lane_cluster/synth.v
 EARLY_wacke_vpu    = build/wacke_vpu/synth.v
@@ -104,4 +110,4 @@ ci: design build/scratchpad/place.odb equiv early check-floorplan
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff
 
-.PHONY: synth floorplan place route equiv check-floorplan early design ci clean
+.PHONY: synth floorplan place route equiv check-floorplan reserve early design ci clean

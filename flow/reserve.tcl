@@ -1,0 +1,51 @@
+# -----------------------------------------------------------------------------
+# reserve.tcl : setup reserve on the revision's change nets
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_db $build/$stage.odb
+read_sdc constraints/$level/func.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- nets
+# The metal-only revision cuts in on these nets, and its spare gates need this much setup slack on every path through them.
+set reserve_ps 400.0
+set change_nets {
+    scratchpad {ingress_win}
+    wacke_vpu  {u_core.u_status_table.regroup_select}
+}
+if {![dict exists $change_nets $level]} {
+    puts "reserve: no change net at $level"
+    exit 0
+}
+
+# ---------------------------------------------------------------- report
+set failures 0
+foreach name [dict get $change_nets $level] {
+    set net [get_nets -quiet $name]
+    if {[llength $net] == 0} {
+        puts "reserve: FAIL net $name is missing from the $stage database"
+        incr failures
+        continue
+    }
+    set paths [find_timing_paths -through $net -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        puts "reserve: FAIL no timed path through $name"
+        incr failures
+        continue
+    }
+    set worst 1e9
+    set short 0
+    foreach path $paths {
+        set slack [expr {[get_property $path slack] * 1.0}]
+        if {$slack < $worst} { set worst $slack }
+        if {$slack < $reserve_ps} { incr short }
+    }
+    set verdict [expr {$short ? "FAIL" : "PASS"}]
+    puts [format "reserve: %s %s: %d endpoints, worst %.1f ps, %d under %.0f ps" $verdict $name [llength $paths] $worst $short $reserve_ps]
+    if {$short} { incr failures }
+}
+exit [expr {$failures ? 1 : 0}]
