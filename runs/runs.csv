@@ -20,3 +20,9 @@ wacke_vpu_channel_10,wacke_vpu,global route,,,,-687.6,-465017.9,29.7,34829,,tria
 handler_length_before,wacke_vpu,rtl simulation,,,,,,,,,workload 23.11 Gb/s; conversion 62.27 Gb/s; copy 6.17 lane operations per cycle
 handler_length_after,wacke_vpu,rtl simulation,,,,,,,,,workload 52.64 Gb/s; conversion 70.45 Gb/s; copy 6.17 lane operations per cycle; sixteen-row handlers; filter classed long on both paths
 regroup_trigger,wacke_vpu,rtl simulation,,,,,,,,,scratch RTL only; partial regroup above dispatch: workload 52.64 Gb/s; shared_buffer 2653 cycles against 9288
+placement_repair,lane_cluster,global placement,,2316,55.0,48.2,0.0,-5.4,,,design and setup repair at placement; 112 um outline; commit 49ff2c1
+placement_repair,scratchpad,global placement,,15372,50.0,62.4,0.0,7.5,,,design and setup repair at placement; 232 um band; commit 49ff2c1
+placement_repair,scratchpad,global route,,15372,50.0,-201.8,-5414.9,8.1,1315,,1242 gcell edges over the adjusted capacity; 3.4% of the band above 100%; commit 49ff2c1
+placement_repair,wacke_vpu,global placement,,56327,85.0,31.0,0.0,36.1,,,design and setup repair at placement; utilization counts the partitions; commit 49ff2c1
+placement_reserve,scratchpad,global placement,,,,231.0,,,,,reserve through ingress_win: 430 endpoints; 159 under 400 ps; commit 49ff2c1
+placement_reserve,wacke_vpu,global placement,,,,112.1,,,,,reserve through regroup_select: 953 endpoints; 904 under 400 ps; commit 49ff2c1
