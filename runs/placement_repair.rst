@@ -2,9 +2,9 @@
 .. placement_repair.rst : design and setup repair at placement
 .. ============================================================================
 
-==================================
+====================================
 Design and setup repair at placement
-==================================
+====================================
 
 1 Cause
 =======
