@@ -16,19 +16,18 @@ wires, so they are estimates. Table 1 gives them.
 
 .. table:: Table 1. Figures
 
-   ==========================  ==================  ======================
-   Figure                      Plan                This run
-   ==========================  ==================  ======================
-   Cells after synthesis       26,000 to 29,000    48,371
-   Flops                       about 11,000        13,795
-   Cell area with scan flops   5,570 um2           8,773 um2
-   Band outline                220 x 106 um        216 x 142.3 um
-   Utilization after placement 48%                 50.0%
-   Setup WNS, placed           (none)              -1.8 ps
-   Setup WNS, global route     (none)              -108 ps (TNS -2,856 ps)
-   Overflow, global route      (none)              1,754 tracks on 1,682
-                                                   gcell edges
-   ==========================  ==================  ======================
+   =============================  ==================  ==================================
+   Figure                         Plan                This run
+   =============================  ==================  ==================================
+   Cells after synthesis          26,000 to 29,000    48,371
+   Flops                          about 11,000        13,795
+   Cell area with scan flops      5,570 um2           8,773 um2
+   Band outline                   220 x 106 um        216 x 142.3 um
+   Utilization after placement    48%                 50.0%
+   Setup WNS, placed              (none)              -1.8 ps
+   Setup WNS, global route        (none)              -108 ps (TNS -2,856 ps)
+   Overflow, global route         (none)              1,754 tracks on 1,682 gcell edges
+   =============================  ==================  ==================================
 
 2 Outline
 =========
