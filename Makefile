@@ -54,6 +54,14 @@ build/%/route.png: build/%/route.odb flow/picture.tcl
 	mkdir -p build/.runtime
 	LEVEL=$* STAGE=route PARTITIONS="$(if $(filter wacke_vpu,$*),$(PARTITIONS))" $(PICTURE) flow/picture.tcl > build/$*/picture.log 2>&1
 
+# The README's picture of the placed top; committed, and written again by this rule.
+doc/images/wacke_vpu_place.png: build/wacke_vpu/place.odb flow/picture.tcl
+	mkdir -p build/.runtime && chmod 700 build/.runtime
+	LEVEL=wacke_vpu STAGE=place PARTITIONS="$(PARTITIONS)" PICTURE_WIDTH=420 PICTURE_OUT=$@ \
+	    $(PICTURE) flow/picture.tcl > build/wacke_vpu/picture.log 2>&1
+
+picture: doc/images/wacke_vpu_place.png
+
 floorplan: $(foreach level,$(LEVELS),build/$(level)/floorplan.odb)
 place:     build/scratchpad/place.odb build/lane_cluster/place.odb
 route:     build/scratchpad/route.png
@@ -110,4 +118,4 @@ ci: design build/scratchpad/place.odb equiv early check-floorplan
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff
 
-.PHONY: synth floorplan place route equiv check-floorplan reserve early design ci clean
+.PHONY: synth floorplan place route picture equiv check-floorplan reserve early design ci clean

@@ -16,7 +16,10 @@ foreach block $::env(PARTITIONS) { read_lef build/$block/$block.lef }
 read_def $build/$stage.def
 
 # ---------------------------------------------------------------- layout
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/$stage.png
+# The README's small picture is written by the same step with a width and a path of its own.
+set width  [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+set output [expr {[info exists ::env(PICTURE_OUT)] ? $::env(PICTURE_OUT) : "$build/$stage.png"}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $output
 
 # ---------------------------------------------------------------- congestion
 # The layout tool draws no picture, so its overflow markers are loaded here and drawn over the placement.

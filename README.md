@@ -1,0 +1,85 @@
+# Wacke-VPU
+
+Wacke-VPU is the handler vector unit of a 400 Gb/s SmartNIC, one unit for every
+100 Gb/s of traffic. Packets arrive on a 512-bit AXI4-Stream port, are written a
+row at a time into a 16 KB scratchpad of 16 banks, are rewritten in place by
+sixteen RV32E plus Zbb lanes in four lane clusters, and leave on a matching
+egress stream. Four instruction buffers, loaded over APB, feed the lanes through
+an issue crossbar, and a scheduler regroups diverged lane pairs by remaining
+path length. The design is built in ASAP7 for 850 MHz at the slow corner, in
+three levels: `lane_cluster` (placed four times), `scratchpad` and the top
+`wacke_vpu`, with 36 SRAM macros.
+
+![Placed top level: the strip with the four instruction buffers along the north edge, two clusters above and two below the scratchpad band](doc/images/wacke_vpu_place.png)
+
+The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
+in [doc/interface.rst](doc/interface.rst), the floorplan derivation in
+[doc/floorplan.rst](doc/floorplan.rst) and the review table in
+[doc/design_review.rst](doc/design_review.rst).
+
+## Status
+
+Nothing is signed off. The RTL of every level is complete, the testbench passes
+all seven of its runs, and every level is synthesized and placed at 1.176 ns
+within 5% of the period. The clock trees, routing, GDS and every sign-off check
+after placement have not been run yet. Open items are listed with their figures
+in [signoff/pending](signoff/pending).
+
+## Targets and results
+
+The figures below come from the runs named in [runs/](runs/runs.csv), at the
+commit given. Placement and routing figures are estimates: the SRAM macros have
+a typical timing view only, and the placement wires are not yet extracted.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Clock at SS, placed setup WNS | 1.176 ns, WNS no worse than -59 ps | cluster +48 ps, scratchpad +62 ps, top +31 ps | placement_repair, 49ff2c1 |
+| Scratchpad after global route | no overflow | 1,315 tracks over the adjusted capacity (all with free tracks), WNS -202 ps | placement_repair, 49ff2c1 |
+| Handled payload, sustained workload | 100 Gb/s | 52.6 Gb/s | handler_length_after, 77ac373 |
+| Conversion stream alone | reported only | 70.5 Gb/s | handler_length_after, 77ac373 |
+| Lane memory operations per cycle, copy | 16 | 6.2 (includes dispatch and egress time) | handler_length_after, 77ac373 |
+| Load latency without a bank conflict | at most 9 cycles | 6 cycles by construction | pipeline table in doc/spec.rst |
+| Branch redirect latency | at most 8 cycles | 6 cycles, RTL assertion at 8 in every bench run | bench, 77ac373 |
+| Setup reserve on `ingress_win` | 400 ps | +231 ps (159 of 430 endpoints under 400 ps) | placement_reserve, 49ff2c1 |
+| Setup reserve on `regroup_select` | 400 ps | +112 ps (904 of 953 endpoints under 400 ps) | placement_reserve, 49ff2c1 |
+| Die outline | aspect at most 1.3 | 240 x 278.4 um, aspect 1.16 | wacke_vpu_first_placement, 49ff2c1 |
+| Channels between partitions | at most 10 um | 8 um | wacke_vpu_first_placement, 49ff2c1 |
+| Starting utilization | cluster 56%, scratchpad 48% | 55%, 50% after placement | placement_repair, 49ff2c1 |
+| SLVT share | at most 25% at every level | 0% (LVT and RVT only) | synthesis and placement settings |
+| Cells | about 109,000 | 113,600 (4 x 9,266 + 48,621 + 27,921) | synthesis, 49ff2c1 |
+| Static IR drop | 3% per rail, 1.5% per level | not run | |
+| Spare cells | about 2%, at most 30 um from a set | placed by the flow, not measured | |
+
+## Build and test
+
+The project needs the installed sign-off command `signoff`, OpenROAD, and the
+synthesis, layout and equivalence tools that [tools/README.rst](tools/README.rst)
+lists with their versions. The test command, which CI runs through `.ci/run`,
+is:
+
+    make ci
+
+It runs `signoff` on the RTL, the testbench and the locked limits at every level,
+synthesizes and places the scratchpad, proves the placed netlist equal to the
+RTL, runs the early sign-off checks at every level and holds the placed design
+to the floorplan and scan targets. Other targets are `make synth`, `make place`,
+`make top` (partition views and the top's placement), `make route` (global
+route of the scratchpad), `make reserve` and `make picture`. The reference
+model regenerates every test case with `python3 model/gen_cases.py`.
+
+Build output goes to `build/`, which may be a link to a cache folder.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file, by level |
+| tb/ | self-checking top-level testbench |
+| model/ | reference model, assembler and case generator |
+| tests/cases/ | handler sources and generated test vectors |
+| constraints/ | SDC by level and mode |
+| flow/ | layout scripts by stage and level |
+| tools/ | tool-specific make include, synthesis script and tool versions |
+| signoff/ | sign-off configurations, locked limits and the open items |
+| doc/ | specification, interface, floorplan, integration notes, review |
+| runs/ | table of runs and a record of each run that decided something |
