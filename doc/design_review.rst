@@ -96,32 +96,43 @@ Table 2 lists the minor findings.
 2 Status
 ========
 
-Table 3 gives the state of each cover as found. A cover is marked passed only
-when its run has passed on the current design.
+Table 3 gives the state of each cover at commit 74ee338. The bench runs were
+made by the sign-off command's bench check (all seven runs passed), and the
+layout runs are recorded in ``runs/``. A cover is marked passed only when its
+run has passed on the current design.
 
 .. table:: Table 3. Status of the covers
 
-   ===============================  ==============  ========================================
-   Cover                            Findings        Result
-   ===============================  ==============  ========================================
-   ``+test=load_use``               R1              not run
-   ``+test=shared_buffer``          R2              not run
-   ``+test=split``                  R3              not run
-   ``+test=lone_packet``            R4              not run
-   ``+test=byte_store``             R5              not run
-   ``+test=copy``                   R6              not run
-   ``+test=apb_busy``               R10             not run
-   ``+test=workload``               R12             not run
-   ``+test=core_reset``,            R14             not run
-   ``+test=short_reset``
-   ``+test=skid``                   R16             not run
-   latency assertions               R1, R10         not run
-   queue overflow assertion         R6, R13         not run
-   two-PC buffer read assertion     R2              not run
-   scratchpad synthesis and         R7              not run
-   placement
-   scratchpad global route          R8, R15         not run
-   floorplan check                  R11             not run
-   A0 hook slack and B1 trial       R9              not run
-   B1 testbench case                R16             not run
-   ===============================  ==============  ========================================
+   ===================================  ==========  ================================================
+   Cover                                Findings    Result
+   ===================================  ==========  ================================================
+   ``load_use`` case                    R1          passed
+   ``shared_buffer`` case               R2          passed
+   ``split`` case                       R3          passed
+   ``lone_packet`` case                 R4          passed; the lone packet leaves 171 cycles after
+                                                    it is accepted
+   ``byte_store`` case                  R5          passed
+   ``copy`` run                         R6          passed functionally; 6.2 lane memory operations
+                                                    per cycle against 16, open
+   ``apb_busy`` case                    R10         passed
+   ``workload`` run                     R12         passed; 52.6 Gb/s against 100, open
+   ``resets`` run (core, short core     R14         passed
+   and APB resets)
+   ``skid`` case                        R16         passed in A0
+   load-use assertion                   R1          in the RTL, never fired
+   redirect latency assertion (8)       R10         in the RTL, never fired
+   load latency assertion (9)           R1          not written, open
+   queue overflow assertion             R6, R13     in the RTL, never fired
+   one-word-per-buffer assertion        R2          in the RTL (a regrouped context resumes at its
+                                                    buffer's bound word), never fired
+   scratchpad synthesis and placement   R7          passed: 48,621 cells, 50% after placement
+                                                    (runs/scratchpad_wide_band.rst)
+   scratchpad global route              R8, R15     recorded: 1,315 tracks over the adjusted
+                                                    capacity, all with free tracks
+                                                    (runs/placement_repair.rst)
+   floorplan check                      R11         passed on the scratchpad and the cluster; not
+                                                    yet written for the top's gaps
+   A0 hook slack                        R9          failed: ``ingress_win`` +231 ps,
+                                                    ``regroup_select`` +112 ps, against 400 ps
+   B1 trial and B1 testbench case       R9, R16     not run
+   ===================================  ==========  ================================================
