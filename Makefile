@@ -89,8 +89,10 @@ top:   build/wacke_vpu/place.odb
 equiv: build/scratchpad/place.odb
 	$(call equivalence,scratchpad,$(RTL_scratchpad))
 
-check-floorplan: build/scratchpad/place.odb
-	LEVEL=scratchpad $(LAYOUT_TOOL) -exit scripts/floorplan_check.tcl
+check-floorplan-%: build/%/place.odb scripts/floorplan_check.tcl
+	LEVEL=$* $(LAYOUT_TOOL) -exit scripts/floorplan_check.tcl
+
+check-floorplan: check-floorplan-scratchpad
 
 # Setup reserve on the nets that the metal-only revision cuts in on (ingress_win, regroup_select).
 reserve-%: build/%/place.odb flow/reserve.tcl

@@ -43,6 +43,8 @@ set targets {
         orient {R0 MY}
         layer M7
         chains 2
+        placed {u_cluster0 R0 u_cluster1 MY u_cluster2 MX u_cluster3 R180 u_scratchpad R0}
+        aspect 1.3
     }
 }
 set target [dict get $targets $level]
@@ -57,16 +59,37 @@ foreach inst [$block getInsts] {
 }
 set percent [expr {100.0 * $used / $core_area}]
 set goal [expr {100.0 * $utilization}]
-puts [format "utilization  %.1f%% (target %.0f%%)" $percent $goal]
-if {$percent < $goal - 3.0 || $percent > $goal + 6.0} { fault "utilization [format %.1f $percent]% is not near $goal%" }
+if {$goal > 0} {
+    puts [format "utilization  %.1f%% (target %.0f%%)" $percent $goal]
+    if {$percent < $goal - 3.0 || $percent > $goal + 6.0} { fault "utilization [format %.1f $percent]% is not near $goal%" }
+} else {
+    puts [format "utilization  %.1f%% counting the partitions (no target at this level)" $percent]
+}
+
+# ---------------------------------------------------------------- outline
+set die [$block getDieArea]
+if {[dict exists $target aspect]} {
+    set aspect [expr {max([$die dx], [$die dy]) / double(min([$die dx], [$die dy]))}]
+    puts [format "outline      %.1f x %.1f um, aspect %.2f" [um [$die dx]] [um [$die dy]] $aspect]
+    if {$aspect > [dict get $target aspect]} { fault "die aspect [format %.2f $aspect] is over [dict get $target aspect]" }
+}
 
 # ---------------------------------------------------------------- macros and keep-outs
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
+# Hardened partitions stand where the floorplan puts each copy; the pin-edge rule below is for the kit's memories.
+set placed [expr {[dict exists $target placed] ? [dict get $target placed] : {}}]
+foreach {name orient} $placed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { fault "partition $name is missing"; continue }
+    if {[$inst getOrient] ne $orient} { fault "partition $name is [$inst getOrient], planned $orient" }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { fault "partition $name is not fixed" }
+}
 foreach macro $macros {
     set name [$macro getName]
+    if {[dict exists $placed $name]} continue
     if {[$macro getOrient] ni [dict get $target orient]} { fault "macro $name is [$macro getOrient]" }
     if {[$macro getPlacementStatus] ni {FIRM LOCKED}} { fault "macro $name is not fixed" }
 
@@ -80,7 +103,7 @@ foreach macro $macros {
     lassign $front fx1 fy1 fx2 fy2
     if {$fx1 < [$core xMin] || $fx2 > [$core xMax]} { fault "macro $name faces the core edge" }
     foreach other $macros {
-        if {$other eq $macro} continue
+        if {$other eq $macro || [dict exists $placed [$other getName]]} continue
         set obox [$other getBBox]
         if {$fx1 < [$obox xMax] && $fx2 > [$obox xMin] && $fy1 < [$obox yMax] && $fy2 > [$obox yMin]} {
             fault "macro $name faces [$other getName] within 2 um of its pins"
@@ -121,10 +144,10 @@ foreach a $partitions {
         if {$dx == 0 || $dy == 0} { set nearest [expr {min($nearest, max($dx, $dy))}] }
     }
     if {[llength $partitions] > 1 && [um $nearest] > 10.0} { fault "[$a getName] stands [um $nearest] um from its neighbour" }
+    if {[llength $partitions] > 1} { puts [format "channel      %s: %.2f um to its nearest neighbour" [$a getName] [um $nearest]] }
 }
 
 # ---------------------------------------------------------------- pin edges and layers
-set die [$block getDieArea]
 set top_level [[$tech findLayer [dict get $target layer]] getRoutingLevel]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -175,6 +198,33 @@ proc clock_source {net} {
     return ""
 }
 
+# The pins and output ports that a net reaches, through the buffers and inverters that repair puts on it.
+proc through_buffers {net} {
+    set iterms {}
+    set ports {}
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                lappend iterms $iterm
+            }
+        }
+    }
+    list $iterms $ports
+}
+
 # Each chain runs from its scan input through scan flops, QN to SI, to its scan output, on one clock.
 set on_chain [dict create]
 set chains 0
@@ -184,30 +234,34 @@ foreach bterm [$block getBTerms] {
     set length 0
     set clocks {}
     while {$net ne "NULL"} {
+        lassign [through_buffers $net] iterms ports
         set next "NULL"
-        foreach iterm [$net getITerms] {
+        set into ""
+        foreach iterm $iterms {
+            set inst [$iterm getInst]
+            if {[dict exists $placed [$inst getName]] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+                set into [$inst getName]
+            }
             if {[[$iterm getMTerm] getName] ne "SI"} continue
-            set flop [$iterm getInst]
-            if {[dict exists $on_chain [$flop getName]]} { fault "flop [$flop getName] is on two chains"; break }
-            dict set on_chain [$flop getName] 1
-            lappend clocks [clock_source [[$flop findITerm CLK] getNet]]
+            if {[dict exists $on_chain [$inst getName]]} { fault "flop [$inst getName] is on two chains"; break }
+            dict set on_chain [$inst getName] 1
+            lappend clocks [clock_source [[$inst findITerm CLK] getNet]]
             incr length
-            set next [[$flop findITerm QN] getNet]
+            set next [[$inst findITerm QN] getNet]
         }
         if {$next eq "NULL"} {
-            set ends [lmap b [$net getBTerms] { $b getName }]
-            if {![string match scan_out* [lindex $ends 0]]} {
-                foreach iterm [$net getITerms] {
-                    if {[string match *_buffer [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-                        set ends [lmap b [[[[$iterm getInst] findITerm Y] getNet] getBTerms] { $b getName }]
-                    }
-                }
+            # A chain that enters a hardened partition is stitched at that level.
+            if {$into ne ""} {
+                set length -1
+                puts "chain        [$bterm getName]: enters $into"
+                break
             }
-            if {![string match scan_out* [lindex $ends 0]]} { fault "chain from [$bterm getName] ends without a scan output" }
+            if {![string match scan_out* [lindex $ports 0]]} { fault "chain from [$bterm getName] ends without a scan output" }
         }
         set net $next
     }
     if {[llength [lsort -unique $clocks]] > 1} { fault "chain from [$bterm getName] mixes clocks [lsort -unique $clocks]" }
+    if {$length < 0} continue
     puts "chain        [$bterm getName]: $length flops"
     if {$length} { incr chains }
 }
