@@ -115,7 +115,16 @@ design-%:
 design: $(foreach level,$(LEVELS),design-$(level))
 
 # ---------------------------------------------------------------- continuous integration
-ci: design build/scratchpad/place.odb equiv early check-floorplan
+# Each step runs even when an earlier one fails, and the last line counts them.
+CI_STEPS = $(foreach level,$(LEVELS),design-$(level)) equiv $(foreach level,$(LEVELS),early-$(level)) check-floorplan-scratchpad
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff
