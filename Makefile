@@ -64,7 +64,10 @@ picture: doc/images/wacke_vpu_place.png
 
 floorplan: $(foreach level,$(LEVELS),build/$(level)/floorplan.odb)
 place:     build/scratchpad/place.odb build/lane_cluster/place.odb
-route:     build/scratchpad/route.png
+build/%/congestion_map.png: build/%/route.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py build/$*/congestion.rpt build/$*/route.def $@ 800
+
+route:     build/scratchpad/route.png build/scratchpad/congestion_map.png
 
 # ---------------------------------------------------------------- partition views
 # The top reads each partition as its abstract and one timing view a corner, written from the partition's placed

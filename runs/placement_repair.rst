@@ -49,7 +49,14 @@ The scratchpad's global route of the repaired placement reads::
     [INFO GRT-9011] Tightest area (160.7, 70.7) (163.0, 73.0) um: 114% of what detailed routing can fill; 3.4% of the die is above 100%.
     worst slack max -201.76
 
-so the band loses 264 ps between placement and global route, against 61 ps
+The congestion map (``runs/images/scratchpad_congestion.png``, drawn by
+``scripts/congestion_map.py`` from the router's report; yellow is one track
+over, orange two, red three) puts nearly every over-full edge over the two
+inner bank columns, where the outer banks' buses cross the macros on M5 and M6
+alone, because the macros block the layers below. The band's centre, where the
+crossbars stand, is clear.
+
+The band loses 264 ps between placement and global route, against 61 ps
 before repair. The placement estimate does not see the detours around the
 bank columns, and repair sized for wires that global route makes longer.
 
