@@ -11,20 +11,15 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- nets
-# The metal-only revision cuts in on these nets, and its spare gates need this much setup slack on every path through them.
-set reserve_ps 400.0
-set change_nets {
-    scratchpad {ingress_win}
-    wacke_vpu  {u_core.u_status_table.regroup_select}
-}
-if {![dict exists $change_nets $level]} {
+# The level's setup names the nets that the metal-only revision cuts in on, and the reserve its spare gates need.
+if {![llength $reserve_nets]} {
     puts "reserve: no change net at $level"
     exit 0
 }
 
 # ---------------------------------------------------------------- report
 set failures 0
-foreach name [dict get $change_nets $level] {
+foreach name $reserve_nets {
     set net [get_nets -quiet $name]
     if {[llength $net] == 0} {
         puts "reserve: FAIL net $name is missing from the $stage database"

@@ -22,6 +22,8 @@ set spare_pitch   40.0
 set spare_dense   20.0
 
 # ---------------------------------------------------------------- placement
+set reserve_nets  {}
+set reserve_ps    400.0
 set signal_layers M2-M6
 set place_density 0.70
 set scan_ports    {clk {{scan_in scan_out}}}

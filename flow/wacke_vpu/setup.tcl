@@ -26,6 +26,9 @@ set spare_pitch  40.0
 set spare_dense  20.0
 
 # ---------------------------------------------------------------- placement
+# Nets that the metal-only revision cuts in on, and the setup slack its spare gates need on every path through them.
+set reserve_nets  {u_core.u_status_table.regroup_select}
+set reserve_ps    400.0
 set signal_layers M2-M7
 set place_density 0.55
 
