@@ -93,9 +93,13 @@ module vpu_packet_table
     end
   end
 
+  // Every entry compares its own index. A part-select at a variable offset
+  // turns into a shift by a negative amount, which netlist simulation misreads.
   always_ff @(posedge clk) begin
-    if (pkt_new) begin
-      packet_info[32*tail +: 32] <= pkt_info;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (pkt_new && tail == e[2:0]) begin
+        packet_info[32*e +: 32] <= pkt_info;
+      end
     end
   end
 

@@ -199,11 +199,16 @@ module vpu_scheduler
       lane_taken[l] = outcome_valid[l] && outcome_taken[l] && run[l];
     end
 
-    // The lowest running lane of a fragment gives its jalr target
+    // The lowest running lane of a fragment gives its jalr target. Words
+    // picked by a variable index are written through a compare per buffer,
+    // because a variable offset turns into a negative shift that netlist
+    // simulation misreads.
     jalr_reference = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
-      if (lane_run[l]) begin
-        jalr_reference[10*buffer[2*(l/2) +: 2] +: 10] = outcome_target[10*l +: 10];
+      for (int q = 0; q < BUFFERS; q++) begin
+        if (lane_run[l] && buffer[2*(l/2) +: 2] == q[1:0]) begin
+          jalr_reference[10*q +: 10] = outcome_target[10*l +: 10];
+        end
       end
     end
 
@@ -284,8 +289,12 @@ module vpu_scheduler
     claim_word  = pc;
     for (int b = 0; b < BUFFERS; b++) begin
       if (claim[b]) begin
-        claimed[target_buffer[2*b +: 2]]                   = 1'b1;
-        claim_word[8*target_buffer[2*b +: 2] +: 8]         = target[10*b +: 8];
+        claimed[target_buffer[2*b +: 2]] = 1'b1;
+        for (int q = 0; q < BUFFERS; q++) begin
+          if (target_buffer[2*b +: 2] == q[1:0]) begin
+            claim_word[8*q +: 8] = target[10*b +: 8];
+          end
+        end
       end
       if (merge[b]) begin
         merged_into[target_buffer[2*b +: 2]] = 1'b1;
@@ -526,7 +535,11 @@ module vpu_scheduler
       next_buffer      = {8{packet_entry[9:8]}};
       next_regset      = free_regset;
       next_wait        = '0;
-      next_pc[8*packet_entry[9:8] +: 8] = packet_entry[7:0];
+      for (int b = 0; b < BUFFERS; b++) begin
+        if (packet_entry[9:8] == b[1:0]) begin
+          next_pc[8*b +: 8] = packet_entry[7:0];
+        end
+      end
       next_wait_ok     = '0;
     end else if (launch) begin
       for (int p = 0; p < PAIRS; p++) begin
@@ -535,7 +548,11 @@ module vpu_scheduler
           next_buffer[2*p +: 2] = launch_pc[9:8];
         end
       end
-      next_pc[8*launch_pc[9:8] +: 8] = launch_pc[7:0];
+      for (int b = 0; b < BUFFERS; b++) begin
+        if (launch_pc[9:8] == b[1:0]) begin
+          next_pc[8*b +: 8] = launch_pc[7:0];
+        end
+      end
     end else if (pass) begin
       for (int p = 0; p < PAIRS; p++) begin
         if (waiting[2*p +: 2] != 2'b00) begin

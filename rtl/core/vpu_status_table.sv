@@ -387,14 +387,20 @@ module vpu_status_table
 
   // The target lies in another buffer than the instruction, so both words
   // can be bound. A next word that wraps into the target's buffer is dropped.
+  // Each buffer's word compares its own index, because a variable offset turns
+  // into a negative shift that netlist simulation misreads.
   always_ff @(posedge clk) begin
-    if (unbound && bind_held) begin
-      if (bind_held_next[9:8] != bind_held_target[9:8]) begin
-        bound_word[8*bind_held_next[9:8] +: 8] <= bind_held_next[7:0];
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (unbound && bind_held) begin
+        if (bind_held_next[9:8] == b[1:0] && bind_held_next[9:8] != bind_held_target[9:8]) begin
+          bound_word[8*b +: 8] <= bind_held_next[7:0];
+        end
+        if (bind_held_target[9:8] == b[1:0]) begin
+          bound_word[8*b +: 8] <= bind_held_target[7:0];
+        end
+      end else if (unbound && best_valid && best_pc[9:8] == b[1:0]) begin
+        bound_word[8*b +: 8] <= best_pc[7:0];
       end
-      bound_word[8*bind_held_target[9:8] +: 8] <= bind_held_target[7:0];
-    end else if (unbound && best_valid) begin
-      bound_word[8*best_pc[9:8] +: 8] <= best_pc[7:0];
     end
   end
 
