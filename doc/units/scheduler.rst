@@ -109,35 +109,66 @@ following the previous ``ibuf_ack``.
 ----------
 
 The stages of one turn are given in Table 3, with t the edge at which the lane
-issue register loads the turn. The decision for the turn is computed in the
-cycle that ends at t-4.
+issue register loads the turn. The decision for the turn takes the two cycles
+that end at t-4 and t-3 (section 3.2).
 
 .. table:: Table 3. Stages of a turn
 
    ======  =================================================================
    Edge    Register
    ======  =================================================================
-   t-4     slot state and buffer address registers (decision)
-   t-3     instruction buffer macro read
+   t-4     buffer address registers, dispatch and regroup (decision, first cycle)
+   t-3     instruction buffer macro read, slot state and context commands
+           (decision, second cycle)
    t-2     decoded operation register
    t-1     issue register (crossbar, bubbles and immediates in between)
    t       lane issue register
    t+2     lane outcome and store-issued registers at the cluster edge
    t+3     capture registers of this unit
-   t+4     slot state of the decision for turn t+8, which uses the outcome
+   t+4     buffer address of the decision for turn t+8, which uses the outcome
    ======  =================================================================
 
 A branch issued at t therefore redirects the slot's turn at t+8, six cycles
 after the lane outcome at t+2, against the specification's limit of eight. The
 turn at t+4 was decided at t and carries the fall-through operation.
 
-3.2 Slot numbering and records
+3.2 Decision in two cycles
+--------------------------
+
+Only the buffer address registers must hold the result of a decision at t-4.
+In the first cycle the captured outcome therefore meets a short cone, which
+forms the buffer enables and words, the dispatch and the regroup. Everything
+that does not depend on the outcome is worked out one cycle earlier, from the
+slot's state at ring stage 1 and record stage 3, and registered: the followed
+buffers, the redirecting fragments, the suspending pairs, the lanes that count
+for a taken branch, the reference lane of each fragment for ``jalr``, launch
+and pass with their words, and whether a packet can be dispatched. A ``jalr``
+fragment is taken exactly when its reference lane is, because every running
+lane reports the ``jalr`` it executed.
+
+In the second cycle the slot state, the context commands, the binding request
+and the expected redirect are completed from registered copies of the first
+cycle's results and of the captured outcome, including the comparison of the
+``jalr`` targets. The new slot state enters ring stage 2, which the issue
+stage reads one cycle later, so no turn sees it late. Dispatch and regroup are
+decided in the first cycle, because the next slot's decision, one cycle later,
+must see the packet, the contexts and the row cells they take.
+
+The issue stage works the same way. The buffer each pair follows (one-hot),
+the fields of the pair's packet for ``vpu.info`` and, per buffer, the
+destinations of the loads of the slot's previous turn are registered from ring
+stage 2 and record stage 2, so that only a select by buffer remains in front of
+the issue register.
+
+3.3 Slot numbering and records
 ------------------------------
 
 A free-running two-bit counter numbers the slots, and the slot field of every
 issued operation carries that number. The slot states rotate through a ring of
-four registers, one stage a cycle. Stage 0 is the slot being decided and stage
-1 the slot at the issue stage, so neither needs a select by slot number.
+four registers, one stage a cycle. Stage 0 is the slot being decided, stage 3
+holds it unchanged for the second cycle of its decision, its new state enters
+at stage 2, and stage 1 is the slot at the issue stage. No stage needs a
+select by slot number.
 
 The issue stage writes a record of every turn into a five-stage delay line. At
 a decision, stage 0 describes the slot's previous turn (called *now* below)
@@ -147,7 +178,7 @@ whether it was a control operation and of which kind, its target and its two
 classes. Per pair it holds the register set and whether the pair issued a
 load, with its destination.
 
-3.3 Reset
+3.4 Reset
 ---------
 
 ``rst_n`` is registered once in this unit and used as a synchronous reset.
@@ -263,10 +294,12 @@ this order:
    dispatch or regroup may take it in the same decision (section 6.4 and 7.1).
 
 A pair stays present in its slot while it has a running or waiting lane or a
-pending entry. Pending entries and stopped lanes are written one cycle after
-the decision, which only the same slot's next decision reads. Launch, pass and every other slot-level step take effect at the
-decision after the one that stopped the last running fragment, so each costs
-one turn of that slot.
+pending entry. Pending entries and stopped lanes are written two cycles after
+the decision, which only the same slot's next decision reads. Launch, pass and
+every other slot-level step take effect at the decision after the one that
+stopped the last running fragment, so each costs one turn of that slot. The
+pass test reads the store counts one cycle before the decision, so a store
+that completes in that cycle lets the slot pass at its next turn.
 
 4.5 Stop
 --------
@@ -326,10 +359,10 @@ late operation and no held word.
 
 A ``vpu.sus`` whose target lies in another buffer suspends each running pair
 of the fragment that has no waiting lane. The pair leaves its slot and its
-context records the tag of Table 7. A pair that has waiting lanes treats the
-instruction as a plain branch, because its waiting lanes belong to the slot's
-barrier. Not-taken lanes resume at the word after the instruction, because the
-turn after a ``vpu.sus`` reads nothing.
+context records the tag of Table 7, one cycle after the decision. A pair that
+has waiting lanes treats the instruction as a plain branch, because its
+waiting lanes belong to the slot's barrier. Not-taken lanes resume at the word
+after the instruction, because the turn after a ``vpu.sus`` reads nothing.
 
 .. table:: Table 7. Tag written at suspension
 
@@ -358,7 +391,7 @@ instruction through one bound word per buffer. A context can enter a row only
 if its resume PC equals the bound word of its buffer, so a regrouped
 iteration never needs two PCs in one buffer.
 
-* A suspension decision binds, one cycle later and if the table is then
+* A suspension decision binds, two cycles later and if the table is then
   unbound, the target and the word after the instruction of the lowest buffer
   that suspended pairs.
 * Otherwise an unbound table with suspended contexts binds the resume PC of the
@@ -386,15 +419,26 @@ A free slot at its decision takes, in this order of priority:
 1. A regroup, if either row is full.
 2. A dispatch (section 7.1).
 3. A partial regroup, if the table is not empty, the other three slots are
-   free and no packet can be dispatched.
+   free and no packet can be dispatched. A slot that dispatched or regrouped
+   in the cycle before counts as occupied.
 
-The row choice is the net ``regroup_select`` (1 for the short row). With both
-rows full it selects the row other than the last selection, with one row full
-that row, and with neither the long row. The selected row is the primary row.
-Each pair of the new iteration takes the primary row's cell if it is valid,
-otherwise the other row's cell, otherwise it is absent. The used cells are
-cleared and the last selection takes ``regroup_select``. These three consumers
-take the one net, which is kept from cloning and restructuring.
+The row choice is the register ``regroup_select`` (1 for the short row). Each
+cycle it selects, from the rows, the row other than the last selection when
+both rows are full, the full row when one is, and the long row when neither
+is. A copy of both rows is taken at the same edge. The selected row is the
+primary row. At the next edge the fill registers take, for each pair, the
+primary row's cell if it is valid, otherwise the other row's cell, otherwise
+nothing, together with the cells to clear, the selection and the row flags.
+A regroup clears those cells, and the last selection takes the registered
+selection. These three consumers (fill, row clear and last selection) take the
+one register output, which is kept from cloning and restructuring, and no path
+through it reaches the decision logic.
+
+A decision therefore sees the rows as they were two edges before it, and a
+row that fills is regrouped two cycles later than the rows alone would allow.
+After a regroup the view is withheld for two cycles, until it shows the
+cleared cells. Cells filled in those cycles stay in their rows for a later
+regroup.
 
 The fill from the other row needs no test of its resume buffers. Every valid
 cell resumes at the bound word of its buffer, so two pairs in one buffer
@@ -404,10 +448,11 @@ word, and the contexts become active. A pending entry stays with its context
 and is launched at the new slot's first point with no running pair.
 
 ``CTRL`` bit 1 is unused in this revision. The later short-first order for
-partly full regroups is one gate on ``regroup_select``:
-``regroup_select = row_choice | (neither_full & short_first)``, where
+partly full regroups is one gate in front of the register:
+``regroup_select <= row_choice | (neither_full & short_first)``, where
 ``row_choice`` and ``neither_full`` are existing nets and ``short_first`` is
-the new control bit.
+the new control bit. The paths into the register and out of it keep the
+specification's reserve of 400 ps (section 11).
 
 7 Dispatch, contexts and release
 ================================
@@ -416,9 +461,12 @@ the new control bit.
 ------------
 
 The oldest accepted packet that is not yet dispatched enters a free slot when
-``dispatch_enable`` is set and every pair has a free context. Each pair takes
-its lowest free register set, runs with mask 11 on the entry's buffer, and the
-slot's word PC of that buffer is the entry's word.
+``dispatch_enable`` is set and every pair has a free context. These conditions
+and the entry are registered one cycle before the decision, and a dispatch
+clears them, so a packet, a freed context or a change of ``dispatch_enable``
+takes effect one cycle after it appears. Each pair takes its lowest free
+register set, runs with mask 11 on the entry's buffer, and the slot's word PC
+of that buffer is the entry's word.
 
 7.2 Store counts
 ----------------
@@ -523,33 +571,53 @@ estimate. Table 9 gives the result of the medium and the high effort.
    ==========================================  ================  ================
    Figure                                      Medium effort     High effort
    ==========================================  ================  ================
-   cells                                       26,302            25,074
-   registers                                   5,135             5,135
-   setup slack, layout estimate                +7 ps             +5 ps
-   setup slack, ideal wires, before repair     -16 ps            -97 ps
+   cells                                       27,336            26,068
+   registers                                   6,228             6,228
+   area                                        5,330 um2         5,226 um2
+   setup slack, layout estimate                +3 ps             0 ps
+   setup slack, ideal wires, before repair     +21 ps            -12 ps
    ==========================================  ================  ================
 
-The cells of the medium-effort netlist are shared out as in Table 10.
+The registers are shared out as in Table 10. The two-cycle decision, the
+registers worked out a cycle ahead and the copy of the status rows account for
+the growth over the single-cycle decision, which had 5,157 registers and
+25,830 cells at medium effort.
 
-.. table:: Table 10. Cells by module (medium effort)
+.. table:: Table 10. Registers by module (medium effort)
 
-   ======================  =========  ===========
-   Module                  Cells      Registers
-   ======================  =========  ===========
-   ``vpu_scheduler``       6,682      630
-   ``vpu_contexts``        5,372      1,560
-   ``vpu_issue``           5,084      1,198
-   ``vpu_status_table``    4,878      474
-   ``vpu_packet_table``    1,501      430
-   four decoders           986        0
-   ``vpu_fetch``           972        459
-   ``vpu_core``            827        384
-   ======================  =========  ===========
+   ======================  ===========
+   Module                  Registers
+   ======================  ===========
+   ``vpu_scheduler``       1,297
+   ``vpu_contexts``        1,560
+   ``vpu_issue``           1,520
+   ``vpu_status_table``    570
+   ``vpu_packet_table``    430
+   ``vpu_fetch``           467
+   ``vpu_core``            384
+   ======================  ===========
 
-The worst path at ideal wires runs from a buffer macro's read data through its
-decoder to the decoded operation register. The macro output drives nine loads
-at the model's slew, which buffering in the layout removes. The decision paths
-from the slot ring to the buffer address and enable registers follow within
-5 ps. The cell count is more than twice the 11,000 planned for the top's own
-logic. The largest parts are the 616-bit issue register with its crossbar, the
-32 contexts and the turn records.
+In the top's placement (partitions as abstracts and slow timing views, wires
+by placement estimate, no clock tree) the paths of this unit end at the buffer
+address registers, the issue register and the registers of the decision's
+second cycle. The placement moves by up to 500 ps with the partition views it
+is given, so the top was placed on four combinations of two sets of cluster
+and scratchpad views. Table 11 gives the worst setup slack of the unit's own
+paths and of the paths into and out of ``regroup_select``. Columns A and B
+take both views from one set, C and D mix the sets. No path of the unit failed
+in any of them.
+
+.. table:: Table 11. Placed setup slack at SS
+
+   ======================================  ========  ========  ========  ========
+   Paths                                   A         B         C         D
+   ======================================  ========  ========  ========  ========
+   unit, worst endpoint                    +97 ps    +74 ps    +82 ps    +76 ps
+   into ``regroup_select``                 +721 ps   +720 ps   +722 ps   +745 ps
+   out of ``regroup_select``               +639 ps   +668 ps   +725 ps   +628 ps
+   ======================================  ========  ========  ========  ========
+
+The placement spreads the unit over the top's strip and the channels, and the
+issue register stands beside its cluster, so about half of the issue stage's
+cycle is wire. The worst paths left are the buffer words of a redirect, the
+context commands of the decision's second cycle and the issue register.

@@ -7,7 +7,13 @@ module vpu_contexts
   input  logic          clk,
   input  logic          rst,
 
-  // commands from the deciding slot, one per pair
+  // dispatch and regroup, at the decision
+  input  logic [15:0]   event_regset,
+  input  logic [7:0]    cmd_regroup,
+  input  logic [7:0]    cmd_dispatch,
+  input  logic [2:0]    dispatch_packet,
+
+  // commands of a running turn, one per pair
   input  logic [15:0]   cmd_regset,
   input  logic [15:0]   cmd_stop,
   input  logic [7:0]    cmd_pend_write,
@@ -19,9 +25,6 @@ module vpu_contexts
   input  logic [7:0]    cmd_class,
   input  logic [79:0]   cmd_resume_pc,
   input  logic [15:0]   cmd_resume_mask,
-  input  logic [7:0]    cmd_regroup,
-  input  logic [7:0]    cmd_dispatch,
-  input  logic [2:0]    dispatch_packet,
   input  logic [5:0]    stamp,
 
   // stores, captured
@@ -66,9 +69,10 @@ module vpu_contexts
   logic [1:0] resume_mask [CONTEXTS];
 
   // ---------------------------------------------------------------- late commands
-  // Stops and pending-entry commands take effect one cycle after the decision.
-  // They are read again only by the same slot's next decision, four cycles
-  // later, and by the freeing test, which they can only delay.
+  // Stops and pending-entry commands take effect one cycle after they are
+  // given, two after the decision. They are read again only by the same
+  // slot's next decision, four cycles after the last, and by the freeing
+  // test, which they can only delay.
   logic [15:0] late_regset;
   logic [15:0] late_stop;
   logic [7:0]  late_pend_write;
@@ -100,12 +104,14 @@ module vpu_contexts
     localparam logic [1:0] R = 2'(k % REGSETS);
 
     logic       hit;
+    logic       event_hit;
     logic       late_hit;
     logic [1:0] count_up;
     logic [1:0] count_down;
 
-    assign hit      = cmd_regset[2*P +: 2] == R;
-    assign late_hit = late_regset[2*P +: 2] == R;
+    assign hit       = cmd_regset[2*P +: 2] == R;
+    assign event_hit = event_regset[2*P +: 2] == R;
+    assign late_hit  = late_regset[2*P +: 2] == R;
 
     // store counts
     always_comb begin
@@ -135,11 +141,11 @@ module vpu_contexts
         state[k]      <= CTX_FREE;
         pend_valid[k] <= 1'b0;
         stopped[k]    <= '0;
-      end else if (hit && cmd_dispatch[P]) begin
+      end else if (event_hit && cmd_dispatch[P]) begin
         state[k]      <= CTX_ACTIVE;
         stopped[k]    <= '0;
         pend_valid[k] <= 1'b0;
-      end else if (hit && cmd_regroup[P]) begin
+      end else if (event_hit && cmd_regroup[P]) begin
         state[k] <= CTX_ACTIVE;
       end else begin
         if (hit && cmd_suspend[P]) begin
@@ -159,7 +165,7 @@ module vpu_contexts
     end
 
     always_ff @(posedge clk) begin
-      if (hit && cmd_dispatch[P]) begin
+      if (event_hit && cmd_dispatch[P]) begin
         packet[k] <= dispatch_packet;
       end
       // Loaded on every redirect of the pair while no entry is held, so that

@@ -151,9 +151,10 @@ module vpu_core
   logic [3:0]   dec_illegal;
 
   logic [15:0]  view_run;
-  logic [15:0]  view_buffer;
   logic [15:0]  view_regset;
-  logic [23:0]  view_packet;
+  logic [15:0]  soon_run;
+  logic [15:0]  soon_buffer;
+  logic [15:0]  soon_regset;
   logic [255:0] packet_info;
   logic         issue_late;
 
@@ -162,8 +163,10 @@ module vpu_core
   logic [3:0]   now_quiet;
   logic [3:0]   now_fault;
   logic [3:0]   old_control;
-  logic [15:0]  old_kind;
   logic [39:0]  old_target;
+  logic [3:0]   soon_control;
+  logic [15:0]  soon_kind;
+  logic [39:0]  soon_target;
   logic [3:0]   old_class_taken;
   logic [3:0]   old_class_not;
   logic [15:0]  old_regset;
@@ -189,6 +192,7 @@ module vpu_core
   logic [2:0]   packet_index;
   logic [9:0]   packet_entry;
 
+  logic [15:0]  event_regset;
   logic [15:0]  cmd_regset;
   logic [15:0]  cmd_stop;
   logic [15:0]  cmd_fault;
@@ -271,9 +275,11 @@ module vpu_core
     .dec_info        (dec_info),
     .dec_illegal     (dec_illegal),
     .view_run        (view_run),
-    .view_buffer     (view_buffer),
     .view_regset     (view_regset),
-    .view_packet     (view_packet),
+    .soon_run        (soon_run),
+    .soon_buffer     (soon_buffer),
+    .soon_regset     (soon_regset),
+    .ctx_packet      (ctx_packet),
     .packet_info     (packet_info),
     .late_slot       (late),
     .hold_busy       (held_busy),
@@ -284,11 +290,13 @@ module vpu_core
     .now_quiet       (now_quiet),
     .now_fault       (now_fault),
     .old_control     (old_control),
-    .old_kind        (old_kind),
     .old_target      (old_target),
     .old_class_taken (old_class_taken),
     .old_class_not   (old_class_not),
-    .old_regset      (old_regset)
+    .old_regset      (old_regset),
+    .soon_control    (soon_control),
+    .soon_kind       (soon_kind),
+    .soon_target     (soon_target)
   );
 
   vpu_scheduler u_scheduler (
@@ -303,12 +311,13 @@ module vpu_core
     .now_quiet       (now_quiet),
     .now_fault       (now_fault),
     .old_control     (old_control),
-    .old_kind        (old_kind),
     .old_target      (old_target),
     .old_class_taken (old_class_taken),
     .old_class_not   (old_class_not),
+    .soon_control    (soon_control),
+    .soon_kind       (soon_kind),
+    .soon_target     (soon_target),
     .ctx_state       (ctx_state),
-    .ctx_packet      (ctx_packet),
     .ctx_pend_valid  (ctx_pend_valid),
     .ctx_pend_pc     (ctx_pend_pc),
     .ctx_pend_mask   (ctx_pend_mask),
@@ -329,9 +338,15 @@ module vpu_core
     .fetch_redirect  (fetch_redirect),
     .apb_allow       (apb_allow),
     .view_run        (view_run),
-    .view_buffer     (view_buffer),
     .view_regset     (view_regset),
-    .view_packet     (view_packet),
+    .soon_run        (soon_run),
+    .soon_buffer     (soon_buffer),
+    .soon_regset     (soon_regset),
+    .event_regset    (event_regset),
+    .cmd_regroup     (cmd_regroup),
+    .cmd_dispatch    (cmd_dispatch),
+    .regroup_fire    (regroup_fire),
+    .dispatch_fire   (dispatch_fire),
     .cmd_regset      (cmd_regset),
     .cmd_stop        (cmd_stop),
     .cmd_fault       (cmd_fault),
@@ -344,14 +359,10 @@ module vpu_core
     .cmd_class       (cmd_class),
     .cmd_resume_pc   (cmd_resume_pc),
     .cmd_resume_mask (cmd_resume_mask),
-    .cmd_regroup     (cmd_regroup),
-    .cmd_dispatch    (cmd_dispatch),
     .stamp           (stamp),
-    .regroup_fire    (regroup_fire),
     .bind_valid      (bind_valid),
     .bind_target     (bind_target),
     .bind_next       (bind_next),
-    .dispatch_fire   (dispatch_fire),
     .expect_valid    (expect_valid),
     .expect_pc       (expect_pc)
   );
@@ -359,6 +370,10 @@ module vpu_core
   vpu_contexts u_contexts (
     .clk              (clk),
     .rst              (rst),
+    .event_regset     (event_regset),
+    .cmd_regroup      (cmd_regroup),
+    .cmd_dispatch     (cmd_dispatch),
+    .dispatch_packet  (packet_index),
     .cmd_regset       (cmd_regset),
     .cmd_stop         (cmd_stop),
     .cmd_pend_write   (cmd_pend_write),
@@ -370,9 +385,6 @@ module vpu_core
     .cmd_class        (cmd_class),
     .cmd_resume_pc    (cmd_resume_pc),
     .cmd_resume_mask  (cmd_resume_mask),
-    .cmd_regroup      (cmd_regroup),
-    .cmd_dispatch     (cmd_dispatch),
-    .dispatch_packet  (packet_index),
     .stamp            (stamp),
     .st_issued        (store_issued),
     .st_issued_regset (old_regset),
@@ -486,40 +498,36 @@ module vpu_core
   // A taken redirect reaches the issue register four edges after the top
   // outcome register, eight cycles after the branch issued and six after the
   // lane outcome, unless the slot is held for a late operation or the new
-  // path starts with an illegal word.
+  // path starts with an illegal word. The expectation comes from the second
+  // cycle of the decision.
   logic [7:0]  expect_1;
   logic [7:0]  expect_2;
   logic [7:0]  expect_3;
-  logic [7:0]  expect_4;
   logic [79:0] expect_pc_1;
   logic [79:0] expect_pc_2;
   logic [79:0] expect_pc_3;
-  logic [79:0] expect_pc_4;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       expect_1 <= '0;
       expect_2 <= '0;
       expect_3 <= '0;
-      expect_4 <= '0;
     end else begin
       expect_1 <= expect_valid;
       expect_2 <= expect_1;
       expect_3 <= expect_2;
-      expect_4 <= expect_3;
     end
     expect_pc_1 <= expect_pc;
     expect_pc_2 <= expect_pc_1;
     expect_pc_3 <= expect_pc_2;
-    expect_pc_4 <= expect_pc_3;
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int p = 0; p < PAIRS; p++) begin
-        if (expect_4[p] && !issue_late && !now_fault[expect_pc_4[10*p + 8 +: 2]]) begin
-          assert (issue_op[OPW*p + OP_VALID] && issue_op[OPW*p + OP_PC +: 10] == expect_pc_4[10*p +: 10])
-            else $error("pair %0d redirect to %h not issued within eight cycles", p, expect_pc_4[10*p +: 10]);
+        if (expect_3[p] && !issue_late && !now_fault[expect_pc_3[10*p + 8 +: 2]]) begin
+          assert (issue_op[OPW*p + OP_VALID] && issue_op[OPW*p + OP_PC +: 10] == expect_pc_3[10*p +: 10])
+            else $error("pair %0d redirect to %h not issued within eight cycles", p, expect_pc_3[10*p +: 10]);
         end
       end
     end

@@ -27,11 +27,13 @@ module vpu_issue
   input  logic [7:0]        dec_info,
   input  logic [3:0]        dec_illegal,
 
-  // pairs of the issuing slot
+  // pairs of the issuing slot and of the slot after it
   input  logic [15:0]       view_run,
-  input  logic [15:0]       view_buffer,
   input  logic [15:0]       view_regset,
-  input  logic [23:0]       view_packet,
+  input  logic [15:0]       soon_run,
+  input  logic [15:0]       soon_buffer,
+  input  logic [15:0]       soon_regset,
+  input  logic [95:0]       ctx_packet,
   input  logic [255:0]      packet_info,
 
   // late operations, captured
@@ -50,11 +52,15 @@ module vpu_issue
 
   // record of the slot's turn before it
   output logic [3:0]        old_control,
-  output logic [15:0]       old_kind,
   output logic [39:0]       old_target,
   output logic [3:0]        old_class_taken,
   output logic [3:0]        old_class_not,
-  output logic [15:0]       old_regset
+  output logic [15:0]       old_regset,
+
+  // record of the next slot's turn before it, a cycle ahead
+  output logic [3:0]        soon_control,
+  output logic [15:0]       soon_kind,
+  output logic [39:0]       soon_target
 );
 
   // ---------------------------------------------------------------- late hold
@@ -112,21 +118,56 @@ module vpu_issue
     end
   end
 
+  // ---------------------------------------------------------------- pairs of the issuing slot, a cycle ahead
+  // The buffer each pair follows, its packet's fields and the registers that
+  // its load of the slot's previous turn writes are registered from ring
+  // stage 2 and record stage 2, so that the issue stage only selects.
+  logic [31:0]  pick;
+  logic [7:0]   pair_runs;
+  logic [255:0] pair_info;
+  logic [3:0]   load_any;
+  logic [63:0]  load_regs;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_any  <= '0;
+      load_regs <= '0;
+    end else begin
+      load_any  <= '0;
+      load_regs <= '0;
+      for (int p = 0; p < PAIRS; p++) begin
+        for (int b = 0; b < BUFFERS; b++) begin
+          if (record_load[2][p] && soon_run[2*p +: 2] != 2'b00 && soon_buffer[2*p +: 2] == b[1:0]) begin
+            load_any[b] <= 1'b1;
+            for (int r = 0; r < 16; r++) begin
+              if (record_rd[2][4*p +: 4] == r[3:0]) begin
+                load_regs[16*b + r] <= 1'b1;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [4:0] k;
+      k = {p[2:0], soon_regset[2*p +: 2]};
+      for (int b = 0; b < BUFFERS; b++) begin
+        pick[4*p + b] <= soon_buffer[2*p +: 2] == b[1:0];
+      end
+      pair_runs[p]          <= soon_run[2*p +: 2] != 2'b00;
+      pair_info[32*p +: 32] <= packet_info[32*ctx_packet[3*k +: 3] +: 32];
+    end
+  end
+
   // ---------------------------------------------------------------- load-use bubble
-  logic [7:0] use_conflict;
   logic [3:0] use_bubble;
 
   always_comb begin
-    use_bubble = '0;
-    for (int p = 0; p < PAIRS; p++) begin
-      logic [1:0] b;
-      logic [3:0] load_rd;
-      b               = view_buffer[2*p +: 2];
-      load_rd         = record_rd[3][4*p +: 4];
-      use_conflict[p] = record_load[3][p] && view_run[2*p +: 2] != 2'b00 && (dec_rd_write[b] || dec_rs1[4*b +: 4] == load_rd || dec_rs2[4*b +: 4] == load_rd);
-      if (use_conflict[p]) begin
-        use_bubble[b] = 1'b1;
-      end
+    for (int b = 0; b < BUFFERS; b++) begin
+      use_bubble[b] = (load_any[b] && dec_rd_write[b]) || load_regs[{b[1:0], dec_rs1[4*b +: 4]}] || load_regs[{b[1:0], dec_rs2[4*b +: 4]}];
     end
   end
 
@@ -138,49 +179,64 @@ module vpu_issue
   assign fault = dec_valid & ~{4{late_bubble}} & dec_illegal & ~dec_fall;
 
   // ---------------------------------------------------------------- crossbar
+  logic [3:0]       load_go;
   logic [8*OPW-1:0] op_next;
   logic [7:0]       load_next;
   logic [31:0]      rd_next;
+
+  always_comb begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      load_go[b] = go[b] && dec_rd_write[b] && dec_kind[4*b +: 4] == KIND_LOAD;
+    end
+  end
 
   always_comb begin
     op_next   = '0;
     load_next = '0;
     rd_next   = '0;
     for (int p = 0; p < PAIRS; p++) begin
-      logic [1:0]     b;
-      logic [2:0]     packet;
+      logic [3:0]     sel;
+      logic [OPW-1:0] chosen;
       logic [31:0]    info;
       logic [31:0]    imm;
       logic [OPW-1:0] op;
-      b      = view_buffer[2*p +: 2];
-      packet = view_packet[3*p +: 3];
-      info   = packet_info[32*packet +: 32];
-      case (dec_info[2*b +: 2])
-        2'd1:    imm = {18'd0, info[31:24], 6'd0};
-        2'd2:    imm = {18'd0, info[23:10]};
-        2'd3:    imm = {22'd0, info[9:0]};
-        default: imm = dec_imm[32*b +: 32];
-      endcase
-      op                              = '0;
-      op[OP_VALID]                    = go[b] && view_run[2*p +: 2] != 2'b00;
-      op[OP_MASK +: 2]                = view_run[2*p +: 2];
-      op[OP_REGSET +: 2]              = view_regset[2*p +: 2];
-      op[OP_SLOT +: 2]                = issue_slot;
-      op[OP_KIND +: 4]                = dec_kind[4*b +: 4];
-      op[OP_ALU +: 5]                 = dec_alu[5*b +: 5];
-      op[OP_RS1 +: 4]                 = dec_rs1[4*b +: 4];
-      op[OP_RS2 +: 4]                 = dec_rs2[4*b +: 4];
-      op[OP_RD +: 4]                  = dec_rd[4*b +: 4];
-      op[OP_RD_WRITE]                 = dec_rd_write[b];
-      op[OP_SRC2_IMM]                 = dec_src2_imm[b];
-      op[OP_SRC1_PC]                  = dec_src1_pc[b];
-      op[OP_IMM +: 32]                = imm;
-      op[OP_PC +: 10]                 = dec_pc[10*b +: 10];
-      op[OP_FUNCT3 +: 3]              = dec_funct3[3*b +: 3];
-      op[OP_FALLTHROUGH]              = dec_fall[b];
-      op_next[OPW*p +: OPW]           = op;
-      load_next[p]                    = op[OP_VALID] && dec_kind[4*b +: 4] == KIND_LOAD && dec_rd_write[b];
-      rd_next[4*p +: 4]               = dec_rd[4*b +: 4];
+      sel    = pick[4*p +: 4];
+      info   = pair_info[32*p +: 32];
+      chosen = '0;
+      imm    = '0;
+      for (int b = 0; b < BUFFERS; b++) begin
+        logic [OPW-1:0] word;
+        logic [31:0]    value;
+        word                 = '0;
+        word[OP_KIND +: 4]   = dec_kind[4*b +: 4];
+        word[OP_ALU +: 5]    = dec_alu[5*b +: 5];
+        word[OP_RS1 +: 4]    = dec_rs1[4*b +: 4];
+        word[OP_RS2 +: 4]    = dec_rs2[4*b +: 4];
+        word[OP_RD +: 4]     = dec_rd[4*b +: 4];
+        word[OP_RD_WRITE]    = dec_rd_write[b];
+        word[OP_SRC2_IMM]    = dec_src2_imm[b];
+        word[OP_SRC1_PC]     = dec_src1_pc[b];
+        word[OP_PC +: 10]    = dec_pc[10*b +: 10];
+        word[OP_FUNCT3 +: 3] = dec_funct3[3*b +: 3];
+        word[OP_FALLTHROUGH] = dec_fall[b];
+        case (dec_info[2*b +: 2])
+          2'd1:    value = {18'd0, info[31:24], 6'd0};
+          2'd2:    value = {18'd0, info[23:10]};
+          2'd3:    value = {22'd0, info[9:0]};
+          default: value = dec_imm[32*b +: 32];
+        endcase
+        chosen = chosen | (word & {OPW{sel[b]}});
+        imm    = imm | (value & {32{sel[b]}});
+      end
+      op                    = chosen;
+      op[OP_VALID]          = (go & sel) != 4'd0 && pair_runs[p];
+      op[OP_MASK +: 2]      = view_run[2*p +: 2];
+      op[OP_REGSET +: 2]    = view_regset[2*p +: 2];
+      op[OP_SLOT +: 2]      = issue_slot;
+      op[OP_IMM +: 32]      = imm;
+      op_next[OPW*p +: OPW] = op;
+      load_next[p]          = (load_go & sel) != 4'd0 && pair_runs[p];
+      rd_next[4*p +: 4]     = chosen[OP_RD +: 4];
     end
   end
 
@@ -258,10 +314,12 @@ module vpu_issue
 
   assign now_control     = record_control[0];
   assign old_control     = record_control[4];
-  assign old_kind        = record_kind[4];
   assign old_target      = record_target[4];
   assign old_class_taken = record_taken[4];
   assign old_class_not   = record_not[4];
   assign old_regset      = record_regset[4];
+  assign soon_control    = record_control[3];
+  assign soon_kind       = record_kind[3];
+  assign soon_target     = record_target[3];
 
 endmodule

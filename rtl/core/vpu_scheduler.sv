@@ -19,14 +19,15 @@ module vpu_scheduler
   input  logic [3:0]    now_quiet,
   input  logic [3:0]    now_fault,
   input  logic [3:0]    old_control,
-  input  logic [15:0]   old_kind,
   input  logic [39:0]   old_target,
   input  logic [3:0]    old_class_taken,
   input  logic [3:0]    old_class_not,
+  input  logic [3:0]    soon_control,
+  input  logic [15:0]   soon_kind,
+  input  logic [39:0]   soon_target,
 
   // contexts
   input  logic [63:0]   ctx_state,
-  input  logic [95:0]   ctx_packet,
   input  logic [31:0]   ctx_pend_valid,
   input  logic [319:0]  ctx_pend_pc,
   input  logic [63:0]   ctx_pend_mask,
@@ -53,13 +54,21 @@ module vpu_scheduler
   output logic [3:0]    fetch_redirect,
   output logic [3:0]    apb_allow,
 
-  // pairs of the issuing slot
+  // pairs of the slot at the issue stage and of the slot after it
   output logic [15:0]   view_run,
-  output logic [15:0]   view_buffer,
   output logic [15:0]   view_regset,
-  output logic [23:0]   view_packet,
+  output logic [15:0]   soon_run,
+  output logic [15:0]   soon_buffer,
+  output logic [15:0]   soon_regset,
 
-  // context commands, one per pair
+  // dispatch and regroup commands, at the decision
+  output logic [15:0]   event_regset,
+  output logic [7:0]    cmd_regroup,
+  output logic [7:0]    cmd_dispatch,
+  output logic          regroup_fire,
+  output logic          dispatch_fire,
+
+  // context commands of a running turn, one cycle after the decision
   output logic [15:0]   cmd_regset,
   output logic [15:0]   cmd_stop,
   output logic [15:0]   cmd_fault,
@@ -72,18 +81,14 @@ module vpu_scheduler
   output logic [7:0]    cmd_class,
   output logic [79:0]   cmd_resume_pc,
   output logic [15:0]   cmd_resume_mask,
-  output logic [7:0]    cmd_regroup,
-  output logic [7:0]    cmd_dispatch,
   output logic [5:0]    stamp,
 
-  // status table and packet table commands
-  output logic          regroup_fire,
+  // binding request, one cycle after the decision
   output logic          bind_valid,
   output logic [9:0]    bind_target,
   output logic [9:0]    bind_next,
-  output logic          dispatch_fire,
 
-  // redirects expected at the issue register three cycles later
+  // redirects expected at the issue register, one cycle after the decision
   output logic [7:0]    expect_valid,
   output logic [79:0]   expect_pc
 );
@@ -92,55 +97,183 @@ module vpu_scheduler
 
   // ---------------------------------------------------------------- slot state
   // The four slots' states rotate through a ring, one stage a cycle. Stage 0
-  // is the deciding slot and stage 1 the issuing slot, so neither needs a
-  // select by slot number.
+  // is the deciding slot, stage 3 holds it unchanged for the cycle in which
+  // its new state is completed, and that state enters at stage 2. Stage 1 is
+  // the slot at the issue stage, which is also decided next.
   logic [7:0]  ring_here        [4];
   logic [15:0] ring_run         [4];
   logic [15:0] ring_buffer      [4];
   logic [15:0] ring_regset      [4];
   logic [15:0] ring_wait        [4];
   logic [15:0] ring_wait_buffer [4];
-  logic [31:0] ring_pc          [4];
+  logic [31:0] ring_pc          [3];
   logic [3:0]  ring_wait_ok     [4];
   logic [31:0] ring_wait_pc     [4];
 
-  logic [7:0]  here;
   logic [15:0] run;
-  logic [15:0] buffer;
   logic [15:0] regset;
-  logic [15:0] waiting;
-  logic [15:0] wait_buffer;
   logic [31:0] pc;
-  logic [3:0]  wait_ok;
-  logic [31:0] wait_pc;
 
-  assign here        = ring_here[0];
-  assign run         = ring_run[0];
-  assign buffer      = ring_buffer[0];
-  assign regset      = ring_regset[0];
-  assign waiting     = ring_wait[0];
-  assign wait_buffer = ring_wait_buffer[0];
-  assign pc          = ring_pc[0];
-  assign wait_ok     = ring_wait_ok[0];
-  assign wait_pc     = ring_wait_pc[0];
+  assign run    = ring_run[0];
+  assign regset = ring_regset[0];
+  assign pc     = ring_pc[0];
 
-  // ---------------------------------------------------------------- context lookups
-  logic [7:0]  pend_valid;
-  logic [79:0] pend_pc;
-  logic [15:0] pend_mask;
-  logic [7:0]  stores_zero;
+  // ---------------------------------------------------------------- decision held for its second cycle
+  logic        late_regroup;
+  logic        late_dispatch;
+  logic        late_launch;
+  logic        late_pass;
+  logic        late_running;
+  logic        late_free;
+  logic [3:0]  late_redirect;
+  logic [3:0]  late_sync;
+  logic [3:0]  late_stop;
+  logic [3:0]  late_any_taken;
+  logic [3:0]  late_same;
+  logic [3:0]  late_move;
+  logic [3:0]  late_park;
+  logic [3:0]  late_fault;
+  logic [3:0]  late_class_taken;
+  logic [3:0]  late_class_not;
+  logic [39:0] late_target;
+  logic [15:0] late_lane_taken;
+  logic [15:0] late_jalr_lane;
+  logic [159:0] late_lane_target;
+  logic [7:0]  late_suspends;
+  logic [7:0]  late_branches;
+  logic [31:0] late_seq_word;
+  logic [3:0]  late_wait_clash;
+  logic [31:0] late_pc;
+  logic [7:0]  late_fill_valid;
+  logic [15:0] late_fill_regset;
+  logic [15:0] late_free_regset;
+  logic [1:0]  late_entry_buffer;
+  logic [7:0]  late_launch_group;
+  logic [1:0]  late_launch_buffer;
+
+  // ---------------------------------------------------------------- facts of the next slot
+  // Everything of a decision that does not depend on the captured outcome is
+  // worked out one cycle early from ring stage 1 and record stage 3, so that
+  // the outcome meets only a short cone before the buffer address registers.
+  logic [3:0]  ahead_follow;
+  logic [3:0]  ahead_redirect;
+  logic [3:0]  ahead_branchy;
+  logic [3:0]  ahead_jalr;
+  logic [3:0]  ahead_sync;
+  logic [3:0]  ahead_stop;
+  logic [3:0]  ahead_same;
+  logic [3:0]  ahead_hit;
+  logic [7:0]  ahead_suspends;
+  logic [7:0]  ahead_branches;
+  logic [63:0] ahead_counted;
+  logic [63:0] ahead_reference;
+  logic [15:0] ahead_jalr_lane;
+  logic [31:0] ahead_pc_next;
+
+  always_ff @(posedge clk) begin
+    logic [15:0] run_1;
+    logic [15:0] buffer_1;
+    logic [15:0] wait_1;
+    logic [31:0] pc_1;
+    logic [3:0]  follow_1;
+    logic [3:0]  redirect_1;
+    logic [3:0]  sus_1;
+    logic [3:0]  jalr_1;
+    logic [3:0]  branchy_1;
+    logic [3:0]  same_1;
+    logic [7:0]  suspends_1;
+    logic [7:0]  branches_1;
+    logic [3:0]  hit_1;
+    logic [63:0] reference_1;
+    logic [3:0]  found_1;
+
+    run_1    = ring_run[1];
+    buffer_1 = ring_buffer[1];
+    wait_1   = ring_wait[1];
+    pc_1     = ring_pc[1];
+
+    follow_1 = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      if (run_1[2*p +: 2] != 2'b00) begin
+        follow_1[buffer_1[2*p +: 2]] = 1'b1;
+      end
+    end
+
+    for (int b = 0; b < BUFFERS; b++) begin
+      logic [3:0] kind;
+      kind          = soon_kind[4*b +: 4];
+      redirect_1[b] = follow_1[b] && soon_control[b];
+      sus_1[b]      = kind == KIND_SUS;
+      jalr_1[b]     = kind == KIND_JALR;
+      branchy_1[b]  = kind == KIND_BRANCH || kind == KIND_JAL || kind == KIND_JALR || kind == KIND_SUS;
+      same_1[b]     = soon_target[10*b + 8 +: 2] == b[1:0];
+      ahead_sync[b] <= kind == KIND_SYNC;
+      ahead_stop[b] <= kind == KIND_STOP;
+    end
+
+    // A sus takes its target from the instruction, so its suspension does not
+    // wait for the lanes' targets
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [1:0] b;
+      logic       involved;
+      b             = buffer_1[2*p +: 2];
+      involved      = run_1[2*p +: 2] != 2'b00 && redirect_1[b];
+      suspends_1[p] = involved && sus_1[b] && !same_1[b] && wait_1[2*p +: 2] == 2'b00;
+      branches_1[p] = involved && branchy_1[b] && !suspends_1[p];
+    end
+
+    // The lowest running lane of a fragment gives its jalr target
+    reference_1 = '0;
+    found_1     = '0;
+    for (int l = 0; l < LANES; l++) begin
+      logic [1:0] b;
+      b = buffer_1[2*(l/2) +: 2];
+      if (run_1[l] && !found_1[b]) begin
+        reference_1[16*b + l] = 1'b1;
+        found_1[b]            = 1'b1;
+      end
+    end
+
+    hit_1 = '0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      for (int f = 0; f < BUFFERS; f++) begin
+        if (soon_control[f] && (f == b || soon_target[10*f + 8 +: 2] == b[1:0] || soon_kind[4*f +: 4] == KIND_JALR)) begin
+          hit_1[b] = 1'b1;
+        end
+      end
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      logic [1:0] b;
+      b = buffer_1[2*(l/2) +: 2];
+      for (int f = 0; f < BUFFERS; f++) begin
+        ahead_counted[16*f + l] <= run_1[l] && b == f[1:0] && branches_1[l/2];
+      end
+      ahead_jalr_lane[l] <= run_1[l] && redirect_1[b] && jalr_1[b];
+    end
+
+    for (int b = 0; b < BUFFERS; b++) begin
+      ahead_pc_next[8*b +: 8] <= pc_1[8*b +: 8] + 8'd1;
+    end
+
+    ahead_follow    <= follow_1;
+    ahead_redirect  <= redirect_1;
+    ahead_branchy   <= branchy_1;
+    ahead_jalr      <= jalr_1;
+    ahead_same      <= same_1;
+    ahead_hit       <= hit_1;
+    ahead_suspends  <= suspends_1;
+    ahead_branches  <= branches_1;
+    ahead_reference <= reference_1;
+  end
+
+  // ---------------------------------------------------------------- free contexts
   logic [7:0]  pair_has_free;
   logic [15:0] free_regset;
 
   always_comb begin
     for (int p = 0; p < PAIRS; p++) begin
-      logic [4:0] k;
-      k                   = {p[2:0], regset[2*p +: 2]};
-      pend_valid[p]       = ctx_pend_valid[k];
-      pend_pc[10*p +: 10] = ctx_pend_pc[10*k +: 10];
-      pend_mask[2*p +: 2] = ctx_pend_mask[2*k +: 2];
-      stores_zero[p]      = ctx_stores_zero[k];
-      pair_has_free[p]    = 1'b0;
+      pair_has_free[p]      = 1'b0;
       free_regset[2*p +: 2] = 2'd0;
       for (int r = REGSETS - 1; r >= 0; r--) begin
         if (ctx_state[2*(4*p + r) +: 2] == CTX_FREE) begin
@@ -151,122 +284,179 @@ module vpu_scheduler
     end
   end
 
-  // ---------------------------------------------------------------- fragments
-  logic [3:0]  follow;
-  logic [31:0] seq_word;
+  // ---------------------------------------------------------------- slot steps, a cycle ahead
+  // Launch and pass depend only on the slot's own state and contexts, which
+  // its last decision finished writing before this cycle. A store count that
+  // falls in the cycle before the decision is seen at the next turn. Words
+  // picked by a variable index are written through a compare per buffer,
+  // because a variable offset turns into a negative shift that netlist
+  // simulation misreads.
+  logic        ahead_any_run;
+  logic        ahead_free;
+  logic        ahead_launch;
+  logic        ahead_pass;
+  logic [7:0]  ahead_launch_group;
+  logic [9:0]  ahead_launch_word;
+  logic [3:0]  ahead_step_reads;
+  logic [31:0] ahead_step_pc;
 
-  always_comb begin
-    follow = '0;
+  always_ff @(posedge clk) begin
+    logic [7:0]  here_1;
+    logic [15:0] run_1;
+    logic [15:0] wait_1;
+    logic [15:0] wait_buffer_1;
+    logic [15:0] regset_1;
+    logic [3:0]  wait_ok_1;
+    logic [31:0] wait_pc_1;
+    logic [31:0] pc_1;
+    logic [7:0]  pend_valid_1;
+    logic [79:0] pend_pc_1;
+    logic [15:0] pend_mask_1;
+    logic [7:0]  stores_zero_1;
+    logic        any_run_1;
+    logic        any_pend_1;
+    logic        any_wait_1;
+    logic        launch_1;
+    logic        pass_1;
+    logic [9:0]  launch_pc_1;
+    logic [7:0]  group_1;
+    logic [3:0]  reads_1;
+    logic [31:0] step_pc_1;
+
+    here_1        = ring_here[1];
+    run_1         = ring_run[1];
+    wait_1        = ring_wait[1];
+    wait_buffer_1 = ring_wait_buffer[1];
+    regset_1      = ring_regset[1];
+    wait_ok_1     = ring_wait_ok[1];
+    wait_pc_1     = ring_wait_pc[1];
+    pc_1          = ring_pc[1];
+
     for (int p = 0; p < PAIRS; p++) begin
-      if (run[2*p +: 2] != 2'b00) begin
-        follow[buffer[2*p +: 2]] = 1'b1;
+      logic [4:0] k;
+      k                     = {p[2:0], regset_1[2*p +: 2]};
+      pend_valid_1[p]       = ctx_pend_valid[k];
+      pend_pc_1[10*p +: 10] = ctx_pend_pc[10*k +: 10];
+      pend_mask_1[2*p +: 2] = ctx_pend_mask[2*k +: 2];
+      stores_zero_1[p]      = ctx_stores_zero[k];
+    end
+
+    any_run_1  = run_1 != '0;
+    any_pend_1 = (here_1 & pend_valid_1) != '0;
+    any_wait_1 = wait_1 != '0;
+    launch_1   = here_1 != '0 && !any_run_1 && any_pend_1;
+    pass_1     = here_1 != '0 && !any_run_1 && !any_pend_1 && any_wait_1 && (here_1 & ~stores_zero_1) == '0;
+
+    launch_pc_1 = '0;
+    for (int p = PAIRS - 1; p >= 0; p--) begin
+      if (here_1[p] && pend_valid_1[p]) begin
+        launch_pc_1 = pend_pc_1[10*p +: 10];
       end
     end
-    for (int b = 0; b < BUFFERS; b++) begin
-      seq_word[8*b +: 8] = pc[8*b +: 8] + {7'd0, now_consumed[b]};
-    end
-  end
-
-  // ---------------------------------------------------------------- outcome of the turn before last
-  logic [3:0]  redirect;
-  logic [3:0]  is_sync;
-  logic [3:0]  is_stop;
-  logic [3:0]  is_sus;
-  logic [3:0]  is_jalr;
-  logic [3:0]  is_branchy;
-  logic [15:0] lane_run;
-  logic [15:0] lane_taken;
-  logic [39:0] jalr_reference;
-  logic [15:0] jalr_bad;
-  logic [39:0] target;
-  logic [7:0]  target_buffer;
-  logic [3:0]  same;
-
-  always_comb begin
-    for (int b = 0; b < BUFFERS; b++) begin
-      logic [3:0] kind;
-      kind          = old_kind[4*b +: 4];
-      redirect[b]   = follow[b] && old_control[b];
-      is_sync[b]    = kind == KIND_SYNC;
-      is_stop[b]    = kind == KIND_STOP;
-      is_sus[b]     = kind == KIND_SUS;
-      is_jalr[b]    = kind == KIND_JALR;
-      is_branchy[b] = kind == KIND_BRANCH || kind == KIND_JAL || kind == KIND_JALR || kind == KIND_SUS;
+    for (int p = 0; p < PAIRS; p++) begin
+      group_1[p] = here_1[p] && pend_valid_1[p] && pend_pc_1[10*p +: 10] == launch_pc_1;
     end
 
-    for (int l = 0; l < LANES; l++) begin
-      lane_run[l]   = run[l];
-      lane_taken[l] = outcome_valid[l] && outcome_taken[l] && run[l];
-    end
-
-    // The lowest running lane of a fragment gives its jalr target. Words
-    // picked by a variable index are written through a compare per buffer,
-    // because a variable offset turns into a negative shift that netlist
-    // simulation misreads.
-    jalr_reference = '0;
-    for (int l = LANES - 1; l >= 0; l--) begin
-      for (int q = 0; q < BUFFERS; q++) begin
-        if (lane_run[l] && buffer[2*(l/2) +: 2] == q[1:0]) begin
-          jalr_reference[10*q +: 10] = outcome_target[10*l +: 10];
+    reads_1   = '0;
+    step_pc_1 = pc_1;
+    if (launch_1) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        if (group_1[p] && pend_mask_1[2*p +: 2] != 2'b00) begin
+          reads_1[launch_pc_1[9:8]] = 1'b1;
+        end
+      end
+      for (int b = 0; b < BUFFERS; b++) begin
+        if (launch_pc_1[9:8] == b[1:0]) begin
+          step_pc_1[8*b +: 8] = launch_pc_1[7:0];
+        end
+      end
+    end else if (pass_1) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        if (wait_1[2*p +: 2] != 2'b00) begin
+          reads_1[wait_buffer_1[2*p +: 2]] = 1'b1;
+        end
+      end
+      for (int b = 0; b < BUFFERS; b++) begin
+        if (wait_ok_1[b]) begin
+          step_pc_1[8*b +: 8] = wait_pc_1[8*b +: 8];
         end
       end
     end
 
-    for (int l = 0; l < LANES; l++) begin
-      logic [1:0] b;
-      b           = buffer[2*(l/2) +: 2];
-      jalr_bad[l] = lane_run[l] && redirect[b] && is_jalr[b] && outcome_target[10*l +: 10] != jalr_reference[10*b +: 10];
+    if (rst) begin
+      ahead_any_run <= 1'b0;
+      ahead_free    <= 1'b0;
+      ahead_launch  <= 1'b0;
+      ahead_pass    <= 1'b0;
+    end else begin
+      ahead_any_run <= any_run_1;
+      ahead_free    <= !any_run_1 && !any_pend_1 && !any_wait_1;
+      ahead_launch  <= launch_1;
+      ahead_pass    <= pass_1;
     end
-
-    for (int b = 0; b < BUFFERS; b++) begin
-      target[10*b +: 10]    = is_jalr[b] ? jalr_reference[10*b +: 10] : old_target[10*b +: 10];
-      target_buffer[2*b +: 2] = target[10*b + 8 +: 2];
-      same[b]               = target_buffer[2*b +: 2] == b[1:0];
-    end
+    ahead_launch_group <= group_1;
+    ahead_launch_word  <= launch_pc_1;
+    ahead_step_reads   <= reads_1;
+    ahead_step_pc      <= step_pc_1;
   end
 
-  // ---------------------------------------------------------------- lanes of each pair
-  logic [7:0]  pair_suspends;
-  logic [7:0]  pair_branches;
-  logic [15:0] taken;
-  logic [15:0] not_taken;
+  // ---------------------------------------------------------------- outcome of the turn before last
+  logic [15:0] lane_taken;
+  logic [39:0] jalr_reference;
+  logic [15:0] counted_taken;
+  logic [39:0] target;
+  logic [7:0]  target_buffer;
+  logic [3:0]  same;
   logic [3:0]  any_taken;
+  logic [31:0] seq_word;
 
   always_comb begin
-    any_taken = '0;
-    for (int p = 0; p < PAIRS; p++) begin
-      logic [1:0] b;
-      logic       involved;
-      b                    = buffer[2*p +: 2];
-      involved             = run[2*p +: 2] != 2'b00 && redirect[b];
-      pair_suspends[p]     = involved && is_sus[b] && !same[b] && waiting[2*p +: 2] == 2'b00;
-      pair_branches[p]     = involved && is_branchy[b] && !pair_suspends[p];
-      taken[2*p +: 2]      = lane_taken[2*p +: 2] & ~jalr_bad[2*p +: 2];
-      not_taken[2*p +: 2]  = run[2*p +: 2] & ~lane_taken[2*p +: 2] & ~jalr_bad[2*p +: 2];
-      if (pair_branches[p] && taken[2*p +: 2] != 2'b00) begin
-        any_taken[b] = 1'b1;
+    for (int b = 0; b < BUFFERS; b++) begin
+      jalr_reference[10*b +: 10] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        jalr_reference[10*b +: 10] = jalr_reference[10*b +: 10] | (outcome_target[10*l +: 10] & {10{ahead_reference[16*b + l]}});
       end
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      lane_taken[l]    = outcome_valid[l] && outcome_taken[l] && run[l];
+      counted_taken[l] = outcome_valid[l] && outcome_taken[l];
+    end
+
+    // Every running lane reports the jalr it executed and the reference lane
+    // always agrees with itself, so a jalr fragment is taken exactly when its
+    // reference lane is. The lanes' comparison is left to the second cycle of
+    // the decision.
+    for (int b = 0; b < BUFFERS; b++) begin
+      logic [15:0] counted;
+      counted                 = ahead_jalr[b] ? ahead_reference[16*b +: 16] : ahead_counted[16*b +: 16];
+      target[10*b +: 10]      = ahead_jalr[b] ? jalr_reference[10*b +: 10] : old_target[10*b +: 10];
+      target_buffer[2*b +: 2] = target[10*b + 8 +: 2];
+      same[b]                 = ahead_jalr[b] ? target_buffer[2*b +: 2] == b[1:0] : ahead_same[b];
+      any_taken[b]            = (counted_taken & counted) != '0;
+      seq_word[8*b +: 8]      = now_consumed[b] ? ahead_pc_next[8*b +: 8] : pc[8*b +: 8];
     end
   end
 
   // ---------------------------------------------------------------- target buffer of taken lanes
   // A fragment takes a free buffer in buffer order, or joins the fragment
   // that follows it when that fragment's next word is exactly the target.
-  logic [3:0] wants;
-  logic [3:0] claim;
-  logic [3:0] merge;
-  logic [3:0] move;
-  logic [3:0] park;
-  logic [3:0] claimed;
-  logic [3:0] merged_into;
+  logic [3:0]  wants;
+  logic [3:0]  claim;
+  logic [3:0]  merge;
+  logic [3:0]  move;
+  logic [3:0]  park;
+  logic [3:0]  claimed;
+  logic [3:0]  merged_into;
   logic [31:0] claim_word;
+  logic [31:0] normal_pc;
 
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
       logic [1:0] q;
       q        = target_buffer[2*b +: 2];
-      wants[b] = redirect[b] && is_branchy[b] && any_taken[b] && !same[b];
-      merge[b] = wants[b] && follow[q] && !old_control[q] && !now_control[q] && seq_word[8*q +: 8] == target[10*b +: 8];
+      wants[b] = ahead_redirect[b] && ahead_branchy[b] && any_taken[b] && !same[b];
+      merge[b] = wants[b] && ahead_follow[q] && !old_control[q] && !now_control[q] && seq_word[8*q +: 8] == target[10*b +: 8];
     end
 
     for (int b = 0; b < BUFFERS; b++) begin
@@ -275,11 +465,11 @@ module vpu_scheduler
       q      = target_buffer[2*b +: 2];
       beaten = 1'b0;
       for (int f = 0; f < b; f++) begin
-        if (wants[f] && !follow[target_buffer[2*f +: 2]] && target_buffer[2*f +: 2] == q) begin
+        if (wants[f] && !ahead_follow[target_buffer[2*f +: 2]] && target_buffer[2*f +: 2] == q) begin
           beaten = 1'b1;
         end
       end
-      claim[b] = wants[b] && !follow[q] && !beaten;
+      claim[b] = wants[b] && !ahead_follow[q] && !beaten;
       move[b]  = claim[b] || merge[b];
       park[b]  = wants[b] && !move[b];
     end
@@ -300,6 +490,215 @@ module vpu_scheduler
         merged_into[target_buffer[2*b +: 2]] = 1'b1;
       end
     end
+
+    normal_pc = seq_word;
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (ahead_redirect[b] && ahead_branchy[b] && same[b] && any_taken[b]) begin
+        normal_pc[8*b +: 8] = target[10*b +: 8];
+      end
+      if (claimed[b]) begin
+        normal_pc[8*b +: 8] = claim_word[8*b +: 8];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- slot events
+  // Dispatch and regroup share the packets, contexts and rows with the other
+  // slots, so they are decided in the cycle itself.
+  logic       any_run;
+  logic       others_free;
+  logic       dispatch_ready;
+  logic       regroup_go;
+  logic       dispatch_go;
+  logic       event_any;
+
+  // A packet that can be dispatched is registered a cycle early, together with
+  // its entry word. Only a dispatch takes packets and free contexts away, so
+  // the register is cleared by one, and a packet or context that becomes
+  // ready is seen a cycle later.
+  logic       ready_held;
+  logic [9:0] entry_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_held <= 1'b0;
+    end else begin
+      ready_held <= packet_ready && dispatch_enable && pair_has_free == 8'hFF && !dispatch_go;
+    end
+    entry_held <= packet_entry;
+  end
+
+  // Stage 3 holds the previous slot before its decision took effect, so a
+  // dispatch or regroup made there counts as occupied
+  assign any_run        = ahead_any_run;
+  assign others_free    = ring_here[1] == '0 && ring_here[2] == '0 && ring_here[3] == '0 && !late_regroup && !late_dispatch;
+  assign dispatch_ready = ready_held;
+  assign regroup_go     = ahead_free && (table_full || (table_nonempty && others_free && !dispatch_ready));
+  assign dispatch_go    = ahead_free && !regroup_go && dispatch_ready;
+  assign event_any      = regroup_go || dispatch_go || ahead_launch || ahead_pass;
+
+  // ---------------------------------------------------------------- regrouped iteration
+  logic [15:0] regroup_run;
+  logic [15:0] regroup_buffer;
+
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [4:0] k;
+      k                        = {p[2:0], fill_regset[2*p +: 2]};
+      regroup_run[2*p +: 2]    = fill_valid[p] ? ctx_resume_mask[2*k +: 2] : 2'b00;
+      regroup_buffer[2*p +: 2] = ctx_resume_pc[10*k + 8 +: 2];
+    end
+  end
+
+  // ---------------------------------------------------------------- buffers and words of an event
+  logic [3:0]  event_reads;
+  logic [31:0] event_pc;
+
+  always_comb begin
+    event_reads = ahead_step_reads;
+    event_pc    = ahead_step_pc;
+    if (regroup_go) begin
+      event_reads = '0;
+      for (int p = 0; p < PAIRS; p++) begin
+        if (regroup_run[2*p +: 2] != 2'b00) begin
+          event_reads[regroup_buffer[2*p +: 2]] = 1'b1;
+        end
+      end
+      event_pc = bound_word;
+    end else if (dispatch_go) begin
+      event_reads                  = '0;
+      event_reads[entry_held[9:8]] = 1'b1;
+      event_pc                     = pc;
+      for (int b = 0; b < BUFFERS; b++) begin
+        if (entry_held[9:8] == b[1:0]) begin
+          event_pc[8*b +: 8] = entry_held[7:0];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- fetch request
+  // Turns after a sus, sync or stop read nothing, so that those paths resume
+  // exactly one word after the instruction. On a running turn a buffer is
+  // read if it was followed or is newly taken. One left by all its pairs is
+  // read once more and its word is never issued.
+  logic [3:0] reads;
+  logic [3:0] quiet;
+  logic [3:0] normal_turn;
+
+  always_comb begin
+    normal_turn = {4{any_run && !event_any}};
+    reads       = any_run ? ahead_follow | claimed : event_reads;
+    quiet       = normal_turn & now_quiet;
+  end
+
+  assign fetch_enable   = reads & ~quiet;
+  assign fetch_word     = any_run ? normal_pc : event_pc;
+  assign fetch_fall     = normal_turn & now_control & ~now_quiet;
+  assign fetch_redirect = reads & ~quiet & ({4{event_any}} | (normal_turn & (ahead_redirect | claimed | merged_into)));
+  assign apb_allow      = ~ahead_hit & ~{4{event_any}};
+
+  // ---------------------------------------------------------------- dispatch and regroup commands
+  assign event_regset  = regroup_go ? fill_regset : free_regset;
+  assign cmd_regroup   = fill_valid & {8{regroup_go}};
+  assign cmd_dispatch  = {8{dispatch_go}};
+  assign regroup_fire  = regroup_go;
+  assign dispatch_fire = dispatch_go;
+
+  // ---------------------------------------------------------------- second cycle inputs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_regroup  <= 1'b0;
+      late_dispatch <= 1'b0;
+      late_launch   <= 1'b0;
+      late_pass     <= 1'b0;
+      late_running  <= 1'b0;
+      late_free     <= 1'b0;
+    end else begin
+      late_regroup  <= regroup_go;
+      late_dispatch <= dispatch_go;
+      late_launch   <= ahead_launch;
+      late_pass     <= ahead_pass;
+      late_running  <= any_run;
+      late_free     <= ahead_free && !event_any;
+    end
+    late_redirect      <= ahead_redirect;
+    late_sync          <= ahead_sync;
+    late_stop          <= ahead_stop;
+    late_any_taken     <= any_taken;
+    late_same          <= same;
+    late_move          <= move;
+    late_park          <= park;
+    late_fault         <= now_fault;
+    late_class_taken   <= old_class_taken;
+    late_class_not     <= old_class_not;
+    late_target        <= target;
+    late_lane_taken    <= lane_taken;
+    late_jalr_lane     <= ahead_jalr_lane;
+    late_lane_target   <= outcome_target;
+    late_suspends      <= ahead_suspends;
+    late_branches      <= ahead_branches;
+    late_seq_word      <= seq_word;
+    for (int b = 0; b < BUFFERS; b++) begin
+      late_wait_clash[b] <= ring_wait_ok[0][b] && ring_wait_pc[0][8*b +: 8] != seq_word[8*b +: 8];
+    end
+    late_pc            <= fetch_word;
+    late_fill_valid    <= fill_valid;
+    late_fill_regset   <= fill_regset;
+    late_free_regset   <= free_regset;
+    late_entry_buffer  <= entry_held[9:8];
+    late_launch_group  <= ahead_launch_group;
+    late_launch_buffer <= ahead_launch_word[9:8];
+  end
+
+  // ---------------------------------------------------------------- second cycle: the slot in stage 3
+  logic [7:0]  held_here;
+  logic [15:0] held_run;
+  logic [15:0] held_buffer;
+  logic [15:0] held_regset;
+  logic [15:0] held_wait;
+  logic [15:0] held_wait_buffer;
+  logic [3:0]  held_wait_ok;
+  logic [31:0] held_wait_pc;
+
+  assign held_here        = ring_here[3];
+  assign held_run         = ring_run[3];
+  assign held_buffer      = ring_buffer[3];
+  assign held_regset      = ring_regset[3];
+  assign held_wait        = ring_wait[3];
+  assign held_wait_buffer = ring_wait_buffer[3];
+  assign held_wait_ok     = ring_wait_ok[3];
+  assign held_wait_pc     = ring_wait_pc[3];
+
+  // Pending entries of a slot change only through its own decisions, so the
+  // lookup gives the same answer in both cycles of a decision
+  logic [7:0]  held_pend_valid;
+  logic [15:0] held_pend_mask;
+  logic [15:0] held_regroup_run;
+  logic [15:0] held_regroup_buffer;
+
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [4:0] k;
+      logic [4:0] f;
+      k                             = {p[2:0], held_regset[2*p +: 2]};
+      f                             = {p[2:0], late_fill_regset[2*p +: 2]};
+      held_pend_valid[p]            = ctx_pend_valid[k];
+      held_pend_mask[2*p +: 2]      = ctx_pend_mask[2*k +: 2];
+      held_regroup_run[2*p +: 2]    = late_fill_valid[p] ? ctx_resume_mask[2*f +: 2] : 2'b00;
+      held_regroup_buffer[2*p +: 2] = ctx_resume_pc[10*f + 8 +: 2];
+    end
+  end
+
+  // ---------------------------------------------------------------- lanes whose jalr target differs
+  logic [15:0] late_lost;
+  logic [15:0] late_taken;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      late_lost[l]  = late_jalr_lane[l] && late_lane_target[10*l +: 10] != late_target[10*held_buffer[2*(l/2) +: 2] +: 10];
+      late_taken[l] = late_lane_taken[l] && !late_lost[l];
+    end
   end
 
   // ---------------------------------------------------------------- running slot: per pair
@@ -308,7 +707,6 @@ module vpu_scheduler
   logic [15:0] normal_wait;
   logic [15:0] normal_wait_buffer;
   logic [7:0]  normal_here;
-  logic [31:0] normal_pc;
   logic [3:0]  normal_wait_ok;
   logic [31:0] normal_wait_pc;
   logic [15:0] normal_stop;
@@ -322,10 +720,10 @@ module vpu_scheduler
   logic [7:0]  normal_expect;
 
   always_comb begin
-    normal_run         = run;
-    normal_buffer      = buffer;
-    normal_wait        = waiting;
-    normal_wait_buffer = wait_buffer;
+    normal_run         = held_run;
+    normal_buffer      = held_buffer;
+    normal_wait        = held_wait;
+    normal_wait_buffer = held_wait_buffer;
     normal_stop        = '0;
     normal_fault       = '0;
     normal_pend_write  = '0;
@@ -347,57 +745,57 @@ module vpu_scheduler
       logic       want_pend;
       logic [9:0] want_pc;
       logic [1:0] want_mask;
-      b         = buffer[2*p +: 2];
-      m         = run[2*p +: 2];
-      t         = taken[2*p +: 2];
-      n         = not_taken[2*p +: 2];
-      lost      = jalr_bad[2*p +: 2];
-      fall_pc   = {b, seq_word[8*b +: 8]};
+      b         = held_buffer[2*p +: 2];
+      m         = held_run[2*p +: 2];
+      t         = late_taken[2*p +: 2];
+      n         = m & ~late_taken[2*p +: 2] & ~late_lost[2*p +: 2];
+      lost      = late_lost[2*p +: 2];
+      fall_pc   = {b, late_seq_word[8*b +: 8]};
       split     = t != 2'b00 && n != 2'b00;
       want_pend = 1'b0;
       want_pc   = fall_pc;
       want_mask = n;
 
       if (m != 2'b00) begin
-        if (now_fault[b]) begin
+        if (late_fault[b]) begin
           normal_stop[2*p +: 2]  = m;
           normal_fault[2*p +: 2] = m;
           normal_run[2*p +: 2]   = 2'b00;
-        end else if (redirect[b] && is_stop[b]) begin
+        end else if (late_redirect[b] && late_stop[b]) begin
           normal_stop[2*p +: 2] = m;
           normal_run[2*p +: 2]  = 2'b00;
-        end else if (redirect[b] && is_sync[b]) begin
+        end else if (late_redirect[b] && late_sync[b]) begin
           // Two syncs waited for in one buffer, or one pair waiting in two buffers
-          if ((waiting[2*p +: 2] != 2'b00 && wait_buffer[2*p +: 2] != b) || (wait_ok[b] && wait_pc[8*b +: 8] != seq_word[8*b +: 8])) begin
+          if ((held_wait[2*p +: 2] != 2'b00 && held_wait_buffer[2*p +: 2] != b) || late_wait_clash[b]) begin
             normal_stop[2*p +: 2]  = m;
             normal_fault[2*p +: 2] = m;
           end else begin
-            normal_wait[2*p +: 2]        = waiting[2*p +: 2] | m;
+            normal_wait[2*p +: 2]        = held_wait[2*p +: 2] | m;
             normal_wait_buffer[2*p +: 2] = b;
           end
           normal_run[2*p +: 2] = 2'b00;
-        end else if (pair_suspends[p]) begin
+        end else if (late_suspends[p]) begin
           normal_run[2*p +: 2]         = 2'b00;
-          normal_class[p]              = split || pend_valid[p] || (t != 2'b00 ? old_class_taken[b] : old_class_not[b]);
-          normal_resume_pc[10*p +: 10] = t != 2'b00 ? target[10*b +: 10] : fall_pc;
+          normal_class[p]              = split || held_pend_valid[p] || (t != 2'b00 ? late_class_taken[b] : late_class_not[b]);
+          normal_resume_pc[10*p +: 10] = t != 2'b00 ? late_target[10*b +: 10] : fall_pc;
           normal_resume_mask[2*p +: 2] = t != 2'b00 ? t : n;
           want_pend                    = split;
-        end else if (pair_branches[p]) begin
+        end else if (late_branches[p]) begin
           normal_stop[2*p +: 2]  = lost;
           normal_fault[2*p +: 2] = lost;
-          if (same[b] && any_taken[b]) begin
+          if (late_same[b] && late_any_taken[b]) begin
             normal_run[2*p +: 2] = t;
             want_pend            = n != 2'b00;
             normal_expect[p]     = t != 2'b00;
-          end else if (move[b] && t != 2'b00) begin
+          end else if (late_move[b] && t != 2'b00) begin
             normal_run[2*p +: 2]    = t;
-            normal_buffer[2*p +: 2] = target_buffer[2*b +: 2];
+            normal_buffer[2*p +: 2] = late_target[10*b + 8 +: 2];
             want_pend               = n != 2'b00;
             normal_expect[p]        = 1'b1;
-          end else if (park[b] && t != 2'b00) begin
+          end else if (late_park[b] && t != 2'b00) begin
             normal_run[2*p +: 2] = n;
             want_pend            = 1'b1;
-            want_pc              = target[10*b +: 10];
+            want_pc              = late_target[10*b +: 10];
             want_mask            = t;
           end else begin
             normal_run[2*p +: 2] = n;
@@ -406,7 +804,7 @@ module vpu_scheduler
       end
 
       // A second pending entry is not kept: those lanes stop with a fault
-      if (want_pend && pend_valid[p]) begin
+      if (want_pend && held_pend_valid[p]) begin
         normal_stop[2*p +: 2]  = normal_stop[2*p +: 2] | want_mask;
         normal_fault[2*p +: 2] = normal_fault[2*p +: 2] | want_mask;
       end else if (want_pend) begin
@@ -415,168 +813,78 @@ module vpu_scheduler
         normal_pend_mask[2*p +: 2] = want_mask;
       end
 
-      normal_here[p] = here[p] && !pair_suspends[p] && (normal_run[2*p +: 2] != 2'b00 || normal_wait[2*p +: 2] != 2'b00 || pend_valid[p] || normal_pend_write[p]);
+      normal_here[p] = held_here[p] && !late_suspends[p] && (normal_run[2*p +: 2] != 2'b00 || normal_wait[2*p +: 2] != 2'b00 || held_pend_valid[p] || normal_pend_write[p]);
     end
 
-    normal_wait_ok = wait_ok;
-    normal_wait_pc = wait_pc;
+    normal_wait_ok = held_wait_ok;
+    normal_wait_pc = held_wait_pc;
     for (int b = 0; b < BUFFERS; b++) begin
-      if (redirect[b] && is_sync[b] && !wait_ok[b]) begin
+      if (late_redirect[b] && late_sync[b] && !held_wait_ok[b]) begin
         normal_wait_ok[b]        = 1'b1;
-        normal_wait_pc[8*b +: 8] = seq_word[8*b +: 8];
-      end
-    end
-
-    normal_pc = seq_word;
-    for (int b = 0; b < BUFFERS; b++) begin
-      if (redirect[b] && is_branchy[b] && same[b] && any_taken[b]) begin
-        normal_pc[8*b +: 8] = target[10*b +: 8];
-      end
-      if (claimed[b]) begin
-        normal_pc[8*b +: 8] = claim_word[8*b +: 8];
+        normal_wait_pc[8*b +: 8] = late_seq_word[8*b +: 8];
       end
     end
   end
 
-  // ---------------------------------------------------------------- slot events
-  logic       any_run;
-  logic       occupied;
-  logic       any_pend;
-  logic       any_wait;
-  logic       all_stored;
-  logic       launch;
-  logic       pass;
-  logic       free_now;
-  logic       others_free;
-  logic       dispatch_ready;
-  logic       regroup_go;
-  logic       dispatch_go;
-  logic       event_any;
-
-  always_comb begin
-    any_run    = run != '0;
-    occupied   = here != '0;
-    any_pend   = (here & pend_valid) != '0;
-    any_wait   = waiting != '0;
-    all_stored = (here & ~stores_zero) == '0;
-    others_free = ring_here[1] == '0 && ring_here[2] == '0 && ring_here[3] == '0;
-  end
-
-  assign launch         = occupied && !any_run && any_pend;
-  assign pass           = occupied && !any_run && !any_pend && any_wait && all_stored;
-  assign free_now       = !any_run && !any_pend && !any_wait;
-  assign dispatch_ready = packet_ready && dispatch_enable && pair_has_free == 8'hFF;
-  assign regroup_go     = free_now && (table_full || (table_nonempty && others_free && !dispatch_ready));
-  assign dispatch_go    = free_now && !regroup_go && dispatch_ready;
-  assign event_any      = regroup_go || dispatch_go || launch || pass;
-
-  // ---------------------------------------------------------------- launch group
-  logic [9:0] launch_pc;
-  logic [7:0] launch_group;
-
-  always_comb begin
-    launch_pc = '0;
-    for (int p = PAIRS - 1; p >= 0; p--) begin
-      if (here[p] && pend_valid[p]) begin
-        launch_pc = pend_pc[10*p +: 10];
-      end
-    end
-    for (int p = 0; p < PAIRS; p++) begin
-      launch_group[p] = here[p] && pend_valid[p] && pend_pc[10*p +: 10] == launch_pc;
-    end
-  end
-
-  // ---------------------------------------------------------------- regrouped iteration
-  logic [15:0] regroup_run;
-  logic [15:0] regroup_buffer;
-
-  always_comb begin
-    for (int p = 0; p < PAIRS; p++) begin
-      logic [4:0] k;
-      k                        = {p[2:0], fill_regset[2*p +: 2]};
-      regroup_run[2*p +: 2]    = fill_valid[p] ? ctx_resume_mask[2*k +: 2] : 2'b00;
-      regroup_buffer[2*p +: 2] = ctx_resume_pc[10*k + 8 +: 2];
-    end
-  end
-
-  // ---------------------------------------------------------------- next state of the deciding slot
+  // ---------------------------------------------------------------- next state of the decided slot
   logic [7:0]  next_here;
   logic [15:0] next_run;
   logic [15:0] next_buffer;
   logic [15:0] next_regset;
   logic [15:0] next_wait;
   logic [15:0] next_wait_buffer;
-  logic [31:0] next_pc;
   logic [3:0]  next_wait_ok;
   logic [31:0] next_wait_pc;
 
   always_comb begin
-    next_here        = here;
-    next_run         = run;
-    next_buffer      = buffer;
-    next_regset      = regset;
-    next_wait        = waiting;
-    next_wait_buffer = wait_buffer;
-    next_pc          = pc;
-    next_wait_ok     = wait_ok;
-    next_wait_pc     = wait_pc;
+    next_here        = held_here;
+    next_run         = held_run;
+    next_buffer      = held_buffer;
+    next_regset      = held_regset;
+    next_wait        = held_wait;
+    next_wait_buffer = held_wait_buffer;
+    next_wait_ok     = held_wait_ok;
+    next_wait_pc     = held_wait_pc;
 
-    if (regroup_go) begin
-      next_here        = fill_valid;
-      next_run         = regroup_run;
-      next_buffer      = regroup_buffer;
-      next_regset      = fill_regset;
-      next_wait        = '0;
-      next_pc          = bound_word;
-      next_wait_ok     = '0;
-    end else if (dispatch_go) begin
-      next_here        = 8'hFF;
-      next_run         = 16'hFFFF;
-      next_buffer      = {8{packet_entry[9:8]}};
-      next_regset      = free_regset;
-      next_wait        = '0;
-      for (int b = 0; b < BUFFERS; b++) begin
-        if (packet_entry[9:8] == b[1:0]) begin
-          next_pc[8*b +: 8] = packet_entry[7:0];
-        end
-      end
-      next_wait_ok     = '0;
-    end else if (launch) begin
+    if (late_regroup) begin
+      next_here    = late_fill_valid;
+      next_run     = held_regroup_run;
+      next_buffer  = held_regroup_buffer;
+      next_regset  = late_fill_regset;
+      next_wait    = '0;
+      next_wait_ok = '0;
+    end else if (late_dispatch) begin
+      next_here    = 8'hFF;
+      next_run     = 16'hFFFF;
+      next_buffer  = {8{late_entry_buffer}};
+      next_regset  = late_free_regset;
+      next_wait    = '0;
+      next_wait_ok = '0;
+    end else if (late_launch) begin
       for (int p = 0; p < PAIRS; p++) begin
-        if (launch_group[p]) begin
-          next_run[2*p +: 2]    = pend_mask[2*p +: 2];
-          next_buffer[2*p +: 2] = launch_pc[9:8];
+        if (late_launch_group[p]) begin
+          next_run[2*p +: 2]    = held_pend_mask[2*p +: 2];
+          next_buffer[2*p +: 2] = late_launch_buffer;
         end
       end
-      for (int b = 0; b < BUFFERS; b++) begin
-        if (launch_pc[9:8] == b[1:0]) begin
-          next_pc[8*b +: 8] = launch_pc[7:0];
-        end
-      end
-    end else if (pass) begin
+    end else if (late_pass) begin
       for (int p = 0; p < PAIRS; p++) begin
-        if (waiting[2*p +: 2] != 2'b00) begin
-          next_run[2*p +: 2]    = waiting[2*p +: 2];
-          next_buffer[2*p +: 2] = wait_buffer[2*p +: 2];
-        end
-      end
-      for (int b = 0; b < BUFFERS; b++) begin
-        if (wait_ok[b]) begin
-          next_pc[8*b +: 8] = wait_pc[8*b +: 8];
+        if (held_wait[2*p +: 2] != 2'b00) begin
+          next_run[2*p +: 2]    = held_wait[2*p +: 2];
+          next_buffer[2*p +: 2] = held_wait_buffer[2*p +: 2];
         end
       end
       next_wait    = '0;
       next_wait_ok = '0;
-    end else if (any_run) begin
+    end else if (late_running) begin
       next_here        = normal_here;
       next_run         = normal_run;
       next_buffer      = normal_buffer;
       next_wait        = normal_wait;
       next_wait_buffer = normal_wait_buffer;
-      next_pc          = normal_pc;
       next_wait_ok     = normal_wait_ok;
       next_wait_pc     = normal_wait_pc;
-    end else if (free_now) begin
+    end else if (late_free) begin
       next_here    = '0;
       next_wait_ok = '0;
     end
@@ -591,119 +899,76 @@ module vpu_scheduler
         ring_wait_ok[s] <= '0;
       end
     end else begin
-      for (int s = 0; s < SLOTS - 1; s++) begin
-        ring_here[s]    <= ring_here[s+1];
-        ring_run[s]     <= ring_run[s+1];
-        ring_wait[s]    <= ring_wait[s+1];
-        ring_wait_ok[s] <= ring_wait_ok[s+1];
-      end
-      ring_here[3]    <= next_here;
-      ring_run[3]     <= next_run;
-      ring_wait[3]    <= next_wait;
-      ring_wait_ok[3] <= next_wait_ok;
+      ring_here[0]    <= ring_here[1];
+      ring_run[0]     <= ring_run[1];
+      ring_wait[0]    <= ring_wait[1];
+      ring_wait_ok[0] <= ring_wait_ok[1];
+      ring_here[1]    <= ring_here[2];
+      ring_run[1]     <= ring_run[2];
+      ring_wait[1]    <= ring_wait[2];
+      ring_wait_ok[1] <= ring_wait_ok[2];
+      ring_here[2]    <= next_here;
+      ring_run[2]     <= next_run;
+      ring_wait[2]    <= next_wait;
+      ring_wait_ok[2] <= next_wait_ok;
+      ring_here[3]    <= ring_here[0];
+      ring_run[3]     <= ring_run[0];
+      ring_wait[3]    <= ring_wait[0];
+      ring_wait_ok[3] <= ring_wait_ok[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS - 1; s++) begin
-      ring_buffer[s]      <= ring_buffer[s+1];
-      ring_regset[s]      <= ring_regset[s+1];
-      ring_wait_buffer[s] <= ring_wait_buffer[s+1];
-      ring_pc[s]          <= ring_pc[s+1];
-      ring_wait_pc[s]     <= ring_wait_pc[s+1];
-    end
-    ring_buffer[3]      <= next_buffer;
-    ring_regset[3]      <= next_regset;
-    ring_wait_buffer[3] <= next_wait_buffer;
-    ring_pc[3]          <= next_pc;
-    ring_wait_pc[3]     <= next_wait_pc;
+    ring_buffer[0]      <= ring_buffer[1];
+    ring_regset[0]      <= ring_regset[1];
+    ring_wait_buffer[0] <= ring_wait_buffer[1];
+    ring_pc[0]          <= ring_pc[1];
+    ring_wait_pc[0]     <= ring_wait_pc[1];
+    ring_buffer[1]      <= ring_buffer[2];
+    ring_regset[1]      <= ring_regset[2];
+    ring_wait_buffer[1] <= ring_wait_buffer[2];
+    ring_pc[1]          <= ring_pc[2];
+    ring_wait_pc[1]     <= ring_wait_pc[2];
+    ring_buffer[2]      <= next_buffer;
+    ring_regset[2]      <= next_regset;
+    ring_wait_buffer[2] <= next_wait_buffer;
+    ring_pc[2]          <= late_pc;
+    ring_wait_pc[2]     <= next_wait_pc;
+    ring_buffer[3]      <= ring_buffer[0];
+    ring_regset[3]      <= ring_regset[0];
+    ring_wait_buffer[3] <= ring_wait_buffer[0];
+    ring_wait_pc[3]     <= ring_wait_pc[0];
   end
 
-  // ---------------------------------------------------------------- fetch request
-  // Turns after a sus, sync or stop read nothing, so that those paths resume
-  // exactly one word after the instruction.
-  logic [3:0] reads;
-  logic [3:0] quiet;
-  logic [3:0] normal_turn;
-  logic [3:0] hit;
-
-  // On a running turn a buffer is read if it was followed or is newly taken.
-  // One left by all its pairs is read once more and its word is never issued.
-  logic [3:0] event_reads;
-
-  always_comb begin
-    event_reads = '0;
-    for (int p = 0; p < PAIRS; p++) begin
-      if (next_run[2*p +: 2] != 2'b00) begin
-        event_reads[next_buffer[2*p +: 2]] = 1'b1;
-      end
-    end
-    normal_turn = {4{any_run && !event_any}};
-    reads       = any_run ? follow | claimed : event_reads;
-    quiet       = normal_turn & now_quiet;
-
-    hit = '0;
-    for (int b = 0; b < BUFFERS; b++) begin
-      for (int f = 0; f < BUFFERS; f++) begin
-        if (old_control[f] && (f == b || old_target[10*f + 8 +: 2] == b[1:0] || old_kind[4*f +: 4] == KIND_JALR)) begin
-          hit[b] = 1'b1;
-        end
-      end
-    end
-  end
-
-  assign fetch_enable   = reads & ~quiet;
-  assign fetch_word     = next_pc;
-  assign fetch_fall     = normal_turn & now_control & ~now_quiet;
-  assign fetch_redirect = reads & ~quiet & ({4{event_any}} | (normal_turn & (redirect | claimed | merged_into)));
-  assign apb_allow      = ~hit & ~{4{event_any}};
-
-  // ---------------------------------------------------------------- issue view
-  always_comb begin
-    view_run    = ring_run[1];
-    view_buffer = ring_buffer[1];
-    view_regset = ring_regset[1];
-    for (int p = 0; p < PAIRS; p++) begin
-      logic [4:0] k;
-      k                     = {p[2:0], view_regset[2*p +: 2]};
-      view_packet[3*p +: 3] = ctx_packet[3*k +: 3];
-    end
-  end
+  // ---------------------------------------------------------------- issue views
+  assign view_run    = ring_run[1];
+  assign view_regset = ring_regset[1];
+  assign soon_run    = ring_run[2];
+  assign soon_buffer = ring_buffer[2];
+  assign soon_regset = ring_regset[2];
 
   // ---------------------------------------------------------------- context commands
   logic [7:0] running_pairs;
 
-  assign running_pairs = {8{any_run && !event_any}};
+  assign running_pairs = {8{late_running}};
 
-  always_comb begin
-    cmd_regset = regset;
-    if (regroup_go) begin
-      cmd_regset = fill_regset;
-    end else if (dispatch_go) begin
-      cmd_regset = free_regset;
-    end
-  end
-
-  assign cmd_stop        = normal_stop & {16{any_run && !event_any}};
-  assign cmd_fault       = normal_fault & {16{any_run && !event_any}};
+  assign cmd_regset      = held_regset;
+  assign cmd_stop        = normal_stop & {16{late_running}};
+  assign cmd_fault       = normal_fault & {16{late_running}};
   assign cmd_pend_write  = normal_pend_write & running_pairs;
-  assign cmd_pend_clear  = launch_group & {8{launch}};
-  assign cmd_pend_load   = (pair_branches | pair_suspends) & running_pairs;
+  assign cmd_pend_clear  = late_launch_group & {8{late_launch}};
+  assign cmd_pend_load   = (late_branches | late_suspends) & running_pairs;
   assign cmd_pend_pc     = normal_pend_pc;
   assign cmd_pend_mask   = normal_pend_mask;
-  assign cmd_suspend     = pair_suspends & running_pairs;
+  assign cmd_suspend     = late_suspends & running_pairs;
   assign cmd_class       = normal_class;
   assign cmd_resume_pc   = normal_resume_pc;
   assign cmd_resume_mask = normal_resume_mask;
-  assign cmd_regroup     = fill_valid & {8{regroup_go}};
-  assign cmd_dispatch    = {8{dispatch_go}};
-  assign regroup_fire    = regroup_go;
-  assign dispatch_fire   = dispatch_go;
   assign expect_valid    = normal_expect & running_pairs;
 
   always_comb begin
     for (int p = 0; p < PAIRS; p++) begin
-      expect_pc[10*p +: 10] = target[10*buffer[2*p +: 2] +: 10];
+      expect_pc[10*p +: 10] = late_target[10*held_buffer[2*p +: 2] +: 10];
     end
   end
 
@@ -716,14 +981,14 @@ module vpu_scheduler
       logic any;
       any = 1'b0;
       for (int p = 0; p < PAIRS; p++) begin
-        if (pair_suspends[p] && buffer[2*p +: 2] == b[1:0]) begin
+        if (late_suspends[p] && held_buffer[2*p +: 2] == b[1:0]) begin
           any = 1'b1;
         end
       end
-      if (any && running_pairs[0]) begin
+      if (any && late_running) begin
         bind_valid  = 1'b1;
-        bind_target = target[10*b +: 10];
-        bind_next   = {b[1:0], seq_word[8*b +: 8]};
+        bind_target = late_target[10*b +: 10];
+        bind_next   = {b[1:0], late_seq_word[8*b +: 8]};
       end
     end
   end
@@ -751,11 +1016,14 @@ module vpu_scheduler
     end
   end
 
+  // Launched pending entries agree on their word
   always_ff @(posedge clk) begin
-    if (!rst && launch && !regroup_go && !dispatch_go) begin
+    if (!rst && ahead_launch) begin
       for (int p = 0; p < PAIRS; p++) begin
-        if (launch_group[p]) begin
-          assert (pend_pc[10*p +: 10] == launch_pc)
+        logic [4:0] k;
+        k = {p[2:0], regset[2*p +: 2]};
+        if (ahead_launch_group[p]) begin
+          assert (ctx_pend_valid[k] && ctx_pend_pc[10*k +: 10] == ahead_launch_word)
             else $error("launched pending entries disagree on their word");
         end
       end

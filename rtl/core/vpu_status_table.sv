@@ -38,52 +38,114 @@ module vpu_status_table
   logic        last_select;
 
   // ---------------------------------------------------------------- row choice
-  // The regroup row select is one kept net so that a later revision can add
-  // the short-first order for partly full regroups as a single gate on it:
-  // regroup_select = row_choice | (neither_full & short_first).
+  // The regroup row select is one kept register, so that a later revision can
+  // add the short-first order for partly full regroups as a single gate in
+  // front of it: regroup_select <= row_choice | (neither_full & short_first).
+  // The select and a copy of the rows are taken at the same edge, and every
+  // consumer of the select (fill, row clear, last selection) is one register
+  // behind it, so that no path through it reaches the decision logic.
   logic flag_long;
   logic flag_short;
   logic neither_full;
   logic row_choice;
+  logic rows_nonempty;
 
   (* keep *) logic regroup_select;
 
-  assign flag_long      = &long_valid;
-  assign flag_short     = &short_valid;
-  assign neither_full   = !flag_long && !flag_short;
-  assign row_choice     = flag_short && !(flag_long && last_select);
-  assign regroup_select = row_choice;
+  assign flag_long     = &long_valid;
+  assign flag_short    = &short_valid;
+  assign neither_full  = !flag_long && !flag_short;
+  assign row_choice    = flag_short && !(flag_long && last_select);
+  assign rows_nonempty = long_valid != '0 || short_valid != '0;
 
-  assign table_full     = !neither_full;
-  assign table_nonempty = long_valid != '0 || short_valid != '0;
+  logic [7:0]  copy_long_valid;
+  logic [15:0] copy_long_regset;
+  logic [7:0]  copy_short_valid;
+  logic [15:0] copy_short_regset;
+  logic        copy_full;
+  logic        copy_nonempty;
+
+  // The select has no reset of its own, so that the reset tree stays out of
+  // the reserve in front of it. The rows are empty in reset, which clears it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_long_valid  <= '0;
+      copy_short_valid <= '0;
+      copy_full        <= 1'b0;
+      copy_nonempty    <= 1'b0;
+    end else begin
+      copy_long_valid  <= long_valid;
+      copy_short_valid <= short_valid;
+      copy_full        <= !neither_full;
+      copy_nonempty    <= rows_nonempty;
+    end
+    regroup_select    <= row_choice;
+    copy_long_regset  <= long_regset;
+    copy_short_regset <= short_regset;
+  end
 
   // ---------------------------------------------------------------- fill
   logic [7:0]  primary_valid;
   logic [15:0] primary_regset;
   logic [7:0]  other_valid;
   logic [15:0] other_regset;
+  logic [7:0]  use_primary;
+  logic [7:0]  use_other;
 
-  assign primary_valid  = regroup_select ? short_valid : long_valid;
-  assign primary_regset = regroup_select ? short_regset : long_regset;
-  assign other_valid    = regroup_select ? long_valid : short_valid;
-  assign other_regset   = regroup_select ? long_regset : short_regset;
+  assign primary_valid  = regroup_select ? copy_short_valid : copy_long_valid;
+  assign primary_regset = regroup_select ? copy_short_regset : copy_long_regset;
+  assign other_valid    = regroup_select ? copy_long_valid : copy_short_valid;
+  assign other_regset   = regroup_select ? copy_long_regset : copy_short_regset;
+  assign use_primary    = primary_valid;
+  assign use_other      = ~primary_valid & other_valid;
 
-  logic [7:0] use_primary;
-  logic [7:0] use_other;
+  logic [7:0] take_short;
+  logic [7:0] take_long;
+  logic       taken_select;
+  logic       view_full;
+  logic       view_nonempty;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_valid    <= '0;
+      take_short    <= '0;
+      take_long     <= '0;
+      taken_select  <= 1'b0;
+      view_full     <= 1'b0;
+      view_nonempty <= 1'b0;
+    end else begin
+      fill_valid    <= primary_valid | other_valid;
+      take_short    <= regroup_select ? use_primary : use_other;
+      take_long     <= regroup_select ? use_other : use_primary;
+      taken_select  <= regroup_select;
+      view_full     <= copy_full;
+      view_nonempty <= copy_nonempty;
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      fill_regset[2*p +: 2] <= primary_valid[p] ? primary_regset[2*p +: 2] : other_regset[2*p +: 2];
+    end
+  end
+
+  // The view is two cycles old, so it is withheld for two cycles after a
+  // regroup until it shows the cleared cells
+  logic [1:0] fired;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fired <= '0;
+    end else begin
+      fired <= {fired[0], regroup_fire};
+    end
+  end
+
+  assign table_full     = view_full && fired == 2'b00;
+  assign table_nonempty = view_nonempty && fired == 2'b00;
+
   logic [7:0] clear_short;
   logic [7:0] clear_long;
 
-  assign use_primary = primary_valid;
-  assign use_other   = ~primary_valid & other_valid;
-  assign clear_short = {8{regroup_fire}} & (regroup_select ? use_primary : use_other);
-  assign clear_long  = {8{regroup_fire}} & (regroup_select ? use_other : use_primary);
-
-  always_comb begin
-    for (int p = 0; p < PAIRS; p++) begin
-      fill_valid[p]         = primary_valid[p] || other_valid[p];
-      fill_regset[2*p +: 2] = primary_valid[p] ? primary_regset[2*p +: 2] : other_regset[2*p +: 2];
-    end
-  end
+  assign clear_short = {8{regroup_fire}} & take_short;
+  assign clear_long  = {8{regroup_fire}} & take_long;
 
   // ---------------------------------------------------------------- waiting contexts
   logic [31:0] waiting;
@@ -116,7 +178,7 @@ module vpu_status_table
   logic        refill_open;
 
   assign unbound         = bound_valid == '0;
-  assign release_binding = bound_before && !unbound && !table_nonempty && long_fits == '0 && short_fits == '0;
+  assign release_binding = bound_before && !unbound && !rows_nonempty && long_fits == '0 && short_fits == '0;
   assign refill_open     = bound_before && !unbound && !release_binding;
 
   always_ff @(posedge clk) begin
@@ -241,7 +303,7 @@ module vpu_status_table
         end
       end
       if (regroup_fire) begin
-        last_select <= regroup_select;
+        last_select <= taken_select;
       end
     end
   end
