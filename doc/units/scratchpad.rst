@@ -33,8 +33,9 @@ The RTL is split into the modules of Table 1.
    =======================  =========================================================
    Module                   Contents
    =======================  =========================================================
-   ``scratchpad``           reset and release registers, ``ingress_ready`` and
-                            ``ingress_win``, instances, lane grant
+   ``scratchpad``           reset and release registers, ``ingress_ready``,
+                            ``ingress_win`` and ``ingress_idle``, instances, lane
+                            grant
    ``spad_ingress``         beat classification, four-beat skid buffer, ring write
                             pointers, next row-write decision, packet reports
    ``spad_packet_table``    user fields and row counts of resident packets, resident
@@ -138,14 +139,31 @@ packet.
 ``ingress_ready`` is a register that is set when the beat at the head of the
 skid buffer in the next cycle is a row write and every condition for it holds:
 the ring has a free row and fewer than eight packets are resident. It is the
-only driver of the net ``ingress_win``, and both carry ``(* keep *)``. Every
-consumer takes ``ingress_win``: the banks' grant gating and macro selects, the
-skid pop, the ring write pointer, the packet accept, the egress read, the
-read-modify-write hold and the grant report. The next value of
-``ingress_ready`` is worked out for each outcome of the current cycle from
-registers alone, and ``ingress_win`` picks the outcome last, so that a cone
-placed between the register and the net lands on short paths. The head valid
-bits of the sixteen queues and the skid count are register outputs.
+only driver of the net ``ingress_win``, which carries ``(* dont_touch *)`` so
+that synthesis neither merges it with the register's output nor connects a
+consumer to the register directly. The net has exactly one reader, the
+inverter that drives ``ingress_idle`` (no row write in this cycle), and layout
+buffers ``ingress_idle`` to every consumer: the banks' grant gating and macro
+selects, the skid pop, the ring write pointer, the packet accept, the egress
+read, the read-modify-write hold and the grant report. A cone placed between
+the register and ``ingress_win`` therefore drives one gate input next to it,
+and every consumer follows its output.
+
+Every consumer settles its two outcomes from registers and lets
+``ingress_idle`` pick between them in its last gate. The next value of
+``ingress_ready``, the skid count and ``s_axis_tready``, the ring and packet
+counts, the egress reader state, the queue state and each bank's address, data,
+chip enable and write enable are built this way. Two nets carry
+``(* keep *)`` only to hold this order in synthesis: the row word at the head
+of the skid buffer (otherwise the grant is folded into its four-way select and
+drives four selects of 512 bits) and each bank's access without the ingress row
+(otherwise the grant is folded into the crossbar select). The head valid bits
+of the sixteen queues and the skid count are register outputs.
+
+The macro address and data select must take ``ingress_idle`` itself and not a
+registered copy of ``ingress_ready``. Once the revision lets a lane win
+against a ready row, such a copy would present the row address and word to a
+bank that serves the lane.
 
 A beat that enters an empty skid buffer is written two edges later, because
 the decision considers only beats already held. A stream of beats is still
@@ -168,12 +186,17 @@ gives its first row. ``pkt_new`` rises at the edge after the last row write.
 Each lane queue has a head register and seven stored entries. A request
 arriving at edge t+3 enters the head directly when the queue is empty, or when
 the head leaves at that edge and nothing is stored. Stored entries are clocked
-through ``vpu_clock_gate``, one gate per entry and one for the head. An entry
+through ``vpu_clock_gate``, one gate per entry and one for the head. The pop
+comes from the arbitration, so the pointers, valid bits and count are worked out
+both for a head that is loaded and for one that stays, and the load picks
+between them at the end. An entry
 keeps 54 bits: the address bits 13:2, slot, register set, kind and, for a
 store, its data placed on its bytes with a byte mask, or, for a load, the low
 seven tag bits. A queue never holds more than eight requests, because a slot
 with a late request issues no more. No logic guards an overflow, and a
-simulation assertion in ``spad_request_queue`` checks it.
+simulation assertion in ``spad_request_queue`` checks it from the edge after
+the first reset, so that a simulation started from random states is checked
+only once the queue state is defined.
 
 4.2 Arbitration
 ---------------
@@ -195,7 +218,9 @@ Each bank grants, in the order of Table 4, one access per edge.
 A lane requests the bank of address bits 5:2 of its head. The bank decode is
 kept as a one-hot register in the head. A store head does not request while
 its own lane has a read-modify-write pending, so that two completions of one
-lane never fall on one edge. The round-robin pointer moves only on a lane
+lane never fall on one edge. That test is registered (``head_eligible``) from
+the next head and the next read-modify-write state, so the request of a lane is
+one gate from its registers. The round-robin pointer moves only on a lane
 grant. The grant of a lane is the bank's choice with the ingress term applied
 last and once for all banks.
 
@@ -279,9 +304,8 @@ gates. ``scan_out`` is 0.
 8 Timing and size
 =================
 
-The one-cycle path runs from a queue head through the lane's eligibility, the
-round-robin arbiter of the bank and the crossbar select to the macro data
-pins, about seventeen gates. The second long path runs from the same heads
+The one-cycle path runs from a queue head through the round-robin arbiter of
+the bank and the crossbar select to the macro data pins, about fifteen gates. The second long path runs from the same heads
 through the grant to the queue's head clock gate, pointers and count. The
 ingress beat flags use only short tests on ``tuser``, because the stream's
 input delay leaves about 600 ps.
@@ -304,15 +328,10 @@ estimates.
    Worst path, layout estimate                       queue head to macro pins
    Worst setup slack before buffering                -259 ps, ``m_axis_tready`` to
                                                      the egress output register
-   Least slack from ``ingress_ready`` before         229 ps to a macro pin, 76 ps
-   buffering                                         to the egress read pointer
    ================================================  ==============================
 
 The slacks before buffering come from the netlist as written, in which nets
-of high fan-out (``m_axis_tready``, the request fields, ``ingress_win``) are
-not yet buffered. They do not show the plan's reserve of 400 ps on the paths
-through ``ingress_win``, which must be held by constraints in synthesis and
-layout.
+of high fan-out (``m_axis_tready``, the request fields) are not yet buffered.
 
 The planned 26,000 cells do not hold. Table 7 shows where the cells and
 registers lie.
@@ -337,6 +356,35 @@ of the bank modules, and the response crossbar, sixteen selects of 32 bits
 from sixteen banks, is most of ``spad_response``. The count is close to the
 specification's limit of 52,000 cells before layout buffers, scan and spare
 cells are added.
+
+8.1 Layout and the revision reserve
+-----------------------------------
+
+Table 8 gives the partition as the committed flow places it and routes it
+globally, and the slack report on every path through ``ingress_win`` in the
+placed database. Slacks at global route use the router's wire estimate.
+
+.. table:: Table 8. Layout results
+
+   ================================================  ==============================
+   Figure                                            Value
+   ================================================  ==============================
+   Cells after synthesis                             50,698
+   Instances after placement (without taps)          58,601
+   Setup after placement                             +74 ps, no failing endpoint
+   Setup after global route                          -96 ps, total -211 ps on 5
+                                                     endpoints
+   Paths through ``ingress_win``                     1,540 endpoints, least slack
+                                                     289 ps, 95 under 400 ps
+   ================================================  ==============================
+
+The reserve of 400 ps is not yet held. The remaining paths end at macro data
+pins, round-robin pointers and the egress read pointer, one to four gates
+after the buffer tree of ``ingress_idle``. That tree spans the band and takes
+up to 500 ps, because placement repair improves only failing paths, so the
+reserve must also be given to layout as a constraint. The paths that fail
+after global route run from queue heads through the arbiter and the crossbar
+select to a bank.
 
 9 Conditions on the other levels
 ================================

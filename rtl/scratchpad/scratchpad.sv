@@ -69,9 +69,15 @@ module scratchpad
   // ingress_win is the one grant net of the ingress row. A later revision
   // puts its arbitration cone between the register and the net, so neither
   // may be cloned or merged.
-  (* keep *) logic ingress_ready;
-  (* keep *) logic ingress_win;
-  logic            ingress_ready_next;
+  //
+  // The net has one reader, the inverter to ingress_idle, which layout may
+  // buffer to every consumer. A cone that drives ingress_win then carries a
+  // single gate input instead of the whole band, and every consumer still
+  // follows the one net.
+  logic                  ingress_ready;
+  (* dont_touch *) logic ingress_win;
+  (* keep *)       logic ingress_idle;
+  logic                  ingress_ready_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,7 +87,8 @@ module scratchpad
     end
   end
 
-  assign ingress_win = ingress_ready;
+  assign ingress_win  = ingress_ready;
+  assign ingress_idle = !ingress_win;
 
   // ---------------------------------------------------------------- ingress
   logic [7:0]   row_index;
@@ -100,7 +107,7 @@ module scratchpad
     .s_axis_tuser       (s_axis_tuser),
     .s_axis_tvalid      (s_axis_tvalid),
     .s_axis_tready      (s_axis_tready),
-    .ingress_win        (ingress_win),
+    .ingress_idle       (ingress_idle),
     .ingress_ready_next (ingress_ready_next),
     .row_index          (row_index),
     .row_data           (row_write_data),
@@ -148,7 +155,7 @@ module scratchpad
   logic [LANES-1:0][1:0]       head_regset;
   logic [LANES-1:0][TAGW-1:0]  head_tag;
   logic [LANES-1:0]            lane_grant;
-  logic [LANES-1:0]            rmw_open;
+  logic [LANES-1:0]            rmw_open_next;
   logic [LANES-1:0][SLOTS-1:0] late_slots;
 
   for (genvar l = 0; l < LANES; l++) begin : g_queue
@@ -158,7 +165,7 @@ module scratchpad
       .scan_en         (scan_en),
       .req_valid       (req_valid[l]),
       .req_bits        (req_bits[l*REQW +: REQW]),
-      .store_hold      (rmw_open[l]),
+      .store_hold_next (rmw_open_next[l]),
       .pop             (lane_grant[l]),
       .head_valid      (head_valid[l]),
       .head_request    (head_request[l]),
@@ -200,7 +207,7 @@ module scratchpad
     spad_bank u_bank (
       .clk             (clk),
       .rst             (rst),
-      .ingress_win     (ingress_win),
+      .ingress_idle    (ingress_idle),
       .ingress_row     (row_index),
       .ingress_word    (row_write_data[32*b +: 32]),
       .egress_select   (egress_select),
@@ -224,7 +231,7 @@ module scratchpad
     end
   end
 
-  assign lane_grant = lane_pick & {LANES{!ingress_win}};
+  assign lane_grant = lane_pick & {LANES{ingress_idle}};
 
   // ---------------------------------------------------------------- responses
   spad_response u_response (
@@ -244,13 +251,13 @@ module scratchpad
   spad_completion u_completion (
     .clk             (clk),
     .rst             (rst),
-    .ingress_win     (ingress_win),
+    .ingress_idle    (ingress_idle),
     .lane_grant      (lane_grant),
     .late_slots      (late_slots),
     .head_word_store (head_word_store),
     .head_rmw        (head_rmw),
     .head_regset     (head_regset),
-    .rmw_open        (rmw_open),
+    .rmw_open_next   (rmw_open_next),
     .st_done         (st_done),
     .st_done_regset  (st_done_regset),
     .late_slot       (late_slot)
@@ -261,7 +268,7 @@ module scratchpad
     .clk           (clk),
     .rst           (rst),
     .rst_n         (rst_n),
-    .ingress_win   (ingress_win),
+    .ingress_idle  (ingress_idle),
     .rmw_any       (rmw_any),
     .egress_want   (egress_want),
     .read_pointer  (read_pointer),

@@ -7,7 +7,7 @@ module spad_bank
   input  logic                   clk,
   input  logic                   rst,
 
-  input  logic                   ingress_win,
+  input  logic                   ingress_idle,
   input  logic [7:0]             ingress_row,
   input  logic [31:0]            ingress_word,
 
@@ -37,7 +37,7 @@ module spad_bank
 
   assign lane_any     = (lane_request != '0);
   assign lane_free    = !rmw_pending & !egress_select;
-  assign lane_allowed = lane_free & !ingress_win;
+  assign lane_allowed = lane_free & ingress_idle;
   assign lane_pick    = arbiter_grant & {LANES{lane_free}};
 
   spad_round_robin #(
@@ -94,8 +94,8 @@ module spad_bank
       rmw_pending  <= 1'b0;
       rmw_captured <= 1'b0;
     end else if (rmw_pending) begin
-      rmw_pending  <= ingress_win;
-      rmw_captured <= ingress_win;
+      rmw_pending  <= !ingress_idle;
+      rmw_captured <= !ingress_idle;
     end else begin
       rmw_pending  <= lane_allowed & select_rmw;
       rmw_captured <= 1'b0;
@@ -117,29 +117,39 @@ module spad_bank
   end
 
   // ---------------------------------------------------------------- macro pins
+  // The access without the ingress row is settled from registers and the
+  // lane grant, and ingress_idle picks the row write in the last gate. The
+  // kept nets stop synthesis from folding the ingress term into the crossbar
+  // select, which would put it at the start of the longest paths.
+  (* keep *) logic        other_ce;
+  (* keep *) logic        other_we;
+  (* keep *) logic [7:0]  other_addr;
+  (* keep *) logic [31:0] other_wdata;
   logic        macro_ce;
   logic        macro_we;
   logic [7:0]  macro_addr;
   logic [31:0] macro_wdata;
 
-  assign macro_ce = ingress_win | rmw_pending | egress_select | lane_any;
-  assign macro_we = ingress_win | rmw_pending | (select_word_store & !egress_select);
+  assign other_ce = rmw_pending | egress_select | lane_any;
+  assign other_we = rmw_pending | (select_word_store & !egress_select);
 
+  // An egress read writes nothing, so its data is the lane's.
   always_comb begin
-    if (ingress_win) begin
-      macro_addr  = ingress_row;
-      macro_wdata = ingress_word;
-    end else if (rmw_pending) begin
-      macro_addr  = rmw_row;
-      macro_wdata = rmw_word;
+    if (rmw_pending) begin
+      other_addr = rmw_row;
     end else if (egress_select) begin
-      macro_addr  = egress_row;
-      macro_wdata = select_data;
+      other_addr = egress_row;
     end else begin
-      macro_addr  = select_row;
-      macro_wdata = select_data;
+      other_addr = select_row;
     end
   end
+
+  assign other_wdata = rmw_pending ? rmw_word : select_data;
+
+  assign macro_ce    = !ingress_idle | other_ce;
+  assign macro_we    = !ingress_idle | other_we;
+  assign macro_addr  = ingress_idle ? other_addr : ingress_row;
+  assign macro_wdata = ingress_idle ? other_wdata : ingress_word;
 
   vpu_sram_256x32 u_sram (
     .clk   (clk),

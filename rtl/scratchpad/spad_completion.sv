@@ -7,14 +7,14 @@ module spad_completion
   input  logic                  clk,
   input  logic                  rst,
 
-  input  logic                  ingress_win,
+  input  logic                  ingress_idle,
   input  logic [LANES-1:0]      lane_grant,
   input  logic [LANES-1:0][3:0] late_slots,
   input  logic [LANES-1:0]      head_word_store,
   input  logic [LANES-1:0]      head_rmw,
   input  logic [LANES-1:0][1:0] head_regset,
 
-  output logic [LANES-1:0]      rmw_open,
+  output logic [LANES-1:0]      rmw_open_next,
   output logic [LANES-1:0]      st_done,
   output logic [LANES-1:0][1:0] st_done_regset,
   output logic [SLOTS-1:0]      late_slot
@@ -23,18 +23,20 @@ module spad_completion
   // ---------------------------------------------------------------- read-modify-write per lane
   // A lane has at most one read-modify-write open. Its bank writes at the
   // first edge that ingress does not take, which is when rmw_open falls.
+  logic [LANES-1:0]      rmw_open;
   logic [LANES-1:0]      rmw_start;
   logic [LANES-1:0]      rmw_done;
   logic [LANES-1:0][1:0] rmw_regset;
 
-  assign rmw_start = lane_grant & head_rmw;
-  assign rmw_done  = rmw_open & {LANES{!ingress_win}};
+  assign rmw_start     = lane_grant & head_rmw;
+  assign rmw_done      = rmw_open & {LANES{ingress_idle}};
+  assign rmw_open_next = rmw_start | (rmw_open & ~{LANES{ingress_idle}});
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rmw_open <= '0;
     end else begin
-      rmw_open <= rmw_start | (rmw_open & {LANES{ingress_win}});
+      rmw_open <= rmw_open_next;
     end
   end
 

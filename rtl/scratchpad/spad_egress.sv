@@ -6,7 +6,7 @@ module spad_egress (
   input  logic         rst,
   input  logic         rst_n,
 
-  input  logic         ingress_win,
+  input  logic         ingress_idle,
   input  logic         rmw_any,
   output logic         egress_want,
   output logic [8:0]   read_pointer,
@@ -33,15 +33,17 @@ module spad_egress (
   logic [5:0]  rows_left;
   logic [23:0] user;
   logic [5:0]  last_bytes;
+  logic        read_ready;
   logic        read_now;
-  logic        finishing;
-  logic        active_after;
+  logic        last_row;
 
   // A packet starts only in a cycle after the last row of the one before was
-  // read, which keeps the grant of this cycle out of the start decision.
-  assign read_now     = egress_want & !rmw_any & !ingress_win;
-  assign finishing    = read_now & (rows_left == 6'd1);
-  assign active_after = active & !finishing;
+  // read, which keeps the grant of this cycle out of the start decision. The
+  // row grant arrives last, so the registers below take read_now in their
+  // final gate.
+  assign read_ready   = egress_want & !rmw_any;
+  assign read_now     = read_ready & ingress_idle;
+  assign last_row     = (rows_left == 6'd1);
   assign packet_start = !active & start_ready;
 
   always_ff @(posedge clk) begin
@@ -49,8 +51,8 @@ module spad_egress (
       active       <= 1'b0;
       read_pointer <= 9'd0;
     end else begin
-      active       <= active_after | packet_start;
-      read_pointer <= read_pointer + 9'(read_now);
+      active       <= (read_now ? active & !last_row : active) | packet_start;
+      read_pointer <= read_now ? read_pointer + 9'd1 : read_pointer;
     end
   end
 
@@ -156,15 +158,21 @@ module spad_egress (
   end
 
   // ---------------------------------------------------------------- read request
-  logic [1:0] held_after;
+  logic [1:0] held_kept;
+  logic [1:0] held_read;
+  logic       want_if_read;
+  logic       want_if_wait;
 
-  assign held_after = 2'(m_axis_tvalid) + 2'(store_valid) + 2'(flight_valid) - 2'(drain) + 2'(read_now);
+  assign held_kept    = 2'(m_axis_tvalid) + 2'(store_valid) + 2'(flight_valid) - 2'(drain);
+  assign held_read    = held_kept + 2'd1;
+  assign want_if_read = ((active & !last_row) | packet_start) & (held_read <= 2'd1);
+  assign want_if_wait = (active | packet_start) & (held_kept <= 2'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       egress_want <= 1'b0;
     end else begin
-      egress_want <= (active_after | packet_start) & (held_after <= 2'd1);
+      egress_want <= read_now ? want_if_read : want_if_wait;
     end
   end
 

@@ -12,7 +12,7 @@ module spad_ingress (
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
 
-  input  logic         ingress_win,
+  input  logic         ingress_idle,
   output logic         ingress_ready_next,
   output logic [7:0]   row_index,
   output logic [511:0] row_data,
@@ -96,7 +96,7 @@ module spad_ingress (
   logic              discard;
   logic              pop;
 
-  assign pop       = ingress_win | discard;
+  assign pop       = !ingress_idle | discard;
   assign next_slot = read_slot + 2'd1;
 
   // The slot at the write pointer is free whenever tready is high, so it is
@@ -113,6 +113,13 @@ module spad_ingress (
     end
   end
 
+  // The pop comes from the row grant, so both counts are ready before it.
+  logic [2:0] count_pushed;
+  logic [2:0] count_popped;
+
+  assign count_pushed = count + 3'(push);
+  assign count_popped = count_pushed - 3'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_slot <= 2'd0;
@@ -120,12 +127,18 @@ module spad_ingress (
       count      <= 3'd0;
     end else begin
       write_slot <= write_slot + 2'(push);
-      read_slot  <= read_slot + 2'(pop);
-      count      <= count + 3'(push) - 3'(pop);
+      read_slot  <= pop ? next_slot : read_slot;
+      count      <= pop ? count_popped : count_pushed;
     end
   end
 
-  assign row_data = beat_data[read_slot];
+  // The row word is settled from registers before the banks see it. Without
+  // the kept net, synthesis folds the row grant into this select and the
+  // grant then drives four selects of 512 bits each.
+  (* keep *) logic [511:0] head_beat_data;
+
+  assign head_beat_data = beat_data[read_slot];
+  assign row_data       = head_beat_data;
 
   // ---------------------------------------------------------------- beat kinds
   // A good beat is written to a row, unless tlast comes before the last row.
@@ -148,7 +161,7 @@ module spad_ingress (
   logic       head_accept;
   logic       head_drop;
 
-  assign accept_now = ingress_win & head_accept;
+  assign accept_now = !ingress_idle & head_accept;
   assign drop_now   = discard & head_drop;
 
   assign used_rows      = write_pointer - read_pointer;
@@ -159,7 +172,7 @@ module spad_ingress (
       write_pointer  <= 9'd0;
       commit_pointer <= 9'd0;
     end else begin
-      if (ingress_win) begin
+      if (!ingress_idle) begin
         write_pointer <= write_pointer + 9'd1;
       end else if (drop_now) begin
         write_pointer <= commit_pointer;
@@ -177,7 +190,7 @@ module spad_ingress (
   // ---------------------------------------------------------------- next row write
   // The decision for the next cycle looks only at beats already held, so no
   // input port reaches ingress_ready. Each outcome of this cycle is worked
-  // out from registers alone and ingress_win picks one at the end, so that
+  // out from registers alone and the grant picks one at the end, so that
   // an arbitration cone on ingress_win adds to the shortest path. The rows
   // freed by this cycle's egress read count one cycle later.
   logic ring_full;
@@ -214,7 +227,7 @@ module spad_ingress (
   assign discard_if_pop   = after_pop_exists & !after_pop_write;
   assign discard_if_held  = held_exists & !held_write;
 
-  assign ingress_ready_next = ingress_win ? ready_if_win : (discard ? ready_if_discard : ready_if_held);
+  assign ingress_ready_next = ingress_idle ? (discard ? ready_if_discard : ready_if_held) : ready_if_win;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -227,15 +240,17 @@ module spad_ingress (
   // ---------------------------------------------------------------- ready
   // The raw reset pin clears tready at the first edge of a reset, one cycle
   // before the registered reset does.
-  logic [2:0] count_after;
+  logic room_pushed;
+  logic room_popped;
 
-  assign count_after = count + 3'(push) - 3'(pop);
+  assign room_pushed = (count_pushed <= 3'd3);
+  assign room_popped = (count_pushed <= 3'd4);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= rst_n & (count_after <= 3'd3) & !ring_full & (resident < 4'd8);
+      s_axis_tready <= rst_n & (pop ? room_popped : room_pushed) & !ring_full & (resident < 4'd8);
     end
   end
 

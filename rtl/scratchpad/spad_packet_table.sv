@@ -42,8 +42,14 @@ module spad_packet_table (
   assign start_rows = rows[start_index];
 
   // ---------------------------------------------------------------- counts
-  // released counts packets that may leave but whose rows are not yet read
+  // released counts packets that may leave but whose rows are not yet read.
+  // accept follows the row grant, so it picks between counts made ahead.
   logic [3:0] released;
+  logic [3:0] resident_kept;
+  logic [3:0] resident_added;
+
+  assign resident_kept  = resident - 4'(sent);
+  assign resident_added = resident_kept + 4'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -52,10 +58,10 @@ module spad_packet_table (
       released    <= 4'd0;
       resident    <= 4'd0;
     end else begin
-      write_index <= write_index + 3'(accept);
+      write_index <= accept ? write_index + 3'd1 : write_index;
       start_index <= start_index + 3'(start);
       released    <= released + 4'(release_pulse) - 4'(start);
-      resident    <= resident + 4'(accept) - 4'(sent);
+      resident    <= accept ? resident_added : resident_kept;
     end
   end
 

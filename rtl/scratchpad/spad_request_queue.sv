@@ -11,7 +11,7 @@ module spad_request_queue
   input  logic             req_valid,
   input  logic [REQW-1:0]  req_bits,
 
-  input  logic             store_hold,
+  input  logic             store_hold_next,
   input  logic             pop,
 
   output logic             head_valid,
@@ -128,16 +128,32 @@ module spad_request_queue
   assign stored_any = (count != 3'd0);
 
   // ---------------------------------------------------------------- queue control
-  logic head_load;
-  logic head_late;
-  logic take_input;
-  logic take_stored;
-  logic to_storage;
+  // The pop is the last signal of the arbitration cycle, so the next state is
+  // made ready for a head that is loaded and for one that stays, and
+  // head_load picks between them at the end. A head is loaded when it is
+  // empty or leaves. It then takes the oldest stored entry, or else the
+  // arriving request, which otherwise goes to storage.
+  logic                     head_load;
+  logic                     head_late;
+  logic                     store_if_load;
+  logic [DEPTH-1:0]         write_if_load;
+  logic [DEPTH-1:0]         write_if_stay;
+  logic [DEPTH-1:0]         read_if_load;
+  logic [DEPTH-1:0]         valid_if_load;
+  logic [DEPTH-1:0]         valid_if_stay;
+  logic [2:0]               count_if_load;
+  logic [2:0]               count_if_stay;
 
-  assign head_load   = !head_valid | pop;
-  assign take_stored = head_load & stored_any;
-  assign take_input  = head_load & !stored_any & req_valid;
-  assign to_storage  = req_valid & !take_input;
+  assign head_load     = !head_valid | pop;
+  assign store_if_load = req_valid & stored_any;
+
+  assign write_if_load = store_if_load ? {write_select[DEPTH-2:0], write_select[DEPTH-1]} : write_select;
+  assign write_if_stay = req_valid ? {write_select[DEPTH-2:0], write_select[DEPTH-1]} : write_select;
+  assign read_if_load  = stored_any ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : read_select;
+  assign valid_if_load = (entry_valid & ~({DEPTH{stored_any}} & read_select)) | ({DEPTH{store_if_load}} & write_select);
+  assign valid_if_stay = entry_valid | ({DEPTH{req_valid}} & write_select);
+  assign count_if_load = count - 3'(stored_any & !req_valid);
+  assign count_if_stay = count + 3'(req_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -148,19 +164,12 @@ module spad_request_queue
       head_late    <= 1'b0;
       entry_valid  <= '0;
     end else begin
-      entry_valid <= (entry_valid & ~({DEPTH{take_stored}} & read_select))
-                   | ({DEPTH{to_storage}} & write_select);
-      if (to_storage) begin
-        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
-      end
-      if (take_stored) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-      end
-      count <= count + 3'(to_storage) - 3'(take_stored);
-      if (head_load) begin
-        head_valid <= stored_any | req_valid;
-      end
-      head_late <= head_load ? take_stored : head_valid;
+      write_select <= head_load ? write_if_load : write_if_stay;
+      read_select  <= head_load ? read_if_load : read_select;
+      entry_valid  <= head_load ? valid_if_load : valid_if_stay;
+      count        <= head_load ? count_if_load : count_if_stay;
+      head_valid   <= head_load ? (stored_any | req_valid) : head_valid;
+      head_late    <= head_load ? stored_any : head_valid;
     end
   end
 
@@ -198,16 +207,40 @@ module spad_request_queue
   end
 
   // A store waits while its lane still has a read-modify-write open, so that
-  // two completions of one lane never fall on the same edge.
-  assign head_eligible = head_valid & !(head_write & store_hold);
-  assign head_request  = head_onehot & {BANKS{head_eligible}};
+  // two completions of one lane never fall on the same edge. The test is
+  // registered with the head, so the request leaves one gate after it.
+  logic write_next;
+
+  assign write_next = head_load ? (candidate[E_WORD] | candidate[E_RMW]) : head_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_eligible <= 1'b0;
+    end else begin
+      head_eligible <= (head_load ? (stored_any | req_valid) : head_valid) & !(write_next & store_hold_next);
+    end
+  end
+
+  assign head_request = head_onehot & {BANKS{head_eligible}};
   assign head_tag      = {head_slot, head_regset, head_data[TAG_LOW-1:0]};
 
 `ifndef SYNTHESIS
   // ---------------------------------------------------------------- checks
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(to_storage && !take_stored && count == 3'(DEPTH)))
+  // A simulation that starts from random states is checked only from the
+  // edge after the first reset, when the queue state is defined.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      assert (!(req_valid && !head_load && count == 3'(DEPTH)))
         else $error("lane request queue overflow");
     end
   end
