@@ -244,4 +244,26 @@ module lane
     .valid_next   (held_next)
   );
 
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------- checks
+  // A load granted in its first cycle returns at t+5 and must reach the
+  // register file at t+6, inside the nine cycles allowed without a conflict.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && resp_write && resp_on_time) begin
+      assert (resp_taken)
+        else $error("on-time load of slot %0d held past t+6", returned_slot);
+    end
+  end
+`endif
+
 endmodule
