@@ -26,3 +26,9 @@ placement_repair,scratchpad,global route,,15372,50.0,-201.8,-5414.9,8.1,1315,,12
 placement_repair,wacke_vpu,global placement,,56327,85.0,31.0,0.0,36.1,,,design and setup repair at placement; utilization counts the partitions; commit 49ff2c1
 placement_reserve,scratchpad,global placement,,,,231.0,,,,,reserve through ingress_win: 430 endpoints; 159 under 400 ps; commit 49ff2c1
 placement_reserve,wacke_vpu,global placement,,,,112.1,,,,,reserve through regroup_select: 953 endpoints; 904 under 400 ps; commit 49ff2c1
+rtl_timing_merge,lane_cluster,global placement,9266,2316,55.0,48.2,0.0,-5.4,,,unchanged RTL; commit bfd4609
+rtl_timing_merge,scratchpad,synthesis,50698,13490,,,,,,,ingress_win with one reader; commit bfd4609
+rtl_timing_merge,scratchpad,global placement,,15467,50.0,79.1,0.0,10.6,,,reserve through ingress_win: 1540 endpoints; worst +525.7 ps; commit bfd4609
+rtl_timing_merge,scratchpad,global route,,15467,50.0,-0.9,-0.9,10.3,551,,544 gcell edges over the adjusted capacity; 2.0% of the band above 100%; commit bfd4609
+rtl_timing_merge,wacke_vpu,synthesis,28682,5506,,,,,,,scheduler decision over two cycles; commit bfd4609
+rtl_timing_merge,wacke_vpu,global placement,,56905,86.0,92.7,0.0,23.8,,,240 x 279.5 um die; reserve through regroup_select: 33 endpoints; worst +544.0 ps; commit bfd4609
