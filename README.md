@@ -33,20 +33,20 @@ a typical timing view only, and the placement wires are not yet extracted.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, placed setup WNS | 1.176 ns, WNS no worse than -59 ps | cluster +48 ps, scratchpad +62 ps, top +31 ps | placement_repair, 49ff2c1 |
-| Scratchpad after global route | no overflow | 1,315 tracks over the adjusted capacity (all with free tracks), WNS -202 ps | placement_repair, 49ff2c1 |
-| Handled payload, sustained workload | 100 Gb/s | 52.6 Gb/s | handler_length_after, 77ac373 |
-| Conversion stream alone | reported only | 70.5 Gb/s | handler_length_after, 77ac373 |
-| Lane memory operations per cycle, copy | 16 | 6.2 (includes dispatch and egress time) | handler_length_after, 77ac373 |
-| Load latency without a bank conflict | at most 9 cycles | 6 cycles by construction | pipeline table in doc/spec.rst |
-| Branch redirect latency | at most 8 cycles | 6 cycles, RTL assertion at 8 in every bench run | bench, 77ac373 |
-| Setup reserve on `ingress_win` | 400 ps | +231 ps (159 of 430 endpoints under 400 ps) | placement_reserve, 49ff2c1 |
-| Setup reserve on `regroup_select` | 400 ps | +112 ps (904 of 953 endpoints under 400 ps) | placement_reserve, 49ff2c1 |
-| Die outline | aspect at most 1.3 | 240 x 278.4 um, aspect 1.16 | wacke_vpu_first_placement, 49ff2c1 |
-| Channels between partitions | at most 10 um | 8 um | wacke_vpu_first_placement, 49ff2c1 |
-| Starting utilization | cluster 56%, scratchpad 48% | 55%, 50% after placement | placement_repair, 49ff2c1 |
+| Clock at SS, placed setup WNS | 1.176 ns, WNS no worse than -59 ps | cluster +48 ps, scratchpad +79 ps, top +93 ps | rtl_timing_merge, bfd4609 |
+| Scratchpad after global route | no overflow | 551 tracks over the adjusted capacity (all with free tracks), WNS -0.9 ps | rtl_timing_merge, bfd4609 |
+| Handled payload, sustained workload | 100 Gb/s | 53.2 Gb/s | bench, bfd4609 |
+| Conversion stream alone | reported only | 70.5 Gb/s | bench, bfd4609 |
+| Lane memory operations per cycle, copy | 16 | 6.1 (includes dispatch and egress time) | bench, bfd4609 |
+| Load latency without a bank conflict | at most 9 cycles | 6 cycles, RTL assertion in every bench run | bench, bfd4609 |
+| Branch redirect latency | at most 8 cycles | 6 cycles, RTL assertion at 8 in every bench run | bench, bfd4609 |
+| Setup reserve on `ingress_win` | 400 ps | +526 ps (1,540 endpoints) | rtl_timing_merge, bfd4609 |
+| Setup reserve on `regroup_select` | 400 ps | +544 ps (33 endpoints) | rtl_timing_merge, bfd4609 |
+| Die outline | aspect at most 1.3 | 240 x 279.5 um, aspect 1.16 | rtl_timing_merge, bfd4609 |
+| Channels between partitions | at most 10 um | 8.0 um | floorplan check, bfd4609 |
+| Starting utilization | cluster 56%, scratchpad 48% | 55%, 50% after placement | rtl_timing_merge, bfd4609 |
 | SLVT share | at most 25% at every level | 0% (LVT and RVT only) | synthesis and placement settings |
-| Cells | about 109,000 | 113,600 (4 x 9,266 + 48,621 + 27,921) | synthesis, 49ff2c1 |
+| Cells | about 109,000 | 116,400 (4 x 9,266 + 50,698 + 28,682) | synthesis, bfd4609 |
 | Static IR drop | 3% per rail, 1.5% per level | not run | |
 | Spare cells | about 2%, at most 30 um from a set | placed by the flow, not measured | |
 
