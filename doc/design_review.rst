@@ -99,7 +99,13 @@ Table 2 lists the minor findings.
 Table 3 gives the state of each cover at commit 74ee338. The bench runs were
 made by the sign-off command's bench check (all seven runs passed), and the
 layout runs are recorded in ``runs/``. A cover is marked passed only when its
-run has passed on the current design.
+run had passed on the design of that commit. Later runs supersede some rows.
+At commit bfd4609, after the scheduler's decision was split over two cycles
+and ``ingress_win`` was given one reader, both hook nets keep their reserve at
+placement (``ingress_win`` +525.7 ps, ``regroup_select`` +544.0 ps), the
+scratchpad's global route reads 551 tracks over the adjusted capacity, and the
+workload gives 53.2 Gb/s (run ``rtl_timing_merge``, placement figures
+estimates).
 
 .. table:: Table 3. Status of the covers
 

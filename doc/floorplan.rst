@@ -22,8 +22,8 @@ channels. Table 1 lists the regions from north to south.
    ===================  ==========================  ==================================================
    Region               Place                       Contents
    ===================  ==========================  ==================================================
-   Top strip            north edge, full width      APB block, scheduler, four buffers and decoders,
-                                                    issue crossbar, issue registers
+   Top strip            north edge, full width      APB block, four instruction buffers, core
+                                                    control (the rest of it in the channels)
    North clusters       below the top strip         ``u_cluster0`` (NW, R0), ``u_cluster1`` (NE, MY)
    Scratchpad band      middle, full width          ingress at the west end, egress at the east end,
                                                     lane ports and crossbars at the centre, banks on
@@ -31,120 +31,131 @@ channels. Table 1 lists the regions from north to south.
    South clusters       south edge                  ``u_cluster2`` (SW, MX), ``u_cluster3`` (SE, R180)
    ===================  ==========================  ==================================================
 
-Every channel between partitions is at most 10 um wide, as the specification
-requires. Partitions route on M1 to M6 and the top on M1 to M7, so the top's
-signals between the strip and the clusters cross the partitions on M7.
+The die is 240 um wide. The band and the clusters stand 4 um in from the west,
+east and south edges of the die, and every channel between partitions is 8 um
+wide, within the specification's 10 um. The 4 um gaps beside the band hold the
+buffers of the stream ports. Partitions route on M1 to M6 and the top on M1 to
+M7, so the top's signals between the strip and the clusters cross the
+partitions on M7.
 
-Every figure marked "estimate" below rests on an estimated cell count or cell
-area, or on the abstract SRAM views. The first synthesis and placement of each
-level confirm or replace it, and the runs table records the measured value.
+Figures marked "estimate" below rest on a synthesized netlist, on placement
+wires or on the abstract SRAM views, and each names the run of the runs table
+that it comes from. The outlines are those of run ``rtl_timing_merge``
+(commit bfd4609).
 
 2 Sizes
 =======
 
 Utilization is counted here as the area of cells and macros over the area of
-the outline, which is how the floorplan's starting utilization is set. The
-scan flop is ``SDFHx1_ASAP7_75t_R`` (1.35 x 0.27 um, 0.36 um2), since every
-flop but those of the reset synchronizers becomes a scan flop.
+the core, which is how the floorplan script sets each partition's outline. The
+script counts every flop at the size of its scan twin (``SDFHx1_ASAP7_75t_R``
+is 1.35 x 0.27 um, 0.36 um2), since every flop but those of the reset
+synchronizers becomes a scan flop, and adds 2% for spare cells. The core is
+0.54 um inside the outline on every side.
 
 2.1 Scratchpad
 --------------
 
-The scratchpad is sized from its register inventory, because its flops are
-most of its cell area. Table 2 gives the inventory of the elaborated RTL, whose
-total is counted and whose groups are read from the RTL.
+The band spans the die less the two 4 um gaps, so it is 232 um wide, and its
+height follows from its area at the specification's 48%. Its flops are most
+of its cell area. Table 2 gives them by module, from the scratchpad's own
+synthesis ("Scratchpad partition", section 8).
 
 .. table:: Table 2. Scratchpad registers
 
    ==============================================================  ============
-   Registers                                                       Flops
+   Module (instances)                                              Registers
    ==============================================================  ============
-   Request queues, 16 lanes x (7 entries of 54 bits and a head)    about 7,360
-   Skid buffer, 4 beats of 539 bits                                2,156
-   Egress output register and three beats stored or in flight      about 2,230
-   Read-modify-write registers of the 16 banks                     about 1,250
-   Response registers and their pipeline                           about 950
-   Ring pointers, packet table, store completion, control          about 830
-   Total                                                           14,773
+   Request queues (16), a head and seven stored entries each       7,472
+   Banks (16), read-modify-write and select registers              1,248
+   Round-robin arbiters (16)                                       240
+   Ingress, four-beat skid buffer and ring pointers                2,249
+   Response registers and their pipeline                           960
+   Egress reader, output buffer and stream registers               1,223
+   Packet table                                                    254
+   Store completion and late flags                                 116
+   Total, with the reset register                                  13,765
    ==============================================================  ============
 
-Table 3 adds the rest of the partition. Its starting utilization is the
-specification's 48%.
+Table 3 derives the outline from the netlist that the flow synthesized at
+commit bfd4609 (run ``rtl_timing_merge``).
 
 .. table:: Table 3. Scratchpad area
 
-   ===================================================  ==============
-   Item                                                 Area (um2)
-   ===================================================  ==============
-   14,773 scan flops at 0.36 um2                        5,390
-   Other logic, 14,000 cells at 0.08 um2 (estimate)     1,120
-   Spare cells, 2% of cell area                         130
-   16 bank macros of 8.36 x 42 um                       5,620
-   Cells and macros                                     12,260
-   Outline at 48%                                       25,540
-   ===================================================  ==============
+   ======================================================  ==============
+   Item                                                    Area (um2)
+   ======================================================  ==============
+   Cells, flops counted as scan flops (estimate)           9,000
+   Spare cells, 2% of cell area                            180
+   16 bank macros of 8.36 x 42 um                          5,618
+   Cells and macros                                        14,798
+   Core at 48%                                             30,830
+   ======================================================  ==============
 
-The band spans the die and is 216 um wide, so it is about 118 um high
-(estimate). The floorplan script computes the height in the same way from the
-synthesized cell area.
+The core is 230.92 um wide, so it is 133.65 um high once it is put on rows,
+and the outline is 232 x 134.73 um (estimate). Placement brought the
+utilization to 50%, because repair adds buffers.
 
 2.2 Lane cluster
 ----------------
 
-The cluster's logic is spread over four lanes, and no single register group
-dominates it, so it is sized from its cell estimate. Table 4 gives its area at
-the specification's 56%.
+Two clusters and the 8 um channel span the die less the two 4 um gaps, so a
+cluster is 112 um wide. Its cells alone would fit a core about 36 um high at
+56%. The four register macros are 28 um high, and the script keeps at least
+10 um of rows beside them, so the macros set the height. Table 4 gives the
+figures from the flow's synthesis (run ``rtl_timing_merge``, commit bfd4609).
 
 .. table:: Table 4. Lane cluster area
 
-   ===================================================  ==============
-   Item                                                 Area (um2)
-   ===================================================  ==============
-   18,000 cells at 0.097 um2 on average, spare cells    1,750
-   included (estimate)
-   4 register macros of 8.36 x 28 um                    940
-   Cells and macros                                     2,690
-   Outline at 56%                                       4,800
-   ===================================================  ==============
+   ======================================================  ==============
+   Item                                                    Area (um2)
+   ======================================================  ==============
+   Cells, flops counted as scan flops (estimate)           1,292
+   Spare cells, 2% of cell area                            26
+   4 register macros of 8.36 x 28 um                       936
+   Cells and macros                                        2,254
+   Core, 110.92 x 38.07 um                                 4,223
+   ======================================================  ==============
 
-Two clusters and one channel of 10 um span the 220 um width, so a cluster is
-105 um wide and 46 um high (4,830 um2, estimate). The register macros are 28 um
-high and fit the height with room for rows above or below them.
+The outline is 112 x 39.15 um, and the cluster is at 53% before placement and
+55% after it (estimate), against the specification's 56%.
 
 2.3 Top strip
 -------------
 
-The instruction buffers are 42 um high, so the strip is 46 um high. It holds
-the four buffers (1,400 um2) and most of the top's 11,000 cells (about
-1,000 um2, estimate), about 24% of its 10,120 um2. The rest of the top's
-cells stand in the channels. The strip has no utilization target, and its
-spare room is kept for the buffering of the M7 crossings and for the spare
-sets beside the scheduler and APB registers.
+The instruction buffers are 42 um high, so the strip along the north edge is
+46 um high and 240 um wide. It holds the four buffers (1,404 um2), the APB
+block and most of the core control. The top's own logic is 28,682 cells and
+5,506 um2 after synthesis (run ``rtl_timing_merge``), far more than the strip's
+free area, so placement spreads it over the strip and the channels. The first
+placement of the top counted 16,293 um2 outside the partitions and buffers,
+37.3% of it used (run ``wacke_vpu_first_placement``, estimate).
 
 2.4 Die
 -------
 
-Table 5 stacks the regions from north to south.
+Table 5 stacks the regions from south to north. Each boundary is put on a row
+of 0.27 um, which adds a little to the sum.
 
 .. table:: Table 5. Die height
 
    ==============================================  ===========
    Region                                          Height (um)
    ==============================================  ===========
+   Gap to the south edge                           4
+   South clusters                                  39.15
+   Channel                                         8
+   Scratchpad band (estimate)                      134.73
+   Channel                                         8
+   North clusters                                  39.15
    Top strip                                       46
-   North clusters                                  46
-   Channel                                         9.5
-   Scratchpad band (estimate)                      118
-   Channel                                         9.5
-   South clusters                                  46
-   Die                                             275
+   Die, on rows                                    279.45
    ==============================================  ===========
 
-The die is about 220 um wide and 275 um high (estimate), an aspect of 1.25
-against the specification's 1.3. The band may grow by only about 11 um before
-the aspect reaches 1.3, so the scratchpad's first synthesis decides whether
-the die must widen. A wider die also gives the band more area per um of
-height.
+The die is 240 x 279.45 um (estimate, run ``rtl_timing_merge``), an aspect of
+1.16 against the specification's 1.3. The band can grow by about 32 um before
+the aspect reaches 1.3. The floorplan script stops if the partitions'
+outlines depart from these widths or if the aspect exceeds 1.3.
 
 3 Scratchpad band
 =================
@@ -155,12 +166,12 @@ height.
 The lane ports, request queues, arbiters and both crossbars stand at the centre
 of the band, below and above the inner corners of the four clusters. Eight
 banks stand on each side of the centre, in two columns of two back-to-back
-pairs. In each pair the west macro is R0 and the east macro MY, so that both
-pin edges (M4, on the macro's west side in R0) face a channel. Two macros of
-42 um stacked in a column take 84 um of the band's 118 um. The outer pairs
-stand 24 um in from the west and east edges, which leaves the ingress and
-egress registers a strip of their own, and the two columns of a side are
-14.5 um apart.
+pairs stacked at mid-height. In each pair the west macro is R0 and the east
+macro MY, so that both pin edges (M4, on the macro's west side in R0) face a
+channel. Two macros of 42 um stacked in a column take 84 um of the band's
+134.73 um. The outer pairs stand 24 um in from the west and east edges, which
+leaves the ingress and egress registers a strip of their own, and the two
+columns of a side are 14.5 um apart, so that the rows between them get taps.
 
 Each bank's request and read-data buses run between the centre and the bank.
 The ingress row bus tapers from the west end toward the banks, and the egress
@@ -170,25 +181,26 @@ west end, and the egress register at the east end.
 3.2 Lane ports
 --------------
 
-The lane ports stand on the band's north and south edges, at the centre. Each
-edge serves the eight lanes of the two clusters on that side. Table 6 counts
-the pins of one edge.
+The lane ports stand on the band's north and south edges, within 40 um of the
+centre. Each edge serves the eight lanes of the two clusters on that side.
+Table 6 counts the pins of one edge.
 
 .. table:: Table 6. Lane port pins on one band edge
 
    ===========================================  =========
    Signals                                      Pins
    ===========================================  =========
-   8 request ports (valid and 58 bits)          472
+   8 request ports (valid and 60 bits)          488
    8 response ports (valid, data and tag)       352
    8 store completions (done and register set)  24
-   Total                                        848
+   Total                                        864
    ===========================================  =========
 
 On a horizontal edge the pins use the vertical layers, M3 at a pitch of
-0.036 um and M5 at 0.048 um. Using every second track of both, 848 pins take
-about 35 um of edge, so they fit within the centre of the band, opposite the
-clusters' ports.
+0.036 um and M5 at 0.048 um, at least 0.096 um apart. Both layers together
+take about 24 pins per um, so the 864 pins need about 36 um of the 80 um
+window. The clock, reset, scan, packet and late-flag ports stand within 60 um
+of the centre of the north edge, toward the top strip.
 
 3.3 Worst cut
 -------------
@@ -213,49 +225,72 @@ egress row data of the west banks. Table 7 counts its signals (estimate).
 
 The horizontal routing layers inside a partition are M2, M4 and M6. M2 serves
 the cells, so the cut is carried by M4 and M6. Table 8 counts their tracks
-across the band's 118 um, from the pitches of the ASAP7 technology LEF.
+across the band's 134.73 um, from the pitches of the ASAP7 technology LEF.
 
 .. table:: Table 8. Horizontal tracks across the band
 
    ===================================================  =========
    Tracks                                               Count
    ===================================================  =========
-   M4, pitch 0.048 um                                   2,458
-   M6, pitch 0.064 um                                   1,844
-   M6 less the supply straps (about 14%)                1,586
-   M4 and M6                                            4,044
-   Usable after the global router's 25% adjustment      3,033
+   M4, pitch 0.048 um                                   2,806
+   M6, pitch 0.064 um                                   2,105
+   M6 less the supply straps (about 14%)                1,810
+   M4 and M6                                            4,616
+   Usable after the global router's 25% adjustment      3,462
    ===================================================  =========
 
-The cut uses about 38% of the usable tracks (estimate). The supply straps on
+The cut uses about 33% of the usable tracks (estimate). The supply straps on
 M6 are 0.288 um wide in pairs every 5.4 um, which with their spacing takes
-about 14% of the layer. The centre logic also
-routes its own short nets on M4, so the margin is smaller than this ratio
-shows.
+about 14% of the layer. The centre logic also routes its own short nets on
+M4, so the margin is smaller than this ratio shows.
 
 A cut through the inner east bank column carries fewer signals, about 810 (the
 outer banks' buses, the ingress data for the outer banks and the egress data
-of twelve banks), but the macros block M1 to M4 over 84 of the 118 um. M6 and
-the 34 um of M4 beside the macros give about 1,720 usable tracks, so that cut
-uses about 47% (estimate). Congestion in the band remains the main physical
-risk, and it is measured at global route of the placed scratchpad before any
-other closure work.
+of twelve banks), but the macros block M1 to M4 over 84 of the 134.73 um. M6
+and the 50.7 um of M4 beside the macros give about 2,150 usable tracks, so
+that cut uses about 38% (estimate).
+
+The global route of the placed band shows that the inner bank columns, not
+the centre, are the tightest place. Nearly every over-full edge lies over
+them, where the outer banks' buses cross the macros on M5 and M6 alone. At
+commit bfd4609, 544 gcell edges exceed the adjusted capacity by 551 tracks in
+all, every one of them with free tracks before the adjustment, and 2.0% of the
+band is above 100% (run ``rtl_timing_merge``, estimate). The congestion map of
+the record "Design and setup repair at placement", section 3, shows where.
 
 4 Lane cluster
 ==============
 
 The cluster is drawn in its own frame as ``u_cluster0`` sees it, with the band
-to the south and the inner corner at the south-east. Its ports stand on the
-south edge (toward the band) and the east edge (toward the other cluster),
-near that corner. The copies are placed R0 (NW), MY (NE), MX (SW) and R180
-(SE), so all four present their ports to the centre of the band. The register
-macros stand at the outer (west) end with their pin edges facing the lanes, and
-the lanes stand toward the inner corner.
+to the south and the inner corner at the south-east. The copies are placed R0
+(NW), MY (NE), MX (SW) and R180 (SE), so all four present their ports to the
+centre of the band.
 
-The ports toward the band are the four lanes' request and response ports,
-about 410 pins. The ports toward the top are the decoded
-operations, the branch outcomes, store-issue flags and ``hold_busy``, about
-220 pins, and they reach the top strip on M7.
+The four register macros stand in a row at the outer (north-west) corner,
+pair 0's first, each mirrored so that its pin edge faces east, toward the
+lanes. The 5.4 um gaps between them carry the pin escapes and hold no cells,
+because rows that short get no taps. The lanes stand toward the inner corner.
+
+Table 9 gives the cluster's pins. The pins use one layer in each direction,
+M4 on the vertical (east) edge and M5 on the horizontal (south) edge. A copy
+mirrored about Y puts its M5 pins on the top's tracks only at certain x
+offsets, and M3 pins at others, and no offset meets both, so two layers in
+one direction cannot be used (run ``wacke_vpu_first_placement``, section 3.3).
+
+.. table:: Table 9. Lane cluster pins
+
+   ======  =============================================  =====  ==============================
+   Edge    Signals                                        Pins   Placement
+   ======  =============================================  =====  ==============================
+   South   requests and load responses of the four        420    within 70 um of the inner
+           lanes                                                 corner, on M5
+   East    decoded operations, outcomes, store-issue      226    whole edge, on M4
+           flags, ``hold_busy``, ``cluster_id``, clock,
+           reset and scan
+   ======  =============================================  =====  ==============================
+
+The east edge is 39.15 um long, which gives about 400 places at the 0.096 um
+pin spacing for its 226 pins.
 
 5 Top level
 ===========
@@ -263,45 +298,70 @@ operations, the branch outcomes, store-issue flags and ``hold_busy``, about
 5.1 Pins
 --------
 
-The specification fixes the pin edges. Table 9 gives them.
+The specification fixes the pin edges. Table 10 gives them. The top's pins
+use M4 and M6 on the west and east edges and M5 and M7 on the north edge.
 
-.. table:: Table 9. Pin edges
+.. table:: Table 10. Pin edges
 
    ======  =========================================  =====  ===================================
    Edge    Interface                                  Pins   Placement
    ======  =========================================  =====  ===================================
-   West    ingress stream ``s_axis_*``                603    within the band's span, on M4
-                                                             and M6
-   East    egress stream ``m_axis_*``                 603    within the band's span, on M4
-                                                             and M6
-   North   APB ``apb_*``                              85     beside the APB block, on M5 and M7
-   North   ``clk``, ``rst_n``, ``pclk``, ``presetn``  4      on M5 and M7
-   North   ``scan_en``, ``test_mode``, ``scan_*``     18     on M5 and M7
+   West    ingress stream ``s_axis_*``                603    within the band's span
+   East    egress stream ``m_axis_*``                 603    within the band's span
+   North   APB ``apb_*``                              85     within 40 um of the centre
+   North   ``clk``, ``rst_n``, ``pclk``, ``presetn``  4      within 40 um of the centre
+   North   ``scan_en``, ``test_mode``, ``scan_*``     18     within 40 um of the centre
    ======  =========================================  =====  ===================================
 
-Each stream's 603 pins fit in about 17 um of edge on M4 and M6 together, and
-they are spread over the band's 118 um so that each bit enters the partition
-beside its register.
+Each stream's 603 pins take about 35 um of edge on M4 and M6 together at the
+0.096 um spacing. They are spread over the band's 134.73 um, so that each bit
+enters the partition beside its register. The 4 um gap between the die edge
+and the band leaves a column of rows for the port buffers.
 
-5.2 Crossings on M7
+5.2 Instruction buffers
+-----------------------
+
+The four buffers stand at the top of the strip, two on each side of the APB
+block at the centre of the north edge (x = 30, 60, 171.64 and 201.64 um).
+The west pair is mirrored about Y, so that every pin edge faces the decoders
+between them.
+
+5.3 Crossings on M7
 -------------------
 
-Decoded operations leave the issue registers at the south edge of the top strip
-and reach the south clusters' ports at the band-facing edge, about 183 um away
-(275 less two rows of 46 um), on M7. Branch outcomes travel the same distance
-back. The platform's M7 values are 12.5 ohm/um and 0.147 fF/um, so a 183 um
-wire has about 2.3 kohm and 27 fF, and a distributed delay of about 31 ps. With
-two repeaters at SS a crossing costs about 65 ps (estimate), under 6% of the
-1,176 ps cycle, so no register is needed on it. The clusters are 46 um high, so crossings to the north clusters
-are short.
+Decoded operations leave the core control in the strip and reach the issue
+registers beside each cluster, and branch outcomes travel back. The
+farthest cluster pins, on the inner edge of a south cluster, lie about 230 um
+south of the strip, and M7 carries the wire over the band. The platform's M7
+values are 12.5 ohm/um and 0.147 fF/um, so a 230 um wire has about 2.9 kohm
+and 34 fF, and a distributed delay of about 49 ps. With repeaters at SS a
+crossing costs well under 10% of the 1,176 ps cycle (estimate), so no register
+is added on it. At the first placement of the top, every path from the top to
+a cluster had at least +161.6 ps of setup slack (run
+``wacke_vpu_first_placement``, estimate).
+
+5.4 Channels
+------------
+
+The partitions close M1 to M6, so only M7 crosses them, and it runs
+vertically. The channels carry the rest. A trial global route of the top's
+first placement found 69,915 tracks of overflow, 8.5% of the die above 100%,
+most of it horizontal in the channels beside the band (run
+``wacke_vpu_first_placement``, estimate). It comes from the clusters' request
+and response buses, which leave each cluster near its inner corner and enter
+the band at its centre, and from the top's own cells placed in the channels.
+A 10 um channel halved the overflow, but the mirrored cluster then stood
+10.008 um from its neighbour once put on track, over the specification's
+limit, so the channels stay at 8 um. The top's global route has not been
+repeated since.
 
 6 Power grid
 ============
 
-Table 10 gives the power grid by layer. Macros have their supply bars on M4,
+Table 11 gives the power grid by layer. Macros have their supply bars on M4,
 and the M5 straps over them connect to those bars.
 
-.. table:: Table 10. Power grid layers
+.. table:: Table 11. Power grid layers
 
    ======  ==========  ===========================================  ==============
    Layer   Direction   Use                                          Level
@@ -311,10 +371,10 @@ and the M5 straps over them connect to those bars.
    M5      vertical    straps                                       every level
    M6      horizontal  straps, and the partitions' supply pins      every level
    M7      vertical    straps over the whole die, joined to the     top
-                       M6 straps of the partitions and the top
+                       M6 straps of the partitions and the top,
+                       and the top's supply pins
    ======  ==========  ===========================================  ==============
 
 The static drop limit is 1.5% of the supply at each level ("Wacke-VPU
-specification", section 7). The scratchpad carries the densest macro power, 32 mW in its
-sixteen banks, and its grid is checked against the limit at its first
-placement (estimate until then).
+specification", section 7). The scratchpad carries the densest macro power,
+32 mW in its sixteen banks. No level's drop has been analysed yet.

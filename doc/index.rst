@@ -29,5 +29,13 @@ Wacke-VPU is the handler vector unit of a 400 Gb/s SmartNIC, built in ASAP7 at
 Each RTL unit has a document of its own, which gives its internal structure
 and timing windows.
 
-* `APB block and resets <units/apb_and_reset.rst>`_: APB crossing, register
-  block, reset synchronizers and the windows around a reset of one domain
+* `Lane cluster partition <units/lane_cluster.rst>`_: lanes and pairs, lane
+  pipeline, register-file write port, load return and held words
+* `Scratchpad partition <units/scratchpad.rst>`_: ingress and row writer,
+  request queues, bank arbitration, late flags, egress and layout results
+* `Core control and scheduler <units/scheduler.rst>`_: instruction buffers,
+  decoders, issue stage, the two-cycle decision, suspension and regroup,
+  dispatch and release
+* `Top level, APB block and resets <units/apb_and_reset.rst>`_: top-level
+  wiring, APB crossing, register block, reset synchronizers and the windows
+  around a reset of one domain

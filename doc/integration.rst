@@ -13,7 +13,9 @@ Wacke-VPU is delivered as one hard block, ``wacke_vpu``, which contains its
 four lane clusters and its scratchpad as hardened partitions. The NIC places
 four instances, one for every 100 Gb/s of traffic, and each instance needs
 only its own streams, an APB port, two clocks, two resets and the scan ports.
-It is built in ASAP7 with cells of the 7.5-track library.
+It is built in ASAP7 with cells of the 7.5-track library. The outline is a
+rectangle of 240 x 279.45 um (an estimate from run ``rtl_timing_merge`` of the
+runs table, until the routed database fixes it).
 
 2 Ports and budgets
 ===================
@@ -51,6 +53,12 @@ asynchronously. Each is synchronized inside the unit, and either can be
 asserted alone. A reset needs its clock running to take effect and to end.
 What each reset does alone is given in "Wacke-VPU interface", section 7.
 
+After a core reset the APB port refuses accesses with ``apb_pslverr`` for a
+few ``pclk`` cycles after ``rst_n`` rises, and an instruction-buffer write cut
+by a core reset may remain in the buffer although it ends with
+``apb_pslverr``. Software that sees ``apb_pslverr`` on any access near a core
+reset should repeat it. "Wacke-VPU interface", section 7, gives the windows.
+
 In scan shift both clocks run at 10 ns and ``scan_en`` and ``test_mode`` are
 held at 1. There are eight chains, from ``scan_in[n]`` to ``scan_out[n]``, each
 in one clock domain, as "Wacke-VPU specification", section 8, gives. Chains
@@ -60,8 +68,12 @@ functional use ``scan_en`` and ``test_mode`` are tied to 0.
 4 Hand-off views
 ================
 
-``make handoff`` builds every view from a clean checkout with the installed
-tools. Table 1 lists the views.
+Table 1 lists the views that the unit will be handed off with. None of them
+is built yet: the Makefile has no hand-off target, and the flow stops at
+placement of the top and global route of the scratchpad. ``make views``
+already writes each partition's abstract LEF and its timing views at the slow,
+typical and fast corners, from the placed partition without a clock tree, for
+the top's own placement.
 
 .. table:: Table 1. Hand-off views
 
@@ -107,8 +119,12 @@ on top of it.
 6 Open items
 ============
 
-The unit is not yet signed off. Every figure in these notes and in the views,
-such as area, outline, timing, power, drop and chain lengths, comes from the
-runs listed in ``runs/``, and the runs table there gives the latest value of
-each. Until the sign-off run passes at every level, the misses stand in
-``signoff/pending`` with their figures.
+The unit is not yet signed off. The clock trees, detailed routing, the
+hand-off views, the static drop and the revision B1 trial have not been run.
+Every figure in these notes, such as the outline, timing and chain lengths,
+comes from the runs listed in ``runs/``, and the runs table there gives the
+latest value of each. Until the sign-off run passes at every level, the misses
+stand in ``signoff/pending`` with their figures. At commit bfd4609 they are
+the handled payload (53.2 Gb/s against 100), the copy run's lane operations
+(6.1 per cycle against 16) and the scratchpad's global route (-0.9 ps and 551
+tracks over the adjusted capacity).

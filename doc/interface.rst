@@ -159,12 +159,15 @@ these cases:
 * its address is not in Table 5, which includes every address whose bits 1:0
   are not 0,
 * it writes a read-only register,
-* it arrives while the core is in reset, or while the APB side still holds the
-  state of a core reset that it has not yet sampled,
-* its request reached the core before a core reset.
+* its setup edge falls inside the refusal window of a core reset (section 7),
+* its request reached the core before a core reset and the acknowledge was
+  lost to that reset.
 
 A write to ``CTRL`` that sets a reserved bit ends without error, and the
-reserved bits keep reading 0.
+reserved bits keep reading 0. One refused access can still have an effect: an
+instruction-buffer write cut by a core reset may remain in the buffer although
+it ends with ``apb_pslverr`` (section 7). Software that sees ``apb_pslverr``
+on a buffer write after a core reset must write the word again.
 
 3.2 Register map
 ----------------
@@ -208,7 +211,7 @@ Table 7 gives the fields of ``STATUS``.
    =====  ====================  ===================================================
    Bit    Name                  Meaning
    =====  ====================  ===================================================
-   0      ``idle``              no packet is resident and the ring is empty
+   0      ``idle``              no packet is resident
    7:1    reserved              reads 0
    11:8   ``resident``          packets resident, 0 to 8
    31:12  reserved              reads 0
@@ -231,11 +234,13 @@ is no M extension and no CSR access. ``fence`` and ``fence.i`` execute as no
 operation.
 
 The byte PC has 12 bits. ``PC[11:10]`` selects the buffer and ``PC[9:2]`` the
-word, and the word PC is the 10-bit value {buffer, word}. Branches, ``jal``,
-``jalr`` and ``auipc`` work on the byte PC modulo 4 KB, so a branch can enter
-another buffer. ``jal`` and ``jalr`` write the byte PC plus 4. Every target is
-taken as a word address and its two low bits are dropped, so the target of
-``jalr`` is the word (rs1 + imm) >> 2.
+word, and the word PC is the 10-bit value {buffer, word}. Sequential execution
+wraps within a buffer, so the word after word 255 is word 0 of the same
+buffer. Branches, ``jal`` and ``jalr`` work on the byte PC modulo 4 KB, so a
+branch can enter another buffer. ``jal`` and ``jalr`` write the byte PC plus 4
+modulo 4 KB. ``auipc`` writes the 12-bit byte PC plus its upper immediate,
+without a wrap. Every target is taken as a word address and its two low bits
+are dropped, so the target of ``jalr`` is the word (rs1 + imm) >> 2.
 
 Loads and stores (``lb``, ``lh``, ``lw``, ``lbu``, ``lhu``, ``sb``, ``sh``,
 ``sw``) address the scratchpad with byte addresses modulo 16 KB. A word access
@@ -276,7 +281,7 @@ told apart by funct3. Table 8 lists them.
    1      byte address of the packet's first row in the scratchpad
    2      packet length L in bytes
    3      handler entry, ``tuser[9:0]``
-   other  0
+   4 up   0 (every selection from 4 to 4,095)
    =====  =============================================================
 
 ``vpu.sus`` uses the R-type register fields and places its target and classes
@@ -306,13 +311,18 @@ are written as 0 and ignored.
 4.3 Faults
 ----------
 
-Three events are thread faults:
+Four events are thread faults:
 
-* an illegal instruction, which is any encoding outside the sections above,
-  any encoding that names a register x16 to x31, ``ecall``, ``ebreak`` and
-  every CSR instruction,
+* an illegal instruction that is issued, which is any encoding outside the
+  sections above, any encoding that names a register x16 to x31 in a field
+  that the instruction uses, a shift with bit 25 set, ``ecall``, ``ebreak`` and
+  every CSR instruction (an illegal word in a fall-through position is a
+  bubble instead),
 * a ``jalr`` whose target differs between the lanes of one fragment,
-* a divergence that would need a second pending entry in a context.
+* a divergence that would need a second pending entry in a context,
+* a ``vpu.sync`` reached at a word other than the one at which the slot's
+  lanes of that buffer already wait, or by a pair that already waits in
+  another buffer.
 
 A fault stops each thread concerned, which then counts as stopped, and
 ``FAULTS`` counts one for each such thread. The other threads of the iteration
@@ -349,7 +359,8 @@ where it is defined. Otherwise the outcome is not specified.
    lanes fault.
 5. A pair diverges at most once between two synchronizations, since each
    context has one pending entry. A second divergence faults the lanes
-   concerned.
+   concerned. Paths that diverge before a ``vpu.sync`` end at the same
+   ``vpu.sync`` or at a ``vpu.stop``.
 6. Every thread ends with ``vpu.stop``.
 7. Instruction buffers are written while ``dispatch_enable`` is 0 and no
    thread runs, or only at words that no running thread reaches.
@@ -385,10 +396,11 @@ that either order can occur and a test must accept both.
                                               redirect is delayed
    APB write and a thread fetching the same   the fetch in the cycle before the write reads the old
    buffer word                                word and every later fetch the new one
-   APB access and a core reset                ``apb_pslverr`` and no effect, for an access whose
-                                              request reached the core before the reset, that
-                                              arrives during it, or that arrives before the APB
-                                              side has seen it
+   APB access and a core reset                ``apb_pslverr`` and no effect for an access whose
+                                              setup edge falls in the refusal window of Table 13;
+                                              an access already served before the reset ends
+                                              normally or with ``apb_pslverr`` (free), and only
+                                              an instruction-buffer write can then remain
    APB access and an APB reset                the access is abandoned, and whether a write in
                                               flight took effect is free
    ``CTRL`` write and a packet arrival        the new ``dispatch_enable`` applies from the first
@@ -404,9 +416,7 @@ that either order can occur and a test must accept both.
 ======================
 
 Each domain can be reset alone, and no port accepts a transfer while the logic
-behind it is in reset. Table 12 gives what a reset of one domain does. The
-exact windows, in cycles of the clock that observes each, are given in the APB
-block and reset logic's own document.
+behind it is in reset. Table 12 gives what a reset of one domain does.
 
 .. table:: Table 12. Reset of one domain
 
@@ -419,20 +429,52 @@ block and reset logic's own document.
                         1 afterward. A packet partly sent stops without its
                         ``tlast``. The instruction buffers and the scratchpad keep their
                         contents. ``s_axis_tready`` and ``m_axis_tvalid`` are 0
-                        throughout. APB accesses during the reset end with
-                        ``apb_pslverr``, as does an access whose request reached the
-                        core before it. The core's reset state is held in the APB
-                        domain until ``pclk`` has sampled it, so even a reset shorter
-                        than a ``pclk`` period is seen.
+                        throughout. APB accesses in the refusal window of Table 13
+                        end with ``apb_pslverr`` and no effect. The core's reset state
+                        is held in the APB domain until ``pclk`` has sampled it, so
+                        even a reset shorter than a ``pclk`` period is seen.
    ``presetn`` alone    The APB slave returns to its reset state and abandons any access
-                        in flight, and ``apb_pready`` is 0 throughout. The core side
-                        drops a half-finished handshake. Traffic, ``CTRL``, the counters
-                        and the buffers are not affected, and the first access after the
-                        reset completes normally.
+                        in flight. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are
+                        0 from the first ``pclk`` edge after ``presetn`` falls until the
+                        slave leaves reset. The core side drops a half-finished
+                        handshake. Traffic, ``CTRL``, the counters and the buffers are
+                        not affected.
    ===================  ================================================================
 
-After either reset ends, a transfer offered in the first cycle is held by its
-own handshake until the port accepts it.
+Table 13 gives the windows of the APB port, in edges of the clock that observes
+each. The figures are those of the functional clocks (``clk`` at 1.176 ns,
+``pclk`` at 10 ns). The windows grow with the ``clk`` period.
+
+.. table:: Table 13. APB windows around a reset
+
+   ==========================================  =====  ============================================
+   Window                                      Clock  Value
+   ==========================================  =====  ============================================
+   first refused setup after ``rst_n`` falls   pclk   any setup edge after the fall
+   last refused setup, ``rst_n`` held low      pclk   3rd to 5th edge after ``rst_n`` rises
+   until the APB side has seen the reset
+   last refused setup, ``rst_n`` pulse         pclk   7th or 8th edge after ``rst_n`` falls
+   of 2 ns
+   refused access                              pclk   ends with ``apb_pslverr`` after one wait
+                                                      state
+   ``apb_pready`` low after ``presetn`` falls  pclk   from the 1st edge after the fall
+   slave acts again after ``presetn`` rises    pclk   4th or 5th edge after the rise
+   ==========================================  =====  ============================================
+
+A core reset therefore refuses APB accesses for a few ``pclk`` cycles after
+``rst_n`` rises, and a master must expect ``apb_pslverr`` on an access in the
+first cycle after a core reset. A transfer offered in the first cycle after
+``presetn`` rises is held with ``apb_pready`` low until the slave leaves reset,
+and is then served normally. On the streams, a transfer offered in the first
+cycle after ``rst_n`` rises is held by its own handshake until the port
+accepts it.
+
+An instruction-buffer write whose request reached the core shortly before a
+core reset can remain in the buffer although it ends with ``apb_pslverr``.
+This happens when ``rst_n`` falls less than about one ``pclk`` period (two with
+late synchronizer resolution) after the word was written. A register write
+performed before the reset is undone by it, so no other refused access has a
+lasting effect.
 
 8 Latency and revision B1
 =========================

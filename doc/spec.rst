@@ -29,39 +29,45 @@ built.
 The ports, registers, instruction set and ordering rules are specified in
 "Wacke-VPU interface", and the layout is derived in "Wacke-VPU floorplan". The
 findings of the design review and the tests that cover them are listed in
-"Wacke-VPU design review".
+"Wacke-VPU design review". Each RTL unit's structure and timing windows are given
+in its own document, and "Wacke-VPU documents" lists them.
 
 1.1 Levels and units
 --------------------
 
 The design has three levels. The lane cluster is hardened once and placed four
-times. Table 1 lists the levels. Every cell count is an estimate until the first
-synthesis replaces it.
+times. Table 1 lists the levels with the cell count planned and the count of
+synthesis at the slow corner (run ``rtl_timing_merge`` of the runs table, and
+``first_synthesis`` for the cluster). The synthesized counts are estimates,
+because layout buffers, scan and spare cells are not yet added.
 
 .. table:: Table 1. Levels, units and macros
 
-   ================  ==========================  ==================================================  =========================  =========================
-   Level (module)    Instances                   Units                                               Macros                     Cells (estimate)
-   ================  ==========================  ==================================================  =========================  =========================
-   ``wacke_vpu``     one                         APB block, four instruction buffers and decoders,   4 x ``fakeram7_256x32``    11,000 of its own
-                                                 issue crossbar, scheduler, packet dispatch and
+   ================  ==========================  ==================================================  =========================  ================  =================
+   Level (module)    Instances                   Units                                               Macros                     Cells planned     Cells synthesized
+   ================  ==========================  ==================================================  =========================  ================  =================
+   ``wacke_vpu``     one                         APB block, four instruction buffers and decoders,   4 x ``fakeram7_256x32``    11,000 of its     28,682 of its
+                                                 issue crossbar, scheduler, packet dispatch and                                 own               own
                                                  release, reset and scan logic
-   ``lane_cluster``  ``u_cluster0`` to           four lanes in two pairs, register-file interface,   4 x ``fakeregfile_64x64``  18,000 each
+   ``lane_cluster``  ``u_cluster0`` to           four lanes in two pairs, register-file interface,   4 x ``fakeregfile_64x64``  18,000 each       9,266 each
                      ``u_cluster3``              port registers
-   ``scratchpad``    ``u_scratchpad``            ingress skid buffer and row writer, 16 banks,       16 x ``fakeram7_256x32``   29,000
+   ``scratchpad``    ``u_scratchpad``            ingress skid buffer and row writer, 16 banks,       16 x ``fakeram7_256x32``   29,000            50,698
                                                  per-lane request queues, per-bank arbiters,
                                                  request and response crossbars, egress reader,
                                                  ring pointers, store completion
-   ================  ==========================  ==================================================  =========================  =========================
+   ================  ==========================  ==================================================  =========================  ================  =================
 
-The unit holds about 112,000 cells and 36 macros in all. The scratchpad count
-includes the eight-entry request queues of section 4.2, which add about 3,000
-flops to the 26,000 cells first estimated.
+The unit holds about 116,400 cells and 36 macros in all, against about 112,000
+planned. The scratchpad is larger than planned mostly for its sixteen request
+queues and its two crossbars, and the top for the scheduler's state of every
+context. The cluster is smaller because the register contexts live in the
+macros.
 
 The sizing parameter is ``LANES_PER_CLUSTER``, set to 4. Lanes share register
 macros in pairs, so 2 is the only other legal value. At 2 the unit has 8 lanes,
-28 macros and half the throughput (50 Gb/s). The value is fixed at the first
-synthesis.
+28 macros and half the throughput (50 Gb/s). The first synthesis kept 4,
+because a four-lane cluster (9,266 cells) is nearer the planned count than a
+two-lane one (4,522 cells).
 
 Every SRAM is instantiated through a wrapper (``vpu_sram_256x32``,
 ``vpu_regfile_64x64``), as is every clock gate (``vpu_clock_gate``, an ICG cell
@@ -134,11 +140,18 @@ free.
 ----------------------------
 
 The pairs of a slot that follow the same buffer share that buffer's PC and form
-a fragment. When a branch divides a fragment and the taken target lies in a
-buffer that no other fragment of the slot follows (or follows at exactly that
-PC), the taken lanes move there and the others stay. Otherwise the fragment
-continues on the taken path and the not-taken lanes wait in their pair's
-pending entry.
+a fragment. Sequential execution wraps within a buffer, so a path never runs
+from the last word of a buffer into the next one. When a branch divides a
+fragment, the outcome depends on the buffer of its target:
+
+* Target in the fragment's own buffer: the fragment continues on the taken
+  path, and the not-taken lanes wait in their pair's pending entry.
+* Target in a buffer that no pair of the slot ran on before (and that no
+  fragment on a lower-numbered buffer claims in the same decision), or in a
+  buffer whose fragment's next word is exactly the target: the taken lanes move
+  there and the others continue.
+* Target in any other buffer: the taken lanes wait in their pair's pending
+  entry, and the others continue.
 
 A pair whose two lanes disagree is split. It runs one path under its lane mask
 and keeps the other lane's PC and mask in its pending entry. There is one
@@ -146,6 +159,10 @@ pending entry per context. A divergence that would need a second one stops the
 lanes concerned with a fault.
 
 A slot's fragments meet at each synchronization instruction (``vpu.sync``).
+A slot keeps one waiting word per buffer, so paths that diverge before a
+``vpu.sync`` must end at the same ``vpu.sync`` or at a stop. A lane that reaches
+a second ``vpu.sync`` at another word of its buffer, or whose pair already
+waits in another buffer, stops with a fault.
 When no fragment of the slot is running, the pending entries whose PC equals
 that of the lowest-numbered pair's pending entry are launched together and run
 to a synchronization or stop instruction. When no pending entry is left and the
@@ -170,21 +187,28 @@ A pair that is split, or holds a pending entry, is classed by the summed length
 of its paths, which run one after the other. With one class bit that sum is
 always long.
 
-Both rows are bound to one suspension PC. A row collects only contexts
-suspended at the same ``vpu.sus``, so that a regrouped iteration never needs
-two PCs in one buffer. Suspended contexts that are not in the table wait, and
-the rows are refilled oldest suspension first.
+The table is bound to one word per buffer. A suspension binds the taken target
+in its buffer and the word after the ``vpu.sus`` in the buffer of that
+instruction, and a context enters a row only if its resume PC is the bound word
+of its buffer. A regrouped iteration therefore never needs two PCs in one
+buffer. The binding is released when both rows are empty. Suspended contexts
+that are not in the table wait, and the rows are refilled oldest suspension
+first.
 
-A full row forms a regrouped iteration in a free slot. When both rows are full,
-the row other than the last one selected is taken. A partial regroup starts
-whenever every resident iteration is suspended and no packet can be
-dispatched, so that a lone packet or the tail of a burst always finishes. It
-takes the long row and fills its gaps from the short row, provided the short
-row's resume buffers differ from the long row's.
+A free slot takes, in order of priority, a regroup of a full row, a dispatch,
+or a partial regroup. When both rows are full, the row other than the last one
+selected is taken. A partial regroup starts when the table is not empty, the
+other three slots are free and no packet can be dispatched, that is when every
+resident iteration is suspended, so that a lone packet or the tail of a burst
+always finishes. It takes the long row and fills its gaps from the short row.
+Every cell resumes at the bound word of its buffer, so the fill needs no test
+of the resume buffers.
 
-The row choice is one net, ``regroup_select`` (1 selects the short row), which
-feeds the fill, the row clear and the last-selection history. ``CTRL`` bit 1
-is reserved for the regroup order of revision B1 (section 11).
+The row choice is one register, ``regroup_select`` (1 selects the short row).
+Its only consumers are the fill registers of the next cycle, the row clear and
+the last-selection history, so no path through it reaches the scheduler's
+decision. A decision therefore sees the rows as they were two cycles before.
+``CTRL`` bit 1 is reserved for the regroup order of revision B1 (section 11).
 
 3.4 Instruction-buffer loading
 ------------------------------
@@ -230,18 +254,26 @@ its write is done.
 
 The grant to the ingress row is one net, ``ingress_win``. In A0 it is driven by
 one register, ``ingress_ready``, which already holds every A0 condition for the
-row write. Every consumer takes that one net: the grant gating of the banks,
-the skid pop, the ring write pointer and the grant report.
+row write. The net has exactly one reader, the inverter that drives
+``ingress_idle``, and layout buffers ``ingress_idle`` to every consumer: the
+grant gating and macro selects of the banks, the skid pop, the ring write
+pointer, the packet accept, the egress read, the read-modify-write hold and
+the grant report. Each consumer settles both of its outcomes from registers,
+and ``ingress_idle`` picks between them in its last gate.
 
 4.3 Late operations
 -------------------
 
-The scratchpad reports each grant to the top two cycles after the request
-reaches the queue head. A memory operation that is not granted in its first
-cycle at the head is late, and ``late_slot`` is set for its slot. The top turns
-that slot's turns into bubbles from its next issue decision on. It resumes the
-slot when, at two successive decisions of the slot, no operation of the slot is
-late and no cluster holds a late load word of the slot (``hold_busy``).
+A memory operation is late when it is not granted at the edge after it reached
+its queue (t+4 for a request that reached the queue at t+3). A head that stays,
+a head taken from storage and every stored entry are therefore late, whichever
+slot the head ahead of them belongs to. The scratchpad sets ``late_slot`` for
+every slot with a late request in any queue, at most two cycles after the
+request reached its queue, and holds it until the last late request of the
+slot is granted. The top turns that slot's turns into bubbles from its next
+issue decision on. It resumes the slot when, at two successive decisions of the
+slot, no operation of the slot is late and no cluster holds a late load word of
+the slot (``hold_busy``).
 
 A slot can therefore have at most two ungranted operations in any lane, one
 from each of the two turns before the report arrives. Four slots give at most
@@ -313,9 +345,10 @@ path.
    =====  ================================================================
    t+2    lane branch outcome register at the cluster edge
    t+3    top outcome register (all sixteen lanes)
-   t+4    scheduler state and buffer address (suspension, regroup or new
-          PC)
-   t+5    instruction buffer macro read
+   t+4    buffer address registers, dispatch and regroup (first cycle of the
+          scheduler's decision)
+   t+5    instruction buffer macro read, slot state and context commands
+          (second cycle of the decision)
    t+6    decoded operation register
    t+7    issue register, after the issue crossbar
    t+8    lane issue register, the slot's second turn after the branch
@@ -324,12 +357,20 @@ path.
 A redirect therefore takes 6 cycles from outcome to issue, against the
 specification's limit of 8.
 
-The slot's turn at t+4 was fetched before the outcome was known. It carries the
-fall-through operation with ``fall_through`` set, and each lane squashes it
-where its last control operation in this slot was taken. If the fall-through
-operation is itself a control operation, a load or a store, it is turned into a
-bubble instead. Control operations are branches, ``jal``, ``jalr``,
-``vpu.sus``, ``vpu.sync`` and ``vpu.stop``.
+Only the buffer address must hold the decision's result at t+4. The captured
+outcome meets a short cone in that cycle, and everything that does not depend
+on it was worked out and registered a cycle earlier. The slot state and the
+context commands are completed in the second cycle, before the issue stage
+reads them.
+
+The slot's turn at t+4 was fetched before the outcome was known. After a
+branch, ``jal`` or ``jalr`` it carries the fall-through operation with
+``fall_through`` set, and each lane squashes it where its last control
+operation in this slot was taken. If the fall-through operation is itself a
+control operation, a load, a store or an illegal word, it is turned into a
+bubble instead. After ``vpu.sus``, ``vpu.sync`` or ``vpu.stop`` the turn reads
+nothing for that fragment, so no fall-through operation follows them and those
+paths resume exactly at the word after the instruction.
 
 6 Throughput
 ============
@@ -368,6 +409,24 @@ reported but not held to the target.
 The peak rate is one 512-bit beat per cycle at each stream and 16 lane
 operations per cycle without bank conflicts.
 
+Table 6 gives the figures that the testbench measured on the RTL at commit
+bfd4609. The target is not met. The largest losses are the late holds caused
+by ingress and egress row accesses and the length of the handlers (run
+``handler_length_after`` of the runs table).
+
+.. table:: Table 6. Measured throughput
+
+   ==============================================  ==============  ===============
+   Figure                                          Target          Measured
+   ==============================================  ==============  ===============
+   ``handled_gbps``, reference workload            100 Gb/s        53.2 Gb/s
+   Conversion stream alone                         reported only   70.5 Gb/s
+   Lane memory operations per cycle, copy run      16              6.1
+   ==============================================  ==============  ===============
+
+The copy figure is taken over a window that includes dispatch and egress, so
+it understates the rate of the lanes alone.
+
 7 Power grid and static IR drop
 ===============================
 
@@ -379,9 +438,9 @@ layers of each level.
 The specification limits the static drop to 3% of the supply on each rail.
 Because the drops of a partition and of the top add, the limit is split into
 1.5% for each partition and 1.5% for the top, which is 9.5 mV at 0.63 V.
-Table 6 gives the macro power assumed in the analysis.
+Table 7 gives the macro power assumed in the analysis.
 
-.. table:: Table 6. Macro power
+.. table:: Table 7. Macro power
 
    =========================  ======  =======================  =====
    Macro                      Power   Count                    Total
@@ -391,6 +450,7 @@ Table 6 gives the macro power assumed in the analysis.
    =========================  ======  =======================  =====
 
 Cell power is taken from the activity of the testbench's sustained workload.
+Neither the grid nor the drop has been analysed yet.
 
 8 Test
 ======
@@ -400,10 +460,10 @@ flop after the floorplan, and the chains are stitched by location after the
 first global placement. ASAP7's scan flop has only an inverted output, so the
 chains invert between flops. Clock gates open while ``scan_en`` is 1.
 
-There are eight chains, and each holds flops of one clock domain only. Table 7
+There are eight chains, and each holds flops of one clock domain only. Table 8
 lists them.
 
-.. table:: Table 7. Scan chains
+.. table:: Table 8. Scan chains
 
    =====  ==================  ======  =========================================
    Chain  Level               Clock   Contents
@@ -420,8 +480,11 @@ lists them.
 
 No chain ends on the first stage of a synchronizer, so that this stage drives
 only the stage after it and the scan path, and not the output port's wire.
-Chain lengths are fixed by stitching and are given in the run record of the
-first stitched placement.
+Chain lengths are fixed by stitching. In the placements of the runs table a
+cluster stitched 1,416 scan flops into its chain (run ``lane_cluster_wide_band``),
+the scratchpad 13,837 into its two (run ``scratchpad_wide_band``) and the top
+5,518 into its two (run ``wacke_vpu_first_placement``). These counts are
+estimates until the hand-off netlist.
 
 9 Spare cells
 =============
@@ -434,10 +497,14 @@ leaf and on a scan chain, and every input of the set is tied.
 Sets stand on a lattice of 40 um, so that no point of the die is more than
 28 um (40 um divided by the square root of 2) from one, within the
 specification's 30 um. A second lattice of 20 um covers the centre of the
-scratchpad band, beside the arbitration control, and the scheduler and APB
-registers in the top strip, where the B1 changes land. The gates of each set
+scratchpad band (72 um wide, beside the arbitration control) and the centre of
+the top strip (80 um wide, beside the scheduler and APB registers), where the
+B1 changes land. In the top, a lattice point that falls over a partition moves
+to the nearest free place beyond the partition's edge, in a channel or the
+strip. The gates of each set
 are repeated as often as the 2% of cell area allows. Signal routing
-starts at M2, so a change in V1 and above can reconnect any cell.
+starts at M2, so a change in V1 and above can reconnect any cell. The distance
+from every point to its nearest set has not been measured yet.
 
 10 Threshold voltages
 =====================
@@ -466,15 +533,25 @@ A0 keeps the hooks that B1 needs. The arbitration change puts a cone of spare
 gates between ``ingress_ready`` and ``ingress_win``. Its inputs are the sixteen
 queue-head valids and the skid buffer count, which are all register outputs at
 the centre of the band or within 100 um of it, and its spare sets stand there
-too. The scheduler change uses the reserved ``CTRL`` bit, a spare flop and the
-``regroup_select`` net. Both ``ingress_win`` and ``regroup_select`` are kept
-from being cloned or restructured, so that one reconnection reaches every
-consumer.
+too. Because ``ingress_win`` has one reader (section 4.2), the cone drives one
+gate input, and every consumer follows its output. The macro address and data
+selects take ``ingress_idle`` itself, so that a lane that wins against a ready
+row in B1 never sees the row's address and word.
+
+The scheduler change uses the reserved ``CTRL`` bit, a spare flop and one
+spare gate in front of the ``regroup_select`` register. Its next value becomes
+the present row choice ORed with the new bit when neither row is full. Both
+``ingress_win`` and the ``regroup_select`` net are kept from being cloned or
+restructured, so that one reconnection reaches every consumer.
 
 A0 keeps at least 400 ps of setup slack at SS on every path from a queue-head
 valid or the skid count through ``ingress_win`` to the macro pins, and on every
-path through ``regroup_select``. Before A0 is released, the B1 change is run as
-a trial on A0's routed database, and it must close to A0's limits.
+path into and out of ``regroup_select``. Placement bounds these paths by the
+period less the reserve. At placement the worst of them have +525.7 ps
+(``ingress_win``, 1,540 endpoints) and +544.0 ps (``regroup_select``, 33
+endpoints), which are estimates from run ``rtl_timing_merge`` of the runs
+table. Before A0 is released, the B1 change is run as a trial on A0's routed
+database, and it must close to A0's limits. The trial has not been run yet.
 
 12 Fixed names
 ==============
