@@ -49,7 +49,7 @@ Table 1 lists the serious findings.
         against a peak of 16.                       is kept.
    R7   At 48% a 17,000 um2 scratchpad leaves       The band is sized from its register            first synthesis and placement of the
         2,542 um2 for cells, but its registers      inventory, and the die widened to about        scratchpad, with the utilization check
-        alone take about 2,160 um2 as scan flops.   220 um.
+        alone take about 2,160 um2 as scan flops.   240 um.
    R8   With lane ports at the band's corners the   Lane ports, queues, arbiters and both          global route of the placed scratchpad,
         middle cut carries about 1,800 signals      crossbars stand at the centre of the band,     with overflow and the congestion map
         against the tracks available.               so the worst cut carries about 1,150.
@@ -96,16 +96,11 @@ Table 2 lists the minor findings.
 2 Status
 ========
 
-Table 3 gives the state of each cover at commit 74ee338. The bench runs were
+Table 3 gives the state of each cover at commit bfd4609. The bench runs were
 made by the sign-off command's bench check (all seven runs passed), and the
-layout runs are recorded in ``runs/``. A cover is marked passed only when its
-run had passed on the design of that commit. Later runs supersede some rows.
-At commit bfd4609, after the scheduler's decision was split over two cycles
-and ``ingress_win`` was given one reader, both hook nets keep their reserve at
-placement (``ingress_win`` +525.7 ps, ``regroup_select`` +544.0 ps), the
-scratchpad's global route reads 551 tracks over the adjusted capacity, and the
-workload gives 53.2 Gb/s (run ``rtl_timing_merge``, placement figures
-estimates).
+layout runs are recorded in ``runs/``, where placement figures are estimates.
+A cover is marked passed only when its run passed on the design of that
+commit.
 
 .. table:: Table 3. Status of the covers
 
@@ -115,30 +110,29 @@ estimates).
    ``load_use`` case                    R1          passed
    ``shared_buffer`` case               R2          passed
    ``split`` case                       R3          passed
-   ``lone_packet`` case                 R4          passed; the lone packet leaves 171 cycles after
-                                                    it is accepted
+   ``lone_packet`` case                 R4          passed
    ``byte_store`` case                  R5          passed
-   ``copy`` run                         R6          passed functionally; 6.2 lane memory operations
+   ``copy`` run                         R6          passed functionally; 6.1 lane memory operations
                                                     per cycle against 16, open
    ``apb_busy`` case                    R10         passed
-   ``workload`` run                     R12         passed; 52.6 Gb/s against 100, open
+   ``workload`` run                     R12         passed; 53.2 Gb/s against 100, open
    ``resets`` run (core, short core     R14         passed
    and APB resets)
    ``skid`` case                        R16         passed in A0
    load-use assertion                   R1          in the RTL, never fired
+   load latency assertion (t+6)         R1          in the RTL, never fired; seen firing when
+                                                    on-time responses were forced to wait
    redirect latency assertion (8)       R10         in the RTL, never fired
-   load latency assertion (9)           R1          not written, open
    queue overflow assertion             R6, R13     in the RTL, never fired
    one-word-per-buffer assertion        R2          in the RTL (a regrouped context resumes at its
                                                     buffer's bound word), never fired
-   scratchpad synthesis and placement   R7          passed: 48,621 cells, 50% after placement
-                                                    (runs/scratchpad_wide_band.rst)
-   scratchpad global route              R8, R15     recorded: 1,315 tracks over the adjusted
-                                                    capacity, all with free tracks
-                                                    (runs/placement_repair.rst)
-   floorplan check                      R11         passed on the scratchpad and the cluster; not
-                                                    yet written for the top's gaps
-   A0 hook slack                        R9          failed: ``ingress_win`` +231 ps,
-                                                    ``regroup_select`` +112 ps, against 400 ps
+   scratchpad synthesis and placement   R7          passed: 50,698 cells, 50% after placement on a
+                                                    232 um band (runs/rtl_timing_merge.rst)
+   scratchpad global route              R8, R15     recorded: 551 tracks over the adjusted
+                                                    capacity, all with free tracks, WNS -0.9 ps
+                                                    (runs/rtl_timing_merge.rst)
+   floorplan check                      R11         passed at every level; channels 8.0 um
+   A0 hook slack                        R9          passed at placement: ``ingress_win`` +525.7 ps,
+                                                    ``regroup_select`` +544.0 ps, against 400 ps
    B1 trial and B1 testbench case       R9, R16     not run
    ===================================  ==========  ================================================
