@@ -117,9 +117,17 @@ design-%:
 
 design: $(foreach level,$(LEVELS),design-$(level))
 
+# Mutants of each level's RTL against the top's bench; the draw is the sign-off command's.
+MUTANT_CORES ?= 12
+
+mutants-%:
+	signoff run signoff/$*.toml -j $(MUTANT_CORES) --only mutants --out build/signoff/$*.mutants
+
+mutants: $(foreach level,$(LEVELS),mutants-$(level))
+
 # ---------------------------------------------------------------- continuous integration
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS = $(foreach level,$(LEVELS),design-$(level)) equiv $(foreach level,$(LEVELS),early-$(level)) check-floorplan-scratchpad
+CI_STEPS = $(foreach level,$(LEVELS),design-$(level)) $(foreach level,$(LEVELS),mutants-$(level)) equiv $(foreach level,$(LEVELS),early-$(level)) check-floorplan-scratchpad
 
 ci:
 	@passed=0; failed=0; \
@@ -132,4 +140,4 @@ ci:
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff
 
-.PHONY: synth floorplan place route picture equiv check-floorplan reserve early design ci clean
+.PHONY: synth floorplan place route picture equiv check-floorplan reserve early design mutants ci clean
