@@ -5,6 +5,7 @@
 SYNTH_TOOL  = gatesyn
 LAYOUT_TOOL = laypnr
 EQUIV_TOOL  = eqcheck
+STREAM_TOOL = klayout
 PICTURE     = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath build)/.runtime openroad -no_init -exit
 
 # ---------------------------------------------------------------- synthesis
@@ -13,7 +14,7 @@ synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) build/$(1) constraints/$(1)/func
 
 # ---------------------------------------------------------------- layout
 # $(call layout,LEVEL,STAGE)
-layout = LEVEL=$(1) $(LAYOUT_TOOL) -exit flow/$(2).tcl
+layout = LEVEL=$(1) LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_TOOL) -exit flow/$(2).tcl
 
 # ---------------------------------------------------------------- equivalence
 # The placed netlist is proved against the RTL in functional mode: scan_en is held at 0 and the scan outputs leave
@@ -43,3 +44,9 @@ tools-present:
 # ---------------------------------------------------------------- reserve
 # $(call reserve,LEVEL)
 reserve = LEVEL=$(1) $(LAYOUT_TOOL) -exit flow/reserve.tcl
+
+# ---------------------------------------------------------------- stream
+# $(call stream,LEVEL)
+stream = $(STREAM_TOOL) -zz -r flow/stream.py -rd routed=build/$(1)/final.def -rd gds=build/$(1)/final.gds \
+    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(STREAM_LEFS)" -rd cells="$(STREAM_CELLS)" \
+    -rd empty="$(GDS_ALLOW_EMPTY)"
