@@ -50,6 +50,30 @@ build/%/route.odb: build/%/place.odb flow/route.tcl $(FLOW_COMMON)
 	$(call layout,$*,route) > build/$*/route.log 2>&1 || (tail -20 build/$*/route.log; exit 1)
 	grep -E '^(Total|worst slack|tns)|GRT-0018|GRT-9010|GRT-9011' build/$*/route.log
 
+# Clock tree and the repairs after it, at the slow and the fast corner.
+build/%/cts.odb: build/%/place.odb flow/cts.tcl flow/corners.tcl $(FLOW_COMMON)
+	$(call layout,$*,cts) > build/$*/cts.log 2>&1 || (tail -20 build/$*/cts.log; exit 1)
+	grep -E '^(slack|macro clock)' build/$*/cts.log
+
+build/%/droute.odb: build/%/cts.odb flow/droute.tcl flow/corners.tcl $(FLOW_COMMON)
+	$(call layout,$*,droute) > build/$*/droute.log 2>&1 || (tail -20 build/$*/droute.log; exit 1)
+	grep -E '^slack|GRT-9010|GRT-0018' build/$*/droute.log
+	grep 'Number of violations' build/$*/droute.log | tail -1
+
+build/%/final.odb build/%/final.def build/%/final.v: build/%/droute.odb flow/finish.tcl flow/corners.tcl $(FLOW_COMMON)
+	$(call layout,$*,finish) > build/$*/finish.log 2>&1 || (tail -20 build/$*/finish.log; exit 1)
+	grep -E '^(slack|checks:)|DPL-0001' build/$*/finish.log
+
+# Cell layouts of the platform; the register and memory macros have none, so they stay empty cells.
+STREAM_LEFS     = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                  asap7sc7p5t_28_L_1x_220121a.lef fakeram7_256x32.lef fakeregfile_64x64.lef)
+STREAM_CELLS    = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds)
+GDS_ALLOW_EMPTY = fakeregfile_64x64|fakeram7_256x32
+
+build/%/final.gds: build/%/final.def flow/stream.py
+	$(call stream,$*) > build/$*/stream.log 2>&1 || (tail -20 build/$*/stream.log; exit 1)
+	tail -1 build/$*/stream.log
+
 build/%/route.png: build/%/route.odb flow/picture.tcl
 	mkdir -p build/.runtime
 	LEVEL=$* STAGE=route PARTITIONS="$(if $(filter wacke_vpu,$*),$(PARTITIONS))" $(PICTURE) flow/picture.tcl > build/$*/picture.log 2>&1
@@ -68,6 +92,7 @@ build/%/congestion_map.png: build/%/route.odb scripts/congestion_map.py
 	python3 scripts/congestion_map.py build/$*/congestion.rpt build/$*/route.def $@ 800
 
 route:     build/scratchpad/route.png build/scratchpad/congestion_map.png
+final:     build/lane_cluster/final.gds
 
 # ---------------------------------------------------------------- partition views
 # The top reads each partition as its abstract and one timing view a corner, written from the partition's placed
@@ -140,4 +165,4 @@ ci:
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff
 
-.PHONY: synth floorplan place route picture equiv check-floorplan reserve early design mutants ci clean
+.PHONY: synth floorplan place route final picture equiv check-floorplan reserve early design mutants ci clean

@@ -16,20 +16,36 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 
+# Stages up to placement time the slow corner alone. A stage that sets stage_corners before this file is sourced
+# reads each corner's own libraries, and the macros' single views in every corner. Where a group ships in two
+# releases (SIMPLE RVT at FF), the older one is read, as in the platform's own lists.
 set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT} {
-    foreach group {SIMPLE AO OA INVBUF} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram7_256x32.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
+set corner_tags {slow SS fast FF typical TT}
+set corners [expr {[info exists stage_corners] ? $stage_corners : {}}]
+if {[llength $corners]} { define_corners {*}$corners }
 
-# Hardened partitions stand in the top as their abstracts and slow timing views.
+proc read_corner_liberty {corner file} {
+    if {$corner eq ""} { read_liberty $file } else { read_liberty -corner $corner $file }
+}
+
+foreach corner [expr {[llength $corners] ? $corners : {{}}}] {
+    set tag [expr {$corner eq "" ? "SS" : [dict get $corner_tags $corner]}]
+    foreach vt {RVT LVT} {
+        foreach group {SIMPLE AO OA INVBUF} {
+            read_corner_liberty $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]] 0]
+        }
+        read_corner_liberty $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    read_corner_liberty $corner $lib_dir/fakeram7_256x32.lib
+    read_corner_liberty $corner $lib_dir/fakeregfile_64x64.lib
+}
+
+# Hardened partitions stand in the top as their abstracts and timing views.
 foreach block $partitions {
     read_lef build/$block/$block.lef
-    read_liberty build/$block/${block}_slow.lib
+    foreach corner [expr {[llength $corners] ? $corners : {{}}}] {
+        read_corner_liberty $corner build/$block/${block}_[expr {$corner eq "" ? "slow" : $corner}].lib
+    }
 }
 
 set_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}

@@ -30,3 +30,21 @@ set scan_ports    {clk {{scan_in scan_out}}}
 
 # ---------------------------------------------------------------- global route
 set route_adjust  0.25
+
+# ---------------------------------------------------------------- clock tree
+set port_buffer        BUFx2_ASAP7_75t_R
+set clock_layer        M5
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root         BUFx12_ASAP7_75t_R
+set clock_skew         25.0
+set clock_cluster_size 20
+set macro_clock_pins   {rclk wclk}
+set macro_clock_buffer BUFx12_ASAP7_75t_R
+set macro_clock_rise   2
+
+# ---------------------------------------------------------------- timing repair
+set setup_margin       10.0
+set hold_margin        20.0
+
+# ---------------------------------------------------------------- fill
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
