@@ -32,7 +32,7 @@ rtl_timing_merge,scratchpad,global placement,,15467,50.0,79.1,0.0,10.6,,,reserve
 rtl_timing_merge,scratchpad,global route,,15467,50.0,-0.9,-0.9,10.3,551,,544 gcell edges over the adjusted capacity; 2.0% of the band above 100%; commit bfd4609
 rtl_timing_merge,wacke_vpu,synthesis,28682,5506,,,,,,,scheduler decision over two cycles; commit bfd4609
 rtl_timing_merge,wacke_vpu,global placement,,56905,86.0,92.7,0.0,23.8,,,240 x 279.5 um die; reserve through regroup_select: 33 endpoints; worst +544.0 ps; commit bfd4609
-lane_cluster_route,lane_cluster,global placement,10444,2316,55.0,48.2,0.0,-5.4,,,ideal clock; SS only; commit ba15976
+lane_cluster_route,lane_cluster,global placement,10444,2316,55.0,48.2,0.0,-5.4,,,ideal clock; SS only; flow of commit f1f41b5
 lane_cluster_route,lane_cluster,clock tree,11690,2423,57.0,0.6,0.0,20.0,,,SS setup and worst hold of SS and FF; 332 input buffers; 81 clock buffers; skew bound 25 ps
 lane_cluster_route,lane_cluster,global route,11886,,,15.7,0.0,18.0,25,,after repair on routed wires; -28.9 ps before it
 lane_cluster_route,lane_cluster,detailed route,11886,2440,58.0,29.4,0.0,18.7,,0,extracted; 889 hold buffers after placement; 39369 fill cells

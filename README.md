@@ -21,9 +21,12 @@ in [doc/interface.rst](doc/interface.rst), the floorplan derivation in
 
 Nothing is signed off. The RTL of every level is complete, the testbench passes
 all seven of its runs, and every level is synthesized and placed at 1.176 ns
-within 5% of the period. The clock trees, routing, GDS and every sign-off check
-after placement have not been run yet. Open items are listed with their figures
-in [signoff/pending](signoff/pending).
+within 5% of the period. The lane cluster is also taken through its clock tree,
+routing, fill and GDS (`make final`), where the sign-off command's slack,
+electrical, clocks, routing, placement, macros and grid checks pass; its DRC,
+LVS, power, drop and logic checks have not been run. The scratchpad and the top
+end at placement and global route. Open items are listed with their figures in
+[signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -34,6 +37,7 @@ a typical timing view only, and the placement wires are not yet extracted.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock at SS, placed setup WNS | 1.176 ns, WNS no worse than -59 ps | cluster +48 ps, scratchpad +79 ps, top +93 ps | rtl_timing_merge, bfd4609 |
+| Lane cluster, routed, sign-off timing | setup and hold met at SS and FF | SS setup +33.4 ps, FF hold +18.5 ps, skew 9.1 ps, 0 router violations | lane_cluster_route, f1f41b5 |
 | Scratchpad after global route | no overflow | 551 tracks over the adjusted capacity (all with free tracks), WNS -0.9 ps | rtl_timing_merge, bfd4609 |
 | Handled payload, sustained workload | 100 Gb/s | 53.2 Gb/s | bench, bfd4609 |
 | Conversion stream alone | reported only | 70.5 Gb/s | bench, bfd4609 |
@@ -64,7 +68,7 @@ synthesizes and places the scratchpad, proves the placed netlist equal to the
 RTL, runs the early sign-off checks at every level and holds the placed design
 to the floorplan and scan targets. Other targets are `make synth`, `make place`,
 `make top` (partition views and the top's placement), `make route` (global
-route of the scratchpad), `make reserve` and `make picture`. The reference
+route of the scratchpad), `make final` (the cluster to GDS), `make reserve` and `make picture`. The reference
 model regenerates every test case with `python3 model/gen_cases.py`.
 
 Build output goes to `build/`, which may be a link to a cache folder.
