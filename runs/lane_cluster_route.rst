@@ -11,7 +11,7 @@ Lane cluster from placement to GDS
 
 The lane cluster (10,444 placed instances, four ``fakeregfile_64x64`` macros,
 one scan chain of 1,416 flops, spare sets) was taken from its placed database
-to a routed database and a GDS at commit ba15976 with the working tree's flow.
+to a routed database and a GDS with the flow of commit f1f41b5.
 Table 1 lists the stages after placement, each a make target of its own.
 
 .. table:: Table 1. Stages after placement
