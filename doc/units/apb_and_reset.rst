@@ -220,9 +220,9 @@ effect. ``CTRL`` bit 1 is not stored in A0, so it reads 0 and a write to it is
 ignored.
 
 The four event inputs (``pkt_new``, ``pkt_sent``, ``pkt_drop`` and
-``fault_pulse``) are captured by a register before their counters, so an event
-sampled at ``clk`` edge t is in its counter from edge t+1 on. Each counter
-adds at most one in a cycle. ``STATUS`` reads ``idle`` and
+``thread_faults``) are captured by a register before their counters, so an event
+sampled at ``clk`` edge t is in its counter from edge t+1 on. The packet
+counters add at most one in a cycle, and ``FAULTS`` adds up to sixteen. ``STATUS`` reads ``idle`` and
 ``resident`` from ``vpu_core`` in the cycle of the access.
 
 5 Instruction-buffer port

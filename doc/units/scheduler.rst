@@ -94,7 +94,7 @@ operation is the one of "Wacke-VPU interface".
    ``ibuf_wdata``        in     32          write data
    ``ibuf_ack``          out    1           one-cycle pulse: the access is done
    ``ibuf_rdata``        out    32          read data, valid with ``ibuf_ack``
-   ``fault_pulse``       out    1           one pulse per thread fault
+   ``thread_faults``     out    5           thread faults of one decision
    ``resident``          out    4           accepted packets not yet sent
    ``idle``              out    1           no resident packet
    ====================  =====  ==========  ============================================================
@@ -185,7 +185,7 @@ load, with its destination.
 While it is asserted, and for one cycle after it is released at the port, every
 slot and context is free, the packet and status tables are empty and unbound,
 ``issue_op`` carries no valid operation, and ``pkt_release``, ``ibuf_ack`` and
-``fault_pulse`` are 0. No buffer access is taken in that time. A request held
+``thread_faults`` are 0. No buffer access is taken in that time. A request held
 across the reset is served after it. The instruction buffers keep their
 contents.
 
@@ -501,7 +501,8 @@ A thread stops with a fault when its fragment issues an illegal word that is
 not a fall-through, when its ``jalr`` target differs from the fragment's,
 when it needs a second pending entry, or when it meets the sync conflict of
 section 4.4. A faulting lane counts as stopped. The faults of a decision are
-queued and leave as one ``fault_pulse`` per cycle.
+counted together: ``thread_faults`` carries their number, one cycle after the
+decision.
 
 8 Instruction buffer access
 ===========================

@@ -43,7 +43,7 @@ module vpu_core
   output logic [31:0]        ibuf_rdata,
 
   // status
-  output logic               fault_pulse,
+  output logic [4:0]         thread_faults,
   output logic [3:0]         resident,
   output logic               idle
 );
@@ -442,9 +442,9 @@ module vpu_core
   );
 
   // ---------------------------------------------------------------- thread faults
-  // Faults of one decision are queued and leave one pulse per cycle
+  // Every fault of one decision is counted in the same cycle, because a
+  // decision can fault sixteen lanes and one comes every cycle.
   logic [15:0] fault_lanes;
-  logic [7:0]  faults_waiting;
   logic [4:0]  faults_new;
 
   always_ff @(posedge clk) begin
@@ -464,11 +464,9 @@ module vpu_core
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      faults_waiting <= '0;
-      fault_pulse    <= 1'b0;
+      thread_faults <= '0;
     end else begin
-      faults_waiting <= faults_waiting + {3'd0, faults_new} - {7'd0, faults_waiting != 8'd0};
-      fault_pulse    <= faults_waiting != 8'd0;
+      thread_faults <= faults_new;
     end
   end
 

@@ -20,7 +20,7 @@ module vpu_apb (
   input  logic        pkt_new,
   input  logic        pkt_sent,
   input  logic        pkt_drop,
-  input  logic        fault_pulse,
+  input  logic [4:0]  thread_faults,
   input  logic        idle,
   input  logic [3:0]  resident,
 
@@ -111,7 +111,7 @@ module vpu_apb (
     .pkt_new         (pkt_new),
     .pkt_sent        (pkt_sent),
     .pkt_drop        (pkt_drop),
-    .fault_pulse     (fault_pulse),
+    .thread_faults   (thread_faults),
     .idle            (idle),
     .resident        (resident),
     .dispatch_enable (dispatch_enable)

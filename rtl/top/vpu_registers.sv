@@ -15,7 +15,7 @@ module vpu_registers (
   input  logic        pkt_new,
   input  logic        pkt_sent,
   input  logic        pkt_drop,
-  input  logic        fault_pulse,
+  input  logic [4:0]  thread_faults,
   input  logic        idle,
   input  logic [3:0]  resident,
   output logic        dispatch_enable
@@ -31,7 +31,7 @@ module vpu_registers (
   logic        new_q;
   logic        sent_q;
   logic        drop_q;
-  logic        fault_q;
+  logic [4:0]  fault_q;
   logic [31:0] pkt_in_count;
   logic [31:0] pkt_out_count;
   logic [31:0] pkt_drop_count;
@@ -43,12 +43,12 @@ module vpu_registers (
       new_q   <= 1'b0;
       sent_q  <= 1'b0;
       drop_q  <= 1'b0;
-      fault_q <= 1'b0;
+      fault_q <= '0;
     end else begin
       new_q   <= pkt_new;
       sent_q  <= pkt_sent;
       drop_q  <= pkt_drop;
-      fault_q <= fault_pulse;
+      fault_q <= thread_faults;
     end
   end
 
@@ -69,8 +69,8 @@ module vpu_registers (
       if (drop_q) begin
         pkt_drop_count <= pkt_drop_count + 32'd1;
       end
-      if (fault_q) begin
-        fault_count <= fault_count + 32'd1;
+      if (fault_q != 5'd0) begin
+        fault_count <= fault_count + {27'd0, fault_q};
       end
     end
   end

@@ -64,7 +64,7 @@ module wacke_vpu
   logic                      pkt_sent;
 
   logic                      dispatch_enable;
-  logic                      fault_pulse;
+  logic [4:0]                thread_faults;
   logic                      idle;
   logic [3:0]                resident;
   logic                      ibuf_req;
@@ -107,7 +107,7 @@ module wacke_vpu
     .pkt_new         (pkt_new),
     .pkt_sent        (pkt_sent),
     .pkt_drop        (pkt_drop),
-    .fault_pulse     (fault_pulse),
+    .thread_faults   (thread_faults),
     .idle            (idle),
     .resident        (resident),
     .ibuf_req        (ibuf_req),
@@ -145,7 +145,7 @@ module wacke_vpu
     .ibuf_wdata      (ibuf_wdata),
     .ibuf_ack        (ibuf_ack),
     .ibuf_rdata      (ibuf_rdata),
-    .fault_pulse     (fault_pulse),
+    .thread_faults   (thread_faults),
     .resident        (resident),
     .idle            (idle)
   );
