@@ -39,9 +39,9 @@
       "+test=workload",
       "+test=conversion",
       "+test=copy",
-      "+test=load_use-shared_buffer-split-lone_packet",
-      "+test=byte_store-bank_conflict-malformed",
-      "+test=apb_busy-skid",
+      "+test=load_use-shared_buffer-split-lone_packet-sizes",
+      "+test=byte_store-bank_conflict-malformed-illegal",
+      "+test=apb_busy-skid-table",
       "+test=resets"
     ],
     "instance": "dut.u_scratchpad"

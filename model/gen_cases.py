@@ -18,6 +18,8 @@ image, which every case loads. Entry points (buffer:word):
     bank_conflict  2:208
     fault          2:240
     split          3:160   odd words take the path at 1:0
+    sizes          0:192   word, byte and halfword loads and stores, bit counts
+    illegal        0:144   one illegal word per entry, 18 in every buffer
 
 Each case folder holds four files, read with $readmemh. Every file starts
 with a comment line.
@@ -51,10 +53,16 @@ another without a reset. Cases:
     bank_conflict  8 bank_conflict packets of assorted lengths
     malformed      good packets mixed with lengths 0 and 2,049, tlast early
                    and late, and one packet of the fault handler (16 faults)
-    resets         6 short packets of the three workload handlers
+    resets         6 short packets of the three workload handlers, and two
+                   sizes packets ahead of the 1,024-byte filter packet
+    sizes          10 sizes packets of assorted lengths, words of edge values
+    illegal        every illegal entry once, each a one-row packet
+    table          72 one-row conversion packets of assorted lengths, offered
+                   in groups of nine while dispatch is off
 """
 
 import argparse
+import functools
 import glob
 import os
 import random
@@ -76,11 +84,39 @@ HEADER = vpu.HEX_HEADER
 # Program image
 # ------------------------------------------------------------------------------
 
+# Handlers that only some cases load. Every other case keeps the image of the
+# common handlers, so that the testbench writes these words only where needed.
+OPTIONAL_HANDLERS = {"sizes": ("sizes",), "resets": ("sizes",), "illegal": ("illegal",)}
+
+
+@functools.lru_cache(maxsize=None)
+def assemble_handlers(extra=None):
+    """Every handler (extra None), or the common ones and those named in extra."""
+    optional = {name for names in OPTIONAL_HANDLERS.values() for name in names}
+    paths = []
+    for path in sorted(glob.glob(os.path.join(HANDLER_SOURCES, "*.s"))):
+        name = os.path.splitext(os.path.basename(path))[0]
+        if extra is None or name not in optional or name in extra:
+            paths.append(path)
+    return asm.assemble_files(paths)
+
+
 def build_program():
-    paths = sorted(glob.glob(os.path.join(HANDLER_SOURCES, "*.s")))
-    image, assembler = asm.assemble_files(paths)
+    image, assembler = assemble_handlers()
     entries = {name: assembler.label(name, "entry") for name in reference.HANDLERS}
-    return image, entries
+    return list(image), entries
+
+
+def case_program(name):
+    image, _ = assemble_handlers(OPTIONAL_HANDLERS.get(name, ()))
+    return list(image)
+
+
+def illegal_entries():
+    """Word PCs of the illegal words, in address order."""
+    _, assembler = assemble_handlers()
+    labels = [name for name in assembler.symbols["illegal"] if name != "first_stop"]
+    return sorted(assembler.label("illegal", name) for name in labels)
 
 
 # ------------------------------------------------------------------------------
@@ -90,13 +126,14 @@ def build_program():
 class PacketSpec:
     """One packet offered at ingress. beats and last_beat override the framing."""
 
-    def __init__(self, handler, length, data, gap=0, beats=None, last_beat=None):
+    def __init__(self, handler, length, data, gap=0, beats=None, last_beat=None, entry=None):
         self.handler = handler
         self.length = length
         self.data = data
         self.gap = gap
         self.beats = beats
         self.last_beat = last_beat
+        self.entry = entry
 
 
 def random_rows(rng, length):
@@ -141,8 +178,32 @@ def split_data(rng, length):
     return data
 
 
+def sizes_data(rng, length):
+    """Words of edge values for the bit counts and the sign of each narrow load."""
+    data = random_rows(rng, length)
+    for offset in range(0, len(data), 4):
+        kind = rng.randrange(8)
+        bit = rng.randrange(32)
+        if kind == 0:
+            value = rng.choice((0, 0xFFFFFFFF, 0x80000000, 0x7FFFFFFF, 1, 0x00008080))
+        elif kind == 1:
+            value = 1 << bit
+        elif kind == 2:
+            value = ~(1 << bit) & 0xFFFFFFFF
+        elif kind == 3:
+            value = (0xFFFFFFFF << bit) & 0xFFFFFFFF
+        elif kind == 4:
+            value = 0xFFFFFFFF >> bit
+        elif kind == 5:
+            value = rng.getrandbits(32) & rng.getrandbits(32) & rng.getrandbits(32)
+        else:
+            continue
+        data[offset:offset + 4] = value.to_bytes(4, "little")
+    return data
+
+
 DATA = {"filter": filter_data, "convert_sus": convert_sus_data, "load_use": load_use_data,
-        "split": split_data}
+        "split": split_data, "sizes": sizes_data}
 
 
 def make_packet(rng, handler, length, gap=0, **options):
@@ -152,7 +213,8 @@ def make_packet(rng, handler, length, gap=0, **options):
 
 
 def beats_of(spec, entries):
-    tuser = ((spec.length & 0x3FFF) << 10) | entries[spec.handler]
+    entry = spec.entry if spec.entry is not None else entries[spec.handler]
+    tuser = ((spec.length & 0x3FFF) << 10) | entry
     count = spec.beats if spec.beats is not None else max(1, -(-spec.length // 64))
     last_beat = spec.last_beat if spec.last_beat is not None else count
     data = bytes(spec.data)
@@ -264,7 +326,31 @@ def case_malformed(rng):
 def case_resets(rng):
     specs = (("filter", 100), ("reduction", 64), ("conversion", 200), ("filter", 1024),
              ("reduction", 37), ("conversion", 64))
-    return [make_packet(rng, handler, length) for handler, length in specs]
+    packets = [make_packet(rng, handler, length) for handler, length in specs]
+
+    # the core reset meets sizes handlers with loads of every size in flight
+    sizes_rng = random.Random("wacke-vpu/resets/sizes")
+    packets[3:3] = [make_packet(sizes_rng, "sizes", length) for length in (960, 640)]
+    return packets
+
+
+def case_sizes(rng):
+    return [make_packet(rng, "sizes", length)
+            for length in (1024, 64, 2048, 333, 1024, 1, 130, 1024, 700, 1024)]
+
+
+def case_illegal(rng):
+    # Back to back, so that the faults of successive packets meet in FAULTS.
+    packets = []
+    for entry in illegal_entries():
+        length = rng.randint(1, 64)
+        packets.append(PacketSpec("illegal", length, random_rows(rng, length), gap=0,
+                                  entry=entry))
+    return packets
+
+
+def case_table(rng):
+    return [make_packet(rng, "conversion", rng.randint(1, 64)) for _ in range(72)]
 
 
 CASES = {
@@ -280,6 +366,9 @@ CASES = {
     "bank_conflict": case_bank_conflict,
     "malformed": case_malformed,
     "resets": case_resets,
+    "sizes": case_sizes,
+    "illegal": case_illegal,
+    "table": case_table,
 }
 
 
@@ -331,8 +420,9 @@ def main(argv=None):
         print(f"gen_cases: unknown case {unknown[0]}", file=sys.stderr)
         return 2
     try:
-        program, entries = build_program()
+        _, entries = build_program()
         for name in names:
+            program = case_program(name)
             beats, result = build_case(name, program, entries)
             folder = os.path.join(arguments.out, name)
             write_case(folder, program, beats, result)

@@ -117,6 +117,42 @@ def fault_rows(rows, length):
     return bytes(rows)
 
 
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def rotate_left(value, amount):
+    amount &= 31
+    return ((value << amount) | (value >> (32 - amount))) & MASK32
+
+
+def sizes_word(word):
+    """One word as the sizes handler rewrites it (loads of the original word)."""
+    data = word.to_bytes(4, "little")
+    clz = 32 - word.bit_length()
+    ctz = 32 if word == 0 else (word & -word).bit_length() - 1
+    cpop = bin(word).count("1")
+    byte1 = data[1]
+    half1 = signed(int.from_bytes(data[2:4], "little"), 16)
+    byte3 = signed(data[3], 8)
+    half0 = int.from_bytes(data[0:2], "little")
+    mix = ((half1 + byte3) & MASK32) ^ half0
+    mix = rotate_left(mix, byte1)
+    mix ^= max(half1, byte3) & MASK32
+    mix = (mix + min(half0, byte1)) & MASK32
+    mix ^= signed(word, 16) & MASK32
+    mix = (mix + signed(data[0], 8)) & MASK32
+    mix ^= data[2]
+    fold = mix ^ rev8(mix)
+    fold ^= fold >> 8
+    return clz | (ctz << 8) | (cpop << 16) | ((fold & 0xFF) << 24)
+
+
+def sizes_rows(rows, length):
+    return bytes_of([sizes_word(value) for value in words_of(rows)])
+
+
 HANDLERS = {
     "filter": filter_rows,
     "reduction": reduction_rows,
@@ -127,6 +163,8 @@ HANDLERS = {
     "bank_conflict": bank_conflict_rows,
     "split": split_rows,
     "fault": fault_rows,
+    "sizes": sizes_rows,
+    "illegal": fault_rows,
 }
 
-FAULTS_PER_PACKET = {"fault": 16}
+FAULTS_PER_PACKET = {"fault": 16, "illegal": 16}

@@ -429,6 +429,8 @@ module vpu_tb;
   bit     reset_seen = 1'b0;
   bit     full_rate_check = 1'b0;
   int     full_rate_beats = 0;
+  int     boundary_beat = -1;
+  int     boundary_wait = 0;
 
   task automatic clear_stream_counts();
     accepted_beats = 0;
@@ -438,6 +440,8 @@ module vpu_tb;
     egress_packet_beat = 0;
     egress_bytes = 0;
     last_egress_cycle = -1;
+    boundary_beat = -1;
+    boundary_wait = 0;
   endtask
 
   task automatic check_egress_beat();
@@ -551,20 +555,35 @@ module vpu_tb;
   // ===========================================================================
   // Egress back-pressure
   // ===========================================================================
-  localparam int READY_ALWAYS = 0;
-  localparam int READY_TOGGLE = 1;
-  localparam int READY_STALL  = 2;
+  localparam int READY_ALWAYS   = 0;
+  localparam int READY_TOGGLE   = 1;
+  localparam int READY_STALL    = 2;
+  localparam int READY_BOUNDARY = 3;
+  localparam int BOUNDARY_STALL = 16;
 
   int          ready_mode = READY_ALWAYS;
   logic [15:0] lfsr = 16'hACE1;
 
-  // random stalls, and a long one every 1,024 cycles to back up the egress path
+  // Random stalls, and a long one every 1,024 cycles to back up the egress path. The boundary
+  // mode stalls once on every beat that is followed by a last beat, so that a packet's last
+  // beat waits in the output buffer while the reader starts the next packet.
   initial forever begin
     clk_step();
     lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
     case (ready_mode)
       READY_TOGGLE: m_axis_tready = (lfsr[1] | lfsr[6]) && (cycle % 1024 >= 48);
       READY_STALL:  m_axis_tready = 1'b0;
+      READY_BOUNDARY: begin
+        if (boundary_wait > 0) begin
+          boundary_wait--;
+        end else if (m_axis_tvalid && egress_next != boundary_beat &&
+                     egress_next + 1 < egress_limit &&
+                     egress_beat[egress_next + 1][603:600] != 4'd0) begin
+          boundary_beat = egress_next;
+          boundary_wait = BOUNDARY_STALL;
+        end
+        m_axis_tready = boundary_wait == 0;
+      end
       default:      m_axis_tready = 1'b1;
     endcase
   end
@@ -683,9 +702,25 @@ module vpu_tb;
     reg_expect(STATUS, 32'h1, "STATUS after a refused write");
   endtask
 
+  // Resets keep the buffers, so only words that differ from the last image written are written
+  logic [31:0] loaded_word [1024];
+  bit          programs_loaded = 1'b0;
+
   task automatic load_programs();
-    for (int i = 0; i < 1024; i++)
-      if (program_needed[i]) reg_write(ibuf_address(i / 256, i % 256), program_word[i][31:0]);
+    for (int i = 0; i < 1024; i++) begin
+      bit stale;
+      stale = !programs_loaded || loaded_word[i] !== program_word[i][31:0];
+      if (program_needed[i] && stale) begin
+        reg_write(ibuf_address(i / 256, i % 256), program_word[i][31:0]);
+        loaded_word[i] = program_word[i][31:0];
+      end
+    end
+
+    // words outside this image are taken as unknown
+    if (!programs_loaded)
+      for (int i = 0; i < 1024; i++)
+        if (!program_needed[i]) loaded_word[i] = ~program_word[i][31:0];
+    programs_loaded = 1'b1;
     verify_programs(1'b0);
   endtask
 
@@ -702,26 +737,12 @@ module vpu_tb;
     return -1;
   endfunction
 
-  // Resets keep the buffers, so an image already loaded is only sampled
-  logic [31:0] loaded_word [1024];
-  bit          programs_loaded = 1'b0;
-
   task automatic start_case(input string name);
-    bit same;
     load_case(name);
     full_reset();
     check_reset_registers();
     check_register_map();
-    same = programs_loaded;
-    for (int i = 0; i < 1024; i++)
-      if (loaded_word[i] !== program_word[i][31:0]) same = 1'b0;
-    if (same) begin
-      verify_programs(1'b0);
-    end else begin
-      load_programs();
-      for (int i = 0; i < 1024; i++) loaded_word[i] = program_word[i][31:0];
-      programs_loaded = 1'b1;
-    end
+    load_programs();
   endtask
 
   task automatic start_stream(input int first_packet, input int end_packet, input bit hold_first);
@@ -887,6 +908,39 @@ module vpu_tb;
     verify_programs(1'b1);
     if (!failed) $display("CASE apb_busy: %0d buffer writes during traffic", during_traffic);
     report_case("apb_busy", packet_total);
+  endtask
+
+  // ===========================================================================
+  // Packet table full at each of its entries
+  // ===========================================================================
+  // Groups of nine packets arrive while dispatch is off, so eight are resident and the ninth
+  // waits. Each group moves the oldest entry on by one, so the table is full once with its
+  // oldest packet in every entry. Egress stalls before each last beat.
+  localparam int TABLE_GROUP = 9;
+
+  task automatic run_table();
+    int first;
+    int rounds;
+    ready_mode = READY_BOUNDARY;
+    rounds = 0;
+    for (first = 0; first + TABLE_GROUP <= packet_total && !failed; first += TABLE_GROUP) begin
+      reg_write(CTRL, 32'h0);
+      start_stream(first, first + TABLE_GROUP, 1'b0);
+      wait (failed || accepted_beats >= packet_first[first + RESIDENT_LIMIT]);
+      repeat (64) clk_step();
+      reg_expect(PKT_IN, first + RESIDENT_LIMIT, "PKT_IN with the table full");
+      reg_expect(STATUS, 32'(RESIDENT_LIMIT) << 8, "STATUS with the table full");
+      reg_write(CTRL, 32'h1);
+      wait (failed || (egress_next >= egress_limit && !ingress_busy));
+      rounds++;
+    end
+    if (first != packet_total) fail("table: the case must hold whole groups of nine packets");
+    wait_drained();
+    check_full_counts();
+    ready_mode = READY_ALWAYS;
+    if (!failed) $display("CASE table: table full %0d times, oldest entry moved on each time",
+                          rounds);
+    report_case("table", packet_total);
   endtask
 
   // ===========================================================================
@@ -1075,6 +1129,51 @@ module vpu_tb;
   endtask
 
   // ===========================================================================
+  // Core resets with loads in flight
+  // ===========================================================================
+  // Each reset falls at another point of the handlers' loads, so that loads of every size are
+  // cut off in some lanes. The lanes must start clean each time, which the full run after the
+  // last reset checks.
+  localparam int LOAD_RESETS      = 6;
+  localparam int LOAD_RESET_START = 100;
+  localparam int LOAD_RESET_STEP  = 97;
+
+  task automatic run_load_reset();
+    logic [31:0] data;
+    ready_mode = READY_ALWAYS;
+    for (int round = 0; round < LOAD_RESETS && !failed; round++) begin
+      reg_read_settled(CTRL, data);
+      reg_write(CTRL, 32'h1);
+      start_stream(0, packet_total, 1'b0);
+      wait (failed || accepted_beats >= packet_first[packet_total / 2]);
+      repeat (LOAD_RESET_START + LOAD_RESET_STEP * round) clk_step();
+
+      @(negedge clk);
+      progress_watch = 1'b0;
+      ingress_abort = 1'b1;
+      rst_n = 1'b0;
+      s_axis_tvalid = 1'b0;
+      repeat (8) clk_step();
+      wait (!ingress_busy);
+      @(negedge clk);
+      rst_n = 1'b1;
+      ingress_abort = 1'b0;
+      clear_stream_counts();
+      egress_limit = 0;
+      repeat (16) clk_step();
+    end
+
+    reg_read_settled(CTRL, data);
+    if (data !== 32'h0) fail($sformatf("load_reset: CTRL reads %h after the core reset", data));
+    reg_write(CTRL, 32'h1);
+    start_stream(0, packet_total, 1'b0);
+    wait_drained();
+    check_full_counts();
+    if (!failed) $display("CASE load_reset: %0d core resets with loads in flight", LOAD_RESETS);
+    report_case("load_reset", packet_total);
+  endtask
+
+  // ===========================================================================
   // Core reset shorter than a pclk period
   // ===========================================================================
   task automatic short_core_reset();
@@ -1151,7 +1250,7 @@ module vpu_tb;
   function automatic string data_case(input string name);
     case (name)
       "skid":                                   return "workload";
-      "apb_reset", "core_reset", "short_reset": return "resets";
+      "apb_reset", "core_reset", "load_reset", "short_reset": return "resets";
       default:                                  return name;
     endcase
   endfunction
@@ -1166,6 +1265,8 @@ module vpu_tb;
   localparam int STEP_APB_RESET   = 6;
   localparam int STEP_CORE_RESET  = 7;
   localparam int STEP_SHORT_RESET = 8;
+  localparam int STEP_TABLE       = 9;
+  localparam int STEP_LOAD_RESET  = 10;
 
   int    step = STEP_NONE;
   string step_case;
@@ -1220,6 +1321,18 @@ module vpu_tb;
     step = STEP_NONE;
   end
 
+  initial forever begin
+    wait (step == STEP_TABLE);
+    run_table();
+    step = STEP_NONE;
+  end
+
+  initial forever begin
+    wait (step == STEP_LOAD_RESET);
+    run_load_reset();
+    step = STEP_NONE;
+  end
+
   task automatic run_step(input int which);
     step = which;
     wait (step == STEP_NONE);
@@ -1236,17 +1349,20 @@ module vpu_tb;
       "workload":    step_figure = "handled_gbps";
       "conversion":  step_figure = "conversion_gbps";
       "bank_conflict", "malformed": step_mode = READY_TOGGLE;
+      "sizes":       step_mode = READY_BOUNDARY;
       default: ;
     endcase
     case (name)
       "workload", "conversion", "load_use", "shared_buffer", "split", "lone_packet", "byte_store",
-      "bank_conflict", "malformed":
+      "bank_conflict", "malformed", "sizes", "illegal":
                      run_step(STEP_STREAM);
+      "table":       run_step(STEP_TABLE);
       "copy":        run_step(STEP_COPY);
       "apb_busy":    run_step(STEP_APB_BUSY);
       "skid":        run_step(STEP_SKID);
       "apb_reset":   run_step(STEP_APB_RESET);
       "core_reset":  run_step(STEP_CORE_RESET);
+      "load_reset":  run_step(STEP_LOAD_RESET);
       "short_reset": run_step(STEP_SHORT_RESET);
       default:       fail($sformatf("unknown test %s", name));
     endcase
@@ -1275,7 +1391,7 @@ module vpu_tb;
       if (character == "," || character == "-" || character == "+") begin
         name = tests.substr(start, i - 1);
         start = i + 1;
-        if (name == "resets") tests = {tests, "-apb_reset-core_reset-short_reset"};
+        if (name == "resets") tests = {tests, "-apb_reset-core_reset-load_reset-short_reset"};
         else if (name.len() > 0) run_test(name);
       end
     end

@@ -63,6 +63,9 @@ class Handlers(unittest.TestCase):
     def test_fault(self):
         self.check_handler("fault")
 
+    def test_sizes(self):
+        self.check_handler("sizes")
+
     def test_filter_suspends_every_pair_once(self):
         rng = random.Random(3)
         spec = gen_cases.make_packet(rng, "filter", 1024, selectors=[1, 0, 1, 0, 1, 1, 0, 0])
@@ -92,7 +95,19 @@ class Handlers(unittest.TestCase):
         self.assertEqual(self.entries, {
             "filter": 0, "reduction": 512, "conversion": 768, "convert_sus": 768 + 96,
             "copy": 512 + 128, "load_use": 512 + 176, "bank_conflict": 512 + 208,
-            "split": 768 + 160, "fault": 512 + 240})
+            "split": 768 + 160, "fault": 512 + 240, "sizes": 192, "illegal": 144})
+
+    def test_every_illegal_entry_faults_every_lane(self):
+        entries = gen_cases.illegal_entries()
+        self.assertEqual(len(entries), 72)
+        self.assertEqual({entry >> 8 for entry in entries}, {0, 1, 2, 3})
+        program = gen_cases.case_program("illegal")
+        rng = random.Random(5)
+        for entry in entries:
+            spec = gen_cases.PacketSpec("illegal", 64, gen_cases.random_rows(rng, 64), entry=entry)
+            result = vpu.run(program, gen_cases.beats_of(spec, self.entries))
+            with self.subTest(entry=entry):
+                self.assertEqual(result.faults, 16)
 
 
 class CaseFiles(unittest.TestCase):
