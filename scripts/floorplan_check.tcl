@@ -256,7 +256,8 @@ foreach bterm [$block getBTerms] {
                 puts "chain        [$bterm getName]: enters $into"
                 break
             }
-            if {![string match scan_out* [lindex $ports 0]]} { fault "chain from [$bterm getName] ends without a scan output" }
+            # The last flop's output may also feed logic that reaches other ports, so any scan output counts.
+            if {![llength [lsearch -all -inline $ports scan_out*]]} { fault "chain from [$bterm getName] ends without a scan output" }
         }
         set net $next
     }
