@@ -37,3 +37,6 @@ lane_cluster_route,lane_cluster,clock tree,11690,2423,57.0,0.6,0.0,20.0,,,SS set
 lane_cluster_route,lane_cluster,global route,11886,,,15.7,0.0,18.0,25,,after repair on routed wires; -28.9 ps before it
 lane_cluster_route,lane_cluster,detailed route,11886,2440,58.0,29.4,0.0,18.7,,0,extracted; 889 hold buffers after placement; 39369 fill cells
 lane_cluster_route,lane_cluster,sign-off,11427,2427,57.8,33.4,0.0,18.5,,0,slack electrical clocks routing placement macros grid passed; clock skew 9.1 ps
+mutants_first,wacke_vpu,rtl simulation,,,,,,,,,mutants all 19 to 26 of 30; control 16 to 20 of 20
+mutants_first,scratchpad,rtl simulation,,,,,,,,,mutants all 22 to 26 of 30; control 14 to 16 of 20
+mutants_first,lane_cluster,rtl simulation,,,,,,,,,mutants all 18 to 24 of 30 (open); control 13 to 15 of 20
