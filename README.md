@@ -51,7 +51,7 @@ a typical timing view only, and the placement wires are not yet extracted.
 | Starting utilization | cluster 56%, scratchpad 48% | 55%, 50% after placement | rtl_timing_merge, bfd4609 |
 | SLVT share | at most 25% at every level | 0% (LVT and RVT only) | synthesis and placement settings |
 | Cells | about 109,000 | 116,400 (4 x 9,266 + 50,698 + 28,682) | synthesis, bfd4609 |
-| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | top 26 / 20, scratchpad 26 / 16, cluster 24 / 15 | mutants_first |
+| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | top 26 / 20, scratchpad 26 / 16, cluster 24 / 15 | mutants_first, 5ffb34f |
 | Static IR drop | 3% per rail, 1.5% per level | not run | |
 | Spare cells | about 2%, at most 30 um from a set | placed by the flow, not measured | |
 
