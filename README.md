@@ -72,6 +72,11 @@ to the floorplan and scan targets. Other targets are `make synth`, `make place`,
 route of the scratchpad), `make final` (the cluster to GDS), `make reserve` and `make picture`. The reference
 model regenerates every test case with `python3 model/gen_cases.py`.
 
+The last trial of CI on a clean clone, at commit 1815d6d, took about 25 minutes, of
+which the mutants of the three levels took about 13. Ten steps passed in
+sequence; the scratchpad's design check was disturbed by a second run writing
+to the same folder and passed when repeated alone.
+
 Build output goes to `build/`, which may be a link to a cache folder.
 
 ## Layout of the repository
