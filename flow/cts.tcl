@@ -47,15 +47,33 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -sink_cluste
 # ---------------------------------------------------------------- macros on the register tree
 # A macro's clock pins take 50 fF, about five times the load of a leaf buffer, so each macro gets a clock buffer of its own. That
 # buffer is slower than a leaf, so it is fed macro_clock_rise levels above the nearest register leaf.
+# A leaf must lie on the tree of the clock port itself: buffers that repair put on scan_en or on data nets, and the
+# trees behind clock gates, also drive register pins.
+proc on_clock_tree {inst} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+        set net [$input getNet]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "clk"} { return 1 }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+    }
+    return 0
+}
+
 set leaves {}
 foreach net [$block getNets] {
     set driver ""
     set registers 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-        if {[[[$iterm getInst] getMaster] isSequential]} { incr registers }
+        if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} { incr registers }
     }
-    if {$driver ne "" && $registers && [[[$driver getInst] getMaster] getName] in $clock_buffers} {
+    if {$driver ne "" && $registers && [[[$driver getInst] getMaster] getName] in $clock_buffers
+            && [on_clock_tree [$driver getInst]]} {
         lappend leaves [$driver getInst]
     }
 }
