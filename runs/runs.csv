@@ -40,3 +40,5 @@ lane_cluster_route,lane_cluster,sign-off,11427,2427,57.8,33.4,0.0,18.5,,0,slack 
 mutants_first,wacke_vpu,rtl simulation,,,,,,,,,mutants all 19 to 26 of 30; control 16 to 20 of 20
 mutants_first,scratchpad,rtl simulation,,,,,,,,,mutants all 22 to 26 of 30; control 14 to 16 of 20
 mutants_first,lane_cluster,rtl simulation,,,,,,,,,mutants all 18 to 24 of 30 (open); control 13 to 15 of 20
+scratchpad_route,scratchpad,clock tree,,16917,55.0,8.3,0.0,20.0,,,after repair; SS setup and worst hold of SS and FF; 12532 hold buffers; skew 15.4 ps
+scratchpad_route,scratchpad,detailed route,,,,34.0,0.0,12.8,,0,extracted; SS setup and FF hold; bank pairs 1.08 um apart

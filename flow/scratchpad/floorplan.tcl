@@ -24,8 +24,8 @@ source $platform/openRoad/make_tracks.tcl
 set banks [macros_of fakeram7_256x32]
 if {[llength $banks] != 16} { error "expected 16 bank macros, found [llength $banks]" }
 set bank_width 8.36
-set pair_width [expr {2 * $bank_width}]
-set low_y [expr {$core_margin + [on_rows [expr {($core_height - 2 * $bank_height) / 2}]]}]
+set pair_width [expr {2 * $bank_width + $pair_gap}]
+set low_y [expr {$core_margin + [on_rows [expr {($core_height - 2 * $bank_height - $pair_gap) / 2}]]}]
 set outer_west $bank_edge_gap
 set inner_west [expr {$bank_edge_gap + $pair_width + $bank_column_gap}]
 set inner_east [expr {$outline_width - $inner_west - $pair_width}]
@@ -42,8 +42,8 @@ foreach bank $banks {
     } else {
         set x [expr {$column == 0 ? $inner_east : $outer_east}]
     }
-    set x [expr {$x + $half * $bank_width}]
-    set y [expr {$low_y + $stack * $bank_height}]
+    set x [expr {$x + $half * ($bank_width + $pair_gap)}]
+    set y [expr {$low_y + $stack * [on_rows [expr {$bank_height + $pair_gap}]]}]
     place_macro -macro_name [$bank getName] -location [list $x $y] -orientation [expr {$half ? "MY" : "R0"}]
     $bank setPlacementStatus FIRM
     incr index

@@ -16,6 +16,10 @@ set macro_halo    1.0
 set bank_edge_gap   24.0
 set bank_column_gap 14.5
 
+# Macros that stand back to back or stacked keep this gap, since their facing obstructions and supply pins need
+# spacing on M1 to M4.
+set pair_gap        1.08
+
 # ---------------------------------------------------------------- power
 set strap_layers   {M5 M6}
 set supply_pin     M6
@@ -36,3 +40,21 @@ set scan_ports {clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}}
 
 # ---------------------------------------------------------------- global route
 set route_adjust   0.25
+
+# ---------------------------------------------------------------- clock tree
+set port_buffer        BUFx2_ASAP7_75t_R
+set clock_layer        M5
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root         BUFx12_ASAP7_75t_R
+set clock_skew         25.0
+set clock_cluster_size 20
+set macro_clock_pins   {clk}
+set macro_clock_buffer BUFx12_ASAP7_75t_R
+set macro_clock_rise   2
+
+# ---------------------------------------------------------------- timing repair
+set setup_margin       10.0
+set hold_margin        20.0
+
+# ---------------------------------------------------------------- fill
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
