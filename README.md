@@ -21,11 +21,14 @@ in [doc/interface.rst](doc/interface.rst), the floorplan derivation in
 
 Nothing is signed off. The RTL of every level is complete, the testbench passes
 all seven of its runs, and every level is synthesized and placed at 1.176 ns
-within 5% of the period. The lane cluster is also taken through its clock tree,
-routing, fill and GDS (`make final`), where the sign-off command's slack,
-electrical, clocks, routing, placement, macros and grid checks pass; its DRC,
-LVS, power, drop and logic checks have not been run. The scratchpad and the top
-end at placement and global route. Open items are listed with their figures in
+within 5% of the period. The lane cluster and the scratchpad are also taken through
+their clock trees, routing, fill and GDS (`make final`, and
+`build/scratchpad/final.gds`). On the cluster the sign-off command's slack,
+electrical, clocks, routing, placement, macros and grid checks pass; the
+scratchpad routes with no violation and meets setup and hold at SS and FF by
+the flow's own extraction, but the sign-off command has not been run on it.
+DRC, LVS, power, drop and the logic checks have not been run at any level.
+The top ends at placement. Open items are listed with their figures in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -38,6 +41,7 @@ a typical timing view only, and the placement wires are not yet extracted.
 |---|---|---|---|
 | Clock at SS, placed setup WNS | 1.176 ns, WNS no worse than -59 ps | cluster +48 ps, scratchpad +79 ps, top +93 ps | rtl_timing_merge, bfd4609 |
 | Lane cluster, routed, sign-off timing | setup and hold met at SS and FF | SS setup +33.4 ps, FF hold +18.5 ps, skew 9.1 ps, 0 router violations | lane_cluster_route, f1f41b5 |
+| Scratchpad, routed, flow timing | setup and hold met at SS and FF | SS setup +34.0 ps, FF hold +12.8 ps, 0 router violations | scratchpad_route, b471681 |
 | Scratchpad after global route | no overflow | 551 tracks over the adjusted capacity (all with free tracks), WNS -0.9 ps | rtl_timing_merge, bfd4609 |
 | Handled payload, sustained workload | 100 Gb/s | 53.2 Gb/s | bench, bfd4609 |
 | Conversion stream alone | reported only | 70.5 Gb/s | bench, bfd4609 |
