@@ -92,7 +92,7 @@ build/%/congestion_map.png: build/%/route.odb scripts/congestion_map.py
 	python3 scripts/congestion_map.py build/$*/congestion.rpt build/$*/route.def $@ 800
 
 route:     build/scratchpad/route.png build/scratchpad/congestion_map.png
-final:     build/lane_cluster/final.gds
+final:     build/lane_cluster/final.gds build/scratchpad/final.gds
 
 # ---------------------------------------------------------------- partition views
 # The top reads each partition as its abstract and one timing view a corner, written from the partition's placed

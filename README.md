@@ -22,8 +22,7 @@ in [doc/interface.rst](doc/interface.rst), the floorplan derivation in
 Nothing is signed off. The RTL of every level is complete, the testbench passes
 all seven of its runs, and every level is synthesized and placed at 1.176 ns
 within 5% of the period. The lane cluster and the scratchpad are also taken through
-their clock trees, routing, fill and GDS (`make final`, and
-`build/scratchpad/final.gds`). On the cluster the sign-off command's slack,
+their clock trees, routing, fill and GDS (`make final`). On the cluster the sign-off command's slack,
 electrical, clocks, routing, placement, macros and grid checks pass; the
 scratchpad routes with no violation and meets setup and hold at SS and FF by
 the flow's own extraction, but the sign-off command has not been run on it.
@@ -73,7 +72,7 @@ at every level, synthesizes and places the scratchpad, proves the placed netlist
 RTL, runs the early sign-off checks at every level and holds the placed design
 to the floorplan and scan targets. Other targets are `make synth`, `make place`,
 `make top` (partition views and the top's placement), `make route` (global
-route of the scratchpad), `make final` (the cluster to GDS), `make reserve` and `make picture`. The reference
+route of the scratchpad), `make final` (both partitions to GDS), `make reserve` and `make picture`. The reference
 model regenerates every test case with `python3 model/gen_cases.py`.
 
 The last trial of CI on a clean clone, at commit 1815d6d, took about 25 minutes, of
