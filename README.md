@@ -75,10 +75,9 @@ to the floorplan and scan targets. Other targets are `make synth`, `make place`,
 route of the scratchpad), `make final` (both partitions to GDS), `make reserve` and `make picture`. The reference
 model regenerates every test case with `python3 model/gen_cases.py`.
 
-The last trial of CI on a clean clone, at commit 1815d6d, took about 25 minutes, of
-which the mutants of the three levels took about 13. Ten steps passed in
-sequence; the scratchpad's design check was disturbed by a second run writing
-to the same folder and passed when repeated alone.
+The last trial of CI on a clean clone, at commit 3b77bf8 with no HOME set,
+took about 30 minutes, of which the mutants of the three levels took about 13,
+and ended with `ci: 11 passed, 0 failed`.
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
