@@ -168,8 +168,11 @@ of the band, below and above the inner corners of the four clusters. Eight
 banks stand on each side of the centre, in two columns of two back-to-back
 pairs stacked at mid-height. In each pair the west macro is R0 and the east
 macro MY, so that both pin edges (M4, on the macro's west side in R0) face a
-channel. Two macros of 42 um stacked in a column take 84 um of the band's
-134.73 um. The outer pairs stand 24 um in from the west and east edges, which
+channel. Macros never abut: the two of a pair stand 1.08 um apart, and the
+upper pair of a column 1.2 um above the lower one (one row pitch over the
+same gap), because flush macros broke M4 spacing between their obstructions
+and supply pins. A pair is then 17.8 um wide, and a column of two pairs takes
+85.2 um of the band's 134.73 um. The outer pairs stand 24 um in from the west and east edges, which
 leaves the ingress and egress registers a strip of their own, and the two
 columns of a side are 14.5 um apart, so that the rows between them get taps.
 

@@ -54,13 +54,21 @@ foreach bank $banks {
 # stand at the centre of the north and south edges, each facing the two clusters on that side, and the ports to the
 # top strip beside them on the north edge.
 set centre [expr {$outline_width / 2}]
+# Each lane's share of a bus follows from the port's width, so a change of the request or tag format needs no edit here.
+set lane_widths {}
+foreach bus {req_bits resp_data resp_tag} {
+    set bits [llength [get_ports "$bus\[*\]"]]
+    if {$bits == 0 || $bits % 16} { error "port $bus has $bits bits, not a multiple of 16 lanes" }
+    dict set lane_widths $bus [expr {$bits / 16}]
+}
 set lanes_north {}
 set lanes_south {}
 for {set lane 0} {$lane < 16} {incr lane} {
     set names {}
     foreach bus {req_valid resp_valid st_done} { lappend names "$bus\[$lane\]" }
     for {set bit 0} {$bit < 2} {incr bit} { lappend names "st_done_regset\[[expr {2 * $lane + $bit}]\]" }
-    foreach {bus width} {req_bits 60 resp_data 32 resp_tag 11} {
+    foreach bus {req_bits resp_data resp_tag} {
+        set width [dict get $lane_widths $bus]
         for {set bit 0} {$bit < $width} {incr bit} { lappend names "$bus\[[expr {$width * $lane + $bit}]\]" }
     }
     if {$lane < 8} { lappend lanes_north {*}$names } else { lappend lanes_south {*}$names }
