@@ -52,7 +52,7 @@ a typical timing view only, and the placement wires are not yet extracted.
 | Die outline | aspect at most 1.3 | 240 x 279.5 um, aspect 1.16 | rtl_timing_merge, bfd4609 |
 | Channels between partitions | at most 10 um | 8.0 um | floorplan check, bfd4609 |
 | Starting utilization | cluster 56%, scratchpad 48% | 55%, 50% after placement | rtl_timing_merge, bfd4609 |
-| SLVT share | at most 25% at every level | 0% (LVT and RVT only) | synthesis and placement settings |
+| SLVT share | at most 25% at every level | 0% (LVT and RVT only are read) | synthesis and layout library lists, 3b77bf8 |
 | Cells | about 109,000 | 116,400 (4 x 9,266 + 50,698 + 28,682) | synthesis, bfd4609 |
 | Mutants caught, all / control | at least 26 of 30 / 14 of 20 | top 26 / 20, scratchpad 26 / 16, cluster 24 / 15 | mutants_first, 5ffb34f |
 | Static IR drop | 3% per rail, 1.5% per level | not run | |
