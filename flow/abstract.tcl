@@ -4,7 +4,7 @@
 
 set level    $::env(LEVEL)
 set corner   $::env(CORNER)
-set build    build/$level
+set build    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set platform $::env(PLATFORM_DIR)
 set_thread_count 4
 

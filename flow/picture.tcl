@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 set level    $::env(LEVEL)
-set build    build/$level
+set build    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set platform $::env(PLATFORM_DIR)
 set stage    $::env(STAGE)
 
