@@ -5,6 +5,7 @@
 SYNTH_TOOL  = gatesyn
 LAYOUT_TOOL = laypnr
 EQUIV_TOOL  = eqcheck
+SIM_TOOL    = poppy
 STREAM_TOOL = klayout
 PICTURE     = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath build)/.runtime openroad -no_init -exit
 
@@ -34,16 +35,29 @@ endef
 EQUIV_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*)) \
              $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
+# ---------------------------------------------------------------- simulation
+# The scan shift and four-state checks fill in {files} (a file list) and {top}. Netlists run from X with the kit's
+# cell models and their timing left out.
+SIMULATE_RTL   = $(SIM_TOOL) sim --timescale 1ns/1ps -f {files} --top {top}
+SIMULATE_GATES = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps -f {files} --top {top}
+
 # ---------------------------------------------------------------- presence
 tools-present:
-	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) openroad signoff; do \
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) openroad signoff; do \
 	    command -v $$tool >/dev/null || { echo "tool missing: $$tool"; exit 1; }; \
 	done
 .PHONY: tools-present
 
 # ---------------------------------------------------------------- reserve
-# $(call reserve,LEVEL)
-reserve = LEVEL=$(1) $(LAYOUT_TOOL) -exit flow/reserve.tcl
+# $(call reserve,LEVEL), on the database of RESERVE_STAGE
+reserve = LEVEL=$(1) STAGE=$(RESERVE_STAGE) $(LAYOUT_TOOL) -exit flow/reserve.tcl
+
+# ---------------------------------------------------------------- project checks
+# $(call flat_timing,MODE,CORNER)
+flat_timing = MODE=$(1) CORNER=$(2) $(LAYOUT_TOOL) -exit scripts/flat_timing.tcl
+
+# $(call target_check,LEVEL,SCRIPT)
+target_check = LEVEL=$(1) $(LAYOUT_TOOL) -exit scripts/$(2).tcl
 
 # ---------------------------------------------------------------- stream
 # $(call stream,LEVEL)
