@@ -49,7 +49,7 @@
       "+test=workload",
       "+test=conversion",
       "+test=copy",
-      "+test=load_use-shared_buffer-split-lone_packet-sizes",
+      "+test=load_use-shared_buffer-split-split_late-lone_packet-sizes",
       "+test=byte_store-bank_conflict-malformed-illegal",
       "+test=apb_busy-skid-table",
       "+test=resets"

@@ -93,16 +93,53 @@ Table 2 lists the minor findings.
         does nothing.
    ===  ==========================================  =============================================  ==========================================
 
+A second review worked further cases through the specification: barriers
+after a regroup, the fill of a partial regroup, the late hold, late loads of a
+pair that leaves its slot, and core resets. Table 3 lists those that held for
+the specification as it then stood, numbered S1 to S6 after the cases of that
+review so that they are told apart from the findings above.
+
+.. table:: Table 3. Second review
+
+   ===  ==========================================  =============================================  ==========================================
+   No.  Failing case                                Fix                                            Covered by
+   ===  ==========================================  =============================================  ==========================================
+   S1   Packet P's pairs 0 to 3 and packet Q's      ``vpu.sync`` is a barrier for the whole        ``+test=byte_store`` (two reduce_sus
+        pairs 4 to 7 take the long path and are     packet. A slot that does not hold all of its   packets whose halves take opposite paths,
+        regrouped into one slot, the rest into      packets' contexts parks its waiting pairs      then two more), and an assertion that a
+        another. Each slot passes its own           and is freed. When every thread of the         context is parked only while active
+        ``vpu.sync``, and lane 0 sums partial sums  packet has arrived and its stores are
+        of the other half before they are stored.   complete, the parked pairs are regrouped
+        A slot that waited for them instead could   through the status table.
+        hold the slot that they need.
+   S2   The long row resumes in buffer 1 at word    None needed in the design: the table binds     ``+test=shared_buffer`` (three two_sus
+        3 and the short row at word 228, and a      one word per buffer for both rows, so a        packets, suspensions at 0:187 and 1:227
+        partial regroup fills one from the other,   context that resumes elsewhere in a bound      that both resume in buffer 1), and the
+        so one slot needs buffer 1 at two words.    buffer waits for a later binding.              one-word-per-buffer assertion
+   S3   All four slots store into bank 0 in         None needed in the design: the late hold is    ``+test=bank_conflict`` (six bank_store
+        successive turns. A hold decided at t+8     applied at the issue register (t+7), so the    packets, six word stores per lane into
+        lets a third store issue, and a queue of    turn at t+8 is a bubble and a slot has at      bank 0) with the queue overflow assertion
+        eight overflows.                            most two ungranted operations per lane.
+   S4   A ``vpu.sus`` follows a late load. The      A pair that leaves a held slot (suspension,    ``+test=bank_conflict`` (five late_sus
+        pair is regrouped into another slot, which  barrier or stop) carries a late-word flag      packets), and an assertion that no regroup
+        is not held, and reads the register         with the slot's number. It enters no row and   takes a flagged context
+        before the late word is written.            is not freed until that slot's hold ends.
+   S6   A buffer write reaches the SRAM and a core  None needed in the design: the interface       not covered: the testbench has no step
+        reset then cuts the acknowledge, so it      states that such a write may remain although   with a core reset right behind a buffer
+        ends with ``apb_pslverr`` but the new word  it ends with ``apb_pslverr``, and that         write
+        stays.                                      software writes the word again.
+   ===  ==========================================  =============================================  ==========================================
+
 2 Status
 ========
 
-Table 3 gives the state of each cover at commit bfd4609. The bench runs were
+Table 4 gives the state of each cover at commit bfd4609. The bench runs were
 made by the sign-off command's bench check (all seven runs passed), and the
 layout runs are recorded in ``runs/``, where placement figures are estimates.
 A cover is marked passed only when its run passed on the design of that
 commit.
 
-.. table:: Table 3. Status of the covers
+.. table:: Table 4. Status of the covers
 
    ===================================  ==========  ================================================
    Cover                                Findings    Result
@@ -135,4 +172,25 @@ commit.
    A0 hook slack                        R9          passed at placement: ``ingress_win`` +525.7 ps,
                                                     ``regroup_select`` +544.0 ps, against 400 ps
    B1 trial and B1 testbench case       R9, R16     not run
+   ===================================  ==========  ================================================
+
+The covers of Table 3 were run with the sign-off command's bench check, on the
+design before and after the fixes of S1 and S4. Table 5 gives the results.
+
+.. table:: Table 5. Status of the second-review covers
+
+   ===================================  ==========  ================================================
+   Cover                                Findings    Result
+   ===================================  ==========  ================================================
+   reduce_sus packets in                S1          failed before the fix (packet 30, word 0 of its
+   ``byte_store``                                   sum wrong), passed after it
+   two_sus packets in                   S2          passed before and after
+   ``shared_buffer``
+   bank_store packets in                S3          passed before and after, with request queues
+   ``bank_conflict``                                filled to eight entries and never beyond
+   late_sus packets in                  S4          failed before the fix (packet 15 stored the
+   ``bank_conflict``                                stale register), passed after it
+   parked-context, late-word, row-cell  S1, S4      in the RTL, never fired
+   and release assertions
+   buffer write cut by a core reset     S6          not run
    ===================================  ==========  ================================================

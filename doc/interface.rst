@@ -261,8 +261,8 @@ told apart by funct3. Table 8 lists them.
    ======  =======================================  ==============================================
    000     ``vpu.info rd, sel``                     rd = the value selected by the 12-bit
                                                     immediate sel (Table 9)
-   001     ``vpu.sync``                             waits for the other pairs of the iteration
-                                                    and for the iteration's stores
+   001     ``vpu.sync``                             waits for every other thread of the packet
+                                                    and for the packet's stores
    010     ``vpu.stop``                             the thread ends
    011     none                                     illegal
    1cc     ``vpu.sus rs1, rs2, target, cT, cN``     branches on condition cc to the absolute
@@ -351,10 +351,10 @@ where it is defined. Otherwise the outcome is not specified.
 2. The target of a ``vpu.sus`` lies in another buffer. A ``vpu.sus`` whose
    target lies in its own buffer acts as a plain branch and nothing is
    suspended.
-3. Threads exchange data through the scratchpad only across a ``vpu.sync`` and
-   only before their first ``vpu.sus``. After a suspension a thread may run in
-   a regrouped iteration with threads of other packets, and ``vpu.sync`` then
-   orders it only with those.
+3. Threads exchange data through the scratchpad only across a ``vpu.sync``.
+   The barrier holds every thread of the packet, also after a suspension, when
+   the packet's pairs may run in regrouped iterations with pairs of other
+   packets. A stopped thread counts as arrived.
 4. A ``jalr`` has the same target in every lane of a fragment. Otherwise the
    lanes fault.
 5. A pair diverges at most once between two synchronizations, since each
@@ -387,7 +387,7 @@ that either order can occur and a test must accept both.
                                               bytes of one word both take effect
    load and store to one word from one lane   program order
    load and store, or two stores, to one      order free, unless a ``vpu.sync`` separates them, in
-   word from two lanes of one iteration       which case program order across the ``vpu.sync``
+   word from two lanes of one packet          which case program order across the ``vpu.sync``
    stores of a packet and its egress read     every store is written before the packet's first
                                               egress beat is read
    APB access and issue reads of one buffer   the APB access takes the first read cycle of the

@@ -165,10 +165,19 @@ a second ``vpu.sync`` at another word of its buffer, or whose pair already
 waits in another buffer, stops with a fault.
 When no fragment of the slot is running, the pending entries whose PC equals
 that of the lowest-numbered pair's pending entry are launched together and run
-to a synchronization or stop instruction. When no pending entry is left and the
-slot's contexts have no outstanding store, the waiting pairs pass the
-synchronization together. Because of that store condition, threads can pass
-data to each other through the scratchpad across a ``vpu.sync``.
+to a synchronization or stop instruction.
+
+A ``vpu.sync`` is a barrier for every thread of the packet. It is passed when
+each thread of the packet has reached a ``vpu.sync`` or stopped and the
+packet's stores are complete, so threads can pass data to each other through
+the scratchpad across it, before or after a suspension. A slot whose pairs
+are all that is left of its packets passes in place once no pending entry is
+left and its contexts have no outstanding store. After a regroup the pairs of
+a packet can be spread over several slots. The waiting pairs of such a slot
+are then parked: they leave the slot, which is freed, so that no slot waits
+for pairs that need a free slot to run. When the packet's last thread arrives
+and its stores are complete, its parked pairs become suspended pairs of the
+long class and are regrouped through the status table (section 3.3).
 
 3.3 Suspension and regrouping
 -----------------------------
@@ -281,6 +290,12 @@ eight, so the eight-entry queues never overflow and no credit count is kept. A
 late load's word is held by its lane and written at the slot's next free
 write-back position.
 
+A pair can leave a held slot, by a suspension, a park at a barrier or a stop,
+while its late load word is still on its way. Its context then keeps the
+slot's number, enters no regroup row and is not freed until that slot's hold
+has ended. A late load word is therefore written before its register set runs
+in another slot or is given to another packet.
+
 4.4 Store completion
 --------------------
 
@@ -288,9 +303,9 @@ A store is complete when its bank is written, which for a read-modify-write is
 the write and not the grant. The scratchpad reports each completed store with
 its register set (``st_done``, ``st_done_regset``), and the top counts the
 outstanding stores of each context. A synchronization instruction waits until
-its iteration's stores are complete, and a packet is released only when its
-count is zero. Egress therefore never reads a row that a store of the packet's
-own handler has yet to write.
+the stores of every thread of its packet are complete, and a packet is
+released only when its count is zero. Egress therefore never reads a row that
+a store of the packet's own handler has yet to write.
 
 5 Pipelines and latency budgets
 ===============================

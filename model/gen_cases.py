@@ -20,6 +20,14 @@ image, which every case loads. Entry points (buffer:word):
     split          3:160   odd words take the path at 1:0
     sizes          0:192   word, byte and halfword loads and stores, bit counts
     illegal        0:144   one illegal word per entry, 18 in every buffer
+    reduce_sus     3:125   suspends to 1:144 (long) or stays in buffer 3 (short),
+                           then sums through the scratchpad after a barrier
+    late_sus       3:212   suspends to 0:239 (long) right behind a late load
+    bank_store     3:81    six word stores from every lane into bank 0
+    two_sus        0:180   suspends at 0:187 and at 1:227, both resume in
+                           buffer 1
+    split_late     1:232   split's result, each lane of a split pair loading
+                           alone, odd words at 3:233, even words at 1:151
 
 Each case folder holds four files, read with $readmemh. Every file starts
 with a comment line.
@@ -43,14 +51,20 @@ another without a reset. Cases:
     copy           24 copy packets of 1,024 bytes, back to back
     load_use       8 load_use packets of assorted lengths
     shared_buffer  12 packets, filter and convert_sus in turn, which resume in
-                   buffer 1 at words 16 and 176
+                   buffer 1 at words 16 and 176, then 3 two_sus packets, the
+                   first alone
     split          8 split packets, every pair split on data
+    split_late     16 split_late packets of assorted lengths and gaps, the odd
+                   lane of every pair taken, so that its loads meet the late
+                   loads of an even lane of another packet
     lone_packet    one 64-byte convert_sus packet (pairs 0 to 4 long, 5 to 7
                    short), then after 255 idle cycles a burst of 6 of them
     byte_store     conversions and reductions of assorted lengths back to back,
-                   until a packet wraps past ring row 255, then three more
+                   until a packet wraps past ring row 255, then three more, and
+                   four reduce_sus packets whose halves take opposite paths
     apb_busy       18 workload packets, back to back
-    bank_conflict  8 bank_conflict packets of assorted lengths
+    bank_conflict  8 bank_conflict packets of assorted lengths, 6 bank_store
+                   packets, then 5 late_sus packets, the first alone
     malformed      good packets mixed with lengths 0 and 2,049, tlast early
                    and late, and one packet of the fault handler (16 faults)
     resets         6 short packets of the three workload handlers, and two
@@ -86,7 +100,9 @@ HEADER = vpu.HEX_HEADER
 
 # Handlers that only some cases load. Every other case keeps the image of the
 # common handlers, so that the testbench writes these words only where needed.
-OPTIONAL_HANDLERS = {"sizes": ("sizes",), "resets": ("sizes",), "illegal": ("illegal",)}
+OPTIONAL_HANDLERS = {"sizes": ("sizes",), "resets": ("sizes",), "illegal": ("illegal",),
+                     "byte_store": ("reduce_sus",), "bank_conflict": ("late_sus", "bank_store"),
+                     "shared_buffer": ("two_sus",), "split_late": ("split_late",)}
 
 
 @functools.lru_cache(maxsize=None)
@@ -203,7 +219,7 @@ def sizes_data(rng, length):
 
 
 DATA = {"filter": filter_data, "convert_sus": convert_sus_data, "load_use": load_use_data,
-        "split": split_data, "sizes": sizes_data}
+        "split": split_data, "sizes": sizes_data, "reduce_sus": convert_sus_data}
 
 
 def make_packet(rng, handler, length, gap=0, **options):
@@ -252,8 +268,13 @@ def case_load_use(rng):
 
 def case_shared_buffer(rng):
     lengths = (1024, 1024, 700, 1024, 1024, 333, 1024, 64, 1024, 1024, 1000, 1024)
-    return [make_packet(rng, ("filter", "convert_sus")[index % 2], length)
-            for index, length in enumerate(lengths)]
+    packets = [make_packet(rng, ("filter", "convert_sus")[index % 2], length)
+               for index, length in enumerate(lengths)]
+
+    # both suspensions resume in buffer 1, at words 3 and 228
+    for index, length in enumerate((64, 128, 64)):
+        packets.append(make_packet(rng, "two_sus", length, gap=255 if index == 0 else 0))
+    return packets
 
 
 def case_split(rng):
@@ -283,6 +304,14 @@ def case_byte_store(rng):
             break
     for length in (5, 64, 1027):
         packets.append(make_packet(rng, "conversion", length))
+
+    # Pairs 0 to 3 of the first packet and 4 to 7 of the second take the long
+    # path, so each regrouped row holds half of both packets across a barrier
+    halves = ([1, 1, 1, 1, 0, 0, 0, 0], [0, 0, 0, 0, 1, 1, 1, 1])
+    packets.append(make_packet(rng, "reduce_sus", 1024, gap=200, selectors=halves[0]))
+    packets.append(make_packet(rng, "reduce_sus", 1024, selectors=halves[1]))
+    packets.append(make_packet(rng, "reduce_sus", 700, selectors=[1] * 8))
+    packets.append(make_packet(rng, "reduce_sus", 1024))
     return packets
 
 
@@ -291,8 +320,15 @@ def case_apb_busy(rng):
 
 
 def case_bank_conflict(rng):
-    return [make_packet(rng, "bank_conflict", length)
-            for length in (1024, 64, 2048, 300, 1024, 1, 960, 1024)]
+    packets = [make_packet(rng, "bank_conflict", length)
+               for length in (1024, 64, 2048, 300, 1024, 1, 960, 1024)]
+    packets.extend(make_packet(rng, "bank_store", 1024) for _ in range(6))
+
+    # Bit 10 of the length picks the half of the packet that takes the long
+    # path, so rows mix the pairs of two packets
+    for index, length in enumerate((1024, 1000, 1024, 1500, 980)):
+        packets.append(make_packet(rng, "late_sus", length, gap=255 if index == 0 else 0))
+    return packets
 
 
 def bad_packet(rng, length, beats, last_beat=None, gap=0):
@@ -353,6 +389,20 @@ def case_table(rng):
     return [make_packet(rng, "conversion", rng.randint(1, 64)) for _ in range(72)]
 
 
+def case_split_late(rng):
+    # Odd lanes hold odd words, so the odd lane of every pair runs alone first
+    _, assembler = assemble_handlers(("split_late",))
+    entry = assembler.label("split_late", "entry")
+    packets = []
+    for _ in range(16):
+        length = rng.choice((256, 512, 640, 1024, 1500))
+        data = random_rows(rng, length)
+        for lane in range(16):
+            data[4 * lane] = (data[4 * lane] & 0xFE) | (lane & 1)
+        packets.append(PacketSpec("split", length, data, gap=rng.choice((0, 40, 90, 150)), entry=entry))
+    return packets
+
+
 CASES = {
     "workload": case_workload,
     "conversion": case_conversion,
@@ -369,6 +419,7 @@ CASES = {
     "sizes": case_sizes,
     "illegal": case_illegal,
     "table": case_table,
+    "split_late": case_split_late,
 }
 
 

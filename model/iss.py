@@ -320,7 +320,6 @@ class Thread:
         self.suspensions = []      # (word pc, taken, class)
         self.accesses = []         # (address, size, write, order key)
         self.epoch = 0
-        self.suspended_in = None
 
     # --------------------------------------------------------------- registers
     def read(self, number):
@@ -337,11 +336,9 @@ class Thread:
 
     # --------------------------------------------------------------- memory
     def order_key(self):
-        # After a suspension the thread may run with other packets' pairs, so
-        # its barriers no longer order it against the rest of its packet.
-        if self.suspended_in is None:
-            return (self.epoch, 0)
-        return (self.suspended_in, 1)
+        # A barrier holds the whole packet, also after its pairs were
+        # regrouped with other packets' pairs, so the epoch alone orders.
+        return self.epoch
 
     def load(self, address, funct3):
         memory = self.memory
@@ -435,8 +432,6 @@ class Thread:
             self.control.append((word_pc, taken))
             self.suspensions.append((word_pc, taken,
                                      op.class_taken if taken else op.class_not_taken))
-            if self.suspended_in is None:
-                self.suspended_in = self.epoch
             if taken:
                 next_pc = op.target << 2
         elif kind == "sync":

@@ -13,10 +13,14 @@ Usage: pending.py CASE_FOLDER ...
 This is a check of the handlers, not a model of the scheduler's timing. It
 keeps these simplifications:
 - Fragments run one at a time, lowest word PC first.
-- Suspended pairs are regrouped only with pairs of the same packet, by
-  suspension PC and class, once nothing else of the packet can run.
+- Suspended pairs are regrouped only with pairs of the same packet, once
+  nothing else of the packet can run. Like the status table's binding, one
+  regroup takes the pairs suspended at the oldest suspension instruction, and
+  pairs suspended elsewhere wait for a later one.
 - The first fragment of a regrouped iteration follows the long row's resume
   PCs; short-row pairs join as further fragments.
+- A control transfer of a whole fragment into a buffer that another fragment
+  follows at another word goes to the pending entries, as a divided one does.
 """
 
 import os
@@ -118,7 +122,14 @@ def check_packet(program, entry, length, data, base_row=0, lanes=16):
                 continue
             if len(by_next) <= 1 or kind not in CONTROL:
                 for next_pc, lanes_next in by_next.items():
-                    place(next_pc, lanes_next)
+                    occupied = any(other != next_pc and buffer_of(other) == buffer_of(next_pc)
+                                   and running[other] for other in running)
+                    if kind in CONTROL and buffer_of(next_pc) != buffer_of(pc) and occupied:
+                        for pair in sorted({lane // 2 for lane in lanes_next}):
+                            add_pending(pair, next_pc,
+                                        {lane for lane in lanes_next if lane // 2 == pair})
+                    else:
+                        place(next_pc, lanes_next)
                 continue
             fall_through = (pc + 1) & 0x3FF
             taken_pcs = [next_pc for next_pc in by_next if next_pc != fall_through]
@@ -162,10 +173,14 @@ def check_packet(program, entry, length, data, base_row=0, lanes=16):
             continue
 
         if suspended:
+            oldest = next(iter(suspended.values()))[0]
             rows = {}
             for pair, (sus_pc, klass, resume) in sorted(suspended.items()):
-                rows.setdefault((sus_pc, klass), []).append((pair, resume))
-            suspended.clear()
+                if sus_pc == oldest:
+                    rows.setdefault((sus_pc, klass), []).append((pair, resume))
+            for members in rows.values():
+                for pair, _ in members:
+                    del suspended[pair]
             for (sus_pc, klass), members in sorted(rows.items(), key=lambda item: -item[0][1]):
                 for pair, resume in members:
                     lanes_by_pc = {}

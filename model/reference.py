@@ -153,6 +153,55 @@ def sizes_rows(rows, length):
     return bytes_of([sizes_word(value) for value in words_of(rows)])
 
 
+def reduce_sus_rows(rows, length):
+    words = words_of(rows)
+    count = len(rows) // 64
+    partial = []
+    for lane in range(16):
+        if (words[2 * (lane // 2)] >> 9) & 1:
+            partial.append(sum(words[16 * row + lane] for row in range(count)) & MASK32)
+        else:
+            partial.append(words[lane])
+    result = list(words)
+    result[0] = sum(partial) & MASK32
+    result[1:16] = partial[1:16]
+    return bytes_of(result)
+
+
+def late_sus_rows(rows, length):
+    words = words_of(rows)
+    if len(rows) < 16 * 64:
+        raise ValueError("late_sus needs sixteen rows")
+    flip = (length >> 10) & 1
+    result = list(words)
+    for lane in range(16):
+        value = (words[16 * lane] + lane) & MASK32
+        result[16 * lane] = value
+        result[16 * lane + 1] = 0x77 if flip ^ (lane >> 3) else 0x66
+        result[16 * lane + 2] = value
+    return bytes_of(result)
+
+
+def bank_store_rows(rows, length):
+    if len(rows) < 16 * 64:
+        raise ValueError("bank_store needs sixteen rows")
+    result = words_of(rows)
+    for lane in range(16):
+        result[16 * lane] = lane ^ 0x5A
+    return bytes_of(result)
+
+
+def two_sus_rows(rows, length):
+    words = words_of(rows)
+    result = list(words)
+    for lane in range(16):
+        if lane // 2 < 3:
+            result[lane] = ~words[lane] & MASK32
+        elif lane // 2 < 7:
+            result[lane] = (words[lane] + 1) & MASK32
+    return bytes_of(result)
+
+
 HANDLERS = {
     "filter": filter_rows,
     "reduction": reduction_rows,
@@ -165,6 +214,10 @@ HANDLERS = {
     "fault": fault_rows,
     "sizes": sizes_rows,
     "illegal": fault_rows,
+    "reduce_sus": reduce_sus_rows,
+    "late_sus": late_sus_rows,
+    "bank_store": bank_store_rows,
+    "two_sus": two_sus_rows,
 }
 
 FAULTS_PER_PACKET = {"fault": 16, "illegal": 16}

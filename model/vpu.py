@@ -152,15 +152,9 @@ def find_foreign_accesses(threads, base_row, rows):
 
 
 def ordered(first, second):
-    """True when a barrier separates two accesses of different threads."""
-    (epoch_a, after_a), (epoch_b, after_b) = first, second
-    if after_a and after_b:
-        return False
-    if not after_a and not after_b:
-        return epoch_a != epoch_b
-    if after_a:
-        return epoch_b < epoch_a
-    return epoch_a < epoch_b
+    """True when a barrier separates two accesses of different threads. A
+    barrier holds every live thread of the packet, wherever its pair runs."""
+    return first != second
 
 
 def find_races(threads):

@@ -1353,8 +1353,8 @@ module vpu_tb;
       default: ;
     endcase
     case (name)
-      "workload", "conversion", "load_use", "shared_buffer", "split", "lone_packet", "byte_store",
-      "bank_conflict", "malformed", "sizes", "illegal":
+      "workload", "conversion", "load_use", "shared_buffer", "split", "split_late", "lone_packet",
+      "byte_store", "bank_conflict", "malformed", "sizes", "illegal":
                      run_step(STEP_STREAM);
       "table":       run_step(STEP_TABLE);
       "copy":        run_step(STEP_COPY);

@@ -205,9 +205,9 @@ The state of each slot and of each context is listed in Table 4.
    slot, per pair       present, running lane mask, buffer, register set, waiting lane mask,
                         waiting buffer
    slot, per buffer     word PC, waiting word valid, waiting word
-   context (32)         state (free, active, suspended), packet, stopped lanes, store count,
-                        pending entry (valid, PC, mask), tag (class, timestamp, resume PC,
-                        resume mask)
+   context (32)         state (free, active, suspended, parked), packet, stopped lanes, store
+                        count, pending entry (valid, PC, mask), tag (class, timestamp, resume
+                        PC, resume mask), late-word flag and its slot
    status table         long and short rows (per pair: valid, register set), last selection,
                         one bound word per buffer
    packet table (8)     valid, dispatched, {base row, ``tuser``}, stopped lanes
@@ -285,12 +285,17 @@ this order:
 1. Launch. If a present pair holds a pending entry, the entries whose PC
    equals that of the lowest-numbered such pair are launched together. Their
    lanes run from that PC under the entry masks, and the entries are cleared.
-2. Pass. If no present pair holds a pending entry, some lanes wait, and every
-   present context has a zero store count, the waiting lanes run again, each
-   buffer at its waiting word, and the waiting words are cleared.
-3. Nothing, if lanes wait and some store is outstanding. The slot is decided
+2. Pass. If no present pair holds a pending entry, some lanes wait, every
+   present context has a zero store count and no other context of the slot's
+   packets is in use, the waiting lanes run again, each buffer at its waiting
+   word, and the waiting words are cleared.
+3. Park. If no present pair holds a pending entry, some lanes wait, and a
+   context of one of the slot's packets is in use outside the slot, every
+   waiting pair is parked at the barrier (section 4.5). The slot is free from
+   its next decision.
+4. Nothing, if lanes wait and some store is outstanding. The slot is decided
    again at its next turn.
-4. Free. If nothing runs, waits or is pending, the slot is free, and a
+5. Free. If nothing runs, waits or is pending, the slot is free, and a
    dispatch or regroup may take it in the same decision (section 6.4 and 7.1).
 
 A pair stays present in its slot while it has a running or waiting lane or a
@@ -301,7 +306,33 @@ stopped the last running fragment, so each costs one turn of that slot. The
 pass test reads the store counts one cycle before the decision, so a store
 that completes in that cycle lets the slot pass at its next turn.
 
-4.5 Stop
+4.5 Packet barrier
+------------------
+
+A ``vpu.sync`` is a barrier for every thread of the packet, because threads
+pass data to each other through the scratchpad across it. An iteration that
+was dispatched holds all of its packet's contexts, so it passes in place.
+After a regroup the pairs of one packet can be spread over several slots and
+the status table, and a slot that waited for them could hold the only free
+slot that they need. The waiting pairs of such a slot are therefore parked:
+each context leaves the slot in the parked state, with the word after the
+``vpu.sync`` as its resume PC and its waiting lanes as its resume mask.
+
+A packet passes the barrier when every context that it still uses is parked
+and has no outstanding store. The test is registered, and one cycle later the
+parked contexts of the packet become suspended contexts of the long class,
+stamped with the current timestamp. The status table and the regroup of
+section 6 then gather them like any other suspended context. A packet whose
+eight pairs all reached the barrier fills the long row by itself and is
+regrouped at once. Pairs that wait at different ``vpu.sync`` words resume
+under different bindings of the table.
+
+The test for the pass in place reads the contexts one cycle before the
+decision. A context of the slot's packets can only stop being in use in that
+cycle, never start, so a stale answer parks a slot that could have passed and
+never the reverse.
+
+4.6 Stop
 --------
 
 ``vpu.stop`` ends the running lanes of the fragment. Their bits are set in the
@@ -350,6 +381,17 @@ operation in the slot was taken. The late hold is applied at the issue stage
 so that a slot has at most two memory operations per lane outstanding when it
 is held, and it ends when two successive issue decisions of the slot see no
 late operation and no held word.
+
+A pair can leave its slot while the slot is held, by a suspension, by a park
+at a barrier or by a stop, and a load word of the pair can then still be on
+its way. Such a context takes a late-word flag and the slot's number, in the
+same edge as the command. A slot counts as held when its ``late_slot`` bit or
+one of its ``hold_busy`` bits is set, or was set at its previous issue
+decision. A flagged context enters no status-table row and is not freed, and
+the flag is cleared at the first issue decision of that slot that is not a
+late hold. The word carries the old slot in its tag, so the old slot's hold
+lasts until the word is written, and the register set never runs in another
+slot or for another packet before that.
 
 6 Suspension and regroup
 ========================
@@ -405,11 +447,11 @@ iteration never needs two PCs in one buffer.
 ----------
 
 In every cycle each empty cell takes, among the suspended contexts of its pair
-that are in no row, match the binding and have the row's class, the oldest
-one, the lower register set on equal timestamps. The match is computed one
-cycle before the refill, and no refill happens in the cycle after the table
-was bound or while the binding is released. Suspended contexts that cannot
-enter a row wait.
+that are in no row, carry no late-word flag, match the binding and have the
+row's class, the oldest one, the lower register set on equal timestamps. The
+match is computed one cycle before the refill, and no refill happens in the
+cycle after the table was bound or while the binding is released. Suspended
+contexts that cannot enter a row wait.
 
 6.4 Regroup
 -----------
@@ -481,8 +523,9 @@ record. ``st_done`` of lane l subtracts one from the context of pair l/2 with
 ------------
 
 An active context becomes free when both its lanes have stopped, it holds no
-pending entry and its store count is zero. A suspended context becomes active
-when a regroup takes it.
+pending entry, its store count is zero and it carries no late-word flag. A
+suspended context becomes active when a regroup takes it, and a parked context
+becomes suspended when its packet passes the barrier (section 4.5).
 
 7.4 Packets and release
 -----------------------
@@ -555,7 +598,12 @@ synthesis.
    ``vpu_core``                      outcomes carry the slot being decided
    ``vpu_fetch``                     no redirect read is displaced by an APB access
    ``vpu_contexts``                  no store count overflows or goes below zero
+   ``vpu_contexts``                  no regroup takes a context with a late-word flag
+   ``vpu_contexts``                  a context is parked only while active and without a pending entry
    ``vpu_packet_table``              no accepted packet finds the table full
+   ``vpu_packet_table``              the oldest packet is released within three cycles once its lanes have
+                                     stopped and none of its contexts is in use
+   ``vpu_status_table``              every row cell names a suspended context
    ================================  ============================================================================
 
 11 Implementation figures
@@ -622,3 +670,28 @@ The placement spreads the unit over the top's strip and the channels, and the
 issue register stands beside its cluster, so about half of the issue stage's
 cycle is wire. The worst paths left are the buffer words of a redirect, the
 context commands of the decision's second cycle and the issue register.
+
+The packet barrier (section 4.5) and the late-word flags (section 5.2) were
+added after these figures. They add 104 registers to ``vpu_contexts`` (a flag,
+its slot and the registered barrier test) and 2 to ``vpu_scheduler``. Table
+12 compares the synthesis of the top level before and after, with the
+partitions as black boxes, the top's functional constraints and medium
+effort. The unit's worst endpoint is taken from a timing run of each netlist
+at SS without wires.
+
+.. table:: Table 12. Top-level synthesis before and after the packet barrier
+
+   ==========================================  ================  ================
+   Figure                                      Before            After
+   ==========================================  ================  ================
+   cells of the top's own logic                28,706            30,505
+   registers                                   6,555             6,661
+   area                                        5,518 um2         5,725 um2
+   setup slack, layout estimate                +5 ps             +6 ps
+   unit's worst endpoint, no wires             +241.8 ps         +241.3 ps
+   ==========================================  ================  ================
+
+The pass test of the barrier lies in the first cycle of the work done a cycle
+ahead and ends in the four read enables of a pass. The words of a pass are
+worked out for every waiting slot without it, so that the test does not reach
+the buffer address.

@@ -95,7 +95,9 @@ class Handlers(unittest.TestCase):
         self.assertEqual(self.entries, {
             "filter": 0, "reduction": 512, "conversion": 768, "convert_sus": 768 + 96,
             "copy": 512 + 128, "load_use": 512 + 176, "bank_conflict": 512 + 208,
-            "split": 768 + 160, "fault": 512 + 240, "sizes": 192, "illegal": 144})
+            "split": 768 + 160, "fault": 512 + 240, "sizes": 192, "illegal": 144,
+            "reduce_sus": 768 + 125, "late_sus": 768 + 212, "bank_store": 768 + 81,
+            "two_sus": 180})
 
     def test_every_illegal_entry_faults_every_lane(self):
         entries = gen_cases.illegal_entries()

@@ -162,7 +162,7 @@ class Threads(unittest.TestCase):
         with self.assertRaises(ModelError):
             vpu.run(program, beats(64))
 
-    def test_barrier_after_suspension_does_not_order(self):
+    def test_barrier_after_suspension_orders(self):
         program, _ = assemble_text("""
             .org 0, 0
             vpu.info x1, 0
@@ -171,14 +171,15 @@ class Threads(unittest.TestCase):
             .org 1, 0
         next:
             bnez  x1, skip
-            sw    x1, 4(x2)
+            li    x4, 77
+            sw    x4, 4(x2)
         skip:
             vpu.sync
             lw    x3, 4(x2)
             vpu.stop
         """)
-        with self.assertRaises(ModelError):
-            vpu.run(program, beats(64))
+        result = vpu.run(program, beats(64))
+        self.assertEqual(result.packets[0].threads[15].registers[3], 77)
 
     def test_faults_are_counted(self):
         program, _ = assemble_text("""

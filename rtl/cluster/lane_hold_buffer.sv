@@ -52,8 +52,20 @@ module lane_hold_buffer (
 
 `ifndef SYNTHESIS
   // ---------------------------------------------------------------- checks
+  // A simulation that starts from random states is checked only from the
+  // edge after the first reset, when the state is defined.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && store) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && store) begin
       assert (!valid_q[store_slot] || (release_word && release_slot == store_slot))
         else $error("second held word of slot %0d in one lane", store_slot);
     end

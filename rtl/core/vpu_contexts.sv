@@ -22,10 +22,16 @@ module vpu_contexts
   input  logic [79:0]   cmd_pend_pc,
   input  logic [15:0]   cmd_pend_mask,
   input  logic [7:0]    cmd_suspend,
+  input  logic [7:0]    cmd_barrier,
   input  logic [7:0]    cmd_class,
   input  logic [79:0]   cmd_resume_pc,
   input  logic [15:0]   cmd_resume_mask,
   input  logic [5:0]    stamp,
+  input  logic [1:0]    cmd_slot,
+
+  // late hold of each slot at the issue stage
+  input  logic [3:0]    slot_held,
+  input  logic [3:0]    slot_clear,
 
   // stores, captured
   input  logic [15:0]   st_issued,
@@ -36,6 +42,7 @@ module vpu_contexts
   // context view
   output logic [63:0]   ctx_state,
   output logic [95:0]   ctx_packet,
+  output logic [255:0]  ctx_packet_hot,
   output logic [31:0]   ctx_pend_valid,
   output logic [319:0]  ctx_pend_pc,
   output logic [63:0]   ctx_pend_mask,
@@ -44,6 +51,7 @@ module vpu_contexts
   output logic [191:0]  ctx_stamp,
   output logic [319:0]  ctx_resume_pc,
   output logic [63:0]   ctx_resume_mask,
+  output logic [31:0]   ctx_late,
 
   // lanes that stopped, with their packet
   output logic [15:0]   stop_lanes,
@@ -54,6 +62,7 @@ module vpu_contexts
   localparam logic [1:0] CTX_FREE    = 2'd0;
   localparam logic [1:0] CTX_ACTIVE  = 2'd1;
   localparam logic [1:0] CTX_SUSPEND = 2'd2;
+  localparam logic [1:0] CTX_BARRIER = 2'd3;
 
   // ---------------------------------------------------------------- registers
   logic [1:0] state       [CONTEXTS];
@@ -67,6 +76,8 @@ module vpu_contexts
   logic [5:0] when        [CONTEXTS];
   logic [9:0] resume_pc   [CONTEXTS];
   logic [1:0] resume_mask [CONTEXTS];
+  logic       late_wait   [CONTEXTS];
+  logic [1:0] late_slot   [CONTEXTS];
 
   // ---------------------------------------------------------------- late commands
   // Stops and pending-entry commands take effect one cycle after they are
@@ -98,6 +109,39 @@ module vpu_contexts
     late_pend_mask <= cmd_pend_mask;
   end
 
+  // ---------------------------------------------------------------- packet barrier
+  // A packet passes its barrier when every context it still uses is parked
+  // there with no outstanding store. Its parked contexts then become
+  // suspended contexts of the long class and are regrouped like any other.
+  // The test is registered. Nothing can join a packet whose contexts are all
+  // parked, so a release found one cycle early still holds.
+  logic [7:0] packet_hot [CONTEXTS];
+  logic [7:0] barrier_seen;
+  logic [7:0] barrier_open;
+  logic [7:0] release_packet;
+
+  always_comb begin
+    barrier_seen = '0;
+    barrier_open = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      packet_hot[c] = 8'd1 << packet[c];
+      if (state[c] == CTX_BARRIER) begin
+        barrier_seen = barrier_seen | packet_hot[c];
+      end
+      if (state[c] != CTX_FREE && !(state[c] == CTX_BARRIER && stores[c] == '0)) begin
+        barrier_open = barrier_open | packet_hot[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_packet <= '0;
+    end else begin
+      release_packet <= barrier_seen & ~barrier_open;
+    end
+  end
+
   // ---------------------------------------------------------------- per context
   for (genvar k = 0; k < CONTEXTS; k++) begin : g_context
     localparam int P = k / REGSETS;
@@ -106,12 +150,16 @@ module vpu_contexts
     logic       hit;
     logic       event_hit;
     logic       late_hit;
+    logic       released;
+    logic       leaves;
     logic [1:0] count_up;
     logic [1:0] count_down;
 
     assign hit       = cmd_regset[2*P +: 2] == R;
     assign event_hit = event_regset[2*P +: 2] == R;
     assign late_hit  = late_regset[2*P +: 2] == R;
+    assign released  = state[k] == CTX_BARRIER && release_packet[packet[k]];
+    assign leaves    = hit && (cmd_suspend[P] || cmd_barrier[P] || cmd_stop[2*P +: 2] != 2'b00);
 
     // store counts
     always_comb begin
@@ -150,7 +198,11 @@ module vpu_contexts
       end else begin
         if (hit && cmd_suspend[P]) begin
           state[k] <= CTX_SUSPEND;
-        end else if (state[k] == CTX_ACTIVE && stopped[k] == 2'b11 && stores[k] == '0 && !pend_valid[k]) begin
+        end else if (hit && cmd_barrier[P]) begin
+          state[k] <= CTX_BARRIER;
+        end else if (released) begin
+          state[k] <= CTX_SUSPEND;
+        end else if (state[k] == CTX_ACTIVE && stopped[k] == 2'b11 && stores[k] == '0 && !pend_valid[k] && !late_wait[k]) begin
           state[k] <= CTX_FREE;
         end
         if (late_hit) begin
@@ -174,23 +226,63 @@ module vpu_contexts
         pend_pc[k]   <= late_pend_pc[10*P +: 10];
         pend_mask[k] <= late_pend_mask[2*P +: 2];
       end
-      if (hit && cmd_suspend[P]) begin
-        class_long[k]  <= cmd_class[P];
-        when[k]        <= stamp;
+      if (hit && (cmd_suspend[P] || cmd_barrier[P])) begin
         resume_pc[k]   <= cmd_resume_pc[10*P +: 10];
         resume_mask[k] <= cmd_resume_mask[2*P +: 2];
       end
+      if (hit && cmd_suspend[P]) begin
+        class_long[k] <= cmd_class[P];
+        when[k]       <= stamp;
+      end else if (released) begin
+        class_long[k] <= 1'b1;
+        when[k]       <= stamp;
+      end
     end
 
-    // checks
+    // A pair that leaves its slot while the slot is held for a late
+    // operation may still have a load word on its way, which the new slot's
+    // hold would not cover. The context keeps the old slot's number, stays
+    // out of the status table and is not freed until that slot issues again.
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (rst) begin
+        late_wait[k] <= 1'b0;
+      end else if (leaves && slot_held[cmd_slot]) begin
+        late_wait[k] <= 1'b1;
+      end else if (slot_clear[late_slot[k]]) begin
+        late_wait[k] <= 1'b0;
+      end
+      if (leaves && slot_held[cmd_slot]) begin
+        late_slot[k] <= cmd_slot;
+      end
+    end
+
+`ifndef SYNTHESIS
+    // checks
+    // A simulation that starts from random states is checked only from the
+    // edge after the first reset, when the state is defined.
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset_seen && !rst) begin
         assert (!(stores[k] == 5'd31 && count_up != 2'd0))
           else $error("store count of context %0d overflows", k);
         assert (!(stores[k] == 5'd0 && count_down > count_up))
           else $error("store completion without an issued store in context %0d", k);
+        assert (!(event_hit && cmd_regroup[P] && late_wait[k]))
+          else $error("context %0d regrouped with a late load word outstanding", k);
+        assert (!(hit && cmd_barrier[P] && (state[k] != CTX_ACTIVE || pend_valid[k])))
+          else $error("context %0d parked at a barrier while not running or with a pending entry", k);
       end
     end
+`endif
   end
 
   // ---------------------------------------------------------------- view
@@ -198,6 +290,7 @@ module vpu_contexts
     for (int k = 0; k < CONTEXTS; k++) begin
       ctx_state[2*k +: 2]        = state[k];
       ctx_packet[3*k +: 3]       = packet[k];
+      ctx_packet_hot[8*k +: 8]   = packet_hot[k];
       ctx_pend_valid[k]          = pend_valid[k];
       ctx_pend_pc[10*k +: 10]    = pend_pc[k];
       ctx_pend_mask[2*k +: 2]    = pend_mask[k];
@@ -206,6 +299,7 @@ module vpu_contexts
       ctx_stamp[6*k +: 6]        = when[k];
       ctx_resume_pc[10*k +: 10]  = resume_pc[k];
       ctx_resume_mask[2*k +: 2]  = resume_mask[k];
+      ctx_late[k]                = late_wait[k];
     end
   end
 

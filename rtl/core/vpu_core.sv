@@ -125,6 +125,10 @@ module vpu_core
 
   assign view_slot = slot_now + 2'd1;
 
+  // The scheduler's context commands come in the second cycle of the
+  // decision, one slot behind the counter
+  assign command_slot = slot_now - 2'd1;
+
   // ---------------------------------------------------------------- nets between units
   logic [3:0]   fetch_enable;
   logic [31:0]  fetch_word;
@@ -173,6 +177,7 @@ module vpu_core
 
   logic [63:0]  ctx_state;
   logic [95:0]  ctx_packet;
+  logic [255:0] ctx_packet_hot;
   logic [31:0]  ctx_pend_valid;
   logic [319:0] ctx_pend_pc;
   logic [63:0]  ctx_pend_mask;
@@ -181,6 +186,10 @@ module vpu_core
   logic [191:0] ctx_stamp;
   logic [319:0] ctx_resume_pc;
   logic [63:0]  ctx_resume_mask;
+  logic [31:0]  ctx_late;
+  logic [3:0]   slot_held;
+  logic [3:0]   slot_clear;
+  logic [1:0]   command_slot;
 
   logic [7:0]   fill_valid;
   logic [15:0]  fill_regset;
@@ -202,6 +211,7 @@ module vpu_core
   logic [79:0]  cmd_pend_pc;
   logic [15:0]  cmd_pend_mask;
   logic [7:0]   cmd_suspend;
+  logic [7:0]   cmd_barrier;
   logic [7:0]   cmd_class;
   logic [79:0]  cmd_resume_pc;
   logic [15:0]  cmd_resume_mask;
@@ -285,6 +295,8 @@ module vpu_core
     .hold_busy       (held_busy),
     .issue_op        (issue_op),
     .issue_late      (issue_late),
+    .slot_held       (slot_held),
+    .slot_clear      (slot_clear),
     .now_consumed    (now_consumed),
     .now_control     (now_control),
     .now_quiet       (now_quiet),
@@ -318,6 +330,7 @@ module vpu_core
     .soon_kind       (soon_kind),
     .soon_target     (soon_target),
     .ctx_state       (ctx_state),
+    .ctx_packet_hot  (ctx_packet_hot),
     .ctx_pend_valid  (ctx_pend_valid),
     .ctx_pend_pc     (ctx_pend_pc),
     .ctx_pend_mask   (ctx_pend_mask),
@@ -356,6 +369,7 @@ module vpu_core
     .cmd_pend_pc     (cmd_pend_pc),
     .cmd_pend_mask   (cmd_pend_mask),
     .cmd_suspend     (cmd_suspend),
+    .cmd_barrier     (cmd_barrier),
     .cmd_class       (cmd_class),
     .cmd_resume_pc   (cmd_resume_pc),
     .cmd_resume_mask (cmd_resume_mask),
@@ -382,16 +396,21 @@ module vpu_core
     .cmd_pend_pc      (cmd_pend_pc),
     .cmd_pend_mask    (cmd_pend_mask),
     .cmd_suspend      (cmd_suspend),
+    .cmd_barrier      (cmd_barrier),
     .cmd_class        (cmd_class),
     .cmd_resume_pc    (cmd_resume_pc),
     .cmd_resume_mask  (cmd_resume_mask),
     .stamp            (stamp),
+    .cmd_slot         (command_slot),
+    .slot_held        (slot_held),
+    .slot_clear       (slot_clear),
     .st_issued        (store_issued),
     .st_issued_regset (old_regset),
     .st_done          (store_done),
     .st_done_regset   (store_done_regset),
     .ctx_state        (ctx_state),
     .ctx_packet       (ctx_packet),
+    .ctx_packet_hot   (ctx_packet_hot),
     .ctx_pend_valid   (ctx_pend_valid),
     .ctx_pend_pc      (ctx_pend_pc),
     .ctx_pend_mask    (ctx_pend_mask),
@@ -400,6 +419,7 @@ module vpu_core
     .ctx_stamp        (ctx_stamp),
     .ctx_resume_pc    (ctx_resume_pc),
     .ctx_resume_mask  (ctx_resume_mask),
+    .ctx_late         (ctx_late),
     .stop_lanes       (stop_lanes),
     .stop_packet      (stop_packet)
   );
@@ -411,6 +431,7 @@ module vpu_core
     .ctx_class      (ctx_class),
     .ctx_stamp      (ctx_stamp),
     .ctx_resume_pc  (ctx_resume_pc),
+    .ctx_late       (ctx_late),
     .regroup_fire   (regroup_fire),
     .bind_valid     (bind_valid),
     .bind_target    (bind_target),
@@ -481,9 +502,21 @@ module vpu_core
 
 `ifndef SYNTHESIS
   // ---------------------------------------------------------------- checks
+  // A simulation that starts from random states is checked only from the
+  // edge after the first reset, when the state is defined.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Outcomes arrive for the slot being decided
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       for (int l = 0; l < LANES; l++) begin
         if (outcome_valid[l]) begin
           assert (outcome_slot[2*l +: 2] == slot_now)
@@ -521,7 +554,7 @@ module vpu_core
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       for (int p = 0; p < PAIRS; p++) begin
         if (expect_3[p] && !issue_late && !now_fault[expect_pc_3[10*p + 8 +: 2]]) begin
           assert (issue_op[OPW*p + OP_VALID] && issue_op[OPW*p + OP_PC +: 10] == expect_pc_3[10*p +: 10])
@@ -555,7 +588,7 @@ module vpu_core
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       for (int p = 0; p < PAIRS; p++) begin
         if (load_4[p] && issue_op[OPW*p + OP_VALID]) begin
           assert (!issue_op[OPW*p + OP_RD_WRITE] && issue_op[OPW*p + OP_RS1 +: 4] != load_rd_4[4*p +: 4] && issue_op[OPW*p + OP_RS2 +: 4] != load_rd_4[4*p +: 4])

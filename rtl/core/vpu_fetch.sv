@@ -240,13 +240,27 @@ module vpu_fetch
     end
   end
 
+`ifndef SYNTHESIS
   // ---------------------------------------------------------------- checks
+  // A simulation that starts from random states is checked only from the
+  // edge after the first reset, when the state is defined.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A redirect read is never displaced by a buffer access
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert ((apb_take & fetch_redirect & fetch_enable) == 4'd0)
         else $error("redirect read displaced by a buffer access");
     end
   end
+`endif
 
 endmodule

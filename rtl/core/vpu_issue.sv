@@ -44,6 +44,10 @@ module vpu_issue
   output logic [8*OPW-1:0]  issue_op,
   output logic              issue_late,
 
+  // late hold of each slot, and the slot issuing again after one
+  output logic [3:0]        slot_held,
+  output logic [3:0]        slot_clear,
+
   // record of the turn just issued
   output logic [3:0]        now_consumed,
   output logic [3:0]        now_control,
@@ -86,6 +90,13 @@ module vpu_issue
       late_before <= '0;
     end else begin
       late_before[issue_slot] <= late_now;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_held[s]  = late_slot[s] | busy_by_slot[s] | late_before[s];
+      slot_clear[s] = issue_slot == s[1:0] && !late_bubble;
     end
   end
 

@@ -129,14 +129,54 @@ module vpu_packet_table
     end
   end
 
+`ifndef SYNTHESIS
   // ---------------------------------------------------------------- checks
+  // A simulation that starts from random states is checked only from the
+  // edge after the first reset, when the state is defined.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(pkt_new && entry_valid[tail]))
         else $error("packet table overflow");
       assert (!(pkt_sent && resident == 4'd0 && !pkt_new))
         else $error("packet sent with none resident");
     end
   end
+
+  // The oldest packet is released within three cycles once its lanes have
+  // stopped and none of its contexts is in use
+  logic       head_complete;
+  logic [2:0] head_wait;
+
+  always_comb begin
+    head_complete = entry_valid[head] && entry_dispatched[head] && entry_stopped[head] == 16'hFFFF;
+    for (int k = 0; k < PAIRS * REGSETS; k++) begin
+      if (ctx_state[2*k +: 2] != CTX_FREE && ctx_packet[3*k +: 3] == head) begin
+        head_complete = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pkt_release || !head_complete) begin
+      head_wait <= '0;
+    end else begin
+      head_wait <= head_wait + 3'd1;
+    end
+    if (reset_seen && !rst) begin
+      assert (head_wait < 3'd4)
+        else $error("packet %0d complete but not released", head);
+    end
+  end
+`endif
 
 endmodule

@@ -28,6 +28,7 @@ module vpu_scheduler
 
   // contexts
   input  logic [63:0]   ctx_state,
+  input  logic [255:0]  ctx_packet_hot,
   input  logic [31:0]   ctx_pend_valid,
   input  logic [319:0]  ctx_pend_pc,
   input  logic [63:0]   ctx_pend_mask,
@@ -78,6 +79,7 @@ module vpu_scheduler
   output logic [79:0]   cmd_pend_pc,
   output logic [15:0]   cmd_pend_mask,
   output logic [7:0]    cmd_suspend,
+  output logic [7:0]    cmd_barrier,
   output logic [7:0]    cmd_class,
   output logic [79:0]   cmd_resume_pc,
   output logic [15:0]   cmd_resume_mask,
@@ -123,6 +125,7 @@ module vpu_scheduler
   logic        late_dispatch;
   logic        late_launch;
   logic        late_pass;
+  logic        late_barrier;
   logic        late_running;
   logic        late_free;
   logic [3:0]  late_redirect;
@@ -295,6 +298,7 @@ module vpu_scheduler
   logic        ahead_free;
   logic        ahead_launch;
   logic        ahead_pass;
+  logic        ahead_barrier;
   logic [7:0]  ahead_launch_group;
   logic [9:0]  ahead_launch_word;
   logic [3:0]  ahead_step_reads;
@@ -318,6 +322,10 @@ module vpu_scheduler
     logic        any_wait_1;
     logic        launch_1;
     logic        pass_1;
+    logic        barrier_1;
+    logic        waits_1;
+    logic [7:0]  packets_1;
+    logic        outside_1;
     logic [9:0]  launch_pc_1;
     logic [7:0]  group_1;
     logic [3:0]  reads_1;
@@ -341,11 +349,33 @@ module vpu_scheduler
       stores_zero_1[p]      = ctx_stores_zero[k];
     end
 
+    // A barrier holds every thread of a packet. The slot passes it in place
+    // only when no context of its packets is in use outside the slot, and
+    // otherwise parks its waiting pairs, which frees the slot.
+    packets_1 = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [4:0] k;
+      k = {p[2:0], regset_1[2*p +: 2]};
+      if (here_1[p]) begin
+        packets_1 = packets_1 | ctx_packet_hot[8*k +: 8];
+      end
+    end
+    outside_1 = 1'b0;
+    for (int k = 0; k < PAIRS * REGSETS; k++) begin
+      logic mine;
+      mine = here_1[k / REGSETS] && regset_1[2*(k / REGSETS) +: 2] == k[1:0];
+      if (ctx_state[2*k +: 2] != CTX_FREE && !mine && (ctx_packet_hot[8*k +: 8] & packets_1) != '0) begin
+        outside_1 = 1'b1;
+      end
+    end
+
     any_run_1  = run_1 != '0;
     any_pend_1 = (here_1 & pend_valid_1) != '0;
     any_wait_1 = wait_1 != '0;
     launch_1   = here_1 != '0 && !any_run_1 && any_pend_1;
-    pass_1     = here_1 != '0 && !any_run_1 && !any_pend_1 && any_wait_1 && (here_1 & ~stores_zero_1) == '0;
+    waits_1    = here_1 != '0 && !any_run_1 && !any_pend_1 && any_wait_1;
+    pass_1     = waits_1 && !outside_1 && (here_1 & ~stores_zero_1) == '0;
+    barrier_1  = waits_1 && outside_1;
 
     launch_pc_1 = '0;
     for (int p = PAIRS - 1; p >= 0; p--) begin
@@ -370,7 +400,7 @@ module vpu_scheduler
           step_pc_1[8*b +: 8] = launch_pc_1[7:0];
         end
       end
-    end else if (pass_1) begin
+    end else if (waits_1) begin
       for (int p = 0; p < PAIRS; p++) begin
         if (wait_1[2*p +: 2] != 2'b00) begin
           reads_1[wait_buffer_1[2*p +: 2]] = 1'b1;
@@ -388,15 +418,19 @@ module vpu_scheduler
       ahead_free    <= 1'b0;
       ahead_launch  <= 1'b0;
       ahead_pass    <= 1'b0;
+      ahead_barrier <= 1'b0;
     end else begin
       ahead_any_run <= any_run_1;
       ahead_free    <= !any_run_1 && !any_pend_1 && !any_wait_1;
       ahead_launch  <= launch_1;
       ahead_pass    <= pass_1;
+      ahead_barrier <= barrier_1;
     end
     ahead_launch_group <= group_1;
     ahead_launch_word  <= launch_pc_1;
-    ahead_step_reads   <= reads_1;
+    // The words of a pass are worked out for every waiting slot, and only its
+    // reads wait for the barrier and store tests
+    ahead_step_reads   <= (launch_1 || pass_1) ? reads_1 : '0;
     ahead_step_pc      <= step_pc_1;
   end
 
@@ -612,6 +646,7 @@ module vpu_scheduler
       late_dispatch <= 1'b0;
       late_launch   <= 1'b0;
       late_pass     <= 1'b0;
+      late_barrier  <= 1'b0;
       late_running  <= 1'b0;
       late_free     <= 1'b0;
     end else begin
@@ -619,6 +654,7 @@ module vpu_scheduler
       late_dispatch <= dispatch_go;
       late_launch   <= ahead_launch;
       late_pass     <= ahead_pass;
+      late_barrier  <= ahead_barrier;
       late_running  <= any_run;
       late_free     <= ahead_free && !event_any;
     end
@@ -876,6 +912,10 @@ module vpu_scheduler
       end
       next_wait    = '0;
       next_wait_ok = '0;
+    end else if (late_barrier) begin
+      next_here    = '0;
+      next_wait    = '0;
+      next_wait_ok = '0;
     end else if (late_running) begin
       next_here        = normal_here;
       next_run         = normal_run;
@@ -962,8 +1002,22 @@ module vpu_scheduler
   assign cmd_pend_mask   = normal_pend_mask;
   assign cmd_suspend     = late_suspends & running_pairs;
   assign cmd_class       = normal_class;
-  assign cmd_resume_pc   = normal_resume_pc;
-  assign cmd_resume_mask = normal_resume_mask;
+
+  // A pair parked at a barrier resumes at the word after the sync, with its
+  // waiting lanes
+  logic [79:0] barrier_resume_pc;
+
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [1:0] b;
+      b                             = held_wait_buffer[2*p +: 2];
+      cmd_barrier[p]                = late_barrier && held_wait[2*p +: 2] != 2'b00;
+      barrier_resume_pc[10*p +: 10] = {b, held_wait_pc[8*b +: 8]};
+    end
+  end
+
+  assign cmd_resume_pc   = late_barrier ? barrier_resume_pc : normal_resume_pc;
+  assign cmd_resume_mask = late_barrier ? held_wait : normal_resume_mask;
   assign expect_valid    = normal_expect & running_pairs;
 
   always_comb begin
@@ -1001,10 +1055,23 @@ module vpu_scheduler
     end
   end
 
+`ifndef SYNTHESIS
   // ---------------------------------------------------------------- checks
+  // A simulation that starts from random states is checked only from the
+  // edge after the first reset, when the state is defined.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Every regrouped pair resumes at the one word its buffer is read at
   always_ff @(posedge clk) begin
-    if (!rst && regroup_go) begin
+    if (reset_seen && !rst && regroup_go) begin
       for (int p = 0; p < PAIRS; p++) begin
         logic [4:0] k;
         k = {p[2:0], fill_regset[2*p +: 2]};
@@ -1018,7 +1085,7 @@ module vpu_scheduler
 
   // Launched pending entries agree on their word
   always_ff @(posedge clk) begin
-    if (!rst && ahead_launch) begin
+    if (reset_seen && !rst && ahead_launch) begin
       for (int p = 0; p < PAIRS; p++) begin
         logic [4:0] k;
         k = {p[2:0], regset[2*p +: 2]};
@@ -1029,5 +1096,6 @@ module vpu_scheduler
       end
     end
   end
+`endif
 
 endmodule

@@ -12,6 +12,7 @@ module vpu_status_table
   input  logic [31:0]   ctx_class,
   input  logic [191:0]  ctx_stamp,
   input  logic [319:0]  ctx_resume_pc,
+  input  logic [31:0]   ctx_late,
 
   // scheduler
   input  logic          regroup_fire,
@@ -160,7 +161,7 @@ module vpu_status_table
       p           = k[4:2];
       p_set       = k[1:0];
       in_table    = (long_valid[p] && long_regset[2*p +: 2] == p_set) || (short_valid[p] && short_regset[2*p +: 2] == p_set);
-      waiting[k]  = ctx_state[2*k +: 2] == CTX_SUSPEND && !in_table;
+      waiting[k]  = ctx_state[2*k +: 2] == CTX_SUSPEND && !in_table && !ctx_late[k];
       b           = ctx_resume_pc[10*k + 8 +: 2];
       matching[k] = bound_valid[b] && bound_word[8*b +: 8] == ctx_resume_pc[10*k +: 8];
     end
@@ -465,5 +466,32 @@ module vpu_status_table
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------- checks
+  // A simulation that starts from random states is checked only from the
+  // edge after the first reset, when the state is defined.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A row cell always names a suspended context
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        assert (!long_valid[p] || ctx_state[2*{p[2:0], long_regset[2*p +: 2]} +: 2] == CTX_SUSPEND)
+          else $error("long row cell %0d names a context that is not suspended", p);
+        assert (!short_valid[p] || ctx_state[2*{p[2:0], short_regset[2*p +: 2]} +: 2] == CTX_SUSPEND)
+          else $error("short row cell %0d names a context that is not suspended", p);
+      end
+    end
+  end
+`endif
 
 endmodule
