@@ -124,9 +124,9 @@ review so that they are told apart from the findings above.
         pair is regrouped into another slot, which  barrier or stop) carries a late-word flag      packets), and an assertion that no regroup
         is not held, and reads the register         with the slot's number. It enters no row and   takes a flagged context
         before the late word is written.            is not freed until that slot's hold ends.
-   S6   A buffer write reaches the SRAM and a core  None needed in the design: the interface       not covered: the testbench has no step
-        reset then cuts the acknowledge, so it      states that such a write may remain although   with a core reset right behind a buffer
-        ends with ``apb_pslverr`` but the new word  it ends with ``apb_pslverr``, and that         write
+   S6   A buffer write reaches the SRAM and a core  None needed in the design: the interface       ``+test=resets`` (ibuf_reset: 24 core
+        reset then cuts the acknowledge, so it      states that such a write may remain although   resets, each a little later behind a
+        ends with ``apb_pslverr`` but the new word  it ends with ``apb_pslverr``, and that         buffer write)
         stays.                                      software writes the word again.
    ===  ==========================================  =============================================  ==========================================
 
@@ -192,5 +192,7 @@ design before and after the fixes of S1 and S4. Table 5 gives the results.
    ``bank_conflict``                                stale register), passed after it
    parked-context, late-word, row-cell  S1, S4      in the RTL, never fired
    and release assertions
-   buffer write cut by a core reset     S6          not run
+   ibuf_reset step in ``resets``        S6          passed: 10 writes taken, 10 refused with the
+                                                    old word and 4 refused with the new word, which
+                                                    the plan's rule of no effect would have failed
    ===================================  ==========  ================================================

@@ -81,7 +81,11 @@ figure in the bench would catch both.
 4 Not checked
 =============
 
-A buffer write cut by a core reset (S6) has no bench step. The bench checks
+A buffer write cut by a core reset (S6) is covered by the ibuf_reset step of
+the resets run, added after this record's first runs. Over 24 rounds, with the
+reset 3 cycles later in each, 10 writes ended without ``apb_pslverr``, 10 were
+refused with the old word kept and 4 were refused with the new word in the
+buffer, which is the exception that the interface states. The bench checks
 the late-word flag only behind a suspension. A stop or a park behind a late
 load sets it by the same rule, but no case checks their data. The coverage
 figures before are those of the previous session's sign-off run.

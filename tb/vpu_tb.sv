@@ -797,6 +797,14 @@ module vpu_tb;
   endfunction
 
   // ===========================================================================
+  // Rate floors
+  // ===========================================================================
+  // The rates measured on this revision less about 5%, so that a change which only slows the unit fails
+  localparam real FLOOR_HANDLED_GBPS    = 50.0;
+  localparam real FLOOR_CONVERSION_GBPS = 66.5;
+  localparam real FLOOR_COPY_OPS        = 5.8;
+
+  // ===========================================================================
   // Stream cases
   // ===========================================================================
   task automatic run_stream_case(input int egress_mode, input string figure);
@@ -826,6 +834,12 @@ module vpu_tb;
     if (figure != "") begin
       $display("FIGURE %s %0.2f", figure, gbps(egress_bytes, window));
       if (figure == "handled_gbps") $display("FIGURE cycles %0d", window);
+      if (figure == "handled_gbps" && gbps(egress_bytes, window) < FLOOR_HANDLED_GBPS)
+        fail($sformatf("workload: %0.2f Gb/s under the floor of %0.1f", gbps(egress_bytes, window),
+                       FLOOR_HANDLED_GBPS));
+      if (figure == "conversion_gbps" && gbps(egress_bytes, window) < FLOOR_CONVERSION_GBPS)
+        fail($sformatf("conversion: %0.2f Gb/s under the floor of %0.1f", gbps(egress_bytes, window),
+                       FLOOR_CONVERSION_GBPS));
     end
     report_case(case_name, packet_total);
   endtask
@@ -869,6 +883,8 @@ module vpu_tb;
       if (packet_good[p]) operations += copy_operations(packet_length[p]);
     $display("FIGURE lane_ops_per_cycle %0.2f",
              real'(operations) / real'(last_egress_cycle - start_cycle + 1));
+    if (real'(operations) / real'(last_egress_cycle - start_cycle + 1) < FLOOR_COPY_OPS)
+      fail($sformatf("copy: lane operations per cycle under the floor of %0.1f", FLOOR_COPY_OPS));
     report_case("copy", packet_total);
   endtask
 
@@ -1245,12 +1261,82 @@ module vpu_tb;
   endtask
 
   // ===========================================================================
+  // Core resets behind a buffer write
+  // ===========================================================================
+  // The reset falls a little later in each round, so that it meets the write before, while and
+  // after the word reaches the buffer. A write that ends without pslverr has taken effect. One
+  // that ends with pslverr may leave the old or the new word, and software writes it again.
+  localparam int IBUF_RESETS      = 24;
+  localparam int IBUF_RESET_STEP  = 3;
+
+  task automatic run_ibuf_reset();
+    logic [31:0] data;
+    logic [31:0] unused;
+    logic        error;
+    logic        refused;
+    int          word;
+    int          kept_old;
+    int          kept_new;
+    int          taken;
+    word = spare_word(1);
+    if (word < 0) begin
+      fail("ibuf_reset: buffer 1 has no spare word");
+      return;
+    end
+    kept_old = 0;
+    kept_new = 0;
+    taken = 0;
+    for (int round = 0; round < IBUF_RESETS && !failed; round++) begin
+      logic [31:0] old_word;
+      logic [31:0] new_word;
+      old_word = 32'h0BAD_0000 | 32'(round);
+      new_word = 32'h600D_0000 | 32'(round);
+      reg_write(ibuf_address(1, word), old_word);
+
+      fork
+        apb_access(1'b1, ibuf_address(1, word), new_word, unused, refused);
+        begin
+          repeat (round * IBUF_RESET_STEP) clk_step();
+          @(negedge clk);
+          rst_n = 1'b0;
+          repeat (8) clk_step();
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+
+      reg_read_settled(ibuf_address(1, word), data);
+      if (!refused && data !== new_word)
+        fail($sformatf("ibuf_reset: write ended without pslverr but the word reads %h, expected %h",
+                       data, new_word));
+      else if (refused && data !== old_word && data !== new_word)
+        fail($sformatf("ibuf_reset: refused write left %h, neither the old %h nor the new %h", data,
+                       old_word, new_word));
+      if (!refused) taken++;
+      else if (data === new_word) kept_new++;
+      else kept_old++;
+
+      // the word is written again new_word a refused write
+      for (int i = 0; i < SETTLE_ACCESSES; i++) begin
+        apb_access(1'b1, ibuf_address(1, word), 32'h0, unused, error);
+        if (!error) break;
+      end
+    end
+    if (!failed && (kept_old == 0 || kept_new == 0 || taken == 0))
+      fail($sformatf("ibuf_reset: outcomes not all reached (%0d taken, %0d refused with the old word, %0d refused with the new)",
+                     taken, kept_old, kept_new));
+    if (!failed)
+      $display("CASE ibuf_reset: %0d writes taken, %0d refused with the old word, %0d refused with the new",
+               taken, kept_old, kept_new);
+  endtask
+
+  // ===========================================================================
   // Test selection
   // ===========================================================================
   function automatic string data_case(input string name);
     case (name)
       "skid":                                   return "workload";
-      "apb_reset", "core_reset", "load_reset", "short_reset": return "resets";
+      "apb_reset", "core_reset", "load_reset", "short_reset", "ibuf_reset": return "resets";
       default:                                  return name;
     endcase
   endfunction
@@ -1267,6 +1353,7 @@ module vpu_tb;
   localparam int STEP_SHORT_RESET = 8;
   localparam int STEP_TABLE       = 9;
   localparam int STEP_LOAD_RESET  = 10;
+  localparam int STEP_IBUF_RESET  = 11;
 
   int    step = STEP_NONE;
   string step_case;
@@ -1333,6 +1420,12 @@ module vpu_tb;
     step = STEP_NONE;
   end
 
+  initial forever begin
+    wait (step == STEP_IBUF_RESET);
+    run_ibuf_reset();
+    step = STEP_NONE;
+  end
+
   task automatic run_step(input int which);
     step = which;
     wait (step == STEP_NONE);
@@ -1364,6 +1457,7 @@ module vpu_tb;
       "core_reset":  run_step(STEP_CORE_RESET);
       "load_reset":  run_step(STEP_LOAD_RESET);
       "short_reset": run_step(STEP_SHORT_RESET);
+      "ibuf_reset":  run_step(STEP_IBUF_RESET);
       default:       fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1391,7 +1485,7 @@ module vpu_tb;
       if (character == "," || character == "-" || character == "+") begin
         name = tests.substr(start, i - 1);
         start = i + 1;
-        if (name == "resets") tests = {tests, "-apb_reset-core_reset-load_reset-short_reset"};
+        if (name == "resets") tests = {tests, "-apb_reset-core_reset-load_reset-short_reset-ibuf_reset"};
         else if (name.len() > 0) run_test(name);
       end
     end
