@@ -42,3 +42,6 @@ mutants_first,scratchpad,rtl simulation,,,,,,,,,mutants all 22 to 26 of 30; cont
 mutants_first,lane_cluster,rtl simulation,,,,,,,,,mutants all 18 to 24 of 30 (open); control 13 to 15 of 20
 scratchpad_route,scratchpad,clock tree,,16917,55.0,8.3,0.0,20.0,,,after repair; SS setup and worst hold of SS and FF; 12532 hold buffers; skew 15.4 ps
 scratchpad_route,scratchpad,detailed route,,,,34.0,0.0,12.8,,0,extracted; SS setup and FF hold; bank pairs 1.08 um apart
+coverage_first,wacke_vpu,rtl simulation,,,,,,,,,coverage of the seven bench runs: lines 98.0% and branches 96.6% against 90%; commit 5a58633
+coverage_first,scratchpad,rtl simulation,,,,,,,,,coverage of the seven bench runs: lines 100% and branches 99.4% against 90%; commit 5a58633
+coverage_first,lane_cluster,rtl simulation,,,,,,,,,coverage of the seven bench runs: lines 100% and branches 100% against 90%; commit 5a58633
