@@ -19,7 +19,12 @@ module vpu_reset_sync (
     .q       (released)
   );
 
-  // Scan capture takes the reset straight from the pin
-  assign sync_reset_n = test_mode ? reset_n : released;
+  // Scan capture takes the reset straight from the pin. The pin's share is a kept net of its own, so
+  // that test_mode held at 0 makes it a constant and cuts the pin's path in functional mode; merged
+  // into the logic behind it, the path stays in the netlist though no value can pass it.
+  (* keep *) logic bypass;
+
+  assign bypass       = test_mode & reset_n;
+  assign sync_reset_n = bypass | (!test_mode & released);
 
 endmodule
