@@ -27,8 +27,38 @@ RTL_wacke_vpu    = $(COMMON) $(call sources,scratchpad) $(call sources,cluster) 
 .DELETE_ON_ERROR:
 .SECONDARY:
 
+# ---------------------------------------------------------------- stage inputs
+# $(call INPUTS_STAGE,LEVEL): the sources that a stage reads beside the database of the stage before it.
+INPUTS_common    = flow/common.tcl flow/checks.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc
+INPUTS_synth     = $(RTL_$(1)) constraints/$(1)/func.sdc tools/synth.tcl
+INPUTS_floorplan = flow/floorplan.tcl flow/$(1)/floorplan.tcl flow/lane_pins.tcl flow/pdn.tcl flow/spares.tcl flow/scan_swap.tcl $(INPUTS_common)
+INPUTS_place     = flow/place.tcl flow/scan_stitch.tcl $(INPUTS_common)
+INPUTS_route     = flow/route.tcl $(INPUTS_common)
+INPUTS_cts       = flow/cts.tcl flow/corners.tcl tools/layout_hooks.tcl $(INPUTS_common)
+INPUTS_droute    = flow/droute.tcl flow/corners.tcl $(INPUTS_common)
+INPUTS_eco       = flow/eco.tcl flow/corners.tcl tools/layout_hooks.tcl $(wildcard flow/$(1)/crossings.tcl) $(INPUTS_common)
+INPUTS_finish    = flow/finish.tcl flow/corners.tcl $(wildcard flow/$(1)/crossings.tcl) $(INPUTS_common)
+INPUTS_stream    = flow/stream.py
+INPUTS_views     = flow/abstract.tcl flow/checks.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc
+
+STAGES = synth floorplan place route cts droute eco finish stream views
+
+# ---------------------------------------------------------------- content digests
+# A stage is redone when the content of its sources changes, not their dates. Each stage depends on a record of their
+# digest, build/LEVEL/STAGE.digest, which is rewritten only when the digest differs. A new record takes the date of its
+# newest source, so the first run after it appears still judges by date. The databases passed from stage to stage
+# count by date, so a stage that is redone also redoes the stages after it.
+# $(call record,FILE,SOURCES)
+record = $(shell mkdir -p $(dir $(1)); sum=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+    if [ ! -e $(1) ]; then echo $$sum > $(1); touch -r "$$(ls -t $(2) | head -n 1)" $(1); \
+    elif [ "$$(cat $(1))" != "$$sum" ]; then echo $$sum > $(1); fi)
+
+ifneq ($(MAKECMDGOALS),clean)
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(call record,build/$(level)/$(stage).digest,$(call INPUTS_$(stage),$(level)))))
+endif
+
 # ---------------------------------------------------------------- synthesis
-build/%/synth.v: $$(RTL_$$*) constraints/%/func.sdc tools/synth.tcl
+build/%/synth.v: build/%/synth.digest | $$(call INPUTS_synth,$$*)
 	mkdir -p build/$*
 	$(call synthesize,$*,$(RTL_$*)) > build/$*/synth.log 2>&1 || (tail -20 build/$*/synth.log; exit 1)
 	grep -A5 '^cells' build/$*/synth.log
@@ -36,31 +66,33 @@ build/%/synth.v: $$(RTL_$$*) constraints/%/func.sdc tools/synth.tcl
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 
 # ---------------------------------------------------------------- layout
-FLOW_COMMON = flow/common.tcl flow/checks.tcl constraints/%/func.sdc flow/%/setup.tcl
-
-build/%/floorplan.odb: build/%/synth.v flow/floorplan.tcl flow/%/floorplan.tcl flow/pdn.tcl flow/spares.tcl \
-                       flow/scan_swap.tcl $(FLOW_COMMON) $$(if $$(filter wacke_vpu,$$*),$(foreach p,$(PARTITIONS),build/$(p)/floorplan.odb))
+build/%/floorplan.odb: build/%/synth.v build/%/floorplan.digest | $$(call INPUTS_floorplan,$$*)
 	$(call layout,$*,floorplan) > build/$*/floorplan.log 2>&1 || (tail -20 build/$*/floorplan.log; exit 1)
 
-build/%/place.odb: build/%/floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+build/%/place.odb: build/%/floorplan.odb build/%/place.digest | $$(call INPUTS_place,$$*)
 	$(call layout,$*,place) > build/$*/place.log 2>&1 || (tail -20 build/$*/place.log; exit 1)
 	grep -E '^(scan chain|checks:|Design area|worst slack|tns)' build/$*/place.log
 
-build/%/route.odb: build/%/place.odb flow/route.tcl $(FLOW_COMMON)
+build/%/route.odb: build/%/place.odb build/%/route.digest | $$(call INPUTS_route,$$*)
 	$(call layout,$*,route) > build/$*/route.log 2>&1 || (tail -20 build/$*/route.log; exit 1)
 	grep -E '^(Total|worst slack|tns)|GRT-0018|GRT-9010|GRT-9011' build/$*/route.log
 
 # Clock tree and the repairs after it, at the slow and the fast corner.
-build/%/cts.odb: build/%/place.odb flow/cts.tcl flow/corners.tcl $(FLOW_COMMON)
+build/%/cts.odb: build/%/place.odb build/%/cts.digest | $$(call INPUTS_cts,$$*)
 	$(call layout,$*,cts) > build/$*/cts.log 2>&1 || (tail -20 build/$*/cts.log; exit 1)
 	grep -E '^(slack|macro clock)' build/$*/cts.log
 
-build/%/droute.odb: build/%/cts.odb flow/droute.tcl flow/corners.tcl $(FLOW_COMMON)
+build/%/droute.odb: build/%/cts.odb build/%/droute.digest | $$(call INPUTS_droute,$$*)
 	$(call layout,$*,droute) > build/$*/droute.log 2>&1 || (tail -20 build/$*/droute.log; exit 1)
 	grep -E '^slack|GRT-9010|GRT-0018' build/$*/droute.log
 	grep 'Number of violations' build/$*/droute.log | tail -1
 
-build/%/final.odb build/%/final.def build/%/final.v: build/%/droute.odb flow/finish.tcl flow/corners.tcl $(FLOW_COMMON)
+# Timing repair on extracted parasitics of the routed database, as a stage of its own.
+build/%/eco.odb: build/%/droute.odb build/%/eco.digest | $$(call INPUTS_eco,$$*)
+	$(call layout,$*,eco) > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; exit 1)
+	grep -E '^(slack|checks:)' build/$*/eco.log
+
+build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/eco.odb build/%/finish.digest | $$(call INPUTS_finish,$$*)
 	$(call layout,$*,finish) > build/$*/finish.log 2>&1 || (tail -20 build/$*/finish.log; exit 1)
 	grep -E '^(slack|checks:)|DPL-0001' build/$*/finish.log
 
@@ -70,7 +102,7 @@ STREAM_LEFS     = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap
 STREAM_CELLS    = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds)
 GDS_ALLOW_EMPTY = fakeregfile_64x64|fakeram7_256x32
 
-build/%/final.gds: build/%/final.def flow/stream.py
+build/%/final.gds: build/%/final.def build/%/stream.digest | $$(call INPUTS_stream,$$*)
 	$(call stream,$*) > build/$*/stream.log 2>&1 || (tail -20 build/$*/stream.log; exit 1)
 	tail -1 build/$*/stream.log
 
@@ -84,7 +116,13 @@ doc/images/wacke_vpu_place.png: build/wacke_vpu/place.odb flow/picture.tcl
 	LEVEL=wacke_vpu STAGE=place PARTITIONS="$(PARTITIONS)" PICTURE_WIDTH=420 PICTURE_OUT=$@ \
 	    $(PICTURE) flow/picture.tcl > build/wacke_vpu/picture.log 2>&1
 
-picture: doc/images/wacke_vpu_place.png
+# The run records' pictures of the routed partitions; committed, and written again by this rule.
+doc/images/%_final.png: build/%/final.def flow/picture.tcl
+	mkdir -p build/.runtime && chmod 700 build/.runtime
+	LEVEL=$* STAGE=final PARTITIONS="$(if $(filter wacke_vpu,$*),$(PARTITIONS))" PICTURE_WIDTH=500 PICTURE_OUT=$@ \
+	    $(PICTURE) flow/picture.tcl > build/$*/picture_final.log 2>&1
+
+picture: doc/images/wacke_vpu_place.png $(foreach p,$(PARTITIONS),doc/images/$(p)_final.png)
 
 floorplan: $(foreach level,$(LEVELS),build/$(level)/floorplan.odb)
 place:     build/scratchpad/place.odb build/lane_cluster/place.odb
@@ -95,20 +133,22 @@ route:     build/scratchpad/route.png build/scratchpad/congestion_map.png
 final:     build/lane_cluster/final.gds build/scratchpad/final.gds
 
 # ---------------------------------------------------------------- partition views
-# The top reads each partition as its abstract and one timing view a corner, written from the partition's placed
-# database in a session of its own.
+# The top reads each partition as its abstract, its GDS and one timing view a corner. The views are written from the
+# routed partition with its extracted parasitics, each corner in a session of its own, and the abstract with the slow
+# view.
 VIEW_CORNERS = slow typical fast
-VIEWS        = $(foreach p,$(PARTITIONS),$(foreach c,$(VIEW_CORNERS),build/$(p)/$(p)_$(c).lib))
+VIEWS        = $(foreach p,$(PARTITIONS),build/$(p)/$(p).lef $(foreach c,$(VIEW_CORNERS),build/$(p)/$(p)_$(c).lib))
 
 define partition_view
-build/$(1)/$(1)_$(2).lib: build/$(1)/place.odb flow/abstract.tcl flow/checks.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc
+build/$(1)/$(1)_$(2).lib $(if $(filter slow,$(2)),build/$(1)/$(1).lef) &: build/$(1)/final.odb build/$(1)/final.spef \
+        build/$(1)/views.digest | $(call INPUTS_views,$(1))
 	CORNER=$(2) $$(call layout,$(1),abstract) > build/$(1)/abstract_$(2).log 2>&1 || (tail -20 build/$(1)/abstract_$(2).log; exit 1)
 endef
 $(foreach p,$(PARTITIONS),$(foreach c,$(VIEW_CORNERS),$(eval $(call partition_view,$(p),$(c)))))
 
 build/wacke_vpu/floorplan.odb: $(VIEWS)
 
-views: $(VIEWS)
+views: $(VIEWS) $(foreach p,$(PARTITIONS),build/$(p)/final.gds)
 top:   build/wacke_vpu/place.odb
 
 .PHONY: views top
@@ -142,6 +182,11 @@ design-%:
 
 design: $(foreach level,$(LEVELS),design-$(level))
 
+coverage-%:
+	signoff run signoff/$*.toml -j 4 --only coverage --out build/signoff/$*.coverage
+
+coverage: $(foreach level,$(LEVELS),coverage-$(level))
+
 # Mutants of each level's RTL against the top's bench; the draw is the sign-off command's.
 MUTANT_CORES ?= 12
 
@@ -152,7 +197,8 @@ mutants: $(foreach level,$(LEVELS),mutants-$(level))
 
 # ---------------------------------------------------------------- continuous integration
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS = $(foreach level,$(LEVELS),design-$(level)) $(foreach level,$(LEVELS),mutants-$(level)) equiv $(foreach level,$(LEVELS),early-$(level)) check-floorplan-scratchpad
+CI_STEPS = $(foreach level,$(LEVELS),design-$(level)) $(foreach level,$(LEVELS),coverage-$(level)) \
+           $(foreach level,$(LEVELS),mutants-$(level)) equiv $(foreach level,$(LEVELS),early-$(level)) check-floorplan-scratchpad
 
 ci:
 	@passed=0; failed=0; \
@@ -165,4 +211,7 @@ ci:
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff
 
-.PHONY: synth floorplan place route final picture equiv check-floorplan reserve early design mutants ci clean
+.PHONY: synth floorplan place route final picture equiv check-floorplan reserve early design coverage mutants ci clean
+
+# ---------------------------------------------------------------- other parts of the build
+include $(wildcard mk/*.mk)

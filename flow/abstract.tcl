@@ -6,9 +6,9 @@ set level    $::env(LEVEL)
 set corner   $::env(CORNER)
 set build    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set platform $::env(PLATFORM_DIR)
-set_thread_count 4
 
 source flow/$level/setup.tcl
+set_thread_count $threads
 source flow/checks.tcl
 
 # ---------------------------------------------------------------- libraries
@@ -31,7 +31,12 @@ foreach vt {RVT LVT} {
 read_liberty $lib_dir/fakeram7_256x32.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
 
-read_db $build/place.odb
+read_db $build/final.odb
+
+# ---------------------------------------------------------------- parasitics
+# The clock tree's latency enters every arc of the view, so the nets carry the final extraction before the SDC takes
+# its port budgets from the registers' mean clock arrival.
+read_spef $build/final.spef
 
 # ---------------------------------------------------------------- constraints
 # The model would count the port driver into every arc, and the top applies its own derates to the view, so both
@@ -46,14 +51,21 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $sdc
+
+set ::clock_tree_built 1
 read_sdc_strict $views/func_$corner.sdc
-source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Port loads set by the SDC after the parasitics are timed wrongly until the extraction is read again.
+read_spef $build/final.spef
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
 
 # ---------------------------------------------------------------- views
-estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
 
-# The abstract is written once, beside the slow view that the top's own flow reads.
+# The abstract is written once, beside the slow view.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/$level.lef
 }

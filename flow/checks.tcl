@@ -48,10 +48,25 @@ proc check_supplies {args} {
     puts "checks: supplies connected"
 }
 
-# No endpoint is left untimed.
+# No endpoint is left untimed. An input port that drives nothing (the ingress tkeep, which the band ignores) starts no
+# path, and is listed but not counted.
 proc check_constrained {} {
     set report [sta::with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }]
-    if {[string trim $text] ne ""} {
+    set untimed {}
+    set unread {}
+    foreach line [split $text \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Warning:*" $name]} continue
+        set port [get_ports -quiet $name]
+        if {[llength $port] && [get_property $port direction] eq "input"
+                && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+            lappend unread $name
+        } else {
+            lappend untimed $name
+        }
+    }
+    if {[llength $unread]} { puts "checks: [llength $unread] input ports drive nothing: [lrange $unread 0 3] .." }
+    if {[llength $untimed] || ([string trim $text] ne "" && ![llength $unread])} {
         puts $text
         error "the constraints leave endpoints or clock pins untimed"
     }

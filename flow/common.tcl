@@ -5,9 +5,9 @@
 set level    $::env(LEVEL)
 set build    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set platform $::env(PLATFORM_DIR)
-set_thread_count 4
 
 source flow/$level/setup.tcl
+set_thread_count $threads
 
 # ---------------------------------------------------------------- libraries
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -117,4 +117,17 @@ proc port_names {patterns} {
         foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
     }
     return $names
+}
+
+# The revision's change nets must keep their setup reserve, and repair only works on failing paths. In each session
+# that repairs, paths through the nets and into the listed register pins are bounded by the period less the reserve.
+# The sign-off SDC does not carry the bound.
+proc bound_reserve {} {
+    set bound [expr {[get_property [get_clocks clk] period] - $::reserve_ps}]
+    foreach net $::reserve_nets {
+        set_max_delay $bound -through [get_nets $net]
+    }
+    foreach pin $::reserve_pins {
+        set_max_delay $bound -to [get_pins $pin]
+    }
 }

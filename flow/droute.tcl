@@ -13,6 +13,9 @@ read_sdc_strict constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
+# The revision's change nets keep their setup reserve through this stage's repairs (bound_reserve in common.tcl).
+bound_reserve
+
 # ---------------------------------------------------------------- global route
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjust

@@ -34,8 +34,3 @@ check_supplies -floorplanning
 
 write_db  $build/floorplan.odb
 write_def $build/floorplan.def
-
-# The top's floorplan takes a partition's outline, pins and blockages from its abstract.
-if {$level ne "wacke_vpu"} {
-    write_abstract_lef -bloat_occupied_layers $build/$level.lef
-}

@@ -33,8 +33,11 @@ if {[llength $partitions]} {
     add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
-# Macro supply bars are on M4, joined by the M5 straps that cross them.
+# Macro supply bars are on M4. A macro draws several milliwatts through a few square microns, so it gets M5 straps
+# of its own at half the core pitch, joined to its bars and to the M6 straps above.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

@@ -17,12 +17,8 @@ global_placement -timing_driven -routability_driven -density $place_density
 source flow/scan_stitch.tcl
 
 # ---------------------------------------------------------------- repair
-# The revision's change nets must keep their setup reserve, and repair only works on failing paths. For this session
-# alone, paths through them are bounded by the period less the reserve; the sign-off SDC does not carry the bound.
-set period [get_property [get_clocks clk] period]
-foreach net $reserve_nets {
-    set_max_delay [expr {$period - $reserve_ps}] -through [get_nets $net]
-}
+# The revision's change nets keep their setup reserve through this stage's repairs (bound_reserve in common.tcl).
+bound_reserve
 
 # Slew, capacitance and fanout first, then setup on the placement estimate. Hold waits for the clock tree.
 estimate_parasitics -placement

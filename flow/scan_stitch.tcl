@@ -57,25 +57,39 @@ proc port_net {name} {
     return $net
 }
 
-# A scan output that synthesis tied low gets a net of its own, and loses its tie.
+# A scan output that synthesis tied low gets a net of its own, and loses its tie. Synthesis may have put buffers
+# between the tie and the port, so the tie's whole chain goes, up to a net that still has other loads.
 proc output_net {name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} { error "no port $name for a scan chain" }
     set old [$bterm getNet]
-    if {$old ne "NULL"} {
-        $bterm disconnect
+    if {$old ne "NULL"} { $bterm disconnect }
+    while {$old ne "NULL" && ![llength [$old getBTerms]]} {
+        set loads 0
+        set driver ""
         foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
-                odb::dbInst_destroy $inst
-            }
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
         }
-        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
+        if {$loads} break
+        set upstream "NULL"
+        if {$driver ne ""} {
+            set master [[$driver getMaster] getName]
+            if {![string match TIE* $master] && ![string match BUF* $master]} break
+            if {[string match BUF* $master]} { set upstream [[$driver findITerm A] getNet] }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $old
+        set old $upstream
     }
-    set net [odb::dbNet_create $block ${name}_chain]
+    set net [odb::dbNet_create $block [plain_name $name]_chain]
     $bterm connect $net
     return $net
+}
+
+# A name made from a bus port, without brackets: parasitics writers take scan_out[1]_buffer for a bus bit.
+proc plain_name {name} {
+    string map {[ _ ] {}} $name
 }
 
 set chain 0
@@ -104,7 +118,7 @@ foreach {source ports} $scan_ports {
         set qn [$last findITerm QN]
         set out [output_net $scan_out]
         if {[llength [[$qn getNet] getITerms]] > 1 || [llength [[$qn getNet] getBTerms]]} {
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${scan_out}_buffer]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] [plain_name $scan_out]_buffer]
             [$buffer findITerm A] connect [$qn getNet]
             [$buffer findITerm Y] connect $out
             lassign [$last getLocation] x y

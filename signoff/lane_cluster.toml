@@ -30,6 +30,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "nothing in the cluster reads it, because the reset bypass of test mode stands at the top"
+
 # ---------------------------------------------------------------- port budgets
 # The partition's own budgets, derived in its SDC from the top's register-to-register crossings.
 [[timing.port]]

@@ -30,6 +30,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode", "s_axis_tkeep"]
+reason = "the reset bypass of test mode stands at the top, and ingress ignores tkeep because a packet's length comes from tuser"
+
 # ---------------------------------------------------------------- port budgets
 # The partition's own budgets: the streams carry the top's budgets plus 50 ps of top-level wire, and the ports
 # between levels the split derived in the SDC.

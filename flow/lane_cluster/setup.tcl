@@ -4,6 +4,10 @@
 
 set partitions {}
 
+# ---------------------------------------------------------------- threads
+# Results repeat exactly only at a fixed thread count.
+set threads 4
+
 # ---------------------------------------------------------------- floorplan
 # Two clusters and an 8 um channel span the top's 240 um, less 4 um at each die edge.
 set utilization   0.56
@@ -18,11 +22,13 @@ set strap_layers  {M5 M6}
 set supply_pin    M6
 
 # ---------------------------------------------------------------- spare cells
-set spare_pitch   40.0
+set spare_pitch   30.0
 set spare_dense   20.0
+set spare_window  18.0
 
 # ---------------------------------------------------------------- placement
 set reserve_nets  {}
+set reserve_pins  {}
 set reserve_ps    400.0
 set signal_layers M2-M6
 set place_density 0.70
@@ -40,7 +46,6 @@ set clock_skew         25.0
 set clock_cluster_size 20
 set macro_clock_pins   {rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_R
-set macro_clock_rise   2
 
 # ---------------------------------------------------------------- timing repair
 set setup_margin       10.0

@@ -4,12 +4,19 @@
 
 set partitions {}
 
+# ---------------------------------------------------------------- threads
+# Results repeat exactly only at a fixed thread count.
+set threads 8
+
 # ---------------------------------------------------------------- floorplan
 set utilization   0.48
 set spare_share   0.02
 set outline_width 232.0
 set core_margin   0.54
 set macro_halo    1.0
+
+# The lane pins face the clusters' own, so the band needs the cluster's outline width.
+set cluster_width 112.0
 
 # Outer bank pairs stand this far in from the west and east edges, leaving the ingress and egress registers a strip
 # of their own. The gap between the two columns of one side is 14.5 um, so that its rows get taps.
@@ -27,10 +34,12 @@ set supply_pin     M6
 # ---------------------------------------------------------------- spare cells
 set spare_pitch    40.0
 set spare_dense    20.0
+set spare_window   18.0
 
 # ---------------------------------------------------------------- placement
 # Nets that the metal-only revision cuts in on, and the setup slack its spare gates need on every path through them.
 set reserve_nets  {ingress_win}
+set reserve_pins  {}
 set reserve_ps    400.0
 set signal_layers  M2-M6
 set place_density  0.60
@@ -50,7 +59,6 @@ set clock_skew         25.0
 set clock_cluster_size 20
 set macro_clock_pins   {clk}
 set macro_clock_buffer BUFx12_ASAP7_75t_R
-set macro_clock_rise   2
 
 # ---------------------------------------------------------------- timing repair
 set setup_margin       10.0
