@@ -22,17 +22,28 @@ detailed_placement
 
 # ---------------------------------------------------------------- macro clock pins
 # The tree builder gives macros a branch of their own, which clocks them well ahead of the registers. Their clock pins
-# leave the clock net here and join the register tree at its nearest leaf once it is built.
+# leave the clock net here and join the register tree once it is built.
 set block [ord::get_db_block]
 set macro_pins {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] in $partitions} continue
     foreach name $macro_clock_pins {
         set iterm [$inst findITerm $name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         dict lappend macro_pins $inst $iterm
         $iterm disconnect
     }
+}
+
+# Partitions' clock pins leave the net as well, and are fed once the tree is built, early by their own latency.
+set partition_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partitions} continue
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict set partition_pins $inst $iterm
+    $iterm disconnect
 }
 
 # ---------------------------------------------------------------- clock tree
@@ -44,10 +55,17 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -sink_clustering_size $clock_cluster_size {*}$tree_limits
 
+# ---------------------------------------------------------------- partitions on the tree
+if {[dict size $partition_pins]} { source flow/$level/partition_clocks.tcl }
+
 # ---------------------------------------------------------------- macros on the register tree
-# A macro's clock pins take 50 fF, about five times the load of a leaf buffer, so each macro gets a clock buffer of its own. That
-# buffer is slower than a leaf, so it is fed macro_clock_rise levels above the nearest register leaf.
-# A leaf must lie on the tree of the clock port itself: buffers that repair put on scan_en or on data nets, and the
+# Each macro gets a clock buffer of its own, since its clock pins take about five times the load of a leaf buffer.
+# The buffer is fed from the tree net whose arrival, plus the buffer's delay, comes nearest to the mean arrival at
+# the registers that send data to the macro or take data from it. Arrivals are the late ones at the slow corner.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A tree net must reach the clock port through buffers: buffers that repair put on scan_en or on data nets, and the
 # trees behind clock gates, also drive register pins.
 proc on_clock_tree {inst} {
     for {set depth 0} {$depth < 16} {incr depth} {
@@ -64,56 +82,141 @@ proc on_clock_tree {inst} {
     return 0
 }
 
-set leaves {}
-foreach net [$block getNets] {
-    set driver ""
-    set registers 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-        if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} { incr registers }
-    }
-    if {$driver ne "" && $registers && [[[$driver getInst] getMaster] getName] in $clock_buffers
-            && [on_clock_tree [$driver getInst]]} {
-        lappend leaves [$driver getInst]
-    }
+proc late_arrival {pin}  { sta::pin_property $pin arrival_max_rise }
+proc early_arrival {pin} { sta::pin_property $pin arrival_min_rise }
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
-if {![llength $leaves]} { error "the clock tree has no leaf buffers to hang the macros on" }
+
+# Clock pins of the standard-cell registers among the given pins' instances.
+proc register_clock_pins {pins} {
+    set found {}
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL"} { dict set found $inst [sta::db_to_sta_pin $clock] }
+    }
+    dict values $found
+}
+
+# Nets that drive registers or partitions are left alone, since a macro buffer's load and wire would move their
+# arrivals.
+set tree_nets {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} continue
+    if {![on_clock_tree [$driver getInst]]} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} { set leaf 1; break }
+    }
+    if {!$leaf} { lappend tree_nets $net [sta::db_to_sta_pin $driver] }
+}
+if {![llength $tree_nets]} { error "the clock tree has no buffers to hang the macros on" }
+
+# Nearest pin of a net to a point, in microns.
+proc net_distance {net x y} {
+    set nearest inf
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {!$found} continue
+        set distance [expr {[microns [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]}]
+        if {$distance < $nearest} { set nearest $distance }
+    }
+    return $nearest
+}
+
+# A feed is tried at most this many times a macro, and a miss of this size or less is taken at once. Among feeds that
+# promise the same arrival, a near one wins by this many ps a micron.
+set feed_tries     8
+set feed_reach     120.0
+set feed_miss      15.0
+set feed_wire_cost 0.1
+set buffer_delay   40.0
 
 set index 0
 dict for {inst pins} $macro_pins {
-    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-    set nearest ""
-    set nearest_distance inf
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $nearest_distance} { set nearest $leaf; set nearest_distance $distance }
+    set macro_name [$inst getName]
+    set data_in {}
+    set data_out {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} { lappend data_in [sta::db_to_sta_pin $iterm] }
+        if {[$iterm isOutputSignal]} { lappend data_out [sta::db_to_sta_pin $iterm] }
     }
-    set feed [[$nearest findITerm A] getNet]
-    for {set step 1} {$step < $macro_clock_rise} {incr step} {
-        set upper [[[$feed getFirstOutput] getInst] findITerm A]
-        if {$upper eq "NULL" || [$upper getNet] eq "NULL"} break
-        set feed [$upper getNet]
-    }
-
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_buffer_$index]
-    set net [odb::dbNet_create $block macro_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    foreach iterm $pins { $iterm connect $net }
+    set partners [register_clock_pins [concat [get_fanin -to $data_in -startpoints_only] \
+                                              [get_fanout -from $data_out -endpoints_only]]]
+    if {![llength $partners]} { error "macro $macro_name exchanges data with no register" }
+    set target [mean [lmap pin $partners { late_arrival $pin }]]
+    set target_early [mean [lmap pin $partners { early_arrival $pin }]]
 
     # Just outside the halo, level with the pins, on the side of the macro that has them.
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set master [[ord::get_db] findMaster $macro_clock_buffer]
     set box [$inst getBBox]
     set offset [dbu [expr {$macro_halo + 1.0}]]
     if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-        set x [expr {[$box xMin] - $offset - [[$buffer getMaster] getWidth]}]
+        set x [expr {[$box xMin] - $offset - [$master getWidth]}]
     } else {
         set x [expr {[$box xMax] + $offset}]
     }
+
+    set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
+    set net [odb::dbNet_create $block macro_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins { $iterm connect $net }
     $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
-    puts "macro clock: [$inst getName] on [$buffer getName], fed from [$feed getName]"
+    set measured_pin [sta::db_to_sta_pin [lindex $pins 0]]
+
+    set nearby {}
+    foreach {feed driver} $tree_nets {
+        set distance [net_distance $feed $x $pin_y]
+        if {$distance <= $feed_reach} { lappend nearby [list $feed [late_arrival $driver] $distance] }
+    }
+    if {![llength $nearby]} { error "no tree net within $feed_reach um of macro $macro_name" }
+
+    set tried {}
+    set best ""
+    set delay $buffer_delay
+    for {set try 0} {$try < $feed_tries} {incr try} {
+        set pick ""
+        set pick_miss inf
+        foreach candidate $nearby {
+            lassign $candidate feed arrival distance
+            if {$feed in $tried} continue
+            set miss [expr {abs($arrival + $delay - $target) + $feed_wire_cost * $distance}]
+            if {$miss < $pick_miss} { set pick $candidate; set pick_miss $miss }
+        }
+        if {$pick eq ""} break
+        lassign $pick feed arrival distance
+        lappend tried $feed
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $feed
+        estimate_parasitics -placement
+        set miss [expr {[late_arrival $measured_pin] - $target}]
+        if {$best eq "" || abs($miss) < abs([lindex $best 1])} { set best [list $feed $miss] }
+        if {abs($miss) <= $feed_miss} break
+        set delay [expr {[late_arrival $measured_pin] - $arrival}]
+    }
+    lassign $best feed miss
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $feed} {
+        $input disconnect
+        $input connect $feed
+        estimate_parasitics -placement
+    }
+    puts [format "macro clock: %s on %s from %s, registers %d, late %.1f against %.1f, early %.1f against %.1f" \
+        $macro_name [$buffer getName] [$feed getName] [llength $partners] [late_arrival $measured_pin] $target \
+        [early_arrival $measured_pin] $target_early]
     incr index
 }
 global_connect
@@ -124,6 +227,10 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc_strict constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
+
+# The revision's change nets keep their setup reserve through this stage's repairs (bound_reserve in common.tcl).
+bound_reserve
+
 estimate_parasitics -placement
 report_clock_skew
 report_corners "clock tree"
@@ -131,7 +238,13 @@ report_corners "clock tree"
 # ---------------------------------------------------------------- repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Hold repair may also use the platform's delay cells, which the dont-use list bars everywhere else: one of them takes
+# the place of two or three buffers.
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 
@@ -141,6 +254,7 @@ report_design_area
 report_clock_skew
 report_clock_skew -hold
 report_corners "repaired"
+if {[dict size $partition_pins]} { source flow/$level/crossings.tcl }
 check_constrained
 
 write_db  $build/cts.odb

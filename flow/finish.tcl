@@ -7,11 +7,16 @@ source flow/common.tcl
 source flow/checks.tcl
 source flow/corners.tcl
 
-read_db $build/droute.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_sdc_strict constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+
+set partition_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $partitions} { dict set partition_pins $inst [$inst findITerm clk] }
+}
 
 # ---------------------------------------------------------------- fill
 filler_placement $fill_cells
@@ -44,3 +49,5 @@ foreach corner $stage_corners {
     report_checks -path_delay max -corner $corner -format full_clock_expanded -digits 1
     report_checks -path_delay min -corner $corner -format full_clock_expanded -digits 1
 }
+set crossing_title "final"
+if {[dict size $partition_pins]} { source flow/$level/crossings.tcl }

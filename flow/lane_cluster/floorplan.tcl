@@ -35,11 +35,12 @@ foreach macro $macros {
 }
 
 # ---------------------------------------------------------------- pins
-# Memory requests and responses leave on the band-facing (south) edge near the inner corner. Decoded operations,
-# outcomes, clock, reset and scan come in on the inner (east) edge, from the top's M7 crossings.
-set band_side [port_names {req_valid* req_bits* resp_valid* resp_data* resp_tag*}]
-set inner_side [port_names {issue_op* ctl_* st_issued* hold_busy* cluster_id* clk rst_n scan_* test_mode}]
-set_io_pin_constraint -pin_names $band_side -region bottom:[expr {$outline_width - 70}]-$outline_width
+# Memory requests and responses leave on the band-facing (south) edge at the inner corner, straight across the channel
+# from the band's pins, and decoded operations and outcomes stand on the outer (north) edge near that corner. Clock,
+# reset and scan come in on the inner (east) edge.
+source flow/lane_pins.tcl
+place_lane_pins lane_cluster $outline_width
+set inner_side [port_names {cluster_id* clk rst_n scan_* test_mode}]
 set_io_pin_constraint -pin_names $inner_side -region right:*
 place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 0.096
 

@@ -50,34 +50,15 @@ foreach bank $banks {
 }
 
 # ---------------------------------------------------------------- pins
-# Ingress enters on the west edge and egress leaves on the east, both spread over the band's height. The lane ports
-# stand at the centre of the north and south edges, each facing the two clusters on that side, and the ports to the
-# top strip beside them on the north edge.
+# Ingress enters on the west edge and egress leaves on the east, both spread over the band's height. Each lane pin
+# stands on the north or south edge straight across the channel from the cluster pin that it joins, and the ports to
+# the top strip lie beside them on the north edge.
 set centre [expr {$outline_width / 2}]
-# Each lane's share of a bus follows from the port's width, so a change of the request or tag format needs no edit here.
-set lane_widths {}
-foreach bus {req_bits resp_data resp_tag} {
-    set bits [llength [get_ports "$bus\[*\]"]]
-    if {$bits == 0 || $bits % 16} { error "port $bus has $bits bits, not a multiple of 16 lanes" }
-    dict set lane_widths $bus [expr {$bits / 16}]
-}
-set lanes_north {}
-set lanes_south {}
-for {set lane 0} {$lane < 16} {incr lane} {
-    set names {}
-    foreach bus {req_valid resp_valid st_done} { lappend names "$bus\[$lane\]" }
-    for {set bit 0} {$bit < 2} {incr bit} { lappend names "st_done_regset\[[expr {2 * $lane + $bit}]\]" }
-    foreach bus {req_bits resp_data resp_tag} {
-        set width [dict get $lane_widths $bus]
-        for {set bit 0} {$bit < $width} {incr bit} { lappend names "$bus\[[expr {$width * $lane + $bit}]\]" }
-    }
-    if {$lane < 8} { lappend lanes_north {*}$names } else { lappend lanes_south {*}$names }
-}
-
 set_io_pin_constraint -pin_names [port_names {s_axis_*}] -region left:*
 set_io_pin_constraint -pin_names [port_names {m_axis_*}] -region right:*
-set_io_pin_constraint -pin_names $lanes_north -region top:[expr {$centre - 40}]-[expr {$centre + 40}]
-set_io_pin_constraint -pin_names $lanes_south -region bottom:[expr {$centre - 40}]-[expr {$centre + 40}]
+source flow/lane_pins.tcl
+place_lane_pins scratchpad $cluster_width
+set_io_pin_constraint -pin_names [port_names {st_done*}] -region top:[expr {$centre - 40}]-[expr {$centre + 40}]
 set_io_pin_constraint -pin_names [port_names {clk rst_n scan_* test_mode pkt_* late_slot*}] \
     -region top:[expr {$centre - 60}]-[expr {$centre + 60}]
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 0.096

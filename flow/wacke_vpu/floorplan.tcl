@@ -67,10 +67,22 @@ foreach buffer $buffers x [list 30.0 60.0 [expr {$die_width - 68.36}] [expr {$di
 }
 
 # ---------------------------------------------------------------- pins
-# The streams enter and leave within the band's height, so that each bit meets its partition pin head on.
-set band_top [expr {$band_y + $band_height}]
-set_io_pin_constraint -pin_names [port_names {s_axis_*}] -region left:$band_y-$band_top
-set_io_pin_constraint -pin_names [port_names {m_axis_*}] -region right:$band_y-$band_top
+# Each stream port stands on the die edge level with the band's pin of the same name and on its layer, so that its
+# wire and its port buffer run straight across the edge gap. The edge gap has too few vertical tracks for wires that
+# would have to move along it.
+set band [$block findInst u_scratchpad]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match {[sm]_axis_*} $name]} continue
+    set iterm [$band findITerm $name]
+    if {$iterm eq "NULL"} { error "the band has no pin $name" }
+    lassign [$iterm getAvgXY] found x y
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set edge_x [expr {[microns $x] < $die_width / 2 ? 0.0 : $die_width}]
+    place_pin -pin_name $name -layer [[$shape getTechLayer] getName] -location [list $edge_x [microns $y]] \
+        -force_to_die_boundary
+}
+
 set_io_pin_constraint -pin_names [port_names {apb_* clk pclk rst_n presetn scan_* test_mode}] \
     -region top:[expr {$centre - 40}]-[expr {$centre + 40}]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.096
@@ -78,6 +90,25 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.096
 # ---------------------------------------------------------------- spare regions
 # The scheduler and APB registers at the centre of the strip get denser spare sets.
 set spare_regions [list [list [expr {$centre - 40}] [expr {$die_height - $strip_height}] [expr {$centre + 40}] [expr {$die_height - $core_margin}]]]
+
+# ---------------------------------------------------------------- nets between partitions
+# A net from one partition to another crosses one channel and is driven by a partition's output register. Placement
+# repair would buffer it for its length and put the buffers in the channel, whose horizontal tracks are the scarcest
+# of the die, so these nets are kept whole.
+set kept 0
+foreach net [$block getNets] {
+    if {[llength [$net getBTerms]]} continue
+    set ends 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ni $partitions} { set ends 0; break }
+        incr ends
+    }
+    if {$ends > 1} {
+        $net setDoNotTouch 1
+        incr kept
+    }
+}
+puts "floorplan: $kept nets between partitions kept whole"
 
 # ---------------------------------------------------------------- revision hooks
 # The regroup select is one net that drives every consumer of the row choice, and the metal-only revision cuts in on

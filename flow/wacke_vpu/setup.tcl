@@ -4,13 +4,19 @@
 
 set partitions {lane_cluster scratchpad}
 
+# ---------------------------------------------------------------- threads
+# Results repeat exactly only at a fixed thread count.
+set threads 8
+
 # ---------------------------------------------------------------- floorplan
-# The scratchpad band spans the die and the clusters stand 2 x 2 around it, 4 um in from the die edges. The gap
-# beside the band holds the buffers of the stream ports, which find no room within 2 um once the band's halo is
-# taken. The top's own strip along the north edge holds the instruction buffers, 42 um high.
-set die_width    240.0
-set edge_gap     4.0
-set strip_height 46.0
+# The scratchpad band spans the die and the clusters stand 2 x 2 around it, 8 um in from the die edges. The partitions
+# leave the top M7 alone, which runs north and south, so the gaps at the die edges carry every top wire that runs
+# along the band and the clusters, beside the buffers of the stream ports. Gaps of 4 um overflowed at global route.
+# The top's own strip along the north edge holds the instruction buffers, 42 um high, and the top's logic, for which
+# a strip of 46 um was too small.
+set die_width    248.0
+set edge_gap     8.0
+set strip_height 56.0
 set channel      8.0
 set core_margin  0.54
 set macro_halo   1.0
@@ -24,10 +30,13 @@ set supply_pin   M7
 # ---------------------------------------------------------------- spare cells
 set spare_pitch  40.0
 set spare_dense  20.0
+set spare_window 18.0
 
 # ---------------------------------------------------------------- placement
 # Nets that the metal-only revision cuts in on, and the setup slack its spare gates need on every path through them.
 set reserve_nets  {u_core.u_status_table.regroup_select}
+# The scheduler gate will stand in front of the regroup_select register, so the paths into it keep the reserve too.
+set reserve_pins  {u_core.u_status_table.regroup_select$_DFF_P_/D}
 set reserve_ps    400.0
 set signal_layers M2-M7
 set place_density 0.55
@@ -36,4 +45,34 @@ set place_density 0.55
 set scan_ports {clk {{scan_in[6] scan_out[6]}} pclk {{scan_in[7] scan_out[7]}}}
 
 # ---------------------------------------------------------------- global route
-set route_adjust 0.25
+# The stage stops when more gcell edges than route_overflow_limit are left congested. With the lane pins straight
+# across the channels and the routed partitions' abstracts, the route leaves 71 edges (82 tracks, at most 4 on one
+# edge), most in the channel between the northern clusters below the strip, and the detailed route closes them with
+# no violation. A lower adjustment or a lower placement density only moved them.
+set route_adjust         0.25
+set route_overflow_limit 100
+
+# ---------------------------------------------------------------- clock tree
+set port_buffer        BUFx2_ASAP7_75t_R
+set clock_layer        M5
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root         BUFx12_ASAP7_75t_R
+set clock_skew         25.0
+set clock_cluster_size 20
+set macro_clock_pins   {clk}
+set macro_clock_buffer BUFx12_ASAP7_75t_R
+
+# Each partition's clock pin has a buffer of its own, fed from the port over wires of at most clock_wire_reach um. The
+# partitions' registers and the top's meet to within half the delay of one root_delay_cell, whose first estimate is
+# delay_step.
+set partition_feed_cell BUFx12_ASAP7_75t_R
+set root_delay_cell     BUFx4_ASAP7_75t_R
+set delay_step          30.0
+set clock_wire_reach    80.0
+
+# ---------------------------------------------------------------- timing repair
+set setup_margin       10.0
+set hold_margin        20.0
+
+# ---------------------------------------------------------------- fill
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

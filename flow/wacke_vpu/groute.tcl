@@ -1,0 +1,82 @@
+# -----------------------------------------------------------------------------
+# groute.tcl : top global route and repair on routed wires
+# -----------------------------------------------------------------------------
+
+set stage_corners {slow fast}
+source flow/common.tcl
+source flow/checks.tcl
+source flow/corners.tcl
+
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc_strict constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# The revision's change nets keep their setup reserve through this stage's repairs (bound_reserve in common.tcl).
+bound_reserve
+
+set partition_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $partitions} { dict set partition_pins $inst [$inst findITerm clk] }
+}
+
+# ---------------------------------------------------------------- global route
+# The route is timed even where it overflows, and the stage then stops, since a detailed route would not close.
+# A few congested edges are left to the detailed route.
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjust
+file delete $build/groute_congestion.rpt
+global_route -allow_congestion -congestion_report_file $build/groute_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_clock_skew
+report_corners "global route"
+set crossing_title "global route"
+source flow/$level/crossings.tcl
+
+proc congested_edges {file} {
+    if {![file exists $file]} { return 0 }
+    set report [open $file]
+    set count [regexp -all {violation type: \w+ congestion} [read $report]]
+    close $report
+    return $count
+}
+set congested [congested_edges $build/groute_congestion.rpt]
+puts "checks: $congested congested gcell edges after global route, $route_overflow_limit allowed"
+if {$congested > $route_overflow_limit} {
+    write_db $build/groute_congested.odb
+    error "global route leaves $congested congested gcell edges"
+}
+
+# ---------------------------------------------------------------- repair
+# Cells that repair adds or moves are routed again before the detailed route.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+file delete $build/groute_congestion.rpt
+global_route -allow_congestion -congestion_report_file $build/groute_congestion.rpt
+set congested [congested_edges $build/groute_congestion.rpt]
+puts "checks: $congested congested gcell edges after repair, $route_overflow_limit allowed"
+if {$congested > $route_overflow_limit} { error "global route after repair leaves $congested congested gcell edges" }
+
+# ---------------------------------------------------------------- antennas
+# The platform has no diode cell, so the detailed route cures what is found here with bridges. The partitions'
+# abstracts carry no antenna areas, so this covers the top's own nets alone.
+puts "checks: [check_antennas -report_file $build/groute_antenna.rpt] antenna violations on global routes"
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -global_routing
+report_design_area
+report_clock_skew
+report_corners "repaired"
+set crossing_title "repaired"
+source flow/$level/crossings.tcl
+
+write_db  $build/groute.odb
+write_def $build/groute.def
