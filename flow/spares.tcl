@@ -19,13 +19,17 @@ foreach name $gates {
 }
 
 # ---------------------------------------------------------------- places
-# A 40 um lattice leaves no point more than 28 um from a set. The level's busiest control logic gets a second,
-# finer lattice.
+# The sets stand at the centres of equal cells of at most the lattice pitch each way, so a 40 um pitch leaves no point
+# more than 28 um from a set. The level's busiest control logic gets a second, finer lattice.
 proc lattice {llx lly urx ury pitch} {
+    set columns [expr {max(1, int(ceil(($urx - $llx) / $pitch)))}]
+    set rows    [expr {max(1, int(ceil(($ury - $lly) / $pitch)))}]
+    set step_x  [expr {($urx - $llx) / $columns}]
+    set step_y  [expr {($ury - $lly) / $rows}]
     set points {}
-    for {set y [expr {$lly + $pitch / 2}]} {$y < $ury} {set y [expr {$y + $pitch}]} {
-        for {set x [expr {$llx + $pitch / 2}]} {$x < $urx} {set x [expr {$x + $pitch}]} {
-            lappend points [list $x $y]
+    for {set j 0} {$j < $rows} {incr j} {
+        for {set i 0} {$i < $columns} {incr i} {
+            lappend points [list [expr {$llx + ($i + 0.5) * $step_x}] [expr {$lly + ($j + 0.5) * $step_y}]]
         }
     }
     return $points
@@ -42,11 +46,11 @@ foreach region $spare_regions {
     }
 }
 
-# A hardened partition carries sets of its own, and its rows are not the level's. A point over one moves to the nearest
-# free place just beyond its edge, in a channel or the strip, and points that meet there are merged.
+# A hardened partition carries sets of its own, and its rows are not the level's, and an SRAM has no rows. A point over
+# one moves to the nearest free place just beyond its edge, and points that meet there are merged.
 set partition_boxes {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $partitions} continue
+    if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     lappend partition_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
@@ -149,23 +153,34 @@ foreach point $points {
     set cells {TIELOx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
     for {set copy 0} {$copy < $copies} {incr copy} { lappend cells {*}$gates }
 
-    # Cells are laid side by side from the lattice point, stepping over taps and macros, and continue on the next row
-    # up when a row is full.
+    # Cells are laid side by side from the lattice point, stepping over taps and macros within a window around it, and
+    # continue on the nearest rows above and below it when a row's window is full. A set therefore stays near its
+    # point even where an SRAM or a narrow gap takes the point's own row.
     set tie_net [odb::dbNet_create $block spare_${index}_tie]
     set first [expr {max([$core xMin], min($x - [dbu 6.0], [$core xMax] - [dbu 12.0]))}]
     set first [expr {[$core xMin] + (($first - [$core xMin]) / $site) * $site}]
+    set last  [expr {min([$core xMax], $first + [dbu $spare_window])}]
+    set home  $row
+    set order {}
+    for {set step 0} {$step < [llength $rows]} {incr step} {
+        foreach candidate [list [expr {$home + $step}] [expr {$home - $step}]] {
+            if {$candidate >= 0 && $candidate < [llength $rows] && $candidate ni $order} { lappend order $candidate }
+        }
+    }
+    set slot 0
+    set row [lindex $order $slot]
     set x $first
     set count 0
     foreach name $cells {
         set master [[ord::get_db] findMaster $name]
         set width [$master getWidth]
-        set tries 0
-        while {![is_free $row $x [expr {$x + $width}]] || $x + $width > [$core xMax]} {
+        while {![is_free $row $x [expr {$x + $width}]] || $x + $width > $last} {
             incr x $site
-            if {$x + $width > [$core xMax]} {
-                set row [expr {($row + 1) % [llength $rows]}]
+            if {$x + $width > $last} {
+                incr slot
+                if {$slot >= [llength $order]} { error "no room for spare set $index near $px $py" }
+                set row [lindex $order $slot]
                 set x $first
-                if {[incr tries] > 20} { error "no room for spare set $index near $px $py" }
             }
         }
         take $row $x [expr {$x + $width}]
