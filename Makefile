@@ -162,11 +162,6 @@ check-floorplan-%: build/%/place.odb scripts/floorplan_check.tcl
 
 check-floorplan: check-floorplan-scratchpad
 
-# Setup reserve on the nets that the metal-only revision cuts in on (ingress_win, regroup_select).
-reserve-%: build/%/place.odb flow/reserve.tcl
-	$(call reserve,$*)
-
-reserve: reserve-scratchpad reserve-wacke_vpu
 
 EARLY_scratchpad   = build/scratchpad/place.def
 EARLY_lane_cluster = build/lane_cluster/synth.v

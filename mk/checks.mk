@@ -44,11 +44,13 @@ $(foreach level,$(LEVELS),targets-$(level)): targets-%:
 targets: $(foreach level,$(LEVELS),targets-$(level))
 
 # ---------------------------------------------------------------- reserve
-# These rules take the place of the placement-only reserve rule, so that make reserve-LEVEL reads the final database.
+# make reserve-LEVEL reads the final database.
 # RESERVE_STAGE names an earlier database (place, cts, droute and so on).
 RESERVE_STAGE ?= final
 
 $(foreach level,$(LEVELS),reserve-$(level)): reserve-%:
 	$(call reserve,$*)
+
+reserve: reserve-scratchpad reserve-wacke_vpu
 
 .PHONY: flat-timing targets $(foreach level,$(LEVELS),targets-$(level) reserve-$(level))
