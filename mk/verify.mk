@@ -2,7 +2,8 @@
 # verify.mk : scan shift and four-state simulations
 # -----------------------------------------------------------------------------
 
-VERIFY_DIR  ?= build/verify
+# The simulator refuses an option file reached through a link, and build/ may be one.
+VERIFY_DIR  ?= $(shell mkdir -p build && realpath build)/verify
 CELL_MODELS  = $(PLATFORM_DIR)/verilog/stdcell
 
 # The newest of a level's routed and placed netlists

@@ -45,3 +45,15 @@ scratchpad_route,scratchpad,detailed route,,,,34.0,0.0,12.8,,0,extracted; SS set
 coverage_first,wacke_vpu,rtl simulation,,,,,,,,,coverage of the seven bench runs: lines 98.0% and branches 96.6% against 90%; commit 5a58633
 coverage_first,scratchpad,rtl simulation,,,,,,,,,coverage of the seven bench runs: lines 100% and branches 99.4% against 90%; commit 5a58633
 coverage_first,lane_cluster,rtl simulation,,,,,,,,,coverage of the seven bench runs: lines 100% and branches 100% against 90%; commit 5a58633
+cts_macro_feed,scratchpad,clock tree,,16522,54.0,6.5,0.0,20.0,,,trial; banks +7 to +18 ps of their registers (was about -250); 10133 hold buffers (was 12895)
+cts_macro_feed,lane_cluster,clock tree,,2395,57.0,2.5,0.0,20.0,,,trial; register files within 15 ps; 560 hold buffers (was 889)
+lane_cluster_signoff,lane_cluster,sign-off,11077,2393,57.0,39.7,0.0,17.8,,0,run 3 on the earlier lane pins: 25 passed; gatesim failed on the core's assertions before reset; mutants 25 of 30 open; ir 0.66%
+scratchpad_signoff,scratchpad,detailed route,,16845,55.0,14.2,0.0,8.6,915,0,without the reserve bound after placement; ingress_win reserve +102.3 ps with 1046 of 1540 endpoints under 400
+scratchpad_signoff,scratchpad,sign-off,74719,16656,54.4,31.0,0.0,8.8,,0,earlier lane pins: SIGNOFF PASS 27 checks; ir 0.27%; mutants 26 of 30 and 16 of 20
+wacke_vpu_route,wacke_vpu,synthesis,30567,5725,,,,,,,commit 33913bf; 6661 registers; partitions as black boxes
+wacke_vpu_route,wacke_vpu,clock tree,,56954,79.0,63.7,0.0,20.0,,,partitions -15.7 to +8.3 ps (SS) of top registers; crossings met at SS and FF
+wacke_vpu_route,wacke_vpu,global route,,,,-83.3,-312.7,-66.3,33024,,stopped; 5.2% of the die above 100%; earlier lane pins
+layout_second,scratchpad,detailed route,,16672,54.0,32.5,0.0,20.1,,0,lane pins aligned; after the ECO stage; -16.0 ps without it; commit bdb2be5
+layout_second,lane_cluster,detailed route,,2428,58.0,32.7,0.0,21.5,,0,lane pins aligned; 8 spare sets; commit bdb2be5
+layout_second,wacke_vpu,global route,,,,12.6,0.0,-25.8,82,,71 congested edges (94 after repair), 100 allowed; commit bdb2be5
+layout_second,wacke_vpu,detailed route,,57378,79.0,13.1,0.0,21.6,,0,after the ECO stage; merged GDS; 7162 hold buffers; commit bdb2be5
