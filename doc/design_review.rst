@@ -95,9 +95,10 @@ Table 2 lists the minor findings.
 
 A second review worked further cases through the specification: barriers
 after a regroup, the fill of a partial regroup, the late hold, late loads of a
-pair that leaves its slot, and core resets. Table 3 lists those that held for
-the specification as it then stood, numbered S1 to S6 after the cases of that
-review so that they are told apart from the findings above.
+pair that leaves its slot, the revision's setup reserve, and core resets.
+Table 3 lists those that held for the specification as it then stood,
+numbered S1 to S6 after the cases of that review so that they are told apart
+from the findings above.
 
 .. table:: Table 3. Second review
 
@@ -124,6 +125,13 @@ review so that they are told apart from the findings above.
         pair is regrouped into another slot, which  barrier or stop) carries a late-word flag      packets), and an assertion that no regroup
         is not held, and reads the register         with the slot's number. It enters no row and   takes a flagged context
         before the late word is written.            is not freed until that slot's hold ends.
+   S5   A0's ``ingress_win`` is driven by the       The bound now holds in every session that      ``make reserve-scratchpad`` and
+        ``ingress_ready`` register alone, so the    repairs timing, and the reserve check times    ``make reserve-wacke_vpu`` on the final
+        reserve can only be held on paths that      every path out of ``ingress_ready`` through    databases (+451.4 ps; +529.4 and
+        start there. Placement bounded them, but    ``ingress_win`` and into and out of            +670.3 ps)
+        the clock-tree and routing repairs did      ``regroup_select`` on each level's final
+        not, and the routed scratchpad kept         database, failing when it finds no path.
+        +102.3 ps of the 400 ps.
    S6   A buffer write reaches the SRAM and a core  None needed in the design: the interface       ``+test=resets`` (ibuf_reset: 24 core
         reset then cuts the acknowledge, so it      states that such a write may remain although   resets, each a little later behind a
         ends with ``apb_pslverr`` but the new word  it ends with ``apb_pslverr``, and that         buffer write)
@@ -133,9 +141,11 @@ review so that they are told apart from the findings above.
 2 Status
 ========
 
-Table 4 gives the state of each cover at commit bfd4609. The bench runs were
-made by the sign-off command's bench check (all seven runs passed), and the
-layout runs are recorded in ``runs/``, where placement figures are estimates.
+Table 4 gives the state of each cover, the bench runs at commit bfd4609 and
+the layout covers at commit bdb2be5 (run ``layout_second``). The bench runs
+were made by the sign-off command's bench check (all seven runs passed), and
+the layout runs are recorded in ``runs/``, where placement figures, and timing
+that rests on the SRAMs' typical view, are estimates.
 A cover is marked passed only when its run passed on the design of that
 commit.
 
@@ -163,19 +173,27 @@ commit.
    queue overflow assertion             R6, R13     in the RTL, never fired
    one-word-per-buffer assertion        R2          in the RTL (a regrouped context resumes at its
                                                     buffer's bound word), never fired
-   scratchpad synthesis and placement   R7          passed: 50,698 cells, 50% after placement on a
-                                                    232 um band (runs/rtl_timing_merge.rst)
-   scratchpad global route              R8, R15     recorded: 551 tracks over the adjusted
-                                                    capacity, all with free tracks, WNS -0.9 ps
-                                                    (runs/rtl_timing_merge.rst)
-   floorplan check                      R11         passed at every level; channels 8.0 um
-   A0 hook slack                        R9          passed at placement: ``ingress_win`` +525.7 ps,
-                                                    ``regroup_select`` +544.0 ps, against 400 ps
+   scratchpad synthesis and placement   R7          passed: 50,698 cells at synthesis (run
+                                                    ``rtl_timing_merge``), 48.0% at the start and
+                                                    53.6% after layout on a 232 um band (run
+                                                    ``layout_second``)
+   scratchpad global route              R8, R15     passed: no overflow at global route, and no
+                                                    violation after detailed routing (run
+                                                    ``layout_second``)
+   floorplan check                      R11         passed at every level; channels measured 7.97
+                                                    to 8.23 um, aspect 1.18 (run ``layout_second``)
+   A0 hook slack                        R9          ``make reserve`` passed on the final databases
+                                                    (run ``layout_second``): ``ingress_win``
+                                                    +451.4 ps, ``regroup_select`` +529.4 ps out and
+                                                    +670.3 ps in, against 400 ps; the sign-off
+                                                    runs have not finished
    B1 trial and B1 testbench case       R9, R16     not run
    ===================================  ==========  ================================================
 
-The covers of Table 3 were run with the sign-off command's bench check, on the
-design before and after the fixes of S1 and S4. Table 5 gives the results.
+The bench covers of Table 3 were run with the sign-off command's bench check,
+on the design before and after the fixes of S1 and S4. The cover of S5 was run
+on the final databases of run ``layout_second`` (commit bdb2be5). Table 5
+gives the results.
 
 .. table:: Table 5. Status of the second-review covers
 
@@ -192,6 +210,11 @@ design before and after the fixes of S1 and S4. Table 5 gives the results.
    ``bank_conflict``                                stale register), passed after it
    parked-context, late-word, row-cell  S1, S4      in the RTL, never fired
    and release assertions
+   ``make reserve-scratchpad`` and      S5          +102.3 ps on the routed scratchpad before the
+   ``make reserve-wacke_vpu``                       fix, passed after it: ``ingress_win``
+                                                    +451.4 ps over 1,540 endpoints,
+                                                    ``regroup_select`` +529.4 ps out (33
+                                                    endpoints) and +670.3 ps in (17 paths)
    ibuf_reset step in ``resets``        S6          passed: 10 writes taken, 10 refused with the
                                                     old word and 4 refused with the new word, which
                                                     the plan's rule of no effect would have failed

@@ -31,17 +31,18 @@ channels. Table 1 lists the regions from north to south.
    South clusters       south edge                  ``u_cluster2`` (SW, MX), ``u_cluster3`` (SE, R180)
    ===================  ==========================  ==================================================
 
-The die is 240 um wide. The band and the clusters stand 4 um in from the west,
+The die is 248 um wide. The band and the clusters stand 8 um in from the west,
 east and south edges of the die, and every channel between partitions is 8 um
-wide, within the specification's 10 um. The 4 um gaps beside the band hold the
-buffers of the stream ports. Partitions route on M1 to M6 and the top on M1 to
-M7, so the top's signals between the strip and the clusters cross the
-partitions on M7.
+wide (7.97 to 8.23 um as measured), within the specification's 10 um. The
+edge gaps hold the buffers of the stream ports and the top's wires that run
+along the band and the clusters, for which gaps of 4 um were too narrow at
+global route. Partitions route on M1 to M6 and the top on M1 to M7, so the
+top's signals between the strip and the clusters cross the partitions on M7.
 
 Figures marked "estimate" below rest on a synthesized netlist, on placement
 wires or on the abstract SRAM views, and each names the run of the runs table
-that it comes from. The outlines are those of run ``rtl_timing_merge``
-(commit bfd4609).
+that it comes from. The die and the outlines are those of run
+``layout_second`` (commit bdb2be5).
 
 2 Sizes
 =======
@@ -56,7 +57,7 @@ synchronizers becomes a scan flop, and adds 2% for spare cells. The core is
 2.1 Scratchpad
 --------------
 
-The band spans the die less the two 4 um gaps, so it is 232 um wide, and its
+The band spans the die less the two 8 um gaps, so it is 232 um wide, and its
 height follows from its area at the specification's 48%. Its flops are most
 of its cell area. Table 2 gives them by module, from the scratchpad's own
 synthesis ("Scratchpad partition", section 8).
@@ -93,13 +94,13 @@ commit bfd4609 (run ``rtl_timing_merge``).
    ======================================================  ==============
 
 The core is 230.92 um wide, so it is 133.65 um high once it is put on rows,
-and the outline is 232 x 134.73 um (estimate). Placement brought the
-utilization to 50%, because repair adds buffers.
+and the outline is 232 x 134.73 um. The band starts at 48.0% and is at 53.6%
+after layout (run ``layout_second``), because repair adds buffers.
 
 2.2 Lane cluster
 ----------------
 
-Two clusters and the 8 um channel span the die less the two 4 um gaps, so a
+Two clusters and the 8 um channel span the die less the two 8 um gaps, so a
 cluster is 112 um wide. Its cells alone would fit a core about 36 um high at
 56%. The four register macros are 28 um high, and the script keeps at least
 10 um of rows beside them, so the macros set the height. Table 4 gives the
@@ -117,19 +118,20 @@ figures from the flow's synthesis (run ``rtl_timing_merge``, commit bfd4609).
    Core, 110.92 x 38.07 um                                 4,223
    ======================================================  ==============
 
-The outline is 112 x 39.15 um, and the cluster is at 53% before placement and
-55% after it (estimate), against the specification's 56%.
+The outline is 112 x 39.15 um. The cluster starts at 53.5%, against the
+specification's 56%, and is at 57.2% after layout (run ``layout_second``).
 
 2.3 Top strip
 -------------
 
-The instruction buffers are 42 um high, so the strip along the north edge is
-46 um high and 240 um wide. It holds the four buffers (1,404 um2), the APB
-block and most of the core control. The top's own logic is 28,682 cells and
+The instruction buffers are 42 um high. A strip of 46 um left too little room
+for the top's logic and wires, so the strip along the north edge is 56 um high
+and 248 um wide. It holds the four buffers (1,404 um2), the APB block and most
+of the core control. The top's own logic is 28,682 cells and
 5,506 um2 after synthesis (run ``rtl_timing_merge``), far more than the strip's
-free area, so placement spreads it over the strip and the channels. The first
-placement of the top counted 16,293 um2 outside the partitions and buffers,
-37.3% of it used (run ``wacke_vpu_first_placement``, estimate).
+free area, so placement spreads it over the strip and the channels. After
+layout the top's cells and buffers take 35.8% of its own core area outside
+the partitions (run ``layout_second``).
 
 2.4 Die
 -------
@@ -142,18 +144,18 @@ of 0.27 um, which adds a little to the sum.
    ==============================================  ===========
    Region                                          Height (um)
    ==============================================  ===========
-   Gap to the south edge                           4
+   Gap to the south edge                           8
    South clusters                                  39.15
    Channel                                         8
-   Scratchpad band (estimate)                      134.73
+   Scratchpad band                                 134.73
    Channel                                         8
    North clusters                                  39.15
-   Top strip                                       46
-   Die, on rows                                    279.45
+   Top strip                                       56
+   Die, on rows                                    293.49
    ==============================================  ===========
 
-The die is 240 x 279.45 um (estimate, run ``rtl_timing_merge``), an aspect of
-1.16 against the specification's 1.3. The band can grow by about 32 um before
+The die is 248 x 293.49 um (72,786 um2, run ``layout_second``), an aspect of
+1.18 against the specification's 1.3. The band can grow by about 28 um before
 the aspect reaches 1.3. The floorplan script stops if the partitions'
 outlines depart from these widths or if the aspect exceeds 1.3.
 
@@ -184,9 +186,11 @@ west end, and the egress register at the east end.
 3.2 Lane ports
 --------------
 
-The lane ports stand on the band's north and south edges, within 40 um of the
-centre. Each edge serves the eight lanes of the two clusters on that side.
-Table 6 counts the pins of one edge.
+The lane ports of clusters 0 and 1 stand on the band's north edge, and those
+of clusters 2 and 3 on its south edge. Each lane pin stands straight across
+the channel from the cluster pin that it joins (section 4), at the cluster's
+own x for the west clusters and mirrored for the east ones, so that no lane
+wire turns in the channel. Table 6 counts the lane pins of one edge.
 
 .. table:: Table 6. Lane port pins on one band edge
 
@@ -195,15 +199,14 @@ Table 6 counts the pins of one edge.
    ===========================================  =========
    8 request ports (valid and 60 bits)          488
    8 response ports (valid, data and tag)       352
-   8 store completions (done and register set)  24
-   Total                                        864
+   Total                                        840
    ===========================================  =========
 
-On a horizontal edge the pins use the vertical layers, M3 at a pitch of
-0.036 um and M5 at 0.048 um, at least 0.096 um apart. Both layers together
-take about 24 pins per um, so the 864 pins need about 36 um of the 80 um
-window. The clock, reset, scan, packet and late-flag ports stand within 60 um
-of the centre of the north edge, toward the top strip.
+The lane pins are on M5, 0.096 um apart, as the cluster's are. The 420 pins
+of one cluster take about 40 um, so the lane pins of an edge lie within about
+45 um of its centre. The store completions of all sixteen lanes (48 pins)
+stand within 40 um of the centre of the north edge, and the clock, reset,
+scan, packet and late-flag ports within 60 um of it, toward the top strip.
 
 3.3 Worst cut
 -------------
@@ -275,25 +278,28 @@ lanes. The 5.4 um gaps between them carry the pin escapes and hold no cells,
 because rows that short get no taps. The lanes stand toward the inner corner.
 
 Table 9 gives the cluster's pins. The pins use one layer in each direction,
-M4 on the vertical (east) edge and M5 on the horizontal (south) edge. A copy
-mirrored about Y puts its M5 pins on the top's tracks only at certain x
-offsets, and M3 pins at others, and no offset meets both, so two layers in
-one direction cannot be used (run ``wacke_vpu_first_placement``, section 3.3).
+M4 on the vertical (east) edge and M5 on the horizontal (south and north)
+edges. A copy mirrored about Y puts its M5 pins on the top's tracks only at
+certain x offsets, and M3 pins at others, and no offset meets both, so two
+layers in one direction cannot be used (run ``wacke_vpu_first_placement``, section 3.3).
 
 .. table:: Table 9. Lane cluster pins
 
    ======  =============================================  =====  ==============================
    Edge    Signals                                        Pins   Placement
    ======  =============================================  =====  ==============================
-   South   requests and load responses of the four        420    within 70 um of the inner
-           lanes                                                 corner, on M5
-   East    decoded operations, outcomes, store-issue      226    whole edge, on M4
-           flags, ``hold_busy``, ``cluster_id``, clock,
-           reset and scan
+   South   requests and load responses of the four        420    packed at the inner corner,
+           lanes (``req_valid``, ``req_bits``,                   0.096 um apart, on M5
+           ``resp_valid``, ``resp_data``, ``resp_tag``)
+   North   decoded operations, outcomes, store-issue      218    near the inner corner,
+           flags and ``hold_busy`` (``issue_op``,                0.192 um apart, on M5
+           ``ctl_*``, ``st_issued``)
+   East    clock, reset, scan, ``test_mode`` and          8      on M4
+           ``cluster_id``
    ======  =============================================  =====  ==============================
 
-The east edge is 39.15 um long, which gives about 400 places at the 0.096 um
-pin spacing for its 226 pins.
+The 218 pins of the north edge take about 42 um from the inner corner, where
+the top's M7 wires from the strip reach them without turning.
 
 5 Top level
 ===========
@@ -318,14 +324,14 @@ use M4 and M6 on the west and east edges and M5 and M7 on the north edge.
 
 Each stream's 603 pins take about 35 um of edge on M4 and M6 together at the
 0.096 um spacing. They are spread over the band's 134.73 um, so that each bit
-enters the partition beside its register. The 4 um gap between the die edge
+enters the partition beside its register. The 8 um gap between the die edge
 and the band leaves a column of rows for the port buffers.
 
 5.2 Instruction buffers
 -----------------------
 
 The four buffers stand at the top of the strip, two on each side of the APB
-block at the centre of the north edge (x = 30, 60, 171.64 and 201.64 um).
+block at the centre of the north edge (x = 30, 60, 179.64 and 209.64 um).
 The west pair is mirrored about Y, so that every pin edge faces the decoders
 between them.
 
@@ -334,29 +340,33 @@ between them.
 
 Decoded operations leave the core control in the strip and reach the issue
 registers beside each cluster, and branch outcomes travel back. The
-farthest cluster pins, on the inner edge of a south cluster, lie about 230 um
-south of the strip, and M7 carries the wire over the band. The platform's M7
-values are 12.5 ohm/um and 0.147 fF/um, so a 230 um wire has about 2.9 kohm
-and 34 fF, and a distributed delay of about 49 ps. With repeaters at SS a
-crossing costs well under 10% of the 1,176 ps cycle (estimate), so no register
-is added on it. At the first placement of the top, every path from the top to
-a cluster had at least +161.6 ps of setup slack (run
-``wacke_vpu_first_placement``, estimate).
+farthest cluster pins, on the outer (south) edge of a south cluster, lie
+about 230 um south of the strip, and M7 carries the wire over the band. The
+platform's M7 values are 12.5 ohm/um and 0.147 fF/um, so a 230 um wire has
+about 2.9 kohm and 34 fF, and a distributed delay of about 49 ps. With
+repeaters at SS a crossing costs well under 10% of the 1,176 ps cycle
+(estimate), so no register is added on it. Timed flat on the final netlists and SPEF of all levels, the
+paths across partition boundaries have at least +64.6 ps of setup slack at SS
+and +30.9 ps of hold slack at FF (run ``layout_second``, estimate).
 
 5.4 Channels
 ------------
 
 The partitions close M1 to M6, so only M7 crosses them, and it runs
-vertically. The channels carry the rest. A trial global route of the top's
-first placement found 69,915 tracks of overflow, 8.5% of the die above 100%,
-most of it horizontal in the channels beside the band (run
-``wacke_vpu_first_placement``, estimate). It comes from the clusters' request
-and response buses, which leave each cluster near its inner corner and enter
-the band at its centre, and from the top's own cells placed in the channels.
-A 10 um channel halved the overflow, but the mirrored cluster then stood
+vertically. Every top wire that turns does so in a channel, an edge gap or the
+strip. With the earlier pins, each lane wire had to run 35 to 55 um along its
+channel from the cluster's pin to the band's, and the top's global route
+overflowed by 148,853 tracks (run ``wacke_vpu_route``). A 10 um channel
+halved an earlier overflow, but the mirrored cluster then stood
 10.008 um from its neighbour once put on track, over the specification's
-limit, so the channels stay at 8 um. The top's global route has not been
-repeated since.
+limit, so the channels stay at 8 um.
+
+With the lane pins of sections 3.2 and 4, the global route leaves 82 tracks of
+overflow on 71 gcell edges, most of them in the channel between the northern
+clusters below the strip, and detailed routing closes them with no violation
+(run ``layout_second``). The top's route stage lets up to 100 congested edges
+into detailed routing (``flow/wacke_vpu/setup.tcl``), which departs from the
+rule of routing only with no overflow.
 
 6 Power grid
 ============
@@ -380,4 +390,5 @@ and the M5 straps over them connect to those bars.
 
 The static drop limit is 1.5% of the supply at each level ("Wacke-VPU
 specification", section 7). The scratchpad carries the densest macro power,
-32 mW in its sixteen banks. No level's drop has been analysed yet.
+32 mW in its sixteen banks. The drop of the layouts of run ``layout_second``
+waits for the sign-off runs, which have not finished.

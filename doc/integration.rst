@@ -14,8 +14,8 @@ four lane clusters and its scratchpad as hardened partitions. The NIC places
 four instances, one for every 100 Gb/s of traffic, and each instance needs
 only its own streams, an APB port, two clocks, two resets and the scan ports.
 It is built in ASAP7 with cells of the 7.5-track library. The outline is a
-rectangle of 240 x 279.45 um (an estimate from run ``rtl_timing_merge`` of the
-runs table, until the routed database fixes it).
+rectangle of 248 x 293.49 um (72,786 um2), as routed in run ``layout_second``
+of the runs table (commit bdb2be5).
 
 2 Ports and budgets
 ===================
@@ -46,7 +46,8 @@ other, and the unit crosses between them with its own synchronizers, so the
 chip's constraints treat them as asynchronous. The budgets of section 2 count
 from the mean clock arrival at the unit's registers, so the chip's clock tree
 is balanced to the unit's clock pins with the insertion delay given in the
-Liberty view.
+Liberty view. "Wacke-VPU specification", section 2, gives the insertion delay
+and the skew of the routed unit.
 
 ``rst_n`` and ``presetn`` are active low and can be asserted at any time,
 asynchronously. Each is synchronized inside the unit, and either can be
@@ -61,19 +62,20 @@ reset should repeat it. "Wacke-VPU interface", section 7, gives the windows.
 
 In scan shift both clocks run at 10 ns and ``scan_en`` and ``test_mode`` are
 held at 1. There are eight chains, from ``scan_in[n]`` to ``scan_out[n]``, each
-in one clock domain, as "Wacke-VPU specification", section 8, gives. Chains
-invert between flops. The lengths are those of the hand-off netlist. In
-functional use ``scan_en`` and ``test_mode`` are tied to 0.
+in one clock domain, as "Wacke-VPU specification", section 8, gives with their
+lengths. Chains invert between flops. In functional use ``scan_en`` and
+``test_mode`` are tied to 0.
 
 4 Hand-off views
 ================
 
-Table 1 lists the views that the unit will be handed off with. None of them
-is built yet: the Makefile has no hand-off target, and the flow stops at
-placement of the top and global route of the scratchpad. ``make views``
-already writes each partition's abstract LEF and its timing views at the slow,
-typical and fast corners, from the placed partition without a clock tree, for
-the top's own placement.
+Table 1 lists the views that the unit is handed off with. ``make handoff``
+writes them into ``build/handoff/`` from the routed top's final database and
+SPEF. Each Liberty view is written in a session of its own, from the SDC
+without the port drivers (``set_driving_cell``) and derates. The partitions'
+own views (LEF, a Liberty view per corner and GDS), which the top's layout
+reads, are written the same way from each routed partition's final database
+and SPEF.
 
 .. table:: Table 1. Hand-off views
 
@@ -82,11 +84,11 @@ the top's own placement.
    ===============  ================================================================
    GDS              the unit's layout, partitions merged, cells and macros included
    LEF              the abstract with outline, pins and blockages on M1 to M7
-   Liberty          the unit's timing at the SS corner (0.63 V, 100 C) and the FF
-                    corner (0.77 V, 0 C), in the ``func`` mode
+   Liberty          the unit's timing at the SS corner (0.63 V, 100 C), the TT corner
+                    and the FF corner (0.77 V, 0 C), in the ``func`` mode
    Netlist          the routed Verilog netlist with scan chains stitched
    SPEF             parasitics of the routed unit
-   SDC              the unit's constraints for each mode, ``func`` and ``shift``
+   SDC              the unit's constraints in the ``func`` mode
    ===============  ================================================================
 
 The SRAM macros are the platform's abstract ``fakeram7_256x32`` and
@@ -119,12 +121,30 @@ on top of it.
 6 Open items
 ============
 
-The unit is not yet signed off. The clock trees, detailed routing, the
-hand-off views, the static drop and the revision B1 trial have not been run.
-Every figure in these notes, such as the outline, timing and chain lengths,
-comes from the runs listed in ``runs/``, and the runs table there gives the
-latest value of each. Until the sign-off run passes at every level, the misses
-stand in ``signoff/pending`` with their figures. At commit bfd4609 they are
-the handled payload (53.2 Gb/s against 100), the copy run's lane operations
-(6.1 per cycle against 16) and the scratchpad's global route (-0.9 ps and 551
-tracks over the adjusted capacity).
+Every level is routed and its ECO stage run (run ``layout_second``, commit
+bdb2be5). Table 3 gives the timing from the flow's own extraction, setup at SS
+and hold at FF. Timed flat across the hierarchy, all four sessions of mode and
+corner pass. The figures are estimates, because the SRAM macros have a typical
+timing view only.
+
+.. table:: Table 3. Timing of the routed unit
+
+   ===========================================  ==========  ==========
+   Level or path                                Setup, SS   Hold, FF
+   ===========================================  ==========  ==========
+   ``lane_cluster``                             +32.7 ps    +21.5 ps
+   ``scratchpad``                               +32.5 ps    +20.1 ps
+   ``wacke_vpu``                                +13.1 ps    +21.6 ps
+   Flat across the hierarchy, ``func`` mode     +32.5 ps    +20.1 ps
+   Flat, across partition boundaries            +64.6 ps    +30.9 ps
+   ===========================================  ==========  ==========
+
+The unit is not yet signed off. The sign-off runs of every level, which
+include the static drop, have not finished, and the revision B1 trial has not
+been run. Every figure in these notes, such as the outline, timing and chain
+lengths, comes from the runs listed in ``runs/``, and the runs table there
+gives the latest value of each. Until the sign-off run passes at every level,
+the misses stand in ``signoff/pending`` with their figures. At commit bdb2be5
+they are the handled payload (53.0 Gb/s against 100), the copy run's lane
+operations (6.1 per cycle against 16), the egress reader's peak rate and the
+lane cluster's mutant score (25 of 30 against 26).

@@ -95,6 +95,20 @@ Setup uncertainty is 35 ps and hold uncertainty 8 ps on every clock, at the SS
 and FF corners, with 5% OCV on cells and nets. The modes are ``func`` and
 ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 by case analysis.
 
+Each level has its own clock tree. The clock buffer of each SRAM is fed from
+the tree net whose measured arrival matches the mean arrival of the registers
+that exchange data with the SRAM. The scratchpad's banks, which were about
+250 ps early, now stand within 18 ps of their registers. At the top, each
+partition's clock pin is fed early by the latency that its timing view gives,
+and the top's own registers are delayed with delay cells to meet the
+partitions' registers. Timed flat across the hierarchy (``make flat-timing``,
+on the final netlists and SPEF of all levels), the mean insertion delay at SS
+is 567.7 ps at the top's registers, 579.4 to 606.7 ps in the clusters and
+592.6 ps in the scratchpad. The skew at the registers on port paths is 50.0 ps
+at SS and 19.9 ps at FF, against the specification's 58.8 ps (5% of the
+period). These figures come from run ``layout_second`` (commit bdb2be5) and are
+estimates, because the SRAM macros have a typical timing view only.
+
 Each domain has one active-low reset input, ``rst_n`` for ``clk`` and
 ``presetn`` for ``pclk``. Each is synchronized in its own domain by a
 three-stage ``vpu_sync`` with an asynchronous clear. These six flops are the
@@ -465,7 +479,8 @@ Table 7 gives the macro power assumed in the analysis.
    =========================  ======  =======================  =====
 
 Cell power is taken from the activity of the testbench's sustained workload.
-Neither the grid nor the drop has been analysed yet.
+The drop of the layouts of run ``layout_second`` waits for the sign-off runs,
+which have not finished.
 
 8 Test
 ======
@@ -476,30 +491,27 @@ first global placement. ASAP7's scan flop has only an inverted output, so the
 chains invert between flops. Clock gates open while ``scan_en`` is 1.
 
 There are eight chains, and each holds flops of one clock domain only. Table 8
-lists them.
+lists them with their lengths after stitching, counted in the placed netlists
+of run ``layout_second`` (commit bdb2be5).
 
 .. table:: Table 8. Scan chains
 
-   =====  ==================  ======  =========================================
-   Chain  Level               Clock   Contents
-   =====  ==================  ======  =========================================
-   0      ``u_cluster0``      clk     every flop of the cluster
-   1      ``u_cluster1``      clk     every flop of the cluster
-   2      ``u_cluster2``      clk     every flop of the cluster
-   3      ``u_cluster3``      clk     every flop of the cluster
-   4      ``u_scratchpad``    clk     one half of the scratchpad, by location
-   5      ``u_scratchpad``    clk     the other half of the scratchpad
-   6      ``wacke_vpu``       clk     the top's own clk flops
-   7      ``wacke_vpu``       pclk    the APB slave
-   =====  ==================  ======  =========================================
+   =====  ==================  ======  =========================================  ======
+   Chain  Level               Clock   Contents                                   Flops
+   =====  ==================  ======  =========================================  ======
+   0      ``u_cluster0``      clk     every flop of the cluster                  1,421
+   1      ``u_cluster1``      clk     every flop of the cluster                  1,421
+   2      ``u_cluster2``      clk     every flop of the cluster                  1,421
+   3      ``u_cluster3``      clk     every flop of the cluster                  1,421
+   4      ``u_scratchpad``    clk     one half of the scratchpad, by location    6,986
+   5      ``u_scratchpad``    clk     the other half of the scratchpad           6,985
+   6      ``wacke_vpu``       clk     the top's own clk flops                    6,615
+   7      ``wacke_vpu``       pclk    the APB slave                              93
+   =====  ==================  ======  =========================================  ======
 
 No chain ends on the first stage of a synchronizer, so that this stage drives
 only the stage after it and the scan path, and not the output port's wire.
-Chain lengths are fixed by stitching. In the placements of the runs table a
-cluster stitched 1,416 scan flops into its chain (run ``lane_cluster_wide_band``),
-the scratchpad 13,837 into its two (run ``scratchpad_wide_band``) and the top
-5,518 into its two (run ``wacke_vpu_first_placement``). These counts are
-estimates until the hand-off netlist.
+``make scan-shift`` shifts a pattern through every chain of every level.
 
 9 Spare cells
 =============
@@ -509,24 +521,39 @@ utilization. A spare set holds NAND, NOR, AND-OR-invert, OR-AND-invert and XOR
 gates, inverters, buffers and one scan flop. The flop is already on a clock
 leaf and on a scan chain, and every input of the set is tied.
 
-Sets stand on a lattice of 40 um, so that no point of the die is more than
-28 um (40 um divided by the square root of 2) from one, within the
-specification's 30 um. A second lattice of 20 um covers the centre of the
-scratchpad band (72 um wide, beside the arbitration control) and the centre of
-the top strip (80 um wide, beside the scheduler and APB registers), where the
-B1 changes land. In the top, a lattice point that falls over a partition moves
-to the nearest free place beyond the partition's edge, in a channel or the
-strip. The gates of each set
-are repeated as often as the 2% of cell area allows. Signal routing
-starts at M2, so a change in V1 and above can reconnect any cell. The distance
-from every point to its nearest set has not been measured yet.
+Sets stand at the centres of equal tiles of at most the lattice pitch, 40 um
+(30 um in the lane cluster), so that no point of a tile is more than 28 um
+(40 um divided by the square root of 2) from its centre. A second lattice of
+20 um covers the centre of the scratchpad band (72 um wide, beside the
+arbitration control) and the centre of the top strip (80 um wide, beside the
+scheduler and APB registers), where the B1 changes land. A point that falls on
+an SRAM or a partition moves just beyond its edge, which can leave some places
+a little farther from their set, so the distance is measured against the
+specification's 30 um. A set fills the rows nearest its point within a window
+of 18 um, and its gates are repeated as often as the 2% of cell area allows.
+Signal routing starts at M2, so a change in V1 and above can reconnect any
+cell.
+
+Table 9 gives the sets that ``make targets-LEVEL`` measures in run
+``layout_second`` (commit bdb2be5), with the distance taken over the placeable
+rows of each level, SRAMs and partitions aside.
+
+.. table:: Table 9. Spare sets
+
+   ================  =====  ==================  ==================
+   Level             Sets   Share of cell area  Farthest point
+   ================  =====  ==================  ==================
+   ``lane_cluster``  8      2.11%               20.4 um
+   ``scratchpad``    48     1.72%               26.1 um
+   ``wacke_vpu``     53     1.90%               28.1 um
+   ================  =====  ==================  ==================
 
 10 Threshold voltages
 =====================
 
 Cells are taken from the LVT and RVT libraries, and SLVT cells are allowed
 where timing needs them. SLVT cells are at most 25% of the cells at every
-level.
+level. The layouts of run ``layout_second`` use none at any level.
 
 11 Metal-only revision
 ======================
@@ -559,14 +586,20 @@ the present row choice ORed with the new bit when neither row is full. Both
 ``ingress_win`` and the ``regroup_select`` net are kept from being cloned or
 restructured, so that one reconnection reaches every consumer.
 
-A0 keeps at least 400 ps of setup slack at SS on every path from a queue-head
-valid or the skid count through ``ingress_win`` to the macro pins, and on every
-path into and out of ``regroup_select``. Placement bounds these paths by the
-period less the reserve. At placement the worst of them have +525.7 ps
-(``ingress_win``, 1,540 endpoints) and +544.0 ps (``regroup_select``, 33
-endpoints), which are estimates from run ``rtl_timing_merge`` of the runs
-table. Before A0 is released, the B1 change is run as a trial on A0's routed
-database, and it must close to A0's limits. The trial has not been run yet.
+In A0, ``ingress_win`` is driven by the ``ingress_ready`` register alone, so
+the reserve can only be held on the paths that start there. A0 keeps at least
+400 ps of setup slack at SS on every path out of ``ingress_ready`` through
+``ingress_win``, and on every path into and out of the ``regroup_select``
+register. Every stage of the layout that repairs timing bounds these paths by
+the period less the reserve. Without the bound after placement, the routed
+scratchpad kept only +102.3 ps. ``make reserve`` times the paths on each
+level's final database and fails when it finds none. In run ``layout_second``
+(commit bdb2be5) the worst of them have +451.4 ps through ``ingress_win``
+(1,540 endpoints), +529.4 ps out of ``regroup_select`` (33 endpoints) and
++670.3 ps into it (17 paths), which are estimates because the SRAM macros have
+a typical timing view only. Before A0 is released, the B1 change is run as a
+trial on A0's routed database, and it must close to A0's limits. The trial has
+not been run yet.
 
 12 Fixed names
 ==============
