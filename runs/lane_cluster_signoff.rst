@@ -123,7 +123,39 @@ them are left in the final database. The four macro clock buffers arrive within
 1 to 13 ps of their partners' mean late arrival (197 to 202 ps), where the
 older feed clocked them about 50 ps early.
 
-4 Not checked
+4 Run on the aligned lane pins
+==============================
+
+The cluster was rebuilt with its lane pins packed at the inner corner and its
+operation pins on its outer edge (record ``layout_second``), eight spare sets
+and the ECO stage, at commit bdb2be5, and signed off again as a whole. The run
+ended ``SIGNOFF OPEN lane_cluster``: 26 checks passed and mutants stayed open
+at 25 of 30, the item listed in ``signoff/pending``. The lines of the report
+are in ``runs/excerpts/lane_cluster_signoff.txt``. Table 3 gives the figures.
+
+.. table:: Table 3. Whole run on the aligned lane pins
+
+   ==============================  ======================================
+   Figure                          Value
+   ==============================  ======================================
+   Setup WNS, func SS              +40.8 ps
+   Hold WNS, func (worst corner)   +20.2 ps
+   Port-register skew, SS          6.7 ps (at most 58.8)
+   Clock slew at TT                24.6 ps (at most 60)
+   Static drop, VDD / VSS          0.65% / 0.66% (at most 1.5%)
+   DRC, LVS                        passed (36 of 48 windows)
+   Gate-level runs                 every run from three random starts and
+                                   from all ones, synthesized and final
+   Coverage, lines / branches      100% / 100%
+   Mutants, all / control          25 of 30 / 15 of 20
+   Die, core, cell area            4,384.8 / 4,222.6 / 1,478.8 um2
+   Power, workload                 27.3 mW
+   ==============================  ======================================
+
+The cluster has no net of the metal-only revision, so the 400 ps reserve does
+not apply to it.
+
+5 Not checked
 =============
 
 Sign-off ran the deck on 36 of the die's 48 windows of 10 um, and the macros
