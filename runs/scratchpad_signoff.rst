@@ -144,7 +144,37 @@ paths. Global route ended with 959 gcell edges over the adjusted capacity, all
 with free tracks, and 965,355 um of wire. Detailed route ended with 0
 violations, and the router's checker finds 0 markers after fill.
 
-4 Not checked
+4 Run on the aligned lane pins
+==============================
+
+The scratchpad was rebuilt with each lane pin straight across the channel from
+the cluster pin that it joins (record ``layout_second``), evenly spread spare
+sets and the ECO stage, at commit bdb2be5, and signed off again as a whole.
+The run ended ``SIGNOFF PASS scratchpad: 27 passed`` in 75 minutes. The lines of
+the report are in ``runs/excerpts/scratchpad_signoff.txt``. Table 4 gives the
+figures.
+
+.. table:: Table 4. Whole run on the aligned lane pins
+
+   ==============================  ======================================
+   Figure                          Value
+   ==============================  ======================================
+   Setup WNS, func SS / TT / FF    +45.0 / +193.6 / +227.9 ps
+   Hold WNS, func SS / TT / FF     +52.6 / +33.1 / +19.4 ps
+   Setup WNS, shift SS             +4.57 ns
+   Clock latency, skew, port skew  361.6 ps, 31.5 ps, 17.7 ps (at most 58.8)
+   Clock slew at TT                24.9 ps (at most 60)
+   Static drop, VDD / VSS          0.30% / 0.36% (at most 1.5%)
+   DRC, LVS                        passed, 0 violations
+   Coverage, lines / branches      100% / 98.9%
+   Mutants, all / control          26 of 30 / 16 of 20
+   Placed cells, cell area         73,888, 10,913 um2 (54.0% with macros)
+   Power, workload                 85.2 mW, of which 70.7 mW in the banks
+   Reserve through ingress_win     +451.4 ps over 1,540 endpoints (make
+                                   reserve-scratchpad, 0 under 400 ps)
+   ==============================  ======================================
+
+5 Not checked
 =============
 
 Sign-off ran the deck on 68 of the die's 336 windows of 10 um. The banks have
