@@ -31,9 +31,12 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $partitions} continue
+    # The port keeps a net of its own name, and the partition's side is renamed, so the netlist has no loop.
+    set name [$bterm getName]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$index]
-    set port_net [odb::dbNet_create $block port_net_$index]
     $bterm disconnect
+    $net rename partition_out_$index
+    set port_net [odb::dbNet_create $block $name]
     $bterm connect $port_net
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
