@@ -57,3 +57,7 @@ layout_second,scratchpad,detailed route,,16672,54.0,32.5,0.0,20.1,,0,lane pins a
 layout_second,lane_cluster,detailed route,,2428,58.0,32.7,0.0,21.5,,0,lane pins aligned; 8 spare sets; commit bdb2be5
 layout_second,wacke_vpu,global route,,,,12.6,0.0,-25.8,82,,71 congested edges (94 after repair), 100 allowed; commit bdb2be5
 layout_second,wacke_vpu,detailed route,,57378,79.0,13.1,0.0,21.6,,0,after the ECO stage; merged GDS; 7162 hold buffers; commit bdb2be5
+layout_second,lane_cluster,sign-off,11407,1479,57.2,40.8,0.0,20.2,,0,SIGNOFF OPEN 26 passed; mutants 25 of 30; ir 0.66%; commit bdb2be5
+layout_second,scratchpad,sign-off,73888,10913,54.0,45.0,0.0,19.4,,0,SIGNOFF PASS 27 passed; ir 0.36%; commit bdb2be5
+layout_second,wacke_vpu,detailed route,,57378,79.0,12.6,0.0,22.4,60,0,output ports buffered; 123 congested edges after repair; commit cf2dc8d
+layout_second,wacke_vpu,sign-off,54384,6964,79.5,90.6,0.0,21.7,,0,SIGNOFF FAIL 26 passed; ir 3.19% against 1.5; levels and goals open; commit cf2dc8d

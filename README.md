@@ -10,7 +10,7 @@ path length. The design is built in ASAP7 for 850 MHz at the slow corner, in
 three levels: `lane_cluster` (placed four times), `scratchpad` and the top
 `wacke_vpu`, with 36 SRAM macros.
 
-![Placed top level: the strip with the four instruction buffers along the north edge, two clusters above and two below the scratchpad band](doc/images/wacke_vpu_place.png)
+![Routed top level: the strip with the four instruction buffers along the north edge, two clusters above and two below the scratchpad band, and the top's wiring over the partitions on M7](doc/images/wacke_vpu_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the floorplan derivation in
@@ -19,65 +19,92 @@ in [doc/interface.rst](doc/interface.rst), the floorplan derivation in
 
 ## Status
 
-Nothing is signed off. The RTL of every level is complete, the testbench passes
-all seven of its runs, and every level is synthesized and placed at 1.176 ns
-within 5% of the period. The lane cluster and the scratchpad are also taken through
-their clock trees, routing, fill and GDS (`make final`). On the cluster the sign-off command's slack,
-electrical, clocks, routing, placement, macros and grid checks pass; the
-scratchpad routes with no violation and meets setup and hold at SS and FF by
-the flow's own extraction, but the sign-off command has not been run on it.
-DRC, LVS, power, drop and the logic checks have not been run at any level.
-The top ends at placement. Open items are listed with their figures in
-[signoff/pending](signoff/pending).
+Every level is taken from RTL to GDS, and the top's GDS holds the four cluster
+copies and the scratchpad. The RTL is frozen at commit 33913bf, with a die of
+248 x 293.49 um (72,786 um2, aspect 1.18), given with its derivation in
+[runs/rtl_freeze.rst](runs/rtl_freeze.rst). Nothing is signed off yet: the
+sign-off command's whole runs end as the table below gives, and each miss
+stands with its figure in [signoff/pending](signoff/pending).
+
+Whole sign-off runs, both modes (`func`, `shift`), the partitions at commit bdb2be5 and the top at cf2dc8d:
+
+| Level | Verdict | Open or failed | Report lines |
+|---|---|---|---|
+| lane_cluster | SIGNOFF OPEN, 26 passed | mutants 25 of 30 (26 needed) | [runs/excerpts/lane_cluster_signoff.txt](runs/excerpts/lane_cluster_signoff.txt) |
+| scratchpad | SIGNOFF PASS, 27 passed | none | [runs/excerpts/scratchpad_signoff.txt](runs/excerpts/scratchpad_signoff.txt) |
+| wacke_vpu | SIGNOFF FAIL, 26 passed | ir failed (drop 3.19% against 1.5%), levels open (the cluster's run), goals open (payload) | [runs/excerpts/wacke_vpu_signoff.txt](runs/excerpts/wacke_vpu_signoff.txt) |
+
+The project's own checks (`make scan-shift four-state four-state-netlist
+flat-timing targets reserve`) pass on the same databases, but for the drop
+split, which reads the sign-off runs: the partitions keep their 1.5% (cluster 0.66%, scratchpad 0.36%), and the top's own drop of 3.19% fails it. The top's grid is fed only from its pin shapes at the die edge; a denser M7 mesh is the next run ([runs/wacke_vpu_signoff.rst](runs/wacke_vpu_signoff.rst)).
+
+Open beyond the sign-off runs: the handled payload (53.0 Gb/s against the
+100 Gb/s goal), the copy rate (6.1 lane memory operations per cycle against
+16), the egress reader's peak rate, the B1 trial on the routed database, and a
+`make signoff` from a clean checkout, which has not been run whole. Its steps
+were run one by one on this build, and a clean clone at commit cf2dc8d rebuilt
+every level with `make final views top-final handoff` in about 20 minutes,
+with the same final DEF and netlist at every level (the GDS files differ in
+their checksums, which was not traced further).
 
 ## Targets and results
 
 The figures below come from the runs named in [runs/](runs/runs.csv), at the
-commit given. Placement and routing figures are estimates: the SRAM macros have
-a typical timing view only, and the placement wires are not yet extracted.
+commit given. The SRAM macros have a typical timing view only, so every slack
+into or out of them is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, placed setup WNS | 1.176 ns, WNS no worse than -59 ps | cluster +48 ps, scratchpad +79 ps, top +93 ps | rtl_timing_merge, bfd4609 |
-| Lane cluster, routed, sign-off timing | setup and hold met at SS and FF | SS setup +33.4 ps, FF hold +18.5 ps, skew 9.1 ps, 0 router violations | lane_cluster_route, f1f41b5 |
-| Scratchpad, routed, flow timing | setup and hold met at SS and FF | SS setup +34.0 ps, FF hold +12.8 ps, 0 router violations | scratchpad_route, b471681 |
-| Scratchpad after global route | no overflow | 551 tracks over the adjusted capacity (all with free tracks), WNS -0.9 ps | rtl_timing_merge, bfd4609 |
-| Handled payload, sustained workload | 100 Gb/s | 53.2 Gb/s | bench, bfd4609 |
-| Conversion stream alone | reported only | 70.5 Gb/s | bench, bfd4609 |
-| Lane memory operations per cycle, copy | 16 | 6.1 (includes dispatch and egress time) | bench, bfd4609 |
-| Load latency without a bank conflict | at most 9 cycles | 6 cycles, RTL assertion in every bench run | bench, bfd4609 |
-| Branch redirect latency | at most 8 cycles | 6 cycles, RTL assertion at 8 in every bench run | bench, bfd4609 |
-| Setup reserve on `ingress_win` | 400 ps | +526 ps (1,540 endpoints) | rtl_timing_merge, bfd4609 |
-| Setup reserve on `regroup_select` | 400 ps | +544 ps (33 endpoints) | rtl_timing_merge, bfd4609 |
-| Die outline | aspect at most 1.3 | 240 x 279.5 um, aspect 1.16 | rtl_timing_merge, bfd4609 |
-| Channels between partitions | at most 10 um | 8.0 um | floorplan check, bfd4609 |
-| Starting utilization | cluster 56%, scratchpad 48% | 55%, 50% after placement | rtl_timing_merge, bfd4609 |
-| SLVT share | at most 25% at every level | 0% (LVT and RVT only are read) | synthesis and layout library lists, 3b77bf8 |
-| Cells | about 109,000 | 116,400 (4 x 9,266 + 50,698 + 28,682) | synthesis, bfd4609 |
-| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | top 26 / 20, scratchpad 26 / 16, cluster 24 / 15 | mutants_first, 5ffb34f |
-| Static IR drop | 3% per rail, 1.5% per level | not run | |
-| Spare cells | about 2%, at most 30 um from a set | placed by the flow, not measured | |
+| Clock at SS, setup after routing | 1.176 ns, no negative slack | cluster +40.8 ps, scratchpad +45.0 ps, top +90.6 ps (sign-off) | whole runs, bdb2be5 and cf2dc8d |
+| Hold after routing, every corner | no negative slack | cluster +20.2 ps, scratchpad +19.4 ps, top +21.7 ps (sign-off) | whole runs, bdb2be5 and cf2dc8d |
+| Flat timing across the hierarchy | no negative slack, both modes, SS and FF | func SS setup +32.5 ps, FF hold +20.1 ps; across partitions +50.0 / +31.3 ps | make flat-timing, cf2dc8d |
+| Skew at the port registers | 5% of the period (58.8 ps) | 49.6 ps at SS, 18.5 ps at FF (flat); cluster 6.7 ps, scratchpad 17.7 ps (sign-off) | make flat-timing, cf2dc8d |
+| Top global route | no overflow | 60 congested edges, 123 after repair, closed by detailed routing (0 violations) | layout_second, cf2dc8d |
+| Handled payload, sustained workload | 100 Gb/s | 53.0 Gb/s | bench, c103a5a |
+| Conversion stream alone | reported only | 70.3 Gb/s | bench, c103a5a |
+| Lane memory operations per cycle, copy | 16 | 6.1 (includes dispatch and egress time) | bench, c103a5a |
+| Load latency without a bank conflict | at most 9 cycles | 6 cycles, RTL assertion in every bench run | bench, c103a5a |
+| Branch redirect latency | at most 8 cycles | 6 cycles, RTL assertion at 8 in every bench run | bench, c103a5a |
+| Setup reserve on `ingress_win` | 400 ps | +451.4 ps (1,540 endpoints), routed | make reserve, bdb2be5 |
+| Setup reserve on `regroup_select` | 400 ps | +519.1 ps out (33 endpoints), +672.8 ps in (17 paths), routed | make reserve, cf2dc8d |
+| Die outline | aspect at most 1.3 | 248 x 293.49 um, aspect 1.18 | rtl_freeze, 33913bf |
+| Channels between partitions | at most 10 um | 7.97 to 8.23 um | make targets, bdb2be5 |
+| Starting utilization | cluster 56%, scratchpad 48% | 53.5%, 48.0%; 57.2%, 53.6% after routing | make targets, bdb2be5 |
+| SLVT share | at most 25% at every level | 0% at every level | make targets, bdb2be5 |
+| Spare cells | about 2%, at most 30 um from a set | 2.11%, 1.72%, 1.90% of cell area; 20.4, 26.1, 28.1 um (cluster, scratchpad, top) | make targets, bdb2be5 |
+| Static drop | 1.5% per level, 3% together | cluster 0.66%, scratchpad 0.36%, top 3.19% (failed) | whole runs, bdb2be5 and cf2dc8d |
+| Coverage, lines / branches | 90% at every level | top 98.6 / 97.2%, scratchpad 100 / 99.4%, cluster 100 / 100% | coverage, 33913bf |
+| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | top 26 / 20, scratchpad 26 / 16, cluster 25 / 15 | mutants, 33913bf |
+| Cells | about 109,000 | 118,313 synthesized (4 x 9,262 + 50,698 + 30,567) | synthesis, 33913bf |
 
 ## Build and test
 
-The project needs the installed sign-off command `signoff`, OpenROAD, and the
-synthesis, layout and equivalence tools that [tools/README.rst](tools/README.rst)
-lists with their versions. The test command, which CI runs through `.ci/run`,
-is:
+The project needs the installed sign-off command `signoff`, OpenROAD, KLayout,
+and the synthesis, layout, simulation and equivalence tools that
+[tools/README.rst](tools/README.rst) lists with their versions and steps. The
+test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff` on the RTL, the testbench, the mutants and the locked limits
-at every level, synthesizes and places the scratchpad, proves the placed netlist equal to the
-RTL, runs the early sign-off checks at every level and holds the placed design
-to the floorplan and scan targets. Other targets are `make synth`, `make place`,
-`make top` (partition views and the top's placement), `make route` (global
-route of the scratchpad), `make final` (both partitions to GDS), `make reserve` and `make picture`. The reference
-model regenerates every test case with `python3 model/gen_cases.py`.
+It runs `signoff` on the RTL, the testbench, coverage, the mutants and the
+locked limits at every level, synthesizes and places the scratchpad, proves the
+placed netlist equal to the RTL, runs the early sign-off checks at every level
+and holds the placed design to the floorplan and scan targets. It ends with
+`ci: N passed, N failed`. The last trial on a clean clone, at commit 2e88d38 with no HOME set and the mutants on 4 cores beside two whole sign-off runs, ended with `ci: 14 passed, 0 failed` after 52 minutes; CI's own setting of 12 cores took about 30 minutes at commit 3b77bf8.
 
-The last trial of CI on a clean clone, at commit 3b77bf8 with no HOME set,
-took about 30 minutes, of which the mutants of the three levels took about 13,
-and ended with `ci: 11 passed, 0 failed`.
+The layout and the hand-off views are built by `make final` (both partitions
+to GDS), `make views` (their LEF, GDS and Liberty per corner), `make
+top-final` (the top to a GDS with the partitions merged) and `make handoff`
+(the top's GDS, LEF, Liberty per corner, netlist, SPEF and SDC in
+`build/handoff/`). A stage is redone when the content of its sources changes.
+The project's own checks are `make scan-shift`, `make four-state`, `make
+four-state-netlist`, `make flat-timing`, `make targets` and `make reserve`;
+each has a damaged-input trial that must fail (`make scan-shift-trial`, `make
+four-state-trial`, and those in [runs/own_checks.rst](runs/own_checks.rst)).
+`make signoff` rebuilds every level, runs the whole sign-off of each level one
+at a time and then the own checks; it runs outside CI and takes hours, and has
+not yet been run from a clean checkout. The reference model regenerates every
+test case with `python3 model/gen_cases.py`.
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
@@ -91,7 +118,9 @@ Build output goes to `build/`, which may be a link to a cache folder.
 | tests/cases/ | handler sources and generated test vectors |
 | constraints/ | SDC by level and mode |
 | flow/ | layout scripts by stage and level |
+| mk/ | make includes of the top's layout, the own checks and make signoff |
 | tools/ | tool-specific make include, synthesis script and tool versions |
+| scripts/ | the project's own checks (scan shift, four-state run, flat timing, targets, floorplan) |
 | signoff/ | sign-off configurations, locked limits and the open items |
 | doc/ | specification, interface, floorplan, integration notes, review |
-| runs/ | table of runs and a record of each run that decided something |
+| runs/ | table of runs, a record of each run that decided something, sign-off report lines in runs/excerpts/ |
