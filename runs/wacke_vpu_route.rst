@@ -180,7 +180,7 @@ edges (35 tracks) at the northern clusters' inner corners, which the stage
 allows up to 40, and the detailed route closed them. It lost the hold that the
 global route's repair had made, mostly on the ingress inputs (``s_axis_*``,
 minimum input delay 0) into the band and on the issue outputs into the
-clusters. The ECO stage (laypnr's repair on extracted parasitics, in rounds
+clusters. The ECO stage (the layout tool's repair on extracted parasitics, in rounds
 that route and extract again) added 2,518 hold buffers and ended with no
 router marker. The partitions' registers stood within -4.3 to +11.7 ps (SS)
 and -1.5 to +14.0 ps (FF) of the top's. The merge placed the partitions' own
