@@ -48,7 +48,7 @@ figures of Table 2 at commit 33913bf.
    Level         Lines             Branches            Mutants, all / control
    ============  ================  ==================  ======================
    wacke_vpu     98.6%             97.2%               26 of 30 / 20 of 20
-   scratchpad    100%              99.4%               26 of 30 / 16 of 20
+   scratchpad    100%              98.9%               26 of 30 / 16 of 20
    lane_cluster  100%              100%                25 of 30 / 15 of 20
    ============  ================  ==================  ======================
 

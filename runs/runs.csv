@@ -61,3 +61,5 @@ layout_second,lane_cluster,sign-off,11407,1479,57.2,40.8,0.0,20.2,,0,SIGNOFF OPE
 layout_second,scratchpad,sign-off,73888,10913,54.0,45.0,0.0,19.4,,0,SIGNOFF PASS 27 passed; ir 0.36%; commit bdb2be5
 layout_second,wacke_vpu,detailed route,,57378,79.0,12.6,0.0,22.4,60,0,output ports buffered; 123 congested edges after repair; commit cf2dc8d
 layout_second,wacke_vpu,sign-off,54384,6964,79.5,90.6,0.0,21.7,,0,SIGNOFF FAIL 26 passed; ir 3.19% against 1.5; levels and goals open; commit cf2dc8d
+second_review_cases,wacke_vpu,rtl simulation,,,,,,,,,workload 52.97 Gb/s; conversion 70.25 Gb/s; copy 6.14 lane operations per cycle; reduce_sus and late_sus failed before the fix and pass after; commit c103a5a
+rtl_freeze,wacke_vpu,floorplan,,,,,,,,,RTL frozen at 33913bf; die 248 x 293.49 um (72786 um2); aspect 1.18; coverage top 98.6/97.2%

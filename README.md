@@ -55,27 +55,27 @@ into or out of them is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, setup after routing | 1.176 ns, no negative slack | cluster +40.8 ps, scratchpad +45.0 ps, top +90.6 ps (sign-off) | whole runs, bdb2be5 and cf2dc8d |
-| Hold after routing, every corner | no negative slack | cluster +20.2 ps, scratchpad +19.4 ps, top +21.7 ps (sign-off) | whole runs, bdb2be5 and cf2dc8d |
-| Flat timing across the hierarchy | no negative slack, both modes, SS and FF | func SS setup +32.5 ps, FF hold +20.1 ps; across partitions +50.0 / +31.3 ps | make flat-timing, cf2dc8d |
-| Skew at the port registers | 5% of the period (58.8 ps) | 49.6 ps at SS, 18.5 ps at FF (flat); cluster 6.7 ps, scratchpad 17.7 ps (sign-off) | make flat-timing, cf2dc8d |
+| Clock at SS, setup after routing | 1.176 ns, no negative slack | cluster +40.8 ps, scratchpad +45.0 ps, top +90.6 ps (sign-off) | layout_second (sign-off), bdb2be5 and cf2dc8d |
+| Hold after routing, every corner | no negative slack | cluster +20.2 ps, scratchpad +19.4 ps, top +21.7 ps (sign-off) | layout_second (sign-off), bdb2be5 and cf2dc8d |
+| Flat timing across the hierarchy | no negative slack, both modes, SS and FF | func SS setup +32.5 ps, FF hold +20.1 ps; across partitions +50.0 / +31.3 ps | layout_second (make flat-timing), cf2dc8d |
+| Skew at the port registers | 5% of the period (58.8 ps) | 49.6 ps at SS, 18.5 ps at FF (flat); cluster 6.7 ps, scratchpad 17.7 ps (sign-off) | layout_second (make flat-timing), cf2dc8d |
 | Top global route | no overflow | 60 congested edges, 123 after repair, closed by detailed routing (0 violations) | layout_second, cf2dc8d |
-| Handled payload, sustained workload | 100 Gb/s | 53.0 Gb/s | bench, c103a5a |
-| Conversion stream alone | reported only | 70.3 Gb/s | bench, c103a5a |
-| Lane memory operations per cycle, copy | 16 | 6.1 (includes dispatch and egress time) | bench, c103a5a |
-| Load latency without a bank conflict | at most 9 cycles | 6 cycles, RTL assertion in every bench run | bench, c103a5a |
-| Branch redirect latency | at most 8 cycles | 6 cycles, RTL assertion at 8 in every bench run | bench, c103a5a |
-| Setup reserve on `ingress_win` | 400 ps | +451.4 ps (1,540 endpoints), routed | make reserve, bdb2be5 |
-| Setup reserve on `regroup_select` | 400 ps | +519.1 ps out (33 endpoints), +672.8 ps in (17 paths), routed | make reserve, cf2dc8d |
+| Handled payload, sustained workload | 100 Gb/s | 53.0 Gb/s | second_review_cases, c103a5a |
+| Conversion stream alone | reported only | 70.3 Gb/s | second_review_cases, c103a5a |
+| Lane memory operations per cycle, copy | 16 | 6.1 (includes dispatch and egress time) | second_review_cases, c103a5a |
+| Load latency without a bank conflict | at most 9 cycles | 6 cycles, RTL assertion in every bench run | second_review_cases, c103a5a |
+| Branch redirect latency | at most 8 cycles | 6 cycles, RTL assertion at 8 in every bench run | second_review_cases, c103a5a |
+| Setup reserve on `ingress_win` | 400 ps | +451.4 ps (1,540 endpoints), routed | layout_second (make reserve), bdb2be5 |
+| Setup reserve on `regroup_select` | 400 ps | +519.1 ps out (33 endpoints), +672.8 ps in (17 paths), routed | layout_second (make reserve), cf2dc8d |
 | Die outline | aspect at most 1.3 | 248 x 293.49 um, aspect 1.18 | rtl_freeze, 33913bf |
-| Channels between partitions | at most 10 um | 7.97 to 8.23 um | make targets, bdb2be5 |
-| Starting utilization | cluster 56%, scratchpad 48% | 53.5%, 48.0%; 57.2%, 53.6% after routing | make targets, bdb2be5 |
-| SLVT share | at most 25% at every level | 0% at every level | make targets, bdb2be5 |
-| Spare cells | about 2%, at most 30 um from a set | 2.11%, 1.72%, 1.90% of cell area; 20.4, 26.1, 28.1 um (cluster, scratchpad, top) | make targets, bdb2be5 |
-| Static drop | 1.5% per level, 3% together | cluster 0.66%, scratchpad 0.36%, top 3.19% (failed) | whole runs, bdb2be5 and cf2dc8d |
-| Coverage, lines / branches | 90% at every level | top 98.6 / 97.2%, scratchpad 100 / 99.4%, cluster 100 / 100% | coverage, 33913bf |
-| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | top 26 / 20, scratchpad 26 / 16, cluster 25 / 15 | mutants, 33913bf |
-| Cells | about 109,000 | 118,313 synthesized (4 x 9,262 + 50,698 + 30,567) | synthesis, 33913bf |
+| Channels between partitions | at most 10 um | 7.97 to 8.23 um | layout_second (make targets), bdb2be5 |
+| Starting utilization | cluster 56%, scratchpad 48% | 53.5%, 48.0%; 57.2%, 53.6% after routing | layout_second (make targets), bdb2be5 |
+| SLVT share | at most 25% at every level | 0% at every level | layout_second (make targets), bdb2be5 |
+| Spare cells | about 2%, at most 30 um from a set | 2.11%, 1.72%, 1.90% of cell area; 20.4, 26.1, 28.1 um (cluster, scratchpad, top) | layout_second (make targets), bdb2be5 |
+| Static drop | 1.5% per level, 3% together | cluster 0.66%, scratchpad 0.36%, top 3.19% (failed) | layout_second (sign-off), bdb2be5 and cf2dc8d |
+| Coverage, lines / branches | 90% at every level | top 98.6 / 97.2%, scratchpad 100 / 98.9%, cluster 100 / 100% | layout_second (sign-off), bdb2be5 and cf2dc8d |
+| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | top 26 / 20, scratchpad 26 / 16, cluster 25 / 15 | layout_second (sign-off), bdb2be5 and cf2dc8d |
+| Cells | about 109,000 | 118,288 synthesized (4 x 9,262 + 50,682 + 30,558) | layout_second (sign-off size), bdb2be5 and cf2dc8d |
 
 ## Build and test
 
