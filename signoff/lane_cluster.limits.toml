@@ -1,4 +1,4 @@
-# Wacke-VPU lane cluster partition: limits from the statement of work
+# Wacke-VPU lane cluster partition: limits of the specification
 kind = "block"
 kit = "asap7"
 cells = 36000                     # twice the estimate of 18,000 for four lanes

@@ -1,4 +1,4 @@
-# Wacke-VPU scratchpad partition: limits from the statement of work
+# Wacke-VPU scratchpad partition: limits of the specification
 kind = "block"
 kit = "asap7"
 cells = 52000                     # twice the estimate of 26,000

@@ -1,4 +1,4 @@
-# Wacke-VPU top level: limits from the statement of work
+# Wacke-VPU top level: limits of the specification
 kind = "block"
 kit = "asap7"
 cells = 22000                     # twice the top's own estimate of 11,000
@@ -71,3 +71,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_handled_gbps"
 min = 100
+
+# die outline declared at RTL freeze: 248 x 293.49 um from the starting utilizations
+[[goal]]
+figure = "die_area_um2"
+max = 72786

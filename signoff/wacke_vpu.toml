@@ -108,9 +108,3 @@ reason = "request fields held still while the request is up, loaded on clk only 
 scheme = "qualified"
 from   = ["u_apb.u_bridge.resp_rdata*", "u_apb.u_bridge.resp_error$*"]
 reason = "response held still while the acknowledge is up, taken on pclk only once the synchronized acknowledge is seen"
-
-# ---------------------------------------------------------------- goals
-# The die outline declared at RTL freeze (runs/rtl_freeze.rst): 248 x 293.49 um.
-[[goal]]
-figure = "die_area_um2"
-max    = 72786
