@@ -75,4 +75,4 @@ channels and strip of the floorplan document. Table 3 gives it.
    Aspect                          1.18 (at most 1.3)
    ==============================  ==========================================
 
-The top's configuration holds this area as a goal on ``die_area_um2``.
+The top's locked limits hold this area as a goal on ``die_area_um2`` (at most 72,786 um2).
