@@ -2,30 +2,36 @@
 # signoff.mk : rebuild every level, sign off and run the own checks
 # -----------------------------------------------------------------------------
 
-# Whole runs go one at a time, the top with fewer jobs for its memory. Each step runs even when an earlier one
-# fails, and the last line counts them, as in CI.
-SIGNOFF_JOBS     ?= 4
-SIGNOFF_TOP_JOBS ?= 2
+# The partitions' whole runs go side by side, then the top's, whose check of the levels reads their reports. Each step
+# runs even when an earlier one fails, and the last line counts them, as in CI.
+SIGNOFF_JOBS_lane_cluster ?= 5
+SIGNOFF_JOBS_scratchpad   ?= 8
+SIGNOFF_JOBS_wacke_vpu    ?= 12
 
 SIGNOFF_BUILD = final views top-final handoff
-SIGNOFF_RUNS  = $(foreach level,$(LEVELS),whole-$(level))
 SIGNOFF_OWN   = scan-shift four-state four-state-netlist flat-timing targets reserve-scratchpad reserve-wacke_vpu
 
-whole-lane_cluster whole-scratchpad: whole-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*
+whole-lane_cluster whole-scratchpad whole-wacke_vpu: whole-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) --out build/signoff/$* > build/signoff_$*.log 2>&1; \
+	    status=$$?; tail -3 build/signoff_$*.log; exit $$status
 
-whole-wacke_vpu:
-	signoff run signoff/wacke_vpu.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/wacke_vpu
+whole-partitions:
+	@status=0; \
+	$(MAKE) --no-print-directory whole-lane_cluster & cluster=$$!; \
+	$(MAKE) --no-print-directory whole-scratchpad & scratchpad=$$!; \
+	wait $$cluster || status=1; \
+	wait $$scratchpad || status=1; \
+	exit $$status
 
 signoff:
 	@for step in $(SIGNOFF_BUILD); do \
 	    $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed, nothing signed off"; exit 1; }; \
 	done
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_RUNS) $(SIGNOFF_OWN); do \
+	for step in whole-partitions whole-wacke_vpu $(SIGNOFF_OWN); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: signoff $(SIGNOFF_RUNS)
+.PHONY: signoff whole-partitions whole-lane_cluster whole-scratchpad whole-wacke_vpu
