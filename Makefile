@@ -107,22 +107,25 @@ build/%/final.gds: build/%/final.def build/%/stream.digest | $$(call INPUTS_stre
 	tail -1 build/$*/stream.log
 
 build/%/route.png: build/%/route.odb flow/picture.tcl
-	mkdir -p build/.runtime
+	mkdir -p build/.runtime && chmod 700 build/.runtime
 	LEVEL=$* STAGE=route PARTITIONS="$(if $(filter wacke_vpu,$*),$(PARTITIONS))" $(PICTURE) flow/picture.tcl > build/$*/picture.log 2>&1
 
-# The README's picture of the placed top; committed, and written again by this rule.
-doc/images/wacke_vpu_place.png: build/wacke_vpu/place.odb flow/picture.tcl
+# Placement and routed pictures of every level; committed, and written again by these rules. The placement picture
+# reads the DEF that the placement stage writes beside its database. The top's routed picture is the README's, with a
+# rule of its own in mk/top.mk. The top's placement is drawn wider, because the viewer leaves out cells that come to
+# less than about a pixel in height.
+doc/images/%_place.png: build/%/place.odb flow/picture.tcl
 	mkdir -p build/.runtime && chmod 700 build/.runtime
-	LEVEL=wacke_vpu STAGE=place PARTITIONS="$(PARTITIONS)" PICTURE_WIDTH=420 PICTURE_OUT=$@ \
-	    $(PICTURE) flow/picture.tcl > build/wacke_vpu/picture.log 2>&1
+	LEVEL=$* STAGE=place PARTITIONS="$(if $(filter wacke_vpu,$*),$(PARTITIONS))" \
+	    PICTURE_WIDTH=$(if $(filter wacke_vpu,$*),1200,1000) PICTURE_OUT=$@ \
+	    $(PICTURE) flow/picture.tcl > build/$*/picture_place.log 2>&1
 
-# The run records' pictures of the routed partitions; committed, and written again by this rule.
 doc/images/%_final.png: build/%/final.def flow/picture.tcl
 	mkdir -p build/.runtime && chmod 700 build/.runtime
-	LEVEL=$* STAGE=final PARTITIONS="$(if $(filter wacke_vpu,$*),$(PARTITIONS))" PICTURE_WIDTH=500 PICTURE_OUT=$@ \
+	LEVEL=$* STAGE=final PARTITIONS="$(if $(filter wacke_vpu,$*),$(PARTITIONS))" PICTURE_WIDTH=1000 PICTURE_OUT=$@ \
 	    $(PICTURE) flow/picture.tcl > build/$*/picture_final.log 2>&1
 
-picture: doc/images/wacke_vpu_place.png $(foreach p,$(PARTITIONS),doc/images/$(p)_final.png)
+picture: $(foreach level,$(LEVELS),doc/images/$(level)_place.png doc/images/$(level)_final.png)
 
 floorplan: $(foreach level,$(LEVELS),build/$(level)/floorplan.odb)
 place:     build/scratchpad/place.odb build/lane_cluster/place.odb

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# picture.tcl : layout and congestion pictures of a level
+# picture.tcl : placement, routing and congestion pictures of a level
 # -----------------------------------------------------------------------------
 
 set level    $::env(LEVEL)
@@ -15,11 +15,85 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 foreach block $::env(PARTITIONS) { read_lef build/$block/$block.lef }
 read_def $build/$stage.def
 
-# ---------------------------------------------------------------- layout
-# The README's small picture is written by the same step with a width and a path of its own.
+# ---------------------------------------------------------------- objects
+# Spare cells are known by the names that the spare step gives them.
+set macros     {}
+set partitions {}
+set spares     {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares [$inst getName]
+    } elseif {[$master getName] in $::env(PARTITIONS)} {
+        lappend partitions [$inst getName]
+    } elseif {[$master isBlock]} {
+        lappend macros [$inst getName]
+    }
+}
+
+set strap_layers {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} continue
+            set layer [[$wire getTechLayer] getName]
+            if {$layer ni $strap_layers} { lappend strap_layers $layer }
+        }
+    }
+}
+puts "picture: [llength $macros] macros, [llength $partitions] partitions, [llength $spares] spare cells, supply on $strap_layers"
+
 set width  [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
 set output [expr {[info exists ::env(PICTURE_OUT)] ? $::env(PICTURE_OUT) : "$build/$stage.png"}]
-save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $output
+
+# ---------------------------------------------------------------- drawing
+# Highlight groups: 0 green for macros, 1 yellow for partitions, 4 red for spare cells. The placement picture draws
+# only the supply straps as wires. The routed picture leaves the supply out and draws the signal layers faint, so
+# the highlights stay readable over the wiring. Highlights and display controls work only inside the viewer, so the
+# drawing is a proc that the viewer runs.
+set colors      {M1 #606060 M2 #405080 M3 #407060 M4 #706040 M5 #4070ff M6 #30b0b0 M7 #b070ff}
+set strap_names {M5 blue M6 teal M7 violet}
+
+proc draw {} {
+    global macros partitions spares strap_layers stage colors strap_names width output
+
+    foreach name $macros     { gui::highlight_inst $name 0 }
+    foreach name $partitions { gui::highlight_inst $name 1 }
+    foreach name $spares     { gui::highlight_inst $name 4 }
+    gui::set_display_controls "Misc/Instances/Blockages" visible false
+    gui::set_display_controls "Misc/Instances/Pins" visible false
+    gui::set_display_controls "Layers/*" visible false
+
+    set legend "macros green, spare cells red"
+    if {[llength $partitions]} { set legend "partitions yellow, $legend" }
+    if {$stage eq "place"} {
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Nets/Power" visible true
+        gui::set_display_controls "Nets/Ground" visible true
+        dict for {layer name} $strap_names {
+            if {$layer ni $strap_layers} continue
+            gui::set_display_controls "Layers/$layer" visible true
+            gui::set_display_controls "Layers/$layer" color [dict get $colors $layer]48
+            append legend ", $layer straps $name"
+        }
+    } else {
+        gui::set_display_controls "Instances/Physical/Fill cell" visible false
+        gui::set_display_controls "Nets/Power" visible false
+        gui::set_display_controls "Nets/Ground" visible false
+        dict for {layer color} $colors {
+            gui::set_display_controls "Layers/$layer" visible true
+            gui::set_display_controls "Layers/$layer" color ${color}38
+        }
+        append legend ", supply not drawn"
+    }
+
+    set die [[ord::get_db_block] getDieArea]
+    add_label -position [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]]] -anchor "top left" \
+        -color white -size 10 $legend
+    save_image -width $width $output
+}
+gui::show draw false
 
 # ---------------------------------------------------------------- congestion
 # The layout tool draws no picture, so its overflow markers are loaded here and drawn over the placement.

@@ -56,6 +56,10 @@ if missing:
     print("stream: no layout for " + " ".join(sorted(missing)))
     sys.exit(1)
 
-layout.write(gds)
+# The library and cell headers get no dates, so that the same DEF always streams to the same bytes.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds, save)
 print("stream: %d cells from their layouts, %d left empty (%s), written to %s"
       % (replaced, len(emptied), " ".join(sorted(emptied)), gds))

@@ -73,6 +73,10 @@ for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
         layout.prune_cell(cell.cell_index(), -1)
 
-layout.write(gds)
+# The library and cell headers get no dates, so that the same DEF always streams to the same bytes.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds, save)
 print("merge: %s with %d partition layouts, %d macros left empty (%s), written to %s"
       % (top.name, len(blocks.split()), len(emptied), " ".join(sorted(emptied)), gds))
