@@ -22,8 +22,8 @@ channels. Table 1 lists the regions from north to south.
    ===================  ==========================  ==================================================
    Region               Place                       Contents
    ===================  ==========================  ==================================================
-   Top strip            north edge, full width      APB block, four instruction buffers, core
-                                                    control (the rest of it in the channels)
+   Top strip            north edge, full width      APB block, four instruction buffers at its
+                                                    two ends, core control
    North clusters       below the top strip         ``u_cluster0`` (NW, R0), ``u_cluster1`` (NE, MY)
    Scratchpad band      middle, full width          ingress at the west end, egress at the east end,
                                                     lane ports and crossbars at the centre, banks on
@@ -126,12 +126,12 @@ specification's 56%, and is at 57.2% after layout (run ``layout_second``).
 
 The instruction buffers are 42 um high. A strip of 46 um left too little room
 for the top's logic and wires, so the strip along the north edge is 56 um high
-and 248 um wide. It holds the four buffers (1,404 um2), the APB block and most
-of the core control. The top's own logic is 28,682 cells and
-5,506 um2 after synthesis (run ``rtl_timing_merge``), far more than the strip's
-free area, so placement spreads it over the strip and the channels. After
-layout the top's cells and buffers take 35.8% of its own core area outside
-the partitions (run ``layout_second``).
+and 248 um wide. It holds the four buffers (1,404 um2), the APB block and the
+core control. The top's own logic is 28,682 cells and 5,506 um2 after
+synthesis (run ``rtl_timing_merge``), against about 12,500 um2 of free rows in
+the strip, and the channels are kept free of it (section 5.4). After layout
+the top's cells and buffers take 35.8% of its own core area outside the
+partitions (run ``layout_second``).
 
 2.4 Die
 -------
@@ -330,16 +330,18 @@ and the band leaves a column of rows for the port buffers.
 5.2 Instruction buffers
 -----------------------
 
-The four buffers stand at the top of the strip, two on each side of the APB
-block at the centre of the north edge (x = 30, 60, 179.64 and 209.64 um).
-The west pair is mirrored about Y, so that every pin edge faces the decoders
-between them.
+The four buffers stand at the top of the strip in pairs at its two ends, the
+west pair mirrored about Y at x = 1.54 and 15.9 um and the east pair in R0 at
+x = 223.74 and 238.1 um, so that every pin edge faces the centre. A 6 um slot
+of rows lies in front of each outer buffer's pins. Over a buffer only M6 runs
+east and west, so no buffer stands between the decoders, the issue crossbar
+and the clusters' operation pins (run ``top_channels``).
 
 5.3 Crossings on M7
 -------------------
 
-Decoded operations leave the core control in the strip and reach the issue
-registers beside each cluster, and branch outcomes travel back. The
+Decoded operations leave the issue registers in the strip and reach each
+cluster's operation pins, and branch outcomes travel back. The
 farthest cluster pins, on the outer (south) edge of a south cluster, lie
 about 230 um south of the strip, and M7 carries the wire over the band. The
 platform's M7 values are 12.5 ohm/um and 0.147 fF/um, so a 230 um wire has
@@ -361,12 +363,18 @@ halved an earlier overflow, but the mirrored cluster then stood
 10.008 um from its neighbour once put on track, over the specification's
 limit, so the channels stay at 8 um.
 
-With the lane pins of sections 3.2 and 4, the global route leaves 82 tracks of
-overflow on 71 gcell edges, most of them in the channel between the northern
-clusters below the strip, and detailed routing closes them with no violation
-(run ``layout_second``). The top's route stage lets up to 100 congested edges
-into detailed routing (``flow/wacke_vpu/setup.tcl``), which departs from the
-rule of routing only with no overflow.
+Global placement puts none of the top's logic in the channels. It had filled
+them with issue registers and part of the issue crossbar, and the wires from
+the strip to those cells overflowed the mouth of the channel between the
+northern clusters, the only place between the strip and the band where M3 and
+M5 run upright. A soft blockage over each channel now keeps global placement
+out. It is removed once global placement is done, so that the clusters' clock
+feeds and the buffers of later repairs can still be placed there.
+
+With the lane pins of sections 3.2 and 4 and the instruction buffers of
+section 5.2, the top's global route leaves no congested gcell edge, before or
+after its repair, and the route stage stops on the first one (run
+``top_channels``).
 
 6 Power grid
 ============

@@ -63,3 +63,5 @@ layout_second,wacke_vpu,detailed route,,57378,79.0,12.6,0.0,22.4,60,0,output por
 layout_second,wacke_vpu,sign-off,54384,6964,79.5,90.6,0.0,21.7,,0,SIGNOFF FAIL 26 passed; ir 3.19% against 1.5; levels and goals open; commit cf2dc8d
 second_review_cases,wacke_vpu,rtl simulation,,,,,,,,,workload 52.97 Gb/s; conversion 70.25 Gb/s; copy 6.14 lane operations per cycle; reduce_sus and late_sus failed before the fix and pass after; commit c103a5a
 rtl_freeze,wacke_vpu,floorplan,,,,,,,,,RTL frozen at 33913bf; die 248 x 293.49 um (72786 um2); aspect 1.18; coverage top 98.6/97.2%
+top_channels,wacke_vpu,global route,,57169,79.0,70.0,0.0,18.3,0,,0 congested gcell edges after global route and after repair (60 and 123 before); instruction buffers at the strip ends; soft blockages over the channels in global placement
+top_channels,wacke_vpu,detailed route,,57325,79.0,13.3,0.0,22.5,0,0,after the ECO and finishing stages; worst setup band to m_axis ports

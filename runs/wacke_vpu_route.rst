@@ -198,6 +198,133 @@ final crossings of that run, judged one corner a session, were all met: worst
 setup +34.4 ps at SS (band to ``m_axis`` ports), worst hold +38.0 ps at FF (top
 to clusters).
 
+3.2 Global route without overflow
+---------------------------------
+
+At commit 0ea0e02 the top's global route left 60 congested gcell edges
+(71 tracks), and 123 (150 tracks) after its repair, and the stage let up to
+150 through to detailed routing. The full rebuild of that commit and a repeat
+of its stages up to global route in a folder of its own gave the same
+figures. The router's layer table shows the largest share of the overflow on
+M6, and its report places none of the edges over a partition::
+
+    M6              375886        127014           33.79%             1 /  0 / 27
+    M7             1160513        186059           16.03%             0 /  1 / 10
+    Total          4032943        893601           22.16%             3 /  3 / 71
+    [INFO GRT-9011] Tightest area (125.4, 234.8) (127.7, 237.1) um: 106% of what detailed routing can fill
+
+Of the 60 edges, 35 were horizontal, in the strip over and beside the two
+inner instruction buffers (x 65.8 to 67.5 um and 178.7 to 187.8 um), and 24
+were upright, at the mouth of the channel between the northern clusters
+(x 121 to 128 um, y 234.6 to 236.8 um). The last lay at the foot of that
+channel. The M7 wires that crowd the centre of the band in the layout picture
+are not among them. Counted from the router's segments, 348 nets cross the
+middle of the band on M7, all but 29 of them between x 72 and 184 um, with at
+most 4 wires on any gcell (0.57 um) over the band, where about 6 M7 tracks
+are usable.
+
+Two causes were found. The inner buffers stood inside the strip's logic, at
+x 60 and 179.64 um. Over a buffer only M6 runs east and west, and about
+12 um of rows remain below it. Placement spreads the core control's
+5,400 um2 of cells over the whole strip, so about 800 horizontal wires
+crossed each inner buffer (785 at x = 64 um, 803 at x = 184 um). The router's first routes overflowed by
+27,881 tracks. With the router's rounds of rip-up turned off, 2,132 of the
+2,390 congested edges left were horizontal ones in the strip, most of them
+along these buffers.
+
+Global placement also used the channels as room for the core control. Of the
+154 issue registers of ``u_cluster0``, 75 stood in the channel between the
+northern clusters. Of the 308 issue registers of the southern clusters, 205
+stood in the band's north channel and 96 in its south channel, with part of
+the issue crossbar. The wires from the strip to these cells came down the
+channel between the northern clusters, the only place between the strip and
+the band where M3 and M5 run upright, and its mouth overflowed on all three
+upright layers (12 to 13 tracks on M3, 9 to 10 on M5 and 6 to 7 on M7 at the
+congested edges).
+
+The buffers now stand in pairs at the two ends of the strip, mirrored about Y
+at x 1.54 and 15.9 um and in R0 at x 223.74 and 238.1 um, with every pin edge
+toward the centre and a 6 um slot of rows in front of each outer buffer. The
+strip between the inner pair is then one open stretch for the decoders, the
+issue crossbar and the clusters' operation pins. A soft blockage over each of
+the four channels keeps global placement out of them, and the place stage
+removes it once global placement is done, so that the clusters' clock feeds
+and later repair buffers can still be legalized there. In run
+``top_channels``, 582 of the 616 issue registers stand in the strip, 32 in the
+south edge gap beside their cluster's pins and 2 in the channels, and each
+wire to a southern cluster runs on M7 from the strip to the cluster's outer
+edge. No pin of the top or of a partition was moved, and no partition pin
+change is needed. The stage's limit is now 0, after the global route and
+after its repair.
+
+Each trial of Table 5 ran the top from its floorplan to global route, in a
+folder of its own, on the netlist and partition views of the rebuild of
+commit 0ea0e02, at 8 threads.
+
+.. table:: Table 5. Congested gcell edges of the trial floorplans
+
+   ======================================================  ============  ============
+   Floorplan                                               Global route  After repair
+   ======================================================  ============  ============
+   As at commit 0ea0e02                                    60            123
+   Buffers at the ends of the strip                        19            30
+   and a soft blockage over the channel between the        4             34
+   northern clusters
+   and soft blockages over all four channels               0             0
+   and the blockages removed after global placement        0             0
+   (run ``top_channels``)
+   ======================================================  ============  ============
+
+In the third row the 34 edges lay where that channel meets the band's north
+channel (x 128 to 130 um), among the registers that the blockage had pushed
+there. The fourth row kept its blockages to the end of the flow, and the
+floorplan check counted the 2,586 cells standing in them (taps, spare cells
+and repair buffers) as cells inside a keep-out, so the place stage now
+removes them. The layer adjustment and the placement density were not
+changed.
+
+Table 6 compares the whole chain of the top before and after the fix, each
+from its floorplan to the finishing stage with the same netlist and partition
+views.
+
+.. table:: Table 6. The top before and after (rebuild of commit 0ea0e02, run ``top_channels``)
+
+   =============================================  ======================  ======================
+   Figure                                         Before                  After
+   =============================================  ======================  ======================
+   Congested edges after global route             60 (71 tracks)          0
+   Congested edges after its repair               123 (150 tracks)        0
+   Overflow of the router's first routes          27,881 tracks           10,421 tracks
+   Global-route wire length                       604,765 um              566,220 um
+   Setup / hold after the tree, SS                +69.5 / +42.0 ps        +44.4 / +47.1 ps
+   Hold after the tree, FF                        +20.0 ps                +19.9 ps
+   Setup / hold after global-route repair, SS     +52.4 / +41.2 ps        +70.0 / +49.6 ps
+   Hold after global-route repair, FF             +17.9 ps                +18.3 ps
+   Router violations, first pass and last         5,336 and 0             6,620 and 0
+   Setup final, SS / FF                           +12.6 / +306.9 ps       +13.3 / +304.6 ps
+   Hold final, SS / FF                            +55.9 / +22.4 ps        +49.7 / +22.5 ps
+   Area, partitions counted                       57,361 um2              57,325 um2
+   =============================================  ======================  ======================
+
+The worst final setup path is the same in both, from the band to the
+``m_axis`` ports. Every crossing between the levels was met at the final
+stage of both runs. The floorplan check passes on the placed database of
+``top_channels``.
+
+3.3 Output-port buffers
+-----------------------
+
+Every output port needs a buffer of its own. Placement repair buffers 604 of
+the 609 outputs that a partition drives, and leaves four ``m_axis_tdata``
+bits and ``s_axis_tready`` on the band's pins. Those five got their buffers by
+hand in the global-route stage. They are now made in the place stage, which
+every level runs, after placement repair and before legalization. The
+partitions contain no partition instance, so the step does nothing there.
+Their place stage, run again on the floorplans of the rebuild, wrote the same
+DEF and netlist for ``lane_cluster`` and ``scratchpad``. At the top the same
+five ports get a buffer, and no output is driven by a partition after
+placement, after global route or in the final database of ``top_channels``.
+
 4 Not checked
 =============
 
@@ -211,3 +338,10 @@ minute time limit, with two whole partition runs on the machine, and gave no
 verdict. The crossings
 rest on placement estimates and on partition views whose SRAM models are
 typical only, so they are estimates. The shift mode was not timed at the top.
+
+Run ``top_channels`` stopped at the finishing stage. Its GDS, its hand-off
+views and the sign-off command were not run, nor the project's flat timing.
+It used the committed power grid. A trial with the top's M7 straps at half
+their pitch (5.4 um) also left no congested edge, at global route or after
+its repair, but any change of the grid needs the top's global route judged
+again.

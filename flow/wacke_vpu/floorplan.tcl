@@ -55,13 +55,43 @@ foreach {name x y orient} [list \
     $inst setPlacementStatus FIRM
 }
 
+# ---------------------------------------------------------------- channels
+# Every top wire that turns between the strip and the partitions does so in a channel, so the channels' tracks are the
+# scarcest of the die. Global placement filled them with issue registers and their logic, and the wires from the strip
+# to those cells overflowed the mouth of the channel between the northern clusters. A soft blockage over each channel
+# keeps global placement out. The place stage removes it afterwards, so that clock feeds and repair buffers can still
+# be legalized there.
+set band_box [[$block findInst u_scratchpad] getBBox]
+foreach {west east} {u_cluster0 u_cluster1 u_cluster2 u_cluster3} {
+    set west_box [[$block findInst $west] getBBox]
+    set east_box [[$block findInst $east] getBBox]
+    create_blockage -soft -region [list [microns [$west_box xMax]] [microns [$west_box yMin]] \
+        [microns [$east_box xMin]] [microns [$west_box yMax]]]
+    if {[$west_box yMin] > [$band_box yMax]} {
+        set y_low [$band_box yMax]
+        set y_high [$west_box yMin]
+    } else {
+        set y_low [$west_box yMax]
+        set y_high [$band_box yMin]
+    }
+    create_blockage -soft -region [list [microns [$band_box xMin]] [microns $y_low] [microns [$band_box xMax]] [microns $y_high]]
+}
+
 # ---------------------------------------------------------------- instruction buffers
-# The four buffers stand in the strip, two each side of the APB block at the centre of the north edge, with their
-# pin edges facing the decoders between them.
+# The four buffers stand in pairs at the two ends of the strip, at its north edge, with every pin edge toward the
+# centre. A buffer cuts the strip's horizontal routing down to M6 over it and the rows below it, so none stands between
+# the decoders, the issue crossbar and the clusters' operation pins. The outer buffer of a pair reaches past the inner
+# one through a slot of rows.
 set buffers [instance_of fakeram7_256x32]
-set buffer_y [on_rows [expr {$die_height - $core_margin - 42.0 - 1.0}]]
+set buffer_width  [microns [[[lindex $buffers 0] getMaster] getWidth]]
+set buffer_height [microns [[[lindex $buffers 0] getMaster] getHeight]]
+set buffer_y [on_rows [expr {$die_height - $core_margin - $buffer_height - $macro_halo}]]
+set buffer_slot 6.0
+set outer_x [expr {$core_margin + $macro_halo}]
+set inner_x [expr {$outer_x + $buffer_width + $buffer_slot}]
 set centre [expr {$die_width / 2}]
-foreach buffer $buffers x [list 30.0 60.0 [expr {$die_width - 68.36}] [expr {$die_width - 38.36}]] orient {MY MY R0 R0} {
+foreach buffer $buffers x [list $outer_x $inner_x [expr {$die_width - $inner_x - $buffer_width}] \
+        [expr {$die_width - $outer_x - $buffer_width}]] orient {MY MY R0 R0} {
     place_macro -macro_name [$buffer getName] -location [list $x $buffer_y] -orientation $orient
     $buffer setPlacementStatus FIRM
 }

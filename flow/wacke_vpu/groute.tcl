@@ -21,39 +21,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] in $partitions} { dict set partition_pins $inst [$inst findITerm clk] }
 }
 
-# ---------------------------------------------------------------- output ports
-# Every port needs a buffer of its own. An output that a partition drives straight (s_axis_tready) gets one beside
-# its pin, since the repairs never lengthen so short a wire.
-set block [ord::get_db_block]
-set index 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
-    set net [$bterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $partitions} continue
-    # The port keeps a net of its own name, and the partition's side is renamed, so the netlist has no loop.
-    set name [$bterm getName]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$index]
-    $bterm disconnect
-    $net rename partition_out_$index
-    set port_net [odb::dbNet_create $block $name]
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-    lassign [$bterm getFirstPinLocation] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "output port: [$bterm getName] on [$buffer getName]"
-    incr index
-}
-if {$index} {
-    global_connect
-    detailed_placement
-}
-
 # ---------------------------------------------------------------- global route
-# The route is timed even where it overflows, and the stage then stops, since a detailed route would not close.
-# A few congested edges are left to the detailed route.
+# The route is timed even where it overflows, and the stage then stops before its repair.
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjust
 file delete $build/groute_congestion.rpt

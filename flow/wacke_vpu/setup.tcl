@@ -45,12 +45,10 @@ set place_density 0.55
 set scan_ports {clk {{scan_in[6] scan_out[6]}} pclk {{scan_in[7] scan_out[7]}}}
 
 # ---------------------------------------------------------------- global route
-# The stage stops when more gcell edges than route_overflow_limit are left congested. With the lane pins straight
-# across the channels and the routed partitions' abstracts, the route leaves 60 to 71 edges (at most 4 tracks on one
-# edge), most in the channel between the northern clusters below the strip, and 94 to 123 after its repair; the
-# detailed route closes them with no violation. A lower adjustment or a lower placement density only moved them.
+# The stage stops when more gcell edges than route_overflow_limit are left congested, after the route and again after
+# its repair.
 set route_adjust         0.25
-set route_overflow_limit 150
+set route_overflow_limit 0
 
 # ---------------------------------------------------------------- clock tree
 set port_buffer        BUFx2_ASAP7_75t_R
