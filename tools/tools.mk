@@ -13,6 +13,9 @@ PICTURE     = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath build)/.runtim
 # $(call synthesize,LEVEL,SOURCES)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) build/$(1) constraints/$(1)/func.sdc $(2)
 
+# $(call synthesize_to,LEVEL,OUT_DIR,SOURCES)
+synthesize_to = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) constraints/$(1)/func.sdc $(3)
+
 # ---------------------------------------------------------------- layout
 # $(call layout,LEVEL,STAGE)
 layout = LEVEL=$(1) LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_TOOL) -exit flow/$(2).tcl
