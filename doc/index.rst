@@ -18,6 +18,8 @@ Wacke-VPU is the handler vector unit of a 400 Gb/s SmartNIC, built in ASAP7 at
   programming rules, ordering and resets
 * `Floorplan <floorplan.rst>`_: arrangement, sizes and margins, routing and
   power grid
+* `Revision B1 RTL patch <b1_patch.rst>`_: the two B1 changes, the patch and
+  their gates
 * `Design review <design_review.rst>`_: review findings and the tests and runs
   that cover them
 * `Integration notes <integration.rst>`_: budgets, clocks, hand-off views and
