@@ -219,3 +219,43 @@ gives the results.
                                                     old word and 4 refused with the new word, which
                                                     the plan's rule of no effect would have failed
    ===================================  ==========  ================================================
+
+3 Review of the egress priority proposal
+========================================
+
+The pair-turn account of the workload (run ``payload_account``) proposed that
+the egress row read lose a bank to a lane request while the egress output
+buffer holds two or more beats. The proposal changes the bank order, so it
+was reviewed before any RTL was written, against the specification, the
+interface and the account. The review modelled the egress reader cycle by
+cycle and ran no simulation, synthesis or layout. Table 6 gives its findings.
+The change was not built (finding P1), and the handled payload stays open.
+
+.. table:: Table 6. Egress priority review
+
+   ====  ==================================================  ========  ================================================  ==============================================
+   Case  Failing case                                        Severity  Fix or reason for none                            Test or run
+   ====  ==================================================  ========  ================================================  ==============================================
+   P1    The workload keeps ``m_axis_tready`` high, so the   medium    Not built. A gain needs idle cycles inside a       workload run with the account monitor and a
+         buffer never holds more than one beat and the                 packet under a hard bound, measured by the        count of yielded cycles
+         rule never fires: a gain of 0, not the +6.9%                  workload run
+         estimated from the account
+   P2    Receiver ready 4 cycles and stalled 4, a lane       medium    None while the rule is a threshold on the three   bench phase with toggled ready during lane
+         request in every cycle: the stream falls from                 places                                            traffic, against A0
+         0.500 to 0.375 beats a cycle
+   P3    The read grant exists twice (``egress_select``      high      Yield all sixteen banks and drive the reader's    assertion that the reader's read equals the
+         and the reader's own); a lane term in one of them             read from the one grant net                       banks' egress grant, and the egress data check
+         frees a row that was never read
+   P4    A threshold that subtracts this cycle's drain puts  medium    Register the threshold beside the read decision   synthesis and layout timing from
+         ``m_axis_tready`` on the one-cycle path to the                                                                  ``m_axis_tready``
+         macro pins
+   P5    A 16-way OR of queue heads at the start of both     medium    Merge it into the read-modify-write OR, built     scratchpad layout and ``make reserve``
+         long paths of the bank arbitration                            from registered head bits
+   P6    No revision is named; as a B1 change it breaks      medium    An A0 change, with the bank order restated as a   A0 sign-off and the B1 patch check
+         the two-change rule of the metal-only revision                rule in the interface
+   P7    Byte stores from two lanes to banks 0 and 1 in      low       A0 behaviour, bounded by resident work; stated    ``byte_store`` with egress streaming, longest
+         alternate cycles keep a read-modify-write open,               here                                              egress wait
+         so egress waits at any buffer level
+   P8    An OR of the queue heads in A0 would be taken by    low       Use the registered head bits, or redo the B1      B1 trial and its gate list
+         the B1 cone in place of spare gates                           trial
+   ====  ==================================================  ========  ================================================  ==============================================

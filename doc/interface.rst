@@ -199,8 +199,9 @@ The four counters are 32 bits wide and wrap. Table 6 gives the fields of
    Bit    Name                  Access  Reset  Meaning
    =====  ====================  ======  =====  ===================================================
    0      ``dispatch_enable``   RW      0      packets are dispatched to handlers only while 1
-   1      reserved              RO      0      reads 0, writes ignored (the regroup order
-                                               in B1, section 8)
+   1      ``short_first``       RW      0      B1 only: while 1, a partial regroup takes the
+                                               short-path class first (section 8.2); in A0 the
+                                               bit is reserved, reads 0 and ignores writes
    31:2   reserved              RO      0      reads 0
    =====  ====================  ======  =====  ===================================================
 
@@ -381,7 +382,7 @@ that either order can occur and a test must accept both.
                                               wait at their queue heads (order between lanes free)
    ingress row write, pending                 the bank grants in the fixed order ingress row write,
    read-modify-write, egress row read and     pending read-modify-write, egress row read, lane (B1
-   lanes at one bank                          changes the ingress rank, section 8)
+   lanes at one bank                          changes the ingress rank, section 8.2)
    two read-modify-writes at one bank         each completes before the bank grants another lane,
                                               so byte or halfword stores by two lanes to different
                                               bytes of one word both take effect
@@ -405,6 +406,8 @@ that either order can occur and a test must accept both.
                                               flight took effect is free
    ``CTRL`` write and a packet arrival        the new ``dispatch_enable`` applies from the first
                                               dispatch decision after the write reaches the core
+   ``CTRL`` write and a regroup being         B1: the whole regroup follows either the old or the
+   decided                                    new ``short_first`` (free), never a mix of both
    counter read and a count                   the read returns the count before or after it (free)
    ingress beat with the ring full or eight   the beat waits on ``s_axis_tready``, and nothing is
    packets resident                           lost
@@ -479,13 +482,40 @@ lasting effect.
 8 Latency and revision B1
 =========================
 
+8.1 Latency
+-----------
+
 Without a bank conflict a load takes 6 cycles from lane issue to register
 write, against the specification's limit of 9. A branch redirect takes 6
 cycles from the lane's outcome to issue from the new buffer, against the limit
 of 8. "Wacke-VPU specification", section 5, gives the stages.
 
-Revision B1 changes two behaviours. ``CTRL`` bit 1 becomes a read-write bit,
-reset to 0, and when it is 1 a partial regroup draws from the short-path class
-first. An ingress row write loses to a lane request whenever the skid buffer
-holds fewer than two beats. Every other rule of this document holds for both
-revisions.
+8.2 Revision B1
+---------------
+
+Revision B1 changes two behaviours, and every other rule of this document
+holds for both revisions. Packets, their egress data and the counters are the
+same in both. Only the order in which a bank or a regroup serves two requests
+changes, and with it the time that packets take.
+
+``CTRL`` bit 1 is ``short_first``, a read-write bit. A core reset clears it,
+and an APB reset alone leaves it as it was. While it is 1 and neither row of
+the status table is full, a partial regroup takes the pairs suspended on the
+short path first and fills its gaps from the long row. A regroup of a full row
+is unaffected. The bit can be written at any time. A regroup takes the value
+that the bit held two ``clk`` cycles before the regroup is decided, for its
+fill, the cells it clears and the record of the last row taken alike. A write
+that reaches the core while a regroup is being decided therefore applies to
+the whole of that regroup or only from the next one (the order is free), and
+never to part of one.
+
+An ingress row write loses its banks to the lanes in any cycle in which the
+skid buffer holds fewer than two beats (the beat being written included) and
+at least one lane has a request waiting at its queue head. The row is written
+at the first edge at which either condition fails. A lane load of a word and
+the ingress write of that word's row meet at one bank when the load's request
+is captured one edge after the row's beat is accepted. In A0 the load then
+returns the row's new word. In B1 it returns the word from before the row when
+that beat was alone in the skid buffer, and the new word when the next beat
+followed it on the next edge. Handlers never read a row before their packet
+is dispatched, so no handler result depends on this order.

@@ -51,7 +51,7 @@ because layout buffers, scan and spare cells are not yet added.
                                                  release, reset and scan logic
    ``lane_cluster``  ``u_cluster0`` to           four lanes in two pairs, register-file interface,   4 x ``fakeregfile_64x64``  18,000 each       9,266 each
                      ``u_cluster3``              port registers
-   ``scratchpad``    ``u_scratchpad``            ingress skid buffer and row writer, 16 banks,       16 x ``fakeram7_256x32``   29,000            50,698
+   ``scratchpad``    ``u_scratchpad``            ingress skid buffer and row writer, 16 banks,       16 x ``fakeram7_256x32``   29,000            53,298
                                                  per-lane request queues, per-bank arbiters,
                                                  request and response crossbars, egress reader,
                                                  ring pointers, store completion
@@ -436,25 +436,41 @@ accesses per packet. With the 512 row accesses that loads the banks to about
 reported but not held to the target.
 
 The peak rate is one 512-bit beat per cycle at each stream and 16 lane
-operations per cycle without bank conflicts.
+operations per cycle without bank conflicts. The egress reader reads one row
+in every cycle in which it wins the banks, and it moves on to the next
+released packet in the cycle after the last row of the one before. Its
+output buffer holds three beats (the output register and two more), which
+covers the two cycles from a read decision to the row's arrival. Issue gives
+every pair of the issuing slot one operation a cycle, so with every slot
+busy the lanes issue 16 operations a cycle. A handler gives up a turn after
+each taken branch (section 5.2) and after each load whose next operation
+writes a register or reads the load's destination (section 5.1), so a loop
+of n operations with one taken branch reaches 16n/(n+1) at most.
 
-Table 6 gives the figures that the testbench measured on the RTL at commit
-bfd4609. The target is not met. The largest losses are the late holds caused
-by ingress and egress row accesses and the length of the handlers (run
-``handler_length_after`` of the runs table).
+Table 6 gives the figures that the testbench measured on the RTL (run
+``payload_account`` of the runs table). The target is not met. The largest
+losses are the late holds caused by ingress and egress row accesses and the
+turns of pairs whose thread has stopped while another pair of the same
+iteration still runs. The peak figures are taken in windows with every bank
+free of rows: the egress figure after eight packets were handled with egress
+stalled, and the copy figure over the first stretch of the copy run in which
+all four slots are busy and no packet has been released.
 
 .. table:: Table 6. Measured throughput
 
    ==============================================  ==============  ===============
    Figure                                          Target          Measured
    ==============================================  ==============  ===============
-   ``handled_gbps``, reference workload            100 Gb/s        53.2 Gb/s
-   Conversion stream alone                         reported only   70.5 Gb/s
-   Lane memory operations per cycle, copy run      16              6.1
+   ``handled_gbps``, reference workload            100 Gb/s        50.4 Gb/s
+   Conversion stream alone                         reported only   71.3 Gb/s
+   Egress beats per cycle, every bank free         1               1.000
+   Lane operations per cycle, copy peak            16              14.70
+   Lane memory operations per cycle, copy run      reported only   6.45
    ==============================================  ==============  ===============
 
-The copy figure is taken over a window that includes dispatch and egress, so
-it understates the rate of the lanes alone.
+The copy run's own figure is taken over a window that includes dispatch and
+egress, so it understates the rate of the lanes alone. In the copy's peak
+window every turn issues but the turn after each taken branch.
 
 7 Power grid and static IR drop
 ===============================
@@ -561,15 +577,62 @@ level. The layouts of run ``layout_second`` use none at any level.
 Revision A0 is frozen at tapeout. Revision B1 may change only V1 and the layers
 above it, using spare cells, with no cell moved or added, and the lane clusters
 stay identical. A layer-by-layer comparison of the A0 and B1 layouts must show
-no difference in M1 or any layer beneath it. B1 changes two things.
+no difference in M1 or any layer beneath it. B1 changes two things, and
+packet results are the same in both revisions.
 
-1. Scratchpad arbitration. In A0 an ingress row write always wins its banks. In
-   B1 it loses to a lane request whenever the skid buffer holds fewer than two
-   of its four beats. The change is about 25 gates on the one-cycle arbitration
-   path.
-2. Scheduler. ``CTRL`` bit 1 becomes a read-write bit, reset to 0. When it is
-   1, a partial regroup draws from the short-path class first. The change is
-   about 10 gates and one flop.
+11.1 Scratchpad arbitration
+---------------------------
+
+In A0 a ready ingress row write always wins its banks. In B1 it yields all
+sixteen banks for the cycle when both of these hold:
+
+* the skid buffer holds fewer than two of its four beats, counting the beat
+  that the row would write,
+* the head of at least one lane request queue is valid, whichever bank it
+  names.
+
+The row stays ready and is written at the first edge at which either condition
+fails. A lane whose bank is also taken by a pending read-modify-write or the
+egress read still waits, so a yielded cycle can leave a bank idle. The rest of
+the bank order of section 4.2 is unchanged. While beats arrive back to back
+the skid buffer reaches two beats, so the row is delayed by at most one cycle
+and ingress still takes one beat every cycle. When the stream pauses with one
+beat held, that beat's row waits for a cycle in which no queue head is valid.
+
+The outcome at a bank follows from two latencies. A beat accepted at edge e is
+written to its row at edge e+2 at the earliest, and a lane request captured at
+the queue head at edge e reaches its bank at edge e+1. A load captured at edge
+e+1 therefore meets the row of a beat accepted at edge e. In A0 the load waits
+one cycle and reads the row's new word. In B1 it reads the old word when the
+beat is alone in the skid buffer, and waits as in A0 when a second beat
+followed it. The reference model gives this outcome for both revisions
+(``load_meets_rows`` in the model), and the case ``b1_arbitration`` holds its
+table.
+
+The change is about 25 gates on the one-cycle arbitration path: a 16-input OR
+of the queue-head valids, a test of the skid count and the gate in front of
+``ingress_win``.
+
+11.2 Regroup order
+------------------
+
+``CTRL`` bit 1 (``short_first``) becomes a read-write bit, reset to 0 by a
+core reset only. When it is 1 and neither row of the status table is full, a
+partial regroup takes the short row and fills its gaps from the long row. A
+regroup of a full row is chosen as in A0, whatever the bit. The next value of
+``regroup_select`` becomes the A0 row choice ORed with the bit when neither
+row is full.
+
+The bit is sampled with the rows into ``regroup_select``, and every consumer of
+the choice (fill, row clear and last-selection history) follows that one
+register. A regroup decided in cycle k follows the value that the bit held in
+cycle k-2, and a write that lands while a regroup is decided applies to the
+whole of it or to none of it. The change is
+about 10 gates and one flop: the bit, its write and reset, its read-back and
+the gate in front of ``regroup_select``.
+
+11.3 Hooks in A0
+----------------
 
 A0 keeps the hooks that B1 needs. The arbitration change puts a cone of spare
 gates between ``ingress_ready`` and ``ingress_win``. Its inputs are the sixteen
@@ -580,11 +643,10 @@ gate input, and every consumer follows its output. The macro address and data
 selects take ``ingress_idle`` itself, so that a lane that wins against a ready
 row in B1 never sees the row's address and word.
 
-The scheduler change uses the reserved ``CTRL`` bit, a spare flop and one
-spare gate in front of the ``regroup_select`` register. Its next value becomes
-the present row choice ORed with the new bit when neither row is full. Both
-``ingress_win`` and the ``regroup_select`` net are kept from being cloned or
-restructured, so that one reconnection reaches every consumer.
+The scheduler change uses the reserved ``CTRL`` bit, a spare flop and spare
+gates in front of the ``regroup_select`` register. Both ``ingress_win`` and
+the ``regroup_select`` net are kept from being cloned or restructured, so that
+one reconnection reaches every consumer.
 
 In A0, ``ingress_win`` is driven by the ``ingress_ready`` register alone, so
 the reserve can only be held on the paths that start there. A0 keeps at least
@@ -600,6 +662,16 @@ level's final database and fails when it finds none. In run ``layout_second``
 a typical timing view only. Before A0 is released, the B1 change is run as a
 trial on A0's routed database, and it must close to A0's limits. The trial has
 not been run yet.
+
+11.4 B1 RTL
+-----------
+
+The B1 RTL is A0's with one patch applied, kept as "Revision B1 RTL patch",
+which lists the changed modules and the gates of each change. ``make b1-rtl``
+applies it to a copy of the RTL, and the B1 sign-off configurations read that
+copy. The top-level testbench runs its A0 cases on B1 with ``REVISION_B1``
+defined, together with the B1 cases ``b1_ctrl`` and ``b1_regroup``, and unit
+testbenches check each change at its boundary (``make b1-bench``).
 
 12 Fixed names
 ==============

@@ -460,12 +460,37 @@ def write_case(folder, program, beats, result):
     vpu.write_lines(os.path.join(folder, "counts.hex"), [f"{count:08x}" for count in result.counts()])
 
 
+# The scratchpad bench of revision B1 holds its row and load outcomes to this table.
+ARBITRATION_CASE = "b1_arbitration"
+
+
+def write_arbitration(folder, revisions):
+    os.makedirs(folder, exist_ok=True)
+    for revision in revisions:
+        vpu.write_lines(os.path.join(folder, f"expected_{revision}.hex"),
+                        [f"{value:08x}" for value in vpu.arbitration_table(revision)])
+        problems = vpu.check_arbitration(folder, revision)
+        if problems:
+            raise vpu.ModelError(f"{ARBITRATION_CASE}: {problems[0]}")
+        print(f"{ARBITRATION_CASE:14s} {revision}  {vpu.arbitration_table(revision)}")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the Wacke-VPU test vectors")
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     parser.add_argument("--out", default=CASES_FOLDER, help="folder that receives the case folders")
+    parser.add_argument("--revision", choices=vpu.REVISIONS, action="append",
+                        help="revision of the arbitration table (default: both)")
     arguments = parser.parse_args(argv)
-    names = arguments.cases or list(CASES)
+    names = arguments.cases or list(CASES) + [ARBITRATION_CASE]
+    revisions = arguments.revision or list(vpu.REVISIONS)
+    if ARBITRATION_CASE in names:
+        names.remove(ARBITRATION_CASE)
+        try:
+            write_arbitration(os.path.join(arguments.out, ARBITRATION_CASE), revisions)
+        except vpu.ModelError as error:
+            print(f"gen_cases: {error}", file=sys.stderr)
+            return 1
     unknown = [name for name in names if name not in CASES]
     if unknown:
         print(f"gen_cases: unknown case {unknown[0]}", file=sys.stderr)

@@ -4,7 +4,8 @@
 # ------------------------------------------------------------------------------
 """Predicts egress beats, drops and faults from a program image and ingress beats.
 
-Usage: vpu.py [--lanes N] CASE_FOLDER ...   (checks egress.hex and counts.hex)
+Usage: vpu.py [--lanes N] [--revision a0|b1] CASE_FOLDER ...
+(checks egress.hex and counts.hex, or a revision's arbitration table)
 
 Accepted packets take consecutive rows of the 256-row ring from a write
 pointer that starts at row 0 after reset. Packets are handled one after
@@ -221,6 +222,74 @@ def run(program, beats, lanes=LANES, strict=True, memory=None, first_row=0):
 
 
 # ------------------------------------------------------------------------------
+# Revisions
+# ------------------------------------------------------------------------------
+# Packet results are the same in A0 and B1. B1 changes only which of two
+# requests a bank or a regroup serves first, and adds one CTRL bit.
+
+REVISIONS = ("a0", "b1")
+CTRL_FIELDS = {"a0": 0x1, "b1": 0x3}
+SKID_HALF = 2
+ROW_WRITE_EDGES = 2     # a beat accepted at edge e is written at edge e+2 at the earliest
+LOAD_BANK_EDGES = 1     # a request captured at edge e reaches its bank at edge e+1
+LOAD_RESPONSE_EDGES = 3
+
+
+def ctrl_read(revision, written):
+    """CTRL as read after a write of the value written."""
+    return written & CTRL_FIELDS[revision]
+
+
+def row_wins(revision, skid_beats, lane_waiting):
+    """Whether a ready ingress row takes the banks at this edge."""
+    return not (revision == "b1" and skid_beats < SKID_HALF and lane_waiting)
+
+
+def regroup_short_first(revision, short_first, long_full, short_full, last_short):
+    """Whether a regroup takes the short row and fills its gaps from the long row."""
+    if short_full and not (long_full and last_short):
+        return True
+    return revision == "b1" and short_first and not long_full and not short_full
+
+
+def load_meets_rows(revision, beats, target, offset):
+    """One lane load of a word of row target of a packet of back-to-back beats.
+
+    The beats are accepted at edges 0 to beats-1 and the load is captured at
+    edge offset. Returns whether the load reads the row's word and the edges
+    from capture to response."""
+    accepted = list(range(beats))
+    written = []
+    arrival = offset + LOAD_BANK_EDGES
+    edge = min(arrival, 0)
+    while True:
+        held = sum(1 for e in accepted if e < edge) - len(written)
+        ready = held > 0 and accepted[len(written)] + ROW_WRITE_EDGES <= edge
+        waiting = edge >= arrival
+        if ready and row_wins(revision, held, waiting):
+            written.append(edge)
+        elif waiting:
+            return target < len(written), edge - offset + LOAD_RESPONSE_EDGES - LOAD_BANK_EDGES
+        edge += 1
+
+
+def arbitration_table(revision, offsets=range(-2, 5)):
+    """First offset at which the load reads the row, and cycles of delay by row
+    writes summed over the offsets: for the first row of a two-beat packet, a
+    one-beat packet and the second row of a two-beat packet."""
+    levels = ((2, 0), (1, 0), (2, 1))
+    table = []
+    for beats, target in levels:
+        outcome = [load_meets_rows(revision, beats, target, offset) for offset in offsets]
+        first = next((offset for offset, (seen, _) in zip(offsets, outcome) if seen), max(offsets) + 1)
+        table.append(first)
+    for beats, target in levels:
+        base = load_meets_rows(revision, beats, target, min(offsets))[1]
+        table.append(sum(load_meets_rows(revision, beats, target, offset)[1] - base for offset in offsets))
+    return table
+
+
+# ------------------------------------------------------------------------------
 # Vector files
 # ------------------------------------------------------------------------------
 
@@ -273,8 +342,18 @@ def write_lines(path, lines):
             handle.write(line + "\n")
 
 
-def check_case(folder, lanes=LANES):
+def check_arbitration(folder, revision):
+    """Compares a folder's arbitration table of one revision with the model."""
+    stored = [int(text, 16) for text in hex_lines(os.path.join(folder, f"expected_{revision}.hex"))]
+    if stored != arbitration_table(revision):
+        return [f"{revision} arbitration table {stored} differs from model {arbitration_table(revision)}"]
+    return []
+
+
+def check_case(folder, lanes=LANES, revision="a0"):
     """Re-predicts one case folder; returns a list of differences."""
+    if not os.path.exists(os.path.join(folder, "programs.hex")):
+        return check_arbitration(folder, revision)
     program = read_program(os.path.join(folder, "programs.hex"))
     beats = read_ingress(os.path.join(folder, "ingress.hex"))
     result = run(program, beats, lanes)
@@ -298,11 +377,13 @@ def main(argv):
     parser = argparse.ArgumentParser(description="check case folders against the model")
     parser.add_argument("folders", nargs="+")
     parser.add_argument("--lanes", type=int, default=LANES, help="lanes in the unit (default 16)")
+    parser.add_argument("--revision", choices=REVISIONS, default="a0",
+                        help="revision whose arbitration table is checked (default a0)")
     arguments = parser.parse_args(argv)
     failed = 0
     for folder in arguments.folders:
         try:
-            problems = check_case(folder, arguments.lanes)
+            problems = check_case(folder, arguments.lanes, arguments.revision)
         except (ModelError, OSError, ValueError) as error:
             problems = [str(error)]
         status = "ok" if not problems else "FAIL " + "; ".join(problems)

@@ -65,3 +65,5 @@ second_review_cases,wacke_vpu,rtl simulation,,,,,,,,,workload 52.97 Gb/s; conver
 rtl_freeze,wacke_vpu,floorplan,,,,,,,,,RTL frozen at 33913bf; die 248 x 293.49 um (72786 um2); aspect 1.18; coverage top 98.6/97.2%
 top_channels,wacke_vpu,global route,,57169,79.0,70.0,0.0,18.3,0,,0 congested gcell edges after global route and after repair (60 and 123 before); instruction buffers at the strip ends; soft blockages over the channels in global placement
 top_channels,wacke_vpu,detailed route,,57325,79.0,13.3,0.0,22.5,0,0,after the ECO and finishing stages; worst setup band to m_axis ports
+payload_account,wacke_vpu,rtl simulation,,,,,,,,,workload 50.39 Gb/s; conversion 71.26 Gb/s; copy 6.45; egress peak 1.000 beats per cycle; copy peak 14.70 lane operations per cycle
+payload_account,scratchpad,synthesis,53298,13840,,-144,-6259,,,,three-beat egress buffer and next-packet registers

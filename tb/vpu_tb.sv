@@ -690,7 +690,12 @@ module vpu_tb;
 
   task automatic check_register_map();
     reg_write(CTRL, 32'hFFFF_FFFE);
+`ifdef REVISION_B1
+    reg_expect(CTRL, 32'h2, "CTRL after writing every bit but dispatch_enable");
+    reg_write(CTRL, 32'h0);
+`else
     reg_expect(CTRL, 32'h0, "CTRL after writing every bit but dispatch_enable");
+`endif
     expect_slverr(1'b0, 16'h0008, "read of unmapped address 0008");
     expect_slverr(1'b1, 16'h0020, "write to unmapped address 0020");
     expect_slverr(1'b0, 16'h2000, "read of unmapped address 2000");
@@ -886,6 +891,42 @@ module vpu_tb;
     if (real'(operations) / real'(last_egress_cycle - start_cycle + 1) < FLOOR_COPY_OPS)
       fail($sformatf("copy: lane operations per cycle under the floor of %0.1f", FLOOR_COPY_OPS));
     report_case("copy", packet_total);
+    if (!failed) run_egress_peak();
+  endtask
+
+  // ===========================================================================
+  // Egress peak
+  // ===========================================================================
+  // Eight copy packets are handled while egress is stalled. Once all are released, only egress
+  // uses the banks, and every cycle from the first beat to the last must carry one. The eight
+  // packets are all released within 500 cycles of the last beat in (300 are too few), so the
+  // settling time leaves three times that.
+  localparam int PEAK_PACKETS = 8;
+  localparam int PEAK_SETTLE  = 1500;
+
+  task automatic run_egress_peak();
+    longint first_cycle;
+    longint cycles;
+    clear_stream_counts();
+    ready_mode = READY_STALL;
+    start_stream(0, PEAK_PACKETS, 1'b0);
+    wait (failed || !ingress_busy);
+    progress_watch = 1'b0;
+    repeat (PEAK_SETTLE) clk_step();
+    if (egress_next != 0) fail("egress_peak: beat taken while m_axis_tready is 0");
+
+    ready_mode = READY_ALWAYS;
+    wait (failed || egress_next > 0);
+    first_cycle = last_egress_cycle;
+    wait_drained();
+    if (failed) return;
+    cycles = last_egress_cycle - first_cycle + 1;
+    $display("FIGURE egress_peak_beats_per_cycle %0.3f", real'(egress_next) / real'(cycles));
+    if (cycles != egress_next)
+      fail($sformatf("egress_peak: %0d beats took %0d cycles with every bank free", egress_next,
+                     cycles));
+    check_counts(good_packets + PEAK_PACKETS, good_packets + PEAK_PACKETS, 0, 0);
+    report_case("egress_peak", PEAK_PACKETS);
   endtask
 
   // ===========================================================================
@@ -1337,6 +1378,10 @@ module vpu_tb;
     case (name)
       "skid":                                   return "workload";
       "apb_reset", "core_reset", "load_reset", "short_reset", "ibuf_reset": return "resets";
+`ifdef REVISION_B1
+      "b1_ctrl":                                return "resets";
+      "b1_regroup":                             return "shared_buffer";
+`endif
       default:                                  return name;
     endcase
   endfunction
@@ -1426,6 +1471,10 @@ module vpu_tb;
     step = STEP_NONE;
   end
 
+`ifdef REVISION_B1
+`include "b1/vpu_tb_b1.svh"
+`endif
+
   task automatic run_step(input int which);
     step = which;
     wait (step == STEP_NONE);
@@ -1458,6 +1507,10 @@ module vpu_tb;
       "load_reset":  run_step(STEP_LOAD_RESET);
       "short_reset": run_step(STEP_SHORT_RESET);
       "ibuf_reset":  run_step(STEP_IBUF_RESET);
+`ifdef REVISION_B1
+      "b1_ctrl":     run_step(STEP_B1_CTRL);
+      "b1_regroup":  run_step(STEP_B1_REGROUP);
+`endif
       default:       fail($sformatf("unknown test %s", name));
     endcase
   endtask

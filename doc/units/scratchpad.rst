@@ -276,14 +276,16 @@ order of its requests.
 6 Egress
 ========
 
-The reader takes released packets in acceptance order. It reads one row per
-cycle in which egress wins the banks, from the first row of the packet to its
-last, and starts the next released packet one cycle after the last row of the
-previous one. Each row read arrives in an output buffer that holds the output
-register and one more beat. A row is read only when the beats held and in
-flight leave room for it after the current edge, so a low ``m_axis_tready``
-never loses a beat. With ``m_axis_tready`` high the reader reaches two rows in
-three cycles. ``pkt_sent`` rises at the edge after the last beat leaves.
+The reader takes released packets in acceptance order. The next released
+packet waits in registers of its own, and the reader moves on to it at the
+edge of the last row read of the packet before. It reads one row per cycle in
+which egress wins the banks. Each row read arrives in an output buffer that
+holds the output register and two more beats. A row is read only when the
+beats held and in flight leave room for it after the current edge, so a low
+``m_axis_tready`` never loses a beat. Three places cover the two cycles from
+the read decision to the row's arrival, so with ``m_axis_tready`` high the
+reader reaches one row a cycle. ``pkt_sent`` rises at the edge after the last
+beat leaves.
 
 7 Reset and test
 ================

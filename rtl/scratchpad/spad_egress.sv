@@ -28,40 +28,61 @@ module spad_egress (
   output logic         pkt_sent
 );
 
-  // ---------------------------------------------------------------- row reader
+  // ---------------------------------------------------------------- packets
+  // The next released packet waits in registers of its own, so that the
+  // reader moves on to it in the cycle after the last row of the one before.
   logic        active;
   logic [5:0]  rows_left;
   logic [23:0] user;
   logic [5:0]  last_bytes;
+  logic        queued;
+  logic [23:0] queued_user;
+  logic [5:0]  queued_rows;
+
+  assign packet_start = (!queued | !active) & start_ready;
+
+  always_ff @(posedge clk) begin
+    if (packet_start) begin
+      queued_user <= start_user;
+      queued_rows <= start_rows;
+    end
+  end
+
+  // ---------------------------------------------------------------- row reader
   logic        read_ready;
   logic        read_now;
   logic        last_row;
+  logic        take_if_read;
+  logic        take_if_wait;
+  logic        take;
 
-  // A packet starts only in a cycle after the last row of the one before was
-  // read, which keeps the grant of this cycle out of the start decision. The
-  // row grant arrives last, so the registers below take read_now in their
-  // final gate.
+  // Only the active packet is read. The row grant arrives last, so the
+  // registers below take read_now in their final gate.
   assign read_ready   = egress_want & !rmw_any;
   assign read_now     = read_ready & ingress_idle;
   assign last_row     = (rows_left == 6'd1);
-  assign packet_start = !active & start_ready;
+  assign take_if_read = queued & last_row;
+  assign take_if_wait = queued & !active;
+  assign take         = read_now ? take_if_read : take_if_wait;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active       <= 1'b0;
+      queued       <= 1'b0;
       read_pointer <= 9'd0;
     end else begin
-      active       <= (read_now ? active & !last_row : active) | packet_start;
+      active       <= (read_now ? active & !last_row : active) | queued;
+      queued       <= (read_now ? queued & !take_if_read : queued & !take_if_wait) | packet_start;
       read_pointer <= read_now ? read_pointer + 9'd1 : read_pointer;
     end
   end
 
   // last_bytes is the index of the last valid byte of the final beat
   always_ff @(posedge clk) begin
-    if (packet_start) begin
-      rows_left  <= start_rows;
-      user       <= start_user;
-      last_bytes <= start_user[15:10] - 6'd1;
+    if (take) begin
+      rows_left  <= queued_rows;
+      user       <= queued_user;
+      last_bytes <= queued_user[15:10] - 6'd1;
     end else if (read_now) begin
       rows_left  <= rows_left - 6'd1;
     end
@@ -88,36 +109,52 @@ module spad_egress (
   end
 
   // ---------------------------------------------------------------- output buffer
-  // One stored beat behind the output register. A row is read only while the
-  // beats held and in flight leave room for it, so no beat is lost under
-  // back-pressure. This gives two reads in three cycles, above twice the
-  // handled rate.
-  logic [511:0] store_data;
-  logic         store_last;
-  logic [23:0]  store_user;
-  logic [5:0]   store_bytes;
-  logic         store_valid;
+  // Two stored beats behind the output register, the older in entry 0. A row
+  // is read only while the beats held and in flight leave room for it, so no
+  // beat is lost under back-pressure. Three places cover the two cycles from
+  // the read decision to the row's arrival, so a row can be read every cycle.
+  logic [511:0] store_data  [2];
+  logic         store_last  [2];
+  logic [23:0]  store_user  [2];
+  logic [5:0]   store_bytes [2];
+  logic [1:0]   store_valid;
   logic         out_load;
   logic         drain;
+  logic         shift;
+  logic         fill_first;
+  logic         fill_second;
 
-  assign drain    = m_axis_tvalid & m_axis_tready;
-  assign out_load = !m_axis_tvalid | drain;
+  assign drain       = m_axis_tvalid & m_axis_tready;
+  assign out_load    = !m_axis_tvalid | drain;
+  assign shift       = out_load & store_valid[0];
+  assign fill_first  = flight_valid & (shift ? !store_valid[1] : !store_valid[0] & !out_load);
+  assign fill_second = flight_valid & (shift ? store_valid[1] : store_valid[0]);
 
-  // A row in flight never meets a full store, so it is written on every arrival.
   always_ff @(posedge clk) begin
-    if (flight_valid) begin
-      store_data  <= row_data;
-      store_last  <= flight_last;
-      store_user  <= flight_user;
-      store_bytes <= flight_bytes;
+    if (fill_first | shift) begin
+      store_data[0]  <= fill_first ? row_data : store_data[1];
+      store_last[0]  <= fill_first ? flight_last : store_last[1];
+      store_user[0]  <= fill_first ? flight_user : store_user[1];
+      store_bytes[0] <= fill_first ? flight_bytes : store_bytes[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_second) begin
+      store_data[1]  <= row_data;
+      store_last[1]  <= flight_last;
+      store_user[1]  <= flight_user;
+      store_bytes[1] <= flight_bytes;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      store_valid <= 1'b0;
+      store_valid <= 2'b00;
+    end else if (shift) begin
+      store_valid <= {fill_second, store_valid[1] | fill_first};
     end else begin
-      store_valid <= (store_valid | flight_valid) & !out_load;
+      store_valid <= {store_valid[1] | fill_second, store_valid[0] | fill_first};
     end
   end
 
@@ -126,14 +163,14 @@ module spad_egress (
   logic [63:0] store_keep;
   logic [63:0] flight_keep;
 
-  assign next_valid  = out_load ? (store_valid | flight_valid) : m_axis_tvalid;
-  assign store_keep  = store_last ? ~(64'hffff_ffff_ffff_fffe << store_bytes) : '1;
+  assign next_valid  = out_load ? (store_valid[0] | flight_valid) : m_axis_tvalid;
+  assign store_keep  = store_last[0] ? ~(64'hffff_ffff_ffff_fffe << store_bytes[0]) : '1;
   assign flight_keep = flight_last ? ~(64'hffff_ffff_ffff_fffe << flight_bytes) : '1;
 
   always_ff @(posedge clk) begin
     if (out_load) begin
-      m_axis_tdata <= store_valid ? store_data : row_data;
-      m_axis_tuser <= store_valid ? store_user : flight_user;
+      m_axis_tdata <= store_valid[0] ? store_data[0] : row_data;
+      m_axis_tuser <= store_valid[0] ? store_user[0] : flight_user;
     end
   end
 
@@ -142,9 +179,9 @@ module spad_egress (
     if (rst) begin
       m_axis_tlast <= 1'b0;
       m_axis_tkeep <= '0;
-    end else if (out_load & (store_valid | flight_valid)) begin
-      m_axis_tlast <= store_valid ? store_last : flight_last;
-      m_axis_tkeep <= store_valid ? store_keep : flight_keep;
+    end else if (out_load & (store_valid[0] | flight_valid)) begin
+      m_axis_tlast <= store_valid[0] ? store_last[0] : flight_last;
+      m_axis_tkeep <= store_valid[0] ? store_keep : flight_keep;
     end
   end
 
@@ -158,15 +195,15 @@ module spad_egress (
   end
 
   // ---------------------------------------------------------------- read request
-  logic [1:0] held_kept;
-  logic [1:0] held_read;
+  logic [2:0] held_kept;
+  logic [2:0] held_read;
   logic       want_if_read;
   logic       want_if_wait;
 
-  assign held_kept    = 2'(m_axis_tvalid) + 2'(store_valid) + 2'(flight_valid) - 2'(drain);
-  assign held_read    = held_kept + 2'd1;
-  assign want_if_read = ((active & !last_row) | packet_start) & (held_read <= 2'd1);
-  assign want_if_wait = (active | packet_start) & (held_kept <= 2'd1);
+  assign held_kept    = 3'(m_axis_tvalid) + 3'(store_valid[0]) + 3'(store_valid[1]) + 3'(flight_valid) - 3'(drain);
+  assign held_read    = held_kept + 3'd1;
+  assign want_if_read = ((active & !last_row) | queued) & (held_read <= 3'd2);
+  assign want_if_wait = (active | queued) & (held_kept <= 3'd2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -186,5 +223,15 @@ module spad_egress (
       pkt_sent <= packet_sent;
     end
   end
+
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------- checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(flight_valid && !out_load && store_valid == 2'b11))
+        else $error("egress row arrived with the output buffer full");
+    end
+  end
+`endif
 
 endmodule
