@@ -2,25 +2,32 @@
 # signoff.mk : rebuild every level, sign off and run the own checks
 # -----------------------------------------------------------------------------
 
-# The partitions' whole runs go side by side, then the top's, whose check of the levels reads their reports. Each step
-# runs even when an earlier one fails, and the last line counts them, as in CI.
-SIGNOFF_JOBS_lane_cluster ?= 5
+# The three whole runs go side by side. The top's check of the levels reads the partitions' reports at the very end of
+# its run, which took 85 minutes on two jobs, against 55 to 75 minutes for the partitions; the top also starts
+# SIGNOFF_TOP_DELAY seconds later. Each step runs even when an earlier one fails, and the last line counts them.
+SIGNOFF_JOBS_lane_cluster ?= 4
 SIGNOFF_JOBS_scratchpad   ?= 8
-SIGNOFF_JOBS_wacke_vpu    ?= 12
+SIGNOFF_JOBS_wacke_vpu    ?= 2
+SIGNOFF_TOP_DELAY         ?= 600
+
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv.
+SIGNOFF_FLAGS             ?=
 
 SIGNOFF_BUILD = final views top-final handoff
 SIGNOFF_OWN   = scan-shift four-state four-state-netlist flat-timing targets reserve-scratchpad reserve-wacke_vpu
 
 whole-lane_cluster whole-scratchpad whole-wacke_vpu: whole-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) --out build/signoff/$* > build/signoff_$*.log 2>&1; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_FLAGS) --out build/signoff/$* > build/signoff_$*.log 2>&1; \
 	    status=$$?; tail -3 build/signoff_$*.log; exit $$status
 
-whole-partitions:
+whole-all:
 	@status=0; \
 	$(MAKE) --no-print-directory whole-lane_cluster & cluster=$$!; \
 	$(MAKE) --no-print-directory whole-scratchpad & scratchpad=$$!; \
+	sleep $(SIGNOFF_TOP_DELAY); $(MAKE) --no-print-directory whole-wacke_vpu & top=$$!; \
 	wait $$cluster || status=1; \
 	wait $$scratchpad || status=1; \
+	wait $$top || status=1; \
 	exit $$status
 
 signoff:
@@ -28,10 +35,10 @@ signoff:
 	    $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed, nothing signed off"; exit 1; }; \
 	done
 	@passed=0; failed=0; \
-	for step in whole-partitions whole-wacke_vpu $(SIGNOFF_OWN); do \
+	for step in whole-all $(SIGNOFF_OWN); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: signoff whole-partitions whole-lane_cluster whole-scratchpad whole-wacke_vpu
+.PHONY: signoff whole-all whole-lane_cluster whole-scratchpad whole-wacke_vpu

@@ -66,4 +66,20 @@ four-state-trial:
 	! python3 scripts/four_state.py --root $(VERIFY_DIR)/four_state_trial/tree --work $(VERIFY_DIR)/four_state_trial/run \
 	    --simulate '$(SIMULATE_RTL)'
 
-.PHONY: scan-shift scan-shift-trial four-state four-state-netlist four-state-trial
+# ---------------------------------------------------------------- pair-turn account
+# The account monitor runs the testbench unchanged and reads the RTL by hierarchical names, so it stays out of the
+# sign-off benches and runs on the RTL alone.
+ACCOUNT_FILES = $(COMMON) $(sort $(wildcard rtl/models/*.sv)) \
+                $(call sources,scratchpad) $(call sources,cluster) $(call sources,core) $(call sources,top) \
+                tb/vpu_tb.sv tb/vpu_tb_protocol.sv tb/account/vpu_account_tb.sv
+
+account-%:
+	@mkdir -p $(VERIFY_DIR)/account
+	@printf '%s\n' $(ACCOUNT_FILES) > $(VERIFY_DIR)/account/files.f
+	$(subst {top},vpu_account_tb,$(subst {files},$(VERIFY_DIR)/account/files.f,$(SIMULATE_RTL))) +test=$* \
+	    > $(VERIFY_DIR)/account/$*.log 2>&1 || (tail -20 $(VERIFY_DIR)/account/$*.log; exit 1)
+	sed -n '/^ACCOUNT/,$$p' $(VERIFY_DIR)/account/$*.log | head -40
+
+account: account-workload account-copy
+
+.PHONY: scan-shift scan-shift-trial four-state four-state-netlist four-state-trial account
