@@ -41,25 +41,30 @@ top's signals between the strip and the clusters cross the partitions on M7.
 
 Figures marked "estimate" below rest on a synthesized netlist, on placement
 wires or on the abstract SRAM views, and each names the run of the runs table
-that it comes from. The die and the outlines are those of run
-``layout_second`` (commit bdb2be5).
+that it comes from. The die is that of run ``layout_second`` (commit
+bdb2be5). The heights of the band and the strip are those of run
+``band_height``, in which the band took 4.05 um from the strip when the
+egress reader gained a third buffer place (section 2.1).
 
 2 Sizes
 =======
 
 Utilization is counted here as the area of cells and macros over the area of
-the core, which is how the floorplan script sets each partition's outline. The
-script counts every flop at the size of its scan twin (``SDFHx1_ASAP7_75t_R``
-is 1.35 x 0.27 um, 0.36 um2), since every flop but those of the reset
-synchronizers becomes a scan flop, and adds 2% for spare cells. The core is
-0.54 um inside the outline on every side.
+the core, as the starting utilization check counts it on the floorplan
+database. Every flop is counted at the size of its scan twin
+(``SDFHx1_ASAP7_75t_R`` is 1.35 x 0.27 um, 0.36 um2), since every flop but
+those of the reset synchronizers becomes a scan flop. The floorplan scripts
+add 2% for spare cells to their own estimate. The core is 0.54 um inside the
+outline on every side, and its width is a whole number of 0.054 um sites.
 
 2.1 Scratchpad
 --------------
 
 The band spans the die less the two 8 um gaps, so it is 232 um wide, and its
-height follows from its area at the specification's 48%. Its flops are most
-of its cell area. Table 2 gives them by module, from the scratchpad's own
+height follows from its area at the specification's 48%. The die is locked,
+so the height is set in the band's settings rather than derived at each run,
+and the floorplan script stops if the netlist's own estimate needs a taller
+core. Its flops are most of its cell area. Table 2 gives them by module, from the scratchpad's own
 synthesis ("Scratchpad partition", section 8).
 
 .. table:: Table 2. Scratchpad registers
@@ -72,30 +77,36 @@ synthesis ("Scratchpad partition", section 8).
    Round-robin arbiters (16)                                       240
    Ingress, four-beat skid buffer and ring pointers                2,249
    Response registers and their pipeline                           960
-   Egress reader, output buffer and stream registers               1,223
+   Egress reader, three-place output buffer, next packet and       1,798
+   stream registers
    Packet table                                                    254
    Store completion and late flags                                 116
-   Total, with the reset register                                  13,765
+   Total, with the reset register                                  14,340
    ==============================================================  ============
 
-Table 3 derives the outline from the netlist that the flow synthesized at
-commit bfd4609 (run ``rtl_timing_merge``).
+Table 3 derives the outline from the netlist with the three-place egress
+buffer (53,298 cells, 13,839.9 um2 after synthesis, run ``band_height``) and
+the spare sets as the floorplan places them.
 
 .. table:: Table 3. Scratchpad area
 
    ======================================================  ==============
    Item                                                    Area (um2)
    ======================================================  ==============
-   Cells, flops counted as scan flops (estimate)           9,000
-   Spare cells, 2% of cell area                            180
+   Cells, flops counted as scan flops (estimate)           9,393
+   Spare cells, 48 sets as placed                          221
    16 bank macros of 8.36 x 42 um                          5,618
-   Cells and macros                                        14,798
-   Core at 48%                                             30,830
+   Cells and macros                                        15,232
+   Core at 48%                                             31,734
    ======================================================  ==============
 
-The core is 230.92 um wide, so it is 133.65 um high once it is put on rows,
-and the outline is 232 x 134.73 um. The band starts at 48.0% and is at 53.6%
-after layout (run ``layout_second``), because repair adds buffers.
+The core is 230.90 um wide (4,276 sites), so at 48% it must be at least
+137.44 um high. That is just over 509 rows (137.43 um, at which the band
+would start at 48.001%), so the core is put on 510 rows, 137.70 um, and the
+outline is 232 x 138.78 um. The band
+starts at 47.9% and is at 51.5% after layout (run ``band_height``), because
+repair adds buffers. Before the egress change the outline was
+232 x 134.73 um.
 
 2.2 Lane cluster
 ----------------
@@ -125,13 +136,22 @@ specification's 56%, and is at 57.2% after layout (run ``layout_second``).
 -------------
 
 The instruction buffers are 42 um high. A strip of 46 um left too little room
-for the top's logic and wires, so the strip along the north edge is 56 um high
-and 248 um wide. It holds the four buffers (1,404 um2), the APB block and the
-core control. The top's own logic is 28,682 cells and 5,506 um2 after
-synthesis (run ``rtl_timing_merge``), against about 12,500 um2 of free rows in
-the strip, and the channels are kept free of it (section 5.4). After layout
-the top's cells and buffers take 35.8% of its own core area outside the
-partitions (run ``layout_second``).
+for the top's logic and wires, so the strip was first set at 56 um. The die
+is locked, so when the band grew by 4.05 um (section 2.1) the strip gave up
+the same height. It is now 52.11 um high and 248 um wide. The buffers, their
+halo and the core margin take 43.54 um at its north edge, and about 8.6 um of
+rows lie between the buffers and the north clusters. The strip holds the four
+buffers at its ends (1,404 um2), the APB block and the core control. The
+top's own logic is 28,682 cells and 5,506 um2 after synthesis (run
+``rtl_timing_merge``), against about 11,500 um2 of free rows in the strip,
+and the channels are kept free of it (section 5.4).
+
+The top's logic then fills about half of the strip's free rows, close to the
+global placement target of 0.55. At that target the logic was spread evenly
+over the strip, the issue drivers stood on average 22.6 um to the side of the
+north clusters' operation pins, and the global route left 5 congested gcell
+edges in the strip's lowest rows. The target is therefore 0.62, which brings
+that distance to 14.5 um and leaves no congested edge (run ``band_height``).
 
 2.4 Die
 -------
@@ -147,17 +167,18 @@ of 0.27 um, which adds a little to the sum.
    Gap to the south edge                           8
    South clusters                                  39.15
    Channel                                         8
-   Scratchpad band                                 134.73
+   Scratchpad band                                 138.78
    Channel                                         8
    North clusters                                  39.15
-   Top strip                                       56
+   Top strip                                       52.11
    Die, on rows                                    293.49
    ==============================================  ===========
 
 The die is 248 x 293.49 um (72,786 um2, run ``layout_second``), an aspect of
-1.18 against the specification's 1.3. The band can grow by about 28 um before
-the aspect reaches 1.3. The floorplan script stops if the partitions'
-outlines depart from these widths or if the aspect exceeds 1.3.
+1.18 against the specification's 1.3. The die is locked, so the band can grow
+further only by taking rows from the strip, which cannot go below the 43.54 um
+of its buffers. The floorplan script stops if the partitions' outlines depart
+from these widths or if the aspect exceeds 1.3.
 
 3 Scratchpad band
 =================
@@ -174,7 +195,7 @@ channel. Macros never abut: the two of a pair stand 1.08 um apart, and the
 upper pair of a column 1.2 um above the lower one (one row pitch over the
 same gap), because flush macros broke M4 spacing between their obstructions
 and supply pins. A pair is then 17.8 um wide, and a column of two pairs takes
-85.2 um of the band's 134.73 um. The outer pairs stand 24 um in from the west and east edges, which
+85.2 um of the band's 138.78 um. The outer pairs stand 24 um in from the west and east edges, which
 leaves the ingress and egress registers a strip of their own, and the two
 columns of a side are 14.5 um apart, so that the rows between them get taps.
 
@@ -231,30 +252,30 @@ egress row data of the west banks. Table 7 counts its signals (estimate).
 
 The horizontal routing layers inside a partition are M2, M4 and M6. M2 serves
 the cells, so the cut is carried by M4 and M6. Table 8 counts their tracks
-across the band's 134.73 um, from the pitches of the ASAP7 technology LEF.
+across the band's 138.78 um, from the pitches of the ASAP7 technology LEF.
 
 .. table:: Table 8. Horizontal tracks across the band
 
    ===================================================  =========
    Tracks                                               Count
    ===================================================  =========
-   M4, pitch 0.048 um                                   2,806
-   M6, pitch 0.064 um                                   2,105
-   M6 less the supply straps (about 14%)                1,810
-   M4 and M6                                            4,616
-   Usable after the global router's 25% adjustment      3,462
+   M4, pitch 0.048 um                                   2,891
+   M6, pitch 0.064 um                                   2,168
+   M6 less the supply straps (about 14%)                1,865
+   M4 and M6                                            4,756
+   Usable after the global router's 25% adjustment      3,567
    ===================================================  =========
 
-The cut uses about 33% of the usable tracks (estimate). The supply straps on
+The cut uses about 32% of the usable tracks (estimate). The supply straps on
 M6 are 0.288 um wide in pairs every 5.4 um, which with their spacing takes
 about 14% of the layer. The centre logic also routes its own short nets on
 M4, so the margin is smaller than this ratio shows.
 
 A cut through the inner east bank column carries fewer signals, about 810 (the
 outer banks' buses, the ingress data for the outer banks and the egress data
-of twelve banks), but the macros block M1 to M4 over 84 of the 134.73 um. M6
-and the 50.7 um of M4 beside the macros give about 2,150 usable tracks, so
-that cut uses about 38% (estimate).
+of twelve banks), but the macros block M1 to M4 over 84 of the 138.78 um. M6
+and the 54.8 um of M4 beside the macros give about 2,250 usable tracks, so
+that cut uses about 36% (estimate).
 
 The global route of the placed band shows that the inner bank columns, not
 the centre, are the tightest place. Nearly every over-full edge lies over
@@ -323,7 +344,7 @@ use M4 and M6 on the west and east edges and M5 and M7 on the north edge.
    ======  =========================================  =====  ===================================
 
 Each stream's 603 pins take about 35 um of edge on M4 and M6 together at the
-0.096 um spacing. They are spread over the band's 134.73 um, so that each bit
+0.096 um spacing. They are spread over the band's 138.78 um, so that each bit
 enters the partition beside its register. The 8 um gap between the die edge
 and the band leaves a column of rows for the port buffers.
 
@@ -374,7 +395,8 @@ feeds and the buffers of later repairs can still be placed there.
 With the lane pins of sections 3.2 and 4 and the instruction buffers of
 section 5.2, the top's global route leaves no congested gcell edge, before or
 after its repair, and the route stage stops on the first one (run
-``top_channels``).
+``top_channels``). This still holds with the 52.11 um strip and the placement
+target of section 2.3 (run ``band_height``).
 
 6 Power grid
 ============

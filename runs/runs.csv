@@ -67,3 +67,5 @@ top_channels,wacke_vpu,global route,,57169,79.0,70.0,0.0,18.3,0,,0 congested gce
 top_channels,wacke_vpu,detailed route,,57325,79.0,13.3,0.0,22.5,0,0,after the ECO and finishing stages; worst setup band to m_axis ports
 payload_account,wacke_vpu,rtl simulation,,,,,,,,,workload 50.39 Gb/s; conversion 71.26 Gb/s; copy 6.45; egress peak 1.000 beats per cycle; copy peak 14.70 lane operations per cycle
 payload_account,scratchpad,synthesis,53298,13840,,-144,-6259,,,,three-beat egress buffer and next-packet registers
+band_height,scratchpad,finish,,,51.5,49.3,0.0,21.9,,0,outline 232 x 138.78 um (510 rows); start 47.9%; egress third buffer place
+band_height,wacke_vpu,global route,,,,94.3,0.0,19.7,0,,strip 52.11 um; place_density 0.62; 0 congested edges after route and repair (5 at 0.55); detailed route 0 violations

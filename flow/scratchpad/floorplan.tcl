@@ -3,14 +3,18 @@
 # -----------------------------------------------------------------------------
 
 # ---------------------------------------------------------------- outline
-# The band spans the die from west to east, so its width is fixed and its height follows from the utilization.
+# The band spans the die from west to east. Its height is set, and the netlist must fit it at the utilization.
 lassign [level_area] cell_area macro_area
 set core_area [expr {($cell_area * (1.0 + $spare_share) + $macro_area) / $utilization}]
 set core_width [expr {$outline_width - 2 * $core_margin}]
+set core_height [expr {$outline_height - 2 * $core_margin}]
 set bank_height 42.0
-set core_height [on_rows [expr {max($core_area / $core_width, 2 * $bank_height + 10.0)}]]
-set outline_height [expr {$core_height + 2 * $core_margin}]
-puts "outline: $outline_width x $outline_height um, cells $cell_area um2, macros $macro_area um2"
+set needed_height [on_rows [expr {max($core_area / $core_width, 2 * $bank_height + 10.0)}]]
+puts "outline: $outline_width x $outline_height um, cells $cell_area um2, macros $macro_area um2,\
+    core $core_height um high against $needed_height um needed"
+if {$needed_height > $core_height + 0.001} {
+    error "the scratchpad needs a core $needed_height um high, the outline gives $core_height um"
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $outline_width $outline_height] \

@@ -11,9 +11,13 @@ set threads 8
 # ---------------------------------------------------------------- floorplan
 set utilization   0.48
 set spare_share   0.02
-set outline_width 232.0
 set core_margin   0.54
 set macro_halo    1.0
+
+# The die is locked, so the band's height is set rather than derived from the netlist. 138.78 um puts the core on
+# 510 rows, the fewest at which the cells, the placed spare sets and the banks stay within 48%.
+set outline_width  232.0
+set outline_height 138.78
 
 # The lane pins face the clusters' own, so the band needs the cluster's outline width.
 set cluster_width 112.0

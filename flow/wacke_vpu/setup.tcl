@@ -13,10 +13,10 @@ set threads 8
 # leave the top M7 alone, which runs north and south, so the gaps at the die edges carry every top wire that runs
 # along the band and the clusters, beside the buffers of the stream ports. Gaps of 4 um overflowed at global route.
 # The top's own strip along the north edge holds the instruction buffers, 42 um high, and the top's logic, for which
-# a strip of 46 um was too small.
+# a strip of 46 um was too small. The die is locked at 248 x 293.49 um, so the strip gives up what the band gains.
 set die_width    248.0
 set edge_gap     8.0
-set strip_height 56.0
+set strip_height 52.11
 set channel      8.0
 set core_margin  0.54
 set macro_halo   1.0
@@ -39,7 +39,11 @@ set reserve_nets  {u_core.u_status_table.regroup_select}
 set reserve_pins  {u_core.u_status_table.regroup_select$_DFF_P_/D}
 set reserve_ps    400.0
 set signal_layers M2-M7
-set place_density 0.55
+
+# The strip's own logic fills about half of its free rows. At a target density of 0.55 global placement spread it
+# evenly over the strip, so the issue logic stood well to the side of the cluster pins that it drives and its wires
+# overflowed the strip's lowest rows. The higher target lets that logic gather above its pins.
+set place_density 0.62
 
 # The partitions carry chains 0 to 5 on their own ports; the top stitches its clk and pclk flops.
 set scan_ports {clk {{scan_in[6] scan_out[6]}} pclk {{scan_in[7] scan_out[7]}}}
