@@ -185,7 +185,7 @@ coverage-%:
 
 coverage: $(foreach level,$(LEVELS),coverage-$(level))
 
-# Mutants of each level's RTL against the top's bench; the draw is the sign-off command's.
+# Mutants of each level's RTL against its benches; the draw is the sign-off command's.
 MUTANT_CORES ?= 12
 
 mutants-%:

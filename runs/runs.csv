@@ -69,3 +69,6 @@ payload_account,wacke_vpu,rtl simulation,,,,,,,,,workload 50.39 Gb/s; conversion
 payload_account,scratchpad,synthesis,53298,13840,,-144,-6259,,,,three-beat egress buffer and next-packet registers
 band_height,scratchpad,finish,,,51.5,49.3,0.0,21.9,,0,outline 232 x 138.78 um (510 rows); start 47.9%; egress third buffer place
 band_height,wacke_vpu,global route,,,,94.3,0.0,19.7,0,,strip 52.11 um; place_density 0.62; 0 congested edges after route and repair (5 at 0.55); detailed route 0 violations
+cluster_bench_before,lane_cluster,rtl simulation,,,,,,,,,mutants 25 of 30 and 15 of 20; top bench only; commit 0ea0e02
+cluster_bench_after,lane_cluster,rtl simulation,,,,,,,,,mutants 30 of 30 and 19 of 20 with the cluster bench; coverage 100%/100%; commit 5ab7f29
+cluster_bench_alone,lane_cluster,rtl simulation,,,,,,,,,cluster bench alone: mutants 30 of 30 and 19 of 20; coverage 100%/100%

@@ -322,3 +322,12 @@ scratchpad must keep:
    two load words of one slot outstanding after the first is late.
 5. The scratchpad answers the loads of one lane in order, returns the tag
    unchanged, and gives no response to stores.
+
+9 Verification
+==============
+
+The cluster has a testbench of its own (``tb/cluster/``), which drives its
+ports within the conditions of section 8 and checks every output against a
+model of the lanes, with directed cases for a late and an on-time word in one
+pair, a held word in every slot and a split write (run ``cluster_bench``). It
+runs beside the top-level testbench in the cluster's sign-off.
