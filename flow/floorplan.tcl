@@ -7,7 +7,6 @@ source flow/common.tcl
 read_verilog $build/synth.v
 link_design $level
 source flow/checks.tcl
-read_sdc_strict constraints/$level/func.sdc
 source $platform/setRC.tcl
 
 # ---------------------------------------------------------------- outline, macros and pins
@@ -27,6 +26,10 @@ source flow/spares.tcl
 
 # ---------------------------------------------------------------- scan flops
 source flow/scan_swap.tcl
+
+# The swap replaces every flop, and exceptions that name flops would go with the old ones, so the constraints are read
+# only on the swapped netlist.
+read_sdc_strict constraints/$level/func.sdc
 
 # ---------------------------------------------------------------- checks
 check_macros

@@ -345,3 +345,14 @@ It used the committed power grid. A trial with the top's M7 straps at half
 their pitch (5.4 um) also left no congested edge, at global route or after
 its repair, but any change of the grid needs the top's global route judged
 again.
+
+The stage first counted congested edges from the router's congestion report,
+which merges the layers of an edge and is not written when nothing is
+congested, so a missing report counted as none. It now counts the gcells whose
+usage is above their capacity on each routing layer, from the grid that the
+route saves in the database, and stops when that grid is missing. On the
+database of run ``layout_second`` this count gives 81 where the report held 71
+entries (the router's own message also says 81), so the figures of 60 and 71
+edges above were counted the older way. On a route at an adjustment of 0.8
+the new count gave 170,377 and the stage stopped, and on the committed
+settings it gave 0 before and after repair.

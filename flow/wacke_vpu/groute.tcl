@@ -26,6 +26,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjust
 file delete $build/groute_congestion.rpt
+set grid [[ord::get_db_block] getGCellGrid]
+if {$grid ne "NULL"} { $grid resetGrid }
 global_route -allow_congestion -congestion_report_file $build/groute_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -34,14 +36,28 @@ report_corners "global route"
 set crossing_title "global route"
 source flow/$level/crossings.tcl
 
-proc congested_edges {file} {
-    if {![file exists $file]} { return 0 }
-    set report [open $file]
-    set count [regexp -all {violation type: \w+ congestion} [read $report]]
-    close $report
+# The router writes its report only when an edge is congested, so the edges are counted on the gcell grid that each
+# route saves in the database, over every routing layer. The grid is cleared before each route, and a route that saves
+# none fails the count.
+proc congested_edges {} {
+    set grid [[ord::get_db_block] getGCellGrid]
+    if {$grid eq "NULL" || ![llength [$grid getGridX]] || ![llength [$grid getGridY]]} {
+        error "global route saved no gcell grid, so its congestion cannot be counted"
+    }
+    set columns [llength [$grid getGridX]]
+    set rows    [llength [$grid getGridY]]
+    set count 0
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        for {set x 0} {$x < $columns} {incr x} {
+            for {set y 0} {$y < $rows} {incr y} {
+                if {[$grid getUsage $layer $x $y] > [$grid getCapacity $layer $x $y]} { incr count }
+            }
+        }
+    }
     return $count
 }
-set congested [congested_edges $build/groute_congestion.rpt]
+set congested [congested_edges]
 puts "checks: $congested congested gcell edges after global route, $route_overflow_limit allowed"
 if {$congested > $route_overflow_limit} {
     write_db $build/groute_congested.odb
@@ -59,8 +75,9 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement
 file delete $build/groute_congestion.rpt
+[[ord::get_db_block] getGCellGrid] resetGrid
 global_route -allow_congestion -congestion_report_file $build/groute_congestion.rpt
-set congested [congested_edges $build/groute_congestion.rpt]
+set congested [congested_edges]
 puts "checks: $congested congested gcell edges after repair, $route_overflow_limit allowed"
 if {$congested > $route_overflow_limit} { error "global route after repair leaves $congested congested gcell edges" }
 
