@@ -401,6 +401,9 @@ target of section 2.3 (run ``band_height``).
 6 Power grid
 ============
 
+6.1 Layers
+----------
+
 Table 11 gives the power grid by layer. Macros have their supply bars on M4,
 and the M5 straps over them connect to those bars.
 
@@ -413,12 +416,82 @@ and the M5 straps over them connect to those bars.
    M4      horizontal  macro supply bars                            macros
    M5      vertical    straps                                       every level
    M6      horizontal  straps, and the partitions' supply pins      every level
-   M7      vertical    straps over the whole die, joined to the     top
-                       M6 straps of the partitions and the top,
-                       and the top's supply pins
+   M7      vertical    straps in VSS and VDD pairs over the whole   top
+                       die, joined to the M6 straps of the
+                       partitions and the top, and the top's
+                       supply pins
    ======  ==========  ===========================================  ==============
 
-The static drop limit is 1.5% of the supply at each level ("Wacke-VPU
-specification", section 7). The scratchpad carries the densest macro power,
-32 mW in its sixteen banks. The drop of the layouts of run ``layout_second``
-waits for the sign-off runs, which have not finished.
+6.2 Current
+-----------
+
+The specification's 3% per rail is shared between the levels, 1.5% for each
+partition and 1.5% for the top ("Wacke-VPU specification", section 7).
+Sign-off judges the drop at its typical power corner, 0.70 V, so the top's
+share is 10.5 mV. Table 12 gives the current that each level draws from the
+top's grid, from the power of the sign-off runs of run ``wacke_vpu_power``.
+
+.. table:: Table 12. Supply current
+
+   ================================  =========  =============  ============  ===========
+   Load                              Power      Current        Supply pins   Current
+                                                a rail         a rail        a pin
+   ================================  =========  =============  ============  ===========
+   ``lane_cluster``, each of four    27.35 mW   39.1 mA        7 on M6       5.58 mA
+   ``scratchpad``                    85.2 mW    121.7 mA       25 on M6      4.87 mA
+   Top cells and buffer macros       29.0 mW    41.4 mA        none          none
+   Unit                              223.6 mW   319 mA         25 on M7      12.8 mA
+   ================================  =========  =============  ============  ===========
+
+6.3 Straps
+----------
+
+The chip feeds the top's M7 straps along their whole length ("Wacke-VPU
+integration notes", section 5), and sign-off treats them as ideal supplies.
+The top's own cells then drop at most 0.53%, at an instruction buffer (run
+``wacke_vpu_power``), so the straps are sized for the partitions.
+
+Sign-off draws the current of each partition supply pin at the middle of the
+pin. That current runs along the M6 pin to the nearest M7 straps of its net
+and up through their V6 arrays of six cuts, so a pin drops
+I(R1 R2)/(R1 + R2), where each path has R = 1.32 ohm/um x d + 1.27 ohm for a
+strap at distance d. Both values come from the currents of the grid of 23
+pairs at a 10.8 um pitch (3.38 mA over 4.06 um and 2.20 mA over 6.74 um at a
+drop of 22.4 mV, run ``wacke_vpu_power``). On that grid the middle of every
+partition fell 2 to 7.5 um from a strap, and the top dropped 3.19% on VDD and
+2.99% on VSS.
+
+The chip lands on each strap only where its own straps cross it, so between
+two landings Q apart a strap carries the current of its column. This adds
+J P rho Q^2 / (8 W), where J is 8.9 uA/um2 over a lane cluster, P the pitch,
+W the width and rho = 0.40 ohm per square (the platform's M7 value), and it is
+left out of the sign-off figure. The width, offset and pitch follow in turn:
+
+1. The straps are 0.544 um wide, the widest width of M7, and stand 0.192 um
+   apart, so a pair's straps lie 0.368 um either side of its centre.
+2. Every partition's middle line lies at the centre of a pair, so each pin
+   has a strap of its net 0.368 um away (R1 = 1.76 ohm).
+3. The middle lines of the clusters and the band lie 60.04 and 59.97 um
+   apart. A pitch of a sixth of that, 10.0 um, is the widest that keeps the
+   worst pin and a landing every 10 um within the share with 1 mV to spare.
+   The strap of the same net on the far side then lies 9.63 um away
+   (R2 = 13.98 ohm).
+
+Table 13 gives the drop of the top before and after, with the partition
+pin term as sign-off measured it (run ``wacke_vpu_power``).
+
+.. table:: Table 13. Drop of the top at a cluster pin
+
+   ===================================  ===============  ===============
+   Term                                 23 pairs,        25 pairs,
+                                        10.8 um          10.0 um
+   ===================================  ===============  ===============
+   Partition pin, sign-off, VDD / VSS   22.4 / 20.9 mV   8.61 / 8.68 mV
+   Landings 10 um apart, calculated     0.88 mV          0.82 mV
+   Sum, worst rail                      23.3 mV          9.50 mV
+   Share of the top                     10.5 mV          10.5 mV
+   ===================================  ===============  ===============
+
+The floorplan script reports how far each middle line lies from its pair and
+stops when one lies more than 0.1 um away, which a change of a partition's
+outline or place would cause.

@@ -99,9 +99,13 @@ abstract memory models.
 =======
 
 The unit has one supply, VDD, with its ground, VSS. Its supply pins are its
-M7 straps, which run north to south over the whole die. Below them the top has
-M5 and M6 straps and M1 and M2 rails, and each partition has its own M5 and M6
-straps joined to the M7 straps. Table 2 gives the layers the unit uses.
+M7 straps, which run north to south over the whole core, from y = 0.531 to
+292.959 um. There are 25 straps of each net, 0.544 um wide, in pairs at a
+pitch of 10.0 um, with VSS centred at x = 3.646 + 10k um and VDD at
+x = 4.382 + 10k um (k = 0 to 24, run ``wacke_vpu_power``). Below them the
+top has M5 and M6 straps and M1 and M2 rails, and each partition has its own
+M5 and M6 straps joined to the M7 straps. Table 2 gives the layers the unit
+uses.
 
 .. table:: Table 2. Layers
 
@@ -113,10 +117,20 @@ straps joined to the M7 straps. Table 2 gives the layers the unit uses.
    M8 and up   free for the chip
    ==========  ===========================================================
 
-The chip connects its grid to the M7 straps from M8. The unit's static drop
-limit of 3% of the supply is shared between its partitions and its top, and it
-assumes an ideal supply at the M7 straps, so the chip's own drop above M7 comes
-on top of it.
+The chip's grid must land on every M7 strap along its whole length:
+
+1. M8 straps of each net run east to west across the whole unit, at a pitch
+   of at most 10 um, and each crosses every M7 strap of its net.
+2. Every crossing of an M8 strap with an M7 strap of the same net carries a
+   V7 array over the full 0.544 um of the M7 strap, with cuts of 0.032 um at
+   least 0.046 um apart, as the kit's via rules give.
+3. The chip puts no via on M7 anywhere else over the unit, because M7 also
+   carries the unit's signals between the straps.
+
+The unit's static drop is judged with the M7 straps as ideal supplies, and
+landings 10 um apart add at most 0.82 mV inside the top's share ("Wacke-VPU
+floorplan", section 6.3). The limit of 3% of the supply is shared between the
+partitions and the top, and the chip's own drop above M7 comes on top of it.
 
 6 Open items
 ============

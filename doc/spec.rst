@@ -482,7 +482,8 @@ layers of each level.
 
 The specification limits the static drop to 3% of the supply on each rail.
 Because the drops of a partition and of the top add, the limit is split into
-1.5% for each partition and 1.5% for the top, which is 9.5 mV at 0.63 V.
+1.5% for each partition and 1.5% for the top, which is 10.5 mV at the
+0.70 V of the typical corner at which the drop is judged.
 Table 7 gives the macro power assumed in the analysis.
 
 .. table:: Table 7. Macro power
@@ -495,8 +496,9 @@ Table 7 gives the macro power assumed in the analysis.
    =========================  ======  =======================  =====
 
 Cell power is taken from the activity of the testbench's sustained workload.
-The drop of the layouts of run ``layout_second`` waits for the sign-off runs,
-which have not finished.
+The top's M7 straps stand in supply pairs centred on the partitions' middle
+lines, which gave the top 1.23% on VDD and 1.24% on VSS in the sign-off
+command's drop check (run ``wacke_vpu_power``).
 
 8 Test
 ======

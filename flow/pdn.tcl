@@ -20,9 +20,29 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# pdngen's default cuts between M6 and M7 break the V6 spacing rule, so the top gives them a pitch of its own.
 if {"M7" in $strap_layers} {
-    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+    # Sign-off draws the current of each partition supply pin at the middle of the pin, and the M6 between that
+    # point and the nearest M7 strap carries the pin's whole current. Each partition's middle line therefore lies
+    # between the two straps of a pair, and the pitch is a whole fraction of the distance between the lines.
+    set core_x [microns [[[ord::get_db_block] getCoreArea] xMin]]
+    set middles {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $partitions} continue
+        set box [[$inst findITerm VDD] getBBox]
+        lappend middles [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    set middles [lsort -real -unique $middles]
+    set step   [expr {$m7_width + $m7_spacing}]
+    set offset [expr {fmod([lindex $middles 0] - $step / 2 - $core_x, $m7_pitch)}]
+    set first  [expr {$core_x + $offset + $step / 2}]
+    foreach middle $middles {
+        set pair [expr {$first + round(($middle - $first) / $m7_pitch) * $m7_pitch}]
+        puts [format "grid: partition middle line %.3f um, %.3f um from its strap pair" $middle [expr {$middle - $pair}]]
+        if {abs($middle - $pair) > 0.1} { error "partition middle line $middle um lies off the strap pairs at $m7_pitch um" }
+    }
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $offset
+
+    # pdngen's default cuts between M6 and M7 break the V6 spacing rule, so the top gives them a pitch of its own.
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 

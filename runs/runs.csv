@@ -72,3 +72,4 @@ band_height,wacke_vpu,global route,,,,94.3,0.0,19.7,0,,strip 52.11 um; place_den
 cluster_bench_before,lane_cluster,rtl simulation,,,,,,,,,mutants 25 of 30 and 15 of 20; top bench only; commit 0ea0e02
 cluster_bench_after,lane_cluster,rtl simulation,,,,,,,,,mutants 30 of 30 and 19 of 20 with the cluster bench; coverage 100%/100%; commit 5ab7f29
 cluster_bench_alone,lane_cluster,rtl simulation,,,,,,,,,cluster bench alone: mutants 30 of 30 and 19 of 20; coverage 100%/100%
+wacke_vpu_power,wacke_vpu,detailed route,,57313,79.0,35.2,0.0,22.5,0,0,M7 straps in pairs at 10.0 um centred on the partitions' middle lines; drop 1.23/1.24% (sign-off ir alone); commit 40fddc2

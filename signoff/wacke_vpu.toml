@@ -66,6 +66,10 @@ lef  = "build/scratchpad/scratchpad.lef"
 gds  = "build/scratchpad/final.gds"
 lib  = { slow = "build/scratchpad/scratchpad_slow.lib", typical = "build/scratchpad/scratchpad_typical.lib", fast = "build/scratchpad/scratchpad_fast.lib" }
 
+# ---------------------------------------------------------------- power
+# The chip lands on the M7 straps along their whole length, and those straps are the block's supply pins, so the
+# drop is judged with the default feed over the pins and no power.sources.
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -24,8 +24,12 @@ set utilization  0.0
 set spare_share  0.02
 
 # ---------------------------------------------------------------- power
+# M7 straps in VSS and VDD pairs, each pair centred on a partition's middle line or a whole pitch from one.
 set strap_layers {M5 M6 M7}
 set supply_pin   M7
+set m7_width     0.544
+set m7_spacing   0.192
+set m7_pitch     10.0
 
 # ---------------------------------------------------------------- spare cells
 set spare_pitch  40.0
