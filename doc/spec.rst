@@ -505,7 +505,8 @@ command's drop check (run ``wacke_vpu_power``).
 
 Every flop except those of the two reset synchronizers is replaced by a scan
 flop after the floorplan, and the chains are stitched by location after the
-first global placement. ASAP7's scan flop has only an inverted output, so the
+first global placement and again after the clock tree, so that the flops of
+one clock leaf, and the leaves of one parent buffer, follow each other. ASAP7's scan flop has only an inverted output, so the
 chains invert between flops. Clock gates open while ``scan_en`` is 1.
 
 There are eight chains, and each holds flops of one clock domain only. Table 8
@@ -521,7 +522,7 @@ of run ``layout_second`` (commit bdb2be5).
    1      ``u_cluster1``      clk     every flop of the cluster                  1,421
    2      ``u_cluster2``      clk     every flop of the cluster                  1,421
    3      ``u_cluster3``      clk     every flop of the cluster                  1,421
-   4      ``u_scratchpad``    clk     one half of the scratchpad, by location    6,986
+   4      ``u_scratchpad``    clk     one half of the scratchpad, by clock leaf  6,986
    5      ``u_scratchpad``    clk     the other half of the scratchpad           6,985
    6      ``wacke_vpu``       clk     the top's own clk flops                    6,615
    7      ``wacke_vpu``       pclk    the APB slave                              93

@@ -58,6 +58,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -sink_cluste
 # ---------------------------------------------------------------- partitions on the tree
 if {[dict size $partition_pins]} { source flow/$level/partition_clocks.tcl }
 
+# ---------------------------------------------------------------- scan chains by clock leaf
+# The chains were stitched by location before the tree existed, so neighbours on a chain often hang on different
+# leaves and each such shift path needs hold buffers. They are stitched again by leaf before any repair.
+source flow/scan_reorder.tcl
+
 # ---------------------------------------------------------------- macros on the register tree
 # Each macro gets a clock buffer of its own, since its clock pins take about five times the load of a leaf buffer.
 # The buffer is fed from the tree net whose arrival, plus the buffer's delay, comes nearest to the mean arrival at

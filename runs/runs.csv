@@ -73,3 +73,6 @@ cluster_bench_before,lane_cluster,rtl simulation,,,,,,,,,mutants 25 of 30 and 15
 cluster_bench_after,lane_cluster,rtl simulation,,,,,,,,,mutants 30 of 30 and 19 of 20 with the cluster bench; coverage 100%/100%; commit 5ab7f29
 cluster_bench_alone,lane_cluster,rtl simulation,,,,,,,,,cluster bench alone: mutants 30 of 30 and 19 of 20; coverage 100%/100%
 wacke_vpu_power,wacke_vpu,detailed route,,57313,79.0,35.2,0.0,22.5,0,0,M7 straps in pairs at 10.0 um centred on the partitions' middle lines; drop 1.23/1.24% (sign-off ir alone); commit 40fddc2
+hold_buffers,lane_cluster,final,11070,1458,57,42.2,0.0,22.4,,0,492 hold buffers (794 before); old RTL and top flow of commit 0ea0e02
+hold_buffers,scratchpad,final,65863,10382,52,24.1,0.0,20.9,,0,4969 hold buffers (12961 before); old RTL
+hold_buffers,wacke_vpu,final,54561,7004,80,10.9,0.0,21.8,210,0,4553 hold buffers (6899 before); 210 congested edges after repair on the top flow of commit 0ea0e02; flat port skew 81.5 ps at SS against 58.8

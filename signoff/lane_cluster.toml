@@ -60,6 +60,19 @@ name      = "scan_out"
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
 
+# Minimums of inputs launched by another level come from flat timing at FF (run hold_buffers).
+[[timing.port]]
+name      = "resp_*"
+input_ns  = [0.020, 0.55]
+
+[[timing.port]]
+name      = "issue_op*"
+input_ns  = [0.010, 0.55]
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.010, 0.55]
+
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 0.55]

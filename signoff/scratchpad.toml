@@ -59,6 +59,19 @@ name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
 
+# Minimums of inputs launched by another level come from flat timing at FF (run hold_buffers).
+[[timing.port]]
+name      = "req_*"
+input_ns  = [0.015, 0.55]
+
+[[timing.port]]
+name      = "pkt_release"
+input_ns  = [0.015, 0.55]
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.015, 0.55]
+
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 0.55]

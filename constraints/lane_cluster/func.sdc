@@ -36,7 +36,14 @@ set core [at_mean_arrival clk]
 # An output therefore carries 1141 - 350 = 791 ps and an input 350 + 200 = 550 ps.
 set level_in [get_ports {rst_n cluster_id[*] issue_op[*] resp_valid[*] resp_data[*] resp_tag[*] scan_in}]
 set_input_delay {*}$core -max 550 $level_in
-set_input_delay {*}$core -min 0 $level_in
+set_input_delay {*}$core -min 0 [get_ports {cluster_id[*] scan_in}]
+
+# An input that another level launches from a register changes no earlier than that register's clock-to-output and
+# the shortest channel wire after it, at FF, less the spread of the levels' clock arrivals. Timed flat at FF from this
+# partition's mean register arrival (record hold_buffers), the scratchpad's responses arrive 23 ps later at the
+# earliest and the top's issue operations 14 ps later. Each minimum stays 3 to 4 ps below its figure.
+set_input_delay {*}$core -min 20 [get_ports {resp_valid[*] resp_data[*] resp_tag[*]}]
+set_input_delay {*}$core -min 10 [get_ports {rst_n issue_op[*]}]
 
 set level_out [get_ports {req_valid[*] req_bits[*] ctl_valid[*] ctl_taken[*] ctl_target[*] ctl_slot[*] st_issued[*] hold_busy[*] scan_out}]
 set_output_delay {*}$core -max 791 $level_out

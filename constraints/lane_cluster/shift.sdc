@@ -34,7 +34,9 @@ set core [at_mean_arrival clk]
 # Functional ports keep their functional budgets, and the chain ends take half the shift period.
 set level_in [get_ports {rst_n cluster_id[*] issue_op[*] resp_valid[*] resp_data[*] resp_tag[*]}]
 set_input_delay {*}$core -max 550 $level_in
-set_input_delay {*}$core -min 0 $level_in
+set_input_delay {*}$core -min 0 [get_ports {cluster_id[*]}]
+set_input_delay {*}$core -min 20 [get_ports {resp_valid[*] resp_data[*] resp_tag[*]}]
+set_input_delay {*}$core -min 10 [get_ports {rst_n issue_op[*]}]
 
 set level_out [get_ports {req_valid[*] req_bits[*] ctl_valid[*] ctl_taken[*] ctl_target[*] ctl_slot[*] st_issued[*] hold_busy[*]}]
 set_output_delay {*}$core -max 791 $level_out

@@ -50,7 +50,13 @@ set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
 # An output therefore carries 1141 - 350 = 791 ps and an input 350 + 200 = 550 ps.
 set level_in [get_ports {rst_n req_valid[*] req_bits[*] pkt_release scan_in[*]}]
 set_input_delay {*}$core -max 550 $level_in
-set_input_delay {*}$core -min 0 $level_in
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+
+# An input that another level launches from a register changes no earlier than that register's clock-to-output and
+# the shortest channel wire after it, at FF, less the spread of the levels' clock arrivals. Timed flat at FF from this
+# partition's mean register arrival (record hold_buffers), the clusters' requests arrive 20 ps later at the earliest
+# and the top's release and reset 93 ps later. The minimum stays 5 ps below the smaller figure.
+set_input_delay {*}$core -min 15 [get_ports {rst_n req_valid[*] req_bits[*] pkt_release}]
 
 set level_out [get_ports {resp_valid[*] resp_data[*] resp_tag[*] late_slot[*] st_done[*] st_done_regset[*] pkt_new pkt_info[*] pkt_drop pkt_sent scan_out[*]}]
 set_output_delay {*}$core -max 791 $level_out

@@ -46,7 +46,7 @@ set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
 
 set level_in [get_ports {rst_n req_valid[*] req_bits[*] pkt_release}]
 set_input_delay {*}$core -max 550 $level_in
-set_input_delay {*}$core -min 0 $level_in
+set_input_delay {*}$core -min 15 $level_in
 
 set level_out [get_ports {resp_valid[*] resp_data[*] resp_tag[*] late_slot[*] st_done[*] st_done_regset[*] pkt_new pkt_info[*] pkt_drop pkt_sent}]
 set_output_delay {*}$core -max 791 $level_out
