@@ -63,7 +63,11 @@ set_io_pin_constraint -pin_names [port_names {m_axis_*}] -region right:*
 source flow/lane_pins.tcl
 place_lane_pins scratchpad $cluster_width
 set_io_pin_constraint -pin_names [port_names {st_done*}] -region top:[expr {$centre - 40}]-[expr {$centre + 40}]
-set_io_pin_constraint -pin_names [port_names {clk rst_n scan_* test_mode pkt_* late_slot*}] \
+# The clock and the scan enable are fed by large buffers of the top beside their pins, so they stand clear of the
+# mouth of the channel between the northern clusters, whose vertical tracks the wires to the strip fill.
+set_io_pin_constraint -pin_names [port_names {clk}] -region top:[expr {$centre - 24}]-[expr {$centre - 20}]
+set_io_pin_constraint -pin_names [port_names {scan_en}] -region top:[expr {$centre + 20}]-[expr {$centre + 24}]
+set_io_pin_constraint -pin_names [port_names {rst_n scan_in* scan_out* test_mode pkt_* late_slot*}] \
     -region top:[expr {$centre - 60}]-[expr {$centre + 60}]
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 0.096
 
