@@ -16,6 +16,10 @@ synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) build/$(1) constraints/$(1)/func
 # $(call synthesize_to,LEVEL,OUT_DIR,SOURCES)
 synthesize_to = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) constraints/$(1)/func.sdc $(3)
 
+# A patch cone mapped onto the kinds of cell that the spare sets hold.
+# $(call spare_map,CONE,OUT,CELLS)
+spare_map = $(SYNTH_TOOL) tools/spare_map.tcl $(1) $(2) $(3)
+
 # ---------------------------------------------------------------- layout
 # $(call layout,LEVEL,STAGE)
 layout = LEVEL=$(1) LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_TOOL) -exit flow/$(2).tcl
