@@ -40,11 +40,12 @@ foreach corner [expr {[llength $corners] ? $corners : {{}}}] {
     read_corner_liberty $corner $lib_dir/fakeregfile_64x64.lib
 }
 
-# Hardened partitions stand in the top as their abstracts and timing views.
+# Hardened partitions stand in the top as their abstracts and timing views, read from VIEWS_PARTITION where it is set.
 foreach block $partitions {
-    read_lef build/$block/$block.lef
+    set views [expr {[info exists ::env(VIEWS_$block)] ? $::env(VIEWS_$block) : "build/$block"}]
+    read_lef $views/$block.lef
     foreach corner [expr {[llength $corners] ? $corners : {{}}}] {
-        read_corner_liberty $corner build/$block/${block}_[expr {$corner eq "" ? "slow" : $corner}].lib
+        read_corner_liberty $corner $views/${block}_[expr {$corner eq "" ? "slow" : $corner}].lib
     }
 }
 

@@ -9,7 +9,7 @@ set stage_corners [list $corner]
 source flow/common.tcl
 source flow/checks.tcl
 
-set handoff build/handoff
+set handoff [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
 file mkdir $handoff
 
 read_db $build/final.odb

@@ -1,0 +1,80 @@
+# -----------------------------------------------------------------------------
+# scratchpad_b1.toml : sign-off configuration of the B1 scratchpad
+# -----------------------------------------------------------------------------
+# The nets that the patch changed come from the layout build, as the exceptions of [frozen].
+include = ["signoff/scratchpad.limits.toml", "$b1/scratchpad/frozen.toml"]
+design  = "designs/scratchpad_b1.json"
+
+# B1 and A0 stand in these folders; a trial elsewhere sets them with -D.
+[vars]
+b1 = "build/b1"
+a0 = "build"
+
+[files]
+synth = "$b1/scratchpad/synth.v"
+def   = "$b1/scratchpad/final.def"
+gds   = "$b1/scratchpad/final.gds"
+
+# ---------------------------------------------------------------- metal-only revision
+[frozen]
+start  = "$a0/scratchpad/final.def"
+keep   = ["placement", "base_layers", "pins", "outline"]
+layers = ["M1"]
+reason = "B1 is a metal-only revision of A0: it may change V1 and the layers above it, and reaches spare cells that A0 placed"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/scratchpad/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/scratchpad/shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode", "s_axis_tkeep"]
+reason = "the reset bypass of test mode stands at the top, and ingress ignores tkeep because a packet's length comes from tuser"
+
+# ---------------------------------------------------------------- port budgets
+# The partition's own budgets: the streams carry the top's budgets plus 50 ps of top-level wire, and the ports
+# between levels the split derived in the SDC.
+[[timing.port]]
+name      = "s_axis_*"
+input_ns  = [0.0, 0.58]
+output_ns = [0.0, 0.58]
+
+[[timing.port]]
+name      = "m_axis_*"
+input_ns  = [0.0, 0.52]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.791]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
