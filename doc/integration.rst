@@ -13,87 +13,125 @@ Wacke-VPU is delivered as one hard block, ``wacke_vpu``, which contains its
 four lane clusters and its scratchpad as hardened partitions. The NIC places
 four instances, one for every 100 Gb/s of traffic, and each instance needs
 only its own streams, an APB port, two clocks, two resets and the scan ports.
-It is built in ASAP7 with cells of the 7.5-track library. The outline is a
-rectangle of 248 x 293.49 um (72,786 um2), as routed in run ``layout_second``
-of the runs table (commit bdb2be5).
+It is built in ASAP7 with cells of the 7.5-track library. Revision A0 is the
+block as taped out, and revision B1 changes it in V1 and the layers above only
+(section 6). The B1 patch reconnects cell pins and reroutes only the nets
+that it changes, so B1 keeps A0's outline, pins and supply straps.
+
+The outline is a rectangle of 248 x 293.49 um, as the top's LEF of run
+``integration_views`` gives it. That run is ``make handoff`` in a fresh clone
+at commit 05f4f69, with the scratchpad's clock and scan-enable pins placed as
+in the commit after it. Table 1 gives the edge, layers and span of each group
+of signal pins in the same LEF.
+
+.. table:: Table 1. Signal pins
+
+   ====================================  =====  ==========  ========================
+   Pins                                  Edge   Layers      Span along the edge
+   ====================================  =====  ==========  ========================
+   ingress stream (``s_axis_*``)         west   M4, M6      y = 56.21 to 193.51 um
+   egress stream (``m_axis_*``)          east   M4, M6      y = 88.96 to 162.21 um
+   APB, clocks, resets, scan and test    north  M5, M7      x = 84.03 to 163.94 um
+   ====================================  =====  ==========  ========================
+
+The LEF obstructs M1 to M7 over the whole outline, and its only pins inside
+the outline are the VDD and VSS straps on M7 (section 5). Section 5 also gives
+the use of each layer.
 
 2 Ports and budgets
 ===================
 
-The ports, their widths, budgets and edges are listed in "Wacke-VPU
-interface", section 1. The ingress stream enters on the west edge, the egress
-stream leaves on the east edge, and APB, clocks, resets and test ports are on
-the north edge.
+The ports and their widths are listed in "Wacke-VPU interface", section 1.
+Every stream port is captured or driven by a register of the scratchpad, with
+only wire and buffers between the register and the pin, and the stream pins
+lie within the span of the scratchpad band, so the streams need no turn inside
+the unit.
 
 The budgets are the share of the cycle that the unit leaves to the logic
-outside it. The chip's logic must deliver ingress inputs, and take
-``s_axis_tready``, within 530 ps of the clock at the unit's registers. It must
-take egress outputs, and deliver ``m_axis_tready``, within 470 ps, and APB
-signals within 5 ns of ``pclk``. The unit was closed with a
-``BUFx2_ASAP7_75t_R`` driving every input and 5 fF on every output, so a
-stronger driver or a larger load needs a new check of the boundary.
+outside it, counted from the mean clock arrival at the unit's registers. An
+input budget is the latest arrival of the input after that edge, and an output
+budget is the time that the chip's logic needs after the pin before its next
+edge. Table 2 gives them.
 
-Every stream port is captured or driven by a register of the scratchpad, with
-only wire and buffers between the register and the pin. The stream pins lie
-within the span of the scratchpad band, so the streams need no turn inside the
-unit.
+.. table:: Table 2. Port budgets
 
-3 Clocks, resets and test
-=========================
+   ==========================================  =====  ==========  ==========  =============
+   Ports                                       Clock  Maximum     Minimum     Mode
+   ==========================================  =====  ==========  ==========  =============
+   ingress inputs and ``s_axis_tready``        clk    530 ps      0 ps        functional
+   egress outputs and ``m_axis_tready``        clk    470 ps      0 ps        functional
+   APB inputs and outputs                      pclk   5 ns        0 ns        functional
+   ``scan_in[6:0]`` and ``scan_out[6:0]``      clk    5 ns        0 ns        shift
+   ``scan_in[7]`` and ``scan_out[7]``          pclk   5 ns        0 ns        shift
+   ``rst_n`` and ``presetn``                   none   async       async       both
+   ==========================================  =====  ==========  ==========  =============
+
+The unit was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and 5 fF
+on every output, so a stronger driver or a larger load needs a new check of
+the boundary. The Liberty views leave both out, and give the unit's own delays
+from and to its pins.
+
+3 Clocks
+========
 
 ``clk`` runs at 850 MHz and ``pclk`` at 100 MHz. They are asynchronous to each
 other, and the unit crosses between them with its own synchronizers, so the
-chip's constraints treat them as asynchronous. The budgets of section 2 count
-from the mean clock arrival at the unit's registers, so the chip's clock tree
-is balanced to the unit's clock pins with the insertion delay given in the
-Liberty view. "Wacke-VPU specification", section 2, gives the insertion delay
-and the skew of the routed unit.
+chip's constraints treat them as asynchronous.
 
-``rst_n`` and ``presetn`` are active low and can be asserted at any time,
-asynchronously. Each is synchronized inside the unit, and either can be
-asserted alone. A reset needs its clock running to take effect and to end.
-What each reset does alone is given in "Wacke-VPU interface", section 7.
+Table 3 gives the insertion delay from each clock pin to the earliest and the
+latest register of its domain (``min_clock_tree_path`` and
+``max_clock_tree_path``), for a rising edge with a transition of 0 and of
+40 ps at the pin. The figures come from the Liberty views of run
+``integration_views``, which also hold the falling edge and transitions up to
+320 ps. The chip's clock tree is balanced to the unit's registers with them.
 
-After a core reset the APB port refuses accesses with ``apb_pslverr`` for a
-few ``pclk`` cycles after ``rst_n`` rises, and an instruction-buffer write cut
-by a core reset may remain in the buffer although it ends with
-``apb_pslverr``. Software that sees ``apb_pslverr`` on any access near a core
-reset should repeat it. "Wacke-VPU interface", section 7, gives the windows.
+.. table:: Table 3. Insertion delay, run integration_views
 
-In scan shift both clocks run at 10 ns and ``scan_en`` and ``test_mode`` are
-held at 1. There are eight chains, from ``scan_in[n]`` to ``scan_out[n]``, each
-in one clock domain, as "Wacke-VPU specification", section 8, gives with their
-lengths. Chains invert between flops. In functional use ``scan_en`` and
-``test_mode`` are tied to 0.
+   =========  =====================  ==================  ==================
+   Clock      Corner                 Min / max, 0 ps     Min / max, 40 ps
+   =========  =====================  ==================  ==================
+   ``clk``    SS, 0.63 V, 100 C      564.7 / 666.5 ps    579.0 / 680.8 ps
+   ``clk``    TT, 0.70 V, 25 C       403.3 / 464.4 ps    415.4 / 476.5 ps
+   ``clk``    FF, 0.77 V, 0 C        308.4 / 349.5 ps    317.8 / 358.9 ps
+   ``pclk``   SS, 0.63 V, 100 C      73.7 / 79.6 ps      88.7 / 94.6 ps
+   ``pclk``   TT, 0.70 V, 25 C       52.7 / 57.1 ps      66.2 / 70.6 ps
+   ``pclk``   FF, 0.77 V, 0 C        40.5 / 44.2 ps      51.6 / 55.3 ps
+   =========  =====================  ==================  ==================
 
-4 Hand-off views
-================
+These figures are A0's. The B1 views give B1's own figures (section 7).
 
-Table 1 lists the views that the unit is handed off with. ``make handoff``
-writes them into ``build/handoff/`` from the routed top's final database and
-SPEF. Each Liberty view is written in a session of its own, from the SDC
-without the port drivers (``set_driving_cell``) and derates. The partitions'
-own views (LEF, a Liberty view per corner and GDS), which the top's layout
-reads, are written the same way from each routed partition's final database
-and SPEF.
+4 Resets and test
+=================
 
-.. table:: Table 1. Hand-off views
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low and can be asserted at any time, asynchronously. Each is
+synchronized in its own domain by three stages with an asynchronous clear, and
+needs its clock running to reach the registers and to end. Either can be
+asserted alone, and "Wacke-VPU interface", section 7, gives what each does
+alone.
 
-   ===============  ================================================================
-   View             Content
-   ===============  ================================================================
-   GDS              the unit's layout, partitions merged, cells and macros included
-   LEF              the abstract with outline, pins and blockages on M1 to M7
-   Liberty          the unit's timing at the SS corner (0.63 V, 100 C), the TT corner
-                    and the FF corner (0.77 V, 0 C), in the ``func`` mode
-   Netlist          the routed Verilog netlist with scan chains stitched
-   SPEF             parasitics of the routed unit
-   SDC              the unit's constraints in the ``func`` mode
-   ===============  ================================================================
+No port accepts a transfer while the logic behind it is in reset. During a
+core reset ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and a packet partly
+sent stops without its ``tlast``. During an APB reset ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` are 0. A stream transfer or an APB access
+offered in the first cycle after its reset ends is held by its handshake until
+the port accepts it.
 
-The SRAM macros are the platform's abstract ``fakeram7_256x32`` and
-``fakeregfile_64x64`` views, so the timing and power of the views rest on
-abstract memory models.
+A core reset alone also refuses APB accesses with ``apb_pslverr`` for a few
+``pclk`` cycles after ``rst_n`` rises, and an instruction-buffer write cut by
+the reset may remain in the buffer although it ends with ``apb_pslverr``.
+Software must expect ``apb_pslverr`` on an access near a core reset and repeat
+the access. The windows are given in "Wacke-VPU interface", section 7.
+
+In functional use ``scan_en`` and ``test_mode`` are tied to 0. In scan shift
+both clocks run at 10 ns, and ``scan_en`` and ``test_mode`` are held at 1. In
+``test_mode`` each reset is taken from its pin instead of its synchronizer, so
+that the tester controls it. There are eight chains, from ``scan_in[n]`` to
+``scan_out[n]``, each in one clock domain. Chain 7 holds the APB slave and
+shifts on ``pclk``, and the others shift on ``clk``. The contents and length
+of every chain are given in Table 8 of "Wacke-VPU specification", section 8.
+ASAP7's scan flop has only an inverted output, so the chains invert between
+flops.
 
 5 Power
 =======
@@ -104,10 +142,10 @@ M7 straps, which run north to south over the whole core, from y = 0.531 to
 pitch of 10.0 um, with VSS centred at x = 3.646 + 10k um and VDD at
 x = 4.382 + 10k um (k = 0 to 24, run ``wacke_vpu_power``). Below them the
 top has M5 and M6 straps and M1 and M2 rails, and each partition has its own
-M5 and M6 straps joined to the M7 straps. Table 2 gives the layers the unit
+M5 and M6 straps joined to the M7 straps. Table 4 gives the layers the unit
 uses.
 
-.. table:: Table 2. Layers
+.. table:: Table 4. Layers
 
    ==========  ===========================================================
    Layers      Use inside the unit
@@ -132,33 +170,139 @@ landings 10 um apart add at most 0.82 mV inside the top's share ("Wacke-VPU
 floorplan", section 6.3). The limit of 3% of the supply is shared between the
 partitions and the top, and the chip's own drop above M7 comes on top of it.
 
-6 Open items
-============
+Because the drops of a partition and of the top add, each partition is given
+1.5% of the specification's 3% and the top 1.5%. Table 5 gives each level's
+share and the drop measured on it. The partitions' figures come from their
+whole sign-off runs (runs ``lane_cluster_signoff`` and ``scratchpad_signoff``)
+and the top's from the sign-off command's drop check alone, with the
+partitions' power taken from those runs (run ``wacke_vpu_power``). A cell of a
+cluster sees the top's drop and its own, 1.88% on VDD and 1.90% on VSS in run
+``wacke_vpu_power``. These figures are estimates, because the macro power
+rests on the macros' typical view and the specification's figures, and they
+will be replaced by those of the final sign-off run of each level.
 
-Every level is routed and its ECO stage run (run ``layout_second``, commit
-bdb2be5). Table 3 gives the timing from the flow's own extraction, setup at SS
-and hold at FF. Timed flat across the hierarchy, all four sessions of mode and
-corner pass. The figures are estimates, because the SRAM macros have a typical
-timing view only.
+.. table:: Table 5. Static drop by level
 
-.. table:: Table 3. Timing of the routed unit
+   ================  =====  ======  ======  ==========================
+   Level             Share  VDD     VSS     Run
+   ================  =====  ======  ======  ==========================
+   ``lane_cluster``  1.5%   0.65%   0.66%   ``lane_cluster_signoff``
+   ``scratchpad``    1.5%   0.30%   0.36%   ``scratchpad_signoff``
+   ``wacke_vpu``     1.5%   1.23%   1.24%   ``wacke_vpu_power``
+   ================  =====  ======  ======  ==========================
 
-   ===========================================  ==========  ==========
-   Level or path                                Setup, SS   Hold, FF
-   ===========================================  ==========  ==========
-   ``lane_cluster``                             +32.7 ps    +21.5 ps
-   ``scratchpad``                               +32.5 ps    +20.1 ps
-   ``wacke_vpu``                                +13.1 ps    +21.6 ps
-   Flat across the hierarchy, ``func`` mode     +32.5 ps    +20.1 ps
-   Flat, across partition boundaries            +64.6 ps    +30.9 ps
-   ===========================================  ==========  ==========
+6 Revision B1
+=============
 
-The unit is not yet signed off. The sign-off runs of every level, which
-include the static drop, have not finished, and the revision B1 trial has not
-been run. Every figure in these notes, such as the outline, timing and chain
-lengths, comes from the runs listed in ``runs/``, and the runs table there
-gives the latest value of each. Until the sign-off run passes at every level,
-the misses stand in ``signoff/pending`` with their figures. At commit bdb2be5
-they are the handled payload (53.0 Gb/s against 100), the copy run's lane
-operations (6.1 per cycle against 16), the egress reader's peak rate and the
-lane cluster's mutant score (25 of 30 against 26).
+Revision B1 has A0's ports, pins, budgets and reset behaviour. Packets, their
+egress data and order, and the counters are the same in both revisions. Two
+changes alter only the order in which a regroup or a bank serves two requests,
+and with it the time that packets take.
+
+6.1 Control bit
+---------------
+
+B1 gives a function to bit 1 of ``CTRL``, which is reserved in A0. Table 6
+gives the bit in each revision.
+
+.. table:: Table 6. CTRL bit 1
+
+   ==========  =========================  ================================================
+   Item        A0                         B1
+   ==========  =========================  ================================================
+   Register    ``CTRL``, address 0x0000   ``CTRL``, address 0x0000
+   Name        reserved                   ``short_first``
+   Access      reads 0, a write to it     read-write
+               is ignored without error
+   Reset       0                          0, cleared by a core reset, kept by an APB
+                                          reset alone
+   Effect      none                       while 1 and neither row of the status table is
+                                          full, a partial regroup takes the pairs
+                                          suspended on the short path first and fills
+                                          its gaps from the long row, and a regroup of a
+                                          full row is unaffected
+   ==========  =========================  ================================================
+
+The bit can be written at any time. A regroup takes the value that the bit
+held two ``clk`` cycles before the regroup is decided, for its fill, the cells
+it clears and the record of the last row taken alike. A write that reaches the
+core while a regroup is being decided therefore applies to the whole of that
+regroup or only from the next one (the order is free), and never to part of
+one. "Wacke-VPU interface", section 8.2, gives the rule in full.
+
+6.2 Bank arbitration
+--------------------
+
+In A0 a ready ingress row write always wins its banks. In B1 it yields all
+sixteen banks to the lanes in any cycle in which the ingress skid buffer holds
+fewer than two beats, counting the beat that the row would write, and at least
+one lane request waits at the head of its queue. The row is written at the
+first edge at which either condition fails ("Wacke-VPU specification", section
+11.1).
+
+At the ports this shows only as time. While beats arrive back to back, the
+skid buffer reaches two beats, so a row is delayed by at most one cycle and
+ingress still takes one beat in every cycle, as in A0. When the stream pauses
+with one beat held, that beat's row waits for a cycle in which no lane request
+is waiting, so its packet can be dispatched, and leave on egress, later than
+in A0. The beat at which ``s_axis_tready`` falls when rows or resident places
+run out is not specified in either revision. A load that meets a row write at
+its bank can return the word from before the row in B1, but handlers never
+read a row before their packet is dispatched, so no result at the ports
+depends on it.
+
+7 Hand-off views
+================
+
+Both revisions are handed off with the same set of views, written from the
+routed top's final database and SPEF into a folder of each revision. Table 7
+lists them.
+
+.. table:: Table 7. Hand-off views
+
+   ===============  ==============================  ================================================
+   View             File                            Content
+   ===============  ==============================  ================================================
+   GDS              ``wacke_vpu.gds``               the unit's layout, partitions merged, cells and
+                                                    macros included
+   LEF              ``wacke_vpu.lef``               the abstract with outline, pins and
+                                                    obstructions on M1 to M7
+   Liberty          ``wacke_vpu_slow.lib``,         the unit's timing at the SS corner (0.63 V,
+                    ``wacke_vpu_typical.lib``,      100 C), the TT corner (0.70 V, 25 C) and the
+                    ``wacke_vpu_fast.lib``          FF corner (0.77 V, 0 C), in the ``func`` mode
+   Netlist          ``wacke_vpu.v``                 the routed Verilog netlist with scan chains
+                                                    stitched
+   SPEF             ``wacke_vpu.spef``              parasitics of the routed unit
+   SDC              ``wacke_vpu.sdc``               the unit's constraints in the ``func`` mode
+   ===============  ==============================  ================================================
+
+Each Liberty view is written in a session of its own, from the SDC without the
+port drivers (``set_driving_cell``) and derates. The LEF and the SDC are
+written in the session of the slow corner.
+
+A0's views are written by ``make handoff`` into ``build/handoff/``. The top's
+layout reads the partitions' own views (LEF, a Liberty view per corner and
+GDS), which ``make views`` writes the same way from each routed partition's
+final database and SPEF.
+
+B1's views are written by ``make b1-handoff`` into ``build/b1/handoff/``, with
+the same file names. The B1 layout (``make b1-layout``) patches A0's final
+databases of the scratchpad and the top in ``build/`` and writes B1's into
+``build/b1/``, the scratchpad's LEF and Liberty views among them. The B1 top
+is timed and merged with the B1 scratchpad and with A0's lane clusters, whose
+views and GDS are used as they are, because the clusters of B1 are A0's.
+``make b1-compare`` writes the layer comparison of the two revisions. The B1
+rules read A0 from ``A0_BUILD`` and write into ``B1_BUILD``, which default to
+``build`` and ``build/b1``.
+
+The SRAM macros are the platform's abstract ``fakeram7_256x32`` and
+``fakeregfile_64x64`` views, so the timing and power of the views of both
+revisions rest on abstract memory models, and their figures are estimates.
+
+8 Status
+========
+
+The README of the project gives the state of sign-off at every level and the
+measured results against the targets. ``signoff/pending`` lists every item
+that is still open, with its figure and cause. These notes give no sign-off
+state of their own.
