@@ -30,6 +30,18 @@ report_corners "routed"
 set crossing_title "routed"
 if {[dict size $partition_pins]} { source flow/$level/crossings.tcl }
 
+# ---------------------------------------------------------------- partition clocks
+# The top's delay chains are set again on the routed wires, ahead of the repair.
+if {[dict size $partition_pins]} {
+    set clock_tree_routed 1
+    source flow/$level/partition_clocks.tcl
+    if {$clock_cells_changed} {
+        report_corners "balanced"
+        set crossing_title "balanced"
+        source flow/$level/crossings.tcl
+    }
+}
+
 # ---------------------------------------------------------------- repair
 # Paths that the routed wires left short of setup or hold are repaired on extracted parasitics, in rounds that each
 # place, route and extract the changed nets again. The repair is the layout tool's own, so it comes from its hooks.

@@ -22,7 +22,7 @@ $(TOP)/droute.odb: $(TOP)/groute.odb flow/wacke_vpu/droute.tcl $(TOP_COMMON)
 	grep 'Number of violations' $(TOP)/droute.log | tail -1
 
 # The ECO and finishing stages are the partitions', reading the top's detailed route.
-$(TOP)/eco.odb: $(TOP)/droute.odb
+$(TOP)/eco.odb: $(TOP)/droute.odb flow/wacke_vpu/partition_clocks.tcl
 
 # ---------------------------------------------------------------- GDS
 # The top's DEF with the platform's cells and each partition's own GDS, placed by the DEF in its orientation. The

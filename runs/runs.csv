@@ -77,3 +77,4 @@ hold_buffers,lane_cluster,final,11070,1458,57,42.2,0.0,22.4,,0,492 hold buffers 
 hold_buffers,scratchpad,final,65863,10382,52,24.1,0.0,20.9,,0,4969 hold buffers (12961 before); old RTL
 hold_buffers,wacke_vpu,final,54561,7004,80,10.9,0.0,21.8,210,0,4553 hold buffers (6899 before); 210 congested edges after repair on the top flow of commit 0ea0e02; flat port skew 81.5 ps at SS against 58.8
 integration_views,wacke_vpu,hand-off views,,,,,,,,,clean clone at 05f4f69 with the scratchpad pins of the following commit; clk insertion at SS 564.7 / 666.5 ps (min / max); pclk 73.7 / 79.6 ps
+clock_balance,wacke_vpu,final,,,,40.2,0.0,19.1,,0,flat port skew 39.0 ps at SS / 36.5 ps at FF against 58.8 (44.8 / 20.5 before); partition clocks balanced again on the routed and extracted top
