@@ -12,11 +12,20 @@ set row_height [dbu 0.27]
 # and the scan enable from the start, and the stitch puts it on a chain.
 set gates {NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R
            INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R}
-set gate_area 0.0
-foreach name $gates {
-    set master [[ord::get_db] findMaster $name]
-    set gate_area [expr {$gate_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+proc group_area {names} {
+    set area 0.0
+    foreach name $names {
+        set master [[ord::get_db] findMaster $name]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
 }
+set gate_area [group_area $gates]
+
+# A level can name faster, wider gates for the sets in its spare regions, which take the place of one gate group
+# there. A patch that crosses the region in a few levels of logic needs them, since six levels of x1 RVT gates do not
+# fit the reserve.
+if {![info exists spare_region_gates]} { set spare_region_gates {} }
 
 # ---------------------------------------------------------------- places
 # The sets stand at the centres of equal cells of at most the lattice pitch each way, so a 40 um pitch leaves no point
@@ -36,6 +45,14 @@ proc lattice {llx lly urx ury pitch} {
 }
 
 set points [lattice [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]] $spare_pitch]
+proc in_region {x y} {
+    global spare_regions
+    foreach region $spare_regions {
+        lassign $region x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { return 1 }
+    }
+    return 0
+}
 foreach region $spare_regions {
     foreach point [lattice {*}$region $spare_dense] {
         set near 0
@@ -97,7 +114,12 @@ if {[llength $partition_boxes]} {
 
 lassign [level_area] cell_area
 set copies [expr {max(1, round($spare_share * $cell_area / ([llength $points] * $gate_area)))}]
+set region_sets [llength [lmap point $points { if {![in_region {*}$point]} continue; set point }]]
 puts "spares: [llength $points] sets of $copies gate groups and one scan flop"
+if {[llength $spare_region_gates]} {
+    puts [format "spares: %d sets in spare regions hold one group of %s (%.3f um2 against %.3f)" \
+        $region_sets [join $spare_region_gates] [group_area $spare_region_gates] $gate_area]
+}
 
 # ---------------------------------------------------------------- occupied sites
 # Rows are indexed from the core's bottom; each holds a list of taken intervals in dbu.
@@ -151,7 +173,12 @@ foreach point $points {
     set x [expr {[$core xMin] + (([dbu $px] - [$core xMin]) / $site) * $site}]
 
     set cells {TIELOx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
-    for {set copy 0} {$copy < $copies} {incr copy} { lappend cells {*}$gates }
+    set general $copies
+    if {[llength $spare_region_gates] && [in_region $px $py]} {
+        lappend cells {*}$spare_region_gates
+        set general [expr {max(1, $copies - 1)}]
+    }
+    for {set copy 0} {$copy < $general} {incr copy} { lappend cells {*}$gates }
 
     # Cells are laid side by side from the lattice point, stepping over taps and macros within a window around it, and
     # continue on the nearest rows above and below it when a row's window is full. A set therefore stays near its

@@ -40,11 +40,18 @@ set spare_pitch    40.0
 set spare_dense    20.0
 set spare_window   18.0
 
+# The sets by the arbitration control hold one group of LVT gates for the revision's arbitration cone, which reduces
+# 16 queue heads in two levels of NAND4 and gates the result with the skid count and ingress_ready in one AOI21. The
+# x2 inverters drive the wires across the band between the two NAND4 levels.
+set spare_region_gates {NAND4xp75_ASAP7_75t_L NAND4xp75_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L
+                        AOI21x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L}
+
 # ---------------------------------------------------------------- placement
 # Nets that the metal-only revision cuts in on, and the setup slack its spare gates need on every path through them.
+# The arbitration cone takes about 435 ps at SS in the LVT group, so 480 ps leaves it a margin.
 set reserve_nets  {ingress_win}
 set reserve_pins  {}
-set reserve_ps    400.0
+set reserve_ps    480.0
 set signal_layers  M2-M6
 set place_density  0.60
 
