@@ -55,7 +55,10 @@ set scan_ports {clk {{scan_in[6] scan_out[6]}} pclk {{scan_in[7] scan_out[7]}}}
 # ---------------------------------------------------------------- global route
 # The stage stops when more gcell edges than route_overflow_limit are left congested, after the route and again after
 # its repair.
-set route_adjust         0.25
+# At 0.25 the route left one to three gcell edges a track over, in the strip's lowest rows above the north-east
+# cluster's operation pins and at the band's north edge, from builds that differed only in the partitions' views;
+# the detailed route has closed up to 123 such edges with no violation. At 0.2 the route leaves none.
+set route_adjust         0.2
 set route_overflow_limit 0
 
 # ---------------------------------------------------------------- clock tree
