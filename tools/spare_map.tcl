@@ -8,9 +8,11 @@ set kinds [lrange $argv 2 end]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 # ---------------------------------------------------------------- libraries
-# The slow corner's RVT cells; only the kinds that the spare sets hold may be used.
-foreach group {SIMPLE AO OA INVBUF} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_RVT_SS_nldm_2*.lib.gz]] 0]
+# The slow corner's RVT and LVT cells; only the kinds that the spare sets hold may be used.
+foreach vt {RVT LVT} {
+    foreach group {SIMPLE AO OA INVBUF} {
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]] 0]
+    }
 }
 set_dont_use *
 unset_dont_use $kinds
