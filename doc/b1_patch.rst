@@ -91,22 +91,24 @@ smaller).
    ==================================================  ======  ======  ==========================
 
 Spare sets hold NAND2, NOR2, AOI21, OAI21, XOR2, INV and BUF gates and one
-scan flop. Table 3 gives the arbitration cone in those gates, 18 in all.
-Signals are named by their true value. Where A0 holds a register inverted,
-the layout drops or adds an inverter.
+scan flop. The sets by the arbitration control also hold one group of LVT
+gates (two NAND4, two INV, one AOI21 and one NAND2), because six levels of x1
+RVT gates missed the reserve by 259.5 ps (run ``b1_layout``). Table 3 gives
+the arbitration cone in those gates, 11 in all, in four levels. Signals are
+named by their true value. The queue heads and ``ingress_ready`` give their
+inverted outputs, and ``skid_high`` (at least two beats held) is a net of A0.
 
 .. table:: Table 3. Arbitration cone in spare gates
 
    =====  =====  ============================  ==============================================
    Count  Cell   Output                        Inputs
    =====  =====  ============================  ==============================================
-   8      NOR2   ``pair_idle[i]``, i = 0..7    ``head_valid[2i]``, ``head_valid[2i+1]``
-   4      NAND2  ``quad_busy[i]``, i = 0..3    ``pair_idle[2i]``, ``pair_idle[2i+1]``
-   2      NOR2   ``half_idle[i]``, i = 0, 1    ``quad_busy[2i]``, ``quad_busy[2i+1]``
-   1      NAND2  ``lane_waiting``              ``half_idle[0]``, ``half_idle[1]``
-   1      NOR2   ``skid_low``                  ``count[2]``, ``count[1]``
-   1      INV    ``ready_low``                 ``ingress_ready``
-   1      AOI21  ``ingress_win``               ``skid_low`` and ``lane_waiting``, ``ready_low``
+   4      NAND4  ``quad_busy[i]``, i = 0..3    inverted ``head_valid[4i]`` to ``[4i+3]``
+   4      INV    ``quad_idle[i]``, i = 0..3    ``quad_busy[i]``
+   1      NAND4  ``lane_waiting``              ``quad_idle[0]`` to ``quad_idle[3]``
+   1      INV    ``skid_low``                  ``skid_high``
+   1      AOI21  ``ingress_win``               ``skid_low`` and ``lane_waiting``, inverted
+                                               ``ingress_ready``
    =====  =====  ============================  ==============================================
 
 Table 4 gives the scheduler change, 13 gates and the spare flop. It taps four

@@ -653,9 +653,10 @@ one reconnection reaches every consumer.
 
 In A0, ``ingress_win`` is driven by the ``ingress_ready`` register alone, so
 the reserve can only be held on the paths that start there. A0 keeps at least
-400 ps of setup slack at SS on every path out of ``ingress_ready`` through
-``ingress_win``, and on every path into and out of the ``regroup_select``
-register. Every stage of the layout that repairs timing bounds these paths by
+480 ps of setup slack at SS on every path out of ``ingress_ready`` through
+``ingress_win``, because the arbitration cone takes about 435 ps in the spare
+sets' LVT gates (run ``b1_layout``), and at least 400 ps on every path into
+and out of the ``regroup_select`` register. Every stage of the layout that repairs timing bounds these paths by
 the period less the reserve. Without the bound after placement, the routed
 scratchpad kept only +102.3 ps. ``make reserve`` times the paths on each
 level's final database and fails when it finds none. In run ``layout_second``

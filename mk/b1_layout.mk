@@ -10,9 +10,14 @@ B1_LEVELS            = scratchpad wacke_vpu
 B1_ANCHORS_scratchpad = ingress_win
 B1_ANCHORS_wacke_vpu  =
 
-# The kinds that flow/spares.tcl places in every set, the flop apart.
-B1_SPARE_KINDS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R \
-                 INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+# The kinds that flow/spares.tcl places in every set, the flop apart. The scratchpad's arbitration cone is mapped onto
+# the LVT group of the sets by the arbitration control alone (spare_region_gates in flow/scratchpad/setup.tcl), since
+# in the RVT kinds it takes six levels and misses setup. The mapping needs a buffer, which only the RVT kinds have.
+B1_SPARE_KINDS            = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R \
+                            XOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+B1_SPARE_KINDS_scratchpad = NAND4xp75_ASAP7_75t_L INVx2_ASAP7_75t_L AOI21x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L \
+                            BUFx2_ASAP7_75t_R
+B1_SPARE_KINDS_wacke_vpu  = $(B1_SPARE_KINDS)
 
 # Cell views for the patch: pin directions from the LEF files, functions from the slow corner's Liberty.
 B1_LIB_DIR   = $(PLATFORM_DIR)/lib/NLDM
@@ -41,7 +46,7 @@ $(B1_BUILD)/$(1)/cone.v $(B1_BUILD)/$(1)/boundary.tsv &: $(B1_BUILD)/$(1)/synth.
 
 # The cone in the spare kinds alone, by synthesis.
 $(B1_BUILD)/$(1)/cone_mapped.v: $(B1_BUILD)/$(1)/cone.v
-	$(call spare_map,$(B1_BUILD)/$(1)/cone.v,$$@,$(B1_SPARE_KINDS)) > $(B1_BUILD)/$(1)/cone_mapped.log 2>&1 || \
+	$(call spare_map,$(B1_BUILD)/$(1)/cone.v,$$@,$(B1_SPARE_KINDS_$(1))) > $(B1_BUILD)/$(1)/cone_mapped.log 2>&1 || \
 	    (tail -20 $(B1_BUILD)/$(1)/cone_mapped.log; exit 1)
 
 # Each gate on the nearest free spare of its kind; spares.tsv is the table of the run record.
@@ -58,13 +63,13 @@ $(B1_BUILD)/$(1)/patched.def $(B1_BUILD)/$(1)/changed_nets.txt &: $(B1_BUILD)/$(
 	$(call b1_stage,$(1),patch)
 	grep '^patch:' $(B1_BUILD)/$(1)/patch.log
 
-$(B1_BUILD)/$(1)/routed.def: $(B1_BUILD)/$(1)/patched.def
+$(B1_BUILD)/$(1)/routed.def $(B1_BUILD)/$(1)/routed_nets.txt &: $(B1_BUILD)/$(1)/patched.def
 	$(call b1_stage,$(1),route)
-	grep -E '^held|GRT-0014' $(B1_BUILD)/$(1)/route.log
+	grep -E '^held|^route:|GRT-0014' $(B1_BUILD)/$(1)/route.log
 	grep 'Number of violations' $(B1_BUILD)/$(1)/route.log | tail -1
 
 $(B1_BUILD)/$(1)/spliced.def $(B1_BUILD)/$(1)/m1_changes.txt &: $(B1_BUILD)/$(1)/routed.def flow/b1/splice.py
-	python3 flow/b1/splice.py $(B1_BUILD)/$(1)/patched.def $(B1_BUILD)/$(1)/routed.def $(B1_BUILD)/$(1)/changed_nets.txt \
+	python3 flow/b1/splice.py $(B1_BUILD)/$(1)/patched.def $(B1_BUILD)/$(1)/routed.def $(B1_BUILD)/$(1)/routed_nets.txt \
 	    $(B1_BUILD)/$(1)/spliced.def $(A0_BUILD)/$(1)/final.def $(B1_BUILD)/$(1)/m1_changes.txt
 
 $(B1_BUILD)/$(1)/final.odb $(B1_BUILD)/$(1)/final.def $(B1_BUILD)/$(1)/final.v $(B1_BUILD)/$(1)/final.spef &: \

@@ -78,3 +78,5 @@ hold_buffers,scratchpad,final,65863,10382,52,24.1,0.0,20.9,,0,4969 hold buffers 
 hold_buffers,wacke_vpu,final,54561,7004,80,10.9,0.0,21.8,210,0,4553 hold buffers (6899 before); 210 congested edges after repair on the top flow of commit 0ea0e02; flat port skew 81.5 ps at SS against 58.8
 integration_views,wacke_vpu,hand-off views,,,,,,,,,clean clone at 05f4f69 with the scratchpad pins of the following commit; clk insertion at SS 564.7 / 666.5 ps (min / max); pclk 73.7 / 79.6 ps
 clock_balance,wacke_vpu,final,,,,40.2,0.0,19.1,,0,flat port skew 39.0 ps at SS / 36.5 ps at FF against 58.8 (44.8 / 20.5 before); partition clocks balanced again on the routed and extracted top
+b1_layout,scratchpad,b1 eco,,,,-259.5,,60.7,,0,first trial on RVT x1 spares (six levels); scheduler at the top +361.0 ps on its reserve path (311.8 of 400 used)
+b1_layout,scratchpad,b1 eco,,,,13.4,,20.0,,0,second trial on the A0 with LVT NAND4 groups and a 480 ps reserve (commit 72b5389): arbitration path +91.4 ps SS and +574.1 ps FF; 11 spares; frozen check passed

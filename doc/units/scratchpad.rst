@@ -388,6 +388,12 @@ reserve must also be given to layout as a constraint. The paths that fail
 after global route run from queue heads through the arbiter and the crossbar
 select to a bank.
 
+The figures above are those of the first placement. Every repairing stage now
+bounds the paths through ``ingress_win`` by the reserve, which is 480 ps since
+the spare sets by the arbitration control hold LVT gates for the B1 cone, and
+``make reserve`` holds it on the final database (runs ``reserve_bound`` and
+``b1_layout``).
+
 9 Conditions on the other levels
 ================================
 

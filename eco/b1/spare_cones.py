@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 """Compares the spare-gate lists of the B1 changes with the RTL expressions
 over every input pattern, and fails on the first difference. A copy of the
-arbitration list with a wrong skid bit must differ, or the comparison itself
+arbitration list that drops a quad of heads must differ, or the comparison itself
 is taken as broken."""
 
 import sys
@@ -12,27 +12,28 @@ import sys
 GATES = {
     "NAND2": lambda a, b: 1 - (a & b),
     "NOR2": lambda a, b: 1 - (a | b),
+    "NAND4": lambda a, b, c, d: 1 - (a & b & c & d),
     "AOI21": lambda a1, a2, b: 1 - ((a1 & a2) | b),
     "INV": lambda a: 1 - a,
 }
 
 # ---------------------------------------------------------------- arbitration
+# The LVT group of the arbitration spare sets: the queue heads and ingress_ready give their inverted outputs, and
+# skid_high (at least two beats held) is a net of A0.
 ARBITRATION = (
-    [(f"pair_idle[{i}]", "NOR2", [f"head_valid[{2 * i}]", f"head_valid[{2 * i + 1}]"]) for i in range(8)]
-    + [(f"quad_busy[{i}]", "NAND2", [f"pair_idle[{2 * i}]", f"pair_idle[{2 * i + 1}]"]) for i in range(4)]
-    + [(f"half_idle[{i}]", "NOR2", [f"quad_busy[{2 * i}]", f"quad_busy[{2 * i + 1}]"]) for i in range(2)]
-    + [("lane_waiting", "NAND2", ["half_idle[0]", "half_idle[1]"]),
-       ("skid_low", "NOR2", ["count[2]", "count[1]"]),
-       ("ready_low", "INV", ["ingress_ready"]),
+    [(f"quad_busy[{i}]", "NAND4", [f"head_idle[{4 * i + k}]" for k in range(4)]) for i in range(4)]
+    + [(f"quad_idle[{i}]", "INV", [f"quad_busy[{i}]"]) for i in range(4)]
+    + [("lane_waiting", "NAND4", [f"quad_idle[{i}]" for i in range(4)]),
+       ("skid_low", "INV", ["skid_high"]),
        ("ingress_win", "AOI21", ["skid_low", "lane_waiting", "ready_low"])])
 
-ARBITRATION_INPUTS = [f"head_valid[{i}]" for i in range(16)] + ["count[0]", "count[1]", "count[2]", "ingress_ready"]
+ARBITRATION_INPUTS = [f"head_idle[{i}]" for i in range(16)] + ["skid_high", "ready_low"]
 
 
 def arbitration_rtl(v):
-    count = v["count[0]"] + 2 * v["count[1]"] + 4 * v["count[2]"]
-    waiting = any(v[f"head_valid[{i}]"] for i in range(16))
-    return {"ingress_win": int(bool(v["ingress_ready"]) and not (count < 2 and waiting))}
+    waiting = any(not v[f"head_idle[{i}]"] for i in range(16))
+    ready = not v["ready_low"]
+    return {"ingress_win": int(ready and not (not v["skid_high"] and waiting))}
 
 
 # ---------------------------------------------------------------- scheduler
@@ -87,10 +88,10 @@ def main():
         print(f"{name}: {len(gates)} gates, {1 << len(inputs)} patterns, {found} differences")
         failed |= found != 0
 
-    wrong = [gate if gate[0] != "skid_low" else ("skid_low", "NOR2", ["count[2]", "count[0]"])
+    wrong = [gate if gate[0] != "lane_waiting" else ("lane_waiting", "NAND4", ["quad_idle[0]"] * 2 + ["quad_idle[2]", "quad_idle[3]"])
              for gate in ARBITRATION]
     if differences(wrong, ARBITRATION_INPUTS, arbitration_rtl, limit=1) == 0:
-        print("arbitration with count[0] for count[1] was not told apart")
+        print("arbitration without the second quad of heads was not told apart")
         failed = True
     return 1 if failed else 0
 

@@ -128,6 +128,57 @@ proc hold_wires {changed} {
     puts "held: $held nets"
 }
 
+# Routes the changed nets and gives the names of the nets that the route holds. The changed nets can meet at
+# neighbouring spare pins where held wires leave them too few tracks, and no further iteration resolves that. The held
+# signal nets with a wire on the layer of a remaining violation, within 0.1 um of it, are then released and routed
+# again with the changed nets, twice at most. Only their wires above M1 and their V1 vias can move.
+proc route_changed {changed bottom top} {
+    global build
+    set block [ord::get_db_block]
+    set scale [[ord::get_db_tech] getDbUnitsPerMicron]
+    set routed $changed
+    for {set round 0} {$round < 3} {incr round} {
+        if {$round} { global_route -verbose }
+        detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+        set report [open $build/route_drc.rpt]
+        set text [read $report]
+        close $report
+        set number {([-\d.]+)}
+        set boxes [regexp -all -inline "bbox = \\($number, $number\\) - \\($number, $number\\) on Layer (\\S+)" $text]
+        set released {}
+        foreach {match x1 y1 x2 y2 layer} $boxes {
+            set margin 0.1
+            lassign [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] \
+                                      [expr {$y2 + $margin}]] { expr {round($value * $scale)} }] left low right high
+            foreach net [$block getNets] {
+                if {![$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getName] in $routed} continue
+                foreach swire [$net getSWires] {
+                    foreach shape [$swire getWires] {
+                        set shape_layer [$shape getTechLayer]
+                        if {$shape_layer eq "NULL" || [$shape_layer getName] ne $layer} continue
+                        if {[$shape xMax] < $left || [$shape xMin] > $right} continue
+                        if {[$shape yMax] < $low || [$shape yMin] > $high} continue
+                        if {[$net getName] ni $released} { lappend released [$net getName] }
+                    }
+                }
+            }
+        }
+        puts "route: round $round, [expr {[llength $boxes] / 6}] violations, [llength $released] held nets released"
+        if {![llength $boxes] || ![llength $released]} break
+        foreach name $released {
+            set net [$block findNet $name]
+            foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+            $net clearSpecial
+            lappend routed $name
+        }
+        foreach name $routed {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    return $routed
+}
+
 # ---------------------------------------------------------------- timing
 # Nets that the patch's gates and flops drive, from the spare table.
 proc patch_nets {file} {

@@ -857,9 +857,12 @@ def spares(args):
             return pool[0]
         return min(pool, key=lambda s: (distance(places[s], target), s))
 
+    # A gate that reads only A0 nets stands by their drivers, which are A0's own sizes and already loaded. Every other
+    # gate stands halfway between its sources and its readers, so that a chain across the level is spread out like
+    # repeaters rather than gathered at the middle of its sources. The places settle within a few rounds.
     order = topological(mapped)
     taken = set()
-    for round_number in range(3):
+    for round_number in range(6):
         taken = set(register_spare.values())
         previous = dict(assignment)
         assignment.clear()
@@ -878,20 +881,30 @@ def spares(args):
                     if row[:3] == ("output", "register", name):
                         port_place[out_port] = places[spare][:2]
         for gate in order:
-            points = []
+            sources = []
+            readers = []
+            inner = False
             master, pins = mapped.netlist.instances[gate]
             cell = cells[master]
             for pin in cell.inputs:
                 for source in net_sources(mapped.pin_net[(gate, pin)]):
-                    points.append(where(*source))
+                    sources.append(where(*source))
+                    inner = inner or source[0] == "gate"
             for pin in cell.outputs:
                 net = mapped.pin_net.get((gate, pin))
                 for instance, _ in mapped.loads.get(net, []):
                     if round_number and previous.get(instance):
-                        points.append(places[previous[instance]][:2])
+                        readers.append(places[previous[instance]][:2])
                 if net in outputs:
-                    points.append(port_place.get(net))
-            target = centroid(points)
+                    readers.append(port_place.get(net))
+            source_point = centroid(sources)
+            reader_point = centroid(readers)
+            if not inner and source_point:
+                target = source_point
+            elif source_point and reader_point:
+                target = centroid([source_point, reader_point])
+            else:
+                target = source_point or reader_point
             spare = take(master, target, taken)
             assignment[gate] = spare
             taken.add(spare)

@@ -37,8 +37,11 @@ switch $step {
         lassign [split $signal_layers -] bottom top
         set_routing_layers -signal $signal_layers
         global_route -verbose
-        detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+        set routed [route_changed $changed $bottom $top]
         write_def $build/routed.def
+        set list [open $build/routed_nets.txt w]
+        puts $list [join $routed \n]
+        close $list
     }
 
     finish {
