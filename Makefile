@@ -34,9 +34,11 @@ INPUTS_synth     = $(RTL_$(1)) constraints/$(1)/func.sdc tools/synth.tcl
 INPUTS_floorplan = flow/floorplan.tcl flow/$(1)/floorplan.tcl flow/lane_pins.tcl flow/pdn.tcl flow/spares.tcl flow/scan_swap.tcl $(INPUTS_common)
 INPUTS_place     = flow/place.tcl flow/scan_stitch.tcl $(INPUTS_common)
 INPUTS_route     = flow/route.tcl $(INPUTS_common)
-INPUTS_cts       = flow/cts.tcl flow/scan_reorder.tcl flow/corners.tcl tools/layout_hooks.tcl $(INPUTS_common)
+INPUTS_cts       = flow/cts.tcl flow/scan_reorder.tcl flow/corners.tcl tools/layout_hooks.tcl \
+                   $(wildcard flow/$(1)/partition_clocks.tcl flow/$(1)/crossings.tcl) $(INPUTS_common)
 INPUTS_droute    = flow/droute.tcl flow/corners.tcl $(INPUTS_common)
-INPUTS_eco       = flow/eco.tcl flow/corners.tcl tools/layout_hooks.tcl $(wildcard flow/$(1)/crossings.tcl) $(INPUTS_common)
+INPUTS_eco       = flow/eco.tcl flow/corners.tcl tools/layout_hooks.tcl \
+                   $(wildcard flow/$(1)/crossings.tcl flow/$(1)/partition_clocks.tcl) $(INPUTS_common)
 INPUTS_finish    = flow/finish.tcl flow/corners.tcl $(wildcard flow/$(1)/crossings.tcl) $(INPUTS_common)
 INPUTS_stream    = flow/stream.py
 INPUTS_views     = flow/abstract.tcl flow/checks.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc

@@ -8,21 +8,29 @@ TOP_STAGE    = $(call layout,wacke_vpu,wacke_vpu/$(1)) > $(TOP)/$(1).log 2>&1 ||
 
 # ---------------------------------------------------------------- clock tree
 # The top's tree feeds each partition's clock pin early by the latency that the partition's views give.
-$(TOP)/cts.odb: flow/wacke_vpu/partition_clocks.tcl flow/wacke_vpu/crossings.tcl $(VIEWS)
+$(TOP)/cts.odb: $(VIEWS)
 
 # ---------------------------------------------------------------- routing
 # Global route and repair, detailed route, then timing repair on the routed and extracted design.
-$(TOP)/groute.odb: $(TOP)/cts.odb flow/wacke_vpu/groute.tcl $(TOP_COMMON)
+# The top's own stages are redone by the content of their sources, as the others are.
+TOP_GROUTE_INPUTS = flow/wacke_vpu/groute.tcl $(TOP_COMMON)
+TOP_DROUTE_INPUTS = flow/wacke_vpu/droute.tcl $(TOP_COMMON)
+ifneq ($(MAKECMDGOALS),clean)
+$(call record,$(TOP)/groute.digest,$(TOP_GROUTE_INPUTS))
+$(call record,$(TOP)/droute.digest,$(TOP_DROUTE_INPUTS))
+endif
+
+$(TOP)/groute.odb: $(TOP)/cts.odb $(TOP)/groute.digest | $(TOP_GROUTE_INPUTS)
 	$(call TOP_STAGE,groute)
 	grep -E '^(slack|Total)|GRT-9011' $(TOP)/groute.log
 
-$(TOP)/droute.odb: $(TOP)/groute.odb flow/wacke_vpu/droute.tcl $(TOP_COMMON)
+$(TOP)/droute.odb: $(TOP)/groute.odb $(TOP)/droute.digest | $(TOP_DROUTE_INPUTS)
 	$(call TOP_STAGE,droute)
 	grep -E '^checks:' $(TOP)/droute.log
 	grep 'Number of violations' $(TOP)/droute.log | tail -1
 
 # The ECO and finishing stages are the partitions', reading the top's detailed route.
-$(TOP)/eco.odb: $(TOP)/droute.odb flow/wacke_vpu/partition_clocks.tcl
+$(TOP)/eco.odb: $(TOP)/droute.odb
 
 # ---------------------------------------------------------------- GDS
 # The top's DEF with the platform's cells and each partition's own GDS, placed by the DEF in its orientation. The
