@@ -4,6 +4,10 @@
 include = "signoff/scratchpad.limits.toml"
 design  = "designs/scratchpad.json"
 
+# The timing audit of the functional mode at SS walks all 2,984 ports one at a time; in the whole run of commit
+# 4468361, beside the top's run and other jobs, it had not finished after the 60 minutes that the default allows.
+patience = 2
+
 [files]
 synth = "build/scratchpad/synth.v"
 def   = "build/scratchpad/final.def"
