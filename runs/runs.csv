@@ -80,3 +80,5 @@ integration_views,wacke_vpu,hand-off views,,,,,,,,,clean clone at 05f4f69 with t
 clock_balance,wacke_vpu,final,,,,40.2,0.0,19.1,,0,flat port skew 39.0 ps at SS / 36.5 ps at FF against 58.8 (44.8 / 20.5 before); partition clocks balanced again on the routed and extracted top
 b1_layout,scratchpad,b1 eco,,,,-259.5,,60.7,,0,first trial on RVT x1 spares (six levels); scheduler at the top +361.0 ps on its reserve path (311.8 of 400 used)
 b1_layout,scratchpad,b1 eco,,,,13.4,,20.0,,0,second trial on the A0 with LVT NAND4 groups and a 480 ps reserve (commit 72b5389): arbitration path +91.4 ps SS and +574.1 ps FF; 11 spares; frozen check passed
+b1_final,scratchpad,b1 eco,,,,13.4,0.0,20.0,,0,on A0's final databases of final_signoff (commit 4468361); arbitration path +91.4 ps SS / +574.1 ps FF (425.0 of 516.4 ps used); frozen check passed; no layer at M1 or beneath differs
+b1_final,wacke_vpu,b1 eco,,,,20.2,0.0,16.4,,0,scheduler paths +537.5 ps into regroup_select (205.9 ps used); frozen check passed; clusters equal on all 41 layers; B1 workload 50.39 Gb/s
