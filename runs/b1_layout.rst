@@ -297,7 +297,7 @@ gives the layers that differ; the whole table is
 
 The sign-off command's frozen check passed on the scratchpad's B1 layout
 (6 of 6 items, 37 nets whose V1 vias moved excepted), and on the top's
-(6 of 6 items, 20 nets excepted), each with `signoff run --only frozen`.
+(6 of 6 items, 20 nets excepted), each with ``signoff run --only frozen``.
 
 7 Not run or not checked
 ========================
