@@ -510,8 +510,8 @@ one clock leaf, and the leaves of one parent buffer, follow each other. ASAP7's 
 chains invert between flops. Clock gates open while ``scan_en`` is 1.
 
 There are eight chains, and each holds flops of one clock domain only. Table 8
-lists them with their lengths after stitching, counted in the placed netlists
-of run ``layout_second`` (commit bdb2be5).
+lists them with their lengths after stitching, counted in the final netlists
+of run ``final_signoff`` (commit 4468361).
 
 .. table:: Table 8. Scan chains
 
@@ -522,9 +522,9 @@ of run ``layout_second`` (commit bdb2be5).
    1      ``u_cluster1``      clk     every flop of the cluster                  1,421
    2      ``u_cluster2``      clk     every flop of the cluster                  1,421
    3      ``u_cluster3``      clk     every flop of the cluster                  1,421
-   4      ``u_scratchpad``    clk     one half of the scratchpad, by clock leaf  6,986
-   5      ``u_scratchpad``    clk     the other half of the scratchpad           6,985
-   6      ``wacke_vpu``       clk     the top's own clk flops                    6,615
+   4      ``u_scratchpad``    clk     one half of the scratchpad, by clock leaf  7,273
+   5      ``u_scratchpad``    clk     the other half of the scratchpad           7,273
+   6      ``wacke_vpu``       clk     the top's own clk flops                    6,611
    7      ``wacke_vpu``       pclk    the APB slave                              93
    =====  ==================  ======  =========================================  ======
 
