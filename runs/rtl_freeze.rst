@@ -39,7 +39,7 @@ first full pass called for, each with the run or test that showed the need.
             and a register for the next packet           cycles against one beat a cycle
                                                          (payload_account: 0.670 before, 1.000
                                                          after)
-   next     the egress reader's buffer check waits for   the top's gate-level runs from random
+   ec9568f  the egress reader's buffer check waits for   the top's gate-level runs from random
             the first reset (simulation only)            states fired it before reset (sign-off
                                                          gatesim, run final_signoff)
    =======  ===========================================  ==========================================
