@@ -10,7 +10,9 @@ RTL freeze, revision A0
 ========
 
 The RTL of revision A0 was frozen at commit 33913bf, and the freeze moved to
-commit 4941e21 with the egress reader's third buffer place (section 5). From
+commit 4941e21 with the egress reader's third buffer place (section 5) and to
+commit ec9568f with a simulation-only change of its check, which leaves the
+synthesized netlist as it was. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, given in its commit and in this folder. Coverage of the bench is held in CI from this commit on
 (``make ci`` runs the sign-off command's coverage check at every level).
