@@ -82,3 +82,6 @@ b1_layout,scratchpad,b1 eco,,,,-259.5,,60.7,,0,first trial on RVT x1 spares (six
 b1_layout,scratchpad,b1 eco,,,,13.4,,20.0,,0,second trial on the A0 with LVT NAND4 groups and a 480 ps reserve (commit 72b5389): arbitration path +91.4 ps SS and +574.1 ps FF; 11 spares; frozen check passed
 b1_final,scratchpad,b1 eco,,,,13.4,0.0,20.0,,0,on A0's final databases of final_signoff (commit 4468361); arbitration path +91.4 ps SS / +574.1 ps FF (425.0 of 516.4 ps used); frozen check passed; no layer at M1 or beneath differs
 b1_final,wacke_vpu,b1 eco,,,,20.2,0.0,16.4,,0,scheduler paths +537.5 ps into regroup_select (205.9 ps used); frozen check passed; clusters equal on all 41 layers; B1 workload 50.39 Gb/s
+final_signoff,lane_cluster,sign-off,11047,1454,56.6,54.3,0.0,21.7,,0,SIGNOFF PASS 27 passed; drop 0.65/0.66%; coverage 100/100%; mutants 30/30 and 19/20; make signoff on a clean clone at 4468361
+final_signoff,scratchpad,sign-off,69436,10885,,22.0,0.0,20.7,,0,first run SIGNOFF FAIL 23 passed: the timing audit at SS had not finished in 60 minutes (clocks sdc constrained exceptions); drop 0.34/0.34%; coverage 100/98.96%; mutants 26/30 and 18/20
+final_signoff,wacke_vpu,sign-off,50653,6773,,,,,0,0,first run stopped after gatesim failed (egress check before reset); ir 1.23/1.24%; flat port skew 39.7 ps SS / 22.3 ps FF; own checks pass
