@@ -2,13 +2,12 @@
 # signoff.mk : rebuild every level, sign off and run the own checks
 # -----------------------------------------------------------------------------
 
-# The three whole runs go side by side. The top's check of the levels reads the partitions' reports at the very end of
-# its run, which took 85 minutes on two jobs, against 55 to 75 minutes for the partitions; the top also starts
-# SIGNOFF_TOP_DELAY seconds later. Each step runs even when an earlier one fails, and the last line counts them.
-SIGNOFF_JOBS_lane_cluster ?= 4
-SIGNOFF_JOBS_scratchpad   ?= 8
-SIGNOFF_JOBS_wacke_vpu    ?= 2
-SIGNOFF_TOP_DELAY         ?= 600
+# The partitions' whole runs go side by side, and the top's after them: the top's check of the levels takes the
+# partitions' reports as they stand when its run starts, and a report counts only while no file that its run read has
+# changed. Each step runs even when an earlier one fails, and the last line counts them.
+SIGNOFF_JOBS_lane_cluster ?= 5
+SIGNOFF_JOBS_scratchpad   ?= 9
+SIGNOFF_JOBS_wacke_vpu    ?= 12
 
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_FLAGS             ?=
@@ -24,10 +23,9 @@ whole-all:
 	@status=0; \
 	$(MAKE) --no-print-directory whole-lane_cluster & cluster=$$!; \
 	$(MAKE) --no-print-directory whole-scratchpad & scratchpad=$$!; \
-	sleep $(SIGNOFF_TOP_DELAY); $(MAKE) --no-print-directory whole-wacke_vpu & top=$$!; \
 	wait $$cluster || status=1; \
 	wait $$scratchpad || status=1; \
-	wait $$top || status=1; \
+	$(MAKE) --no-print-directory whole-wacke_vpu || status=1; \
 	exit $$status
 
 signoff:

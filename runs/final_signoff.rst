@@ -101,8 +101,42 @@ four-state-netlist flat-timing reserve-scratchpad reserve-wacke_vpu`` and
 ===========================================
 
 The second runs, the scratchpad's on eight jobs and the top's on six jobs a
-quarter of an hour later, run on the databases of section 1 with the RTL and
-configurations of commit 603e1a5. They had not ended at this commit.
+quarter of an hour later, ran on the databases of section 1 with the RTL and
+configurations of commit 603e1a5. Table 3 gives their verdicts.
+
+.. table:: Table 3. Second runs (commit 603e1a5)
+
+   ==============  =======================  ======================================================
+   Level           Verdict                  Figures, failed or open
+   ==============  =======================  ======================================================
+   ``scratchpad``  SIGNOFF PASS, 27 passed  setup +22.0 ps, hold +20.7 ps, drop 0.34 / 0.34%,
+                                            lines 100% and branches 98.97%, mutants 26 of 30 and
+                                            18 of 20, power 85.8 mW
+   ``wacke_vpu``   SIGNOFF FAIL, 27 passed  setup +62.0 ps, hold +15.2 ps, drop 1.23 / 1.24%,
+                                            lines 98.6% and branches 97.3%, mutants 26 of 30 and
+                                            20 of 20, power 138.1 mW; levels failed, goals open
+   ==============  =======================  ======================================================
+
+The top's check of the levels failed on both partitions::
+
+    fail lane_cluster: .../lane_cluster/report.json says PASS, but changed since: rtl/scratchpad/spad_egress.sv
+    fail scratchpad: no run of its own has judged this GDS; see 'signoff help levels'
+
+The lane cluster's bench is the top-level testbench, which reads the
+scratchpad's RTL, so its run of commit 4468361 no longer counts once the
+egress check changed. The scratchpad's item failed because the top took the
+partitions' reports as they stood when its run started, while the
+scratchpad's second run was under way: a run of ``--only levels`` after the
+scratchpad's run had ended passed the scratchpad and failed only the lane
+cluster. The top's run was also held stopped for 16 minutes, while its DRC
+and mutant jobs went on, in the belief that the check read the reports at its
+end; that did not change its outcome. ``make signoff`` now runs the top's
+whole run only once both partitions' runs have ended. The goal on the
+handled payload stays open, with its row in ``signoff/pending``.
+
+What remains for SIGNOFF PASS at every level is the lane cluster's whole run
+on the RTL of commit ec9568f and then the top's whole run, on the same
+databases.
 
 6 Not run or not checked
 ========================

@@ -85,3 +85,5 @@ b1_final,wacke_vpu,b1 eco,,,,20.2,0.0,16.4,,0,scheduler paths +537.5 ps into reg
 final_signoff,lane_cluster,sign-off,11047,1454,56.6,54.3,0.0,21.7,,0,SIGNOFF PASS 27 passed; drop 0.65/0.66%; coverage 100/100%; mutants 30/30 and 19/20; make signoff on a clean clone at 4468361
 final_signoff,scratchpad,sign-off,69436,10885,,22.0,0.0,20.7,,0,first run SIGNOFF FAIL 23 passed: the timing audit at SS had not finished in 60 minutes (clocks sdc constrained exceptions); drop 0.34/0.34%; coverage 100/98.96%; mutants 26/30 and 18/20
 final_signoff,wacke_vpu,sign-off,50653,6773,,,,,0,0,first run stopped after gatesim failed (egress check before reset); ir 1.23/1.24%; flat port skew 39.7 ps SS / 22.3 ps FF; own checks pass
+final_signoff,scratchpad,sign-off,69436,10885,,22.0,0.0,20.7,,0,second run at 603e1a5 with patience 2: SIGNOFF PASS 27 passed; drop 0.34/0.34%; coverage 100/98.97%; mutants 26/30 and 18/20
+final_signoff,wacke_vpu,sign-off,50653,6773,,62.0,0.0,15.2,,0,second run at 603e1a5: SIGNOFF FAIL 27 passed; levels failed (cluster run predates ec9568f; scratchpad report taken while its run was under way); goals open; drop 1.23/1.24%; coverage 98.6/97.3%; mutants 26/30 and 20/20

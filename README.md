@@ -23,14 +23,14 @@ in [doc/interface.rst](doc/interface.rst), the floorplan and power grid in
 
 ## Targets and results
 
-The A0 figures come from run `final_signoff`: `make signoff` on a clean clone, brought from commit 72b5389 to 4468361 after the top's global route stopped it once ([runs/final_signoff.rst](runs/final_signoff.rst)), the scratchpad's and the top's whole runs being repeated at commit 603e1a5 (a simulation-only fix of one RTL check and the scratchpad's sign-off time-outs). Other figures name the run of [runs/runs.csv](runs/runs.csv) that made them and its commit. The SRAM macros have a typical timing view only, so every slack
+The A0 figures come from run `final_signoff`: `make signoff` on a clean clone, brought from commit 72b5389 to 4468361 after the top's global route stopped it once ([runs/final_signoff.rst](runs/final_signoff.rst)), the scratchpad's and the top's whole runs repeated at commit 603e1a5 (a simulation-only fix of one RTL check and the scratchpad's sign-off time-outs). Other figures name the run of [runs/runs.csv](runs/runs.csv) that made them and its commit. The SRAM macros have a typical timing view only, so every slack
 into or out of them is an estimate. The B1 column gives the figures of the B1
 ECO on A0's final databases (run `b1_final`); B1 has not been signed off.
 
 | Target | Specification | A0 | B1 | Run, commit |
 |---|---|---|---|---|
-| Clock at SS, setup after routing | 1.176 ns, no negative slack | cluster +54.3 ps, scratchpad +22.0 ps, top not reported (the first run stopped before its report; second run in progress) (sign-off) | scratchpad +13.4 ps, top +20.2 ps (flow's extraction) | final_signoff, 4468361; b1_final |
-| Hold after routing, every corner | no negative slack | cluster +21.7 ps, scratchpad +20.7 ps, top not reported (as setup) (sign-off) | scratchpad +20.0 ps, top +16.4 ps (flow's extraction) | final_signoff; b1_final |
+| Clock at SS, setup after routing | 1.176 ns, no negative slack | cluster +54.3 ps, scratchpad +22.0 ps, top +62.0 ps (sign-off) | scratchpad +13.4 ps, top +20.2 ps (flow's extraction) | final_signoff, 4468361; b1_final |
+| Hold after routing, every corner | no negative slack | cluster +21.7 ps, scratchpad +20.7 ps, top +15.2 ps (sign-off) | scratchpad +20.0 ps, top +16.4 ps (flow's extraction) | final_signoff; b1_final |
 | Flat timing across the hierarchy | no negative slack, both modes, SS and FF | func SS setup +17.5 ps, FF hold +16.7 ps; across partitions +20.3 / +23.2 ps | not run | final_signoff (make flat-timing), 4468361 |
 | Skew at the port registers | 5% of the period (58.8 ps) | 39.7 ps at SS, 22.3 ps at FF (flat) | not run | final_signoff (make flat-timing), 4468361 |
 | Top global route | no overflow | 0 congested gcell edges after route and after repair; detailed route 0 violations | changed nets only, 0 router markers | final_signoff, 4468361; b1_final |
@@ -48,10 +48,10 @@ ECO on A0's final databases (run `b1_final`); B1 has not been signed off.
 | SLVT share | at most 25% at every level | 0% at every level | as A0 | final_signoff (make targets), 4468361 |
 | Spare cells | about 2%, at most 30 um from a set | 2.15%, 2.04%, 1.81% of cell area; 20.4, 27.5, 28.1 um (cluster, scratchpad, top) | 11 spares (scratchpad), 7 and a flop (top) | final_signoff (make targets), 4468361; b1_final |
 | Static drop | 1.5% per level, 3% together | cluster 0.65 / 0.66%, scratchpad 0.34 / 0.34%, top 1.23 / 1.24% (VDD / VSS) | not run | final_signoff (sign-off), 4468361 |
-| Coverage, lines / branches | 90% at every level | cluster 100 / 100%, scratchpad 100 / 98.96%, top passed, figures not reported (as setup) | scratchpad 100 / 99.4%, top 98.6 / 97.4% (RTL) | final_signoff, 4468361; b1_rtl |
-| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | cluster 30 / 19, scratchpad 26 / 18, top not run (as setup) | scratchpad 27 / 17, top 26 / 20 | final_signoff, 4468361; b1_rtl |
+| Coverage, lines / branches | 90% at every level | cluster 100 / 100%, scratchpad 100 / 98.97%, top 98.6 / 97.3% | scratchpad 100 / 99.4%, top 98.6 / 97.4% (RTL) | final_signoff, 4468361; b1_rtl |
+| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | cluster 30 / 19, scratchpad 26 / 18, top 26 / 20 | scratchpad 27 / 17, top 26 / 20 | final_signoff, 4468361; b1_rtl |
 | Layers changed from A0 | none at M1 or beneath; none in the clusters | - | none at M1 or beneath; none in the clusters; V1 to M7 in scratchpad and top | b1_final (make b1-compare) |
-| Cells | about 109,000 | 9,262 (cluster) and 53,282 (scratchpad) synthesized; the top not reported | as A0 (spares reused) | final_signoff (sign-off size), 4468361 |
+| Cells | about 109,000 | 128,402 synthesized (4 x 9,262 + 53,282 + 30,558) | as A0 (spares reused) | final_signoff (sign-off size), 4468361 |
 
 ## Status
 
@@ -60,8 +60,8 @@ Whole sign-off runs of revision A0, both modes (`func`, `shift`), run `final_sig
 | Level | Verdict | Open or failed | Report lines |
 |---|---|---|---|
 | lane_cluster | SIGNOFF PASS, 27 passed | none | [runs/excerpts/lane_cluster_signoff.txt](runs/excerpts/lane_cluster_signoff.txt) |
-| scratchpad | SIGNOFF FAIL, 23 passed (first run) | clocks, sdc, constrained, exceptions: the timing audit had not finished after 60 minutes; second run with doubled time-outs in progress | [runs/excerpts/scratchpad_signoff_first.txt](runs/excerpts/scratchpad_signoff_first.txt) |
-| wacke_vpu | stopped after gatesim (first run) | gatesim: the egress check fired before reset, fixed in ec9568f (simulation only); second run in progress | [runs/excerpts/wacke_vpu_signoff_first.txt](runs/excerpts/wacke_vpu_signoff_first.txt) |
+| scratchpad | SIGNOFF PASS, 27 passed (second run) | none; the first run timed out in its timing audit, and the second had twice the time-outs | [runs/excerpts/scratchpad_signoff.txt](runs/excerpts/scratchpad_signoff.txt) |
+| wacke_vpu | SIGNOFF FAIL, 27 passed | levels failed: the cluster's run predates the simulation-only fix of the egress check (ec9568f), whose file the cluster's bench reads, and the top took the scratchpad's report while that run was under way; goals open (payload). Every other check passed | [runs/excerpts/wacke_vpu_signoff.txt](runs/excerpts/wacke_vpu_signoff.txt) |
 
 Closed in this revision: the top's static drop (3.19% to 1.23% / 1.24% against 1.5%, with the top's M7 straps in supply
 pairs on the partitions' middle lines), the top's global route (no congested edge), the lane cluster's mutants
@@ -94,7 +94,7 @@ It runs `signoff` on the RTL, the testbenches, coverage, the mutants and the
 locked limits at every level, synthesizes and places the scratchpad, proves the
 placed netlist equal to the RTL, runs the early sign-off checks at every level
 and holds the placed design to the floorplan and scan targets. It ends with
-`ci: N passed, N failed`. The last trial on a clean clone, at commit cda375e with no HOME set and the mutants on 4 cores beside other runs, ended with `ci: 14 passed, 0 failed`.
+`ci: N passed, N failed`. The last trial on a clean clone, at commit acb9c67 with no HOME set and the mutants on 4 cores beside other runs, ended with `ci: 14 passed, 0 failed` after 49 minutes.
 
 The layout and the hand-off views are built by `make final` (both partitions
 to GDS), `make views` (their LEF, GDS and Liberty per corner), `make
