@@ -87,3 +87,5 @@ final_signoff,scratchpad,sign-off,69436,10885,,22.0,0.0,20.7,,0,first run SIGNOF
 final_signoff,wacke_vpu,sign-off,50653,6773,,,,,0,0,first run stopped after gatesim failed (egress check before reset); ir 1.23/1.24%; flat port skew 39.7 ps SS / 22.3 ps FF; own checks pass
 final_signoff,scratchpad,sign-off,69436,10885,,22.0,0.0,20.7,,0,second run at 603e1a5 with patience 2: SIGNOFF PASS 27 passed; drop 0.34/0.34%; coverage 100/98.97%; mutants 26/30 and 18/20
 final_signoff,wacke_vpu,sign-off,50653,6773,,62.0,0.0,15.2,,0,second run at 603e1a5: SIGNOFF FAIL 27 passed; levels failed (cluster run predates ec9568f; scratchpad report taken while its run was under way); goals open; drop 1.23/1.24%; coverage 98.6/97.3%; mutants 26/30 and 20/20
+b1_rtl,wacke_vpu,rtl simulation,,,,,,,,,B1 patch applied to a copy of the RTL before the egress change; scratchpad coverage 100/99.4% and mutants 27/17; top 98.6/97.4% and 26/20; workload 52.97 Gb/s as A0
+gds_repeat,wacke_vpu,stream,,,,,,,,,GDS written without dates; two streams of one DEF give equal files at every level (differed only in BGNLIB and BGNSTR dates before)

@@ -59,7 +59,7 @@ Whole sign-off runs of revision A0, both modes (`func`, `shift`), run `final_sig
 
 | Level | Verdict | Open or failed | Report lines |
 |---|---|---|---|
-| lane_cluster | SIGNOFF PASS, 27 passed | none | [runs/excerpts/lane_cluster_signoff.txt](runs/excerpts/lane_cluster_signoff.txt) |
+| lane_cluster | SIGNOFF PASS, 27 passed (at commit 4468361) | none; the top's check of the levels counts this run as out of date since commit ec9568f changed a file that its bench reads, so it must run again | [runs/excerpts/lane_cluster_signoff.txt](runs/excerpts/lane_cluster_signoff.txt) |
 | scratchpad | SIGNOFF PASS, 27 passed (second run) | none; the first run timed out in its timing audit, and the second had twice the time-outs | [runs/excerpts/scratchpad_signoff.txt](runs/excerpts/scratchpad_signoff.txt) |
 | wacke_vpu | SIGNOFF FAIL, 27 passed | levels failed: the cluster's run predates the simulation-only fix of the egress check (ec9568f), whose file the cluster's bench reads, and the top took the scratchpad's report while that run was under way; goals open (payload). Every other check passed | [runs/excerpts/wacke_vpu_signoff.txt](runs/excerpts/wacke_vpu_signoff.txt) |
 
