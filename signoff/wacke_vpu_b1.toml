@@ -5,10 +5,11 @@
 include = ["signoff/wacke_vpu.limits.toml", "$b1/wacke_vpu/frozen.toml"]
 design  = "designs/wacke_vpu_b1.json"
 
-# B1 and A0 stand in these folders; a trial elsewhere sets them with -D.
+# B1, A0 and the partitions' sign-off runs stand in these folders; a trial elsewhere sets them with -D.
 [vars]
-b1 = "build/b1"
-a0 = "build"
+b1      = "build/b1"
+a0      = "build"
+reports = "build/signoff"
 
 [files]
 synth = "$b1/wacke_vpu/synth.v"
@@ -78,6 +79,8 @@ name = "scratchpad"
 lef  = "$b1/scratchpad/scratchpad.lef"
 gds  = "$b1/scratchpad/final.gds"
 lib  = { slow = "$b1/scratchpad/scratchpad_slow.lib", typical = "$b1/scratchpad/scratchpad_typical.lib", fast = "$b1/scratchpad/scratchpad_fast.lib" }
+# The B1 scratchpad's own whole run, since A0's run under the same macro name is on another GDS.
+report = "$reports/scratchpad_b1/report.json"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
