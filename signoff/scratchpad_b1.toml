@@ -36,6 +36,16 @@ sdc  = ["constraints/scratchpad/shift.sdc"]
 name  = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
+# ---------------------------------------------------------------- benches
+# The row and load outcomes at one bank under B1's arbitration rule, which the top's ports do not show: a handler never
+# reads a row before its packet is dispatched, so the top's bench cannot tell which of a row and a lane took a bank.
+[[extra_bench]]
+top      = "spad_b1_tb"
+files    = ["tb/b1/spad_b1_tb.sv"]
+defines  = ["REVISION_B1"]
+# The bench runs its three skid levels in one run and reads no plusarg; the one given names that run.
+plusargs = ["+levels=all"]
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
