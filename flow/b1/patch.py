@@ -658,7 +658,9 @@ def cone(args):
             register = driver[0]
             port = new_registers.setdefault(register, "state_%d" % len(new_registers))
             function = b1.master(register).functions.get(driver[1])
-            expression = port if function == "IQ" else "~" + port
+            # The new register goes on a spare scan flop, which has only QN: its state port carries the inverted
+            # state, and the data input stays the next state.
+            expression = "~" + port if function == "IQ" else port
             net_expression[(net, registered)] = expression
             return expression
         value = b1_sim.value.get(net)
