@@ -55,8 +55,12 @@ record = $(shell mkdir -p $(dir $(1)); sum=$$(sha256sum $(2) | sha256sum | cut -
     if [ ! -e $(1) ]; then echo $$sum > $(1); touch -r "$$(ls -t $(2) | head -n 1)" $(1); \
     elif [ "$$(cat $(1))" != "$$sum" ]; then echo $$sum > $(1); fi)
 
+# The top's detailed route has its own record in mk/top.mk, with its own sources: two records of one file would
+# rewrite it at every start of make, and the top's routing would be redone each time.
+RECORDED = $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(level):$(stage)))
+RECORDED := $(filter-out wacke_vpu:droute,$(RECORDED))
 ifneq ($(MAKECMDGOALS),clean)
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(call record,build/$(level)/$(stage).digest,$(call INPUTS_$(stage),$(level)))))
+$(foreach entry,$(RECORDED),$(call record,build/$(word 1,$(subst :, ,$(entry)))/$(word 2,$(subst :, ,$(entry))).digest,$(call INPUTS_$(word 2,$(subst :, ,$(entry))),$(word 1,$(subst :, ,$(entry))))))
 endif
 
 # ---------------------------------------------------------------- synthesis
