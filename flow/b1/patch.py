@@ -536,6 +536,40 @@ def centroid(points):
 
 
 # ---------------------------------------------------------------- cone
+def reached_from_new_registers(b1, a0):
+    """Endpoint keys of B1 that a register absent from A0 reaches through logic cells."""
+    reached = set()
+    frontier = []
+    for name in b1.netlist.instances:
+        if b1.is_register(name) and name not in a0.netlist.instances:
+            frontier.extend(b1.pin_net.get((name, pin)) for pin in b1.master(name).outputs)
+    seen = set()
+    outputs = set(b1.netlist.ports_out)
+    copies = defaultdict(list)  # net: the nets assigned from it
+    for left, right in b1.alias.items():
+        copies[right].append(left)
+    while frontier:
+        net = frontier.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        frontier.extend(copies.get(net, []))
+        if net in b1.anchors:
+            reached.add("net:" + net)
+            continue
+        if net in outputs:
+            reached.add("port:" + net)
+        for instance, pin in b1.loads.get(net, []):
+            if b1.is_logic(instance):
+                frontier.extend(b1.pin_net.get((instance, out)) for out in b1.master(instance).outputs)
+            elif b1.master(instance).sequential:
+                if pin == "D":
+                    reached.add("register:" + instance)
+            else:
+                reached.add("pin:%s/%s" % (instance, pin))
+    return reached
+
+
 def cone(args):
     cells = {}
     read_lef_pins(args.lef, cells)
@@ -556,8 +590,14 @@ def cone(args):
             if "net:" + anchor not in ends:
                 fail("anchor net %s has no driving logic in the %s netlist" % (anchor, name))
     # Scan ends differ by construction: the chains are stitched in layout.
-    changed = sorted(key for key, value in b1_ends.items() if key not in a0_ends or a0_ends[key] != value
-                     if not any(fnmatch.fnmatchcase(key, pattern) for pattern in args.ignore))
+    changed = set(key for key, value in b1_ends.items() if key not in a0_ends or a0_ends[key] != value
+                  if not any(fnmatch.fnmatchcase(key, pattern) for pattern in args.ignore))
+    # Random patterns miss an endpoint that sees a new register only under a wide decode (a register read at one
+    # address), so every endpoint that a new register reaches through logic counts as changed.
+    for key in reached_from_new_registers(b1, a0):
+        if key in b1_ends and not any(fnmatch.fnmatchcase(key, pattern) for pattern in args.ignore):
+            changed.add(key)
+    changed = sorted(changed)
     print("patch: %d endpoints compared, %d changed" % (len(b1_ends), len(changed)))
     for key in changed:
         print("patch: changed %s%s" % (key, "" if key in a0_ends else " (new)"))
