@@ -141,8 +141,9 @@ $(B1_BUILD)/layer_compare.rst: $(A0_BUILD)/scratchpad/final.gds $(A0_BUILD)/wack
 # ---------------------------------------------------------------- hand-off views
 # As A0's, from the B1 top. The timing views need flow/wacke_vpu/handoff.tcl to write into HANDOFF_DIR, and
 # flow/common.tcl to read the B1 scratchpad's views from VIEWS_scratchpad.
+# The corners are the views' list of the Makefile: mk/top.mk, which names the hand-off corners, is read after this file.
 B1_HANDOFF       = $(B1_BUILD)/handoff
-B1_HANDOFF_VIEWS = $(foreach c,$(HANDOFF_CORNERS),$(B1_HANDOFF)/wacke_vpu_$(c).lib) $(B1_HANDOFF)/wacke_vpu.lef \
+B1_HANDOFF_VIEWS = $(foreach c,$(VIEW_CORNERS),$(B1_HANDOFF)/wacke_vpu_$(c).lib) $(B1_HANDOFF)/wacke_vpu.lef \
                    $(B1_HANDOFF)/wacke_vpu.sdc $(B1_HANDOFF)/wacke_vpu.gds $(B1_HANDOFF)/wacke_vpu.v $(B1_HANDOFF)/wacke_vpu.spef
 B1_HANDOFF_RUN   = grep -q HANDOFF_DIR flow/wacke_vpu/handoff.tcl || { echo "handoff.tcl has no HANDOFF_DIR"; exit 1; }; \
                    grep -q VIEWS_ flow/common.tcl || { echo "common.tcl has no VIEWS_PARTITION"; exit 1; }; \
