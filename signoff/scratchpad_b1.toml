@@ -5,6 +5,9 @@
 include = ["signoff/scratchpad.limits.toml", "$b1/scratchpad/frozen.toml"]
 design  = "designs/scratchpad_b1.json"
 
+# As A0's: the timing audit of the functional mode at SS walks all 2,984 ports one at a time.
+patience = 2
+
 # B1 and A0 stand in these folders; a trial elsewhere sets them with -D.
 [vars]
 b1 = "build/b1"
@@ -88,3 +91,16 @@ input_ns  = [0.0, 0.55]
 output_ns = [0.0, 0.791]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
+
+# As A0's: minimums of inputs launched by another level come from flat timing at FF (run hold_buffers).
+[[timing.port]]
+name      = "req_*"
+input_ns  = [0.015, 0.55]
+
+[[timing.port]]
+name      = "pkt_release"
+input_ns  = [0.015, 0.55]
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.015, 0.55]
