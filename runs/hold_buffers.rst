@@ -216,3 +216,32 @@ layout tool's estimate and leave out the partitions at the top. The two fixes
 were tried together, so their shares are read from Table 1, not from separate
 runs. The top's figures rest on a global route limit raised for this run
 alone.
+
+6 Final databases
+=================
+
+The final databases of run ``release_signoff`` (``make signoff`` on a clean
+clone of commit 3e8e9e5) were counted from their DEF files: the hold buffers
+by the names that hold repair gives (``hold`` and a number), and the placed
+cells without fill, tap and decap cells, macros and partitions included. Cell area and power are the sign-off
+command's figures of the same run (power on the workload at TT; the top's
+counts each partition with its own run). They are not comparable with Table 3,
+whose power is the layout tool's with its default activity, and the design
+changed between the trials and this run (the egress reader's third buffer
+place, commit 4941e21, and the partitions' new outlines, b59dd56).
+
+.. table:: Table 6. Final databases of run release_signoff
+
+   ============  =======  =======  =========  ==============================
+   Level         Hold     Placed   Cell area  Power (mW)
+                 buffers  cells    (um2)
+   ============  =======  =======  =========  ==============================
+   lane_cluster  480      11,051   1,453.7    27.3
+   scratchpad    5,568    69,452   10,884.7   85.8
+   wacke_vpu     3,618    50,662   6,773.3    223.9 with the partitions, 28.8
+                                              of its own
+   ============  =======  =======  =========  ==============================
+
+The top's largest group of added cells, the buffers of timing-driven
+placement (section 4), was not addressed further.
+
