@@ -89,3 +89,13 @@ final_signoff,scratchpad,sign-off,69436,10885,,22.0,0.0,20.7,,0,second run at 60
 final_signoff,wacke_vpu,sign-off,50653,6773,,62.0,0.0,15.2,,0,second run at 603e1a5: SIGNOFF FAIL 27 passed; levels failed (cluster run predates ec9568f; scratchpad report taken while its run was under way); goals open; drop 1.23/1.24%; coverage 98.6/97.3%; mutants 26/30 and 20/20
 b1_rtl,wacke_vpu,rtl simulation,,,,,,,,,B1 patch applied to a copy of the RTL before the egress change; scratchpad coverage 100/99.4% and mutants 27/17; top 98.6/97.4% and 26/20; workload 52.97 Gb/s as A0
 gds_repeat,wacke_vpu,stream,,,,,,,,,GDS written without dates; two streams of one DEF give equal files at every level (differed only in BGNLIB and BGNSTR dates before)
+release_signoff,lane_cluster,sign-off,11047,1454,56.6,54.3,0.0,21.7,,0,SIGNOFF PASS 27 passed; drop 0.65/0.66%; coverage 100/100%; mutants 30/30 and 19/20; make signoff on a clean clone at 3e8e9e5
+release_signoff,scratchpad,sign-off,69436,10885,,22.0,0.0,20.7,,0,SIGNOFF PASS 27 passed; drop 0.34/0.34%; coverage 100/98.97%; mutants 26/30 and 18/20; 84 minutes on 8 jobs
+release_signoff,wacke_vpu,sign-off,50653,6773,,62.0,0.0,15.2,,0,SIGNOFF OPEN 28 passed; open goals only (payload 50.39 Gb/s); levels passed on both partitions; drop 1.23/1.24%; coverage 98.6/97.3%; mutants 26/30 and 20/20; power 223.9 mW with the partitions
+release_signoff,wacke_vpu,own checks,,,,17.5,0.0,16.7,,,make scan-shift four-state four-state-netlist flat-timing targets reserve all pass on A0's final databases; port skew 39.7/22.3 ps; ingress_win +516.4 ps; drop together 1.88/1.90%
+release_signoff,wacke_vpu,b1 eco,,,,20.1,0.0,16.4,,0,B1 top patched again at 8ed4e97: 33 gates and 1 flop on spares, 85 nets; resp_rdata[1] +101.4 ps SS / +39.2 ps FF hold; +674.1 ps left into regroup_select; equiv and frozen pass (--only)
+release_signoff,scratchpad,b1 eco,,,,13.4,0.0,20.0,,0,B1 scratchpad: 11 gates on spares, 37 nets; ingress_win +91.4 ps SS (425.0 of 516.4 ps used); layer compare: nothing at M1 or beneath differs, clusters equal on 41 layers
+release_signoff,scratchpad_b1,sign-off,69436,10885,,,,,,0,first run (3e8e9e5) failed mutants 25/30: the configuration lacked the unit bench spad_b1_tb (added 8545b6c); second run (8545b6c) killed by the kernel when three whole runs ran out of memory
+release_signoff,scratchpad_b1,sign-off,69436,10885,,21.0,0.0,20.7,,0,third run (configuration of 8545b6c): 27 passed; sdc failed on the 0.015 ns input minimums that the B1 configuration did not name (added 3a19853); mutants 26/30 with the extra bench
+release_signoff,wacke_vpu_b1,sign-off,50653,,,,,,,0,first run (3e8e9e5): gatesim 9/18 equiv and rtl failed: control bit read uninverted from its spare flop and its APB read left unpatched (fixed 7e52da9 and 8ed4e97); stopped
+release_signoff,wacke_vpu_b1,sign-off,50653,,,63.9,0.0,15.2,,0,second run (configuration of 3a19853; top patched at 8ed4e97): SIGNOFF FAIL 26 passed; power ir levels could not run (B1 scratchpad report absent at start); equiv rtl gatesim frozen drc lvs pass; mutants 26/20

@@ -33,6 +33,25 @@ scratchpad,setup_slack_ns,0.021953
 scratchpad,synth_cells,53282
 scratchpad,timed_endpoints,62480
 scratchpad,wire_length_um,754209
+scratchpad_b1,bench_b1_regroup_long_first_cycles,9522
+scratchpad_b1,bench_b1_regroup_short_first_cycles,10351
+scratchpad_b1,bench_conversion_gbps,71.35
+scratchpad_b1,bench_cycles,4977
+scratchpad_b1,bench_egress_peak_beats_per_cycle,1
+scratchpad_b1,bench_handled_gbps,50.39
+scratchpad_b1,bench_lane_ops_per_cycle,6.45
+scratchpad_b1,cell_area_um2,10884.7
+scratchpad_b1,core_area_um2,31795.5
+scratchpad_b1,die_area_um2,32197
+scratchpad_b1,excepted_endpoints,0
+scratchpad_b1,exceptions,4
+scratchpad_b1,hold_slack_ns,0.020749
+scratchpad_b1,period_ns,1.176
+scratchpad_b1,power_mw,85.7626
+scratchpad_b1,setup_slack_ns,0.02098
+scratchpad_b1,synth_cells,53179
+scratchpad_b1,timed_endpoints,62480
+scratchpad_b1,wire_length_um,754781
 wacke_vpu,bench_conversion_gbps,71.26
 wacke_vpu,bench_cycles,4977
 wacke_vpu,bench_egress_peak_beats_per_cycle,1
@@ -46,8 +65,27 @@ wacke_vpu,exceptions,28
 wacke_vpu,hold_slack_ns,0.015248
 wacke_vpu,max_delays_ns,11.176
 wacke_vpu,period_ns,1.176
-wacke_vpu,power_mw,138.148
+wacke_vpu,power_mw,223.908
 wacke_vpu,setup_slack_ns,0.062025
 wacke_vpu,synth_cells,30558
 wacke_vpu,timed_endpoints,34044
 wacke_vpu,wire_length_um,457868
+wacke_vpu_b1,bench_b1_regroup_long_first_cycles,9522
+wacke_vpu_b1,bench_b1_regroup_short_first_cycles,10351
+wacke_vpu_b1,bench_conversion_gbps,71.35
+wacke_vpu_b1,bench_cycles,4977
+wacke_vpu_b1,bench_egress_peak_beats_per_cycle,1
+wacke_vpu_b1,bench_handled_gbps,50.39
+wacke_vpu_b1,bench_lane_ops_per_cycle,6.45
+wacke_vpu_b1,cell_area_um2,6773.3
+wacke_vpu_b1,core_area_um2,72192.5
+wacke_vpu_b1,die_area_um2,72785.5
+wacke_vpu_b1,excepted_endpoints,748
+wacke_vpu_b1,exceptions,28
+wacke_vpu_b1,hold_slack_ns,0.015244
+wacke_vpu_b1,max_delays_ns,11.176
+wacke_vpu_b1,period_ns,1.176
+wacke_vpu_b1,setup_slack_ns,0.063909
+wacke_vpu_b1,synth_cells,30603
+wacke_vpu_b1,timed_endpoints,34046
+wacke_vpu_b1,wire_length_um,459434
