@@ -14,7 +14,7 @@ four lane clusters and its scratchpad as hardened partitions. The NIC places
 four instances, one for every 100 Gb/s of traffic, and each instance needs
 only its own streams, an APB port, two clocks, two resets and the scan ports.
 It is built in ASAP7 with cells of the 7.5-track library. Revision A0 is the
-block as taped out, and revision B1 changes it in V1 and the layers above only
+block as frozen for tape-out, and revision B1 changes it in V1 and the layers above only
 (section 6). The B1 patch reconnects cell pins and reroutes only the nets
 that it changes, so B1 keeps A0's outline, pins and supply straps.
 
@@ -81,24 +81,28 @@ chip's constraints treat them as asynchronous.
 Table 3 gives the insertion delay from each clock pin to the earliest and the
 latest register of its domain (``min_clock_tree_path`` and
 ``max_clock_tree_path``), for a rising edge with a transition of 0 and of
-40 ps at the pin. The figures come from the Liberty views of run
-``integration_views``, which also hold the falling edge and transitions up to
-320 ps. The chip's clock tree is balanced to the unit's registers with them.
+40 ps at the pin. The figures come from A0's Liberty views of run
+``release_signoff`` (``make handoff``), which also hold the falling edge and
+transitions up to 320 ps. The chip's clock tree is balanced to the unit's
+registers with them.
 
-.. table:: Table 3. Insertion delay, run integration_views
+.. table:: Table 3. Insertion delay of A0, run release_signoff
 
    =========  =====================  ==================  ==================
    Clock      Corner                 Min / max, 0 ps     Min / max, 40 ps
    =========  =====================  ==================  ==================
-   ``clk``    SS, 0.63 V, 100 C      564.7 / 666.5 ps    579.0 / 680.8 ps
-   ``clk``    TT, 0.70 V, 25 C       403.3 / 464.4 ps    415.4 / 476.5 ps
-   ``clk``    FF, 0.77 V, 0 C        308.4 / 349.5 ps    317.8 / 358.9 ps
-   ``pclk``   SS, 0.63 V, 100 C      73.7 / 79.6 ps      88.7 / 94.6 ps
-   ``pclk``   TT, 0.70 V, 25 C       52.7 / 57.1 ps      66.2 / 70.6 ps
-   ``pclk``   FF, 0.77 V, 0 C        40.5 / 44.2 ps      51.6 / 55.3 ps
+   ``clk``    SS, 0.63 V, 100 C      558.6 / 636.5 ps    573.0 / 650.8 ps
+   ``clk``    TT, 0.70 V, 25 C       392.9 / 447.3 ps    404.9 / 459.4 ps
+   ``clk``    FF, 0.77 V, 0 C        295.9 / 343.8 ps    305.4 / 353.2 ps
+   ``pclk``   SS, 0.63 V, 100 C      75.5 / 82.0 ps      90.5 / 97.0 ps
+   ``pclk``   TT, 0.70 V, 25 C       53.9 / 58.7 ps      67.4 / 72.2 ps
+   ``pclk``   FF, 0.77 V, 0 C        41.4 / 45.3 ps      52.6 / 56.4 ps
    =========  =====================  ==================  ==================
 
-These figures are A0's. The B1 views give B1's own figures (section 7).
+B1's views (``make b1-handoff``, same run) give the same figures but for the
+latest ``clk`` register, which is the spare flop that now holds the control
+bit: 640.0 ps at SS, 449.7 ps at TT and 343.9 ps at FF for a transition of
+0 ps (654.3, 461.8 and 353.3 ps at 40 ps).
 
 4 Resets and test
 =================
@@ -172,24 +176,22 @@ partitions and the top, and the chip's own drop above M7 comes on top of it.
 
 Because the drops of a partition and of the top add, each partition is given
 1.5% of the specification's 3% and the top 1.5%. Table 5 gives each level's
-share and the drop measured on it. The partitions' figures come from their
-whole sign-off runs (runs ``lane_cluster_signoff`` and ``scratchpad_signoff``)
-and the top's from the sign-off command's drop check alone, with the
-partitions' power taken from those runs (run ``wacke_vpu_power``). A cell of a
-cluster sees the top's drop and its own, 1.88% on VDD and 1.90% on VSS in run
-``wacke_vpu_power``. These figures are estimates, because the macro power
-rests on the macros' typical view and the specification's figures, and they
-will be replaced by those of the final sign-off run of each level.
+share and the drop measured on it in the whole sign-off runs of run
+``release_signoff``, for A0 and for B1. The top's drop is judged with the
+partitions' power taken from their own runs. A cell of a cluster sees the
+top's drop and its own, 1.88% on VDD and 1.90% on VSS in A0 (``make
+targets``). These figures are estimates, because the macro power rests on the
+macros' typical view and the specification's figures.
 
-.. table:: Table 5. Static drop by level
+.. table:: Table 5. Static drop by level, run ``release_signoff``
 
-   ================  =====  ======  ======  ==========================
-   Level             Share  VDD     VSS     Run
-   ================  =====  ======  ======  ==========================
-   ``lane_cluster``  1.5%   0.65%   0.66%   ``lane_cluster_signoff``
-   ``scratchpad``    1.5%   0.30%   0.36%   ``scratchpad_signoff``
-   ``wacke_vpu``     1.5%   1.23%   1.24%   ``wacke_vpu_power``
-   ================  =====  ======  ======  ==========================
+   ================  =====  ======  ======  ==============  ==============
+   Level             Share  A0 VDD  A0 VSS  B1 VDD          B1 VSS
+   ================  =====  ======  ======  ==============  ==============
+   ``lane_cluster``  1.5%   0.65%   0.66%   as A0           as A0
+   ``scratchpad``    1.5%   0.34%   0.34%   0.34%           0.34%
+   ``wacke_vpu``     1.5%   1.23%   1.24%   not judged      not judged
+   ================  =====  ======  ======  ==============  ==============
 
 6 Revision B1
 =============

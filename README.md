@@ -23,63 +23,91 @@ in [doc/interface.rst](doc/interface.rst), the floorplan and power grid in
 
 ## Targets and results
 
-The A0 figures come from run `final_signoff`: `make signoff` on a clean clone, brought from commit 72b5389 to 4468361 after the top's global route stopped it once ([runs/final_signoff.rst](runs/final_signoff.rst)), the scratchpad's and the top's whole runs repeated at commit 603e1a5 (a simulation-only fix of one RTL check and the scratchpad's sign-off time-outs). Other figures name the run of [runs/runs.csv](runs/runs.csv) that made them and its commit. The SRAM macros have a typical timing view only, so every slack
-into or out of them is an estimate. The B1 column gives the figures of the B1
-ECO on A0's final databases (run `b1_final`); B1 has not been signed off.
+Every figure of the table comes from run `release_signoff` ([runs/release_signoff.rst](runs/release_signoff.rst)):
+`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 3e8e9e5, with A0's whole runs and own checks on the
+databases it built. B1's first whole runs there failed on faults of the project's B1 files (a missing extra bench,
+missing port entries, and two faults of the patch script); after commits 8545b6c, 7e52da9, 8ed4e97, d9ba23a, 105d477
+and 3a19853 the B1 top was patched again on the same A0 databases and both B1 runs were repeated in the same clone
+with the configuration of commit 3a19853. A
+figure from another run names it; [runs/runs.csv](runs/runs.csv) lists the runs. The SRAM macros have a typical timing
+view only, so every slack into or out of them is an estimate. Figures marked "flow" are the layout tool's timing on
+the final extraction; the others are the sign-off command's.
 
 | Target | Specification | A0 | B1 | Run, commit |
 |---|---|---|---|---|
-| Clock at SS, setup after routing | 1.176 ns, no negative slack | cluster +54.3 ps, scratchpad +22.0 ps, top +62.0 ps (sign-off) | scratchpad +13.4 ps, top +20.2 ps (flow's extraction) | final_signoff, 4468361; b1_final |
-| Hold after routing, every corner | no negative slack | cluster +21.7 ps, scratchpad +20.7 ps, top +15.2 ps (sign-off) | scratchpad +20.0 ps, top +16.4 ps (flow's extraction) | final_signoff; b1_final |
-| Flat timing across the hierarchy | no negative slack, both modes, SS and FF | func SS setup +17.5 ps, FF hold +16.7 ps; across partitions +20.3 / +23.2 ps | not run | final_signoff (make flat-timing), 4468361 |
-| Skew at the port registers | 5% of the period (58.8 ps) | 39.7 ps at SS, 22.3 ps at FF (flat) | not run | final_signoff (make flat-timing), 4468361 |
-| Top global route | no overflow | 0 congested gcell edges after route and after repair; detailed route 0 violations | changed nets only, 0 router markers | final_signoff, 4468361; b1_final |
-| Handled payload, sustained workload | 100 Gb/s | 50.39 Gb/s (open) | 50.39 Gb/s | final_signoff (bench), 4468361; b1_final (make b1-bench) |
-| Conversion stream alone | reported only | 71.26 Gb/s | not measured | final_signoff (bench), 4468361 |
-| Egress peak, banks free | one 512-bit beat a cycle | 1.000 beats a cycle | as A0 (unchanged reader) | payload_account, 4941e21 |
+| Clock at SS, setup after routing | 1.176 ns, no negative slack | cluster +54.3 ps, scratchpad +22.0 ps, top +62.0 ps | scratchpad +21.0 ps, top +63.9 ps | release_signoff, 3e8e9e5; B1 3a19853 |
+| Hold after routing, every corner | no negative slack | cluster +21.7 ps, scratchpad +20.7 ps, top +15.2 ps | scratchpad +20.7 ps, top +15.2 ps | release_signoff |
+| Flat timing across the hierarchy | no negative slack, both modes, SS and FF | func SS setup +17.5 ps, FF hold +16.7 ps; across partitions +20.3 / +23.2 ps | not run (each changed level both modes at SS and FF: scratchpad +13.4 / +20.0 ps, top +20.1 / +16.4 ps, flow) | release_signoff (make flat-timing, make b1-timing) |
+| Skew at the port registers | 5% of the period (58.8 ps) | 39.7 ps at SS, 22.3 ps at FF (flat) | not run | release_signoff (make flat-timing) |
+| Top global route | no overflow | 0 congested gcell edges after route and after repair; detailed route 0 violations | changed nets only (85 at the top, 37 in the scratchpad), 0 router markers | release_signoff |
+| Handled payload, sustained workload | 100 Gb/s | 50.39 Gb/s (open) | 50.39 Gb/s (open) | release_signoff (bench) |
+| Conversion stream alone | reported only | 71.26 Gb/s | 71.35 Gb/s | release_signoff (bench) |
+| Egress peak, banks free | one 512-bit beat a cycle | 1.000 beats a cycle | 1.000 beats a cycle | release_signoff (bench) |
 | Lane operations a cycle at the copy's peak | 16 | 14.70 (open) | not measured | payload_account, 4941e21 |
-| Load latency without a bank conflict | at most 9 cycles | 6 cycles, RTL assertion in every bench run | as A0 | final_signoff (bench), 4468361 |
-| Branch redirect latency | at most 8 cycles | 6 cycles, RTL assertion at 8 in every bench run | as A0 | final_signoff (bench), 4468361 |
-| Setup reserve through `ingress_win` | 480 ps (the B1 cone's need, 400 ps planned) | +516.4 ps (1,571 endpoints) | +91.4 ps left after the cone | final_signoff (make reserve), 4468361; b1_final |
-| Setup reserve on `regroup_select` | 400 ps | +640.6 ps out, +743.4 ps in | +537.5 ps left into it | final_signoff (make reserve), 4468361; b1_final |
-| Die outline | aspect at most 1.3; locked 72,786 um2 | 248 x 293.49 um (72,786 um2), aspect 1.18 | as A0 | final_signoff (make targets), 4468361 |
-| Channels between partitions | at most 10 um | widest 8.23 um | as A0 | final_signoff (make targets), 4468361 |
-| Starting utilization | cluster 56%, scratchpad 48% | 53.5%, 47.9% | as A0 | final_signoff (make targets), 4468361 |
-| SLVT share | at most 25% at every level | 0% at every level | as A0 | final_signoff (make targets), 4468361 |
-| Spare cells | about 2%, at most 30 um from a set | 2.15%, 2.04%, 1.81% of cell area; 20.4, 27.5, 28.1 um (cluster, scratchpad, top) | 11 spares (scratchpad), 7 and a flop (top) | final_signoff (make targets), 4468361; b1_final |
-| Static drop | 1.5% per level, 3% together | cluster 0.65 / 0.66%, scratchpad 0.34 / 0.34%, top 1.23 / 1.24% (VDD / VSS) | not run | final_signoff (sign-off), 4468361 |
-| Coverage, lines / branches | 90% at every level | cluster 100 / 100%, scratchpad 100 / 98.97%, top 98.6 / 97.3% | scratchpad 100 / 99.4%, top 98.6 / 97.4% (RTL) | final_signoff, 4468361; b1_rtl |
-| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | cluster 30 / 19, scratchpad 26 / 18, top 26 / 20 | scratchpad 27 / 17, top 26 / 20 | final_signoff, 4468361; b1_rtl |
-| Layers changed from A0 | none at M1 or beneath; none in the clusters | - | none at M1 or beneath; none in the clusters; V1 to M7 in scratchpad and top | b1_final (make b1-compare) |
-| Cells | about 109,000 | 128,402 synthesized (4 x 9,262 + 53,282 + 30,558) | as A0 (spares reused) | final_signoff (sign-off size), 4468361 |
+| Load latency without a bank conflict | at most 9 cycles | 6 cycles, RTL assertion in every bench run | as A0, same assertion | release_signoff (bench) |
+| Branch redirect latency | at most 8 cycles | 6 cycles, RTL assertion at 8 in every bench run | as A0, same assertion | release_signoff (bench) |
+| Setup reserve through `ingress_win` | 480 ps (the B1 cone's need, 400 ps planned) | +516.4 ps (1,571 endpoints) | +91.4 ps left after the cone (425.0 ps used), +574.1 ps at FF | release_signoff (make reserve, make b1-timing) |
+| Setup reserve on `regroup_select` | 400 ps | +640.6 ps out, +743.4 ps in | +674.1 ps left into it, +641.4 ps through it | release_signoff (make reserve, make b1-timing) |
+| Die outline | aspect at most 1.3; locked 72,786 um2 | 248 x 293.49 um (72,786 um2), aspect 1.18 | as A0 (sign-off frozen check) | release_signoff (make targets) |
+| Channels between partitions | at most 10 um | widest 8.23 um | as A0 | release_signoff (make targets) |
+| Starting utilization | cluster 56%, scratchpad 48% | 53.5%, 47.9% | as A0 | release_signoff (make targets) |
+| SLVT share | at most 25% at every level | 0% at every level | as A0 | release_signoff (make targets) |
+| Spare cells | about 2%, at most 30 um from a set | 2.15%, 2.04%, 1.81% of cell area; 20.4, 27.5, 28.1 um (cluster, scratchpad, top) | 11 used in the scratchpad; 33 gates and a flop at the top | release_signoff (make targets, make b1-layout) |
+| Static drop | 1.5% per level, 3% together | cluster 0.65 / 0.66%, scratchpad 0.34 / 0.34%, top 1.23 / 1.24% (VDD / VSS); 1.88 / 1.90% together | scratchpad 0.34 / 0.34%, top not judged (needs a passing B1 scratchpad run at its start) | release_signoff |
+| Coverage, lines / branches | 90% at every level | cluster 100 / 100%, scratchpad 100 / 98.97%, top 98.6 / 97.3% | scratchpad 100.0 / 98.97%, top 98.6 / 97.3% | release_signoff |
+| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | cluster 30 / 19, scratchpad 26 / 18, top 26 / 20 | scratchpad 25 / 18 (with the unit bench), top 26 / 20 | release_signoff |
+| Power on the workload, TT | reported | cluster 27.3 mW, scratchpad 85.8 mW, top 223.9 mW with its partitions | scratchpad 85.8 mW, top not judged | release_signoff |
+| Layers changed from A0 | none at M1 or beneath; none in the clusters | - | none at M1 or beneath; none in the clusters; V1 to M6 in the scratchpad, V1 to M7 at the top | release_signoff (make b1-compare) |
+| Cells | about 109,000 | 128,402 synthesized (4 x 9,262 + 53,282 + 30,558) | as A0 (spares reused) | release_signoff (sign-off size) |
 
 ## Status
 
-Whole sign-off runs of revision A0, both modes (`func`, `shift`), run `final_signoff`:
+Whole sign-off runs, both modes (`func`, `shift`), run `release_signoff`:
 
 | Level | Verdict | Open or failed | Report lines |
 |---|---|---|---|
-| lane_cluster | SIGNOFF PASS, 27 passed (at commit 4468361) | none; the top's check of the levels counts this run as out of date since commit ec9568f changed a file that its bench reads, so it must run again | [runs/excerpts/lane_cluster_signoff.txt](runs/excerpts/lane_cluster_signoff.txt) |
-| scratchpad | SIGNOFF PASS, 27 passed (second run) | none; the first run timed out in its timing audit, and the second had twice the time-outs | [runs/excerpts/scratchpad_signoff.txt](runs/excerpts/scratchpad_signoff.txt) |
-| wacke_vpu | SIGNOFF FAIL, 27 passed | levels failed: the cluster's run predates the simulation-only fix of the egress check (ec9568f), whose file the cluster's bench reads, and the top took the scratchpad's report while that run was under way; goals open (payload). Every other check passed | [runs/excerpts/wacke_vpu_signoff.txt](runs/excerpts/wacke_vpu_signoff.txt) |
+| lane_cluster (A0, and B1's clusters) | SIGNOFF PASS, 27 passed | none | [runs/excerpts/lane_cluster_signoff.txt](runs/excerpts/lane_cluster_signoff.txt) |
+| scratchpad (A0) | SIGNOFF PASS, 27 passed | none | [runs/excerpts/scratchpad_signoff.txt](runs/excerpts/scratchpad_signoff.txt) |
+| wacke_vpu (A0) | SIGNOFF OPEN, 28 passed | goals: the handled payload (pending); levels passed on both partitions | [runs/excerpts/wacke_vpu_signoff.txt](runs/excerpts/wacke_vpu_signoff.txt) |
+| scratchpad_b1 | SIGNOFF FAIL, 26 passed | mutants 25 of 30 against 26 (survivors in A0 logic); sdc: the 0.015 ns input minimums of the ports from other levels, although the configuration now names them as A0's does (cause not found) | [runs/excerpts/scratchpad_b1_signoff.txt](runs/excerpts/scratchpad_b1_signoff.txt) |
+| wacke_vpu_b1 | SIGNOFF FAIL, 26 passed | power, ir and levels could not run (the B1 scratchpad's report did not exist at its start); goals open (payload); equiv, rtl, gatesim, frozen, DRC, LVS and timing passed | [runs/excerpts/wacke_vpu_b1_signoff.txt](runs/excerpts/wacke_vpu_b1_signoff.txt) |
 
-Closed in this revision: the top's static drop (3.19% to 1.23% / 1.24% against 1.5%, with the top's M7 straps in supply
-pairs on the partitions' middle lines), the top's global route (no congested edge), the lane cluster's mutants
-(30 of 30 with its own testbench), the egress peak (one beat a cycle), the flat port skew (balanced again on the
-extracted top), the repair buffers (hold buffers 794 to 492 in the cluster, 12,961 to 4,969 in the scratchpad and 6,899 to 4,553 at the
-top in the trials of [runs/hold_buffers.rst](runs/hold_buffers.rst)) and repeatable GDS. The project's own checks (`make scan-shift
-four-state four-state-netlist flat-timing targets reserve`) pass on the final databases, but for the drop split of the
-scratchpad and the top, which reads their whole runs.
+The project's own checks (`make scan-shift four-state four-state-netlist flat-timing targets reserve`) pass on A0's
+final databases, and `make b1-timing b1-compare` on B1's (run `release_signoff`).
 
-Open, as [signoff/pending](signoff/pending) lists them: the handled payload (50.4 Gb/s against the 100 Gb/s goal,
-after three recorded attempts; the handlers' own code bounds the workload at 75.4 Gb/s,
+Closed: revision A0. Its three levels pass sign-off on the databases of a clean-checkout `make signoff` (run
+`release_signoff`): the lane cluster and the scratchpad SIGNOFF PASS, the top SIGNOFF OPEN with only the handled
+payload open, and the project's own checks pass. This closes the static drop, the top's global route, the repair
+buffers (hold buffers of the final databases in [runs/hold_buffers.rst](runs/hold_buffers.rst), section 6), the lane
+cluster's mutants, the egress peak, the flat port skew and repeatable GDS.
+
+Revision B1: not signed off. The B1 patch closes timing on A0's final databases at both changed
+levels (flow: scratchpad +13.4 / +20.0 ps, top +20.1 / +16.4 ps, the arbitration path +91.4 ps on the 480 ps
+reserve), the layer comparison shows nothing changed at M1 or beneath and nothing in the clusters, and the B1 top's
+whole run proves its final netlist equal to the B1 RTL and to the resynthesized B1 netlist, with gate-level runs,
+the frozen check, DRC, LVS and timing passing. Its power, drop and levels checks could not run, since the B1
+scratchpad's run was under way at its start. The B1 scratchpad's last run failed its mutants (25 of 30 against 26, on another draw than its
+earlier run's, none of the survivors in B1's change) and its sdc check on the 0.015 ns input minimums, although its
+configuration now names them as A0's does; that cause was not found. Three faults of the B1 files were found
+and fixed in this run (a missing extra bench and port entries in the B1 scratchpad's configuration, and two faults of
+the patch script that left the top's control bit inverted and its APB read unpatched), and B1's hand-off views now
+include Liberty. A0 is therefore not declared taped out and release 1.0 is not tagged.
+
+Open, as [signoff/pending](signoff/pending) lists them: the handled payload (50.39 Gb/s against the 100 Gb/s goal,
+in both revisions, after three recorded attempts; the handlers' own code bounds the workload at 75.4 Gb/s,
 [runs/payload_account.rst](runs/payload_account.rst)), the copy's peak (14.70 lane operations a cycle against 16)
-and the sign-off of revision B1. B1's ECO closes timing on A0's final databases and its layer comparison shows
-nothing changed at M1 or beneath and nothing in the clusters (run `b1_final`,
-[runs/b1_layout.rst](runs/b1_layout.rst)), but B1's whole sign-off runs, the equivalence of its final netlists
-and its hand-off views were not run, so A0 is not declared taped out and release 1.0 is not tagged. The lane
-cluster's own testbench is an extra bench of the sign-off, so at a release its mutants count by the top-level
-testbench alone (25 of 30).
+and the sign-off of B1: the cause of the B1 scratchpad's sdc failure, a better test for one of its surviving
+mutants, then its whole run, then the B1 top's whole run after it, then release 1.0 from a clean checkout.
+
+Weaknesses known and not fixed: at a release (`signoff run --release`) an extra bench does not count, so the lane
+cluster's mutants count by the top-level testbench alone (25 of 30) and the B1 scratchpad's by the top-level
+testbench alone (25 of 30), both under the bar of 26; the release bars were not run. The top's route adjustment
+was lowered to 0.2 to clear one to three single-track overflows whose cause (the strip's lowest rows above the
+north-east cluster's operation pins) was not fixed. The top's final FF hold slack is +15.2 ps at sign-off, under the
+flow's own 20 ps margin. The top's largest group of added cells, the buffers of timing-driven placement, was not
+reduced. The B1 patch script takes a net of A0 for a B1 net on equal support and random patterns where the support
+is wider than 16 inputs (two such nets at the top); the sign-off command's equivalence check then proves the
+patched netlist. B1 has no flat timing run and no scan-shift or four-state run of its own netlists.
 
 ## Build and test
 
@@ -107,9 +135,12 @@ own checks are `make scan-shift`, `make four-state`, `make four-state-netlist`,
 damaged-input trial that must fail (`make scan-shift-trial`, `make
 four-state-trial`, and those in [runs/own_checks.rst](runs/own_checks.rst)).
 `make account` prints the pair-turn account of the workload and the copy's
-peak. `make signoff` rebuilds every level, runs the whole sign-off of the three
-levels side by side (the top's starting later) and then the own checks; it
-runs outside CI and takes about two hours.
+peak. `make signoff` rebuilds both revisions, runs the five whole sign-off runs
+(A0's three levels, B1's scratchpad and top; B1's clusters are A0's), each
+top only after its partitions' runs have ended and never more than two at
+once, and then the own checks of both revisions. It runs outside CI and took
+about four hours on 15 cores (run `release_signoff`); three whole runs at once
+ran out of the machine's 47 GB.
 
 Revision B1 is built from the same checkout: `make b1-rtl` applies the patch
 in `eco/b1/` to a copy of the RTL, `make b1-bench` runs its testbench cases,
