@@ -35,30 +35,30 @@ the final extraction; the others are the sign-off command's.
 
 | Target | Specification | A0 | B1 | Run, commit |
 |---|---|---|---|---|
-| Clock at SS, setup after routing | 1.176 ns, no negative slack | cluster +54.3 ps, scratchpad +22.0 ps, top +62.0 ps | scratchpad +21.0 ps, top +63.9 ps | release_signoff, 3e8e9e5; B1 3a19853 |
-| Hold after routing, every corner | no negative slack | cluster +21.7 ps, scratchpad +20.7 ps, top +15.2 ps | scratchpad +20.7 ps, top +15.2 ps | release_signoff |
-| Flat timing across the hierarchy | no negative slack, both modes, SS and FF | func SS setup +17.5 ps, FF hold +16.7 ps; across partitions +20.3 / +23.2 ps | not run (each changed level both modes at SS and FF: scratchpad +13.4 / +20.0 ps, top +20.1 / +16.4 ps, flow) | release_signoff (make flat-timing, make b1-timing) |
-| Skew at the port registers | 5% of the period (58.8 ps) | 39.7 ps at SS, 22.3 ps at FF (flat) | not run | release_signoff (make flat-timing) |
-| Top global route | no overflow | 0 congested gcell edges after route and after repair; detailed route 0 violations | changed nets only (85 at the top, 37 in the scratchpad), 0 router markers | release_signoff |
-| Handled payload, sustained workload | 100 Gb/s | 50.39 Gb/s (open) | 50.39 Gb/s (open) | release_signoff (bench) |
-| Conversion stream alone | reported only | 71.26 Gb/s | 71.35 Gb/s | release_signoff (bench) |
-| Egress peak, banks free | one 512-bit beat a cycle | 1.000 beats a cycle | 1.000 beats a cycle | release_signoff (bench) |
+| Clock at SS, setup after routing | 1.176 ns, no negative slack | cluster +54.3 ps, scratchpad +22.0 ps, top +62.0 ps | scratchpad +21.0 ps, top +63.9 ps | release_signoff, A0 3e8e9e5; B1 3a19853 |
+| Hold after routing, every corner | no negative slack | cluster +21.7 ps, scratchpad +20.7 ps, top +15.2 ps | scratchpad +20.7 ps, top +15.2 ps | release_signoff, A0 3e8e9e5; B1 3a19853 |
+| Flat timing across the hierarchy | no negative slack, both modes, SS and FF | func SS setup +17.5 ps, FF hold +16.7 ps; across partitions +20.3 / +23.2 ps | not run (each changed level both modes at SS and FF: scratchpad +13.4 / +20.0 ps, top +20.1 / +16.4 ps, flow) | release_signoff (make flat-timing, make b1-timing), A0 3e8e9e5; B1 8ed4e97 |
+| Skew at the port registers | 5% of the period (58.8 ps) | 39.7 ps at SS, 22.3 ps at FF (flat) | not run | release_signoff (make flat-timing), 3e8e9e5 |
+| Top global route | no overflow | 0 congested gcell edges after route and after repair; detailed route 0 violations | changed nets only (85 at the top, 37 in the scratchpad), 0 router markers | release_signoff, A0 3e8e9e5; B1 8ed4e97 |
+| Handled payload, sustained workload | 100 Gb/s | 50.39 Gb/s (open) | 50.39 Gb/s (open) | release_signoff (bench), A0 3e8e9e5; B1 3a19853 |
+| Conversion stream alone | reported only | 71.26 Gb/s | 71.35 Gb/s | release_signoff (bench), A0 3e8e9e5; B1 3a19853 |
+| Egress peak, banks free | one 512-bit beat a cycle | 1.000 beats a cycle | 1.000 beats a cycle | release_signoff (bench), A0 3e8e9e5; B1 3a19853 |
 | Lane operations a cycle at the copy's peak | 16 | 14.70 (open) | not measured | payload_account, 4941e21 |
-| Load latency without a bank conflict | at most 9 cycles | 6 cycles, RTL assertion in every bench run | as A0, same assertion | release_signoff (bench) |
-| Branch redirect latency | at most 8 cycles | 6 cycles, RTL assertion at 8 in every bench run | as A0, same assertion | release_signoff (bench) |
-| Setup reserve through `ingress_win` | 480 ps (the B1 cone's need, 400 ps planned) | +516.4 ps (1,571 endpoints) | +91.4 ps left after the cone (425.0 ps used), +574.1 ps at FF | release_signoff (make reserve, make b1-timing) |
-| Setup reserve on `regroup_select` | 400 ps | +640.6 ps out, +743.4 ps in | +674.1 ps left into it, +641.4 ps through it | release_signoff (make reserve, make b1-timing) |
-| Die outline | aspect at most 1.3; locked 72,786 um2 | 248 x 293.49 um (72,786 um2), aspect 1.18 | as A0 (sign-off frozen check) | release_signoff (make targets) |
-| Channels between partitions | at most 10 um | widest 8.23 um | as A0 | release_signoff (make targets) |
-| Starting utilization | cluster 56%, scratchpad 48% | 53.5%, 47.9% | as A0 | release_signoff (make targets) |
-| SLVT share | at most 25% at every level | 0% at every level | as A0 | release_signoff (make targets) |
-| Spare cells | about 2%, at most 30 um from a set | 2.15%, 2.04%, 1.81% of cell area; 20.4, 27.5, 28.1 um (cluster, scratchpad, top) | 11 used in the scratchpad; 33 gates and a flop at the top | release_signoff (make targets, make b1-layout) |
-| Static drop | 1.5% per level, 3% together | cluster 0.65 / 0.66%, scratchpad 0.34 / 0.34%, top 1.23 / 1.24% (VDD / VSS); 1.88 / 1.90% together | scratchpad 0.34 / 0.34%, top not judged (needs a passing B1 scratchpad run at its start) | release_signoff |
-| Coverage, lines / branches | 90% at every level | cluster 100 / 100%, scratchpad 100 / 98.97%, top 98.6 / 97.3% | scratchpad 100.0 / 98.97%, top 98.6 / 97.3% | release_signoff |
-| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | cluster 30 / 19, scratchpad 26 / 18, top 26 / 20 | scratchpad 25 / 18 (with the unit bench), top 26 / 20 | release_signoff |
-| Power on the workload, TT | reported | cluster 27.3 mW, scratchpad 85.8 mW, top 223.9 mW with its partitions | scratchpad 85.8 mW, top not judged | release_signoff |
-| Layers changed from A0 | none at M1 or beneath; none in the clusters | - | none at M1 or beneath; none in the clusters; V1 to M6 in the scratchpad, V1 to M7 at the top | release_signoff (make b1-compare) |
-| Cells | about 109,000 | 128,402 synthesized (4 x 9,262 + 53,282 + 30,558) | as A0 (spares reused) | release_signoff (sign-off size) |
+| Load latency without a bank conflict | at most 9 cycles | 6 cycles, RTL assertion in every bench run | as A0, same assertion | release_signoff (bench), A0 3e8e9e5; B1 3a19853 |
+| Branch redirect latency | at most 8 cycles | 6 cycles, RTL assertion at 8 in every bench run | as A0, same assertion | release_signoff (bench), A0 3e8e9e5; B1 3a19853 |
+| Setup reserve through `ingress_win` | 480 ps (the B1 cone's need, 400 ps planned) | +516.4 ps (1,571 endpoints) | +91.4 ps left after the cone (425.0 ps used), +574.1 ps at FF | release_signoff (make reserve, make b1-timing), A0 3e8e9e5; B1 8ed4e97 |
+| Setup reserve on `regroup_select` | 400 ps | +640.6 ps out, +743.4 ps in | +674.1 ps left into it, +641.4 ps through it | release_signoff (make reserve, make b1-timing), A0 3e8e9e5; B1 8ed4e97 |
+| Die outline | aspect at most 1.3; locked 72,786 um2 | 248 x 293.49 um (72,786 um2), aspect 1.18 | as A0 (sign-off frozen check) | release_signoff (make targets), 3e8e9e5 |
+| Channels between partitions | at most 10 um | widest 8.23 um | as A0 | release_signoff (make targets), 3e8e9e5 |
+| Starting utilization | cluster 56%, scratchpad 48% | 53.5%, 47.9% | as A0 | release_signoff (make targets), 3e8e9e5 |
+| SLVT share | at most 25% at every level | 0% at every level | as A0 | release_signoff (make targets), 3e8e9e5 |
+| Spare cells | about 2%, at most 30 um from a set | 2.15%, 2.04%, 1.81% of cell area; 20.4, 27.5, 28.1 um (cluster, scratchpad, top) | 11 used in the scratchpad; 33 gates and a flop at the top | release_signoff (make targets, make b1-layout), A0 3e8e9e5; B1 8ed4e97 |
+| Static drop | 1.5% per level, 3% together | cluster 0.65 / 0.66%, scratchpad 0.34 / 0.34%, top 1.23 / 1.24% (VDD / VSS); 1.88 / 1.90% together | scratchpad 0.34 / 0.34%, top not judged (needs a passing B1 scratchpad run at its start) | release_signoff, A0 3e8e9e5; B1 3a19853 |
+| Coverage, lines / branches | 90% at every level | cluster 100 / 100%, scratchpad 100 / 98.97%, top 98.6 / 97.3% | scratchpad 100.0 / 98.97%, top 98.6 / 97.3% | release_signoff, A0 3e8e9e5; B1 3a19853 |
+| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | cluster 30 / 19, scratchpad 26 / 18, top 26 / 20 | scratchpad 25 / 18 (with the unit bench), top 26 / 20 | release_signoff, A0 3e8e9e5; B1 3a19853 |
+| Power on the workload, TT | reported | cluster 27.3 mW, scratchpad 85.8 mW, top 223.9 mW with its partitions | scratchpad 85.8 mW, top not judged | release_signoff, A0 3e8e9e5; B1 3a19853 |
+| Layers changed from A0 | none at M1 or beneath; none in the clusters | - | none at M1 or beneath; none in the clusters; V1 to M6 in the scratchpad, V1 to M7 at the top | release_signoff (make b1-compare), A0 3e8e9e5; B1 8ed4e97 |
+| Cells | about 109,000 | 128,402 synthesized (4 x 9,262 + 53,282 + 30,558) | as A0 (spares reused) | release_signoff (sign-off size), 3e8e9e5 |
 
 ## Status
 
