@@ -26,6 +26,8 @@ reason = "B1 is a metal-only revision of A0: it may change V1 and the layers abo
 # ---------------------------------------------------------------- benches
 # The row and load outcomes at one bank under B1's arbitration rule, which the top's ports do not show: a handler never
 # reads a row before its packet is dispatched, so the top's bench cannot tell which of a row and a lane took a bank.
+# The same bench then stores bytes and halfwords at every bank, delays a store's merged write behind a row write at
+# every bank, and checks the round-robin order after idle cycles.
 [[extra_bench]]
 top      = "spad_b1_tb"
 files    = ["tb/b1/spad_b1_tb.sv"]

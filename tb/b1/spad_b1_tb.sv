@@ -11,6 +11,10 @@ module spad_b1_tb;
   // ===========================================================================
   // Trials
   // ===========================================================================
+  // After the three levels and a reset in traffic, three unit cases follow that the top's bench does not reach on
+  // every bank: byte and halfword stores at each position of each bank's word, a byte store whose merged write an
+  // ingress row write delays (the held word of the read-modify-write, section 4.3 of the scratchpad's unit
+  // description), and the round-robin order after idle cycles (the pointer moves only on a lane grant).
   // A lane load of word 0 of a row meets the ingress write of that row. The load is offered at an offset from the
   // first beat, and the word it returns shows which of the two reached the bank first. Three skid levels are set up:
   // a one-beat packet (one beat held at its row write), the first row of a two-beat packet (two held) and its
@@ -134,6 +138,24 @@ module spad_b1_tb;
   int          stores = 0;
   int          packets_new = 0;
   int          beats_out = 0;
+
+  int          lane_responses [LANES];
+  int          lane_response_cycle [LANES];
+  logic [31:0] lane_response [LANES];
+
+  initial for (int l = 0; l < LANES; l++) lane_responses[l] = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (resp_valid[l]) begin
+          lane_responses[l]++;
+          lane_response_cycle[l] = cycle;
+          lane_response[l] = resp_data[l * 32 +: 32];
+        end
+      end
+    end
+  end
 
   always @(posedge clk) begin
     cycle++;
@@ -301,6 +323,166 @@ module spad_b1_tb;
   endtask
 
   // ===========================================================================
+  // Partial stores, held merges and the lane order
+  // ===========================================================================
+  function automatic logic [REQW-1:0] access(input bit write, input logic [1:0] size, input int row, input int word,
+                                             input int offset, input logic [31:0] data);
+    logic [REQW-1:0] bits;
+    bits = '0;
+    bits[REQ_WDATA +: 32] = data;
+    bits[REQ_ADDR +: 14]  = 14'(row * 64 + word * 4 + offset);
+    bits[REQ_SIZE +: 2]   = size;
+    bits[REQ_WRITE]       = write;
+    return bits;
+  endfunction
+
+  // the word after a store of the given size at a byte offset, as the specification's stores define it
+  function automatic logic [31:0] merged(input logic [31:0] word, input logic [1:0] size, input int offset,
+                                         input logic [31:0] data);
+    logic [31:0] result;
+    result = word;
+    if (size == SIZE_BYTE) result[8 * offset +: 8] = data[7:0];
+    else if (size == SIZE_HALF) result[16 * (offset / 2) +: 16] = data[15:0];
+    else result = data;
+    return result;
+  endfunction
+
+  task automatic lane_store(input logic [1:0] size, input int row, input int word, input int offset,
+                            input logic [31:0] data);
+    int seen;
+    seen = stores;
+    req_valid[0] = 1'b1;
+    req_bits[0 +: REQW] = access(1'b1, size, row, word, offset, data);
+    clk_step();
+    req_valid[0] = 1'b0;
+    wait_for(stores, seen + 1, "store report");
+  endtask
+
+  task automatic lane_load(input int row, input int word, output logic [31:0] data);
+    int seen;
+    seen = responses;
+    req_valid[0] = 1'b1;
+    req_bits[0 +: REQW] = access(1'b0, SIZE_WORD, row, word, 0, '0);
+    clk_step();
+    req_valid[0] = 1'b0;
+    wait_for(responses, seen + 1, "load response");
+    data = last_response;
+  endtask
+
+  // a word of its bank and case, with no zero byte and bit 5 set in every byte
+  function automatic logic [31:0] pattern(input int bank, input int number);
+    return {8'hE7, 8'(8'hA1 ^ (number << 1)), 8'h3C, 8'(8'h20 | bank)} ^ 32'({number[3:0], 4'h0, 8'h0});
+  endfunction
+
+  // Each bank's word takes a byte store at each of its four bytes and a halfword store at each half, each read
+  // back whole.
+  task automatic partial_stores();
+    logic [31:0] model;
+    logic [31:0] word;
+    int          row;
+    for (int bank = 0; bank < BANKS && !failed; bank++) begin
+      row = 240 + bank;
+      model = pattern(bank, 0);
+      lane_store(SIZE_WORD, row, bank, 0, model);
+      for (int step = 0; step < 6 && !failed; step++) begin
+        logic [1:0]  size;
+        int          offset;
+        logic [31:0] data;
+        size   = step < 4 ? SIZE_BYTE : SIZE_HALF;
+        offset = step < 4 ? step : 2 * (step - 4);
+        data   = 32'h9B5A_6C00 | 32'(8'h11 * (step + 1));
+        lane_store(size, row, bank, offset, data);
+        model = merged(model, size, offset, data);
+        lane_load(row, bank, word);
+        if (word !== model)
+          fail($sformatf("bank %0d: after a %0s store at byte %0d the word reads %h, expected %h", bank,
+                         size == SIZE_BYTE ? "byte" : "halfword", offset, word, model));
+      end
+    end
+  endtask
+
+  // A byte store to a word of each bank is offered at offsets around a one-beat packet, so that at some offset the
+  // packet's row write takes the bank in the cycle after the store's read and the merged word is held. The row
+  // that the store changes is not the packet's, so a merge from the bank's output of that cycle reads another word.
+  task automatic held_merges();
+    logic [31:0] model;
+    logic [31:0] word;
+    int          row;
+    int          seen;
+    int          accepted;
+    for (int bank = 0; bank < BANKS && !failed; bank++) begin
+      for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET && !failed; offset++) begin
+        row = (next_row + 128) % 256;
+        model = pattern(bank, offset - FIRST_OFFSET + 1);
+        lane_store(SIZE_WORD, row, bank, 0, model);
+        repeat (4) clk_step();
+
+        seen = stores;
+        accepted = packets_new;
+        for (int t = offset < 0 ? offset : 0; t <= (offset > 0 ? offset : 0); t++) begin
+          s_axis_tvalid = t == 0;
+          s_axis_tlast  = t == 0;
+          s_axis_tuser  = {14'd64, 10'd0};
+          s_axis_tdata  = {16{32'h5EED_0000 | 32'(bank << 4) | 32'(t + 8)}};
+          req_valid[0]  = t == offset;
+          req_bits[0 +: REQW] = access(1'b1, SIZE_BYTE, row, bank, 2, 32'h0000_005B);
+          clk_step();
+        end
+        s_axis_tvalid = 1'b0;
+        s_axis_tlast  = 1'b0;
+        req_valid[0]  = 1'b0;
+        wait_for(stores, seen + 1, "store report");
+        model = merged(model, SIZE_BYTE, 2, 32'h0000_005B);
+
+        wait_for(packets_new, accepted + 1, "packet acceptance");
+        seen = beats_out;
+        pkt_release = 1'b1;
+        clk_step();
+        pkt_release = 1'b0;
+        wait_for(beats_out, seen + 1, "egress beat");
+        repeat (4) clk_step();
+        next_row = (next_row + 1) % 256;
+
+        lane_load(row, bank, word);
+        if (word !== model)
+          fail($sformatf("bank %0d: a byte store offered %0d cycles after a row write's first beat left %h, expected %h",
+                         bank, offset, word, model));
+      end
+    end
+  endtask
+
+  // At each bank, lane 5 is granted alone, the bank then idles, and lanes 3 and 7 load from it in one cycle: the
+  // pointer stands after lane 5, so lane 7 is answered first.
+  task automatic lane_order();
+    int row;
+    int seen [LANES];
+    for (int bank = 0; bank < BANKS && !failed; bank++) begin
+      row = 224 + bank;
+      for (int l = 0; l < LANES; l++) seen[l] = lane_responses[l];
+      req_valid = '0;
+      req_valid[5] = 1'b1;
+      req_bits[5 * REQW +: REQW] = access(1'b0, SIZE_WORD, row, bank, 0, '0);
+      clk_step();
+      req_valid = '0;
+      for (int i = 0; i < WAIT_LIMIT && lane_responses[5] == seen[5]; i++) clk_step();
+      if (lane_responses[5] == seen[5]) fail("lane 5's load not answered");
+      repeat (6) clk_step();
+      req_valid[3] = 1'b1;
+      req_valid[7] = 1'b1;
+      req_bits[3 * REQW +: REQW] = access(1'b0, SIZE_WORD, row, bank, 0, '0);
+      req_bits[7 * REQW +: REQW] = access(1'b0, SIZE_WORD, row, bank, 0, '0);
+      clk_step();
+      req_valid = '0;
+      for (int i = 0; i < WAIT_LIMIT && (lane_responses[3] == seen[3] || lane_responses[7] == seen[7]); i++)
+        clk_step();
+      if (lane_responses[3] == seen[3] || lane_responses[7] == seen[7]) fail("lanes 3 and 7 not both answered");
+      else if (lane_response_cycle[7] >= lane_response_cycle[3])
+        fail($sformatf("bank %0d: after lane 5's grant and idle cycles lane 3 was answered at cycle %0d, lane 7 at %0d",
+                       bank, lane_response_cycle[3], lane_response_cycle[7]));
+    end
+  endtask
+
+  // ===========================================================================
   // Sequence
   // ===========================================================================
   initial begin
@@ -333,6 +515,11 @@ module spad_b1_tb;
     if (after_reset != first[LEVEL_ONE] || total(reset_delay) != total(delay[LEVEL_ONE]))
       fail($sformatf("after a reset in traffic the load sees the row from offset %0d, expected %0d", after_reset,
                      first[LEVEL_ONE]));
+    if (!failed) partial_stores();
+    if (!failed) held_merges();
+    if (!failed) lane_order();
+    if (!failed) $display("spad_b1: partial stores, held merges and the lane order as specified on all %0d banks",
+                          BANKS);
     if (!failed) $display("BENCH PASS");
     $finish;
   end
