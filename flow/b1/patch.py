@@ -15,6 +15,10 @@ from collections import defaultdict
 PATTERNS = 2048
 MASK = (1 << PATTERNS) - 1
 
+# The spare flop that takes a new register. The cone step writes a new register's state port as the inverted state,
+# which holds because this flop's one output is QN; spares() stops on a flop kind of any other form.
+SPARE_FLOP = "SDFHx1_ASAP7_75t_R"
+
 
 def fail(message):
     print("patch: FAIL " + message)
@@ -698,8 +702,8 @@ def cone(args):
             register = driver[0]
             port = new_registers.setdefault(register, "state_%d" % len(new_registers))
             function = b1.master(register).functions.get(driver[1])
-            # The new register goes on a spare scan flop, which has only QN: its state port carries the inverted
-            # state, and the data input stays the next state.
+            # The new register goes on a spare scan flop (SPARE_FLOP, whose form spares() checks), which has only
+            # QN: its state port carries the inverted state, and the data input stays the next state.
             expression = "~" + port if function == "IQ" else port
             net_expression[(net, registered)] = expression
             return expression
@@ -824,6 +828,11 @@ def spares(args):
     cells = {}
     read_lef_pins(args.lef, cells)
     read_liberty(args.lib, cells)
+    flop = cells.get(SPARE_FLOP)
+    if flop is None or flop.outputs != ["QN"] or flop.functions.get("QN") != "IQN":
+        fail("spare flop %s must have QN, the inverted state, as its only output; the libraries give outputs %s "
+             "with functions %s, and the cone step's inverted state port would be wrong"
+             % (SPARE_FLOP, flop.outputs if flop else None, flop.functions if flop else None))
     a0 = Graph(Netlist(args.a0), cells, [])
     places = read_def_places(args.def_file)
     mapped = Graph(Netlist(args.mapped), cells, [])
@@ -915,7 +924,7 @@ def spares(args):
                 target = centroid(points) or centroid([port_place.get(p) for p, b in boundary.items()
                                                        if b[0] == "input" and b[1] == "net"])
                 taken.discard(register_spare.get(name))
-                spare = take("SDFHx1_ASAP7_75t_R", target, taken)
+                spare = take(SPARE_FLOP, target, taken)
                 register_spare[name] = spare
                 port_place[port] = places[spare][:2]
                 taken.add(spare)
@@ -1010,7 +1019,7 @@ def spares(args):
     for register, spare in sorted(register_spare.items()):
         x, y = places[spare][:2]
         port = [p for p, b in boundary.items() if b[:3] == ("output", "register", register)][0]
-        rows.append((register, "SDFHx1_ASAP7_75t_R", spare, "%.3f" % x, "%.3f" % y,
+        rows.append((register, SPARE_FLOP, spare, "%.3f" % x, "%.3f" % y,
                      a0.pin_net.get((spare, "QN")), net_name[port]))
 
     with open(args.out + "/spares.tsv", "w") as out:
