@@ -56,7 +56,7 @@ The top's check of the levels read both partitions' reports of this run::
     scratchpad: pass .../signoff/scratchpad/report.json says PASS
 
 This closes the row ``signoff_reruns`` of run ``final_signoff``. The report
-lines are in ``runs/excerpts/`` (``lane_cluster_signoff.txt``,
+lines are in ``runs/excerpts/release_signoff/`` (``lane_cluster_signoff.txt``,
 ``scratchpad_signoff.txt``, ``wacke_vpu_signoff.txt``).
 
 3 Own checks
@@ -107,7 +107,7 @@ Run ``b1_rtl`` had found the same survivor and answered it with the unit
 bench ``spad_b1_tb`` as an extra bench of the B1 scratchpad's configuration,
 but the configuration committed with the B1 layout (acb9c67) was written
 without it. Commit 8545b6c adds it. The run was stopped after its mutants had
-failed, and its lines are kept in ``runs/excerpts/scratchpad_b1_signoff_first.txt``.
+failed, and its lines are kept in ``runs/excerpts/release_signoff/scratchpad_b1_signoff_first.txt``.
 
 The B1 top (``wacke_vpu_b1``, 8 jobs) failed three checks. Every gate-level
 run of the final netlist failed at the bench's first check of the control
@@ -143,7 +143,7 @@ failures; its other checks up to then had passed (lock, size, structure,
 design, parasitics, electrical, slack, placement, corners, grid, crossings,
 frozen, coverage, bench, routing, macros, clocks, exceptions, constrained,
 sdc, lvs, mutants). Its lines are in
-``runs/excerpts/wacke_vpu_b1_signoff_first.txt``. A run of ``--only
+``runs/excerpts/release_signoff/wacke_vpu_b1_signoff_first.txt``. A run of ``--only
 equiv,frozen`` on the patched top passed both (frozen with 78 M1 exceptions,
 the changed nets whose V1 vias moved).
 
@@ -179,7 +179,7 @@ launched by another level since commit 05f4f69, and A0's scratchpad
 configuration names them in port entries of its own; the B1 configuration had
 been written before that and lacked them, and also A0's doubled time-outs.
 Commit 3a19853 gives it both. Its lines are in
-``runs/excerpts/scratchpad_b1_signoff_third.txt``.
+``runs/excerpts/release_signoff/scratchpad_b1_signoff_third.txt``.
 
 The fourth run of the B1 scratchpad (8 jobs) and the second run of the B1 top
 (7 jobs, on the top patched at commit 8ed4e97) were started together at
