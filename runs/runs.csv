@@ -99,3 +99,9 @@ release_signoff,scratchpad_b1,sign-off,69436,10885,,,,,,0,first run (3e8e9e5) fa
 release_signoff,scratchpad_b1,sign-off,69436,10885,,21.0,0.0,20.7,,0,third run (configuration of 8545b6c): 27 passed; sdc failed on the 0.015 ns input minimums that the B1 configuration did not name (added 3a19853); mutants 26/30 with the extra bench
 release_signoff,wacke_vpu_b1,sign-off,50653,,,,,,,0,first run (3e8e9e5): gatesim 9/18 equiv and rtl failed: control bit read uninverted from its spare flop and its APB read left unpatched (fixed 7e52da9 and 8ed4e97); stopped
 release_signoff,wacke_vpu_b1,sign-off,50653,,,63.9,0.0,15.2,,0,second run (configuration of 3a19853; top patched at 8ed4e97): SIGNOFF FAIL 26 passed; power ir levels could not run (B1 scratchpad report absent at start); equiv rtl gatesim frozen drc lvs pass; mutants 26/20
+release_1_0,lane_cluster,sign-off,11047,1454,56.6,54.3,0.0,21.7,,0,SIGNOFF PASS 27 passed; drop 0.65/0.66%; coverage 100/100%; mutants 30/30 and 19/20; make signoff on a clean clone at 7bb0796; 30 minutes on 4 jobs
+release_1_0,scratchpad,sign-off,69436,10885,,22.0,0.0,20.7,,0,SIGNOFF PASS 27 passed; drop 0.34/0.34%; coverage 100/98.97%; mutants 26/30 and 18/20; configuration through the shared scratchpad.impl.toml (74781f3); 82 minutes on 8 jobs
+release_1_0,wacke_vpu,sign-off,50653,6773,,62.0,0.0,15.2,,0,SIGNOFF OPEN 28 passed; open goals only (payload 50.39 Gb/s); levels passed on both partitions; drop 1.23/1.24%; coverage 98.6/97.3%; mutants 26/30 and 20/20; power 223.9 mW with the partitions
+release_1_0,scratchpad_b1,sign-off,69436,10885,,21.0,0.0,20.7,,0,SIGNOFF PASS 28 passed; sdc 20/20 with the port entries in A0's order; frozen passed; drop 0.34/0.34%; coverage 100/100%; mutants 28/30 and 19/20 with the new unit-bench cases (7bb0796); 91 minutes on 6 jobs
+release_1_0,wacke_vpu_b1,sign-off,50653,6773,,63.9,0.0,15.2,,0,SIGNOFF OPEN 29 passed; open goals only (payload 50.39 Gb/s); levels passed on A0's cluster and B1's scratchpad; equiv rtl gatesim frozen drc lvs power ir pass; drop 1.23/1.24%; coverage 98.6/97.3%; mutants 26/30 and 20/20; power 223.9 mW
+release_1_0,wacke_vpu_b1,own checks,,,,17.4,0.0,16.7,,,make b1-own (2144964's include; run from d3b1bd9) on the run's B1 databases: flat func SS setup +17.4 FF hold +16.7 ps; port skew 41.6/23.2 ps; scan shift and four-state (RTL and netlist) pass
