@@ -83,7 +83,9 @@ latest register of its domain (``min_clock_tree_path`` and
 ``max_clock_tree_path``), for a rising edge with a transition of 0 and of
 40 ps at the pin. The figures come from A0's Liberty views of run
 ``release_signoff`` (``make handoff``), which also hold the falling edge and
-transitions up to 320 ps. The chip's clock tree is balanced to the unit's
+transitions up to 320 ps. Run ``release_1_0`` wrote both revisions' hand-off
+views again from a clean checkout, and every GDS, LEF and Liberty view of
+both has the same SHA-256 as that run's. The chip's clock tree is balanced to the unit's
 registers with them.
 
 .. table:: Table 3. Insertion delay of A0, run release_signoff
@@ -177,20 +179,20 @@ partitions and the top, and the chip's own drop above M7 comes on top of it.
 Because the drops of a partition and of the top add, each partition is given
 1.5% of the specification's 3% and the top 1.5%. Table 5 gives each level's
 share and the drop measured on it in the whole sign-off runs of run
-``release_signoff``, for A0 and for B1. The top's drop is judged with the
+``release_1_0``, for A0 and for B1. The top's drop is judged with the
 partitions' power taken from their own runs. A cell of a cluster sees the
 top's drop and its own, 1.88% on VDD and 1.90% on VSS in A0 (``make
-targets``). These figures are estimates, because the macro power rests on the
+targets``), and the same in B1, whose top and clusters drop as A0's. These figures are estimates, because the macro power rests on the
 macros' typical view and the specification's figures.
 
-.. table:: Table 5. Static drop by level, run ``release_signoff``
+.. table:: Table 5. Static drop by level, run ``release_1_0``
 
    ================  =====  ======  ======  ==============  ==============
    Level             Share  A0 VDD  A0 VSS  B1 VDD          B1 VSS
    ================  =====  ======  ======  ==============  ==============
    ``lane_cluster``  1.5%   0.65%   0.66%   as A0           as A0
    ``scratchpad``    1.5%   0.34%   0.34%   0.34%           0.34%
-   ``wacke_vpu``     1.5%   1.23%   1.24%   not judged      not judged
+   ``wacke_vpu``     1.5%   1.23%   1.24%   1.23%           1.24%
    ================  =====  ======  ======  ==============  ==============
 
 6 Revision B1
