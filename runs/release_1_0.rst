@@ -193,6 +193,14 @@ scripts are A0's, with their trials in ``runs/own_checks.rst``.
 
   The B1 layout of this run was built before that commit; the commit changes
   no output of the script on these inputs.
+* A trial of A0's scratchpad mutants with the B1 unit bench: A0's
+  configuration of commit 7bb0796 with one extra bench appended (top
+  ``spad_b1_tb``, file ``tb/b1/spad_b1_tb.sv``, plusargs ``+levels=all``, no
+  define, so the bench holds A0 to A0's order), run with ``--only mutants``
+  on 6 jobs beside the CI trial. It caught 29 of 30 and 19 of 20 (A0's whole
+  run: 26 and 18); survivors 0 (the request encoding's constant) and 100
+  (control). The trial configuration was not committed, and A0's
+  configuration stays as signed off.
 
 5 Not run or not checked
 ========================

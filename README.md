@@ -92,8 +92,9 @@ in both revisions, after three recorded attempts; the handlers' own code bounds 
 Weaknesses known and not fixed: at a release (`signoff run --release`) an extra bench does not count, so the lane
 cluster's mutants count by the top-level testbench alone (25 of 30, under the bar of 26), and so do the B1
 scratchpad's (25 of 30: its new cases stand in its unit bench); the release bars were not run. A0's scratchpad
-configuration does not run that unit bench; three of A0's four survivors are the same expressions as the B1
-survivors that its new cases catch, but the bench was not run against A0's mutants. Two B1
+configuration does not run that unit bench; in a trial of A0's mutants with that bench added (run `release_1_0`,
+section 4 of its record) 29 of 30 and 19 of 20 were caught, against 26 and 18 without it, but A0's configuration
+was not changed after its sign-off run. Two B1
 scratchpad mutants survive (a constant in the request encoding, and a skid-count bit that legal traffic does not
 reach by reading; neither proved). The top's route adjustment was lowered to 0.2 to clear one to three
 single-track overflows whose cause (the strip's lowest rows above the north-east cluster's operation pins) was not
