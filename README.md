@@ -117,7 +117,7 @@ It runs `signoff` on the RTL, the testbenches, coverage, the mutants and the
 locked limits at every level, synthesizes and places the scratchpad, proves the
 placed netlist equal to the RTL, runs the early sign-off checks at every level
 and holds the placed design to the floorplan and scan targets. It ends with
-`ci: N passed, N failed`. The last trial on a clean clone, at commit acb9c67 with no HOME set and the mutants on 4 cores beside other runs, ended with `ci: 14 passed, 0 failed` after 49 minutes.
+`ci: N passed, N failed`. The last trial on a clean clone, at commit f5b59ae with HOME an empty folder and the mutants on 12 jobs beside a mutants trial on 6, ended with `ci: 14 passed, 0 failed` after 46 minutes.
 
 The layout and the hand-off views are built by `make final` (both partitions
 to GDS), `make views` (their LEF, GDS and Liberty per corner), `make
