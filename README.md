@@ -74,9 +74,10 @@ The project's own checks (`make scan-shift four-state four-state-netlist flat-ti
 final databases and `make b1-timing b1-compare` on B1's, both in run `release_1_0`; B1's own checks (`make b1-own`:
 flat timing, scan shift, four-state of the B1 RTL and netlist) pass on the same B1 databases, run from commit d3b1bd9.
 
-Closed: revisions A0 and B1, release 1.0. From a clean checkout, `make signoff` (run `release_1_0`) signs off every
-level of both revisions: the lane cluster, A0's scratchpad and B1's scratchpad SIGNOFF PASS, and both tops SIGNOFF
-OPEN with only the handled payload open, which [signoff/pending](signoff/pending) lists. B1 is a metal-only respin
+Closed: revisions A0 and B1, release 1.0, to the standard that closed A0: from a clean checkout, `make signoff`
+(run `release_1_0`) gives the lane cluster, A0's scratchpad and B1's scratchpad SIGNOFF PASS, and both tops SIGNOFF
+OPEN, every check passed but the handled-payload goal, which [signoff/pending](signoff/pending) lists. The tops are
+therefore not signed off in the sign-off command's sense; only SIGNOFF PASS is. B1 is a metal-only respin
 of A0: the sign-off frozen check holds both changed levels to A0's placement, base layers, pins, outline and M1,
 the layer comparison shows nothing changed at M1 or beneath and nothing in the clusters, and B1's final netlists
 are proven equal to the B1 RTL and to its resynthesized netlist. A0 is declared taped out (tag `a0-tapeout`) and the
