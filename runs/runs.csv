@@ -105,3 +105,5 @@ release_1_0,wacke_vpu,sign-off,50653,6773,,62.0,0.0,15.2,,0,SIGNOFF OPEN 28 pass
 release_1_0,scratchpad_b1,sign-off,69436,10885,,21.0,0.0,20.7,,0,SIGNOFF PASS 28 passed; sdc 20/20 with the port entries in A0's order; frozen passed; drop 0.34/0.34%; coverage 100/100%; mutants 28/30 and 19/20 with the new unit-bench cases (7bb0796); 91 minutes on 6 jobs
 release_1_0,wacke_vpu_b1,sign-off,50653,6773,,63.9,0.0,15.2,,0,SIGNOFF OPEN 29 passed; open goals only (payload 50.39 Gb/s); levels passed on A0's cluster and B1's scratchpad; equiv rtl gatesim frozen drc lvs power ir pass; drop 1.23/1.24%; coverage 98.6/97.3%; mutants 26/30 and 20/20; power 223.9 mW
 release_1_0,wacke_vpu_b1,own checks,,,,17.4,0.0,16.7,,,make b1-own (2144964's include; run from d3b1bd9) on the run's B1 databases: flat func SS setup +17.4 FF hold +16.7 ps; port skew 41.6/23.2 ps; scan shift and four-state (RTL and netlist) pass
+release_1_0,scratchpad_b1,sign-off trial,,,,,,,,,signoff --only sdc on release_signoff's B1 databases with the configuration of 74781f3 (port entries in A0's order through scratchpad.impl.toml): sdc 20 of 20 in 4727 s; confirmed the cause of the earlier sdc failure
+release_1_0,scratchpad,mutants trial,,,,,,,,,A0's configuration of 7bb0796 with spad_b1_tb appended as an extra bench (no define; not committed): mutants 29/30 and 19/20 against 26 and 18 in the whole run; A0's configuration unchanged
