@@ -80,6 +80,6 @@ account-%:
 	    > $(VERIFY_DIR)/account/$*.log 2>&1 || (tail -20 $(VERIFY_DIR)/account/$*.log; exit 1)
 	sed -n '/^ACCOUNT/,$$p' $(VERIFY_DIR)/account/$*.log | head -40
 
-account: account-workload account-copy
+account: account-workload account-copy account-copy_unrolled
 
 .PHONY: scan-shift scan-shift-trial four-state four-state-netlist four-state-trial account

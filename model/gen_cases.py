@@ -28,6 +28,8 @@ image, which every case loads. Entry points (buffer:word):
                            buffer 1
     split_late     1:232   split's result, each lane of a split pair loading
                            alone, odd words at 3:233, even words at 1:151
+    copy_unrolled  0:142   copy's result without a loop for 1,024 bytes, other
+                           lengths branch to copy at 2:128
 
 Each case folder holds four files, read with $readmemh. Every file starts
 with a comment line.
@@ -49,6 +51,8 @@ another without a reset. Cases:
                    and conversion in turn
     conversion     24 conversion packets of 1,024 bytes, back to back
     copy           24 copy packets of 1,024 bytes, back to back
+    copy_unrolled  24 copy_unrolled packets of 1,024 bytes, then 5 of other
+                   lengths, which take the copy loop
     load_use       8 load_use packets of assorted lengths
     shared_buffer  12 packets, filter and convert_sus in turn, which resume in
                    buffer 1 at words 16 and 176, then 3 two_sus packets, the
@@ -102,7 +106,12 @@ HEADER = vpu.HEX_HEADER
 # common handlers, so that the testbench writes these words only where needed.
 OPTIONAL_HANDLERS = {"sizes": ("sizes",), "resets": ("sizes",), "illegal": ("illegal",),
                      "byte_store": ("reduce_sus",), "bank_conflict": ("late_sus", "bank_store"),
-                     "shared_buffer": ("two_sus",), "split_late": ("split_late",)}
+                     "shared_buffer": ("two_sus",), "split_late": ("split_late",),
+                     "copy_unrolled": ("copy_unrolled",)}
+
+# Handlers that share words with other optional handlers. They are left out of
+# the image of every handler and assembled only for the cases that name them.
+OWN_IMAGE_HANDLERS = ("copy_unrolled",)
 
 
 @functools.lru_cache(maxsize=None)
@@ -112,6 +121,8 @@ def assemble_handlers(extra=None):
     paths = []
     for path in sorted(glob.glob(os.path.join(HANDLER_SOURCES, "*.s"))):
         name = os.path.splitext(os.path.basename(path))[0]
+        if name in OWN_IMAGE_HANDLERS and (extra is None or name not in extra):
+            continue
         if extra is None or name not in optional or name in extra:
             paths.append(path)
     return asm.assemble_files(paths)
@@ -261,6 +272,13 @@ def case_copy(rng):
     return [make_packet(rng, "copy", 1024) for _ in range(24)]
 
 
+def case_copy_unrolled(rng):
+    _, assembler = assemble_handlers(("copy_unrolled",))
+    entry = assembler.label("copy_unrolled", "entry")
+    lengths = [1024] * 24 + [64, 1, 700, 1000, 2048]
+    return [PacketSpec("copy", length, random_rows(rng, length), entry=entry) for length in lengths]
+
+
 def case_load_use(rng):
     return [make_packet(rng, "load_use", length)
             for length in (64, 1, 100, 1024, 200, 2048, 513, 129)]
@@ -407,6 +425,7 @@ CASES = {
     "workload": case_workload,
     "conversion": case_conversion,
     "copy": case_copy,
+    "copy_unrolled": case_copy_unrolled,
     "load_use": case_load_use,
     "shared_buffer": case_shared_buffer,
     "split": case_split,

@@ -1499,7 +1499,7 @@ module vpu_tb;
       "byte_store", "bank_conflict", "malformed", "sizes", "illegal":
                      run_step(STEP_STREAM);
       "table":       run_step(STEP_TABLE);
-      "copy":        run_step(STEP_COPY);
+      "copy", "copy_unrolled": run_step(STEP_COPY);
       "apb_busy":    run_step(STEP_APB_BUSY);
       "skid":        run_step(STEP_SKID);
       "apb_reset":   run_step(STEP_APB_RESET);

@@ -72,6 +72,12 @@ module vpu_account_tb;
   longint window_rows   = 0;
   longint window_turns [CLASSES] = '{default: 0};
 
+  // longest stretch of the window in which every lane issues
+  longint stretch_cycles = 0;
+  longint stretch_memory = 0;
+  longint longest_cycles = 0;
+  longint longest_memory = 0;
+
   always @(posedge u_bench.clk) begin
     int         turn [PAIRS];
     int         ops;
@@ -164,6 +170,10 @@ module vpu_account_tb;
         window_memory = 0;
         window_rows   = 0;
         window_turns  = '{default: 0};
+        stretch_cycles = 0;
+        stretch_memory = 0;
+        longest_cycles = 0;
+        longest_memory = 0;
       end
       if (window_open) begin
         window_cycles++;
@@ -171,6 +181,17 @@ module vpu_account_tb;
         window_memory += memory;
         if (row) window_rows++;
         for (int p = 0; p < PAIRS; p++) window_turns[turn[p]]++;
+        if (ops == LANES) begin
+          stretch_cycles++;
+          stretch_memory += memory;
+        end else begin
+          stretch_cycles = 0;
+          stretch_memory = 0;
+        end
+        if (stretch_cycles > longest_cycles) begin
+          longest_cycles = stretch_cycles;
+          longest_memory = stretch_memory;
+        end
       end
 
       // causes seen in this cycle class the holds of later decisions
@@ -228,7 +249,13 @@ module vpu_account_tb;
   // Report
   // ===========================================================================
   // The copy's floor is the peak measured with the pipelined copy handler less about 5%.
-  localparam real FLOOR_COPY_PEAK = 14.0;
+  localparam real FLOOR_COPY_PEAK     = 14.0;
+
+  // The unrolled copy's floor lies above the bound of the copy loop (16 x 14 / 15 = 14.93), so
+  // that a handler with a taken branch in every fifteen turns fails it. Every lane must also
+  // issue for 100 cycles in a row (116 measured), which holds the unit to its peak rate.
+  localparam real FLOOR_UNROLLED_PEAK = 15.0;
+  localparam int  FLOOR_FULL_STRETCH  = 100;
 
   task automatic report_account(input longint cycles);
     longint sum;
@@ -249,7 +276,11 @@ module vpu_account_tb;
   endtask
 
   task automatic report_peak();
-    if (window_done && u_bench.case_name == "copy") begin
+    bit  copy_case;
+    real floor;
+    copy_case = u_bench.case_name == "copy" || u_bench.case_name == "copy_unrolled";
+    floor     = u_bench.case_name == "copy" ? FLOOR_COPY_PEAK : FLOOR_UNROLLED_PEAK;
+    if (window_done && copy_case) begin
       $display("ACCOUNT peak window: %0d cycles, all four slots busy, %0d row accesses",
                window_cycles, window_rows);
       for (int c = 0; c < CLASSES; c++)
@@ -257,18 +288,26 @@ module vpu_account_tb;
           $display("ACCOUNT   %-32s %8d", class_name[c], window_turns[c]);
       $display("FIGURE peak_lane_ops %0.2f", real'(window_ops) / real'(window_cycles));
       $display("FIGURE peak_memory_ops %0.2f", real'(window_memory) / real'(window_cycles));
+      $display("ACCOUNT longest stretch with every lane issuing: %0d cycles, %0.2f memory operations a cycle",
+               longest_cycles,
+               longest_cycles == 0 ? 0.0 : real'(longest_memory) / real'(longest_cycles));
+      $display("FIGURE peak_full_issue_cycles %0d", longest_cycles);
     end
-    if (u_bench.case_name == "copy") begin
+    if (copy_case) begin
       assert (window_done && window_rows == 0)
-        else $error("ACCOUNT copy: no peak window without row accesses");
+        else $error("ACCOUNT %s: no peak window without row accesses", u_bench.case_name);
       for (int c = 0; c < CLASSES; c++)
         assert (window_turns[c] == 0 || c == ISSUED || c == LOAD_USE || c == REDIRECT)
-          else $error("ACCOUNT copy: %0d pair-turns of the peak window lost to %s",
+          else $error("ACCOUNT %s: %0d pair-turns of the peak window lost to %s", u_bench.case_name,
                       window_turns[c], class_name[c]);
-      assert (real'(window_ops) / real'(window_cycles) >= FLOOR_COPY_PEAK)
-        else $error("ACCOUNT copy: %0.2f lane operations a cycle at peak, under the floor of %0.1f",
-                    real'(window_ops) / real'(window_cycles), FLOOR_COPY_PEAK);
+      assert (real'(window_ops) / real'(window_cycles) >= floor)
+        else $error("ACCOUNT %s: %0.2f lane operations a cycle at peak, under the floor of %0.1f",
+                    u_bench.case_name, real'(window_ops) / real'(window_cycles), floor);
     end
+    if (u_bench.case_name == "copy_unrolled")
+      assert (longest_cycles >= FLOOR_FULL_STRETCH)
+        else $error("ACCOUNT copy_unrolled: every lane issued for %0d cycles in a row at most, under %0d",
+                    longest_cycles, FLOOR_FULL_STRETCH);
   endtask
 
   // A bench that failed has no whole window, and only the peak checks are reported
