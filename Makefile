@@ -218,4 +218,5 @@ clean:
 .PHONY: synth floorplan place route final picture equiv check-floorplan reserve early design coverage mutants ci clean
 
 # ---------------------------------------------------------------- other parts of the build
-include $(wildcard mk/*.mk)
+# The release guard comes last, since it names the targets and views of the others.
+include $(filter-out mk/release.mk,$(wildcard mk/*.mk)) mk/release.mk
