@@ -20,6 +20,7 @@ $(1)/$(3)/release.ok: $(addprefix $(1)/$(3)/,$(GUARDED_FILES)) $(RELEASE_LIST) s
 ifeq ($(RELEASE_GUARD),off)
 	@echo "release guard: off, $(1)/$(3) not compared with any release"
 else
+	@rm -f $$@
 	@$$(call release_check,$(1),$(2),$(3))
 	@touch $$@
 endif
