@@ -108,3 +108,4 @@ release_1_0,wacke_vpu_b1,own checks,,,,17.4,0.0,16.7,,,make b1-own (2144964's in
 release_1_0,scratchpad_b1,sign-off trial,,,,,,,,,signoff --only sdc on release_signoff's B1 databases with the configuration of 74781f3 (port entries in A0's order through scratchpad.impl.toml): sdc 20 of 20 in 4727 s; confirmed the cause of the earlier sdc failure
 release_1_0,scratchpad,mutants trial,,,,,,,,,A0's configuration of 7bb0796 with spad_b1_tb appended as an extra bench (no define; not committed): mutants 29/30 and 19/20 against 26 and 18 in the whole run; A0's configuration unchanged
 copy_peak,wacke_vpu,account,,,,,,,,,make account-copy and account-copy_unrolled (RTL; simulator): copy loop 14.70 and unrolled copy 15.37 lane operations a cycle at peak (153-cycle window; 32 load-use and 16 redirect pair-turns); 116 cycles in a row with every lane issuing; floors 15.0 and 100 cycles seen to fail on two damaged programs
+bench_floors,wacke_vpu,bench,,,,,,,,,per-cycle rate floors (workload 58.8 and conversion 78.2 payload bits a cycle; copy 5.8 operations) on the top-level bench in Verilator: unchanged RTL passes at 1.176 and 1.0 ns; mutant tests/faults/slow_store_after_load.patch (7.1% and 12.9% slower) fails both floors at both periods and passed the old Gb/s floors at 1.0 ns; workload window 4977 to 5014 cycles over 25 periods

@@ -801,12 +801,19 @@ module vpu_tb;
     return real'(bytes) * 8.0 / (real'(cycles) * period_ns);
   endfunction
 
+  function automatic real bits_per_cycle(input longint bytes, input longint cycles);
+    if (cycles <= 0) return 0.0;
+    return real'(bytes) * 8.0 / real'(cycles);
+  endfunction
+
   // ===========================================================================
   // Rate floors
   // ===========================================================================
-  // The rates measured on this revision less about 5%, so that a change which only slows the unit fails
-  localparam real FLOOR_HANDLED_GBPS    = 50.0;
-  localparam real FLOOR_CONVERSION_GBPS = 66.5;
+  // The rates measured on this revision less a margin, so that a change which only slows the unit fails. They
+  // count payload bits and lane operations a cycle, so that a shorter period given to the run loosens none of them;
+  // the payload floors are those of 50.0 and 66.5 Gb/s at 1.176 ns.
+  localparam real FLOOR_HANDLED_BITS    = 58.8;
+  localparam real FLOOR_CONVERSION_BITS = 78.2;
   localparam real FLOOR_COPY_OPS        = 5.8;
 
   // ===========================================================================
@@ -839,12 +846,12 @@ module vpu_tb;
     if (figure != "") begin
       $display("FIGURE %s %0.2f", figure, gbps(egress_bytes, window));
       if (figure == "handled_gbps") $display("FIGURE cycles %0d", window);
-      if (figure == "handled_gbps" && gbps(egress_bytes, window) < FLOOR_HANDLED_GBPS)
-        fail($sformatf("workload: %0.2f Gb/s under the floor of %0.1f", gbps(egress_bytes, window),
-                       FLOOR_HANDLED_GBPS));
-      if (figure == "conversion_gbps" && gbps(egress_bytes, window) < FLOOR_CONVERSION_GBPS)
-        fail($sformatf("conversion: %0.2f Gb/s under the floor of %0.1f", gbps(egress_bytes, window),
-                       FLOOR_CONVERSION_GBPS));
+      if (figure == "handled_gbps" && bits_per_cycle(egress_bytes, window) < FLOOR_HANDLED_BITS)
+        fail($sformatf("workload: %0.2f payload bits a cycle (%0.2f Gb/s) under the floor of %0.1f",
+                       bits_per_cycle(egress_bytes, window), gbps(egress_bytes, window), FLOOR_HANDLED_BITS));
+      if (figure == "conversion_gbps" && bits_per_cycle(egress_bytes, window) < FLOOR_CONVERSION_BITS)
+        fail($sformatf("conversion: %0.2f payload bits a cycle (%0.2f Gb/s) under the floor of %0.1f",
+                       bits_per_cycle(egress_bytes, window), gbps(egress_bytes, window), FLOOR_CONVERSION_BITS));
     end
     report_case(case_name, packet_total);
   endtask
