@@ -464,13 +464,17 @@ all four slots are busy and no packet has been released.
    ``handled_gbps``, reference workload            100 Gb/s        50.4 Gb/s
    Conversion stream alone                         reported only   71.3 Gb/s
    Egress beats per cycle, every bank free         1               1.000
-   Lane operations per cycle, copy peak            16              14.70
+   Lane operations per cycle, copy peak            16              14.70 (loop),
+                                                                   15.37 (unrolled)
    Lane memory operations per cycle, copy run      reported only   6.45
    ==============================================  ==============  ===============
 
 The copy run's own figure is taken over a window that includes dispatch and
-egress, so it understates the rate of the lanes alone. In the copy's peak
-window every turn issues but the turn after each taken branch.
+egress, so it understates the rate of the lanes alone. In the copy loop's
+peak window every turn issues but the turn after each taken branch. A copy
+unrolled over a 1,024-byte packet (run ``copy_peak``) loses only the turn
+after its first load and the turn after its ``vpu.stop``, and every lane
+issues for 116 cycles in a row.
 
 7 Power grid and static IR drop
 ===============================
