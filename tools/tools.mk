@@ -63,6 +63,9 @@ reserve = LEVEL=$(1) STAGE=$(RESERVE_STAGE) $(LAYOUT_TOOL) -exit flow/reserve.tc
 # $(call flat_timing,MODE,CORNER)
 flat_timing = MODE=$(1) CORNER=$(2) $(LAYOUT_TOOL) -exit scripts/flat_timing.tcl
 
+# $(call fast_grade,SCOPE,VT): timing at the period FAST_PERIOD, on the release databases
+fast_grade = SCOPE=$(1) VT=$(2) PERIOD=$(FAST_PERIOD) FAST_DIR=$(FAST_DIR) $(LAYOUT_TOOL) -exit scripts/fast_grade.tcl
+
 # $(call target_check,LEVEL,SCRIPT)
 target_check = LEVEL=$(1) $(LAYOUT_TOOL) -exit scripts/$(2).tcl
 
