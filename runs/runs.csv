@@ -109,3 +109,4 @@ release_1_0,scratchpad_b1,sign-off trial,,,,,,,,,signoff --only sdc on release_s
 release_1_0,scratchpad,mutants trial,,,,,,,,,A0's configuration of 7bb0796 with spad_b1_tb appended as an extra bench (no define; not committed): mutants 29/30 and 19/20 against 26 and 18 in the whole run; A0's configuration unchanged
 copy_peak,wacke_vpu,account,,,,,,,,,make account-copy and account-copy_unrolled (RTL; simulator): copy loop 14.70 and unrolled copy 15.37 lane operations a cycle at peak (153-cycle window; 32 load-use and 16 redirect pair-turns); 116 cycles in a row with every lane issuing; floors 15.0 and 100 cycles seen to fail on two damaged programs
 bench_floors,wacke_vpu,bench,,,,,,,,,per-cycle rate floors (workload 58.8 and conversion 78.2 payload bits a cycle; copy 5.8 operations) on the top-level bench in Verilator: unchanged RTL passes at 1.176 and 1.0 ns; mutant tests/faults/slow_store_after_load.patch (7.1% and 12.9% slower) fails both floors at both periods and passed the old Gb/s floors at 1.0 ns; workload window 4977 to 5014 cycles over 25 periods
+fast_grade,wacke_vpu,timing at 1.0 ns,,,,-158.5,-338427.6,,,,make fast-grade on A0 release databases (SS; clk 1000 ps; other constraints as released): flat WNS -158.5 ps as built and -81.5 ps with data-path cells at SLVT in memory (ports and budgets only; 1081.5 ps allowed); +4.4 ps with hold buffers at SLVT too; per level lane_cluster -127.0 scratchpad -164.2 wacke_vpu -152.8; nothing in the design or layout changed
