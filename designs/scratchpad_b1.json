@@ -42,7 +42,7 @@
       "+test=conversion",
       "+test=copy",
       "+test=load_use-shared_buffer-split-split_late-lone_packet-sizes",
-      "+test=byte_store-bank_conflict-malformed-illegal",
+      "+test=byte_store-bank_conflict-malformed-illegal-narrow_store",
       "+test=apb_busy-skid-table",
       "+test=resets",
       "+test=b1_ctrl",

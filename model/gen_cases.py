@@ -30,6 +30,8 @@ image, which every case loads. Entry points (buffer:word):
                            alone, odd words at 3:233, even words at 1:151
     copy_unrolled  0:142   copy's result without a loop for 1,024 bytes, other
                            lengths branch to copy at 2:128
+    convert_narrow 0:142   conversion's result, written back by byte and
+                           halfword stores
 
 Each case folder holds four files, read with $readmemh. Every file starts
 with a comment line.
@@ -61,6 +63,9 @@ another without a reset. Cases:
     split_late     16 split_late packets of assorted lengths and gaps, the odd
                    lane of every pair taken, so that its loads meet the late
                    loads of an even lane of another packet
+    narrow_store   12 convert_narrow packets of assorted lengths, every beat
+                   one or two idle cycles after the one before, so that row
+                   writes hold back the merged words of narrow stores
     lone_packet    one 64-byte convert_sus packet (pairs 0 to 4 long, 5 to 7
                    short), then after 255 idle cycles a burst of 6 of them
     byte_store     conversions and reductions of assorted lengths back to back,
@@ -107,11 +112,12 @@ HEADER = vpu.HEX_HEADER
 OPTIONAL_HANDLERS = {"sizes": ("sizes",), "resets": ("sizes",), "illegal": ("illegal",),
                      "byte_store": ("reduce_sus",), "bank_conflict": ("late_sus", "bank_store"),
                      "shared_buffer": ("two_sus",), "split_late": ("split_late",),
-                     "copy_unrolled": ("copy_unrolled",)}
+                     "copy_unrolled": ("copy_unrolled",),
+                     "narrow_store": ("convert_narrow",)}
 
 # Handlers that share words with other optional handlers. They are left out of
 # the image of every handler and assembled only for the cases that name them.
-OWN_IMAGE_HANDLERS = ("copy_unrolled",)
+OWN_IMAGE_HANDLERS = ("copy_unrolled", "convert_narrow")
 
 
 @functools.lru_cache(maxsize=None)
@@ -151,9 +157,11 @@ def illegal_entries():
 # ------------------------------------------------------------------------------
 
 class PacketSpec:
-    """One packet offered at ingress. beats and last_beat override the framing."""
+    """One packet offered at ingress. beats and last_beat override the framing, and
+    beat_gap is the idle cycles before every beat after the first."""
 
-    def __init__(self, handler, length, data, gap=0, beats=None, last_beat=None, entry=None):
+    def __init__(self, handler, length, data, gap=0, beats=None, last_beat=None, entry=None,
+                 beat_gap=0):
         self.handler = handler
         self.length = length
         self.data = data
@@ -161,6 +169,7 @@ class PacketSpec:
         self.beats = beats
         self.last_beat = last_beat
         self.entry = entry
+        self.beat_gap = beat_gap
 
 
 def random_rows(rng, length):
@@ -249,7 +258,8 @@ def beats_of(spec, entries):
     for index in range(count):
         chunk = data[index * 64:(index + 1) * 64]
         chunk = chunk + bytes(64 - len(chunk))
-        beats.append(vpu.Beat(chunk, tuser, index + 1 == last_beat, spec.gap if index == 0 else 0))
+        gap = spec.gap if index == 0 else spec.beat_gap
+        beats.append(vpu.Beat(chunk, tuser, index + 1 == last_beat, gap))
     return beats[:last_beat]
 
 
@@ -421,6 +431,20 @@ def case_split_late(rng):
     return packets
 
 
+def case_narrow_store(rng):
+    # A beat that arrives alone waits for a cycle without a valid queue head,
+    # which is the cycle after a grant, so most rows land behind a merge.
+    _, assembler = assemble_handlers(("convert_narrow",))
+    entry = assembler.label("convert_narrow", "entry")
+    packets = []
+    for _ in range(12):
+        length = rng.choice((64, 130, 700, 1024, 1027, 2048))
+        packets.append(PacketSpec("conversion", length, random_rows(rng, length),
+                                  gap=rng.choice((0, 1, 2)), entry=entry,
+                                  beat_gap=rng.choice((1, 1, 2))))
+    return packets
+
+
 CASES = {
     "workload": case_workload,
     "conversion": case_conversion,
@@ -439,6 +463,7 @@ CASES = {
     "illegal": case_illegal,
     "table": case_table,
     "split_late": case_split_late,
+    "narrow_store": case_narrow_store,
 }
 
 

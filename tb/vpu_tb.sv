@@ -1503,7 +1503,7 @@ module vpu_tb;
     endcase
     case (name)
       "workload", "conversion", "load_use", "shared_buffer", "split", "split_late", "lone_packet",
-      "byte_store", "bank_conflict", "malformed", "sizes", "illegal":
+      "byte_store", "bank_conflict", "malformed", "sizes", "illegal", "narrow_store":
                      run_step(STEP_STREAM);
       "table":       run_step(STEP_TABLE);
       "copy", "copy_unrolled": run_step(STEP_COPY);
