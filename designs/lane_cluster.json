@@ -23,28 +23,19 @@
   },
   "more_resets": null,
   "bench": {
-    "top": "vpu_tb",
+    "top": "cluster_tb",
     "files": [
-      "rtl/models/fakeram7_256x32.sv",
-      "rtl/scratchpad/*.sv",
-      "rtl/core/*.sv",
-      "rtl/top/*.sv",
-      "tb/*.sv"
+      "tb/cluster/cluster_model.sv",
+      "tb/cluster/cluster_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "plusargs": [
-      "+test=workload",
-      "+test=conversion",
-      "+test=copy",
-      "+test=load_use-shared_buffer-split-split_late-lone_packet-sizes",
-      "+test=byte_store-bank_conflict-malformed-illegal",
-      "+test=apb_busy-skid-table",
-      "+test=resets"
-    ],
-    "instance": "dut.u_cluster0"
+      "+test=random +seed=1",
+      "+test=random +seed=2 +late=40",
+      "+test=late_pair-split_word-held_word +seed=3",
+      "+test=resets +seed=4"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/vpu.py",

@@ -23,18 +23,6 @@ sdc  = ["constraints/lane_cluster/shift.sdc"]
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
-# ---------------------------------------------------------------- cluster bench
-# The cluster's own bench drives its ports within the rules that the top keeps,
-# and reaches what the top's bench cannot (late and on-time words in one pair,
-# held words in every slot, operand selects on kinds other than ALU).
-[[extra_bench]]
-top      = "cluster_tb"
-files    = ["tb/cluster/cluster_model.sv", "tb/cluster/cluster_tb.sv"]
-plusargs = ["+test=random +seed=1",
-            "+test=random +seed=2 +late=40",
-            "+test=late_pair-split_word-held_word +seed=3",
-            "+test=resets +seed=4"]
-
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }

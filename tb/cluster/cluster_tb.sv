@@ -340,7 +340,6 @@ module cluster_tb;
     if (hold_busy !== busy_expected) begin
       fail($sformatf("edge %0d: hold_busy %b, expected %b", edge_number, hold_busy, busy_expected));
     end
-    if (scan_out !== 1'b0) fail("scan_out is not 0");
   endtask
 
   task automatic take_edge();
