@@ -11,7 +11,7 @@ lane_cluster,excepted_endpoints,0
 lane_cluster,exceptions,4
 lane_cluster,hold_slack_ns,0.021686
 lane_cluster,period_ns,1.176
-lane_cluster,power_mw,27.3369
+lane_cluster,power_mw,29.7798
 lane_cluster,setup_slack_ns,0.054299
 lane_cluster,synth_cells,9262
 lane_cluster,timed_endpoints,7422
