@@ -1,9 +1,4 @@
 name,figure,value
-lane_cluster,bench_conversion_gbps,71.26
-lane_cluster,bench_cycles,4977
-lane_cluster,bench_egress_peak_beats_per_cycle,1
-lane_cluster,bench_handled_gbps,50.39
-lane_cluster,bench_lane_ops_per_cycle,6.45
 lane_cluster,cell_area_um2,1453.68
 lane_cluster,core_area_um2,4222.57
 lane_cluster,die_area_um2,4384.8
