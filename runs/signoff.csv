@@ -60,7 +60,7 @@ wacke_vpu,exceptions,28
 wacke_vpu,hold_slack_ns,0.015248
 wacke_vpu,max_delays_ns,11.176
 wacke_vpu,period_ns,1.176
-wacke_vpu,power_mw,223.908
+wacke_vpu,power_mw,233.679
 wacke_vpu,setup_slack_ns,0.062025
 wacke_vpu,synth_cells,30558
 wacke_vpu,timed_endpoints,34044
