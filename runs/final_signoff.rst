@@ -51,7 +51,7 @@ time; it reached ``s_axis_tdata[472]`` in the functional mode after 60 minutes,
 with the top's run, a trial of revision B1, a CI trial and the own checks on
 the machine. Commit 8a3170e doubled the scratchpad's time-outs
 (``patience = 2``). Its report lines are in
-``runs/excerpts/scratchpad_signoff_first.txt``.
+``runs/excerpts/final_signoff/scratchpad_signoff_first.txt``.
 
 The top's run passed lock, size, structure, design, equivalence, placement,
 crossings, grid, LVS, rtl, routing, bench, power, parasitics, electrical,
@@ -68,7 +68,7 @@ before reset. Commit ec9568f made it wait for the first reset, as the others
 do; synthesis does not read it, so the netlists and layouts stand. The top's
 run was stopped after gatesim, and the scratchpad's and the top's whole runs
 were started again on the same databases at commit 603e1a5 (section 5). Its
-report lines are in ``runs/excerpts/wacke_vpu_signoff_first.txt``.
+report lines are in ``runs/excerpts/final_signoff/wacke_vpu_signoff_first.txt``.
 
 3 Own checks
 ============

@@ -105,7 +105,7 @@ entry it reaches was not traced. The command proved neither equivalent within
 its time, so both count as survivors. The control draw leaves survivor 100 (a
 queue's entry gate enable with ``req_valid`` stuck at 1).
 
-The report lines of the five runs are in ``runs/excerpts/``
+The report lines of the five runs are in ``runs/excerpts/release_1_0/``
 (``lane_cluster_signoff.txt``, ``scratchpad_signoff.txt``,
 ``wacke_vpu_signoff.txt``, ``scratchpad_b1_signoff.txt`` and
 ``wacke_vpu_b1_signoff.txt``); those of run ``release_signoff`` moved to
