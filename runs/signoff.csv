@@ -80,7 +80,7 @@ wacke_vpu_b1,exceptions,28
 wacke_vpu_b1,hold_slack_ns,0.015244
 wacke_vpu_b1,max_delays_ns,11.176
 wacke_vpu_b1,period_ns,1.176
-wacke_vpu_b1,power_mw,223.912
+wacke_vpu_b1,power_mw,233.683
 wacke_vpu_b1,setup_slack_ns,0.063909
 wacke_vpu_b1,synth_cells,30603
 wacke_vpu_b1,timed_endpoints,34046
