@@ -110,3 +110,15 @@ release_1_0,scratchpad,mutants trial,,,,,,,,,A0's configuration of 7bb0796 with 
 copy_peak,wacke_vpu,account,,,,,,,,,make account-copy and account-copy_unrolled (RTL; simulator): copy loop 14.70 and unrolled copy 15.37 lane operations a cycle at peak (153-cycle window; 32 load-use and 16 redirect pair-turns); 116 cycles in a row with every lane issuing; floors 15.0 and 100 cycles seen to fail on two damaged programs
 bench_floors,wacke_vpu,bench,,,,,,,,,per-cycle rate floors (workload 58.8 and conversion 78.2 payload bits a cycle; copy 5.8 operations) on the top-level bench in Verilator: unchanged RTL passes at 1.176 and 1.0 ns; mutant tests/faults/slow_store_after_load.patch (7.1% and 12.9% slower) fails both floors at both periods and passed the old Gb/s floors at 1.0 ns; workload window 4977 to 5014 cycles over 25 periods
 fast_grade,wacke_vpu,timing at 1.0 ns,,,,-158.5,-338427.6,,,,make fast-grade on A0 release databases (SS; clk 1000 ps; other constraints as released): flat WNS -158.5 ps as built and -81.5 ps with data-path cells at SLVT in memory (ports and budgets only; 1081.5 ps allowed); +4.4 ps with hold buffers at SLVT too; per level lane_cluster -127.0 scratchpad -164.2 wacke_vpu -152.8; nothing in the design or layout changed
+release_1_0_1,all,build,,,,,,,,,make final views top-final handoff and the B1 targets from e5deedf on a new machine (15 cores): every final DEF netlist SPEF and GDS of A0 and B1 equal to release 1.0 (SHA-256) and to the digits of a clean checkout on another machine; 28 minutes
+release_1_0_1,lane_cluster,guard trial,,,,,,,,,clone of 7a4228f with f2b7e0c's release.mk and flow/stream.py writing GDS time stamps: make final and make signoff stop at build/lane_cluster/final.gds (differs from release 1.0)
+release_1_0_1,all,own checks,,,,17.5,0.0,16.7,,,flat-timing scan-shift reserve b1-timing b1-compare b1-flat-timing b1-scan-shift (ecc5f9e) four-state four-state-netlist b1-four-state b1-four-state-netlist (e332a2d) targets (e2f093a) on this build: all pass; figures equal release_1_0's but the drop together 1.99/2.02%
+release_1_0_1,lane_cluster,record,,,,,,,,,--only bench coverage mutants gatesim power ir --record with its own bench as the design's bench (d78eb72's configuration): power 29.78 mW against 27.34; then five bench rows removed by hand (2577145)
+release_1_0_1,lane_cluster,release,11047,1454,56.6,54.3,0.0,21.7,,0,signoff --release on 2577145: SIGNOFF PASS 28 passed; drop 0.65/0.66%; coverage 100/100%; mutants 30/30 and 19/20 by its own bench; power 29.78 mW; 22 minutes on 4 jobs (the run on d78eb72 failed only record on the five bench rows)
+release_1_0_1,scratchpad,release,69436,10885,,22.0,0.0,20.7,,0,signoff --release on d78eb72: SIGNOFF PASS 28 passed; drop 0.34/0.34%; coverage 100/100%; mutants 28/30 and 19/20 by the top-level bench; 80 minutes on 8 jobs
+release_1_0_1,scratchpad_b1,release,69436,10885,,21.0,0.0,20.7,,0,signoff --release on 2577145: SIGNOFF PASS 29 passed; sdc 20/20; frozen passed; drop 0.34/0.34%; coverage 100/100%; mutants 26/30 and 19/20 by the top-level bench alone; 85 minutes on 6 jobs
+release_1_0_1,wacke_vpu,record,,,,,,,,,--only bench coverage mutants --record then --only power ir levels --record after the partitions' release runs: power 233.68 mW against 223.91 (e332a2d)
+release_1_0_1,wacke_vpu,release,50653,6773,,62.0,0.0,15.2,,0,signoff --release on e332a2d: SIGNOFF FAIL 29 passed; failed goals only (payload 50.39 Gb/s; a release takes no pending item); levels passed; drop 1.34/1.35%; coverage 98.6/97.6%; mutants 26/30 and 20/20; power 233.7 mW
+release_1_0_1,wacke_vpu_b1,record,,,,,,,,,--only bench coverage mutants --record then --only power ir levels --record after the partitions' release runs: power 233.68 mW against 223.91 (932b259)
+release_1_0_1,all,ci trial,,,,,,,,,.ci/run on a clean clone of d78eb72 with HOME an empty folder beside two whole release runs: ci 14 passed 0 failed in 76 minutes
+release_1_0_1,wacke_vpu_b1,release,50653,6773,,63.9,0.0,15.2,,0,signoff --release on 932b259: SIGNOFF FAIL 30 passed; failed goals only (the same payload row); levels passed on A0's cluster and B1's scratchpad; frozen equiv rtl gatesim pass; drop 1.34/1.35%; coverage 98.6/97.6%; mutants 26/30 and 20/20; power 233.7 mW
