@@ -178,21 +178,24 @@ partitions and the top, and the chip's own drop above M7 comes on top of it.
 
 Because the drops of a partition and of the top add, each partition is given
 1.5% of the specification's 3% and the top 1.5%. Table 5 gives each level's
-share and the drop measured on it in the whole sign-off runs of run
-``release_1_0``, for A0 and for B1. The top's drop is judged with the
-partitions' power taken from their own runs. A cell of a cluster sees the
-top's drop and its own, 1.88% on VDD and 1.90% on VSS in A0 (``make
-targets``), and the same in B1, whose top and clusters drop as A0's. These figures are estimates, because the macro power rests on the
+share and the drop measured on it in the release runs of run
+``release_1_0_1``, for A0 and for B1. The top's drop is judged with the
+partitions' power taken from their own runs, and the lane cluster's power
+comes from its own testbench's random workload (29.78 mW, against 27.34 mW on
+the top-level workload in release 1.0, when the top read 1.23% and 1.24%). A
+cell of a cluster sees the top's drop and its own, 1.99% on VDD and 2.02% on
+VSS in A0 (``make targets``), and the same in B1, whose top and clusters drop
+as A0's. These figures are estimates, because the macro power rests on the
 macros' typical view and the specification's figures.
 
-.. table:: Table 5. Static drop by level, run ``release_1_0``
+.. table:: Table 5. Static drop by level, run ``release_1_0_1``
 
    ================  =====  ======  ======  ==============  ==============
    Level             Share  A0 VDD  A0 VSS  B1 VDD          B1 VSS
    ================  =====  ======  ======  ==============  ==============
    ``lane_cluster``  1.5%   0.65%   0.66%   as A0           as A0
    ``scratchpad``    1.5%   0.34%   0.34%   0.34%           0.34%
-   ``wacke_vpu``     1.5%   1.23%   1.24%   1.23%           1.24%
+   ``wacke_vpu``     1.5%   1.34%   1.35%   1.34%           1.35%
    ================  =====  ======  ======  ==============  ==============
 
 6 Revision B1
