@@ -23,87 +23,99 @@ in [doc/interface.rst](doc/interface.rst), the floorplan and power grid in
 
 ## Targets and results
 
-Every figure of the table comes from run `release_1_0` ([runs/release_1_0.rst](runs/release_1_0.rst)):
-`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 7bb0796, which built both revisions and ran the five
-whole sign-off runs and the own checks on the databases it built. B1's own checks (`make b1-own`: flat timing, scan
-shift, four-state) ran on the same databases from commit d3b1bd9, whose make include for them is that of commit
-2144964. A figure from another run names it; [runs/runs.csv](runs/runs.csv) lists the runs. The SRAM macros have a
-typical timing view only, so every slack into or out of them is an estimate. Figures marked "flow" are the layout
-tool's timing on the final extraction; the others are the sign-off command's.
+Release 1.0.1 keeps the design and the databases of release 1.0, which a rebuild on another machine reproduced byte
+for byte, and meets the release bars at every partition. The figures of the table come from its run of record,
+`release_1_0_1` ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)): the rebuild from commit e5deedf and the whole
+sign-off runs with `--release` on those databases, from commits d78eb72 to 932b259, which differ only in records and
+documents. A row taken from an earlier run names it, and the databases of that run have the same SHA-256
+([releases.toml](releases.toml)); [runs/runs.csv](runs/runs.csv) lists the runs. The SRAM macros have a typical
+timing view only, so every slack into or out of them is an estimate. Figures marked "flow" are the layout tool's
+timing on the final extraction; the others are the sign-off command's.
 
 | Target | Specification | A0 | B1 | Run, commit |
 |---|---|---|---|---|
-| Clock at SS, setup after routing | 1.176 ns, no negative slack | cluster +54.3 ps, scratchpad +22.0 ps, top +62.0 ps | scratchpad +21.0 ps, top +63.9 ps | release_1_0, 7bb0796 |
-| Hold after routing, every corner | no negative slack | cluster +21.7 ps, scratchpad +20.7 ps, top +15.2 ps | scratchpad +20.7 ps, top +15.2 ps | release_1_0, 7bb0796 |
-| Flat timing across the hierarchy | no negative slack, both modes, SS and FF | func SS setup +17.5 ps, FF hold +16.7 ps; across partitions +20.3 / +23.2 ps (flow) | func SS setup +17.4 ps, FF hold +16.7 ps; across partitions +20.7 / +23.3 ps (flow) | release_1_0 (make flat-timing, 7bb0796; make b1-own, d3b1bd9) |
-| Skew at the port registers | 5% of the period (58.8 ps) | 39.7 ps at SS, 22.3 ps at FF (flat, flow) | 41.6 ps at SS, 23.2 ps at FF (flat, flow) | release_1_0 (make flat-timing, 7bb0796; make b1-own, d3b1bd9) |
-| Top global route | no overflow | 0 congested gcell edges after route and after repair; detailed route 0 violations | changed nets only (85 at the top, 37 in the scratchpad), 0 router markers | release_1_0, 7bb0796 (databases equal to release_signoff's) |
-| Handled payload, sustained workload | 100 Gb/s | 50.39 Gb/s (open) | 50.39 Gb/s (open) | release_1_0 (bench), 7bb0796 |
-| Conversion stream alone | reported only | 71.26 Gb/s | 71.35 Gb/s | release_1_0 (bench), 7bb0796 |
-| Egress peak, banks free | one 512-bit beat a cycle | 1.000 beats a cycle | 1.000 beats a cycle | release_1_0 (bench), 7bb0796 |
-| Lane operations a cycle at the copy's peak | 16 | 14.70 (open) | not measured | payload_account, 4941e21 |
-| Load latency without a bank conflict | at most 9 cycles | 6 cycles, RTL assertion in every bench run | as A0, same assertion | release_1_0 (bench), 7bb0796 |
-| Branch redirect latency | at most 8 cycles | 6 cycles, RTL assertion at 8 in every bench run | as A0, same assertion | release_1_0 (bench), 7bb0796 |
-| Setup reserve through `ingress_win` | 480 ps (the B1 cone's need, 400 ps planned) | +516.4 ps (1,571 endpoints; flow) | +91.4 ps left after the cone (425.0 ps used), +574.1 ps at FF (flow) | release_1_0 (make reserve, make b1-timing), 7bb0796 |
-| Setup reserve on `regroup_select` | 400 ps | +640.6 ps out, +743.4 ps in (flow) | +674.1 ps left into it, +641.4 ps through it (flow) | release_1_0 (make reserve, make b1-timing), 7bb0796 |
-| Die outline | aspect at most 1.3; locked 72,786 um2 | 248 x 293.49 um (72,786 um2), aspect 1.18 | as A0 (sign-off frozen check) | release_1_0 (make targets), 7bb0796 |
-| Channels between partitions | at most 10 um | widest 8.23 um | as A0 | release_1_0 (make targets), 7bb0796 |
-| Starting utilization | cluster 56%, scratchpad 48% | 53.5%, 47.9% | as A0 | release_1_0 (make targets), 7bb0796 |
-| SLVT share | at most 25% at every level | 0% at every level | as A0 | release_1_0 (make targets), 7bb0796 |
-| Spare cells | about 2%, at most 30 um from a set | 2.15%, 2.04%, 1.81% of cell area; 20.4, 27.5, 28.1 um (cluster, scratchpad, top) | 11 used in the scratchpad; 33 gates and a flop at the top | release_1_0 (make targets, make b1-layout), 7bb0796 |
-| Static drop | 1.5% per level, 3% together | cluster 0.65 / 0.66%, scratchpad 0.34 / 0.34%, top 1.23 / 1.24% (VDD / VSS); 1.88 / 1.90% together | scratchpad 0.34 / 0.34%, top 1.23 / 1.24%; clusters as A0 | release_1_0, 7bb0796 |
-| Coverage, lines / branches | 90% at every level | cluster 100 / 100%, scratchpad 100 / 98.97%, top 98.6 / 97.3% | scratchpad 100 / 100%, top 98.6 / 97.3% | release_1_0, 7bb0796 |
-| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | cluster 30 / 19, scratchpad 26 / 18, top 26 / 20 | scratchpad 28 / 19 (with the unit bench), top 26 / 20 | release_1_0, 7bb0796 |
-| Power on the workload, TT | reported | cluster 27.3 mW, scratchpad 85.8 mW, top 223.9 mW with its partitions | scratchpad 85.8 mW, top 223.9 mW with its partitions | release_1_0, 7bb0796 |
-| Layers changed from A0 | none at M1 or beneath; none in the clusters | - | none at M1 or beneath; none in the clusters; V1 to M6 in the scratchpad, V1 to M7 at the top | release_1_0 (make b1-compare), 7bb0796 |
-| Cells | about 109,000 | 128,402 synthesized (4 x 9,262 + 53,282 + 30,558) | as A0 (spares reused) | release_1_0 (sign-off size), 7bb0796 |
+| Clock at SS, setup after routing | 1.176 ns, no negative slack | cluster +54.3 ps, scratchpad +22.0 ps, top +62.0 ps | scratchpad +21.0 ps, top +63.9 ps | release_1_0_1, 2577145 to 932b259 |
+| Hold after routing, every corner | no negative slack | cluster +21.7 ps, scratchpad +20.7 ps, top +15.2 ps | scratchpad +20.7 ps, top +15.2 ps | release_1_0_1, 2577145 to 932b259 |
+| Flat timing across the hierarchy | no negative slack, both modes, SS and FF | func SS setup +17.5 ps, FF hold +16.7 ps; across partitions +20.3 / +23.2 ps (flow) | func SS setup +17.4 ps, FF hold +16.7 ps; across partitions +20.7 / +23.3 ps (flow) | release_1_0_1 (make flat-timing, make b1-flat-timing), ecc5f9e |
+| Skew at the port registers | 5% of the period (58.8 ps) | 39.7 ps at SS, 22.3 ps at FF (flat, flow) | 41.6 ps at SS, 23.2 ps at FF (flat, flow) | release_1_0_1 (make flat-timing, make b1-flat-timing), ecc5f9e |
+| Top global route | no overflow | 0 congested gcell edges after route and after repair; detailed route 0 violations | changed nets only (85 at the top, 37 in the scratchpad), 0 router markers | release_1_0, 7bb0796 |
+| Handled payload, sustained workload | 100 Gb/s | 50.39 Gb/s (open) | 50.39 Gb/s (open) | release_1_0_1 (bench), e332a2d / 932b259 |
+| Conversion stream alone | reported only | 71.26 Gb/s | 71.35 Gb/s | release_1_0_1 (bench), e332a2d / 932b259 |
+| Egress peak, banks free | one 512-bit beat a cycle | 1.000 beats a cycle | 1.000 beats a cycle | release_1_0_1 (bench), e332a2d / 932b259 |
+| Lane operations a cycle at the copy's peak | 16 | 15.37 with the copy unrolled over a packet, 14.70 with the copy loop (open) | not measured | copy_peak, 00501fd |
+| Load latency without a bank conflict | at most 9 cycles | 6 cycles, RTL assertion in every bench run | as A0, same assertion | release_1_0_1 (bench), e332a2d |
+| Branch redirect latency | at most 8 cycles | 6 cycles, RTL assertion at 8 in every bench run | as A0, same assertion | release_1_0_1 (bench), e332a2d |
+| Setup reserve through `ingress_win` | 480 ps (the B1 cone's need, 400 ps planned) | +516.4 ps (1,571 endpoints; flow) | +91.4 ps left after the cone (425.0 ps used), +574.1 ps at FF (flow) | release_1_0_1 (make reserve, make b1-timing), ecc5f9e |
+| Setup reserve on `regroup_select` | 400 ps | +640.6 ps out, +743.4 ps in (flow) | +674.1 ps left into it, +641.4 ps through it (flow) | release_1_0_1 (make reserve, make b1-timing), ecc5f9e |
+| Die outline | aspect at most 1.3; locked 72,786 um2 | 248 x 293.49 um (72,786 um2), aspect 1.18 | as A0 (sign-off frozen check) | release_1_0_1 (make targets), e2f093a |
+| Channels between partitions | at most 10 um | widest 8.23 um | as A0 | release_1_0_1 (make targets), e2f093a |
+| Starting utilization | cluster 56%, scratchpad 48% | 53.5%, 47.9% | as A0 | release_1_0_1 (make targets), e2f093a |
+| SLVT share | at most 25% at every level | 0% at every level | as A0 | release_1_0_1 (make targets), e2f093a |
+| Spare cells | about 2%, at most 30 um from a set | 2.15%, 2.04%, 1.81% of cell area; 20.4, 27.5, 28.1 um (cluster, scratchpad, top) | 11 used in the scratchpad; 33 gates and a flop at the top | release_1_0_1 (make targets), e2f093a; release_1_0 (make b1-layout) |
+| Static drop | 1.5% per level, 3% together | cluster 0.65 / 0.66%, scratchpad 0.34 / 0.34%, top 1.34 / 1.35% (VDD / VSS); 1.99 / 2.02% together | scratchpad 0.34 / 0.34%, top 1.34 / 1.35%; clusters as A0 | release_1_0_1, 2577145 to 932b259; make targets, e2f093a |
+| Coverage, lines / branches, by the design's own bench | 90% at every level | cluster 100 / 100%, scratchpad 100 / 100%, top 98.6 / 97.6% | scratchpad 100 / 100%, top 98.6 / 97.6% | release_1_0_1, 2577145 to 932b259 |
+| Mutants caught, all / control, by the design's own bench | at least 26 of 30 / 14 of 20 | cluster 30 / 19, scratchpad 28 / 19, top 26 / 20 | scratchpad 26 / 19, top 26 / 20 | release_1_0_1, 2577145 to 932b259 |
+| Power on the workload, TT | reported | cluster 29.8 mW (its own bench), scratchpad 85.8 mW, top 233.7 mW with its partitions | scratchpad 85.8 mW, top 233.7 mW with its partitions | release_1_0_1, 2577145 to 932b259 |
+| Layers changed from A0 | none at M1 or beneath; none in the clusters | - | none at M1 or beneath; none in the clusters; V1 to M6 in the scratchpad, V1 to M7 at the top | release_1_0_1 (make b1-compare), ecc5f9e |
+| Cells | about 109,000 | 128,402 synthesized (4 x 9,262 + 53,282 + 30,558) | as A0 (spares reused) | release_1_0_1 (sign-off size), e332a2d |
 
 ## Status
 
-Whole sign-off runs, both modes (`func`, `shift`), run `release_1_0` (commit 7bb0796):
+Whole sign-off runs with `--release`, both modes (`func`, `shift`), run `release_1_0_1`:
 
-| Level | Verdict | Open or failed | Report lines |
-|---|---|---|---|
-| lane_cluster (A0, and B1's clusters) | SIGNOFF PASS, 27 passed | none | [runs/excerpts/lane_cluster_signoff.txt](runs/excerpts/lane_cluster_signoff.txt) |
-| scratchpad (A0) | SIGNOFF PASS, 27 passed | none | [runs/excerpts/scratchpad_signoff.txt](runs/excerpts/scratchpad_signoff.txt) |
-| wacke_vpu (A0) | SIGNOFF OPEN, 28 passed | goals: the handled payload (pending); levels passed on both partitions | [runs/excerpts/wacke_vpu_signoff.txt](runs/excerpts/wacke_vpu_signoff.txt) |
-| scratchpad_b1 | SIGNOFF PASS, 28 passed | none | [runs/excerpts/scratchpad_b1_signoff.txt](runs/excerpts/scratchpad_b1_signoff.txt) |
-| wacke_vpu_b1 | SIGNOFF OPEN, 29 passed | goals: the handled payload (pending); levels passed on A0's cluster and B1's scratchpad; equiv, rtl, gatesim, frozen, power and drop passed | [runs/excerpts/wacke_vpu_b1_signoff.txt](runs/excerpts/wacke_vpu_b1_signoff.txt) |
+| Level | Commit | Verdict | Failed | Report lines |
+|---|---|---|---|---|
+| lane_cluster (A0, and B1's clusters) | 2577145 | SIGNOFF PASS, 28 passed | none | [runs/excerpts/lane_cluster_release.txt](runs/excerpts/lane_cluster_release.txt) |
+| scratchpad (A0) | d78eb72 | SIGNOFF PASS, 28 passed | none | [runs/excerpts/scratchpad_release.txt](runs/excerpts/scratchpad_release.txt) |
+| scratchpad_b1 | 2577145 | SIGNOFF PASS, 29 passed | none | [runs/excerpts/scratchpad_b1_release.txt](runs/excerpts/scratchpad_b1_release.txt) |
+| wacke_vpu (A0) | e332a2d | SIGNOFF FAIL, 29 passed | goals only: the handled payload, which a release does not take as pending; levels passed on both partitions | [runs/excerpts/wacke_vpu_release.txt](runs/excerpts/wacke_vpu_release.txt) |
+| wacke_vpu_b1 | 932b259 | SIGNOFF FAIL, 30 passed | goals only: the same payload row; levels passed on A0's cluster and B1's scratchpad; frozen, equiv, rtl and gatesim passed | [runs/excerpts/wacke_vpu_b1_release.txt](runs/excerpts/wacke_vpu_b1_release.txt) |
 
-The project's own checks (`make scan-shift four-state four-state-netlist flat-timing targets reserve`) pass on A0's
-final databases and `make b1-timing b1-compare` on B1's, both in run `release_1_0`; B1's own checks (`make b1-own`:
-flat timing, scan shift, four-state of the B1 RTL and netlist) pass on the same B1 databases, run from commit d3b1bd9.
+A release run passes SIGNOFF PASS only where the ordinary run would, and it also holds mutants and coverage to the
+design's own bench and takes no pending item. The three partitions therefore stand signed off at release 1.0.1. The
+tops fail only the handled-payload goal, which [signoff/pending](signoff/pending) lists; without `--release` they
+are SIGNOFF OPEN on that goal (run `release_1_0`). The project's own checks all pass on the databases of this
+machine (`make scan-shift four-state four-state-netlist flat-timing targets reserve` and `make b1-timing b1-compare
+b1-flat-timing b1-scan-shift b1-four-state b1-four-state-netlist`, commits ecc5f9e to e2f093a). The CI command
+passed on a clean clone of commit d78eb72 with HOME an empty folder (`ci: 14 passed, 0 failed`, in 76 minutes beside
+the release runs).
 
-Closed: revisions A0 and B1, release 1.0, to the standard that closed A0: from a clean checkout, `make signoff`
-(run `release_1_0`) gives the lane cluster, A0's scratchpad and B1's scratchpad SIGNOFF PASS, and both tops SIGNOFF
-OPEN, every check passed but the handled-payload goal, which [signoff/pending](signoff/pending) lists. The tops are
-therefore not signed off in the sign-off command's sense; only SIGNOFF PASS is. B1 is a metal-only respin
-of A0: the sign-off frozen check holds both changed levels to A0's placement, base layers, pins, outline and M1,
-the layer comparison shows nothing changed at M1 or beneath and nothing in the clusters, and B1's final netlists
-are proven equal to the B1 RTL and to its resynthesized netlist. A0 is declared taped out (tag `a0-tapeout`) and the
-release is tagged `1.0`, both at the commit that lands this README. Its design and flow files equal those of commit
-7bb0796, on which the run went, but for B1's own-check targets (`make b1-own`, which `make signoff` now runs too)
-and the patch script's spare-flop check, which writes the same spare tables and edits on these databases.
+Release 1.0.1 holds, besides release 1.0's design and databases:
+- the lane cluster's own bench as its design's bench, and the top-level case `narrow_store`, with which the bench
+  that counts at a release meets the mutant bars at every partition ([runs/release_bench.rst](runs/release_bench.rst));
+- the testbench's rate floors in payload bits and lane operations a cycle, which a shorter period no longer loosens
+  ([runs/bench_floors.rst](runs/bench_floors.rst));
+- the instruction-buffer map and a copy unrolled over a packet, which lifts the copy's peak to 15.37 lane operations
+  a cycle ([runs/copy_peak.rst](runs/copy_peak.rst));
+- the release list [releases.toml](releases.toml) and the guard that holds every rebuilt database to it;
+- the timing of A0's release databases at a clock period of 1.0 ns, with the classes of the failing endpoints
+  ([runs/fast_grade_timing.rst](runs/fast_grade_timing.rst)): with every data-path cell at SLVT only the top's
+  stream ports and their budgets fail, at 1,081.5 ps.
 
 Open, as [signoff/pending](signoff/pending) lists them: the handled payload (50.39 Gb/s against the 100 Gb/s goal,
 in both revisions, after three recorded attempts; the handlers' own code bounds the workload at 75.4 Gb/s,
-[runs/payload_account.rst](runs/payload_account.rst)) and the copy's peak (14.70 lane operations a cycle against
-16). Because the payload goal is open, neither top is SIGNOFF PASS.
+[runs/payload_account.rst](runs/payload_account.rst)) and the copy's peak (15.37 lane operations a cycle against 16:
+each thread of the unrolled copy gives up the turn after its first load and the turn after its `vpu.stop`, and the
+window always holds one such turn). Because the payload goal is open, neither top is signed off.
 
-Weaknesses known and not fixed: at a release (`signoff run --release`) an extra bench does not count, so the lane
-cluster's mutants count by the top-level testbench alone (25 of 30, under the bar of 26), and so do the B1
-scratchpad's (25 of 30: its new cases stand in its unit bench); the release bars were not run. A0's scratchpad
-configuration does not run that unit bench; in a trial of A0's mutants with that bench added (run `release_1_0`,
-section 4 of its record) 29 of 30 and 19 of 20 were caught, against 26 and 18 without it, but A0's configuration
-was not changed after its sign-off run. Two B1
-scratchpad mutants survive (a constant in the request encoding, and a skid-count bit that legal traffic does not
-reach by reading; neither proved). The top's route adjustment was lowered to 0.2 to clear one to three
-single-track overflows whose cause (the strip's lowest rows above the north-east cluster's operation pins) was not
-fixed. The top's final FF hold slack is +15.2 ps at sign-off, under the flow's own 20 ps margin. The top's largest
-group of added cells, the buffers of timing-driven placement, was not reduced. The B1 patch script takes a net of A0
-for a B1 net on equal support and random patterns where the support is wider than 16 inputs (two such nets at the
-top); the sign-off command's equivalence check then proves the patched netlist. The top's detailed-route make
-record is left out of the generic stage records by name.
+Weaknesses known and not fixed:
+- The lane cluster's own sign-off no longer runs the top-level cases at `u_cluster0`; they reach the clusters only
+  in the tops' runs. The cluster's power is now taken from its own bench's random workload (29.78 mW against
+  27.34 mW on the top-level workload), which raised the tops' drop from 1.23 / 1.24% to 1.34 / 1.35%.
+- Mutants that survive the design's own bench: the B1 scratchpad's 0 (a constant of the request encoding), 8 (B1's
+  ingress window, which changes only when rows are written), 15 (a round-robin order that the interface leaves
+  free) and 28 (a skid-count bit), none proved; A0's 0 and 15; the cluster's control mutant 108.
+- The top-level bench takes 41 to 51 seconds in all at every level, over the 40 seconds that the sign-off command
+  asks for; it was over before this release too (40 to 49 s in run `release_1_0`).
+- The workload's window takes 4,977 to 5,014 cycles depending on the period given, so at some periods the
+  handled-payload floor stands only 0.03% under the figure; the cause of the spread was not traced.
+- The top's route adjustment was lowered to 0.2 to clear one to three single-track overflows whose cause (the
+  strip's lowest rows above the north-east cluster's operation pins) was not fixed. The top's final FF hold slack is
+  +15.2 ps at sign-off, under the flow's own 20 ps margin. The top's largest group of added cells, the buffers of
+  timing-driven placement, was not reduced. The B1 patch script takes a net of A0 for a B1 net on equal support and
+  random patterns where the support is wider than 16 inputs (two such nets at the top); the sign-off command's
+  equivalence check then proves the patched netlist. The top's detailed-route make record is left out of the
+  generic stage records by name.
 
 ## Build and test
 
@@ -118,7 +130,8 @@ It runs `signoff` on the RTL, the testbenches, coverage, the mutants and the
 locked limits at every level, synthesizes and places the scratchpad, proves the
 placed netlist equal to the RTL, runs the early sign-off checks at every level
 and holds the placed design to the floorplan and scan targets. It ends with
-`ci: N passed, N failed`. The last trial on a clean clone, at commit f5b59ae with HOME an empty folder and the mutants on 12 jobs beside a mutants trial on 6, ended with `ci: 14 passed, 0 failed` after 46 minutes.
+`ci: N passed, N failed`. The last trial on a clean clone, at commit d78eb72 with HOME an empty folder and the
+mutants on 12 jobs beside two whole sign-off runs, ended with `ci: 14 passed, 0 failed` after 76 minutes.
 
 The layout and the hand-off views are built by `make final` (both partitions
 to GDS), `make views` (their LEF, GDS and Liberty per corner), `make
@@ -131,7 +144,11 @@ own checks are `make scan-shift`, `make four-state`, `make four-state-netlist`,
 damaged-input trial that must fail (`make scan-shift-trial`, `make
 four-state-trial`, and those in [runs/own_checks.rst](runs/own_checks.rst)).
 `make account` prints the pair-turn account of the workload and the copy's
-peak. `make signoff` rebuilds both revisions, runs the five whole sign-off runs
+peak with the copy loop and with the copy unrolled over a packet. `make
+fast-grade` times A0's release databases at SS at another clock period (1.0 ns
+by default), flat and by level, as built and with every data-path cell at SLVT
+in memory, and classes the failing endpoints
+([runs/fast_grade_timing.rst](runs/fast_grade_timing.rst)). `make signoff` rebuilds both revisions, runs the five whole sign-off runs
 (A0's three levels, B1's scratchpad and top; B1's clusters are A0's), each
 top only after its partitions' runs have ended and never more than two at
 once, and then the own checks of both revisions. It runs outside CI and took
@@ -146,6 +163,16 @@ A0 and B1 GDS layer by layer, `make b1-own` runs the own checks (flat timing,
 scan shift, four-state) on B1's netlists, and `make b1-handoff` writes B1's
 views. The
 reference model regenerates every test case with `python3 model/gen_cases.py`.
+
+The releases are listed in [releases.toml](releases.toml), each with its
+commit, its run of record, what it holds and the SHA-256 of every final DEF,
+netlist, SPEF and GDS of both revisions. Every target that rebuilds a final
+database (`make final`, `views`, `top-final`, `handoff`, the B1 targets and so
+`make signoff`) compares it with the newest release before anything reads it,
+and stops with a `release guard:` message naming the file that differs. `make
+release-guard` compares a whole build, `make release-digests` prints the table
+for a new release, and `RELEASE_GUARD=off` builds a design that no release
+lists yet.
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
