@@ -71,8 +71,8 @@ Whole sign-off runs with `--release`, both modes (`func`, `shift`), run `release
 | wacke_vpu (A0) | e332a2d | SIGNOFF FAIL, 29 passed | goals only: the handled payload, which a release does not take as pending; levels passed on both partitions | [runs/excerpts/wacke_vpu_release.txt](runs/excerpts/wacke_vpu_release.txt) |
 | wacke_vpu_b1 | 932b259 | SIGNOFF FAIL, 30 passed | goals only: the same payload row; levels passed on A0's cluster and B1's scratchpad; frozen, equiv, rtl and gatesim passed | [runs/excerpts/wacke_vpu_b1_release.txt](runs/excerpts/wacke_vpu_b1_release.txt) |
 
-A release run passes SIGNOFF PASS only where the ordinary run would, and it also holds mutants and coverage to the
-design's own bench and takes no pending item. The three partitions therefore stand signed off at release 1.0.1. The
+A release run runs every check, counts mutants and coverage by the design's own bench alone and accepts no pending
+item. The three partitions stand signed off at release 1.0.1. The
 tops fail only the handled-payload goal, which [signoff/pending](signoff/pending) lists; without `--release` they
 are SIGNOFF OPEN on that goal (run `release_1_0`). The project's own checks all pass on the databases of this
 machine (`make scan-shift four-state four-state-netlist flat-timing targets reserve` and `make b1-timing b1-compare
@@ -105,8 +105,8 @@ Weaknesses known and not fixed:
 - Mutants that survive the design's own bench: the B1 scratchpad's 0 (a constant of the request encoding), 8 (B1's
   ingress window, which changes only when rows are written), 15 (a round-robin order that the interface leaves
   free) and 28 (a skid-count bit), none proved; A0's 0 and 15; the cluster's control mutant 108.
-- The top-level bench takes 41 to 51 seconds in all at every level, over the 40 seconds that the sign-off command
-  asks for; it was over before this release too (40 to 49 s in run `release_1_0`).
+- The top-level bench took 41 to 51 seconds in all in the runs of this release, over the 40 seconds that the
+  sign-off command asks for; it was over before this release too (40 to 49 s in run `release_1_0`).
 - The workload's window takes 4,977 to 5,014 cycles depending on the period given, so at some periods the
   handled-payload floor stands only 0.03% under the figure; the cause of the spread was not traced.
 - The top's route adjustment was lowered to 0.2 to clear one to three single-track overflows whose cause (the
