@@ -65,20 +65,8 @@ if {$scope eq "flat"} {
     }
     set_thread_count [setting THREADS 4]
 
-    set lib_dir $platform/lib/NLDM
-    foreach flavour {RVT LVT SLVT} {
-        foreach group {SIMPLE AO OA INVBUF} {
-            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib.gz]] 0]
-        }
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
-    }
-    read_liberty $lib_dir/fakeram7_256x32.lib
-    read_liberty $lib_dir/fakeregfile_64x64.lib
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach library {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
-                     fakeram7_256x32 fakeregfile_64x64} {
-        read_lef $platform/lef/$library.lef
-    }
+    source scripts/cell_libraries.tcl
+    read_cell_libraries $platform SS
 
     # The top sees each partition as its slow timing view, as in its own layout and sign-off.
     foreach partition $partitions dir $views {
