@@ -122,3 +122,4 @@ release_1_0_1,wacke_vpu,release,50653,6773,,62.0,0.0,15.2,,0,signoff --release o
 release_1_0_1,wacke_vpu_b1,record,,,,,,,,,--only bench coverage mutants --record then --only power ir levels --record after the partitions' release runs: power 233.68 mW against 223.91 (932b259)
 release_1_0_1,all,ci trial,,,,,,,,,.ci/run on a clean clone of d78eb72 with HOME an empty folder beside two whole release runs: ci 14 passed 0 failed in 76 minutes
 release_1_0_1,wacke_vpu_b1,release,50653,6773,,63.9,0.0,15.2,,0,signoff --release on 932b259: SIGNOFF FAIL 30 passed; failed goals only (the same payload row); levels passed on A0's cluster and B1's scratchpad; frozen equiv rtl gatesim pass; drop 1.34/1.35%; coverage 98.6/97.6%; mutants 26/30 and 20/20; power 233.7 mW
+release_1_0_1,all,own checks,,,,17.5,0.0,16.7,,,make flat-timing b1-flat-timing fast-grade again after the shared library reader (scripts/cell_libraries.tcl): same figures (A0 +17.5/+16.7 ps, B1 +17.4/+16.7 ps) and the same fast-grade classes
