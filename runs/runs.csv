@@ -123,3 +123,6 @@ release_1_0_1,wacke_vpu_b1,record,,,,,,,,,--only bench coverage mutants --record
 release_1_0_1,all,ci trial,,,,,,,,,.ci/run on a clean clone of d78eb72 with HOME an empty folder beside two whole release runs: ci 14 passed 0 failed in 76 minutes
 release_1_0_1,wacke_vpu_b1,release,50653,6773,,63.9,0.0,15.2,,0,signoff --release on 932b259: SIGNOFF FAIL 30 passed; failed goals only (the same payload row); levels passed on A0's cluster and B1's scratchpad; frozen equiv rtl gatesim pass; drop 1.34/1.35%; coverage 98.6/97.6%; mutants 26/30 and 20/20; power 233.7 mW
 release_1_0_1,all,own checks,,,,17.5,0.0,16.7,,,make flat-timing b1-flat-timing fast-grade again after the shared library reader (scripts/cell_libraries.tcl): same figures (A0 +17.5/+16.7 ps, B1 +17.4/+16.7 ps) and the same fast-grade classes
+release_bench,lane_cluster,mutants trial,,,,,,,,,configuration without the extra bench (top-level bench at u_cluster0 alone; not committed): 25/30 and 15/20 survivors 4 6 11 26 29; with the trial case late_hold the same; with a port monitor in the top-level bench 28/30 but the design check fails bench/inside; with cluster_tb as the design bench 30/30 and 19/20, coverage and gatesim pass after the scan_out change
+release_bench,scratchpad_b1,mutants trial,,,,,,,,,configuration without the extra bench (not committed): 25/30 and 18/20 survivors 0 8 15 16 28; with narrow_store 26/30 and 19/20 (16 and control 102 caught)
+release_bench,scratchpad,mutants trial,,,,,,,,,configuration as committed before narrow_store: 26/30 and 18/20 survivors 0 15 16 30 (top-level bench alone, as A0 has no extra bench)
