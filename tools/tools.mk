@@ -16,6 +16,9 @@ synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) build/$(1) constraints/$(1)/func
 # $(call synthesize_to,LEVEL,OUT_DIR,SOURCES)
 synthesize_to = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) constraints/$(1)/func.sdc $(3)
 
+# $(call synthesize_sdc,LEVEL,OUT_DIR,SDC,SOURCES)
+synthesize_sdc = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4)
+
 # A patch cone mapped onto the kinds of cell that the spare sets hold.
 # $(call spare_map,CONE,OUT,CELLS)
 spare_map = $(SYNTH_TOOL) tools/spare_map.tcl $(1) $(2) $(3)
@@ -41,6 +44,28 @@ endef
 
 EQUIV_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*)) \
              $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# A final netlist, fill and taps taken out, against RTL in the folder WORK with its inputs in WORK/equiv. SLVT cells
+# are read beside the others, and BOXES stay black boxes on both sides. HINTS is a real path, since the tool refuses
+# links.
+# $(call equivalence_final,LEVEL,NETLIST,WORK,SOURCES,BOXES,LEFS,CLOCKS,RESETS,HINTS)
+EQUIV_LIBS_ALL     = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*) \
+                     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
+                     $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+EQUIV_FINAL_REMOVE = TAPCELL_ASAP7_75t_R $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+define equivalence_final
+mkdir -p $(3)/equiv
+$(SYNTH_TOOL) ref --top $(1) --threads 4 $(foreach lib,$(EQUIV_LIBS_ALL),--lib $(lib)) $(addprefix --blackbox ,$(5)) \
+    --remove-port scan_out -o $(3)/equiv/reference.v $(4) > $(3)/equiv/reference.log 2>&1 || \
+    (tail -20 $(3)/equiv/reference.log; exit 1)
+LEVEL=$(1) EQUIV_NETLIST=$(2) EQUIV_LEFS="$(6)" EQUIV_OUT=$(3)/equiv/netlist.v EQUIV_REMOVE_CELLS="$(EQUIV_FINAL_REMOVE)" \
+    $(LAYOUT_TOOL) -exit tools/equiv_netlist.tcl > $(3)/equiv/netlist.log 2>&1 || (tail -20 $(3)/equiv/netlist.log; exit 1)
+LEVEL=$(1) EQUIV_LIBS="$(EQUIV_LIBS_ALL)" EQUIV_CLOCKS="$(7)" EQUIV_RESETS="$(8)" EQUIV_HINTS="$(9)" EQUIV_THREADS=4 \
+    tclsh tools/equiv_job.tcl > $(3)/equiv/job.yaml
+cd "$$(realpath $(3))" && $(EQUIV_TOOL) --config equiv/job.yaml > equiv/equiv.log 2>&1; \
+    status=$$?; tail -5 equiv/equiv.log; exit $$status
+endef
 
 # ---------------------------------------------------------------- simulation
 # The scan shift and four-state checks fill in {files} (a file list) and {top}. Netlists run from X with the kit's
