@@ -7,7 +7,12 @@ set corner   $::env(CORNER)
 set build    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set platform $::env(PLATFORM_DIR)
 
-source flow/$level/setup.tcl
+set flow_dir        [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+set vt_flavours     {RVT LVT}
+set vt_barred       {}
+set vt_swap_cells   {}
+source $flow_dir/$level/setup.tcl
 set_thread_count $threads
 source flow/checks.tcl
 
@@ -16,13 +21,14 @@ source flow/checks.tcl
 set process [dict get {slow SS typical TT fast FF} $corner]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach vt $vt_flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_[dict get {RVT R LVT L SLVT SL} $vt]_1x_220121a.lef
+}
 read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 
 set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT} {
+foreach vt $vt_flavours {
     foreach group {SIMPLE AO OA INVBUF} {
         read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib.gz]] 0]
     }
@@ -43,7 +49,7 @@ read_spef $build/final.spef
 # are left out of the partition's constraints here.
 set views $build/views
 file mkdir $views
-set source [open constraints/$level/func.sdc]
+set source [open $constraints_dir/$level/func.sdc]
 set sdc [open $views/func_$corner.sdc w]
 foreach line [split [read $source] \n] {
     if {[regexp {^\s*set_(driving_cell|timing_derate)\M} $line]} continue

@@ -6,13 +6,32 @@ set level    $::env(LEVEL)
 set build    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set platform $::env(PLATFORM_DIR)
 
-source flow/$level/setup.tcl
+# ---------------------------------------------------------------- revision folders
+# A revision laid out in full has settings and constraints of its own, in the folders that FLOW_DIR and
+# CONSTRAINTS_DIR name. A level script that the revision leaves out is A0's.
+set flow_dir        [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+set sdc_file        $constraints_dir/$level/func.sdc
+
+proc level_file {name} {
+    set own $::flow_dir/$::level/$name
+    expr {[file exists $own] ? $own : "flow/$::level/$name"}
+}
+
+# Threshold flavours read, those barred from every repair, and those that only a late swap may take.
+set vt_flavours   {RVT LVT}
+set vt_barred     {}
+set vt_swap_cells {}
+
+source $flow_dir/$level/setup.tcl
 set_thread_count $threads
 
 # ---------------------------------------------------------------- libraries
+set vt_lef {RVT R LVT L SLVT SL}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach vt $vt_flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_[dict get $vt_lef $vt]_1x_220121a.lef
+}
 read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 
@@ -30,7 +49,7 @@ proc read_corner_liberty {corner file} {
 
 foreach corner [expr {[llength $corners] ? $corners : {{}}}] {
     set tag [expr {$corner eq "" ? "SS" : [dict get $corner_tags $corner]}]
-    foreach vt {RVT LVT} {
+    foreach vt $vt_flavours {
         foreach group {SIMPLE AO OA INVBUF} {
             read_corner_liberty $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]] 0]
         }
@@ -50,6 +69,7 @@ foreach block $partitions {
 }
 
 set_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+if {[llength $vt_barred]} { set_dont_use $vt_barred }
 
 # ---------------------------------------------------------------- helpers
 proc microns {dbu} {
@@ -131,4 +151,13 @@ proc bound_reserve {} {
     foreach pin $::reserve_pins {
         set_max_delay $bound -to [get_pins $pin]
     }
+}
+
+# Paths that still miss once sizing and buffering are done take the late threshold flavour, a cell at a time and in
+# place. Nothing is swapped where the level's settings name no such cells.
+proc swap_late_vt {margin} {
+    if {![llength $::vt_swap_cells]} return
+    unset_dont_use $::vt_swap_cells
+    repair_timing -setup -setup_margin $margin -sequence vt_swap
+    set_dont_use $::vt_swap_cells
 }

@@ -8,7 +8,7 @@ source flow/checks.tcl
 source flow/corners.tcl
 
 read_db $build/place.odb
-read_sdc_strict constraints/$level/func.sdc
+read_sdc_strict $sdc_file
 source $platform/setRC.tcl
 
 # The platform's clock wire value is 51 ohm/um, and the tree is routed on M5 with 19.
@@ -56,7 +56,7 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -sink_clustering_size $clock_cluster_size {*}$tree_limits
 
 # ---------------------------------------------------------------- partitions on the tree
-if {[dict size $partition_pins]} { source flow/$level/partition_clocks.tcl }
+if {[dict size $partition_pins]} { source [level_file partition_clocks.tcl] }
 
 # ---------------------------------------------------------------- scan chains by clock leaf
 # The chains were stitched by location before the tree existed, so neighbours on a chain often hang on different
@@ -230,7 +230,7 @@ detailed_placement
 # ---------------------------------------------------------------- constraints after the tree
 # Port budgets now count from the registers' mean clock arrival, which the SDC finds once the tree is marked built.
 set ::clock_tree_built 1
-read_sdc_strict constraints/$level/func.sdc
+read_sdc_strict $sdc_file
 set_propagated_clock [all_clocks]
 
 # The revision's change nets keep their setup reserve through this stage's repairs (bound_reserve in common.tcl).
@@ -243,6 +243,7 @@ report_corners "clock tree"
 # ---------------------------------------------------------------- repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+swap_late_vt $setup_margin
 
 # Hold repair may also use the platform's delay cells, which the dont-use list bars everywhere else: one of them takes
 # the place of two or three buffers.
@@ -259,7 +260,7 @@ report_design_area
 report_clock_skew
 report_clock_skew -hold
 report_corners "repaired"
-if {[dict size $partition_pins]} { source flow/$level/crossings.tcl }
+if {[dict size $partition_pins]} { source [level_file crossings.tcl] }
 check_constrained
 
 write_db  $build/cts.odb

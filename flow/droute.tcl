@@ -9,7 +9,7 @@ source flow/corners.tcl
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
-read_sdc_strict constraints/$level/func.sdc
+read_sdc_strict $sdc_file
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 

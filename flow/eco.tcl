@@ -9,7 +9,7 @@ source flow/corners.tcl
 
 read_db $build/droute.odb
 set ::clock_tree_built 1
-read_sdc_strict constraints/$level/func.sdc
+read_sdc_strict $sdc_file
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
@@ -28,23 +28,24 @@ set rules $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 report_corners "routed"
 set crossing_title "routed"
-if {[dict size $partition_pins]} { source flow/$level/crossings.tcl }
+if {[dict size $partition_pins]} { source [level_file crossings.tcl] }
 
 # ---------------------------------------------------------------- partition clocks
 # The top's delay chains are set again on the routed wires, ahead of the repair.
 if {[dict size $partition_pins]} {
     set clock_tree_routed 1
-    source flow/$level/partition_clocks.tcl
+    source [level_file partition_clocks.tcl]
     if {$clock_cells_changed} {
         report_corners "balanced"
         set crossing_title "balanced"
-        source flow/$level/crossings.tcl
+        source [level_file crossings.tcl]
     }
 }
 
 # ---------------------------------------------------------------- repair
 # Paths that the routed wires left short of setup or hold are repaired on extracted parasitics, in rounds that each
 # place, route and extract the changed nets again. The repair is the layout tool's own, so it comes from its hooks.
+swap_late_vt $setup_margin
 set missed 0
 foreach corner $stage_corners {
     if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} { set missed 1 }
@@ -58,7 +59,7 @@ if {$missed} {
     extract_parasitics -ext_model_file $rules
     report_corners "after repair"
     set crossing_title "after repair"
-    if {[dict size $partition_pins]} { source flow/$level/crossings.tcl }
+    if {[dict size $partition_pins]} { source [level_file crossings.tcl] }
 }
 drt::check_drc -output_file $build/eco_drc.rpt
 set report [open $build/eco_drc.rpt]

@@ -9,7 +9,7 @@ source flow/corners.tcl
 
 read_db $build/eco.odb
 set ::clock_tree_built 1
-read_sdc_strict constraints/$level/func.sdc
+read_sdc_strict $sdc_file
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
@@ -50,4 +50,4 @@ foreach corner $stage_corners {
     report_checks -path_delay min -corner $corner -format full_clock_expanded -digits 1
 }
 set crossing_title "final"
-if {[dict size $partition_pins]} { source flow/$level/crossings.tcl }
+if {[dict size $partition_pins]} { source [level_file crossings.tcl] }

@@ -10,7 +10,7 @@ source flow/checks.tcl
 source $platform/setRC.tcl
 
 # ---------------------------------------------------------------- outline, macros and pins
-source flow/$level/floorplan.tcl
+source [level_file floorplan.tcl]
 
 # ---------------------------------------------------------------- taps
 tapcell -distance 25 \
@@ -29,7 +29,7 @@ source flow/scan_swap.tcl
 
 # The swap replaces every flop, and exceptions that name flops would go with the old ones, so the constraints are read
 # only on the swapped netlist.
-read_sdc_strict constraints/$level/func.sdc
+read_sdc_strict $sdc_file
 
 # ---------------------------------------------------------------- checks
 check_macros

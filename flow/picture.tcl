@@ -10,9 +10,12 @@ set stage    $::env(STAGE)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
-foreach block $::env(PARTITIONS) { read_lef build/$block/$block.lef }
+foreach block $::env(PARTITIONS) {
+    read_lef [expr {[info exists ::env(VIEWS_$block)] ? $::env(VIEWS_$block) : "build/$block"}]/$block.lef
+}
 read_def $build/$stage.def
 
 # ---------------------------------------------------------------- objects

@@ -6,7 +6,7 @@ source flow/common.tcl
 source flow/checks.tcl
 
 read_db $build/place.odb
-read_sdc_strict constraints/$level/func.sdc
+read_sdc_strict $sdc_file
 source $platform/setRC.tcl
 
 # ---------------------------------------------------------------- global route

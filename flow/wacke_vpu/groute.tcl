@@ -9,7 +9,7 @@ source flow/corners.tcl
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
-read_sdc_strict constraints/$level/func.sdc
+read_sdc_strict $sdc_file
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
@@ -34,7 +34,7 @@ estimate_parasitics -global_routing
 report_clock_skew
 report_corners "global route"
 set crossing_title "global route"
-source flow/$level/crossings.tcl
+source [level_file crossings.tcl]
 
 # The router writes its report only when an edge is congested, so the edges are counted on the gcell grid that each
 # route saves in the database, over every routing layer. The grid is cleared before each route, and a route that saves
@@ -68,6 +68,7 @@ if {$congested > $route_overflow_limit} {
 # Cells that repair adds or moves are routed again before the detailed route.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+swap_late_vt $setup_margin
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -92,7 +93,7 @@ report_design_area
 report_clock_skew
 report_corners "repaired"
 set crossing_title "repaired"
-source flow/$level/crossings.tcl
+source [level_file crossings.tcl]
 
 write_db  $build/groute.odb
 write_def $build/groute.def

@@ -20,7 +20,7 @@ read_spef $build/final.spef
 # session leaves both out. The hand-off SDC keeps the functional mode whole.
 set ::clock_tree_built 1
 if {$step eq "lib"} {
-    set source [open constraints/$level/func.sdc]
+    set source [open $sdc_file]
     set sdc [open $build/handoff_func_$corner.sdc w]
     foreach line [split [read $source] \n] {
         if {[regexp {^\s*set_(driving_cell|timing_derate)\M} $line]} continue
@@ -30,7 +30,7 @@ if {$step eq "lib"} {
     close $sdc
     read_sdc_strict $build/handoff_func_$corner.sdc
 } else {
-    read_sdc_strict constraints/$level/func.sdc
+    read_sdc_strict $sdc_file
 }
 set_propagated_clock [all_clocks]
 

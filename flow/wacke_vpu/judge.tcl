@@ -12,7 +12,7 @@ source flow/corners.tcl
 
 read_db $build/$stage.odb
 set ::clock_tree_built 1
-read_sdc_strict constraints/$level/func.sdc
+read_sdc_strict $sdc_file
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
@@ -36,4 +36,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 report_clock_skew
 report_corners $stage
 set crossing_title $stage
-source flow/$level/crossings.tcl
+source [level_file crossings.tcl]
