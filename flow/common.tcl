@@ -154,10 +154,10 @@ proc bound_reserve {} {
 }
 
 # Paths that still miss once sizing and buffering are done take the late threshold flavour, a cell at a time and in
-# place. Nothing is swapped where the level's settings name no such cells.
-proc swap_late_vt {margin} {
-    if {![llength $::vt_swap_cells]} return
+# place, up to zero slack alone. Nothing is swapped where setup is met or the level's settings name no such cells.
+proc swap_late_vt {} {
+    if {![llength $::vt_swap_cells] || [worst_slack -max] >= 0} return
     unset_dont_use $::vt_swap_cells
-    repair_timing -setup -setup_margin $margin -sequence vt_swap
+    repair_timing -setup -setup_margin 0 -sequence vt_swap
     set_dont_use $::vt_swap_cells
 }

@@ -243,7 +243,7 @@ report_corners "clock tree"
 # ---------------------------------------------------------------- repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-swap_late_vt $setup_margin
+swap_late_vt
 
 # Hold repair may also use the platform's delay cells, which the dont-use list bars everywhere else: one of them takes
 # the place of two or three buffers.

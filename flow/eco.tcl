@@ -45,7 +45,6 @@ if {[dict size $partition_pins]} {
 # ---------------------------------------------------------------- repair
 # Paths that the routed wires left short of setup or hold are repaired on extracted parasitics, in rounds that each
 # place, route and extract the changed nets again. The repair is the layout tool's own, so it comes from its hooks.
-swap_late_vt $setup_margin
 set missed 0
 foreach corner $stage_corners {
     if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} { set missed 1 }
@@ -54,7 +53,9 @@ if {$missed} {
     source $::env(LAYOUT_HOOKS)
     set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
     unset_dont_use $hold_cells
+    if {[llength $vt_swap_cells]} { unset_dont_use $vt_swap_cells }
     repair_routed $rules $setup_margin $hold_margin
+    if {[llength $vt_swap_cells]} { set_dont_use $vt_swap_cells }
     set_dont_use $hold_cells
     extract_parasitics -ext_model_file $rules
     report_corners "after repair"

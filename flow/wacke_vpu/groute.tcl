@@ -68,7 +68,7 @@ if {$congested > $route_overflow_limit} {
 # Cells that repair adds or moves are routed again before the detailed route.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-swap_late_vt $setup_margin
+swap_late_vt
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
