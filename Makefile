@@ -36,7 +36,7 @@ INPUTS_place     = flow/place.tcl flow/scan_stitch.tcl $(INPUTS_common)
 INPUTS_route     = flow/route.tcl $(INPUTS_common)
 INPUTS_cts       = flow/cts.tcl flow/scan_reorder.tcl flow/corners.tcl tools/layout_hooks.tcl \
                    $(wildcard flow/$(1)/partition_clocks.tcl flow/$(1)/crossings.tcl) $(INPUTS_common)
-INPUTS_droute    = flow/droute.tcl flow/corners.tcl $(INPUTS_common)
+INPUTS_droute    = flow/droute.tcl flow/corners.tcl tools/layout_hooks.tcl $(INPUTS_common)
 INPUTS_eco       = flow/eco.tcl flow/corners.tcl tools/layout_hooks.tcl \
                    $(wildcard flow/$(1)/crossings.tcl flow/$(1)/partition_clocks.tcl) $(INPUTS_common)
 INPUTS_finish    = flow/finish.tcl flow/corners.tcl $(wildcard flow/$(1)/crossings.tcl) $(INPUTS_common)

@@ -23,6 +23,15 @@ set vt_flavours   {RVT LVT}
 set vt_barred     {}
 set vt_swap_cells {}
 
+# Options of timing-driven placement, the macros' clock arrival against their registers' mean, and the hold slack
+# under which the routed ECO repairs.
+set place_options      {}
+set macro_clock_offset 0.0
+set routed_hold_floor  0.0
+
+# Hold repair may keep slack in hand at ends that already meet the margin; a revision can turn that off.
+set hold_missed_only   0
+
 source $flow_dir/$level/setup.tcl
 set_thread_count $threads
 
@@ -160,4 +169,12 @@ proc swap_late_vt {} {
     unset_dont_use $::vt_swap_cells
     repair_timing -setup -setup_margin 0 -sequence vt_swap
     set_dont_use $::vt_swap_cells
+}
+
+# Options of every hold repair. Holding repair to the ends that miss the margin is the layout tool's own option, so it
+# comes from the tool's hooks.
+proc hold_options {} {
+    if {!$::hold_missed_only} { return {} }
+    source $::env(LAYOUT_HOOKS)
+    hold_missed_options
 }

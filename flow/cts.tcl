@@ -158,8 +158,8 @@ dict for {inst pins} $macro_pins {
     set partners [register_clock_pins [concat [get_fanin -to $data_in -startpoints_only] \
                                               [get_fanout -from $data_out -endpoints_only]]]
     if {![llength $partners]} { error "macro $macro_name exchanges data with no register" }
-    set target [mean [lmap pin $partners { late_arrival $pin }]]
-    set target_early [mean [lmap pin $partners { early_arrival $pin }]]
+    set target [expr {[mean [lmap pin $partners { late_arrival $pin }]] + $macro_clock_offset}]
+    set target_early [expr {[mean [lmap pin $partners { early_arrival $pin }]] + $macro_clock_offset}]
 
     # Just outside the halo, level with the pins, on the side of the macro that has them.
     lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
@@ -249,7 +249,7 @@ swap_late_vt
 # the place of two or three buffers.
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_options]
 set_dont_use $hold_cells
 detailed_placement
 check_placement

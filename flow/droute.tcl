@@ -29,7 +29,7 @@ report_corners "global route"
 # Wires from the global routes cost setup; cells that move are routed again before the detailed route.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_options]
 detailed_placement
 check_placement
 global_route -congestion_report_file $build/droute_congestion.rpt

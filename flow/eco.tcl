@@ -47,14 +47,14 @@ if {[dict size $partition_pins]} {
 # place, route and extract the changed nets again. The repair is the layout tool's own, so it comes from its hooks.
 set missed 0
 foreach corner $stage_corners {
-    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} { set missed 1 }
+    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < $routed_hold_floor} { set missed 1 }
 }
 if {$missed} {
     source $::env(LAYOUT_HOOKS)
     set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
     unset_dont_use $hold_cells
     if {[llength $vt_swap_cells]} { unset_dont_use $vt_swap_cells }
-    repair_routed $rules $setup_margin $hold_margin
+    repair_routed $rules $setup_margin $hold_margin [hold_options]
     if {[llength $vt_swap_cells]} { set_dont_use $vt_swap_cells }
     set_dont_use $hold_cells
     extract_parasitics -ext_model_file $rules

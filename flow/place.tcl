@@ -11,7 +11,7 @@ source $platform/setRC.tcl
 
 # ---------------------------------------------------------------- global placement
 set_routing_layers -signal $signal_layers
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
 
 # Soft blockages only steer global placement. They are removed here, because clock feeds and repair buffers are later
 # legalized into them, and the placed database is checked for cells inside any blockage.

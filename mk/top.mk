@@ -13,7 +13,7 @@ $(TOP)/cts.odb: $(VIEWS)
 # ---------------------------------------------------------------- routing
 # Global route and repair, detailed route, then timing repair on the routed and extracted design.
 # The top's own stages are redone by the content of their sources, as the others are.
-TOP_GROUTE_INPUTS = flow/wacke_vpu/groute.tcl $(TOP_COMMON)
+TOP_GROUTE_INPUTS = flow/wacke_vpu/groute.tcl tools/layout_hooks.tcl $(TOP_COMMON)
 TOP_DROUTE_INPUTS = flow/wacke_vpu/droute.tcl $(TOP_COMMON)
 ifneq ($(MAKECMDGOALS),clean)
 $(call record,$(TOP)/groute.digest,$(TOP_GROUTE_INPUTS))

@@ -71,7 +71,7 @@ repair_timing -setup -setup_margin $setup_margin
 swap_late_vt
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_options]
 set_dont_use $hold_cells
 detailed_placement
 check_placement
