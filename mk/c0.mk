@@ -13,14 +13,14 @@ RTL_wacke_vpu_c0    = $(patsubst rtl/%,$(B1_RTL)/%,$(RTL_wacke_vpu))
 # ---------------------------------------------------------------- settings and constraints
 # C0's settings and SDC stand in flow/c0 and constraints/c0. The stage scripts are A0's, which read them through
 # FLOW_DIR and CONSTRAINTS_DIR, and read each partition's views from C0's own build folder.
-C0_FILES   = flow/c0/vt.tcl flow/c0/$(1)/setup.tcl constraints/c0/$(1)/func.sdc $(wildcard flow/c0/$(1)/*.tcl)
+C0_FILES   = flow/c0/grade.tcl flow/c0/$(1)/setup.tcl constraints/c0/$(1)/func.sdc $(wildcard flow/c0/$(1)/*.tcl)
 C0_VIEWS   = VIEWS_lane_cluster=$(C0)/lane_cluster VIEWS_scratchpad=$(C0)/scratchpad
 C0_ENV     = BUILD_DIR=$(C0)/$(1) FLOW_DIR=flow/c0 CONSTRAINTS_DIR=constraints/c0 $(C0_VIEWS)
 c0_layout  = $(call C0_ENV,$(1)) $(call layout,$(1),$(2)) > $(C0)/$(1)/$(3).log 2>&1 || (tail -20 $(C0)/$(1)/$(3).log; exit 1)
 
 # Each stage is redone when the content of A0's stage sources or C0's own files changes.
 C0_STAGES  = floorplan place route cts droute eco finish views groute
-INPUTS_groute = flow/wacke_vpu/groute.tcl flow/corners.tcl flow/wacke_vpu/crossings.tcl $(INPUTS_common)
+INPUTS_groute = $(TOP_GROUTE_INPUTS)
 C0_INPUTS  = $(call INPUTS_$(2),$(1)) $(call C0_FILES,$(1))
 ifneq ($(MAKECMDGOALS),clean)
 $(foreach level,$(LEVELS),$(foreach stage,$(C0_STAGES),\

@@ -3,4 +3,4 @@
 # -----------------------------------------------------------------------------
 
 source flow/lane_cluster/setup.tcl
-source flow/c0/vt.tcl
+source flow/c0/grade.tcl

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/scratchpad/setup.tcl
-source flow/c0/vt.tcl
+source flow/c0/grade.tcl
 
 # ---------------------------------------------------------------- spare cells
 # B1's arbitration cone is in C0's RTL, so the spare sets by the arbitration control hold the common kinds alone.

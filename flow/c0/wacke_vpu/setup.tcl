@@ -3,12 +3,17 @@
 # -----------------------------------------------------------------------------
 
 source flow/wacke_vpu/setup.tcl
-source flow/c0/vt.tcl
+source flow/c0/grade.tcl
 
 # ---------------------------------------------------------------- placement
 # C0 keeps no reserve for a known cone.
 set reserve_nets {}
 set reserve_pins {}
+
+# Timing-driven placement keeps no buffer or size of its own. It repairs at overflows of 0.3 and 0.18, with the
+# cells still half spread, and A0's placement kept 23% more cell area from it (24% in C0's first run), its largest
+# class of added cells. The repair after placement sizes against the final wires instead.
+set place_options {-keep_resize_below_overflow 0}
 
 # ---------------------------------------------------------------- global route
 set route_adjust 0.25
