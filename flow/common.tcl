@@ -30,7 +30,7 @@ set macro_clock_offset 0.0
 set routed_hold_floor  0.0
 
 # Hold repair may keep slack in hand at ends that already meet the margin; a revision can turn that off.
-set hold_missed_only   0
+set hold_at_margin   0
 
 source $flow_dir/$level/setup.tcl
 set_thread_count $threads
@@ -174,7 +174,7 @@ proc swap_late_vt {} {
 # Options of every hold repair. Holding repair to the ends that miss the margin is the layout tool's own option, so it
 # comes from the tool's hooks.
 proc hold_options {} {
-    if {!$::hold_missed_only} { return {} }
+    if {!$::hold_at_margin} { return {} }
     source $::env(LAYOUT_HOOKS)
     hold_missed_options
 }

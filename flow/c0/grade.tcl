@@ -19,7 +19,7 @@ lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 # ---------------------------------------------------------------- hold repair
 # Hold repair stops at the margin. Kept slack in hand padded A0's egress ends by a median of 88 ps at the top's
 # global route, 2,471 cells there, and cost the egress ports about 350 ps of setup slack at SS (run egress_hold_cause).
-set hold_missed_only 1
+set hold_at_margin 1
 
 # The routed ECO repairs every hold slack under the flow's own margin, not only the negative ones.
 set routed_hold_floor $hold_margin
