@@ -81,7 +81,7 @@ C0_STREAM_LEFS  = $(STREAM_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121
 C0_STREAM_CELLS = $(STREAM_CELLS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 $(C0)/lane_cluster/final.gds $(C0)/scratchpad/final.gds: $(C0)/%/final.gds: $(C0)/%/final.def
-	$(call stream,c0/$*) > $(C0)/$*/stream.log 2>&1 || (tail -20 $(C0)/$*/stream.log; exit 1)
+	$(call stream,$(patsubst build/%,%,$(C0))/$*) > $(C0)/$*/stream.log 2>&1 || (tail -20 $(C0)/$*/stream.log; exit 1)
 	tail -1 $(C0)/$*/stream.log
 
 $(C0)/%/final.gds: STREAM_LEFS := $(C0_STREAM_LEFS)
