@@ -232,11 +232,11 @@ first buffer with the top's reference), which accounts for the one or two
 cells a path that a repair stopping at the margin still adds.
 
 C0 keeps the specification's minimum of 0 ps, its SDC and the flow's hold
-margin of 20 ps, and its top's hold repair stops at the margin. A setting of
-C0's top, ``set hold_in_hand 0`` in ``flow/c0/wacke_vpu/setup.tcl``, has the
-clock tree stage (``flow/cts.tcl``) and the global route stage
-(``flow/wacke_vpu/groute.tcl``) add to ``repair_timing -hold -hold_margin 20``
-the layout tool's option that keeps nothing in hand, from a hook in
+margin of 20 ps, and its hold repair stops at the margin. C0 takes this at
+every level, not at the top alone: ``set hold_at_margin 1`` in
+``flow/c0/grade.tcl`` has every hold repair of the flow (the clock tree
+stage, the partitions' and the top's global route stages and the routed
+ECO) add the layout tool's option that keeps nothing in hand, from a hook in
 ``tools/layout_hooks.tcl`` as the tree's skew bound comes. A0 and B1 do not
 set it, and the release guard must show both rebuilding to their digests.
 On A0's global route stage this gives 526 cells instead of 2,471, 1,122 cells
