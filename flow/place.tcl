@@ -13,10 +13,10 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
 
-# Soft blockages only steer global placement. They are removed here, because clock feeds and repair buffers are later
-# legalized into them, and the placed database is checked for cells inside any blockage.
+# Soft and partial blockages only steer global placement. They are removed here, because clock feeds and repair
+# buffers are later legalized into them, and the placed database is checked for cells inside any blockage.
 foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
 }
 
 # ---------------------------------------------------------------- scan chains
