@@ -5,6 +5,12 @@
 source flow/wacke_vpu/setup.tcl
 source flow/c0/grade.tcl
 
+# ---------------------------------------------------------------- floorplan
+# Rows of the strip held at half density above the north clusters' operation pins (floorplan.tcl).
+set operation_pin_reach   42.0
+set operation_row_height  14.0
+set operation_row_density 50
+
 # ---------------------------------------------------------------- placement
 # C0 keeps no reserve for a known cone.
 set reserve_nets {}
@@ -17,3 +23,8 @@ set place_options {-keep_resize_below_overflow 0}
 
 # ---------------------------------------------------------------- global route
 set route_adjust 0.25
+
+# ---------------------------------------------------------------- clock tree
+# The instruction buffers feed the decoder, their worse side (+105 ps at C0's first final, +220 ps into them), so
+# they aim 30 ps before the mean of their registers (run c0_paths).
+set macro_clock_offset -30.0
