@@ -236,7 +236,7 @@ The change was not built (finding P1), and the handled payload stays open.
    ====  ==================================================  ========  ================================================  ==============================================
    Case  Failing case                                        Severity  Fix or reason for none                            Test or run
    ====  ==================================================  ========  ================================================  ==============================================
-   P1    The workload keeps ``m_axis_tready`` high, so the   medium    Not built. A gain needs idle cycles inside a       workload run with the account monitor and a
+   P1    The workload keeps ``m_axis_tready`` high, so the   medium    Not built. A gain needs idle cycles inside a      workload run with the account monitor and a
          buffer never holds more than one beat and the                 packet under a hard bound, measured by the        count of yielded cycles
          rule never fires: a gain of 0, not the +6.9%                  workload run
          estimated from the account
@@ -259,3 +259,53 @@ The change was not built (finding P1), and the handled payload stays open.
    P8    An OR of the queue heads in A0 would be taken by    low       Use the registered head bits, or redo the B1      B1 trial and its gate list
          the B1 cone in place of spare gates                           trial
    ====  ==================================================  ========  ================================================  ==============================================
+
+4 Review of revision C0
+=======================
+
+Revision C0 takes B1's RTL to a clock of 1.0 ns in A0's outline and pins
+("Wacke-VPU specification", section 13). It changes the budgets, the drop
+split and the flow's repair, but not the architecture. Table 7 gives the
+cases of the review of C0, with the cause of A0's egress hold cells, which
+was settled before C0's hold repair was set up.
+
+.. table:: Table 7. Review of revision C0
+
+   ====  ==================================================  ========  ================================================  ==============================================
+   Case  Failing case                                        Severity  Fix or reason for none                            Test or run
+   ====  ==================================================  ========  ================================================  ==============================================
+   C1    At 1 GHz each level draws about 1.176 times A0's    high      The 3% per rail is shared as 1.8% at the top and  drop checks of the sign-off runs
+         power. A0's top dropped 1.35% on VSS against its              1.2% in each partition, whose 0.66% and 0.34%     ``wacke_vpu_c0``, ``lane_cluster_c0`` and
+         share of 1.5% (run ``release_1_0_1``), which                  become about 0.78% and 0.40%. The macros are      ``scratchpad_c0``, against 1.8% and 1.2%
+         becomes about 1.59%.                                          assumed at 2.36 and 1.77 mW.
+   C2    A C0 setting put into a shared stage script, or a   high      C0 has its own SDC by mode, settings file per     ``make release-guard``, with A0 and B1 rebuilt
+         default changed there, rebuilds A0 or B1 to other             level and build folder. A shared stage script     to the digests of the release list
+         databases, and the released parts can no longer be            takes a new setting only with A0's value as its
+         rebuilt from the same checkout.                               default.
+   C3    Closing the execute stage (1,125.7 ps as built)     high      None in the RTL, which is B1's unchanged. The     run ``fast_grade_timing``, and the equivalence
+         with an added register costs four cycles in the               layout closes the stage by sizing, placement and  check against B1's RTL in ``lane_cluster_c0``,
+         barrel. A load then takes 10 cycles against 9, a              the late SLVT swap, and every class of path       ``scratchpad_c0`` and ``wacke_vpu_c0``
+         redirect 10 against 8, and the netlist is no                  reaches 1000 ps with SLVT on at most 15.9% of a
+         longer equal to B1's RTL.                                     level's cells.
+   C4    With the testbench of release 1.0 the lane          medium    The testbench is locked as released in 1.0.1      run ``release_bench``, and the release bars
+         cluster's mutants stood at 25 of 30 and the B1                (commit a0f0e02), after the cluster's own bench   (``--release``) of ``lane_cluster_c0`` and
+         scratchpad's at 25 of 30, against the release bar             became its design bench and the ``narrow_store``  ``scratchpad_c0``
+         of 26, so C0's partitions, which take B1's RTL,               case was added. A bench that C0 needs goes in a
+         would fail the release bars.                                  file of its own.
+   C5    Floors in Gb/s at the period given stand 15% and    medium    Every floor counts payload bits or lane           runs ``bench_floors`` and ``workload_window``,
+         21% under the design's own figures at 1.0 ns, so a            operations a cycle (58.8 and 78.2 bits, 5.8       and the bench of ``wacke_vpu_c0`` at 1.0 ns
+         mutant that slows the workload by 7.1% (55.00                 operations). At 1.0 ns the workload takes 4,997
+         Gb/s) passes.                                                 cycles, 0.37% above its floor, a length set by
+                                                                       the issue slot that the first beat meets.
+   C6    About 400 ps of hold cells on every egress path at  high      The cells come from the top's hold repair         run ``egress_hold_cause``, and C0's flat
+         SS (2,577 cells on A0's 602 egress paths) hold the            keeping slack in hand (a median of 88.0 ps added  timing at FF and the hold checks of
+         unit's ports to 1,081.5 ps with SLVT, while flat              at FF), not from the budget, the view or the      ``wacke_vpu_c0``
+         timing at FF meets hold at every egress port by               clock. Every C0 repair stops at the 20 ps
+         32.8 ps with no cell.                                         margin, the routed ECO repairs hold under 20 ps,
+                                                                       and the minimum output delay stays 0 ps.
+   ====  ==================================================  ========  ================================================  ==============================================
+
+Runs ``egress_hold_cause``, ``workload_window``, ``bench_floors``,
+``release_bench`` and ``fast_grade_timing`` were made on A0's and B1's RTL
+and databases. A cover that names a sign-off run of C0 or the release guard
+holds only once that run is recorded in the runs table.

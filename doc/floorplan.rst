@@ -495,3 +495,42 @@ pin term as sign-off measured it (run ``wacke_vpu_power``).
 The floorplan script reports how far each middle line lies from its pair and
 stops when one lies more than 0.1 um away, which a change of a partition's
 outline or place would cause.
+
+7 Revision C0
+=============
+
+Revision C0 keeps A0's floorplan. Its die, top pins and M7 straps are A0's
+by requirement, so that the chip can take either part. Its partitions'
+outlines, channels and own pins could move within the specification, but
+none has moved. Flat timing of A0's databases at 1000 ps gave every crossing
+between levels at least +22.4 ps as built (run ``fast_grade_timing``), so no
+partition needed to move for the shorter period. C0's settings take A0's
+floorplan settings as they are, so the same scripts place A0's outlines,
+macros, pins and straps.
+
+.. C0 cluster operation pins
+
+The lane cluster's operation pins on its north edge stand where A0 has them
+(section 4).
+
+C0's netlists are B1's RTL synthesized for 1.0 ns. Table 14 gives their
+utilization at the start, as the starting utilization check counts it on
+C0's first floorplans (run ``c0_first_build``).
+
+.. table:: Table 14. Starting utilization of revision C0
+
+   ================  ===============  ============  =========================  ======  ======
+   Level             Outline (um)     Core (um2)    Cells and macros (um2)     A0      C0
+   ================  ===============  ============  =========================  ======  ======
+   ``lane_cluster``  112 x 39.15      4,223         1,344 and 936              53.5%   54.0%
+   ``scratchpad``    232 x 138.78     31,795        9,639 and 5,618            47.9%   48.0%
+   ================  ===============  ============  =========================  ======  ======
+
+Both stay within the specification's 56% and 48%. The scratchpad starts
+about 5 um2 of cells under 48%, against about 30 um2 in A0, so a synthesis
+that adds cells would take it over the limit.
+
+The spare sets keep A0's lattices. The sets beside the scratchpad's
+arbitration control hold only the common kinds of gates, because B1's
+arbitration cone is in C0's RTL, and no path is reserved for a known cone at
+any level.

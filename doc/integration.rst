@@ -306,7 +306,108 @@ The SRAM macros are the platform's abstract ``fakeram7_256x32`` and
 ``fakeregfile_64x64`` views, so the timing and power of the views of both
 revisions rest on abstract memory models, and their figures are estimates.
 
-8 Status
+8 Revision C0
+=============
+
+Revision C0 is the unit's 1 GHz grade. It has B1's function, laid out in
+full for a ``clk`` period of 1.0 ns at SS, in A0's outline of
+248 x 293.49 um, with A0's top pins (names, layers and rectangles) and A0's
+M7 supply straps. A chip floorplan that takes A0 therefore takes C0
+unchanged, and the grid of section 5 lands on C0's straps as on A0's. A
+check compares the outline, every signal pin and every supply strap of C0's
+top LEF with A0's, and fails on any difference.
+
+Table 8 gives what changes for the chip between A0 and C0.
+
+.. table:: Table 8. A0 and C0 at the boundary
+
+   ===================================  ========================  ================================================
+   Item                                 A0                        C0
+   ===================================  ========================  ================================================
+   ``clk`` in functional use            850 MHz (1.176 ns)        1 GHz (1.0 ns)
+   ``pclk`` and scan shift              100 MHz                   100 MHz
+   Outline, pins and M7 straps          section 1 and section 5   A0's
+   Stream and APB budgets               Table 2                   Table 2
+   Function                             A0                        B1 (``CTRL`` bit 1 and the bank arbitration of
+                                                                  section 6)
+   Static drop, top and partition       1.5% and 1.5%             1.8% and 1.2%
+   Macro power, 256x32 and 64x64        2 and 1.5 mW              2.36 and 1.77 mW
+   SLVT cells                           none                      at most 25% of the cells of each level
+   Insertion delay                      Table 3                   Table 9
+   Top LEF against A0's by the check    reference                 to come
+   ===================================  ========================  ================================================
+
+The budgets of Table 2 are the same in nanoseconds, because the chip's wires
+do not speed up with the grade. The unit keeps less of the cycle for itself,
+435 ps after the mean clock edge for an ingress input and 495 ps for an
+egress output, against 611 and 671 ps in A0, and the logic outside sees no
+change. C0 times the setup of the scan chain ends in shift alone, with the
+5 ns of Table 2.
+
+8.1 Clock
+---------
+
+Table 9 gives C0's insertion delay, read from C0's Liberty views as Table 3
+reads A0's. A chip that takes C0 balances its clock tree to these figures.
+
+.. table:: Table 9. Insertion delay of C0
+
+   =========  =====================  ==================  ==================
+   Clock      Corner                 Min / max, 0 ps     Min / max, 40 ps
+   =========  =====================  ==================  ==================
+   ``clk``    SS, 0.63 V, 100 C      to come             to come
+   ``clk``    TT, 0.70 V, 25 C       to come             to come
+   ``clk``    FF, 0.77 V, 0 C        to come             to come
+   ``pclk``   SS, 0.63 V, 100 C      to come             to come
+   ``pclk``   TT, 0.70 V, 25 C       to come             to come
+   ``pclk``   FF, 0.77 V, 0 C        to come             to come
+   =========  =====================  ==================  ==================
+
+8.2 Power and threshold voltages
+--------------------------------
+
+The unit draws more current at 1 GHz, and the macros are assumed at
+2.36 mW for each ``fakeram7_256x32`` and 1.77 mW for each
+``fakeregfile_64x64``, A0's figures scaled with the clock. The drops of the
+top and a partition still add, and the 3% per rail is shared as 1.8% at the
+top and 1.2% in each partition ("Wacke-VPU specification", section 13.5).
+The chip's own drop above M7 comes on top of it, as in A0.
+
+C0 may use SLVT cells on up to 25% of the cells of each level, on logic
+cells of paths that miss setup once sizing and buffering are done, and
+never on flops or clock gates ("Wacke-VPU specification", section 13.6).
+Its leakage can therefore be higher than A0's. Table 10 gives C0's figures
+by level.
+
+.. table:: Table 10. Drop, SLVT share and leakage of C0
+
+   ================  =====  ==============  ===========  ======================
+   Level             Share  Drop VDD / VSS  SLVT cells   Leakage at TT, A0 / C0
+   ================  =====  ==============  ===========  ======================
+   ``lane_cluster``  1.2%   to come         to come      to come
+   ``scratchpad``    1.2%   to come         to come      to come
+   ``wacke_vpu``     1.8%   to come         to come      to come
+   ================  =====  ==============  ===========  ======================
+
+8.3 Control bit
+---------------
+
+C0 has B1's register map. Bit 1 of ``CTRL`` (address 0x0000) is
+``short_first``, read-write, reset to 0 by a core reset and kept by an APB
+reset alone, with the effect of Table 6. Software written for B1 runs on C0
+unchanged, and with the bit at its reset value of 0 C0 regroups in A0's
+order. The ingress row's yield to the lanes (section 6.2) holds in C0 too.
+
+8.4 Hand-off views
+------------------
+
+C0's views are those of Table 7, with the same file names, written by
+``make c0-handoff`` into ``build/c0/handoff/`` from C0's routed top, which
+reads C0's own partitions in ``build/c0/``. C0's GDS holds the layouts of
+the kit's SLVT cells beside those of the other libraries. The views rest on
+the abstract memory models, and their figures are estimates.
+
+9 Status
 ========
 
 The README of the project gives the state of sign-off at every level and the

@@ -689,3 +689,196 @@ The sign-off limits use these names, so they do not change: the levels
 ``pclk``, the modes ``func`` and ``shift``, the resets ``rst_n`` and
 ``presetn``, the port prefixes ``s_axis_``, ``m_axis_``, ``apb_`` and
 ``scan_``, and the figure ``handled_gbps``.
+
+13 Revision C0
+==============
+
+Revision C0 is a faster grade of the unit. It is B1's RTL, exactly as
+``make b1-rtl`` writes it, laid out in full on every layer for a ``clk``
+period of 1.0 ns at SS (0.63 V, 100 C). It keeps A0's outline of
+248 x 293.49 um, A0's top pins and A0's M7 supply straps, so that the chip can
+take either part. The ports, the registers and B1's two changes (section 11)
+are the same, and the sections above hold for C0 except where this section
+gives another figure.
+
+The RTL is not changed for the faster clock. Issue is a barrel of four slots,
+and a register added to a stage delays the slot's next use of its result by
+four cycles. A load would then take 10 cycles against the limit of 9, and a
+redirect 10 against 8 (section 5), and the netlists would no longer be equal
+to B1's RTL. C0 closes by sizing, buffering, placement and the late threshold
+swap of section 13.6.
+
+13.1 Clocks
+-----------
+
+Table 10 gives C0's clocks. Only the functional period of ``clk`` changes.
+
+.. table:: Table 10. Clocks of revision C0
+
+   ========  ================  ==========
+   Clock     Functional mode   Shift mode
+   ========  ================  ==========
+   ``clk``   1.0 ns (1 GHz)    10 ns
+   ``pclk``  10 ns             10 ns
+   ========  ================  ==========
+
+The uncertainties stay at 35 ps for setup and 8 ps for hold, at SS and FF,
+with 5% OCV on cells and nets. The SRAM macros, which have a typical view
+only, carry 10%. The skew at the registers on port paths is held to 5%
+of the period, 50 ps.
+
+13.2 Budgets between levels
+---------------------------
+
+Every signal between levels runs from a register to a register (section 5).
+The period less the setup uncertainty, 965 ps, is split between the driving
+partition (clock to pin), the top's wire and repeaters, and the receiving
+partition (pin to register). The first two shares are A0's scaled by the
+ratio of the periods, 350 x 1000/1176 = 298 ps (rounded to 300 ps) and
+200 x 1000/1176 = 170 ps, and the receiving partition takes the rest. A
+partition's output delay is the period less the uncertainty and the driving
+share, and its input delay is the driving and wire shares together. Table 11
+gives the split.
+
+.. table:: Table 11. Budget split between levels (ps)
+
+   ====================================  ====  ====
+   Share                                 A0    C0
+   ====================================  ====  ====
+   Period                                1176  1000
+   Period less setup uncertainty         1141  965
+   Driving partition, clock to pin       350   300
+   Top wire and repeaters                200   170
+   Receiving partition, pin to register  591   495
+   Output delay of a partition           791   665
+   Input delay of a partition            550   470
+   ====================================  ====  ====
+
+Timed flat on A0's final databases at 1000 ps (run ``fast_grade_timing``),
+every crossing between levels met as built with at least +22.4 ps. Timed
+alone, the partitions met output delays of 741.8 ps (lane cluster) and
+676.3 ps (scratchpad) as built, both above 665 ps. Their inputs met 423.0
+and 399.6 ps as built and 496.5 and 482.9 ps with SLVT, and are therefore
+the tighter side of the split. The minimum input delays are A0's, because
+they rest on clock-to-output and wire at FF and not on the period. In
+``shift`` the ports between levels keep A0's 550 and 791 ps, since ``clk``
+then runs at 10 ns.
+
+13.3 Stream, APB and scan budgets
+---------------------------------
+
+The budgets at the unit's pins stay as A0's in nanoseconds, because the
+chip's wires do not speed up with the grade. The streams reach the
+scratchpad's registers through the top's port buffers and 50 ps of edge
+wire, and the scratchpad's own stream budgets are the top's plus those
+50 ps. Table 12 gives the budgets.
+
+.. table:: Table 12. Stream, APB and scan budgets of revision C0
+
+   ========================================  ============  =====  =======  =======  =====
+   Ports                                     Level         Clock  Maximum  Minimum  Mode
+   ========================================  ============  =====  =======  =======  =====
+   ingress inputs and ``s_axis_tready``      top           clk    530 ps   0 ps     func
+   egress outputs and ``m_axis_tready``      top           clk    470 ps   0 ps     func
+   APB inputs and outputs                    top           pclk   5 ns     0 ns     func
+   ingress inputs and ``s_axis_tready``      scratchpad    clk    580 ps   0 ps     func
+   egress outputs and ``m_axis_tready``      scratchpad    clk    520 ps   0 ps     func
+   ``scan_in`` and ``scan_out``              partitions    clk    5 ns     0 ns     shift
+   ``scan_in[6:0]`` and ``scan_out[6:0]``    top           clk    5 ns     0 ns     shift
+   ``scan_in[7]`` and ``scan_out[7]``        top           pclk   5 ns     0 ns     shift
+   ========================================  ============  =====  =======  =======  =====
+
+At 1.0 ns the unit keeps 435 ps after the mean clock edge for an ingress
+input and 495 ps for an egress output, against 611 and 671 ps in A0.
+
+The scan chain ends have no function while ``scan_en`` is 0, as the
+functional equivalence proof shows. Their setup paths are timed in ``shift``
+alone, with half of the 10 ns shift period on each side of the pin. In ``func`` they keep the budgets of the ports beside them (the level
+budgets in a partition, the stream budgets for chains 0 to 6 at the top and
+5 ns for chain 7) with a setup false path, so that their hold checks stand.
+A0 timed their setup in ``func`` as well.
+
+13.4 Crossings
+--------------
+
+The release of ``rst_n`` and the request and answer of the APB handshake
+between ``pclk`` and ``clk`` are bounded by one ``clk`` period, 1000 ps in
+``func``, so that a release or a held field has settled before it can leave
+its synchronizer. ``presetn`` stays bounded by one ``pclk`` period, 10 ns.
+In ``shift`` every bound is 10 ns. None of these paths has a hold check.
+
+13.5 Static IR drop
+-------------------
+
+The macro power of Table 7 is scaled with the clock, by 1176/1000, and
+rounded up: 2.36 mW for each ``fakeram7_256x32`` (47.2 mW
+for 20) and 1.77 mW for each ``fakeregfile_64x64`` (28.3 mW for 16). Scaled
+the same way, the worst rail of each level in release 1.0.1 ("Wacke-VPU
+integration notes", section 5) leaves the top over A0's share and the
+partitions well under theirs. The 3% per rail is therefore shared out again
+as 1.8% at the top and 1.2% in each partition, which is 12.6 mV and 8.4 mV
+at the 0.70 V at which the drop is judged. Table 13 gives the shares.
+
+.. table:: Table 13. Static drop shares of revision C0
+
+   ================  ========  =================  ===============  ========
+   Level             A0 share  A0, worst rail     Scaled to 1 GHz  C0 share
+   ================  ========  =================  ===============  ========
+   ``lane_cluster``  1.5%      0.66%              0.78%            1.2%
+   ``scratchpad``    1.5%      0.34%              0.40%            1.2%
+   ``wacke_vpu``     1.5%      1.35%              1.59%            1.8%
+   ================  ========  =================  ===============  ========
+
+A cell of a cluster, which sees the top's drop and its own, would drop about
+2.4% (2.02% in A0). The scaled figures are estimates, because leakage does
+not scale with the clock and the macro power rests on the typical view.
+
+13.6 Threshold voltages
+-----------------------
+
+SLVT cells are at most 25% of the cells at every level, as the project's
+targets script counts them. Every stage reads the SLVT library, but
+synthesis, placement and the clock tree may not use it. Once a stage has
+sized and buffered, the logic cells of paths that still miss setup are
+swapped to SLVT in place, and only up to zero slack. This is done after the
+repair of the clock tree stage, after the repair of the top's global route,
+and within the repair of the routed ECO. Flops, clock gates, delay cells,
+tie cells and the clock tree's inverters never take SLVT, because the flops
+alone would use most of the 25%. The fill includes SLVT fillers, which alone
+continue the SLVT cells' own implant.
+
+Run ``fast_grade_timing`` estimated that every class of path inside the
+unit reaches 1000 ps with SLVT on at most 15.9% of any level's cells. In
+C0's first partition builds no cell needed SLVT (run ``c0_first_build``).
+
+13.7 Repair
+-----------
+
+Hold is repaired to the flow's margin of 20 ps at every level, and each
+repair stops at that margin. A0's repairs kept slack in hand at ends that
+met the margin narrowly. At the top's global route that raised the egress
+ends by a median of 88.0 ps at FF, where about 3.4 ps would have reached the
+margin, and the hold cells of the egress paths cost their late paths about
+350 ps at SS (run ``egress_hold_cause``). The routed ECO repairs every hold
+slack under 20 ps, not only the negative ones. A0's top was left at
++15.2 ps at FF, inside the margin, because its routed ECO repaired only
+negative slack. The minimum output delay of the egress stream stays 0 ps.
+
+The top's timing-driven placement keeps no buffer or size of its own. It
+repairs at overflows of 0.3 and 0.18, with the cells still half spread, and
+A0's top kept 23% more cell area from it, its largest class of added cells.
+The repair after placement sizes against the final wires instead.
+
+13.8 Throughput
+---------------
+
+At 1.0 ns the target of 100 Gb/s asks for 100 payload bits a cycle
+(12.5 bytes), against 14.7 bytes at 1.176 ns. C0 is measured with the
+testbench of release 1.0.1 run at 1.0 ns, whose floors count payload bits or
+lane operations a cycle. Its workload takes 4,997 cycles at that period,
+59.02 payload bits a cycle, which is 59.02 Gb/s (run ``workload_window``).
+The target is not met and stays open, for the causes given in section 6.
+The window's length depends on the issue slot that the first beat meets.
+The APB accesses before that beat take a fixed time, and the slot therefore
+changes with the period. Other periods give windows of 4,977 to 5,014
+cycles.
