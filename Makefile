@@ -175,6 +175,9 @@ check-floorplan: check-floorplan-scratchpad
 EARLY_scratchpad   = build/scratchpad/place.def
 EARLY_lane_cluster = build/lane_cluster/synth.v
 EARLY_wacke_vpu    = build/wacke_vpu/synth.v
+EARLY_scratchpad_c0   = build/c0/scratchpad/place.def
+EARLY_lane_cluster_c0 = build/c0/lane_cluster/synth.v
+EARLY_wacke_vpu_c0    = build/c0/wacke_vpu/synth.v
 
 early-%: $$(EARLY_$$*)
 	signoff run signoff/$*.toml -j 4 --early $(EARLY_$*)
@@ -200,17 +203,30 @@ mutants-%:
 mutants: $(foreach level,$(LEVELS),mutants-$(level))
 
 # ---------------------------------------------------------------- continuous integration
-# Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS = $(foreach level,$(LEVELS),design-$(level)) $(foreach level,$(LEVELS),coverage-$(level)) \
-           $(foreach level,$(LEVELS),mutants-$(level)) equiv $(foreach level,$(LEVELS),early-$(level)) check-floorplan-scratchpad
+# Each step runs even when an earlier one fails, and the last line counts them. C0's steps share nothing with A0's
+# and run beside them, so that CI takes no longer than A0's steps alone.
+CI_STEPS    = $(foreach level,$(LEVELS),design-$(level)) $(foreach level,$(LEVELS),coverage-$(level)) \
+              $(foreach level,$(LEVELS),mutants-$(level)) equiv $(foreach level,$(LEVELS),early-$(level)) check-floorplan-scratchpad
+CI_STEPS_C0 = $(foreach level,$(LEVELS),design-$(level)_c0 early-$(level)_c0)
+
+# $(call ci_steps,NAME,STEPS): runs the steps in turn and writes their count into build/ci_NAME.count
+define ci_steps
+passed=0; failed=0; \
+for step in $(2); do \
+    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+done; \
+echo "$$passed $$failed" > build/ci_$(1).count
+endef
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -f build/ci_a0.count build/ci_c0.count
+	@( $(call ci_steps,c0,$(CI_STEPS_C0)) ) > build/ci_c0.log 2>&1 & c0=$$!; \
+	$(call ci_steps,a0,$(CI_STEPS)); \
+	wait $$c0; cat build/ci_c0.log; \
+	test -s build/ci_a0.count && test -s build/ci_c0.count || { echo "ci: a list of steps left no count"; exit 1; }; \
+	read passed_a0 failed_a0 < build/ci_a0.count; read passed_c0 failed_c0 < build/ci_c0.count; \
+	echo "ci: $$((passed_a0 + passed_c0)) passed, $$((failed_a0 + failed_c0)) failed"; \
+	test $$((failed_a0 + failed_c0)) -eq 0
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff

@@ -41,7 +41,7 @@ c0-synth: $(foreach level,$(LEVELS),$(C0)/$(level)/synth.v)
 $(C0)/%/floorplan.odb: $(C0)/%/synth.v $(C0)/%/floorplan.digest
 	$(call c0_layout,$*,floorplan,floorplan)
 
-$(C0)/%/place.odb: $(C0)/%/floorplan.odb $(C0)/%/place.digest
+$(C0)/%/place.odb $(C0)/%/place.def &: $(C0)/%/floorplan.odb $(C0)/%/place.digest
 	$(call c0_layout,$*,place,place)
 	grep -E '^(scan chain|checks:|Design area|worst slack|tns)' $(C0)/$*/place.log
 
