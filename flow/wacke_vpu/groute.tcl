@@ -25,10 +25,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The route is timed even where it overflows, and the stage then stops before its repair.
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjust
+
+# A revision may give the router more rounds against overflow.
+if {![info exists groute_options]} { set groute_options {} }
 file delete $build/groute_congestion.rpt
 set grid [[ord::get_db_block] getGCellGrid]
 if {$grid ne "NULL"} { $grid resetGrid }
-global_route -allow_congestion -congestion_report_file $build/groute_congestion.rpt -verbose
+global_route -allow_congestion -congestion_report_file $build/groute_congestion.rpt -verbose {*}$groute_options
 
 estimate_parasitics -global_routing
 report_clock_skew
@@ -77,7 +80,7 @@ detailed_placement
 check_placement
 file delete $build/groute_congestion.rpt
 [[ord::get_db_block] getGCellGrid] resetGrid
-global_route -allow_congestion -congestion_report_file $build/groute_congestion.rpt
+global_route -allow_congestion -congestion_report_file $build/groute_congestion.rpt {*}$groute_options
 set congested [congested_edges]
 puts "checks: $congested congested gcell edges after repair, $route_overflow_limit allowed"
 if {$congested > $route_overflow_limit} { error "global route after repair leaves $congested congested gcell edges" }

@@ -22,7 +22,10 @@ set reserve_pins {}
 set place_options {-keep_resize_below_overflow 0}
 
 # ---------------------------------------------------------------- global route
-set route_adjust 0.25
+# The router ends its rounds against overflow early by default. With the strip's lowest rows at half density, C0's
+# third route still left two horizontal edges a track over higher in the strip, so it gets 200 full rounds.
+set route_adjust   0.25
+set groute_options {-congestion_iterations 200}
 
 # ---------------------------------------------------------------- clock tree
 # The instruction buffers feed the decoder, their worse side (+105 ps at C0's first final, +220 ps into them), so
