@@ -206,18 +206,14 @@ if {[info exists clock_tree_routed] && $clock_tree_routed} {
                     -location [list [microns $x] [microns $y]] -buffer_name ${name}_routed -net_name ${name}_routed]
                 set inst [$block findInst [get_full_name $cell]]
                 lappend added $inst
-                lappend touched [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+                lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
                 if {$key eq "root"} { set load [$inst findITerm A] }
             }
             foreach inst [lrange $chain 0 [expr {-$count - 1}]] {
                 set input [[$inst findITerm A] getNet]
                 set output [[$inst findITerm Y] getNet]
-                set names [list [$input getName] [$output getName]]
+                lappend touched [$input getName] [$output getName]
                 remove_buffers [$inst getName]
-                foreach net_name $names {
-                    set net [$block findNet $net_name]
-                    if {$net ne "NULL"} { lappend touched $net }
-                }
             }
         }
 
@@ -232,8 +228,10 @@ if {[info exists clock_tree_routed] && $clock_tree_routed} {
         detailed_placement
         foreach inst $held { $inst setPlacementStatus PLACED }
 
-        foreach net [lsort -unique $touched] {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        # Nets are kept by name, since a later removal can merge away a net that an earlier edit touched.
+        foreach name [lsort -unique $touched] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
         global_route -end_incremental
         lassign [split $signal_layers -] bottom_layer top_layer
