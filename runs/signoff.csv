@@ -11,6 +11,18 @@ lane_cluster,setup_slack_ns,0.054299
 lane_cluster,synth_cells,9262
 lane_cluster,timed_endpoints,7422
 lane_cluster,wire_length_um,84655
+lane_cluster_c0,cell_area_um2,1566.36
+lane_cluster_c0,core_area_um2,4222.57
+lane_cluster_c0,die_area_um2,4384.8
+lane_cluster_c0,excepted_endpoints,2
+lane_cluster_c0,exceptions,6
+lane_cluster_c0,hold_slack_ns,0.018599
+lane_cluster_c0,period_ns,1
+lane_cluster_c0,power_mw,35.2911
+lane_cluster_c0,setup_slack_ns,0.017539
+lane_cluster_c0,synth_cells,9579
+lane_cluster_c0,timed_endpoints,7420
+lane_cluster_c0,wire_length_um,88637.4
 scratchpad,bench_conversion_gbps,71.26
 scratchpad,bench_cycles,4977
 scratchpad,bench_egress_peak_beats_per_cycle,1
