@@ -69,6 +69,8 @@ set_io_pin_constraint -pin_names [port_names {clk}] -region top:[expr {$centre -
 set_io_pin_constraint -pin_names [port_names {scan_en}] -region top:[expr {$centre + 20}]-[expr {$centre + 24}]
 set_io_pin_constraint -pin_names [port_names {rst_n scan_in* scan_out* test_mode pkt_* late_slot*}] \
     -region top:[expr {$centre - 60}]-[expr {$centre + 60}]
+# A revision that keeps another's pins places them from its table first.
+if {[info exists fixed_pins]} { source $fixed_pins }
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 0.096
 
 # ---------------------------------------------------------------- spare regions

@@ -115,6 +115,8 @@ foreach bterm [$block getBTerms] {
 
 set_io_pin_constraint -pin_names [port_names {apb_* clk pclk rst_n presetn scan_* test_mode}] \
     -region top:[expr {$centre - 40}]-[expr {$centre + 40}]
+# A revision that keeps another's pins places them from its table first.
+if {[info exists fixed_pins]} { source $fixed_pins }
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.096
 
 # ---------------------------------------------------------------- spare regions
