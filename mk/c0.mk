@@ -147,3 +147,16 @@ c0-handoff: $(C0_HANDOFF_VIEWS)
 c0-build: c0-partitions c0-top c0-handoff doc/images/c0_wacke_vpu_final.png
 
 .PHONY: c0-synth c0-partitions c0-top c0-handoff c0-build
+
+# ---------------------------------------------------------------- A0's pins
+# The stream pins of the band and the top's other ports stand where A0's do. Their tables are committed, so that C0
+# builds without A0; this writes them again from A0's release databases.
+C0_TOP_PINS = 'apb_*' clk pclk rst_n presetn 'scan_*' test_mode
+
+c0-pin-tables: build/scratchpad/final.def build/wacke_vpu/final.def
+	python3 scripts/pin_table.py --def build/scratchpad/final.def --pattern 's_axis_*' --pattern 'm_axis_*' \
+	    --out flow/c0/scratchpad/a0_pins.tcl
+	python3 scripts/pin_table.py --def build/wacke_vpu/final.def $(addprefix --pattern ,$(C0_TOP_PINS)) \
+	    --out flow/c0/wacke_vpu/a0_pins.tcl
+
+.PHONY: c0-pin-tables

@@ -5,6 +5,10 @@
 source flow/scratchpad/setup.tcl
 source flow/c0/grade.tcl
 
+# ---------------------------------------------------------------- floorplan
+# The stream pins stand where A0's do, so that the top's stream ports, which face them, keep A0's places.
+set fixed_pins flow/c0/scratchpad/a0_pins.tcl
+
 # ---------------------------------------------------------------- spare cells
 # B1's arbitration cone is in C0's RTL, so the spare sets by the arbitration control hold the common kinds alone.
 set spare_region_gates {}

@@ -6,6 +6,9 @@ source flow/wacke_vpu/setup.tcl
 source flow/c0/grade.tcl
 
 # ---------------------------------------------------------------- floorplan
+# The ports that A0's floorplan leaves to the pin placer stand where A0's do; the stream ports face the band's pins.
+set fixed_pins flow/c0/wacke_vpu/a0_pins.tcl
+
 # Rows of the strip held at half density above the north clusters' operation pins (floorplan.tcl).
 set operation_pin_reach   42.0
 set operation_row_height  14.0
