@@ -25,15 +25,11 @@ set reserve_pins {}
 set place_options {-keep_resize_below_overflow 0}
 
 # ---------------------------------------------------------------- global route
-# With the operation rows thinned, C0's third route left two horizontal gcell edges a track over, higher in the
-# strip, and 200 full rounds of the router left the same two. Both stand on M5 strap pairs, whose via stacks to the
-# rails take 6 of a gcell's 21 horizontal tracks, under issue registers. Bands at half density over every strap
-# pair of the strip moved the placed worst slack from +59.6 to -87.6 ps and still left one, so they were not kept.
-# After the stage's repair the same route left three. The stage accepts up to four congested edges, and the detailed
-# route must then end with no violation.
-set route_adjust         0.25
-set groute_options       {-congestion_iterations 200}
-set route_overflow_limit 4
+# With the operation rows thinned, a route with the band's stream pins where the pin placer had put them left two
+# to three horizontal edges a track over on M5 strap columns in the strip, and 200 full rounds of the router left the
+# same. With A0's pins the route leaves none; the rounds stay (run c0_closure).
+set route_adjust   0.25
+set groute_options {-congestion_iterations 200}
 
 # ---------------------------------------------------------------- clock tree
 # The instruction buffers feed the decoder, their worse side (+105 ps at C0's first final, +220 ps into them), so
