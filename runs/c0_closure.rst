@@ -33,6 +33,8 @@ Table 1 lists the attempts and what each changed.
                         repairs hold under 20 ps; the top's timing-driven placement keeps no buffer
    3        8d0a445     Half density over the strip rows above the north clusters' operation pins;
                         macro clock targets; 200 router rounds; partition clock fix on routed wires
+   3, pins  db6c559     The band's stream pins and the top's other ports placed as A0's, which the
+                        specification requires; the scratchpad and the top built again
    =======  ==========  ==============================================================================
 
 2 First attempt
@@ -82,9 +84,9 @@ pairs, whose via stacks to the rails take 6 of a gcell's 21 horizontal
 tracks, under issue registers. The router's 200 full rounds left the same
 two. Bands at half density over every strap pair of the strip moved the
 placed worst slack from +59.6 to -87.6 ps and still left one edge, so they
-were not kept. The top's global-route stage therefore accepts up to four
-congested edges (three after its repair), and its detailed route ended with
-no violation. This is listed as open in section 6.
+were not kept. For that build the top's global-route stage accepted up to four congested
+edges (three after its repair), and its detailed route ended with no
+violation.
 
 The macros' clock targets were set from run ``c0_paths``: 10 ps after the
 mean of their registers in both partitions and 30 ps before it at the top.
@@ -92,37 +94,69 @@ The routed balance of the partitions' clocks then removed delay cells and
 stopped on a net that an earlier removal had merged away; the script now
 keeps the nets by name (commit 483fe72).
 
-Table 2 gives the third attempt's slack at each stage, in ps.
+C0's first hand-off LEF then differed from A0's in 1,847 rectangles: the
+pin placer had put the band's stream pins elsewhere for C0's netlist, and
+the top's stream ports face them. The band's stream pins and the top's
+other ports are now placed from tables of A0's release databases
+(``flow/c0/*/a0_pins.tcl``, written by ``make c0-pin-tables``), with each
+rectangle exact, since the pin placer centres a shape and A0's M7 ports of
+odd height are not centred. The scratchpad and the top were built again.
+With A0's pins the top's global route left no congested edge after the
+route and after its repair, so the stage accepts none again, and ``make
+c0-pins`` finds the top LEF equal to A0's::
 
-.. table:: Table 2. Third attempt, worst slack in ps
+    checks: 0 congested gcell edges after global route, 4 allowed
+    checks: 0 congested gcell edges after repair, 4 allowed
+    pins: 1313 signal and 2 supply pins, outline 248 x 293.49 um, equal
+
+Table 2 gives the signed-off build's slack at each stage, in ps.
+
+.. table:: Table 2. Third attempt with A0's pins, worst slack in ps
 
    ==============================  ============  ==========  ======
    Stage                           Lane cluster  Scratchpad  Top
    ==============================  ============  ==========  ======
-   Placement, setup at SS          +40.7         +32.4       +59.6
-   Clock tree, setup at SS         +0.7          +4.2        +28.3
-   Clock tree, hold at FF          +20.0         +20.0       +15.0
-   Final, setup at SS              +10.9         +18.2       +35.7
-   Final, hold at SS               +25.7         +30.1       +41.2
-   Final, hold at FF               +20.0         +20.1       +20.1
+   Placement, setup at SS          +40.7         +25.5       +108.0
+   Clock tree, setup at SS         +0.7          +0.6        +59.7
+   Clock tree, hold at FF          +20.0         +20.0       +20.0
+   Final, setup at SS              +10.9         +27.5       +38.1
+   Final, hold at SS               +25.7         +22.0       +48.2
+   Final, hold at FF               +20.0         +20.1       +20.0
    ==============================  ============  ==========  ======
 
 5 Results
 =========
 
 Every level meets 1.0 ns at SS with no SLVT cell, so the Vt plan's swap was
-never used. The top's hold cells fell from 3,618 in A0 to 1,370. The
-partitions' outlines, channels and pins are A0's.
+never used. Table 3 compares the hold cells that repair added, counted from
+the stage logs, with A0's.
+
+.. table:: Table 3. Hold cells added by repair
+
+   ============  =====  =====
+   Level         A0     C0
+   ============  =====  =====
+   Lane cluster  533    728
+   Scratchpad    5,568  3,011
+   Top           3,618  1,032
+   ============  =====  =====
+
+The cluster's count rises because its paths are shorter against the clock;
+the scratchpad and the top lose the cells that repair had kept in hand. The
+partitions' outlines and channels are A0's; the band's stream pins are A0's,
+and its other pins are where the pin placer put them.
 
 6 Open and not checked
 ======================
 
-* The top's global route leaves two congested gcell edges, three after its
-  repair, each a single track over on an M5 strap column; the rule of no
-  overflow before detailed routing is not met there. The detailed route
-  closes them with no violation.
+* The two to three single-track overflows on M5 strap columns in the third
+  attempt's first top build were not explained beyond their place; with
+  A0's pins they did not occur, and a later netlist may bring them back.
 * The macro clock targets are estimates on the macros' typical views.
-* The third attempt's partitions were built in one pass from an empty
-  folder (settings of commit f9f0427). Its top was built again from the
-  global route and then from the ECO after the last two changes, with the
-  earlier stages kept, since neither change touches what those stages do.
+* The third attempt's cluster was built in one pass from an empty folder
+  (settings of commit f9f0427) and its scratchpad and top again with A0's
+  pins (commit db6c559). The top was built from the global route
+  and then from the ECO after intermediate changes, with the earlier stages
+  kept, since none of those changes touched what the earlier stages do. The
+  clean rebuild of every level to release 1.1's digests is recorded in run
+  ``release_1_1``.
