@@ -40,7 +40,10 @@ proc level_of {pin} {
 proc register_clock {pin} {
     if {[get_property $pin is_port]} { return "" }
     set cell [get_property $pin instance]
-    if {[get_property $cell is_macro]} { return "" }
+    # The timer does not take the register-file macro for a macro, so the memories are also named.
+    if {[get_property $cell is_macro] || [get_property $cell ref_name] in {fakeram7_256x32 fakeregfile_64x64}} {
+        return ""
+    }
     foreach candidate [get_pins -of_objects $cell] {
         if {[get_property $candidate is_register_clock]} { return $candidate }
     }
@@ -85,7 +88,7 @@ foreach {side delay} {setup max hold min} {
 # ---------------------------------------------------------------- port registers
 # The registers at both ends of every crossing path, in the copies and in the top. Each register's arrival is taken
 # midway between its early and late clock edge, and every one must lie within 5% of the clock period of their common
-# mean, the bound that sign-off holds each level to on its own.
+# mean, the bound that sign-off holds each level to on its own. PORT_SKEW_SHARE sets another share of the period.
 set arrivals {}
 dict for {name entry} $port_registers {
     lassign $entry level pin
@@ -103,7 +106,7 @@ if {![llength $arrivals]} {
     incr failures
 } else {
     set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 0 }]] / [llength $arrivals]}]
-    set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+    set limit [expr {[setting PORT_SKEW_SHARE 0.05] * [get_property [get_clocks clk] period]}]
     foreach group [concat wacke_vpu [dict keys $copies]] {
         set times [lmap entry $arrivals { if {[lindex $entry 1] ne $group} continue; lindex $entry 0 }]
         if {![llength $times]} continue

@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--netlist", help="run this netlist of the top instead of the RTL")
     parser.add_argument("--partition", action="append", default=[], metavar="NETLIST")
     parser.add_argument("--cells", help="folder of the kit's Verilog cell models (with --netlist)")
+    parser.add_argument("--model", action="append", default=[], help="further cell models (with --netlist)")
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", required=True,
                         help="simulator command, with {files} for the file list and {top} for the top")
@@ -57,7 +58,8 @@ def main():
             sys.exit("four-state: --netlist needs --cells")
         cells = netlist.cell_models(args.cells, work)
         macros = [m for m in models if not m.name.startswith(("ICG", "DFF", "SDF"))]
-        files = cells + macros + [Path(p).resolve() for p in args.partition + [args.netlist]]
+        files = cells + [Path(m).resolve() for m in args.model] + macros + \
+            [Path(p).resolve() for p in args.partition + [args.netlist]]
         what = f"netlist {args.netlist}"
     else:
         files = models + sources

@@ -53,10 +53,16 @@ proc area {inst} {
 set cell_area [tcl::mathop::+ {*}[lmap inst $cells { area $inst }]]
 
 # ---------------------------------------------------------------- threshold voltages
-# ASAP7 names its super-low threshold cells with the suffix _SL.
+# ASAP7 names its super-low threshold cells with the suffix _SL. SLVT_LIMIT gives the largest share in percent.
+set slvt_limit [expr {[info exists ::env(SLVT_LIMIT)] ? $::env(SLVT_LIMIT) : 25}]
+if {![string is double -strict $slvt_limit]} {
+    puts "targets: FAIL SLVT limit '$slvt_limit' is no number"
+    exit 1
+}
 set slvt [llength [lmap inst $cells { if {![string match *_SL [[$inst getMaster] getName]]} continue; set inst }]]
 set share [expr {100.0 * $slvt / [llength $cells]}]
-report [expr {$share > 25.0}] [format "SLVT share %s: %.1f%% (at most 25%%), %d of %d cells" $level $share $slvt [llength $cells]]
+report [expr {$share > $slvt_limit}] [format "SLVT share %s: %.1f%% (at most %s%%), %d of %d cells" $level $share \
+    $slvt_limit $slvt [llength $cells]]
 
 # ---------------------------------------------------------------- spare cells
 # A set is every cell named spare_SET_INDEX, and its place is the mean of its cells' centres. The specification's

@@ -8,11 +8,26 @@ package require json
 set level   [lindex $argv 0]
 set signoff [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff"}]
 set build   [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
-
-# The specification's 3% per rail is split into 1.5% for each level, because a partition's drop adds to the top's.
-set level_limit 1.5
-set total_limit 3.0
 set partitions {lane_cluster scratchpad}
+
+proc setting {name default} {
+    expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
+# The specification's 3% per rail is split into 1.5% for each level, because a partition's drop adds to the top's. A
+# revision with another split gives each level's share as DROP_LIMIT_LEVEL, and names its sign-off runs LEVEL and
+# SIGNOFF_SUFFIX.
+set suffix      [setting SIGNOFF_SUFFIX ""]
+set total_limit [setting DROP_LIMIT_TOTAL 3.0]
+foreach name [concat $partitions wacke_vpu] {
+    dict set level_limits $name [setting DROP_LIMIT_$name 1.5]
+}
+foreach limit [concat $total_limit [dict values $level_limits]] {
+    if {![string is double -strict $limit]} {
+        puts "targets: FAIL drop limit '$limit' is no number"
+        exit 1
+    }
+}
 
 set failures 0
 proc report {failed text} {
@@ -24,7 +39,7 @@ proc report {failed text} {
 # Drop on each supply net in percent of the supply, from the level's whole sign-off run, which must have judged the
 # final DEF that the level's build holds now.
 proc level_drops {name} {
-    set file $::signoff/$name/report.json
+    set file $::signoff/$name$::suffix/report.json
     if {![file readable $file]} {
         report 1 "ir drop $name: missing file $file"
         return {}
@@ -39,7 +54,7 @@ proc level_drops {name} {
         return {}
     }
     set digest [lindex [exec sha256sum $def] 0]
-    set key build/$name/final.def
+    set key $::build/$name/final.def
     if {![dict exists $report inputs $key] || [dict get $report inputs $key] ne $digest} {
         report 1 "ir drop $name: $file was run on another $def"
         return {}
@@ -72,6 +87,7 @@ foreach name $levels {
     if {![dict size $nets]} continue
     dict set drops $name $nets
     if {$name ne $level} continue
+    set level_limit [dict get $level_limits $name]
     dict for {net percent} $nets {
         report [expr {$percent > $level_limit}] [format "ir drop %s %s: %.3f%% (at most %.1f%%)" $name $net $percent $level_limit]
     }
