@@ -334,7 +334,7 @@ Table 8 gives what changes for the chip between A0 and C0.
    Macro power, 256x32 and 64x64        2 and 1.5 mW              2.36 and 1.77 mW
    SLVT cells                           none                      at most 25% of the cells of each level
    Insertion delay                      Table 3                   Table 9
-   Top LEF against A0's by the check    reference                 to come
+   Top LEF against A0's by the check    reference                 equal (``make c0-pins``, run ``release_1_1``)
    ===================================  ========================  ================================================
 
 The budgets of Table 2 are the same in nanoseconds, because the chip's wires
@@ -348,19 +348,22 @@ change. C0 times the setup of the scan chain ends in shift alone, with the
 ---------
 
 Table 9 gives C0's insertion delay, read from C0's Liberty views as Table 3
-reads A0's. A chip that takes C0 balances its clock tree to these figures.
+reads A0's (``make c0-handoff``, commit 6f8a389, run ``release_1_1``). A
+chip that takes C0 balances its clock tree to these figures. C0's ``clk``
+tree is about 24 ps shorter than A0's at SS at the earliest register, and
+its ``pclk`` tree about 35 ps longer.
 
-.. table:: Table 9. Insertion delay of C0
+.. table:: Table 9. Insertion delay of C0, run release_1_1
 
    =========  =====================  ==================  ==================
    Clock      Corner                 Min / max, 0 ps     Min / max, 40 ps
    =========  =====================  ==================  ==================
-   ``clk``    SS, 0.63 V, 100 C      to come             to come
-   ``clk``    TT, 0.70 V, 25 C       to come             to come
-   ``clk``    FF, 0.77 V, 0 C        to come             to come
-   ``pclk``   SS, 0.63 V, 100 C      to come             to come
-   ``pclk``   TT, 0.70 V, 25 C       to come             to come
-   ``pclk``   FF, 0.77 V, 0 C        to come             to come
+   ``clk``    SS, 0.63 V, 100 C      534.5 / 641.8 ps    548.8 / 656.1 ps
+   ``clk``    TT, 0.70 V, 25 C       383.5 / 453.7 ps    395.7 / 465.8 ps
+   ``clk``    FF, 0.77 V, 0 C        292.0 / 346.4 ps    301.5 / 355.8 ps
+   ``pclk``   SS, 0.63 V, 100 C      110.8 / 117.4 ps    125.7 / 132.4 ps
+   ``pclk``   TT, 0.70 V, 25 C       79.9 / 84.2 ps      93.2 / 97.5 ps
+   ``pclk``   FF, 0.77 V, 0 C        61.8 / 65.2 ps      72.7 / 76.0 ps
    =========  =====================  ==================  ==================
 
 8.2 Power and threshold voltages

@@ -126,3 +126,19 @@ release_1_0_1,all,own checks,,,,17.5,0.0,16.7,,,make flat-timing b1-flat-timing 
 release_bench,lane_cluster,mutants trial,,,,,,,,,configuration without the extra bench (top-level bench at u_cluster0 alone; not committed): 25/30 and 15/20 survivors 4 6 11 26 29; with the trial case late_hold the same; with a port monitor in the top-level bench 28/30 but the design check fails bench/inside; with cluster_tb as the design bench 30/30 and 19/20, coverage and gatesim pass after the scan_out change
 release_bench,scratchpad_b1,mutants trial,,,,,,,,,configuration without the extra bench (not committed): 25/30 and 18/20 survivors 0 8 15 16 28; with narrow_store 26/30 and 19/20 (16 and control 102 caught)
 release_bench,scratchpad,mutants trial,,,,,,,,,configuration as committed before narrow_store: 26/30 and 18/20 survivors 0 15 16 30 (top-level bench alone, as A0 has no extra bench)
+egress_hold_cause,wacke_vpu,A0 egress hold at FF,,,,,,93.2,,,flat with the 2577 egress hold cells in (+7.9 ps top alone without them); the global-route hold repair kept slack in hand (2471 cells); stopping at the margin left 526 in a replay
+workload_window,wacke_vpu_b1,bench at 25 periods,,,,,,,,,window 4977 / 4997 / 5013 / 5014 cycles by the issue slot of the first beat; 59.02 Gb/s and 59.02 bits a cycle at 1.0 ns
+c0_closure,lane_cluster,attempt 1 final,,,,18.1,0,22.3,,0,C0 settings on A0's stage scripts; no SLVT cell
+c0_closure,scratchpad,attempt 1 final,,,,24.4,0,22.0,,0,no SLVT cell
+c0_closure,wacke_vpu,attempt 1 final,,,,10.9,0,17.0,0,0,placed +56.7 ps; timing-driven placement kept 24.4% more cell area; FF hold under the 20 ps margin; 2504 hold cells
+c0_closure,wacke_vpu,attempt 1 repeat global route,,,,,,,13,,timing-driven placement keeping no buffers; 13 congested edges above the north-west cluster's operation pins
+c0_closure,lane_cluster,attempt 2 final,,,,19.6,0,20.0,,0,hold repair stopping at the margin (build/c0_a2)
+c0_closure,scratchpad,attempt 2 final,,,,17.6,0,20.1,,0,
+c0_closure,wacke_vpu,attempt 2 global route,44556,,,74.1,,,5,,placed slack +74.1 ps; 5 congested edges above the north clusters' inner corners; stage stopped
+c0_closure,wacke_vpu,attempt 3 global route,,,,59.6,,,2,,operation rows at half density; 2 edges on M5 strap columns (3 after repair); 200 router rounds the same
+c0_closure,wacke_vpu,attempt 3 strap bands,,,,-87.6,,,1,,bands at half density over the strap pairs; not kept
+c0_closure,wacke_vpu,attempt 3 final (band pins of C0),,,,35.7,0,20.1,2,0,up to 4 edges accepted; routed partition-clock balance fixed (483fe72); top LEF differed from A0's in 1847 rectangles
+c0_closure,scratchpad,attempt 3 final with A0's pins,,,,27.5,0,20.1,,0,release 1.1 databases
+c0_closure,lane_cluster,attempt 3 final,,,,10.9,0,20.0,,0,release 1.1 databases; macro clocks 10 ps after their registers
+c0_closure,wacke_vpu,attempt 3 final with A0's pins,,,,38.1,0,20.0,0,0,release 1.1 databases; 0 congested edges after route and repair; LEF equal to A0's
+c0_paths,all,classes at placement and final,,,,,,,,,worst 200 endpoints classed; band +34.0 ps at global route against A0's -202; macro clock targets proposed
