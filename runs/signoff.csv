@@ -59,6 +59,25 @@ scratchpad_b1,setup_slack_ns,0.02098
 scratchpad_b1,synth_cells,53179
 scratchpad_b1,timed_endpoints,62480
 scratchpad_b1,wire_length_um,754781
+scratchpad_c0,bench_b1_regroup_long_first_cycles,9522
+scratchpad_c0,bench_b1_regroup_short_first_cycles,10351
+scratchpad_c0,bench_conversion_gbps,83.91
+scratchpad_c0,bench_cycles,4997
+scratchpad_c0,bench_egress_peak_beats_per_cycle,1
+scratchpad_c0,bench_handled_gbps,59.02
+scratchpad_c0,bench_lane_ops_per_cycle,6.48
+scratchpad_c0,cell_area_um2,10779.6
+scratchpad_c0,core_area_um2,31795.5
+scratchpad_c0,die_area_um2,32197
+scratchpad_c0,excepted_endpoints,4
+scratchpad_c0,exceptions,6
+scratchpad_c0,hold_slack_ns,0.018362
+scratchpad_c0,period_ns,1
+scratchpad_c0,power_mw,100.837
+scratchpad_c0,setup_slack_ns,0.037048
+scratchpad_c0,synth_cells,53933
+scratchpad_c0,timed_endpoints,62476
+scratchpad_c0,wire_length_um,770046
 wacke_vpu,bench_conversion_gbps,71.26
 wacke_vpu,bench_cycles,4977
 wacke_vpu,bench_egress_peak_beats_per_cycle,1
