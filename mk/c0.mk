@@ -37,6 +37,9 @@ $(C0)/%/synth.v: $(B1_RTL)/.patched $(C0)/%/synth.digest
 
 c0-synth: $(foreach level,$(LEVELS),$(C0)/$(level)/synth.v)
 
+# C0's sign-off configurations read B1's RTL from the patched copy.
+$(foreach level,$(LEVELS),$(foreach check,design coverage mutants,$(check)-$(level)_c0)): $(B1_RTL)/.patched
+
 # ---------------------------------------------------------------- layout
 $(C0)/%/floorplan.odb: $(C0)/%/synth.v $(C0)/%/floorplan.digest
 	$(call c0_layout,$*,floorplan,floorplan)
