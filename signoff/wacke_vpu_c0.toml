@@ -88,6 +88,12 @@ modes  = ["shift"]
 reason = "in test mode each reset is taken from its pin through the bypass mux, so that the tester controls it"
 
 [[crossing]]
+scheme = "other"
+from   = ["scan_in*"]
+modes  = ["func"]
+reason = "chain ends, which have no function while scan_en is held low; their setup is timed in shift mode alone and their hold in both modes"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
