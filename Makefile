@@ -175,8 +175,9 @@ check-floorplan: check-floorplan-scratchpad
 EARLY_scratchpad   = build/scratchpad/place.def
 EARLY_lane_cluster = build/lane_cluster/synth.v
 EARLY_wacke_vpu    = build/wacke_vpu/synth.v
+# C0's chain ends carry setup false paths, which match no path before the chains are stitched after global placement.
 EARLY_scratchpad_c0   = build/c0/scratchpad/place.def
-EARLY_lane_cluster_c0 = build/c0/lane_cluster/synth.v
+EARLY_lane_cluster_c0 = build/c0/lane_cluster/place.def
 EARLY_wacke_vpu_c0    = build/c0/wacke_vpu/synth.v
 
 early-%: $$(EARLY_$$*)
