@@ -8,9 +8,10 @@ proc clock_tree_limits {skew} {
 }
 
 # Timing repair on a routed design, on extracted parasitics, with routing and extraction of each round.
-proc repair_routed {rules setup_margin hold_margin {hold_options {}}} {
+proc repair_routed {rules setup_margin hold_margin {hold_options {}} {design_options {}}} {
     set extra {}
     if {[llength $hold_options]} { set extra [list -hold_args $hold_options] }
+    if {[llength $design_options]} { lappend extra -design_args $design_options }
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] {*}$extra
 }
