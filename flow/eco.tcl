@@ -45,7 +45,12 @@ if {[dict size $partition_pins]} {
 # ---------------------------------------------------------------- repair
 # Paths that the routed wires left short of setup or hold are repaired on extracted parasitics, in rounds that each
 # place, route and extract the changed nets again. The repair is the layout tool's own, so it comes from its hooks.
-set missed 0
+# A revision may repair slew in this stage with a share of each limit in hand, since the sign-off extraction reads
+# slews a little higher than the flow's; the repair then runs whatever the slack.
+if {![info exists routed_slew_margin]} { set routed_slew_margin 0 }
+set design_options [expr {$routed_slew_margin > 0 ? [list -slew_margin $routed_slew_margin] : {}}]
+
+set missed [expr {$routed_slew_margin > 0}]
 foreach corner $stage_corners {
     if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < $routed_hold_floor} { set missed 1 }
 }
@@ -54,7 +59,7 @@ if {$missed} {
     set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
     unset_dont_use $hold_cells
     if {[llength $vt_swap_cells]} { unset_dont_use $vt_swap_cells }
-    repair_routed $rules $setup_margin $hold_margin [hold_options]
+    repair_routed $rules $setup_margin $hold_margin [hold_options] $design_options
     if {[llength $vt_swap_cells]} { set_dont_use $vt_swap_cells }
     set_dont_use $hold_cells
     extract_parasitics -ext_model_file $rules

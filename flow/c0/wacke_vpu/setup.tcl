@@ -35,3 +35,8 @@ set groute_options {-congestion_iterations 200}
 # The instruction buffers feed the decoder, their worse side (+105 ps at C0's first final, +220 ps into them), so
 # they aim 30 ps before the mean of their registers (run c0_paths).
 set macro_clock_offset -30.0
+
+# ---------------------------------------------------------------- routed repair
+# Sign-off read 35 scan-enable pins of the top at 327.7 ps against the 320 ps limit, 2.4% over the flow's own
+# reading, so the routed ECO repairs slew with 10% of each limit in hand.
+set routed_slew_margin 10
