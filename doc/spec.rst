@@ -849,7 +849,8 @@ continue the SLVT cells' own implant.
 
 Run ``fast_grade_timing`` estimated that every class of path inside the
 unit reaches 1000 ps with SLVT on at most 15.9% of any level's cells. In
-C0's first partition builds no cell needed SLVT (run ``c0_first_build``).
+C0's release databases no cell of any level needed SLVT (``make
+c0-targets``, run ``release_1_1``), so the swap was never used.
 
 13.7 Repair
 -----------
@@ -868,6 +869,10 @@ The top's timing-driven placement keeps no buffer or size of its own. It
 repairs at overflows of 0.3 and 0.18, with the cells still half spread, and
 A0's top kept 23% more cell area from it, its largest class of added cells.
 The repair after placement sizes against the final wires instead.
+
+The sign-off extraction reads slews about 2.4% higher than the flow's own
+(327.7 ps on the top's scan-enable pins against the 320 ps limit), so the
+top's routed ECO repairs slew with 10% of each limit in hand.
 
 13.8 Throughput
 ---------------

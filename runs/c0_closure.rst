@@ -124,6 +124,16 @@ Table 2 gives the signed-off build's slack at each stage, in ps.
    Final, hold at FF               +20.0         +20.1       +20.0
    ==============================  ============  ==========  ======
 
+The first whole sign-off run of the top then failed its electrical check on
+35 scan-enable pins at SS, the worst at 327.7 ps against the limit of 320 ps,
+which the flow's own extraction had read within the limit::
+
+    fail slew/func/SS: 35 pins over; worst u_core.u_contexts.when[22][2]$_DFFE_PP_/SE 0.3277 ns (at most 0.32)
+
+The top's routed ECO now repairs slew with 10% of each limit in hand
+(``routed_slew_margin``, commit fb5113d), and the top was built
+again from its ECO; the earlier stages and the partitions did not change.
+
 5 Results
 =========
 
