@@ -68,8 +68,13 @@ if {$congested > $route_overflow_limit} {
 }
 
 # ---------------------------------------------------------------- repair
-# Cells that repair adds or moves are routed again before the detailed route.
-repair_design
+# Cells that repair adds or moves are routed again before the detailed route. Case analysis holds scan_en, and
+# repair leaves a constant net alone, so a revision may free it here to have its tree repaired too.
+if {![info exists scan_enable_repair]} { set scan_enable_repair 0 }
+if {![info exists groute_design_options]} { set groute_design_options {} }
+if {$scan_enable_repair} { unset_case_analysis [get_ports scan_en] }
+repair_design {*}$groute_design_options
+if {$scan_enable_repair} { set_case_analysis 0 [get_ports scan_en] }
 repair_timing -setup -setup_margin $setup_margin
 swap_late_vt
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]

@@ -31,6 +31,12 @@ set place_options {-keep_resize_below_overflow 0}
 set route_adjust   0.25
 set groute_options {-congestion_iterations 200}
 
+# Repair leaves the scan-enable tree alone while case analysis holds scan_en, and the first whole sign-off run read
+# 35 scan-enable pins at 327.7 ps against 320 ps behind one BUFx2. The global-route repair frees scan_en and keeps
+# 10% of each slew limit in hand.
+set scan_enable_repair    1
+set groute_design_options {-slew_margin 10}
+
 # ---------------------------------------------------------------- clock tree
 # The instruction buffers feed the decoder, their worse side (+105 ps at C0's first final, +220 ps into them), so
 # they aim 30 ps before the mean of their registers (run c0_paths).
