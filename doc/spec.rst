@@ -870,9 +870,12 @@ repairs at overflows of 0.3 and 0.18, with the cells still half spread, and
 A0's top kept 23% more cell area from it, its largest class of added cells.
 The repair after placement sizes against the final wires instead.
 
-The sign-off extraction reads slews about 2.4% higher than the flow's own
-(327.7 ps on the top's scan-enable pins against the 320 ps limit), so the
-top's routed ECO repairs slew with 10% of each limit in hand.
+Case analysis holds ``scan_en`` in both modes, so repair takes its tree for
+a constant net and leaves it alone; C0's first top drove 35 scan-enable pins
+from one BUFx2 at 327.7 ps against the 320 ps limit. The top's global-route
+repair therefore frees ``scan_en`` and keeps 10% of each slew limit in hand,
+since the sign-off extraction also reads slews a little higher than the
+flow's own.
 
 13.8 Throughput
 ---------------

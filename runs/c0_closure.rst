@@ -119,8 +119,8 @@ Table 2 gives the signed-off build's slack at each stage, in ps.
    Placement, setup at SS          +40.7         +25.5       +108.0
    Clock tree, setup at SS         +0.7          +0.6        +59.7
    Clock tree, hold at FF          +20.0         +20.0       +20.0
-   Final, setup at SS              +10.9         +27.5       +38.1
-   Final, hold at SS               +25.7         +22.0       +48.2
+   Final, setup at SS              +10.9         +27.5       +62.5
+   Final, hold at SS               +25.7         +22.0       +46.9
    Final, hold at FF               +20.0         +20.1       +20.0
    ==============================  ============  ==========  ======
 
@@ -130,9 +130,16 @@ which the flow's own extraction had read within the limit::
 
     fail slew/func/SS: 35 pins over; worst u_core.u_contexts.when[22][2]$_DFFE_PP_/SE 0.3277 ns (at most 0.32)
 
-The top's routed ECO now repairs slew with 10% of each limit in hand
-(``routed_slew_margin``, commit fb5113d), and the top was built
-again from its ECO; the earlier stages and the partitions did not change.
+A slew margin of 10% in the routed ECO (commit fb5113d) changed nothing:
+each of its repair rounds was undone, and the database came out the same.
+The net was one BUFx2 driving 35 scan-enable pins, and case analysis holds
+``scan_en`` in both modes, so repair takes the whole tree for a constant net
+and leaves it alone. The top's global-route repair now frees ``scan_en`` for
+its own repair and keeps 10% of each slew limit in hand (commit 9aeaede). It
+added 1,514 buffers and resized 525 cells, no scan-enable net drives more
+than 18 pins, each behind a BUFx8, and the top ends at +62.5 ps setup at SS
+and +20.0 ps hold at FF. The top was built again from its global route; its
+earlier stages and the partitions did not change.
 
 5 Results
 =========
@@ -148,7 +155,7 @@ the stage logs, with A0's.
    ============  =====  =====
    Lane cluster  533    728
    Scratchpad    5,568  3,011
-   Top           3,618  1,032
+   Top           3,618  1,016
    ============  =====  =====
 
 The cluster's count rises because its paths are shorter against the clock;
