@@ -500,22 +500,30 @@ outline or place would cause.
 =============
 
 Revision C0 keeps A0's floorplan. Its die, top pins and M7 straps are A0's
-by requirement, so that the chip can take either part. Its partitions'
-outlines, channels and own pins could move within the specification, but
-none has moved. Flat timing of A0's databases at 1000 ps gave every crossing
+by requirement, so that the chip can take either part, and C0's top LEF
+equals A0's in its outline, every signal pin and both supply pins (``make
+c0-pins``, run ``release_1_1``). The partitions' outlines and channels have
+not moved. Flat timing of A0's databases at 1000 ps gave every crossing
 between levels at least +22.4 ps as built (run ``fast_grade_timing``), so no
-partition needed to move for the shorter period. C0's settings take A0's
-floorplan settings as they are, so the same scripts place A0's outlines,
-macros, pins and straps.
+partition needed to move for the shorter period.
 
-.. C0 cluster operation pins
+The top's stream ports face the band's stream pins, so the band's stream
+pins are placed as A0's from a table of A0's release database, and so are the
+top's APB, clock, reset, scan and test ports. The pin placer had put the
+band's stream pins elsewhere for C0's netlist, and the top's LEF then
+differed from A0's in 1,847 rectangles (run ``c0_closure``). The
+partitions' other pins, which the pin placer places for C0's netlists, may
+stand elsewhere than A0's; the lane pins and the cluster's operation pins
+keep A0's rule (section 4).
 
-The lane cluster's operation pins on its north edge stand where A0 has them
-(section 4).
+Global placement keeps the 14 um of the strip above the north clusters'
+operation pins, within 42 um of their inner corners, at half density. The
+issue logic gathered there and the top's first routes left horizontal gcell
+edges a track over in those rows (run ``c0_closure``).
 
 C0's netlists are B1's RTL synthesized for 1.0 ns. Table 14 gives their
 utilization at the start, as the starting utilization check counts it on
-C0's first floorplans (run ``c0_first_build``).
+C0's release floorplans (``make c0-targets``, run ``release_1_1``).
 
 .. table:: Table 14. Starting utilization of revision C0
 

@@ -348,9 +348,9 @@ change. C0 times the setup of the scan chain ends in shift alone, with the
 ---------
 
 Table 9 gives C0's insertion delay, read from C0's Liberty views as Table 3
-reads A0's (``make c0-handoff``, commit 6f8a389, run ``release_1_1``). A
+reads A0's (``make c0-handoff``, commit 9aeaede, run ``release_1_1``). A
 chip that takes C0 balances its clock tree to these figures. C0's ``clk``
-tree is about 24 ps shorter than A0's at SS at the earliest register, and
+tree is about 26 ps shorter than A0's at SS at the earliest register, and
 its ``pclk`` tree about 35 ps longer.
 
 .. table:: Table 9. Insertion delay of C0, run release_1_1
@@ -358,12 +358,12 @@ its ``pclk`` tree about 35 ps longer.
    =========  =====================  ==================  ==================
    Clock      Corner                 Min / max, 0 ps     Min / max, 40 ps
    =========  =====================  ==================  ==================
-   ``clk``    SS, 0.63 V, 100 C      534.5 / 641.8 ps    548.8 / 656.1 ps
-   ``clk``    TT, 0.70 V, 25 C       383.5 / 453.7 ps    395.7 / 465.8 ps
-   ``clk``    FF, 0.77 V, 0 C        292.0 / 346.4 ps    301.5 / 355.8 ps
-   ``pclk``   SS, 0.63 V, 100 C      110.8 / 117.4 ps    125.7 / 132.4 ps
-   ``pclk``   TT, 0.70 V, 25 C       79.9 / 84.2 ps      93.2 / 97.5 ps
-   ``pclk``   FF, 0.77 V, 0 C        61.8 / 65.2 ps      72.7 / 76.0 ps
+   ``clk``    SS, 0.63 V, 100 C      532.6 / 642.4 ps    546.8 / 656.6 ps
+   ``clk``    TT, 0.70 V, 25 C       381.9 / 454.2 ps    394.0 / 466.3 ps
+   ``clk``    FF, 0.77 V, 0 C        291.8 / 346.9 ps    301.3 / 356.4 ps
+   ``pclk``   SS, 0.63 V, 100 C      110.8 / 117.6 ps    125.7 / 132.5 ps
+   ``pclk``   TT, 0.70 V, 25 C       80.0 / 84.4 ps      93.2 / 97.6 ps
+   ``pclk``   FF, 0.77 V, 0 C        61.9 / 65.3 ps      72.7 / 76.1 ps
    =========  =====================  ==================  ==================
 
 8.2 Power and threshold voltages
@@ -379,17 +379,21 @@ The chip's own drop above M7 comes on top of it, as in A0.
 C0 may use SLVT cells on up to 25% of the cells of each level, on logic
 cells of paths that miss setup once sizing and buffering are done, and
 never on flops or clock gates ("Wacke-VPU specification", section 13.6).
-Its leakage can therefore be higher than A0's. Table 10 gives C0's figures
-by level.
+In C0's release databases no cell needed SLVT. C0 uses more LVT cells than
+A0 (46% of the cluster's cells against 26%, 16% of the scratchpad's against
+2%), so its cells leak more at TT, though the macros' leakage, the same in
+both, dominates every level. Table 10 gives C0's figures by level, from the
+sign-off runs and ``make c0-targets`` of run ``release_1_1``; the leakage is
+the standard cells' alone.
 
 .. table:: Table 10. Drop, SLVT share and leakage of C0
 
    ================  =====  ==============  ===========  ======================
    Level             Share  Drop VDD / VSS  SLVT cells   Leakage at TT, A0 / C0
    ================  =====  ==============  ===========  ======================
-   ``lane_cluster``  1.2%   to come         to come      to come
-   ``scratchpad``    1.2%   to come         to come      to come
-   ``wacke_vpu``     1.8%   to come         to come      to come
+   ``lane_cluster``  1.2%   0.80 / 0.78%    0 of 12,178  3.8 / 6.3 uW
+   ``scratchpad``    1.2%   0.41 / 0.36%    0 of 68,609  10.9 / 18.9 uW
+   ``wacke_vpu``     1.8%   @TD@    @TS@  @TL@
    ================  =====  ==============  ===========  ======================
 
 8.3 Control bit
