@@ -24,13 +24,20 @@ name = "shift"
 sdc  = ["constraints/c0/wacke_vpu/shift.sdc"]
 
 # ---------------------------------------------------------------- port budgets
-# The chain ends are test ports, timed in shift mode alone with the budget that the specification derives. The
-# streams and APB keep their functional budgets in shift mode.
+# The chain ends are test ports, setup-timed in shift mode alone with the budget that the specification derives. In
+# functional mode they keep the stream budgets of the clock they shift on, for their hold checks, and their setup
+# paths are false. The streams and APB keep their functional budgets in shift mode.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.470]
 
 [[timing.port]]
 name      = "s_axis_*"
