@@ -116,3 +116,23 @@ wacke_vpu_b1,setup_slack_ns,0.063909
 wacke_vpu_b1,synth_cells,30603
 wacke_vpu_b1,timed_endpoints,34046
 wacke_vpu_b1,wire_length_um,459434
+wacke_vpu_c0,bench_b1_regroup_long_first_cycles,9522
+wacke_vpu_c0,bench_b1_regroup_short_first_cycles,10351
+wacke_vpu_c0,bench_conversion_gbps,83.91
+wacke_vpu_c0,bench_cycles,4997
+wacke_vpu_c0,bench_egress_peak_beats_per_cycle,1
+wacke_vpu_c0,bench_handled_gbps,59.02
+wacke_vpu_c0,bench_lane_ops_per_cycle,6.48
+wacke_vpu_c0,cell_area_um2,6499.5
+wacke_vpu_c0,core_area_um2,72192.5
+wacke_vpu_c0,die_area_um2,72785.5
+wacke_vpu_c0,excepted_endpoints,764
+wacke_vpu_c0,exceptions,30
+wacke_vpu_c0,hold_slack_ns,0.018425
+wacke_vpu_c0,max_delays_ns,11
+wacke_vpu_c0,period_ns,1
+wacke_vpu_c0,power_mw,276.724
+wacke_vpu_c0,setup_slack_ns,0.052822
+wacke_vpu_c0,synth_cells,30790
+wacke_vpu_c0,timed_endpoints,34026
+wacke_vpu_c0,wire_length_um,442452
