@@ -393,7 +393,7 @@ the standard cells' alone.
    ================  =====  ==============  ===========  ======================
    ``lane_cluster``  1.2%   0.80 / 0.78%    0 of 12,178  3.8 / 6.3 uW
    ``scratchpad``    1.2%   0.41 / 0.36%    0 of 68,609  10.9 / 18.9 uW
-   ``wacke_vpu``     1.8%   @TD@    @TS@  @TL@
+   ``wacke_vpu``     1.8%   1.59 / 1.60%    0 of 43,264  10.3 / 10.6 uW
    ================  =====  ==============  ===========  ======================
 
 8.3 Control bit

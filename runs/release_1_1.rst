@@ -56,14 +56,58 @@ database equalled ``build/c0`` and release 1.1::
 4 Sign-off
 ==========
 
-@SIGNOFF@
+Table 1 gives C0's whole sign-off runs, both modes (``func``, ``shift``),
+on the databases of release 1.1. Each partition ran once whole with
+``--record``, which wrote its figures into ``runs/signoff.csv``, and once
+with ``--release``, which accepts no pending item and counts mutants and
+coverage by the design's own bench alone. The top's run read the partitions'
+whole runs for its levels check.
+
+.. table:: Table 1. Sign-off of C0
+
+   =================  ========  ==============================  ===========================================
+   Run                Commit    Verdict                         Notes
+   =================  ========  ==============================  ===========================================
+   lane_cluster_c0    2731326   SIGNOFF PASS, 27 passed         record written; 23 minutes on 4 jobs
+   lane_cluster_c0,   1176596   SIGNOFF PASS, 28 passed         record compared
+   ``--release``
+   scratchpad_c0      db6c559   SIGNOFF PASS, 27 passed         record written; 90 minutes on 8 jobs
+   scratchpad_c0,     19ce244   SIGNOFF PASS, 28 passed         record compared; 118 minutes on 7 jobs
+   ``--release``
+   wacke_vpu_c0       7428834   SIGNOFF OPEN, 28 passed         goals open (payload); levels passed
+   =================  ========  ==============================  ===========================================
+
+Three earlier whole runs of the top were stopped once a check had failed,
+each fixed before the next: the crossing check took the chain ends for
+asynchronous inputs in ``func`` (they are now a listed crossing), the
+electrical check found 35 scan-enable pins at 327.7 ps against 320 ps
+(repaired at the top's global route, run ``c0_closure``), and the sdc check
+found the chain ends' functional input delays without a port entry (now
+given, 530 ps in and 470 ps out). The partitions' databases did not change
+after their runs.
+
+Table 2 gives the main figures of the runs.
+
+.. table:: Table 2. Figures of C0's sign-off runs
+
+   ================================  ============  ============  ============
+   Figure                            Lane cluster  Scratchpad    Top
+   ================================  ============  ============  ============
+   Setup slack at SS                 +17.5 ps      +37.0 ps      +52.8 ps
+   Hold slack, worst corner          +18.6 ps      +18.4 ps      +18.4 ps
+   Static drop, worst rail (limit)   0.80% (1.2)   0.41% (1.2)   1.60% (1.8)
+   Power on the workload, TT         35.3 mW       100.8 mW      276.7 mW
+   Mutants, all / control            30 / 19       28 / 19       26 / 20
+   Lines / branches covered          100 / 100%    100 / 100%    98.6 / 97.6%
+   Handled payload at 1.0 ns         -             59.02 Gb/s    59.02 Gb/s
+   ================================  ============  ============  ============
 
 5 Own checks
 ============
 
-Table 2 gives C0's own checks on the release databases.
+Table 3 gives C0's own checks on the release databases.
 
-.. table:: Table 2. C0's own checks
+.. table:: Table 3. C0's own checks
 
    ==========================  ======================================================  ========
    Check                       Result                                                  Commit
@@ -80,10 +124,27 @@ Table 2 gives C0's own checks on the release databases.
                                top again on its last build
    ``make c0-pins``            top LEF equal to A0's: 1,313 signal and 2 supply pins,  13b63c5
                                outline 248 x 293.49 um
-   @TARGETS@
+   ``make c0-targets``         SLVT 0% at every level; starting utilization 54.0%      19ce244,
+                               and 48.0%; channels 8.23 um; spares 2.00, 2.05 and      7428834
+                               1.89% of cell area within 20.4, 27.5 and 28.1 um; drop
+                               0.80, 0.41 and 1.60% against 1.2, 1.2 and 1.8%, 2.39%
+                               together
    ==========================  ======================================================  ========
 
 6 Not run or not checked
 ========================
 
-@NOTRUN@
+* ``make signoff-c0`` was not run whole from a clean checkout. Its parts
+  were run one by one on this machine's build: C0 from an empty folder
+  twice, the five sign-off runs of Table 1, the own checks and the pin check.
+* The full CI command was not run in this session. C0's CI steps were tried
+  on a clean clone with an empty HOME: the three design steps and the
+  scratchpad's and top's early checks passed; the cluster's early check
+  failed on its synthesis (the chain ends' setup false paths match no path
+  before scan is stitched) and passed on its placement, to which it was
+  moved.
+* The top's bench took 52 s in all at 1.0 ns, over the 40 s that the
+  sign-off command asks for, as in A0 and B1.
+* Mutant survivors by the design's own bench, none proved: the scratchpad's
+  0 and 28 and control 100, the cluster's control 108, and the top's four
+  listed in its report lines.

@@ -142,3 +142,15 @@ c0_closure,scratchpad,attempt 3 final with A0's pins,,,,27.5,0,20.1,,0,release 1
 c0_closure,lane_cluster,attempt 3 final,,,,10.9,0,20.0,,0,release 1.1 databases; macro clocks 10 ps after their registers
 c0_closure,wacke_vpu,attempt 3 final with A0's pins,,,,38.1,0,20.0,0,0,release 1.1 databases; 0 congested edges after route and repair; LEF equal to A0's
 c0_paths,all,classes at placement and final,,,,,,,,,worst 200 endpoints classed; band +34.0 ps at global route against A0's -202; macro clock targets proposed
+release_1_1,a0 and b1,rebuild and guard,,,,,,,,,stage scripts shared with C0; three rebuilds (from 5d30649 and fb5113d with 9aeaede's change); every final DEF netlist SPEF and GDS equal to the release list (1.0 and 1.0.1 digests)
+release_1_1,c0,clean rebuild,,,,,,,,,make C0=build/c0_clean from an empty folder at 39cfe58 and again at 02ec1aa; all 12 final databases equal build/c0 and release 1.1
+release_1_1,lane_cluster_c0,signoff whole,9579,,59.6,17.5,,18.6,,0,SIGNOFF PASS 27 passed at 2731326; figures recorded; drop 0.80%; power 35.3 mW; mutants 30/30 and 19/20
+release_1_1,lane_cluster_c0,signoff release,,,,,,,,,SIGNOFF PASS 28 passed at 1176596
+release_1_1,scratchpad_c0,signoff whole,53933,,,37.0,,18.4,,0,SIGNOFF PASS 27 passed at db6c559; figures recorded; drop 0.41%; power 100.8 mW; mutants 28/30 and 19/20; bench 59.02 Gb/s
+release_1_1,wacke_vpu_c0,signoff whole (first),,,,,,,,,at 19ce244: crossings failed on the chain ends in func (listed as a crossing since); stopped
+release_1_1,wacke_vpu_c0,signoff whole (second),,,,,,,,,at 2cf6cb7 before the scan-enable repair: electrical failed, 35 scan-enable pins at 327.7 ps against 320 ps; stopped
+release_1_1,wacke_vpu_c0,signoff whole (third),,,,,,,,,at 13b63c5 with the scan-enable tree repaired: electrical passed; sdc failed on the chain ends' func input delays without a port entry (entry added at 7428834); stopped before drc and mutants
+release_1_1,c0,own checks,,,,28.5,,16.5,,,make c0-own parts on the release databases: flat timing both modes SS and FF (port skew 24.8 / 18.6 ps), scan shift, four-state RTL and netlist, targets, equivalence to B1's RTL; make c0-pins equal to A0's
+release_1_1,c0,CI steps trial,,,,,,,,,clean clone with an empty HOME: design steps of the three levels and the early checks of scratchpad and top passed; the cluster's early check failed on its synthesis (exceptions) and passed on its placement (Makefile at cba1879)
+release_1_1,scratchpad_c0,signoff release,,,,,,,,,SIGNOFF PASS 28 passed at 19ce244 (118 minutes on 7 jobs beside the top's runs)
+release_1_1,wacke_vpu_c0,signoff whole (record),30790,,,52.8,,18.4,,0,SIGNOFF OPEN 28 passed at 7428834, goals only (payload 59.02 Gb/s); levels passed; drop 1.60%; power 276.7 mW; mutants 26/30 and 20/20; 56 minutes on 8 jobs

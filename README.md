@@ -46,12 +46,12 @@ timing on the final extraction; the others are the sign-off command's.
 
 | Target | Specification | A0 | B1 | Run, commit | C0 (1.0 ns), run and commit |
 |---|---|---|---|---|---|
-| Clock at SS, setup after routing | 1.176 ns, no negative slack | cluster +54.3 ps, scratchpad +22.0 ps, top +62.0 ps | scratchpad +21.0 ps, top +63.9 ps | release_1_0_1, 2577145 to 932b259 | cluster +17.5 ps, scratchpad +37.0 ps, top @T_SETUP@ (release_1_1: cluster 1176596, scratchpad db6c559, top 19ce244) |
-| Hold after routing, every corner | no negative slack | cluster +21.7 ps, scratchpad +20.7 ps, top +15.2 ps | scratchpad +20.7 ps, top +15.2 ps | release_1_0_1, 2577145 to 932b259 | cluster +18.6 ps, scratchpad +18.4 ps, top @T_HOLD@ (release_1_1) |
+| Clock at SS, setup after routing | 1.176 ns, no negative slack | cluster +54.3 ps, scratchpad +22.0 ps, top +62.0 ps | scratchpad +21.0 ps, top +63.9 ps | release_1_0_1, 2577145 to 932b259 | cluster +17.5 ps, scratchpad +37.0 ps, top +52.8 ps (release_1_1: cluster 1176596, scratchpad db6c559, top 7428834) |
+| Hold after routing, every corner | no negative slack | cluster +21.7 ps, scratchpad +20.7 ps, top +15.2 ps | scratchpad +20.7 ps, top +15.2 ps | release_1_0_1, 2577145 to 932b259 | cluster +18.6 ps, scratchpad +18.4 ps, top +18.4 ps (release_1_1) |
 | Flat timing across the hierarchy | no negative slack, both modes, SS and FF | func SS setup +17.5 ps, FF hold +16.7 ps; across partitions +20.3 / +23.2 ps (flow) | func SS setup +17.4 ps, FF hold +16.7 ps; across partitions +20.7 / +23.3 ps (flow) | release_1_0_1 (make flat-timing, make b1-flat-timing), ecc5f9e | func SS setup +28.5 ps, hold +39.2 ps; FF hold +16.5 ps (make c0-flat-timing, 13b63c5) |
 | Skew at the port registers | 5% of the period (58.8 ps) | 26.2 ps at SS, 13.8 ps at FF (flat, flow) | 28.1 ps at SS, 13.3 ps at FF (flat, flow) | release_1_1 (make flat-timing, make b1-flat-timing), f87de06, with the register-file macro left out as the other macros are; 39.7 / 22.3 and 41.6 / 23.2 ps with it in | 24.8 ps at SS, 18.6 ps at FF, against 50 ps (make c0-flat-timing, 13b63c5) |
 | Top global route | no overflow | 0 congested gcell edges after route and after repair; detailed route 0 violations | changed nets only (85 at the top, 37 in the scratchpad), 0 router markers | release_1_0, 7bb0796 | 0 congested gcell edges after route and after repair at an adjustment of 0.25; detailed route 0 violations (c0_closure, 9aeaede) |
-| Handled payload, sustained workload | 100 Gb/s | 50.39 Gb/s (open) | 50.39 Gb/s (open) | release_1_0_1 (bench), e332a2d / 932b259 | 59.02 Gb/s (open; its own pending row) (release_1_1, scratchpad's run at db6c559 and the top's at 19ce244) |
+| Handled payload, sustained workload | 100 Gb/s | 50.39 Gb/s (open) | 50.39 Gb/s (open) | release_1_0_1 (bench), e332a2d / 932b259 | 59.02 Gb/s (open; its own pending row) (release_1_1, scratchpad's run at db6c559 and the top's at 7428834) |
 | Conversion stream alone | reported only | 71.26 Gb/s | 71.35 Gb/s | release_1_0_1 (bench), e332a2d / 932b259 | 83.91 Gb/s (release_1_1 bench) |
 | Egress peak, banks free | one 512-bit beat a cycle | 1.000 beats a cycle | 1.000 beats a cycle | release_1_0_1 (bench), e332a2d / 932b259 | 1.000 beats a cycle (release_1_1 bench) |
 | Lane operations a cycle at the copy's peak | 16 | 15.37 with the copy unrolled over a packet, 14.70 with the copy loop (open) | not measured | copy_peak, 00501fd | not measured; 6.48 a cycle over the copy case's window (release_1_1 bench) |
@@ -63,13 +63,13 @@ timing on the final extraction; the others are the sign-off command's.
 | Channels between partitions | at most 10 um | widest 8.23 um | as A0 | release_1_0_1 (make targets), e2f093a | widest 8.23 um, as A0 (make c0-targets, 1fe7d1c) |
 | Starting utilization | cluster 56%, scratchpad 48% | 53.5%, 47.9% | as A0 | release_1_0_1 (make targets), e2f093a | 54.0%, 48.0% (47.99% before rounding) (make c0-targets, 1fe7d1c) |
 | SLVT share | at most 25% at every level | 0% at every level | as A0 | release_1_0_1 (make targets), e2f093a | 0% at every level (make c0-targets, 1fe7d1c) |
-| Spare cells | about 2%, at most 30 um from a set | 2.15%, 2.04%, 1.81% of cell area; 20.4, 27.5, 28.1 um (cluster, scratchpad, top) | 11 used in the scratchpad; 33 gates and a flop at the top | release_1_0_1 (make targets), e2f093a; release_1_0 (make b1-layout) | 2.00%, 2.05%, @T_SPARE@ of cell area; 20.4, 27.5, @T_SPARED@ um; no reserve (make c0-targets, 1fe7d1c) |
-| Static drop | 1.5% per level, 3% together | cluster 0.65 / 0.66%, scratchpad 0.34 / 0.34%, top 1.34 / 1.35% (VDD / VSS); 1.99 / 2.02% together | scratchpad 0.34 / 0.34%, top 1.34 / 1.35%; clusters as A0 | release_1_0_1, 2577145 to 932b259; make targets, e2f093a | against 1.2% / 1.2% / 1.8%: cluster 0.80 / 0.78%, scratchpad 0.41 / 0.36%, top @T_DROP@ (release_1_1; make c0-targets) |
-| Coverage, lines / branches, by the design's own bench | 90% at every level | cluster 100 / 100%, scratchpad 100 / 100%, top 98.6 / 97.6% | scratchpad 100 / 100%, top 98.6 / 97.6% | release_1_0_1, 2577145 to 932b259 | cluster 100 / 100%, scratchpad 100 / 100%, top @T_COV@ (release_1_1) |
-| Mutants caught, all / control, by the design's own bench | at least 26 of 30 / 14 of 20 | cluster 30 / 19, scratchpad 28 / 19, top 26 / 20 | scratchpad 26 / 19, top 26 / 20 | release_1_0_1, 2577145 to 932b259 | cluster 30 / 19, scratchpad 28 / 19, top @T_MUT@ (release_1_1) |
-| Power on the workload, TT | reported | cluster 29.8 mW (its own bench), scratchpad 85.8 mW, top 233.7 mW with its partitions | scratchpad 85.8 mW, top 233.7 mW with its partitions | release_1_0_1, 2577145 to 932b259 | cluster 35.3 mW (its own bench), scratchpad 100.8 mW, top @T_POWER@ with its partitions (release_1_1) |
+| Spare cells | about 2%, at most 30 um from a set | 2.15%, 2.04%, 1.81% of cell area; 20.4, 27.5, 28.1 um (cluster, scratchpad, top) | 11 used in the scratchpad; 33 gates and a flop at the top | release_1_0_1 (make targets), e2f093a; release_1_0 (make b1-layout) | 2.00%, 2.05%, 1.89% of cell area; 20.4, 27.5, 28.1 um; no reserve (make c0-targets, 1fe7d1c) |
+| Static drop | 1.5% per level, 3% together | cluster 0.65 / 0.66%, scratchpad 0.34 / 0.34%, top 1.34 / 1.35% (VDD / VSS); 1.99 / 2.02% together | scratchpad 0.34 / 0.34%, top 1.34 / 1.35%; clusters as A0 | release_1_0_1, 2577145 to 932b259; make targets, e2f093a | against 1.2% / 1.2% / 1.8%: cluster 0.80 / 0.78%, scratchpad 0.41 / 0.36%, top 1.59 / 1.60% (VDD / VSS); 2.39 / 2.38% together (release_1_1; make c0-targets) |
+| Coverage, lines / branches, by the design's own bench | 90% at every level | cluster 100 / 100%, scratchpad 100 / 100%, top 98.6 / 97.6% | scratchpad 100 / 100%, top 98.6 / 97.6% | release_1_0_1, 2577145 to 932b259 | cluster 100 / 100%, scratchpad 100 / 100%, top 98.6 / 97.6% (release_1_1) |
+| Mutants caught, all / control, by the design's own bench | at least 26 of 30 / 14 of 20 | cluster 30 / 19, scratchpad 28 / 19, top 26 / 20 | scratchpad 26 / 19, top 26 / 20 | release_1_0_1, 2577145 to 932b259 | cluster 30 / 19, scratchpad 28 / 19, top 26 / 20 (release_1_1) |
+| Power on the workload, TT | reported | cluster 29.8 mW (its own bench), scratchpad 85.8 mW, top 233.7 mW with its partitions | scratchpad 85.8 mW, top 233.7 mW with its partitions | release_1_0_1, 2577145 to 932b259 | cluster 35.3 mW (its own bench), scratchpad 100.8 mW, top 276.7 mW with its partitions (release_1_1) |
 | Layers changed from A0 | none at M1 or beneath; none in the clusters | - | none at M1 or beneath; none in the clusters; V1 to M6 in the scratchpad, V1 to M7 at the top | release_1_0_1 (make b1-compare), ecc5f9e | every layer (a full-layer revision) |
-| Cells | about 109,000 | 128,402 synthesized (4 x 9,262 + 53,282 + 30,558) | as A0 (spares reused) | release_1_0_1 (sign-off size), e332a2d | 4 x 9,579 + 53,933 + @T_CELLS@ synthesized (release_1_1, sign-off size) |
+| Cells | about 109,000 | 128,402 synthesized (4 x 9,262 + 53,282 + 30,558) | as A0 (spares reused) | release_1_0_1 (sign-off size), e332a2d | 4 x 9,579 + 53,933 + 30,790 synthesized (release_1_1, sign-off size) |
 
 ## Status
 
@@ -79,9 +79,9 @@ Revision C0, run `release_1_1`, whole sign-off runs on the databases of release 
 |---|---|---|---|---|
 | lane_cluster_c0, `--release` | 1176596 | SIGNOFF PASS, 28 passed | none | [runs/excerpts/release_1_1/lane_cluster_c0_release.txt](runs/excerpts/release_1_1/lane_cluster_c0_release.txt) |
 | lane_cluster_c0 | 2731326 | SIGNOFF PASS, 27 passed (figures recorded) | none | [runs/excerpts/release_1_1/lane_cluster_c0.txt](runs/excerpts/release_1_1/lane_cluster_c0.txt) |
-| scratchpad_c0, `--release` | 19ce244 | @SP_REL@ | @SP_REL_FAIL@ | [runs/excerpts/release_1_1/scratchpad_c0_release.txt](runs/excerpts/release_1_1/scratchpad_c0_release.txt) |
+| scratchpad_c0, `--release` | 19ce244 | SIGNOFF PASS, 28 passed | none | [runs/excerpts/release_1_1/scratchpad_c0_release.txt](runs/excerpts/release_1_1/scratchpad_c0_release.txt) |
 | scratchpad_c0 | db6c559 | SIGNOFF PASS, 27 passed (figures recorded) | none | [runs/excerpts/release_1_1/scratchpad_c0.txt](runs/excerpts/release_1_1/scratchpad_c0.txt) |
-| wacke_vpu_c0 | 19ce244 | @TOP_VERDICT@ | @TOP_FAIL@ | [runs/excerpts/release_1_1/wacke_vpu_c0.txt](runs/excerpts/release_1_1/wacke_vpu_c0.txt) |
+| wacke_vpu_c0 | 7428834 | SIGNOFF OPEN, 28 passed | goals only: the handled payload, 59.02 Gb/s against 100 Gb/s (its pending row); levels passed on both C0 partitions | [runs/excerpts/release_1_1/wacke_vpu_c0.txt](runs/excerpts/release_1_1/wacke_vpu_c0.txt) |
 
 C0 closed at 1.0 ns at every level with no SLVT cell, in its third attempt (run `c0_closure`). Its top is not signed
 off while the handled-payload goal stays open: 59.02 Gb/s at 1.0 ns against 100 Gb/s, C0's own row of
@@ -238,7 +238,7 @@ A0's release databases, the committed tables of A0's pins that C0 keeps. C0 keep
 (the two partitions side by side, then the top), its own checks and the pin comparison. It never runs beside `make
 signoff`, since both together need more memory than the machine has. In run `release_1_1` its parts took: the C0
 build from an empty folder about 17 minutes, the lane cluster's whole run 23 minutes on 4 jobs, the scratchpad's 90
-minutes on 8 jobs beside other work, the top's @TOP_MIN@ minutes on 8 jobs, and the own checks about 10 minutes.
+minutes on 8 jobs beside other work, the top's 56 minutes on 8 jobs, and the own checks about 10 minutes.
 `make signoff-c0` itself was not run whole in one command; its parts were run one by one on this build.
 
 Build output goes to `build/`, which may be a link to a cache folder.
