@@ -85,8 +85,10 @@ Revision C0, run `release_1_1`, whole sign-off runs on the databases of release 
 
 C0 closed at 1.0 ns at every level with no SLVT cell, in its third attempt (run `c0_closure`). Its top is not signed
 off while the handled-payload goal stays open: 59.02 Gb/s at 1.0 ns against 100 Gb/s, C0's own row of
-[signoff/pending](signoff/pending). C0's own checks pass (`make c0-own`: flat timing, scan shift, four-state runs,
-targets and equivalence to B1's RTL; `make c0-pins`), and its hand-off views are written by `make c0-handoff`.
+[signoff/pending](signoff/pending). C0's own checks pass, each target of `make c0-own` run on its own (flat timing,
+scan shift, four-state runs, targets and equivalence to B1's RTL) and `make c0-pins`, and its hand-off views are
+written by `make c0-handoff`. `make signoff-c0` has not yet been run whole from a clean checkout: its parts were run
+one by one on this machine's build, with C0 rebuilt from an empty folder to release 1.1's digests.
 
 Whole sign-off runs with `--release`, both modes (`func`, `shift`), run `release_1_0_1`:
 
