@@ -18,20 +18,7 @@ B1_SPEF_wacke_vpu       = $(B1_BUILD)/wacke_vpu/final.spef
 # ---------------------------------------------------------------- flat timing
 # Each mode at each corner in a session of its own, as A0's; all four run even when one fails.
 b1-flat-timing:
-	@mkdir -p $(B1_CHECKS_DIR)
-	@failed=0; \
-	for mode in $(FLAT_MODES); do \
-	    for corner in $(FLAT_CORNERS); do \
-	        log=$(B1_CHECKS_DIR)/flat_timing_$${mode}_$${corner}.log; \
-	        $(foreach level,$(LEVELS),NETLIST_$(level)=$(B1_NETLIST_$(level)) SPEF_$(level)=$(B1_SPEF_$(level))) \
-	            $(call flat_timing,$$mode,$$corner) > $$log 2>&1; status=$$?; \
-	        grep '^flat:' $$log; \
-	        if [ $$status -ne 0 ] || ! grep -q "^flat: $$mode $$corner PASS" $$log; then \
-	            failed=$$((failed + 1)); echo "flat: $$mode $$corner failed, see $$log"; \
-	        fi; \
-	    done; \
-	done; \
-	test $$failed -eq 0
+	@$(call flat_timing_runs,$(B1_CHECKS_DIR),$(foreach level,$(LEVELS),NETLIST_$(level)=$(B1_NETLIST_$(level)) SPEF_$(level)=$(B1_SPEF_$(level))))
 
 # ---------------------------------------------------------------- scan shift
 # The changed levels' chains, and the top's with every partition copy in.

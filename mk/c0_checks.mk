@@ -20,20 +20,8 @@ C0_FLAT_INPUTS      = $(foreach level,$(LEVELS),NETLIST_$(level)=$(C0_DB)/$(leve
                       SPEF_$(level)=$(C0_DB)/$(level)/final.spef)
 
 c0-flat-timing:
-	@mkdir -p $(C0_CHECKS_DIR)
-	@failed=0; \
-	for mode in $(FLAT_MODES); do \
-	    for corner in $(FLAT_CORNERS); do \
-	        log=$(C0_CHECKS_DIR)/flat_timing_$${mode}_$${corner}.log; \
-	        $(C0_FLAT_INPUTS) SDC=constraints/c0/wacke_vpu/$$mode.sdc PORT_SKEW_SHARE=$(C0_PORT_SKEW_SHARE) THREADS=4 \
-	            $(call flat_timing,$$mode,$$corner) > $$log 2>&1; status=$$?; \
-	        grep '^flat:' $$log; \
-	        if [ $$status -ne 0 ] || ! grep -q "^flat: $$mode $$corner PASS" $$log; then \
-	            failed=$$((failed + 1)); echo "flat: $$mode $$corner failed, see $$log"; \
-	        fi; \
-	    done; \
-	done; \
-	test $$failed -eq 0
+	@$(call flat_timing_runs,$(C0_CHECKS_DIR),$(C0_FLAT_INPUTS) SDC=constraints/c0/wacke_vpu/$$mode.sdc \
+	    PORT_SKEW_SHARE=$(C0_PORT_SKEW_SHARE) THREADS=4)
 
 # ---------------------------------------------------------------- SLVT cell models
 # The kit models its cells in RVT only, and the simulation scripts add an LVT copy. C0's netlists also hold SLVT

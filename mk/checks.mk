@@ -12,20 +12,25 @@ CHECKS_DIR ?= build/checks
 FLAT_MODES   = func shift
 FLAT_CORNERS = slow fast
 
+# $(call flat_timing_runs,DIR,SETTINGS): the four sessions with the given environment settings, logs in DIR
+define flat_timing_runs
+mkdir -p $(1); \
+failed=0; \
+for mode in $(FLAT_MODES); do \
+    for corner in $(FLAT_CORNERS); do \
+        log=$(1)/flat_timing_$${mode}_$${corner}.log; \
+        $(2) $(call flat_timing,$$mode,$$corner) > $$log 2>&1; status=$$?; \
+        grep '^flat:' $$log; \
+        if [ $$status -ne 0 ] || ! grep -q "^flat: $$mode $$corner PASS" $$log; then \
+            failed=$$((failed + 1)); echo "flat: $$mode $$corner failed, see $$log"; \
+        fi; \
+    done; \
+done; \
+test $$failed -eq 0
+endef
+
 flat-timing:
-	@mkdir -p $(CHECKS_DIR)
-	@failed=0; \
-	for mode in $(FLAT_MODES); do \
-	    for corner in $(FLAT_CORNERS); do \
-	        log=$(CHECKS_DIR)/flat_timing_$${mode}_$${corner}.log; \
-	        $(call flat_timing,$$mode,$$corner) > $$log 2>&1; status=$$?; \
-	        grep '^flat:' $$log; \
-	        if [ $$status -ne 0 ] || ! grep -q "^flat: $$mode $$corner PASS" $$log; then \
-	            failed=$$((failed + 1)); echo "flat: $$mode $$corner failed, see $$log"; \
-	        fi; \
-	    done; \
-	done; \
-	test $$failed -eq 0
+	@$(call flat_timing_runs,$(CHECKS_DIR),)
 
 # ---------------------------------------------------------------- layout targets
 # Threshold voltages, spare cells, outline, channels and pin edges on the final database, the starting utilization
