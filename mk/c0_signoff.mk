@@ -10,10 +10,7 @@ SIGNOFF_JOBS_wacke_vpu_c0    ?= 8
 
 SIGNOFF_C0_RUNS = lane_cluster_c0 scratchpad_c0 wacke_vpu_c0
 
-$(foreach run,$(SIGNOFF_C0_RUNS),whole-$(run)): whole-%:
-	@mkdir -p build/signoff
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_FLAGS) --out build/signoff/$* > build/signoff_$*.log 2>&1; \
-	    status=$$?; tail -3 build/signoff_$*.log; exit $$status
+# Each whole run is the rule of mk/signoff.mk, which reads this list.
 
 whole-c0:
 	@status=0; \

@@ -23,7 +23,7 @@ SIGNOFF_OWN      = scan-shift four-state four-state-netlist flat-timing targets 
 
 SIGNOFF_RUNS = lane_cluster scratchpad wacke_vpu scratchpad_b1 wacke_vpu_b1
 
-$(foreach run,$(SIGNOFF_RUNS),whole-$(run)): whole-%:
+$(foreach run,$(SIGNOFF_RUNS) $(SIGNOFF_C0_RUNS),whole-$(run)): whole-%:
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_FLAGS) --out build/signoff/$* > build/signoff_$*.log 2>&1; \
 	    status=$$?; tail -3 build/signoff_$*.log; exit $$status
