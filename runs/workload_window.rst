@@ -70,7 +70,8 @@ Table 2, with the phase of the issue slot explained in section 3.
 
 Note that the lengths of A0's RTL in "Bench floors per cycle" (4,977, 4,997,
 5,005 and 5,014) fall at other periods. With ``REVISION_B1`` the register
-map check writes CTRL once more, which moves the lead-in.
+map check writes CTRL once more, which moves the cycles before the first
+beat.
 
 3 Cause
 =======
@@ -203,7 +204,7 @@ The handled payload of C0 at 1.0 ns is therefore 59.02 Gb/s (4,997 cycles,
 59.02 payload bits a cycle), 0.37% above the workload floor and 40.98 Gb/s
 under the specification's 100 Gb/s. The figure is taken on RTL, and C0's
 netlists were not simulated. At the slot of 5,014 cycles the margin would
-be 0.03%. A lead-in longer or shorter by one to three cycles gives 5,014,
+be 0.03%. A start one to three cycles earlier or later gives 5,014,
 5,013 or 4,977 cycles with no change to the unit's function.
 
 5 Run and not run
