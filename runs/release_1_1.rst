@@ -131,6 +131,10 @@ Table 3 gives C0's own checks on the release databases.
                                together
    ==========================  ======================================================  ========
 
+After the four flat-timing sessions were written once in ``mk/checks.mk``
+(commit 6705e73), ``make flat-timing``, ``b1-flat-timing`` and
+``c0-flat-timing`` printed the same ``flat:`` lines as before.
+
 6 Not run or not checked
 ========================
 

@@ -154,3 +154,4 @@ release_1_1,c0,own checks,,,,28.5,,16.5,,,make c0-own parts on the release datab
 release_1_1,c0,CI steps trial,,,,,,,,,clean clone with an empty HOME: design steps of the three levels and the early checks of scratchpad and top passed; the cluster's early check failed on its synthesis (exceptions) and passed on its placement (Makefile at cba1879)
 release_1_1,scratchpad_c0,signoff release,,,,,,,,,SIGNOFF PASS 28 passed at 19ce244 (118 minutes on 7 jobs beside the top's runs)
 release_1_1,wacke_vpu_c0,signoff whole (record),30790,,,52.8,,18.4,,0,SIGNOFF OPEN 28 passed at 7428834, goals only (payload 59.02 Gb/s); levels passed; drop 1.60%; power 276.7 mW; mutants 26/30 and 20/20; 56 minutes on 8 jobs
+release_1_1,all,flat timing after the make refactor,,,,,,,,,make flat-timing / b1-flat-timing / c0-flat-timing at 15fb799 print the same flat lines as before the sessions were written once (6705e73)

@@ -33,7 +33,9 @@ closed.
 Release 1.1 adds revision C0 and keeps A0 and B1 as released: a rebuild of both with the stage scripts that C0 shares
 gave every final database of release 1.0.1 again, and C0 rebuilt from an empty folder gave its own byte for byte
 (run `release_1_1`, [runs/release_1_1.rst](runs/release_1_1.rst)). The C0 column gives C0's figures at its own
-period of 1.0 ns, each with its run and commit.
+period of 1.0 ns, each with its run and commit. Where a C0 cell names run `release_1_1` without a commit, its figures
+come from the whole sign-off runs of the status table below: the lane cluster's at 2731326 (its release run at
+1176596), the scratchpad's at db6c559 and the top's at 7428834.
 
 Release 1.0.1 keeps the design and the databases of release 1.0, which a rebuild on another machine reproduced byte
 for byte, and meets the release bars at every partition. The figures of the table come from its run of record,
@@ -63,8 +65,8 @@ timing on the final extraction; the others are the sign-off command's.
 | Channels between partitions | at most 10 um | widest 8.23 um | as A0 | release_1_0_1 (make targets), e2f093a | widest 8.23 um, as A0 (make c0-targets, 1fe7d1c) |
 | Starting utilization | cluster 56%, scratchpad 48% | 53.5%, 47.9% | as A0 | release_1_0_1 (make targets), e2f093a | 54.0%, 48.0% (47.99% before rounding) (make c0-targets, 1fe7d1c) |
 | SLVT share | at most 25% at every level | 0% at every level | as A0 | release_1_0_1 (make targets), e2f093a | 0% at every level (make c0-targets, 1fe7d1c) |
-| Spare cells | about 2%, at most 30 um from a set | 2.15%, 2.04%, 1.81% of cell area; 20.4, 27.5, 28.1 um (cluster, scratchpad, top) | 11 used in the scratchpad; 33 gates and a flop at the top | release_1_0_1 (make targets), e2f093a; release_1_0 (make b1-layout) | 2.00%, 2.05%, 1.89% of cell area; 20.4, 27.5, 28.1 um; no reserve (make c0-targets, 1fe7d1c) |
-| Static drop | 1.5% per level, 3% together | cluster 0.65 / 0.66%, scratchpad 0.34 / 0.34%, top 1.34 / 1.35% (VDD / VSS); 1.99 / 2.02% together | scratchpad 0.34 / 0.34%, top 1.34 / 1.35%; clusters as A0 | release_1_0_1, 2577145 to 932b259; make targets, e2f093a | against 1.2% / 1.2% / 1.8%: cluster 0.80 / 0.78%, scratchpad 0.41 / 0.36%, top 1.59 / 1.60% (VDD / VSS); 2.39 / 2.38% together (release_1_1; make c0-targets) |
+| Spare cells | about 2%, at most 30 um from a set | 2.15%, 2.04%, 1.81% of cell area; 20.4, 27.5, 28.1 um (cluster, scratchpad, top) | 11 used in the scratchpad; 33 gates and a flop at the top | release_1_0_1 (make targets), e2f093a; release_1_0 (make b1-layout) | 2.00%, 2.05%, 1.89% of cell area; 20.4, 27.5, 28.1 um; no reserve (make c0-targets, 1fe7d1c; the top's at 4a7e054) |
+| Static drop | 1.5% per level, 3% together | cluster 0.65 / 0.66%, scratchpad 0.34 / 0.34%, top 1.34 / 1.35% (VDD / VSS); 1.99 / 2.02% together | scratchpad 0.34 / 0.34%, top 1.34 / 1.35%; clusters as A0 | release_1_0_1, 2577145 to 932b259; make targets, e2f093a | against 1.2% / 1.2% / 1.8%: cluster 0.80 / 0.78%, scratchpad 0.41 / 0.36%, top 1.59 / 1.60% (VDD / VSS); 2.39 / 2.38% together (release_1_1; make c0-targets, 1fe7d1c and 4a7e054) |
 | Coverage, lines / branches, by the design's own bench | 90% at every level | cluster 100 / 100%, scratchpad 100 / 100%, top 98.6 / 97.6% | scratchpad 100 / 100%, top 98.6 / 97.6% | release_1_0_1, 2577145 to 932b259 | cluster 100 / 100%, scratchpad 100 / 100%, top 98.6 / 97.6% (release_1_1) |
 | Mutants caught, all / control, by the design's own bench | at least 26 of 30 / 14 of 20 | cluster 30 / 19, scratchpad 28 / 19, top 26 / 20 | scratchpad 26 / 19, top 26 / 20 | release_1_0_1, 2577145 to 932b259 | cluster 30 / 19, scratchpad 28 / 19, top 26 / 20 (release_1_1) |
 | Power on the workload, TT | reported | cluster 29.8 mW (its own bench), scratchpad 85.8 mW, top 233.7 mW with its partitions | scratchpad 85.8 mW, top 233.7 mW with its partitions | release_1_0_1, 2577145 to 932b259 | cluster 35.3 mW (its own bench), scratchpad 100.8 mW, top 276.7 mW with its partitions (release_1_1) |
