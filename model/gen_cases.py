@@ -119,6 +119,10 @@ OPTIONAL_HANDLERS = {"sizes": ("sizes",), "resets": ("sizes",), "illegal": ("ill
 # the image of every handler and assembled only for the cases that name them.
 OWN_IMAGE_HANDLERS = ("copy_unrolled", "convert_narrow")
 
+# Cases whose handlers sit at fixed words that the common handlers use. Their
+# image holds these handlers alone, and their packets name the entry.
+ALONE_HANDLERS = {}
+
 
 @functools.lru_cache(maxsize=None)
 def assemble_handlers(extra=None):
@@ -128,6 +132,8 @@ def assemble_handlers(extra=None):
     for path in sorted(glob.glob(os.path.join(HANDLER_SOURCES, "*.s"))):
         name = os.path.splitext(os.path.basename(path))[0]
         if name in OWN_IMAGE_HANDLERS and (extra is None or name not in extra):
+            continue
+        if any(name in names for names in ALONE_HANDLERS.values()):
             continue
         if extra is None or name not in optional or name in extra:
             paths.append(path)
@@ -141,8 +147,22 @@ def build_program():
 
 
 def case_program(name):
-    image, _ = assemble_handlers(OPTIONAL_HANDLERS.get(name, ()))
+    if name in ALONE_HANDLERS:
+        image, _ = assemble_alone(ALONE_HANDLERS[name])
+    else:
+        image, _ = assemble_handlers(OPTIONAL_HANDLERS.get(name, ()))
     return list(image)
+
+
+@functools.lru_cache(maxsize=None)
+def assemble_alone(names):
+    return asm.assemble_files([os.path.join(HANDLER_SOURCES, name + ".s") for name in names])
+
+
+def alone_entry(name, label="entry"):
+    """Word PC of a label in a handler that is assembled alone."""
+    _, assembler = assemble_alone((name,))
+    return assembler.label(name, label)
 
 
 def illegal_entries():
