@@ -45,7 +45,9 @@ proc register_arrivals {} {
 # Latency inside a partition, and arrival at its registers, late at the slow corner and early at the fast one.
 proc partition_latency {inst} {
     set pin [sta::db_to_sta_pin [dict get $::partition_pins $inst]]
-    set view build/[[$inst getMaster] getName]/[[$inst getMaster] getName]
+    set block [[$inst getMaster] getName]
+    set folder [expr {[info exists ::env(VIEWS_$block)] ? $::env(VIEWS_$block) : "build/$block"}]
+    set view $folder/$block
     list [view_latency ${view}_slow.lib [sta::pin_property $pin slew_max_rise]] \
          [view_latency ${view}_fast.lib [sta::pin_property $pin slew_min_rise]]
 }
