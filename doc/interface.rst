@@ -61,7 +61,9 @@ because the chains are stitched in the layout.
 Both resets are active low and may be asserted asynchronously. Each is
 synchronized inside the unit and needs its clock running. It reaches every
 register of its domain a few cycles after the pin falls and ends a few cycles
-after the pin rises (section 7).
+after the pin rises (section 7). The core reset reaches the streams at the
+first ``clk`` edge after the pin falls, and they take transfers again by the
+8th ``clk`` edge after the pin rises.
 
 2 Packet streams
 ================
@@ -86,7 +88,9 @@ shows. ``tuser`` is ignored on every later beat, and
    =======  ==========  ======================================================
 
 A packet of length L from 1 to 2,048 bytes is accepted when its ``tlast``
-arrives exactly on beat ceil(L/64). It takes ceil(L/64) consecutive rows of the
+arrives exactly on beat ceil(L/64). A packet counts as accepted, in ``PKT_IN``
+and ``STATUS``, once its last row is written, which can be some time after its
+``tlast`` handshake. It takes ceil(L/64) consecutive rows of the
 scratchpad ring (row index modulo 256), ``PKT_IN`` counts it, and it is
 dispatched to its handler. Any other packet is malformed, and Table 3 gives the
 outcome.
@@ -150,8 +154,9 @@ The slave follows APB with wait states and error response (``apb_pready``,
 ``apb_pslverr``). Registers are 32 bits wide at word-aligned byte addresses.
 Every access crosses to ``clk`` and back, so it has at least one wait state. An
 access to an instruction buffer also waits for a read cycle of that buffer that
-is not a redirect read (section 6). The number of wait states is bounded but
-not fixed, and a master must not rely on it.
+is not a redirect read (section 6). The number of wait states is bounded, at
+most 12 with the functional clocks, but not fixed, and a master must not rely
+on it.
 
 An access ends with ``apb_pslverr`` set, ``apb_prdata`` 0 and no effect in
 these cases:
@@ -431,7 +436,7 @@ behind it is in reset. Table 12 gives what a reset of one domain does.
                         lost, ``CTRL`` and the counters are cleared, and ``STATUS`` reads
                         1 afterward. A packet partly sent stops without its
                         ``tlast``. The instruction buffers and the scratchpad keep their
-                        contents. ``s_axis_tready`` and ``m_axis_tvalid`` are 0
+                        contents. The ring starts again at row 0. ``s_axis_tready`` and ``m_axis_tvalid`` are 0
                         throughout. APB accesses in the refusal window of Table 13
                         end with ``apb_pslverr`` and no effect. The core's reset state
                         is held in the APB domain until ``pclk`` has sampled it, so
@@ -458,8 +463,12 @@ each. The figures are those of the functional clocks (``clk`` at 1.176 ns,
    until the APB side has seen the reset
    last refused setup, ``rst_n`` pulse         pclk   7th or 8th edge after ``rst_n`` falls
    of 2 ns
+   last refused setup, ``rst_n`` and           pclk   up to the 10th edge after ``presetn``
+   ``presetn`` low together                           rises
    refused access                              pclk   ends with ``apb_pslverr`` after one wait
-                                                      state
+                                                      state, or after up to four when its setup
+                                                      edge comes before the APB side has seen
+                                                      the reset
    ``apb_pready`` low after ``presetn`` falls  pclk   from the 1st edge after the fall
    slave acts again after ``presetn`` rises    pclk   4th or 5th edge after the rise
    ==========================================  =====  ============================================

@@ -155,8 +155,9 @@ free.
 
 The pairs of a slot that follow the same buffer share that buffer's PC and form
 a fragment. Sequential execution wraps within a buffer, so a path never runs
-from the last word of a buffer into the next one. When a branch divides a
-fragment, the outcome depends on the buffer of its target:
+from the last word of a buffer into the next one. When a branch, ``jal`` or
+``jalr`` is taken by some or all lanes of a fragment, the outcome depends on
+the buffer of its target:
 
 * Target in the fragment's own buffer: the fragment continues on the taken
   path, and the not-taken lanes wait in their pair's pending entry.
