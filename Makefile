@@ -169,8 +169,39 @@ equiv: build/scratchpad/place.odb
 check-floorplan-%: build/%/place.odb scripts/floorplan_check.tcl
 	LEVEL=$* $(LAYOUT_TOOL) -exit scripts/floorplan_check.tcl
 
-check-floorplan: check-floorplan-scratchpad
+check-floorplan: check-floorplan-scratchpad check-floorplan-lane_cluster
 
+# A copy of the cluster's placement with one operation pin moved from the north edge to the east edge (x = 112 um),
+# on M4 beside the clock and scan pins. The check must pass the placement as built and fail the copy at that pin alone.
+FLOORPLAN_TRIAL     = build/floorplan_trial
+FLOORPLAN_MOVED_PIN = issue_op[0]
+
+floorplan-check-trial: build/lane_cluster/place.odb scripts/floorplan_check.tcl scripts/floorplan_pin_move.tcl
+	@mkdir -p $(FLOORPLAN_TRIAL)
+	@DATABASE=build/lane_cluster/place.odb PIN='$(FLOORPLAN_MOVED_PIN)' MOVED=$(FLOORPLAN_TRIAL)/pin_moved.odb \
+	    $(LAYOUT_TOOL) -exit scripts/floorplan_pin_move.tcl > $(FLOORPLAN_TRIAL)/move_pin.log 2>&1 || \
+	    { echo "floorplan trial: the pin was not moved, see $(FLOORPLAN_TRIAL)/move_pin.log"; exit 1; }
+	@failed=0; \
+	log=$(FLOORPLAN_TRIAL)/placed.log; \
+	LEVEL=lane_cluster $(LAYOUT_TOOL) -exit scripts/floorplan_check.tcl > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	    echo "floorplan trial: the placement as built passes, $$(tail -1 $$log)"; \
+	else \
+	    failed=$$((failed + 1)); echo "floorplan trial: the placement as built gave exit $$status, see $$log"; \
+	fi; \
+	log=$(FLOORPLAN_TRIAL)/pin_moved.log; \
+	LEVEL=lane_cluster DATABASE=$(FLOORPLAN_TRIAL)/pin_moved.odb $(LAYOUT_TOOL) -exit scripts/floorplan_check.tcl > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -qxF 'FAIL pin $(FLOORPLAN_MOVED_PIN) is not on the top edge' $$log && \
+	    grep -qx 'floorplan check: 1 faults' $$log; then \
+	    echo "floorplan trial: the moved pin fails as it must, $$(grep -m 1 '^FAIL' $$log)"; \
+	else \
+	    failed=$$((failed + 1)); echo "floorplan trial: the moved pin gave exit $$status and not its one fault, see $$log"; \
+	fi; \
+	echo "floorplan trial: $$failed of 2 cases wrong"; \
+	test $$failed -eq 0
+
+.PHONY: floorplan-check-trial
 
 EARLY_scratchpad   = build/scratchpad/place.def
 EARLY_lane_cluster = build/lane_cluster/synth.v
@@ -207,7 +238,8 @@ mutants: $(foreach level,$(LEVELS),mutants-$(level))
 # Each step runs even when an earlier one fails, and the last line counts them. C0's steps share nothing with A0's
 # and run beside them, so that CI takes no longer than A0's steps alone.
 CI_STEPS    = $(foreach level,$(LEVELS),design-$(level)) $(foreach level,$(LEVELS),coverage-$(level)) \
-              $(foreach level,$(LEVELS),mutants-$(level)) equiv $(foreach level,$(LEVELS),early-$(level)) check-floorplan-scratchpad
+              $(foreach level,$(LEVELS),mutants-$(level)) equiv $(foreach level,$(LEVELS),early-$(level)) \
+              check-floorplan-scratchpad check-floorplan-lane_cluster
 CI_STEPS_C0 = $(foreach level,$(LEVELS),design-$(level)_c0 early-$(level)_c0)
 
 # $(call ci_steps,NAME,STEPS): runs the steps in turn and writes their count into build/ci_NAME.count

@@ -180,7 +180,10 @@ commit.
    scratchpad global route              R8, R15     passed: no overflow at global route, and no
                                                     violation after detailed routing (run
                                                     ``layout_second``)
-   floorplan check                      R11         passed at every level; channels measured 7.97
+   floorplan check                      R11         run on the placed scratchpad and lane cluster
+                                                    by CI and ``make signoff``, both passing
+                                                    (``make check-floorplan``, run
+                                                    ``scheduler_fixes``); channels measured 7.97
                                                     to 8.23 um, aspect 1.18 (run ``layout_second``)
    A0 hook slack                        R9          ``make reserve`` passed on the final databases
                                                     (run ``layout_second``): ``ingress_win``

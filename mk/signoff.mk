@@ -18,8 +18,8 @@ SIGNOFF_FLAGS              ?=
 
 SIGNOFF_BUILD    = final views top-final handoff
 SIGNOFF_BUILD_B1 = b1-rtl b1-synth b1-layout b1-handoff
-SIGNOFF_OWN      = scan-shift four-state four-state-netlist flat-timing targets reserve-scratchpad reserve-wacke_vpu \
-                   b1-timing b1-compare b1-own
+SIGNOFF_OWN      = scan-shift four-state four-state-netlist flat-timing targets check-floorplan \
+                   reserve-scratchpad reserve-wacke_vpu b1-timing b1-compare b1-own
 
 SIGNOFF_RUNS = lane_cluster scratchpad wacke_vpu scratchpad_b1 wacke_vpu_b1
 

@@ -24,6 +24,10 @@ must reject. Table 1 lists the input and what the check reported.
                                    placement with a macro turned,       macros, a broken chain, 603 flops on no
                                    cells inside macros and a broken     chain
                                    chain
+   Floorplan check, lane cluster   a copy of the cluster's placement    1 fault: ``FAIL pin issue_op[0] is not on
+                                   with ``issue_op[0]`` moved from the  the top edge``; the placement as built
+                                   north edge to the east edge, by      passes
+                                   ``make floorplan-check-trial``
    Reserve report                  the placement of commit 49ff2c1      FAIL on both nets (+231 ps and +112 ps
    (``flow/reserve.tcl``)                                               against 400 ps), exit 1
    Load latency assertion          on-time load responses forced to     ``on-time load of slot 0 held past t+6``

@@ -33,7 +33,8 @@ set targets {
         chains 2
     }
     lane_cluster {
-        edges {{req_* resp_*} bottom {issue_op* ctl_* st_issued* hold_busy* cluster_id* clk rst_n scan_* test_mode} right}
+        edges {{req_* resp_*} bottom {issue_op* ctl_* st_issued* hold_busy*} top
+               {cluster_id* clk rst_n scan_* test_mode} right}
         orient {MY}
         layer M6
         chains 1

@@ -179,9 +179,10 @@ test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff` on the RTL, the testbenches, coverage, the mutants and the
-locked limits at every level, synthesizes and places the scratchpad, proves the
-placed netlist equal to the RTL, runs the early sign-off checks at every level
-and holds the placed design to the floorplan and scan targets. Beside those
+locked limits at every level, synthesizes and places the scratchpad and the
+lane cluster, proves the placed scratchpad's netlist equal to the RTL, runs the
+early sign-off checks at every level and holds both placements to the floorplan
+and scan targets. Beside those
 steps it runs C0's lock, design and bench checks and C0's early checks at
 every level, which synthesize B1's RTL at 1.0 ns and place the C0 scratchpad.
 It ends with `ci: N passed, N failed`. The last trial on a clean clone, at commit d78eb72 with HOME an empty folder and the
