@@ -52,7 +52,8 @@
       "+test=load_use-shared_buffer-split-split_late-lone_packet-sizes",
       "+test=byte_store-bank_conflict-malformed-illegal-narrow_store",
       "+test=apb_busy-skid-table",
-      "+test=resets"
+      "+test=resets",
+      "+test=sync_stop-stop_stop-stop_jalr-sync_sus"
     ]
   },
   "spec": "doc/spec.rst",

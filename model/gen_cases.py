@@ -33,6 +33,17 @@ image, which every case loads. Entry points (buffer:word):
     convert_narrow 0:142   conversion's result, written back by byte and
                            halfword stores
 
+The cases in ALONE_HANDLERS load an image of their own handlers instead:
+
+    sync_stop      0:0     odd lanes reach vpu.sync, vpu.stop while even
+                           lanes wait in pending entries
+    sus_stop       0:32    odd pairs reach vpu.sus, vpu.stop while even pairs
+                           wait in pending entries, then pass a vpu.sync
+    stop_stop      0:64    ends with vpu.stop, vpu.stop
+    stop_jalr      0:64    ends with vpu.stop, jalr
+    sync_sus       0:0     vpu.sync, then vpu.sus taken to 1:96
+    sync_jalr      0:32    vpu.sync, then jalr to 0:96
+
 Each case folder holds four files, read with $readmemh. Every file starts
 with a comment line.
 
@@ -82,6 +93,11 @@ another without a reset. Cases:
     illegal        every illegal entry once, each a one-row packet
     table          72 one-row conversion packets of assorted lengths, offered
                    in groups of nine while dispatch is off
+    sync_stop      one sync_stop packet, then one sus_stop packet
+    stop_stop      8 stop_stop packets of 1 to 400 bytes, all resident before
+                   dispatch starts, so that the fifth reuses a slot
+    stop_jalr      the same with stop_jalr
+    sync_sus       one sync_sus packet, then one sync_jalr packet
 """
 
 import argparse
@@ -121,7 +137,8 @@ OWN_IMAGE_HANDLERS = ("copy_unrolled", "convert_narrow")
 
 # Cases whose handlers sit at fixed words that the common handlers use. Their
 # image holds these handlers alone, and their packets name the entry.
-ALONE_HANDLERS = {}
+ALONE_HANDLERS = {"sync_stop": ("sync_stop", "sus_stop"), "stop_stop": ("stop_stop",),
+                  "stop_jalr": ("stop_jalr",), "sync_sus": ("sync_sus", "sync_jalr")}
 
 
 @functools.lru_cache(maxsize=None)
@@ -142,7 +159,8 @@ def assemble_handlers(extra=None):
 
 def build_program():
     image, assembler = assemble_handlers()
-    entries = {name: assembler.label(name, "entry") for name in reference.HANDLERS}
+    entries = {name: assembler.label(name, "entry") for name in reference.HANDLERS
+               if name in assembler.symbols}
     return list(image), entries
 
 
@@ -465,6 +483,25 @@ def case_narrow_store(rng):
     return packets
 
 
+def case_sync_stop(rng):
+    return [PacketSpec("sync_stop", 64, random_rows(rng, 64), entry=alone_entry("sync_stop")),
+            PacketSpec("sus_stop", 128, random_rows(rng, 128), gap=255, entry=alone_entry("sus_stop"))]
+
+
+def case_stop_stop(rng, handler="stop_stop"):
+    return [PacketSpec(handler, length, random_rows(rng, length), entry=alone_entry(handler))
+            for length in (1, 400, 64, 130, 7, 256, 333, 65)]
+
+
+def case_stop_jalr(rng):
+    return case_stop_stop(rng, "stop_jalr")
+
+
+def case_sync_sus(rng):
+    return [PacketSpec(handler, 128, random_rows(rng, 128), gap=255, entry=alone_entry(handler))
+            for handler in ("sync_sus", "sync_jalr")]
+
+
 CASES = {
     "workload": case_workload,
     "conversion": case_conversion,
@@ -484,6 +521,10 @@ CASES = {
     "table": case_table,
     "split_late": case_split_late,
     "narrow_store": case_narrow_store,
+    "sync_stop": case_sync_stop,
+    "stop_stop": case_stop_stop,
+    "stop_jalr": case_stop_jalr,
+    "sync_sus": case_sync_sus,
 }
 
 

@@ -202,6 +202,45 @@ def two_sus_rows(rows, length):
     return bytes_of(result)
 
 
+def sync_stop_rows(rows, length):
+    words = words_of(rows)
+    result = list(words)
+    for lane in range(16):
+        result[lane] = (words[lane] + (3 if lane & 1 else 1)) & MASK32
+    return bytes_of(result)
+
+
+def sus_stop_rows(rows, length):
+    words = words_of(rows)
+    if len(rows) < 2 * 64:
+        raise ValueError("sus_stop needs two rows")
+    result = list(words)
+    for lane in range(16):
+        odd_pair = (lane >> 1) & 1
+        result[lane] = (words[lane] + (3 if odd_pair else 1)) & MASK32
+        result[16 + lane] = length if odd_pair else lane
+    return bytes_of(result)
+
+
+def stop_stop_rows(rows, length):
+    words = words_of(rows)
+    result = list(words)
+    for lane in range(16):
+        result[lane] = (words[lane] + 1) & MASK32
+    return bytes_of(result)
+
+
+def sync_sus_rows(rows, length):
+    words = words_of(rows)
+    if len(rows) < 2 * 64:
+        raise ValueError("sync_sus needs two rows")
+    result = list(words)
+    for lane in range(16):
+        result[lane] = (words[lane] + 1) & MASK32
+        result[16 + lane] = lane ^ 0x5A
+    return bytes_of(result)
+
+
 HANDLERS = {
     "filter": filter_rows,
     "reduction": reduction_rows,
@@ -218,6 +257,12 @@ HANDLERS = {
     "late_sus": late_sus_rows,
     "bank_store": bank_store_rows,
     "two_sus": two_sus_rows,
+    "sync_stop": sync_stop_rows,
+    "sus_stop": sus_stop_rows,
+    "stop_stop": stop_stop_rows,
+    "stop_jalr": stop_stop_rows,
+    "sync_sus": sync_sus_rows,
+    "sync_jalr": sync_sus_rows,
 }
 
 FAULTS_PER_PACKET = {"fault": 16, "illegal": 16}

@@ -821,7 +821,17 @@ module vpu_tb;
   // ===========================================================================
   task automatic run_stream_case(input int egress_mode, input string figure);
     longint window;
+    bit     held;
     ready_mode = egress_mode;
+
+    // stop_stop and stop_jalr offer every packet with dispatch off, so that the fifth takes the first slot freed
+    held = case_name == "stop_stop" || case_name == "stop_jalr";
+    if (held) begin
+      start_stream(0, packet_total, 1'b0);
+      wait (failed || !ingress_busy);
+      repeat (64) clk_step();
+      reg_expect(PKT_IN, packet_total, "PKT_IN with dispatch off");
+    end
     reg_write(CTRL, 32'h1);
     reg_expect(CTRL, 32'h1, "CTRL");
 
@@ -832,7 +842,7 @@ module vpu_tb;
       if (!failed) $display("CASE lone_packet: first packet finished alone at cycle %0d",
                             last_egress_cycle);
       start_stream(1, packet_total, 1'b0);
-    end else begin
+    end else if (!held) begin
       start_stream(0, packet_total, 1'b0);
     end
     wait_drained();
@@ -1503,7 +1513,8 @@ module vpu_tb;
     endcase
     case (name)
       "workload", "conversion", "load_use", "shared_buffer", "split", "split_late", "lone_packet",
-      "byte_store", "bank_conflict", "malformed", "sizes", "illegal", "narrow_store":
+      "byte_store", "bank_conflict", "malformed", "sizes", "illegal", "narrow_store", "sync_stop",
+      "stop_stop", "stop_jalr", "sync_sus":
                      run_step(STEP_STREAM);
       "table":       run_step(STEP_TABLE);
       "copy", "copy_unrolled": run_step(STEP_COPY);

@@ -135,6 +135,7 @@ module vpu_issue
   // stage 2 and record stage 2, so that the issue stage only selects.
   logic [31:0]  pick;
   logic [7:0]   pair_runs;
+  logic [3:0]   followed;
   logic [255:0] pair_info;
   logic [3:0]   load_any;
   logic [63:0]  load_regs;
@@ -173,6 +174,19 @@ module vpu_issue
     end
   end
 
+  // A buffer that every pair of the slot has left is read once more, and that
+  // word must not be recorded as issued
+  always_ff @(posedge clk) begin
+    followed <= '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int b = 0; b < BUFFERS; b++) begin
+        if (soon_run[2*p +: 2] != 2'b00 && soon_buffer[2*p +: 2] == b[1:0]) begin
+          followed[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- load-use bubble
   logic [3:0] use_bubble;
 
@@ -186,8 +200,8 @@ module vpu_issue
   logic [3:0] go;
   logic [3:0] fault;
 
-  assign go    = dec_valid & ~{4{late_bubble}} & ~fall_bad & ~use_bubble & ~dec_illegal;
-  assign fault = dec_valid & ~{4{late_bubble}} & dec_illegal & ~dec_fall;
+  assign go    = dec_valid & followed & ~{4{late_bubble}} & ~fall_bad & ~use_bubble & ~dec_illegal;
+  assign fault = dec_valid & followed & ~{4{late_bubble}} & dec_illegal & ~dec_fall;
 
   // ---------------------------------------------------------------- crossbar
   logic [3:0]       load_go;
