@@ -168,6 +168,12 @@ the buffer of its target:
 * Target in any other buffer: the taken lanes wait in their pair's pending
   entry, and the others continue.
 
+A transfer that takes every lane of a fragment to one target divides nothing.
+When that target is in a buffer that another fragment follows at another word,
+each pair waits in its pending entry. The running lane of a split pair, whose
+entry already holds its other lane, waits behind that entry instead and becomes
+the entry when the entry is launched.
+
 A pair whose two lanes disagree is split. It runs one path under its lane mask
 and keeps the other lane's PC and mask in its pending entry. There is one
 pending entry per context. A divergence that would need a second one stops the

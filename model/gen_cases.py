@@ -43,6 +43,9 @@ The cases in ALONE_HANDLERS load an image of their own handlers instead:
     stop_jalr      0:64    ends with vpu.stop, jalr
     sync_sus       0:0     vpu.sync, then vpu.sus taken to 1:96
     sync_jalr      0:32    vpu.sync, then jalr to 0:96
+    split_return   0:64    lane 0 splits pair 0 into buffer 1 and jumps back
+                           to 0:74 (0:96 splits it with a vpu.sus into
+                           buffer 2 instead)
 
 Each case folder holds four files, read with $readmemh. Every file starts
 with a comment line.
@@ -98,6 +101,8 @@ another without a reset. Cases:
                    dispatch starts, so that the fifth reuses a slot
     stop_jalr      the same with stop_jalr
     sync_sus       one sync_sus packet, then one sync_jalr packet
+    split_return   8 split_return packets of 129 to 2,048 bytes, one at a time,
+                   split by the branch and by the vpu.sus in turn
 """
 
 import argparse
@@ -138,7 +143,8 @@ OWN_IMAGE_HANDLERS = ("copy_unrolled", "convert_narrow")
 # Cases whose handlers sit at fixed words that the common handlers use. Their
 # image holds these handlers alone, and their packets name the entry.
 ALONE_HANDLERS = {"sync_stop": ("sync_stop", "sus_stop"), "stop_stop": ("stop_stop",),
-                  "stop_jalr": ("stop_jalr",), "sync_sus": ("sync_sus", "sync_jalr")}
+                  "stop_jalr": ("stop_jalr",), "sync_sus": ("sync_sus", "sync_jalr"),
+                  "split_return": ("split_return",)}
 
 
 @functools.lru_cache(maxsize=None)
@@ -469,6 +475,16 @@ def case_split_late(rng):
     return packets
 
 
+def case_split_return(rng):
+    # One packet at a time. The branch and the vpu.sus that split pair 0 take turns.
+    packets = []
+    for index, length in enumerate((192, 129, 1024, 200, 2048, 640, 130, 1500)):
+        entry = alone_entry("split_return", ("entry", "entry_sus")[index % 2])
+        packets.append(PacketSpec("split_return", length, random_rows(rng, length), gap=255,
+                                  entry=entry))
+    return packets
+
+
 def case_narrow_store(rng):
     # A beat that arrives alone waits for a cycle without a valid queue head,
     # which is the cycle after a grant, so most rows land behind a merge.
@@ -525,6 +541,7 @@ CASES = {
     "stop_stop": case_stop_stop,
     "stop_jalr": case_stop_jalr,
     "sync_sus": case_sync_sus,
+    "split_return": case_split_return,
 }
 
 

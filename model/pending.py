@@ -21,6 +21,8 @@ keeps these simplifications:
   PCs; short-row pairs join as further fragments.
 - A control transfer of a whole fragment into a buffer that another fragment
   follows at another word goes to the pending entries, as a divided one does.
+  A pair whose entry is already held queues those lanes behind it, and they
+  take the entry when it is launched.
 """
 
 import os
@@ -59,11 +61,15 @@ def check_packet(program, entry, length, data, base_row=0, lanes=16):
 
     running = {entry: set(range(lanes))}       # word pc -> lanes of that fragment
     pending = {}                               # pair -> (word pc, lanes)
+    queued = {}                                # pair -> (word pc, lanes) behind its entry
     waiting = set()
     suspended = {}                             # pair -> (sus pc, class, {lane: resume pc})
     steps = 0
 
-    def add_pending(pair, pc, lanes_to_park):
+    def add_pending(pair, pc, lanes_to_park, divides=True):
+        if pair in pending and not divides and pair not in queued:
+            queued[pair] = (pc, set(lanes_to_park))
+            return
         if pair in pending:
             findings.append(Finding("overflow", f"pair {pair} needs a second pending entry at "
                                     f"{pc >> 8}:{pc & 0xFF}"))
@@ -127,7 +133,8 @@ def check_packet(program, entry, length, data, base_row=0, lanes=16):
                     if kind in CONTROL and buffer_of(next_pc) != buffer_of(pc) and occupied:
                         for pair in sorted({lane // 2 for lane in lanes_next}):
                             add_pending(pair, next_pc,
-                                        {lane for lane in lanes_next if lane // 2 == pair})
+                                        {lane for lane in lanes_next if lane // 2 == pair},
+                                        divides=False)
                     else:
                         place(next_pc, lanes_next)
                 continue
@@ -157,6 +164,8 @@ def check_packet(program, entry, length, data, base_row=0, lanes=16):
             for pair in sorted(pending):
                 if pending[pair][0] == launch_pc:
                     lanes_now = pending.pop(pair)[1]
+                    if pair in queued:
+                        pending[pair] = queued.pop(pair)
                     running.setdefault(launch_pc, set()).update(
                         lane for lane in lanes_now if threads[lane].state == RUNNING)
             continue

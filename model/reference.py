@@ -241,6 +241,18 @@ def sync_sus_rows(rows, length):
     return bytes_of(result)
 
 
+def split_return_rows(rows, length):
+    words = words_of(rows)
+    if len(rows) < 3 * 64:
+        raise ValueError("split_return needs three rows")
+    result = list(words)
+    for lane in range(16):
+        result[lane] = (words[lane] + (5 if lane == 0 else 1)) & MASK32
+        result[16 + lane] = lane
+    result[32] = result[0]
+    return bytes_of(result)
+
+
 HANDLERS = {
     "filter": filter_rows,
     "reduction": reduction_rows,
@@ -263,6 +275,7 @@ HANDLERS = {
     "stop_jalr": stop_stop_rows,
     "sync_sus": sync_sus_rows,
     "sync_jalr": sync_sus_rows,
+    "split_return": split_return_rows,
 }
 
 FAULTS_PER_PACKET = {"fault": 16, "illegal": 16}

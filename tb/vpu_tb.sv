@@ -1514,7 +1514,7 @@ module vpu_tb;
     case (name)
       "workload", "conversion", "load_use", "shared_buffer", "split", "split_late", "lone_packet",
       "byte_store", "bank_conflict", "malformed", "sizes", "illegal", "narrow_store", "sync_stop",
-      "stop_stop", "stop_jalr", "sync_sus":
+      "stop_stop", "stop_jalr", "sync_sus", "split_return":
                      run_step(STEP_STREAM);
       "table":       run_step(STEP_TABLE);
       "copy", "copy_unrolled": run_step(STEP_COPY);

@@ -8,7 +8,7 @@
    input  logic               ibuf_req,
    input  logic               ibuf_write,
    input  logic [9:0]         ibuf_addr,
-@@ -436,6 +437,7 @@
+@@ -439,6 +440,7 @@
      .bind_valid     (bind_valid),
      .bind_target    (bind_target),
      .bind_next      (bind_next),

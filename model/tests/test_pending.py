@@ -64,6 +64,26 @@ class Divergence(unittest.TestCase):
         kinds = {finding.kind for finding in pending.check_packet(program, 0, 64, self.data[:64])}
         self.assertIn("buffer", kinds)
 
+    def test_jump_of_a_split_lane_waits_behind_its_entry(self):
+        # Lane 0 splits pair 0 and jumps back into buffer 1 while the other
+        # lanes follow it at an earlier word
+        program, _ = assemble_text("""
+            .org 1, 0
+            vpu.info x1, 0
+            beqz x1, low
+            nop
+            nop
+        back:
+            nop
+            vpu.sync
+            nop
+            vpu.stop
+            .org 0, 0
+        low:
+            j back
+        """)
+        self.assertEqual(pending.check_packet(program, 256, 64, self.data[:64]), [])
+
     def test_generated_cases_are_clean(self):
         for name in gen_cases.CASES:
             with self.subTest(case=name):

@@ -18,6 +18,7 @@ module vpu_contexts
   input  logic [15:0]   cmd_stop,
   input  logic [7:0]    cmd_pend_write,
   input  logic [7:0]    cmd_pend_clear,
+  input  logic [7:0]    cmd_pend_queue,
   input  logic [7:0]    cmd_pend_load,
   input  logic [79:0]   cmd_pend_pc,
   input  logic [15:0]   cmd_pend_mask,
@@ -70,6 +71,7 @@ module vpu_contexts
   logic [1:0] stopped     [CONTEXTS];
   logic [4:0] stores      [CONTEXTS];
   logic       pend_valid  [CONTEXTS];
+  logic       pend_queued [CONTEXTS];
   logic [9:0] pend_pc     [CONTEXTS];
   logic [1:0] pend_mask   [CONTEXTS];
   logic       class_long  [CONTEXTS];
@@ -88,6 +90,7 @@ module vpu_contexts
   logic [15:0] late_stop;
   logic [7:0]  late_pend_write;
   logic [7:0]  late_pend_clear;
+  logic [7:0]  late_pend_queue;
   logic [7:0]  late_pend_load;
   logic [79:0] late_pend_pc;
   logic [15:0] late_pend_mask;
@@ -97,11 +100,13 @@ module vpu_contexts
       late_stop       <= '0;
       late_pend_write <= '0;
       late_pend_clear <= '0;
+      late_pend_queue <= '0;
       late_pend_load  <= '0;
     end else begin
       late_stop       <= cmd_stop;
       late_pend_write <= cmd_pend_write;
       late_pend_clear <= cmd_pend_clear;
+      late_pend_queue <= cmd_pend_queue;
       late_pend_load  <= cmd_pend_load;
     end
     late_regset    <= cmd_regset;
@@ -211,8 +216,20 @@ module vpu_contexts
         if (late_hit && late_pend_write[P]) begin
           pend_valid[k] <= 1'b1;
         end else if (late_hit && late_pend_clear[P]) begin
-          pend_valid[k] <= 1'b0;
+          pend_valid[k] <= pend_queued[k];
         end
+      end
+    end
+
+    // A jump queued behind the pending entry becomes the entry when the
+    // entry is launched
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pend_queued[k] <= 1'b0;
+      end else if (late_hit && late_pend_queue[P]) begin
+        pend_queued[k] <= 1'b1;
+      end else if (late_hit && late_pend_clear[P]) begin
+        pend_queued[k] <= 1'b0;
       end
     end
 
@@ -225,8 +242,14 @@ module vpu_contexts
       if (late_hit && late_pend_load[P] && !pend_valid[k]) begin
         pend_pc[k]   <= late_pend_pc[10*P +: 10];
         pend_mask[k] <= late_pend_mask[2*P +: 2];
+      end else if (late_hit && late_pend_clear[P] && pend_queued[k]) begin
+        pend_pc[k]   <= resume_pc[k];
+        pend_mask[k] <= resume_mask[k];
       end
-      if (hit && (cmd_suspend[P] || cmd_barrier[P])) begin
+      // A running context uses its resume fields only for a queued jump.
+      // They are loaded on every redirect of the pair, like the pending
+      // entry, and a queued pair does not run until the entry is launched.
+      if (hit && (cmd_suspend[P] || cmd_barrier[P] || cmd_pend_load[P])) begin
         resume_pc[k]   <= cmd_resume_pc[10*P +: 10];
         resume_mask[k] <= cmd_resume_mask[2*P +: 2];
       end
@@ -280,6 +303,8 @@ module vpu_contexts
           else $error("context %0d regrouped with a late load word outstanding", k);
         assert (!(hit && cmd_barrier[P] && (state[k] != CTX_ACTIVE || pend_valid[k])))
           else $error("context %0d parked at a barrier while not running or with a pending entry", k);
+        assert (!(late_hit && late_pend_queue[P] && (!pend_valid[k] || pend_queued[k])))
+          else $error("context %0d queues a jump without a pending entry or behind another", k);
       end
     end
 `endif

@@ -75,6 +75,7 @@ module vpu_scheduler
   output logic [15:0]   cmd_fault,
   output logic [7:0]    cmd_pend_write,
   output logic [7:0]    cmd_pend_clear,
+  output logic [7:0]    cmd_pend_queue,
   output logic [7:0]    cmd_pend_load,
   output logic [79:0]   cmd_pend_pc,
   output logic [15:0]   cmd_pend_mask,
@@ -132,6 +133,7 @@ module vpu_scheduler
   logic [3:0]  late_sync;
   logic [3:0]  late_stop;
   logic [3:0]  late_any_taken;
+  logic [3:0]  late_divided;
   logic [3:0]  late_same;
   logic [3:0]  late_move;
   logic [3:0]  late_park;
@@ -442,6 +444,7 @@ module vpu_scheduler
   logic [7:0]  target_buffer;
   logic [3:0]  same;
   logic [3:0]  any_taken;
+  logic [3:0]  divided;
   logic [31:0] seq_word;
 
   always_comb begin
@@ -468,6 +471,7 @@ module vpu_scheduler
       target_buffer[2*b +: 2] = target[10*b + 8 +: 2];
       same[b]                 = ahead_jalr[b] ? target_buffer[2*b +: 2] == b[1:0] : ahead_same[b];
       any_taken[b]            = (counted_taken & counted) != '0;
+      divided[b]              = (~counted_taken & ahead_counted[16*b +: 16]) != '0;
       seq_word[8*b +: 8]      = now_consumed[b] ? ahead_pc_next[8*b +: 8] : pc[8*b +: 8];
     end
   end
@@ -662,6 +666,7 @@ module vpu_scheduler
     late_sync          <= ahead_sync;
     late_stop          <= ahead_stop;
     late_any_taken     <= any_taken;
+    late_divided       <= divided;
     late_same          <= same;
     late_move          <= move;
     late_park          <= park;
@@ -748,6 +753,7 @@ module vpu_scheduler
   logic [15:0] normal_stop;
   logic [15:0] normal_fault;
   logic [7:0]  normal_pend_write;
+  logic [7:0]  normal_pend_queue;
   logic [79:0] normal_pend_pc;
   logic [15:0] normal_pend_mask;
   logic [7:0]  normal_class;
@@ -763,6 +769,7 @@ module vpu_scheduler
     normal_stop        = '0;
     normal_fault       = '0;
     normal_pend_write  = '0;
+    normal_pend_queue  = '0;
     normal_pend_pc     = '0;
     normal_pend_mask   = '0;
     normal_class       = '0;
@@ -779,6 +786,7 @@ module vpu_scheduler
       logic [9:0] fall_pc;
       logic       split;
       logic       want_pend;
+      logic       may_queue;
       logic [9:0] want_pc;
       logic [1:0] want_mask;
       b         = held_buffer[2*p +: 2];
@@ -789,6 +797,7 @@ module vpu_scheduler
       fall_pc   = {b, late_seq_word[8*b +: 8]};
       split     = t != 2'b00 && n != 2'b00;
       want_pend = 1'b0;
+      may_queue = 1'b0;
       want_pc   = fall_pc;
       want_mask = n;
 
@@ -831,16 +840,23 @@ module vpu_scheduler
           end else if (late_park[b] && t != 2'b00) begin
             normal_run[2*p +: 2] = n;
             want_pend            = 1'b1;
+            may_queue            = !late_divided[b];
             want_pc              = late_target[10*b +: 10];
             want_mask            = t;
+
+            normal_resume_pc[10*p +: 10] = late_target[10*b +: 10];
+            normal_resume_mask[2*p +: 2] = t;
           end else begin
             normal_run[2*p +: 2] = n;
           end
         end
       end
 
-      // A second pending entry is not kept: those lanes stop with a fault
-      if (want_pend && held_pend_valid[p]) begin
+      // A jump that divides no fragment waits behind the pending entry.
+      // Any other need of a second entry stops those lanes with a fault.
+      if (want_pend && held_pend_valid[p] && may_queue) begin
+        normal_pend_queue[p] = 1'b1;
+      end else if (want_pend && held_pend_valid[p]) begin
         normal_stop[2*p +: 2]  = normal_stop[2*p +: 2] | want_mask;
         normal_fault[2*p +: 2] = normal_fault[2*p +: 2] | want_mask;
       end else if (want_pend) begin
@@ -997,6 +1013,7 @@ module vpu_scheduler
   assign cmd_fault       = normal_fault & {16{late_running}};
   assign cmd_pend_write  = normal_pend_write & running_pairs;
   assign cmd_pend_clear  = late_launch_group & {8{late_launch}};
+  assign cmd_pend_queue  = normal_pend_queue & running_pairs;
   assign cmd_pend_load   = (late_branches | late_suspends) & running_pairs;
   assign cmd_pend_pc     = normal_pend_pc;
   assign cmd_pend_mask   = normal_pend_mask;

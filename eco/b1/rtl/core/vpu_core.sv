@@ -208,6 +208,7 @@ module vpu_core
   logic [15:0]  cmd_fault;
   logic [7:0]   cmd_pend_write;
   logic [7:0]   cmd_pend_clear;
+  logic [7:0]   cmd_pend_queue;
   logic [7:0]   cmd_pend_load;
   logic [79:0]  cmd_pend_pc;
   logic [15:0]  cmd_pend_mask;
@@ -366,6 +367,7 @@ module vpu_core
     .cmd_fault       (cmd_fault),
     .cmd_pend_write  (cmd_pend_write),
     .cmd_pend_clear  (cmd_pend_clear),
+    .cmd_pend_queue  (cmd_pend_queue),
     .cmd_pend_load   (cmd_pend_load),
     .cmd_pend_pc     (cmd_pend_pc),
     .cmd_pend_mask   (cmd_pend_mask),
@@ -393,6 +395,7 @@ module vpu_core
     .cmd_stop         (cmd_stop),
     .cmd_pend_write   (cmd_pend_write),
     .cmd_pend_clear   (cmd_pend_clear),
+    .cmd_pend_queue   (cmd_pend_queue),
     .cmd_pend_load    (cmd_pend_load),
     .cmd_pend_pc      (cmd_pend_pc),
     .cmd_pend_mask    (cmd_pend_mask),
