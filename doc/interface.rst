@@ -364,7 +364,8 @@ where it is defined. Otherwise the outcome is not specified.
 4. A ``jalr`` has the same target in every lane of a fragment. Otherwise the
    lanes fault.
 5. A pair diverges at most once between two synchronizations, since each
-   context has one pending entry. A second divergence faults the lanes
+   context has one pending entry. Lanes that later wait at the word that the
+   entry holds join it. A second divergence to another word faults the lanes
    concerned. Paths that diverge before a ``vpu.sync`` end at the same
    ``vpu.sync`` or at a ``vpu.stop``.
 6. Every thread ends with ``vpu.stop``.

@@ -176,8 +176,9 @@ the entry when the entry is launched.
 
 A pair whose two lanes disagree is split. It runs one path under its lane mask
 and keeps the other lane's PC and mask in its pending entry. There is one
-pending entry per context. A divergence that would need a second one stops the
-lanes concerned with a fault.
+pending entry per context. Lanes that would wait at the PC that the entry
+already holds join its mask. A divergence that would need a second entry, at
+another PC, stops the lanes concerned with a fault.
 
 A slot's fragments meet at each synchronization instruction (``vpu.sync``).
 A slot keeps one waiting word per buffer, so paths that diverge before a

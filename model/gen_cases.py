@@ -32,6 +32,10 @@ image, which every case loads. Entry points (buffer:word):
                            lengths branch to copy at 2:128
     convert_narrow 0:142   conversion's result, written back by byte and
                            halfword stores
+    loop_exit      0:48    alone in its image, a loop of (lane & 7) + 1
+                           iterations, then a barrier
+    second_entry   0:0     alone in its image, lanes 1, 5, 9 and 13 fault
+                           at a second divergence of their pair
 
 The cases in ALONE_HANDLERS load an image of their own handlers instead:
 
@@ -103,6 +107,11 @@ another without a reset. Cases:
     sync_sus       one sync_sus packet, then one sync_jalr packet
     split_return   8 split_return packets of 129 to 2,048 bytes, one at a time,
                    split by the branch and by the vpu.sus in turn
+    loop_exit      6 loop_exit packets of assorted lengths, each run alone, the
+                   two lanes of every pair leaving the loop at different
+                   iterations
+    second_entry   6 second_entry packets of assorted lengths, back to back
+                   (4 faults each)
 """
 
 import argparse
@@ -144,7 +153,8 @@ OWN_IMAGE_HANDLERS = ("copy_unrolled", "convert_narrow")
 # image holds these handlers alone, and their packets name the entry.
 ALONE_HANDLERS = {"sync_stop": ("sync_stop", "sus_stop"), "stop_stop": ("stop_stop",),
                   "stop_jalr": ("stop_jalr",), "sync_sus": ("sync_sus", "sync_jalr"),
-                  "split_return": ("split_return",)}
+                  "split_return": ("split_return",), "loop_exit": ("loop_exit",),
+                  "second_entry": ("second_entry",)}
 
 
 @functools.lru_cache(maxsize=None)
@@ -518,6 +528,18 @@ def case_sync_sus(rng):
             for handler in ("sync_sus", "sync_jalr")]
 
 
+def case_loop_exit(rng):
+    entry = alone_entry("loop_exit")
+    return [PacketSpec("loop_exit", length, random_rows(rng, length), entry=entry)
+            for length in (128, 65, 1024, 700, 2048, 100)]
+
+
+def case_second_entry(rng):
+    entry = alone_entry("second_entry")
+    return [PacketSpec("second_entry", length, random_rows(rng, length), entry=entry)
+            for length in (65, 1024, 200, 128, 2048, 640)]
+
+
 CASES = {
     "workload": case_workload,
     "conversion": case_conversion,
@@ -542,6 +564,8 @@ CASES = {
     "stop_jalr": case_stop_jalr,
     "sync_sus": case_sync_sus,
     "split_return": case_split_return,
+    "loop_exit": case_loop_exit,
+    "second_entry": case_second_entry,
 }
 
 

@@ -4,8 +4,9 @@
 # ------------------------------------------------------------------------------
 """Runs one packet's sixteen threads in lockstep, pair by pair, under the
 scheduler's divergence rules, and reports what the instruction simulator alone
-cannot see: a pair that needs a second pending entry (the hardware stops those
-lanes with a fault), a jalr whose target differs inside a fragment, and two
+cannot see: a pair that needs a second pending entry at another PC than its
+entry holds (the hardware stops those lanes with a fault, and lanes at the
+entry's PC join it), a jalr whose target differs inside a fragment, and two
 fragments that would need one buffer at two PCs.
 
 Usage: pending.py CASE_FOLDER ...
@@ -67,16 +68,16 @@ def check_packet(program, entry, length, data, base_row=0, lanes=16):
     steps = 0
 
     def add_pending(pair, pc, lanes_to_park, divides=True):
-        if pair in pending and not divides and pair not in queued:
+        if pair in pending and pending[pair][0] != pc and not divides and pair not in queued:
             queued[pair] = (pc, set(lanes_to_park))
             return
-        if pair in pending:
+        if pair in pending and pending[pair][0] != pc:
             findings.append(Finding("overflow", f"pair {pair} needs a second pending entry at "
                                     f"{pc >> 8}:{pc & 0xFF}"))
             for lane in lanes_to_park:
                 threads[lane].state = FAULTED
             return
-        pending[pair] = (pc, set(lanes_to_park))
+        pending.setdefault(pair, (pc, set()))[1].update(lanes_to_park)
 
     def place(pc, lanes_to_run):
         if not lanes_to_run:

@@ -253,6 +253,28 @@ def split_return_rows(rows, length):
     return bytes_of(result)
 
 
+def loop_exit_rows(rows, length):
+    if len(rows) < 2 * 64:
+        raise ValueError("loop_exit needs two rows")
+    result = words_of(rows)
+    for lane in range(16):
+        result[lane] = (result[lane] + 3 * ((lane & 7) + 1)) & MASK32
+        result[16 + lane] = lane
+    return bytes_of(result)
+
+
+def second_entry_rows(rows, length):
+    if len(rows) < 2 * 64:
+        raise ValueError("second_entry needs two rows")
+    result = words_of(rows)
+    for lane in range(16):
+        if lane % 4 == 1:
+            continue
+        result[lane] = (result[lane] + (3 if lane % 2 else 1)) & MASK32
+        result[16 + lane] = lane
+    return bytes_of(result)
+
+
 HANDLERS = {
     "filter": filter_rows,
     "reduction": reduction_rows,
@@ -276,6 +298,8 @@ HANDLERS = {
     "sync_sus": sync_sus_rows,
     "sync_jalr": sync_sus_rows,
     "split_return": split_return_rows,
+    "loop_exit": loop_exit_rows,
+    "second_entry": second_entry_rows,
 }
 
-FAULTS_PER_PACKET = {"fault": 16, "illegal": 16}
+FAULTS_PER_PACKET = {"fault": 16, "illegal": 16, "second_entry": 4}

@@ -842,6 +842,12 @@ module vpu_tb;
       if (!failed) $display("CASE lone_packet: first packet finished alone at cycle %0d",
                             last_egress_cycle);
       start_stream(1, packet_total, 1'b0);
+    end else if (case_name == "loop_exit") begin
+      // each packet runs alone
+      for (int p = 0; p < packet_total; p++) begin
+        start_stream(p, p + 1, 1'b0);
+        if (p + 1 < packet_total) wait_drained();
+      end
     end else if (!held) begin
       start_stream(0, packet_total, 1'b0);
     end
@@ -1514,7 +1520,7 @@ module vpu_tb;
     case (name)
       "workload", "conversion", "load_use", "shared_buffer", "split", "split_late", "lone_packet",
       "byte_store", "bank_conflict", "malformed", "sizes", "illegal", "narrow_store", "sync_stop",
-      "stop_stop", "stop_jalr", "sync_sus", "split_return":
+      "stop_stop", "stop_jalr", "sync_sus", "split_return", "loop_exit", "second_entry":
                      run_step(STEP_STREAM);
       "table":       run_step(STEP_TABLE);
       "copy", "copy_unrolled": run_step(STEP_COPY);

@@ -269,8 +269,9 @@ puts its other lane in its pending entry at seq of b.
 4.4 Pending entries, sync and launch
 ------------------------------------
 
-There is one pending entry per context. A lane set that needs an entry while
-the context already holds one stops with a fault, and the entry is kept.
+There is one pending entry per context. A lane set that needs an entry at the
+PC that the context's entry already holds joins the entry's mask. One that
+needs an entry at another PC stops with a fault, and the entry is kept.
 
 A ``vpu.sync`` turns the fragment's running lanes into waiting lanes of their
 pair, at the word after the instruction in their buffer. A slot keeps one

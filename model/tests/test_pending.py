@@ -12,8 +12,9 @@ import gen_cases  # noqa: E402
 import pending  # noqa: E402
 from asm import assemble_text  # noqa: E402
 
-# A branch per word with no barrier: a lane left behind on one row is left
-# behind again on the next, which needs a second pending entry.
+# A branch per word with no barrier. Lanes left behind on later rows join their
+# pair's entry at the same word, but the joined lanes then run at different
+# rows, so the pair diverges again at another word, which needs a second entry.
 UNSYNCED_LOOP = """
     .org 0, 0
     vpu.info x1, 0
@@ -34,6 +35,10 @@ skip:
 """
 
 
+# Cases whose faults are second divergences
+OVERFLOW_CASES = ("second_entry",)
+
+
 class Divergence(unittest.TestCase):
     def setUp(self):
         rng = random.Random(11)
@@ -47,6 +52,18 @@ class Divergence(unittest.TestCase):
     def test_barrier_per_row_is_clean(self):
         program, _ = assemble_text(UNSYNCED_LOOP.replace("skip:\n", "skip:\n    vpu.sync\n"))
         self.assertEqual(pending.check_packet(program, 0, 256, self.data), [])
+
+    def test_lanes_leaving_a_loop_at_one_word_join_the_entry(self):
+        program, _ = gen_cases.assemble_alone(("loop_exit",))
+        entry = gen_cases.alone_entry("loop_exit")
+        self.assertEqual(pending.check_packet(program, entry, 128, self.data[:128]), [])
+
+    def test_second_divergence_to_another_word_overflows(self):
+        program, _ = gen_cases.assemble_alone(("second_entry",))
+        entry = gen_cases.alone_entry("second_entry")
+        findings = pending.check_packet(program, entry, 128, self.data[:128])
+        self.assertEqual({finding.kind for finding in findings}, {"overflow"})
+        self.assertEqual(len(findings), 4)
 
     def test_two_pcs_in_one_buffer_after_a_barrier(self):
         program, _ = assemble_text("""
@@ -87,7 +104,12 @@ class Divergence(unittest.TestCase):
     def test_generated_cases_are_clean(self):
         for name in gen_cases.CASES:
             with self.subTest(case=name):
-                self.assertEqual(pending.check_case(os.path.join(gen_cases.CASES_FOLDER, name)), [])
+                findings = pending.check_case(os.path.join(gen_cases.CASES_FOLDER, name))
+                if name in OVERFLOW_CASES:
+                    self.assertTrue(findings)
+                    self.assertEqual({finding.kind for _, finding in findings}, {"overflow"})
+                else:
+                    self.assertEqual(findings, [])
 
 
 if __name__ == "__main__":

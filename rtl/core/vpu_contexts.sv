@@ -245,6 +245,8 @@ module vpu_contexts
       end else if (late_hit && late_pend_clear[P] && pend_queued[k]) begin
         pend_pc[k]   <= resume_pc[k];
         pend_mask[k] <= resume_mask[k];
+      end else if (late_hit && late_pend_write[P]) begin
+        pend_mask[k] <= pend_mask[k] | late_pend_mask[2*P +: 2];
       end
       // A running context uses its resume fields only for a queued jump.
       // They are loaded on every redirect of the pair, like the pending

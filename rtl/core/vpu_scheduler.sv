@@ -714,6 +714,7 @@ module vpu_scheduler
   // Pending entries of a slot change only through its own decisions, so the
   // lookup gives the same answer in both cycles of a decision
   logic [7:0]  held_pend_valid;
+  logic [79:0] held_pend_pc;
   logic [15:0] held_pend_mask;
   logic [15:0] held_regroup_run;
   logic [15:0] held_regroup_buffer;
@@ -725,6 +726,7 @@ module vpu_scheduler
       k                             = {p[2:0], held_regset[2*p +: 2]};
       f                             = {p[2:0], late_fill_regset[2*p +: 2]};
       held_pend_valid[p]            = ctx_pend_valid[k];
+      held_pend_pc[10*p +: 10]      = ctx_pend_pc[10*k +: 10];
       held_pend_mask[2*p +: 2]      = ctx_pend_mask[2*k +: 2];
       held_regroup_run[2*p +: 2]    = late_fill_valid[p] ? ctx_resume_mask[2*f +: 2] : 2'b00;
       held_regroup_buffer[2*p +: 2] = ctx_resume_pc[10*f + 8 +: 2];
@@ -788,6 +790,7 @@ module vpu_scheduler
       logic       want_pend;
       logic       may_queue;
       logic [9:0] want_pc;
+      logic       want_join;
       logic [1:0] want_mask;
       b         = held_buffer[2*p +: 2];
       m         = held_run[2*p +: 2];
@@ -852,11 +855,16 @@ module vpu_scheduler
         end
       end
 
-      // A jump that divides no fragment waits behind the pending entry.
-      // Any other need of a second entry stops those lanes with a fault.
-      if (want_pend && held_pend_valid[p] && may_queue) begin
+      // Lanes that wait at the word of the pair's pending entry join its
+      // mask. A jump that divides no fragment waits behind the entry. Any
+      // other need of a second entry stops those lanes with a fault. Only a
+      // parked branch waits at its target, so the word is picked without
+      // waiting for the lanes' outcome.
+      want_join = late_branches[p] && late_park[b] ? held_pend_pc[10*p +: 10] == late_target[10*b +: 10]
+                                                   : held_pend_pc[10*p +: 10] == fall_pc;
+      if (want_pend && held_pend_valid[p] && !want_join && may_queue) begin
         normal_pend_queue[p] = 1'b1;
-      end else if (want_pend && held_pend_valid[p]) begin
+      end else if (want_pend && held_pend_valid[p] && !want_join) begin
         normal_stop[2*p +: 2]  = normal_stop[2*p +: 2] | want_mask;
         normal_fault[2*p +: 2] = normal_fault[2*p +: 2] | want_mask;
       end else if (want_pend) begin
@@ -1096,6 +1104,16 @@ module vpu_scheduler
           assert (ctx_resume_pc[10*k +: 10] == {regroup_buffer[2*p +: 2], bound_word[8*regroup_buffer[2*p +: 2] +: 8]})
             else $error("slot %0d would read buffer %0d at two words", slot_now, regroup_buffer[2*p +: 2]);
         end
+      end
+    end
+  end
+
+  // A pair joins its pending entry only at the entry's word
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && late_running) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        assert (!(normal_pend_write[p] && held_pend_valid[p]) || normal_pend_pc[10*p +: 10] == held_pend_pc[10*p +: 10])
+          else $error("pair %0d joins its pending entry at another word", p);
       end
     end
   end
