@@ -55,6 +55,7 @@
       "+test=byte_store-bank_conflict-malformed-illegal-narrow_store",
       "+test=apb_busy-skid-table",
       "+test=resets",
+      "+test=regroup_sync",
       "+test=loop_exit-second_entry",
       "+test=split_return",
       "+test=sync_stop-stop_stop-stop_jalr-sync_sus",

@@ -326,9 +326,9 @@ Four events are thread faults:
   bubble instead),
 * a ``jalr`` whose target differs between the lanes of one fragment,
 * a divergence that would need a second pending entry in a context,
-* a ``vpu.sync`` reached at a word other than the one at which the slot's
-  lanes of that buffer already wait, or by a pair that already waits in
-  another buffer.
+* a ``vpu.sync`` reached at a word other than the one at which lanes of the
+  same packet already wait in that buffer of the slot, or by a pair that
+  already waits in another buffer.
 
 A fault stops each thread concerned, which then counts as stopped, and
 ``FAULTS`` counts one for each such thread. The other threads of the iteration

@@ -181,10 +181,12 @@ already holds join its mask. A divergence that would need a second entry, at
 another PC, stops the lanes concerned with a fault.
 
 A slot's fragments meet at each synchronization instruction (``vpu.sync``).
-A slot keeps one waiting word per buffer, so paths that diverge before a
-``vpu.sync`` must end at the same ``vpu.sync`` or at a stop. A lane that reaches
-a second ``vpu.sync`` at another word of its buffer, or whose pair already
-waits in another buffer, stops with a fault.
+The waiting pairs of one packet in a slot share one word per buffer, so paths
+of a packet that diverge before a ``vpu.sync`` must end at the same
+``vpu.sync`` or at a stop. A lane that reaches a ``vpu.sync`` at a word other
+than the one at which the pairs of its packet wait in that buffer, or whose
+pair already waits in another buffer, stops with a fault. Pairs of different
+packets can wait at different words of one buffer.
 When no fragment of the slot is running, the pending entries whose PC equals
 that of the lowest-numbered pair's pending entry are launched together and run
 to a synchronization or stop instruction.
@@ -194,10 +196,12 @@ each thread of the packet has reached a ``vpu.sync`` or stopped and the
 packet's stores are complete, so threads can pass data to each other through
 the scratchpad across it, before or after a suspension. A slot whose pairs
 are all that is left of its packets passes in place once no pending entry is
-left and its contexts have no outstanding store. After a regroup the pairs of
-a packet can be spread over several slots. The waiting pairs of such a slot
-are then parked: they leave the slot, which is freed, so that no slot waits
-for pairs that need a free slot to run. When the packet's last thread arrives
+left, its contexts have no outstanding store and the waiting pairs of each
+buffer wait at one word. After a regroup the pairs of a packet can be spread
+over several slots, and the pairs of two packets can wait at different words
+of one buffer. The waiting pairs of such a slot are then parked: they leave
+the slot, which is freed, so that no slot waits for pairs that need a free slot
+to run and no buffer is read at two words. When the packet's last thread arrives
 and its stores are complete, its parked pairs become suspended pairs of the
 long class and are regrouped through the status table (section 3.3).
 

@@ -50,6 +50,9 @@ The cases in ALONE_HANDLERS load an image of their own handlers instead:
     split_return   0:64    lane 0 splits pair 0 into buffer 1 and jumps back
                            to 0:74 (0:96 splits it with a vpu.sus into
                            buffer 2 instead)
+    regroup_sync   0:32    in an image of its own; suspends to 2:0 (long) or
+                           stays in buffer 0 (short), then waits at 0:49 or
+                           0:54 by length
 
 Each case folder holds four files, read with $readmemh. Every file starts
 with a comment line.
@@ -112,6 +115,10 @@ another without a reset. Cases:
                    iterations
     second_entry   6 second_entry packets of assorted lengths, back to back
                    (4 faults each)
+    regroup_sync   8 packets, even lengths under 1,000 bytes and odd ones over
+                   it in turn, all resident before dispatch is turned on, so
+                   that each full row holds halves of two packets that wait at
+                   different vpu.sync words
 """
 
 import argparse
@@ -154,7 +161,7 @@ OWN_IMAGE_HANDLERS = ("copy_unrolled", "convert_narrow")
 ALONE_HANDLERS = {"sync_stop": ("sync_stop", "sus_stop"), "stop_stop": ("stop_stop",),
                   "stop_jalr": ("stop_jalr",), "sync_sus": ("sync_sus", "sync_jalr"),
                   "split_return": ("split_return",), "loop_exit": ("loop_exit",),
-                  "second_entry": ("second_entry",)}
+                  "second_entry": ("second_entry",), "regroup_sync": ("regroup_sync",)}
 
 
 @functools.lru_cache(maxsize=None)
@@ -540,6 +547,15 @@ def case_second_entry(rng):
             for length in (65, 1024, 200, 128, 2048, 640)]
 
 
+def case_regroup_sync(rng):
+    # Even lengths under 1,000 bytes and odd ones over it, so that each full
+    # row pairs halves of two packets that end at different vpu.sync words
+    entry = alone_entry("regroup_sync")
+    lengths = (130, 1027, 640, 1501, 998, 1099, 200, 2047)
+    return [PacketSpec("regroup_sync", length, random_rows(rng, length), entry=entry)
+            for length in lengths]
+
+
 CASES = {
     "workload": case_workload,
     "conversion": case_conversion,
@@ -566,6 +582,7 @@ CASES = {
     "split_return": case_split_return,
     "loop_exit": case_loop_exit,
     "second_entry": case_second_entry,
+    "regroup_sync": case_regroup_sync,
 }
 
 

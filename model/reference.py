@@ -275,6 +275,19 @@ def second_entry_rows(rows, length):
     return bytes_of(result)
 
 
+def regroup_sync_rows(rows, length):
+    words = words_of(rows)
+    result = list(words)
+    step, row = (1, 1) if length < 1000 else (2, 2)
+    for lane in range(16):
+        value = words[lane]
+        if (lane < 8) != bool(length & 1):
+            value ^= 0x5A
+        result[lane] = (value + step) & MASK32
+        result[16 * row + lane] = lane
+    return bytes_of(result)
+
+
 HANDLERS = {
     "filter": filter_rows,
     "reduction": reduction_rows,
@@ -300,6 +313,7 @@ HANDLERS = {
     "split_return": split_return_rows,
     "loop_exit": loop_exit_rows,
     "second_entry": second_entry_rows,
+    "regroup_sync": regroup_sync_rows,
 }
 
 FAULTS_PER_PACKET = {"fault": 16, "illegal": 16, "second_entry": 4}

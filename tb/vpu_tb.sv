@@ -848,6 +848,15 @@ module vpu_tb;
         start_stream(p, p + 1, 1'b0);
         if (p + 1 < packet_total) wait_drained();
       end
+    end else if (case_name == "regroup_sync") begin
+      // every packet is resident before the first is dispatched
+      reg_write(CTRL, 32'h0);
+      start_stream(0, packet_total, 1'b0);
+      wait (failed || accepted_beats >= ingress_total);
+      repeat (64) clk_step();
+      if (egress_next != 0) fail("regroup_sync: egress beat sent while CTRL.dispatch_enable is 0");
+      reg_expect(STATUS, 32'(packet_total) << 8, "STATUS with dispatch off");
+      reg_write(CTRL, 32'h1);
     end else if (!held) begin
       start_stream(0, packet_total, 1'b0);
     end
@@ -1520,7 +1529,7 @@ module vpu_tb;
     case (name)
       "workload", "conversion", "load_use", "shared_buffer", "split", "split_late", "lone_packet",
       "byte_store", "bank_conflict", "malformed", "sizes", "illegal", "narrow_store", "sync_stop",
-      "stop_stop", "stop_jalr", "sync_sus", "split_return", "loop_exit", "second_entry":
+      "stop_stop", "stop_jalr", "sync_sus", "split_return", "loop_exit", "second_entry", "regroup_sync":
                      run_step(STEP_STREAM);
       "table":       run_step(STEP_TABLE);
       "copy", "copy_unrolled": run_step(STEP_COPY);

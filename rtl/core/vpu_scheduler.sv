@@ -102,7 +102,9 @@ module vpu_scheduler
   // The four slots' states rotate through a ring, one stage a cycle. Stage 0
   // is the deciding slot, stage 3 holds it unchanged for the cycle in which
   // its new state is completed, and that state enters at stage 2. Stage 1 is
-  // the slot at the issue stage, which is also decided next.
+  // the slot at the issue stage, which is also decided next. A waiting pair
+  // keeps its own word, because pairs of different packets can wait at
+  // different words of one buffer, and such a slot is marked mixed.
   logic [7:0]  ring_here        [4];
   logic [15:0] ring_run         [4];
   logic [15:0] ring_buffer      [4];
@@ -110,8 +112,8 @@ module vpu_scheduler
   logic [15:0] ring_wait        [4];
   logic [15:0] ring_wait_buffer [4];
   logic [31:0] ring_pc          [3];
-  logic [3:0]  ring_wait_ok     [4];
-  logic [31:0] ring_wait_pc     [4];
+  logic        ring_wait_mixed  [4];
+  logic [63:0] ring_wait_pc     [4];
 
   logic [15:0] run;
   logic [15:0] regset;
@@ -147,7 +149,8 @@ module vpu_scheduler
   logic [7:0]  late_suspends;
   logic [7:0]  late_branches;
   logic [31:0] late_seq_word;
-  logic [3:0]  late_wait_clash;
+  logic [7:0]  late_wait_clash;
+  logic [7:0]  late_wait_apart;
   logic [31:0] late_pc;
   logic [7:0]  late_fill_valid;
   logic [15:0] late_fill_regset;
@@ -312,8 +315,9 @@ module vpu_scheduler
     logic [15:0] wait_1;
     logic [15:0] wait_buffer_1;
     logic [15:0] regset_1;
-    logic [3:0]  wait_ok_1;
-    logic [31:0] wait_pc_1;
+    logic        wait_mixed_1;
+    logic [63:0] wait_pc_1;
+    logic [31:0] wait_word_1;
     logic [31:0] pc_1;
     logic [7:0]  pend_valid_1;
     logic [79:0] pend_pc_1;
@@ -338,7 +342,7 @@ module vpu_scheduler
     wait_1        = ring_wait[1];
     wait_buffer_1 = ring_wait_buffer[1];
     regset_1      = ring_regset[1];
-    wait_ok_1     = ring_wait_ok[1];
+    wait_mixed_1  = ring_wait_mixed[1];
     wait_pc_1     = ring_wait_pc[1];
     pc_1          = ring_pc[1];
 
@@ -352,8 +356,9 @@ module vpu_scheduler
     end
 
     // A barrier holds every thread of a packet. The slot passes it in place
-    // only when no context of its packets is in use outside the slot, and
-    // otherwise parks its waiting pairs, which frees the slot.
+    // only when no context of its packets is in use outside the slot and it
+    // is not mixed, and otherwise parks its waiting pairs, which frees the
+    // slot.
     packets_1 = '0;
     for (int p = 0; p < PAIRS; p++) begin
       logic [4:0] k;
@@ -376,8 +381,8 @@ module vpu_scheduler
     any_wait_1 = wait_1 != '0;
     launch_1   = here_1 != '0 && !any_run_1 && any_pend_1;
     waits_1    = here_1 != '0 && !any_run_1 && !any_pend_1 && any_wait_1;
-    pass_1     = waits_1 && !outside_1 && (here_1 & ~stores_zero_1) == '0;
-    barrier_1  = waits_1 && outside_1;
+    pass_1     = waits_1 && !outside_1 && !wait_mixed_1 && (here_1 & ~stores_zero_1) == '0;
+    barrier_1  = waits_1 && (outside_1 || wait_mixed_1);
 
     launch_pc_1 = '0;
     for (int p = PAIRS - 1; p >= 0; p--) begin
@@ -387,6 +392,17 @@ module vpu_scheduler
     end
     for (int p = 0; p < PAIRS; p++) begin
       group_1[p] = here_1[p] && pend_valid_1[p] && pend_pc_1[10*p +: 10] == launch_pc_1;
+    end
+
+    // A slot passes only when the waiting words of each buffer agree, so
+    // ORing them gives the word
+    wait_word_1 = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int b = 0; b < BUFFERS; b++) begin
+        if (wait_1[2*p +: 2] != 2'b00 && wait_buffer_1[2*p +: 2] == b[1:0]) begin
+          wait_word_1[8*b +: 8] = wait_word_1[8*b +: 8] | wait_pc_1[8*p +: 8];
+        end
+      end
     end
 
     reads_1   = '0;
@@ -409,8 +425,8 @@ module vpu_scheduler
         end
       end
       for (int b = 0; b < BUFFERS; b++) begin
-        if (wait_ok_1[b]) begin
-          step_pc_1[8*b +: 8] = wait_pc_1[8*b +: 8];
+        if (reads_1[b]) begin
+          step_pc_1[8*b +: 8] = wait_word_1[8*b +: 8];
         end
       end
     end
@@ -643,6 +659,54 @@ module vpu_scheduler
   assign regroup_fire  = regroup_go;
   assign dispatch_fire = dispatch_go;
 
+  // ---------------------------------------------------------------- sync words of a packet
+  // A pair may wait in a buffer only at the word at which the waiting pairs of
+  // its own packet wait there. Pairs of other packets waiting at another word
+  // make the slot mixed. Each waiting word is compared with both words that
+  // its buffer can reach at this decision, and now_consumed picks the result,
+  // which keeps these compares off the fetch address.
+  logic [63:0] wait_packet;
+  logic [7:0]  wait_differs;
+  logic [7:0]  wait_clash;
+  logic [3:0]  wait_other;
+  logic [7:0]  wait_apart;
+
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [4:0] k;
+      logic [1:0] b;
+      logic       differs_next;
+      logic       differs_same;
+      k                     = {p[2:0], regset[2*p +: 2]};
+      b                     = ring_wait_buffer[0][2*p +: 2];
+      wait_packet[8*p +: 8] = ctx_packet_hot[8*k +: 8];
+      differs_next          = ring_wait_pc[0][8*p +: 8] != ahead_pc_next[8*b +: 8];
+      differs_same          = ring_wait_pc[0][8*p +: 8] != pc[8*b +: 8];
+      wait_differs[p]       = ring_wait[0][2*p +: 2] != 2'b00 && (now_consumed[b] ? differs_next : differs_same);
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      wait_clash[p] = 1'b0;
+      for (int q = 0; q < PAIRS; q++) begin
+        logic same_buffer;
+        logic same_packet;
+        same_buffer = ring_wait_buffer[0][2*q +: 2] == ring_buffer[0][2*p +: 2];
+        same_packet = (wait_packet[8*p +: 8] & wait_packet[8*q +: 8]) != '0;
+        if (wait_differs[q] && same_buffer && same_packet) begin
+          wait_clash[p] = 1'b1;
+        end
+      end
+    end
+    wait_other = '0;
+    for (int q = 0; q < PAIRS; q++) begin
+      if (wait_differs[q]) begin
+        wait_other[ring_wait_buffer[0][2*q +: 2]] = 1'b1;
+      end
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      wait_apart[p] = wait_other[ring_buffer[0][2*p +: 2]];
+    end
+  end
+
   // ---------------------------------------------------------------- second cycle inputs
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -680,9 +744,8 @@ module vpu_scheduler
     late_suspends      <= ahead_suspends;
     late_branches      <= ahead_branches;
     late_seq_word      <= seq_word;
-    for (int b = 0; b < BUFFERS; b++) begin
-      late_wait_clash[b] <= ring_wait_ok[0][b] && ring_wait_pc[0][8*b +: 8] != seq_word[8*b +: 8];
-    end
+    late_wait_clash    <= wait_clash;
+    late_wait_apart    <= wait_apart;
     late_pc            <= fetch_word;
     late_fill_valid    <= fill_valid;
     late_fill_regset   <= fill_regset;
@@ -699,8 +762,8 @@ module vpu_scheduler
   logic [15:0] held_regset;
   logic [15:0] held_wait;
   logic [15:0] held_wait_buffer;
-  logic [3:0]  held_wait_ok;
-  logic [31:0] held_wait_pc;
+  logic        held_wait_mixed;
+  logic [63:0] held_wait_pc;
 
   assign held_here        = ring_here[3];
   assign held_run         = ring_run[3];
@@ -708,7 +771,7 @@ module vpu_scheduler
   assign held_regset      = ring_regset[3];
   assign held_wait        = ring_wait[3];
   assign held_wait_buffer = ring_wait_buffer[3];
-  assign held_wait_ok     = ring_wait_ok[3];
+  assign held_wait_mixed  = ring_wait_mixed[3];
   assign held_wait_pc     = ring_wait_pc[3];
 
   // Pending entries of a slot change only through its own decisions, so the
@@ -750,8 +813,8 @@ module vpu_scheduler
   logic [15:0] normal_wait;
   logic [15:0] normal_wait_buffer;
   logic [7:0]  normal_here;
-  logic [3:0]  normal_wait_ok;
-  logic [31:0] normal_wait_pc;
+  logic        normal_wait_mixed;
+  logic [63:0] normal_wait_pc;
   logic [15:0] normal_stop;
   logic [15:0] normal_fault;
   logic [7:0]  normal_pend_write;
@@ -768,6 +831,8 @@ module vpu_scheduler
     normal_buffer      = held_buffer;
     normal_wait        = held_wait;
     normal_wait_buffer = held_wait_buffer;
+    normal_wait_pc     = held_wait_pc;
+    normal_wait_mixed  = held_wait_mixed;
     normal_stop        = '0;
     normal_fault       = '0;
     normal_pend_write  = '0;
@@ -813,13 +878,15 @@ module vpu_scheduler
           normal_stop[2*p +: 2] = m;
           normal_run[2*p +: 2]  = 2'b00;
         end else if (late_redirect[b] && late_sync[b]) begin
-          // Two syncs waited for in one buffer, or one pair waiting in two buffers
-          if ((held_wait[2*p +: 2] != 2'b00 && held_wait_buffer[2*p +: 2] != b) || late_wait_clash[b]) begin
+          // Two syncs of one packet waited for in one buffer, or one pair waiting in two buffers
+          if ((held_wait[2*p +: 2] != 2'b00 && held_wait_buffer[2*p +: 2] != b) || late_wait_clash[p]) begin
             normal_stop[2*p +: 2]  = m;
             normal_fault[2*p +: 2] = m;
           end else begin
             normal_wait[2*p +: 2]        = held_wait[2*p +: 2] | m;
             normal_wait_buffer[2*p +: 2] = b;
+            normal_wait_pc[8*p +: 8]     = late_seq_word[8*b +: 8];
+            normal_wait_mixed            = normal_wait_mixed | late_wait_apart[p];
           end
           normal_run[2*p +: 2] = 2'b00;
         end else if (late_suspends[p]) begin
@@ -875,15 +942,6 @@ module vpu_scheduler
 
       normal_here[p] = held_here[p] && !late_suspends[p] && (normal_run[2*p +: 2] != 2'b00 || normal_wait[2*p +: 2] != 2'b00 || held_pend_valid[p] || normal_pend_write[p]);
     end
-
-    normal_wait_ok = held_wait_ok;
-    normal_wait_pc = held_wait_pc;
-    for (int b = 0; b < BUFFERS; b++) begin
-      if (late_redirect[b] && late_sync[b] && !held_wait_ok[b]) begin
-        normal_wait_ok[b]        = 1'b1;
-        normal_wait_pc[8*b +: 8] = late_seq_word[8*b +: 8];
-      end
-    end
   end
 
   // ---------------------------------------------------------------- next state of the decided slot
@@ -893,8 +951,8 @@ module vpu_scheduler
   logic [15:0] next_regset;
   logic [15:0] next_wait;
   logic [15:0] next_wait_buffer;
-  logic [3:0]  next_wait_ok;
-  logic [31:0] next_wait_pc;
+  logic        next_wait_mixed;
+  logic [63:0] next_wait_pc;
 
   always_comb begin
     next_here        = held_here;
@@ -903,23 +961,23 @@ module vpu_scheduler
     next_regset      = held_regset;
     next_wait        = held_wait;
     next_wait_buffer = held_wait_buffer;
-    next_wait_ok     = held_wait_ok;
+    next_wait_mixed  = held_wait_mixed;
     next_wait_pc     = held_wait_pc;
 
     if (late_regroup) begin
-      next_here    = late_fill_valid;
-      next_run     = held_regroup_run;
-      next_buffer  = held_regroup_buffer;
-      next_regset  = late_fill_regset;
-      next_wait    = '0;
-      next_wait_ok = '0;
+      next_here       = late_fill_valid;
+      next_run        = held_regroup_run;
+      next_buffer     = held_regroup_buffer;
+      next_regset     = late_fill_regset;
+      next_wait       = '0;
+      next_wait_mixed = 1'b0;
     end else if (late_dispatch) begin
-      next_here    = 8'hFF;
-      next_run     = 16'hFFFF;
-      next_buffer  = {8{late_entry_buffer}};
-      next_regset  = late_free_regset;
-      next_wait    = '0;
-      next_wait_ok = '0;
+      next_here       = 8'hFF;
+      next_run        = 16'hFFFF;
+      next_buffer     = {8{late_entry_buffer}};
+      next_regset     = late_free_regset;
+      next_wait       = '0;
+      next_wait_mixed = 1'b0;
     end else if (late_launch) begin
       for (int p = 0; p < PAIRS; p++) begin
         if (late_launch_group[p]) begin
@@ -934,51 +992,51 @@ module vpu_scheduler
           next_buffer[2*p +: 2] = held_wait_buffer[2*p +: 2];
         end
       end
-      next_wait    = '0;
-      next_wait_ok = '0;
+      next_wait       = '0;
+      next_wait_mixed = 1'b0;
     end else if (late_barrier) begin
-      next_here    = '0;
-      next_wait    = '0;
-      next_wait_ok = '0;
+      next_here       = '0;
+      next_wait       = '0;
+      next_wait_mixed = 1'b0;
     end else if (late_running) begin
       next_here        = normal_here;
       next_run         = normal_run;
       next_buffer      = normal_buffer;
       next_wait        = normal_wait;
       next_wait_buffer = normal_wait_buffer;
-      next_wait_ok     = normal_wait_ok;
+      next_wait_mixed  = normal_wait_mixed;
       next_wait_pc     = normal_wait_pc;
     end else if (late_free) begin
-      next_here    = '0;
-      next_wait_ok = '0;
+      next_here       = '0;
+      next_wait_mixed = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < SLOTS; s++) begin
-        ring_here[s]    <= '0;
-        ring_run[s]     <= '0;
-        ring_wait[s]    <= '0;
-        ring_wait_ok[s] <= '0;
+        ring_here[s]       <= '0;
+        ring_run[s]        <= '0;
+        ring_wait[s]       <= '0;
+        ring_wait_mixed[s] <= 1'b0;
       end
     end else begin
-      ring_here[0]    <= ring_here[1];
-      ring_run[0]     <= ring_run[1];
-      ring_wait[0]    <= ring_wait[1];
-      ring_wait_ok[0] <= ring_wait_ok[1];
-      ring_here[1]    <= ring_here[2];
-      ring_run[1]     <= ring_run[2];
-      ring_wait[1]    <= ring_wait[2];
-      ring_wait_ok[1] <= ring_wait_ok[2];
-      ring_here[2]    <= next_here;
-      ring_run[2]     <= next_run;
-      ring_wait[2]    <= next_wait;
-      ring_wait_ok[2] <= next_wait_ok;
-      ring_here[3]    <= ring_here[0];
-      ring_run[3]     <= ring_run[0];
-      ring_wait[3]    <= ring_wait[0];
-      ring_wait_ok[3] <= ring_wait_ok[0];
+      ring_here[0]       <= ring_here[1];
+      ring_run[0]        <= ring_run[1];
+      ring_wait[0]       <= ring_wait[1];
+      ring_wait_mixed[0] <= ring_wait_mixed[1];
+      ring_here[1]       <= ring_here[2];
+      ring_run[1]        <= ring_run[2];
+      ring_wait[1]       <= ring_wait[2];
+      ring_wait_mixed[1] <= ring_wait_mixed[2];
+      ring_here[2]       <= next_here;
+      ring_run[2]        <= next_run;
+      ring_wait[2]       <= next_wait;
+      ring_wait_mixed[2] <= next_wait_mixed;
+      ring_here[3]       <= ring_here[0];
+      ring_run[3]        <= ring_run[0];
+      ring_wait[3]       <= ring_wait[0];
+      ring_wait_mixed[3] <= ring_wait_mixed[0];
     end
   end
 
@@ -1037,7 +1095,7 @@ module vpu_scheduler
       logic [1:0] b;
       b                             = held_wait_buffer[2*p +: 2];
       cmd_barrier[p]                = late_barrier && held_wait[2*p +: 2] != 2'b00;
-      barrier_resume_pc[10*p +: 10] = {b, held_wait_pc[8*b +: 8]};
+      barrier_resume_pc[10*p +: 10] = {b, held_wait_pc[8*p +: 8]};
     end
   end
 
