@@ -45,6 +45,7 @@
       "+test=byte_store-bank_conflict-malformed-illegal-narrow_store",
       "+test=apb_busy-skid-table",
       "+test=resets",
+      "+test=egress_mixed-status_idle-redirect_join",
       "+test=regroup_sync",
       "+test=loop_exit-second_entry",
       "+test=split_return",

@@ -498,7 +498,12 @@ lasting effect.
 Without a bank conflict a load takes 6 cycles from lane issue to register
 write, against the specification's limit of 9. A branch redirect takes 6
 cycles from the lane's outcome to issue from the new buffer, against the limit
-of 8. "Wacke-VPU specification", section 5, gives the stages.
+of 8. A pair whose new path is the next word of another fragment of its slot
+issues with that fragment. When that turn is the fragment's load-use bubble,
+because another of its pairs loaded in the slot's previous turn and the word
+writes a register or reads the load's destination, the pair issues one turn
+later, 10 cycles after its outcome. "Wacke-VPU specification", section 5,
+gives the stages.
 
 8.2 Revision B1
 ---------------

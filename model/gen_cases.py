@@ -53,6 +53,10 @@ The cases in ALONE_HANDLERS load an image of their own handlers instead:
     regroup_sync   0:32    in an image of its own; suspends to 2:0 (long) or
                            stays in buffer 0 (short), then waits at 0:49 or
                            0:54 by length
+    stop_only      0:0     alone in its image, vpu.stop at the entry
+    redirect_join  1:32    alone in its image, pairs 1 to 7 branch to 0:40
+                           and jump back to 1:55, where pair 0 arrives from
+                           its load
 
 Each case folder holds four files, read with $readmemh. Every file starts
 with a comment line.
@@ -119,6 +123,10 @@ another without a reset. Cases:
                    it in turn, all resident before dispatch is turned on, so
                    that each full row holds halves of two packets that wait at
                    different vpu.sync words
+    egress_mixed   8 stop_only packets of 64, 640, 1, 128, 30, 30, 700 and 64
+                   bytes, handled while egress is stalled
+    status_idle    136 one-row stop_only packets, each run alone
+    redirect_join  6 redirect_join packets of assorted lengths, each run alone
 """
 
 import argparse
@@ -161,7 +169,9 @@ OWN_IMAGE_HANDLERS = ("copy_unrolled", "convert_narrow")
 ALONE_HANDLERS = {"sync_stop": ("sync_stop", "sus_stop"), "stop_stop": ("stop_stop",),
                   "stop_jalr": ("stop_jalr",), "sync_sus": ("sync_sus", "sync_jalr"),
                   "split_return": ("split_return",), "loop_exit": ("loop_exit",),
-                  "second_entry": ("second_entry",), "regroup_sync": ("regroup_sync",)}
+                  "second_entry": ("second_entry",), "regroup_sync": ("regroup_sync",),
+                  "egress_mixed": ("stop_only",), "status_idle": ("stop_only",),
+                  "redirect_join": ("redirect_join",)}
 
 
 @functools.lru_cache(maxsize=None)
@@ -556,6 +566,25 @@ def case_regroup_sync(rng):
             for length in lengths]
 
 
+def case_egress_mixed(rng):
+    entry = alone_entry("stop_only")
+    return [PacketSpec("stop_only", length, random_rows(rng, length), entry=entry)
+            for length in (64, 640, 1, 128, 30, 30, 700, 64)]
+
+
+def case_status_idle(rng):
+    entry = alone_entry("stop_only")
+    lengths = [rng.randint(1, 64) for _ in range(136)]
+    return [PacketSpec("stop_only", length, random_rows(rng, length), entry=entry)
+            for length in lengths]
+
+
+def case_redirect_join(rng):
+    entry = alone_entry("redirect_join")
+    return [PacketSpec("redirect_join", length, random_rows(rng, length), entry=entry)
+            for length in (128, 65, 700, 1024, 2048, 100)]
+
+
 CASES = {
     "workload": case_workload,
     "conversion": case_conversion,
@@ -583,6 +612,9 @@ CASES = {
     "loop_exit": case_loop_exit,
     "second_entry": case_second_entry,
     "regroup_sync": case_regroup_sync,
+    "egress_mixed": case_egress_mixed,
+    "status_idle": case_status_idle,
+    "redirect_join": case_redirect_join,
 }
 
 

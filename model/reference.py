@@ -288,6 +288,19 @@ def regroup_sync_rows(rows, length):
     return bytes_of(result)
 
 
+def stop_only_rows(rows, length):
+    return bytes(rows)
+
+
+def redirect_join_rows(rows, length):
+    if len(rows) < 2 * 64:
+        raise ValueError("redirect_join needs two rows")
+    result = words_of(rows)
+    for lane in range(16):
+        result[lane] = 13 if lane < 2 else (result[lane] >> 16) + 5
+    return bytes_of(result)
+
+
 HANDLERS = {
     "filter": filter_rows,
     "reduction": reduction_rows,
@@ -314,6 +327,8 @@ HANDLERS = {
     "loop_exit": loop_exit_rows,
     "second_entry": second_entry_rows,
     "regroup_sync": regroup_sync_rows,
+    "stop_only": stop_only_rows,
+    "redirect_join": redirect_join_rows,
 }
 
 FAULTS_PER_PACKET = {"fault": 16, "illegal": 16, "second_entry": 4}

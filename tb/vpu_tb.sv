@@ -842,7 +842,7 @@ module vpu_tb;
       if (!failed) $display("CASE lone_packet: first packet finished alone at cycle %0d",
                             last_egress_cycle);
       start_stream(1, packet_total, 1'b0);
-    end else if (case_name == "loop_exit") begin
+    end else if (case_name == "loop_exit" || case_name == "redirect_join") begin
       // each packet runs alone
       for (int p = 0; p < packet_total; p++) begin
         start_stream(p, p + 1, 1'b0);
@@ -929,23 +929,24 @@ module vpu_tb;
   // ===========================================================================
   // Egress peak
   // ===========================================================================
-  // Eight copy packets are handled while egress is stalled. Once all are released, only egress
-  // uses the banks, and every cycle from the first beat to the last must carry one. The eight
-  // packets are all released within 500 cycles of the last beat in (300 are too few), so the
-  // settling time leaves three times that.
+  // Packets are handled while egress is stalled. Once all are released, only egress uses the
+  // banks, and every cycle from the first beat to the last must carry one. Eight copy packets
+  // are all released within 500 cycles of the last beat in (300 are too few), so the settling
+  // time leaves three times that. The egress_mixed packets alternate between one row and many,
+  // so that the reader moves on to a one-row packet at the last row of the one before.
   localparam int PEAK_PACKETS = 8;
   localparam int PEAK_SETTLE  = 1500;
 
-  task automatic run_egress_peak();
+  task automatic run_held_egress(input string what, input int packets, input int counted);
     longint first_cycle;
     longint cycles;
     clear_stream_counts();
     ready_mode = READY_STALL;
-    start_stream(0, PEAK_PACKETS, 1'b0);
+    start_stream(0, packets, 1'b0);
     wait (failed || !ingress_busy);
     progress_watch = 1'b0;
     repeat (PEAK_SETTLE) clk_step();
-    if (egress_next != 0) fail("egress_peak: beat taken while m_axis_tready is 0");
+    if (egress_next != 0) fail({what, ": beat taken while m_axis_tready is 0"});
 
     ready_mode = READY_ALWAYS;
     wait (failed || egress_next > 0);
@@ -953,12 +954,70 @@ module vpu_tb;
     wait_drained();
     if (failed) return;
     cycles = last_egress_cycle - first_cycle + 1;
-    $display("FIGURE egress_peak_beats_per_cycle %0.3f", real'(egress_next) / real'(cycles));
+    if (what == "egress_peak")
+      $display("FIGURE egress_peak_beats_per_cycle %0.3f", real'(egress_next) / real'(cycles));
     if (cycles != egress_next)
-      fail($sformatf("egress_peak: %0d beats took %0d cycles with every bank free", egress_next,
+      fail($sformatf("%s: %0d beats took %0d cycles with every bank free", what, egress_next,
                      cycles));
-    check_counts(good_packets + PEAK_PACKETS, good_packets + PEAK_PACKETS, 0, 0);
-    report_case("egress_peak", PEAK_PACKETS);
+    check_counts(counted, counted, 0, 0);
+    report_case(what, packets);
+  endtask
+
+  task automatic run_egress_peak();
+    run_held_egress("egress_peak", PEAK_PACKETS, good_packets + PEAK_PACKETS);
+  endtask
+
+  task automatic run_egress_mixed();
+    reg_write(CTRL, 32'h1);
+    run_held_egress("egress_mixed", packet_total, packet_total);
+  endtask
+
+  // ===========================================================================
+  // STATUS while each packet leaves
+  // ===========================================================================
+  // Each one-row packet waits at the egress port while STATUS is read back to back. A read
+  // takes 68 cycles and samples STATUS in one of them. The beat of packet p is let go p mod 68
+  // cycles after the first read starts, so each 68 packets move its departure across every
+  // cycle of a read. Each read must show idle exactly when no packet is resident.
+  localparam int STATUS_SWEEP      = 68;
+  localparam int STATUS_READ_LIMIT = 64;
+
+  task automatic run_status_idle();
+    int reads;
+    reads = 0;
+    ready_mode = READY_STALL;
+    reg_write(CTRL, 32'h1);
+    for (int p = 0; p < packet_total && !failed; p++) begin
+      if (packet_egress_first[p + 1] - packet_egress_first[p] != 1)
+        fail("status_idle: every packet must be one row");
+      start_stream(p, p + 1, 1'b0);
+      wait (failed || (!ingress_busy && m_axis_tvalid));
+      fork
+        begin
+          wait (apb_psel);
+          repeat (p % STATUS_SWEEP) clk_step();
+          ready_mode = READY_ALWAYS;
+        end
+        begin
+          logic [31:0] status;
+          for (int i = 0; i < STATUS_READ_LIMIT && !failed; i++) begin
+            reg_read(STATUS, status);
+            reads++;
+            if (status !== {20'h0, status[11:8], 7'h0, status[11:8] == 4'd0})
+              fail($sformatf("status_idle: STATUS reads %h as packet %0d leaves", status, p));
+            if (egress_next >= egress_limit && status[11:8] == 4'd0) break;
+          end
+          if (status[11:8] != 4'd0) fail($sformatf("status_idle: packet %0d still resident", p));
+        end
+      join
+      ready_mode = READY_STALL;
+    end
+    ready_mode = READY_ALWAYS;
+    wait_drained();
+    check_full_counts();
+    if (!failed)
+      $display("CASE status_idle: %0d STATUS reads around %0d departures", reads, packet_total);
+    report_case("status_idle", packet_total);
   endtask
 
   // ===========================================================================
@@ -1431,6 +1490,8 @@ module vpu_tb;
   localparam int STEP_TABLE       = 9;
   localparam int STEP_LOAD_RESET  = 10;
   localparam int STEP_IBUF_RESET  = 11;
+  localparam int STEP_MIXED_PEAK  = 12;
+  localparam int STEP_STATUS_IDLE = 13;
 
   int    step = STEP_NONE;
   string step_case;
@@ -1503,6 +1564,18 @@ module vpu_tb;
     step = STEP_NONE;
   end
 
+  initial forever begin
+    wait (step == STEP_MIXED_PEAK);
+    run_egress_mixed();
+    step = STEP_NONE;
+  end
+
+  initial forever begin
+    wait (step == STEP_STATUS_IDLE);
+    run_status_idle();
+    step = STEP_NONE;
+  end
+
 `ifdef REVISION_B1
 `include "b1/vpu_tb_b1.svh"
 `endif
@@ -1529,7 +1602,8 @@ module vpu_tb;
     case (name)
       "workload", "conversion", "load_use", "shared_buffer", "split", "split_late", "lone_packet",
       "byte_store", "bank_conflict", "malformed", "sizes", "illegal", "narrow_store", "sync_stop",
-      "stop_stop", "stop_jalr", "sync_sus", "split_return", "loop_exit", "second_entry", "regroup_sync":
+      "stop_stop", "stop_jalr", "sync_sus", "split_return", "loop_exit", "second_entry", "regroup_sync",
+      "redirect_join":
                      run_step(STEP_STREAM);
       "table":       run_step(STEP_TABLE);
       "copy", "copy_unrolled": run_step(STEP_COPY);
@@ -1540,6 +1614,8 @@ module vpu_tb;
       "load_reset":  run_step(STEP_LOAD_RESET);
       "short_reset": run_step(STEP_SHORT_RESET);
       "ibuf_reset":  run_step(STEP_IBUF_RESET);
+      "egress_mixed": run_step(STEP_MIXED_PEAK);
+      "status_idle": run_step(STEP_STATUS_IDLE);
 `ifdef REVISION_B1
       "b1_ctrl":     run_step(STEP_B1_CTRL);
       "b1_regroup":  run_step(STEP_B1_REGROUP);

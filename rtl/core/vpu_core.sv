@@ -495,13 +495,7 @@ module vpu_core
   end
 
   // ---------------------------------------------------------------- status
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      idle <= 1'b1;
-    end else begin
-      idle <= resident == 4'd0 && !packet_new;
-    end
-  end
+  assign idle = (resident == 4'd0);
 
 `ifndef SYNTHESIS
   // ---------------------------------------------------------------- checks
@@ -531,9 +525,10 @@ module vpu_core
 
   // A taken redirect reaches the issue register four edges after the top
   // outcome register, eight cycles after the branch issued and six after the
-  // lane outcome, unless the slot is held for a late operation or the new
-  // path starts with an illegal word. The expectation comes from the second
-  // cycle of the decision.
+  // lane outcome, unless the slot is held for a late operation, the new path
+  // starts with an illegal word or the pair joins a fragment in its load-use
+  // bubble (below). The expectation comes from the second cycle of the
+  // decision.
   logic [7:0]  expect_1;
   logic [7:0]  expect_2;
   logic [7:0]  expect_3;
@@ -554,17 +549,6 @@ module vpu_core
     expect_pc_1 <= expect_pc;
     expect_pc_2 <= expect_pc_1;
     expect_pc_3 <= expect_pc_2;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset_seen && !rst) begin
-      for (int p = 0; p < PAIRS; p++) begin
-        if (expect_3[p] && !issue_late && !now_fault[expect_pc_3[10*p + 8 +: 2]]) begin
-          assert (issue_op[OPW*p + OP_VALID] && issue_op[OPW*p + OP_PC +: 10] == expect_pc_3[10*p +: 10])
-            else $error("pair %0d redirect to %h not issued within eight cycles", p, expect_pc_3[10*p +: 10]);
-        end
-      end
-    end
   end
 
   // The turn after a load neither writes a register nor reads the load's destination
@@ -596,6 +580,80 @@ module vpu_core
         if (load_4[p] && issue_op[OPW*p + OP_VALID]) begin
           assert (!issue_op[OPW*p + OP_RD_WRITE] && issue_op[OPW*p + OP_RS1 +: 4] != load_rd_4[4*p +: 4] && issue_op[OPW*p + OP_RS2 +: 4] != load_rd_4[4*p +: 4])
             else $error("pair %0d uses the load result of its slot's previous turn", p);
+        end
+      end
+    end
+  end
+
+  // A pair that joins a fragment of its slot at that fragment's next word
+  // issues with the fragment. When another pair of the fragment loaded in the
+  // slot's previous turn and the word writes a register or reads the load's
+  // destination, the fragment's turn is a load-use bubble, and the joined
+  // pair must issue at the slot's next turn instead.
+  logic [3:0]  read_1;
+  logic [7:0]  join_bubble;
+  logic [7:0]  defer_1;
+  logic [7:0]  defer_2;
+  logic [7:0]  defer_3;
+  logic [7:0]  defer_4;
+  logic [79:0] defer_pc_1;
+  logic [79:0] defer_pc_2;
+  logic [79:0] defer_pc_3;
+  logic [79:0] defer_pc_4;
+
+  always_ff @(posedge clk) begin
+    read_1 <= dec_valid;
+  end
+
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [9:0] pc;
+      logic       held;
+      pc   = expect_pc_3[10*p +: 10];
+      held = 1'b0;
+      for (int q = 0; q < PAIRS; q++) begin
+        logic [OPW-1:0] op;
+        logic           uses;
+        op   = issue_op[OPW*q +: OPW];
+        uses = op[OP_RD_WRITE] || op[OP_RS1 +: 4] == load_rd_4[4*q +: 4] || op[OP_RS2 +: 4] == load_rd_4[4*q +: 4];
+        if (q != p && load_4[q] && !op[OP_VALID] && op[OP_PC +: 10] == pc && uses) begin
+          held = 1'b1;
+        end
+      end
+      join_bubble[p] = held && read_1[pc[9:8]] && !issue_op[OPW*p + OP_VALID] && issue_op[OPW*p + OP_PC +: 10] == pc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      defer_1 <= '0;
+      defer_2 <= '0;
+      defer_3 <= '0;
+      defer_4 <= '0;
+    end else begin
+      for (int p = 0; p < PAIRS; p++) begin
+        defer_1[p] <= expect_3[p] && join_bubble[p] && !issue_late && !now_fault[expect_pc_3[10*p + 8 +: 2]];
+      end
+      defer_2 <= defer_1;
+      defer_3 <= defer_2;
+      defer_4 <= defer_3;
+    end
+    defer_pc_1 <= expect_pc_3;
+    defer_pc_2 <= defer_pc_1;
+    defer_pc_3 <= defer_pc_2;
+    defer_pc_4 <= defer_pc_3;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        if (expect_3[p] && !join_bubble[p] && !issue_late && !now_fault[expect_pc_3[10*p + 8 +: 2]]) begin
+          assert (issue_op[OPW*p + OP_VALID] && issue_op[OPW*p + OP_PC +: 10] == expect_pc_3[10*p +: 10])
+            else $error("pair %0d redirect to %h not issued within eight cycles", p, expect_pc_3[10*p +: 10]);
+        end
+        if (defer_4[p] && !issue_late && !now_fault[defer_pc_4[10*p + 8 +: 2]]) begin
+          assert (issue_op[OPW*p + OP_VALID] && issue_op[OPW*p + OP_PC +: 10] == defer_pc_4[10*p +: 10])
+            else $error("pair %0d redirect to %h not issued in the turn after its fragment's load-use bubble", p, defer_pc_4[10*p +: 10]);
         end
       end
     end

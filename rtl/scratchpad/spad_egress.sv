@@ -31,6 +31,8 @@ module spad_egress (
   // ---------------------------------------------------------------- packets
   // The next released packet waits in registers of its own, so that the
   // reader moves on to it in the cycle after the last row of the one before.
+  // The packet behind it is queued in that same cycle, because the one taken
+  // over may have a single row.
   logic        active;
   logic [5:0]  rows_left;
   logic [23:0] user;
@@ -38,8 +40,14 @@ module spad_egress (
   logic        queued;
   logic [23:0] queued_user;
   logic [5:0]  queued_rows;
+  logic        read_now;
+  logic        last_row;
+  logic        start_if_read;
+  logic        start_if_wait;
 
-  assign packet_start = (!queued | !active) & start_ready;
+  assign start_if_wait = (!queued | !active) & start_ready;
+  assign start_if_read = (!queued | !active | last_row) & start_ready;
+  assign packet_start  = read_now ? start_if_read : start_if_wait;
 
   always_ff @(posedge clk) begin
     if (packet_start) begin
@@ -50,8 +58,6 @@ module spad_egress (
 
   // ---------------------------------------------------------------- row reader
   logic        read_ready;
-  logic        read_now;
-  logic        last_row;
   logic        take_if_read;
   logic        take_if_wait;
   logic        take;
