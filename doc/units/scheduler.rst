@@ -176,7 +176,9 @@ and stage 4 the turn before it (called *old*), whose outcome arrives in the
 same cycle. The record holds, per buffer, whether the word was consumed,
 whether it was a control operation and of which kind, its target and its two
 classes. Per pair it holds the register set and whether the pair issued a
-load, with its destination.
+load, with its destination. A buffer that no running pair of the slot follows
+is recorded as not consumed, although its word is still read once after the
+last pair leaves it.
 
 3.4 Reset
 ---------
@@ -203,11 +205,13 @@ The state of each slot and of each context is listed in Table 4.
    Scope                Fields
    ===================  ==========================================================================
    slot, per pair       present, running lane mask, buffer, register set, waiting lane mask,
-                        waiting buffer
-   slot, per buffer     word PC, waiting word valid, waiting word
+                        waiting buffer, waiting word
+   slot                 waiting words mixed (pairs of two packets wait at two words of one
+                        buffer)
+   slot, per buffer     word PC
    context (32)         state (free, active, suspended, parked), packet, stopped lanes, store
-                        count, pending entry (valid, PC, mask), tag (class, timestamp, resume
-                        PC, resume mask), late-word flag and its slot
+                        count, pending entry (valid, PC, mask), queued jump, tag (class,
+                        timestamp, resume PC, resume mask), late-word flag and its slot
    status table         long and short rows (per pair: valid, register set), last selection,
                         one bound word per buffer
    packet table (8)     valid, dispatched, {base row, ``tuser``}, stopped lanes
@@ -270,15 +274,21 @@ puts its other lane in its pending entry at seq of b.
 ------------------------------------
 
 There is one pending entry per context. A lane set that needs an entry at the
-PC that the context's entry already holds joins the entry's mask. One that
-needs an entry at another PC stops with a fault, and the entry is kept.
+PC that the context's entry already holds joins the entry's mask. A transfer
+that takes every lane of its fragment and must park while the entry is held
+is queued behind the entry: the context keeps its PC and mask in the resume
+fields, and they become the entry when the entry is launched. Any other lane
+set that needs an entry at another PC stops with a fault, and the entry is
+kept.
 
 A ``vpu.sync`` turns the fragment's running lanes into waiting lanes of their
-pair, at the word after the instruction in their buffer. A slot keeps one
-waiting word per buffer. Lanes that reach a second ``vpu.sync`` in a buffer
-whose waiting word differs, or whose pair already waits in another buffer, stop
-with a fault. Paths that diverge before a sync must therefore end at the same
-sync instruction, or at a stop.
+pair, at the word after the instruction in their buffer, and the pair keeps
+that word. Lanes that reach a ``vpu.sync`` in a buffer where a waiting pair of
+their own packet waits at another word, or whose pair already waits in another
+buffer, stop with a fault. Paths of a packet that diverge before a sync must
+therefore end at the same sync instruction, or at a stop. When a waiting pair
+of another packet waits at another word of the buffer, the slot is marked
+mixed.
 
 When no pair of a slot runs at its decision, one of the following applies, in
 this order:
@@ -286,14 +296,14 @@ this order:
 1. Launch. If a present pair holds a pending entry, the entries whose PC
    equals that of the lowest-numbered such pair are launched together. Their
    lanes run from that PC under the entry masks, and the entries are cleared.
-2. Pass. If no present pair holds a pending entry, some lanes wait, every
-   present context has a zero store count and no other context of the slot's
-   packets is in use, the waiting lanes run again, each buffer at its waiting
-   word, and the waiting words are cleared.
+2. Pass. If no present pair holds a pending entry, some lanes wait, the slot
+   is not mixed, every present context has a zero store count and no other
+   context of the slot's packets is in use, the waiting lanes run again, each
+   buffer at its pairs' waiting word, and the waiting words are cleared.
 3. Park. If no present pair holds a pending entry, some lanes wait, and a
-   context of one of the slot's packets is in use outside the slot, every
-   waiting pair is parked at the barrier (section 4.5). The slot is free from
-   its next decision.
+   context of one of the slot's packets is in use outside the slot or the slot
+   is mixed, every waiting pair is parked at the barrier (section 4.5). The
+   slot is free from its next decision.
 4. Nothing, if lanes wait and some store is outstanding. The slot is decided
    again at its next turn.
 5. Free. If nothing runs, waits or is pending, the slot is free, and a
