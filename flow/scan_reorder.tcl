@@ -186,27 +186,54 @@ proc scan_net {inst} {
     return $net
 }
 
-# The last flop of a chain reaches its scan output either through a buffer or, when nothing else reads it, straight.
-proc detach_tail {inst scan_out} {
-    set net [[$inst findITerm QN] getNet]
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq $scan_out} {
-            [$inst findITerm QN] disconnect
-            return [list port $net]
-        }
-    }
+# The last flop of a chain reaches its scan output straight or through repeaters, which repair may share with the
+# flop's functional readers. The chain is cut where the path to the port stops carrying anything else, so that no
+# functional reader moves to the new last flop with it.
+proc only_path {net next} {
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![is_repeater $inst]} continue
-        set path {}
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL" && [reaches_port $output $scan_out path]} {
-            $iterm disconnect
-            return [list buffer $iterm]
-        }
+        if {[$iterm isInputSignal] && $iterm ne $next} { return 0 }
     }
-    error "no path from [$inst getName] to $scan_out"
+    expr {![llength [$net getBTerms]]}
+}
+
+proc detach_tail {inst scan_out} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $scan_out]
+    set net [[$inst findITerm QN] getNet]
+    set path {}
+    while {[$port getNet] ne $net} {
+        set step ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![is_repeater [$iterm getInst]]} continue
+            set output [[[$iterm getInst] findITerm Y] getNet]
+            set visited {}
+            if {$output ne "NULL" && [reaches_port $output $scan_out visited]} { set step $iterm; break }
+        }
+        if {$step eq ""} { error "no path from [$inst getName] to $scan_out" }
+        lappend path [list $net $step]
+        set net [[[$step getInst] findITerm Y] getNet]
+    }
+
+    # The port's net carries other readers: the port leaves it.
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 1} {
+        $port disconnect
+        return [list port $port]
+    }
+
+    # Otherwise the repeater nearest the flop behind which every net carries the path alone is cut from its input.
+    set cut -1
+    for {set i [expr {[llength $path] - 1}]} {$i >= 0} {incr i -1} {
+        set cut $i
+        lassign [lindex $path $i] net step
+        if {![only_path $net $step]} break
+    }
+    if {$cut < 0} {
+        [$inst findITerm QN] disconnect
+        return [list net $net]
+    }
+    set step [lindex $path $cut 1]
+    $step disconnect
+    return [list buffer $step]
 }
 
 proc attach_tail {inst tail scan_out} {
@@ -214,6 +241,14 @@ proc attach_tail {inst tail scan_out} {
     if {$kind eq "buffer"} {
         $object connect [scan_net $inst]
         return
+    }
+    set block [ord::get_db_block]
+    if {$kind eq "port"} {
+        set name [string map {[ _ ] {}} $scan_out]_chain_end
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+        $object connect $net
+        set object $net
     }
     set qn [$inst findITerm QN]
     set net [$qn getNet]
@@ -225,7 +260,6 @@ proc attach_tail {inst tail scan_out} {
         $qn connect $object
         return
     }
-    set block [ord::get_db_block]
     set name [string map {[ _ ] {}} $scan_out]_buffer
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
     [$buffer findITerm A] connect $net
