@@ -238,13 +238,11 @@ module vpu_contexts
         packet[k] <= dispatch_packet;
       end
       // Loaded on every redirect of the pair while no entry is held, so that
-      // the enable does not wait for the pending decision
-      if (late_hit && late_pend_load[P] && !pend_valid[k]) begin
+      // the enable does not wait for the pending decision. At a launch the
+      // scheduler gives the resume fields back, which hold a queued jump.
+      if (late_hit && ((late_pend_load[P] && !pend_valid[k]) || (late_pend_clear[P] && pend_queued[k]))) begin
         pend_pc[k]   <= late_pend_pc[10*P +: 10];
         pend_mask[k] <= late_pend_mask[2*P +: 2];
-      end else if (late_hit && late_pend_clear[P] && pend_queued[k]) begin
-        pend_pc[k]   <= resume_pc[k];
-        pend_mask[k] <= resume_mask[k];
       end else if (late_hit && late_pend_write[P]) begin
         pend_mask[k] <= pend_mask[k] | late_pend_mask[2*P +: 2];
       end

@@ -308,6 +308,7 @@ module vpu_scheduler
   logic [9:0]  ahead_launch_word;
   logic [3:0]  ahead_step_reads;
   logic [31:0] ahead_step_pc;
+  logic [23:0] ahead_packet;
 
   always_ff @(posedge clk) begin
     logic [7:0]  here_1;
@@ -444,6 +445,21 @@ module vpu_scheduler
       ahead_pass    <= pass_1;
       ahead_barrier <= barrier_1;
     end
+
+    // Packet of each pair, as an index, for the sync word check
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [4:0] k;
+      logic [2:0] index;
+      k     = {p[2:0], regset_1[2*p +: 2]};
+      index = '0;
+      for (int i = 0; i < 8; i++) begin
+        if (ctx_packet_hot[8*k + i]) begin
+          index = index | i[2:0];
+        end
+      end
+      ahead_packet[3*p +: 3] <= index;
+    end
+
     ahead_launch_group <= group_1;
     ahead_launch_word  <= launch_pc_1;
     // The words of a pass are worked out for every waiting slot, and only its
@@ -662,10 +678,7 @@ module vpu_scheduler
   // ---------------------------------------------------------------- sync words of a packet
   // A pair may wait in a buffer only at the word at which the waiting pairs of
   // its own packet wait there. Pairs of other packets waiting at another word
-  // make the slot mixed. Each waiting word is compared with both words that
-  // its buffer can reach at this decision, and now_consumed picks the result,
-  // which keeps these compares off the fetch address.
-  logic [63:0] wait_packet;
+  // make the slot mixed.
   logic [7:0]  wait_differs;
   logic [7:0]  wait_clash;
   logic [3:0]  wait_other;
@@ -673,16 +686,9 @@ module vpu_scheduler
 
   always_comb begin
     for (int p = 0; p < PAIRS; p++) begin
-      logic [4:0] k;
       logic [1:0] b;
-      logic       differs_next;
-      logic       differs_same;
-      k                     = {p[2:0], regset[2*p +: 2]};
-      b                     = ring_wait_buffer[0][2*p +: 2];
-      wait_packet[8*p +: 8] = ctx_packet_hot[8*k +: 8];
-      differs_next          = ring_wait_pc[0][8*p +: 8] != ahead_pc_next[8*b +: 8];
-      differs_same          = ring_wait_pc[0][8*p +: 8] != pc[8*b +: 8];
-      wait_differs[p]       = ring_wait[0][2*p +: 2] != 2'b00 && (now_consumed[b] ? differs_next : differs_same);
+      b               = ring_wait_buffer[0][2*p +: 2];
+      wait_differs[p] = ring_wait[0][2*p +: 2] != 2'b00 && ring_wait_pc[0][8*p +: 8] != seq_word[8*b +: 8];
     end
     for (int p = 0; p < PAIRS; p++) begin
       wait_clash[p] = 1'b0;
@@ -690,7 +696,7 @@ module vpu_scheduler
         logic same_buffer;
         logic same_packet;
         same_buffer = ring_wait_buffer[0][2*q +: 2] == ring_buffer[0][2*p +: 2];
-        same_packet = (wait_packet[8*p +: 8] & wait_packet[8*q +: 8]) != '0;
+        same_packet = ahead_packet[3*p +: 3] == ahead_packet[3*q +: 3];
         if (wait_differs[q] && same_buffer && same_packet) begin
           wait_clash[p] = 1'b1;
         end
@@ -779,6 +785,8 @@ module vpu_scheduler
   logic [7:0]  held_pend_valid;
   logic [79:0] held_pend_pc;
   logic [15:0] held_pend_mask;
+  logic [79:0] held_resume_pc;
+  logic [15:0] held_resume_mask;
   logic [15:0] held_regroup_run;
   logic [15:0] held_regroup_buffer;
 
@@ -791,6 +799,8 @@ module vpu_scheduler
       held_pend_valid[p]            = ctx_pend_valid[k];
       held_pend_pc[10*p +: 10]      = ctx_pend_pc[10*k +: 10];
       held_pend_mask[2*p +: 2]      = ctx_pend_mask[2*k +: 2];
+      held_resume_pc[10*p +: 10]    = ctx_resume_pc[10*k +: 10];
+      held_resume_mask[2*p +: 2]    = ctx_resume_mask[2*k +: 2];
       held_regroup_run[2*p +: 2]    = late_fill_valid[p] ? ctx_resume_mask[2*f +: 2] : 2'b00;
       held_regroup_buffer[2*p +: 2] = ctx_resume_pc[10*f + 8 +: 2];
     end
@@ -1081,8 +1091,9 @@ module vpu_scheduler
   assign cmd_pend_clear  = late_launch_group & {8{late_launch}};
   assign cmd_pend_queue  = normal_pend_queue & running_pairs;
   assign cmd_pend_load   = (late_branches | late_suspends) & running_pairs;
-  assign cmd_pend_pc     = normal_pend_pc;
-  assign cmd_pend_mask   = normal_pend_mask;
+  // A launch hands a queued jump, kept in the resume fields, to the pending entry
+  assign cmd_pend_pc     = late_launch ? held_resume_pc : normal_pend_pc;
+  assign cmd_pend_mask   = late_launch ? held_resume_mask : normal_pend_mask;
   assign cmd_suspend     = late_suspends & running_pairs;
   assign cmd_class       = normal_class;
 
