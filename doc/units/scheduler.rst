@@ -205,12 +205,12 @@ The state of each slot and of each context is listed in Table 4.
    Scope                Fields
    ===================  ==========================================================================
    slot, per pair       present, running lane mask, buffer, register set, waiting lane mask,
-                        waiting buffer, waiting word
+                        waiting buffer, waiting word (or the PC of a queued jump)
    slot                 waiting words mixed (pairs of two packets wait at two words of one
                         buffer)
    slot, per buffer     word PC
    context (32)         state (free, active, suspended, parked), packet, stopped lanes, store
-                        count, pending entry (valid, PC, mask), queued jump, tag (class,
+                        count, pending entry (valid, PC, mask), jump queued, tag (class,
                         timestamp, resume PC, resume mask), late-word flag and its slot
    status table         long and short rows (per pair: valid, register set), last selection,
                         one bound word per buffer
@@ -276,10 +276,10 @@ puts its other lane in its pending entry at seq of b.
 There is one pending entry per context. A lane set that needs an entry at the
 PC that the context's entry already holds joins the entry's mask. A transfer
 that takes every lane of its fragment and must park while the entry is held
-is queued behind the entry: the context keeps its PC and mask in the resume
-fields, and they become the entry when the entry is launched. Any other lane
-set that needs an entry at another PC stops with a fault, and the entry is
-kept.
+is queued behind the entry. The pair has no waiting lane then, so its waiting
+buffer and word keep the jump's PC. When the entry is launched, that PC becomes
+the entry, with the pair's lanes outside the launched mask. Any other lane set
+that needs an entry at another PC stops with a fault, and the entry is kept.
 
 A ``vpu.sync`` turns the fragment's running lanes into waiting lanes of their
 pair, at the word after the instruction in their buffer, and the pair keeps

@@ -239,17 +239,14 @@ module vpu_contexts
       end
       // Loaded on every redirect of the pair while no entry is held, so that
       // the enable does not wait for the pending decision. At a launch the
-      // scheduler gives the resume fields back, which hold a queued jump.
+      // scheduler sends a queued jump.
       if (late_hit && ((late_pend_load[P] && !pend_valid[k]) || (late_pend_clear[P] && pend_queued[k]))) begin
         pend_pc[k]   <= late_pend_pc[10*P +: 10];
         pend_mask[k] <= late_pend_mask[2*P +: 2];
       end else if (late_hit && late_pend_write[P]) begin
         pend_mask[k] <= pend_mask[k] | late_pend_mask[2*P +: 2];
       end
-      // A running context uses its resume fields only for a queued jump.
-      // They are loaded on every redirect of the pair, like the pending
-      // entry, and a queued pair does not run until the entry is launched.
-      if (hit && (cmd_suspend[P] || cmd_barrier[P] || cmd_pend_load[P])) begin
+      if (hit && (cmd_suspend[P] || cmd_barrier[P])) begin
         resume_pc[k]   <= cmd_resume_pc[10*P +: 10];
         resume_mask[k] <= cmd_resume_mask[2*P +: 2];
       end

@@ -785,8 +785,6 @@ module vpu_scheduler
   logic [7:0]  held_pend_valid;
   logic [79:0] held_pend_pc;
   logic [15:0] held_pend_mask;
-  logic [79:0] held_resume_pc;
-  logic [15:0] held_resume_mask;
   logic [15:0] held_regroup_run;
   logic [15:0] held_regroup_buffer;
 
@@ -799,8 +797,6 @@ module vpu_scheduler
       held_pend_valid[p]            = ctx_pend_valid[k];
       held_pend_pc[10*p +: 10]      = ctx_pend_pc[10*k +: 10];
       held_pend_mask[2*p +: 2]      = ctx_pend_mask[2*k +: 2];
-      held_resume_pc[10*p +: 10]    = ctx_resume_pc[10*k +: 10];
-      held_resume_mask[2*p +: 2]    = ctx_resume_mask[2*k +: 2];
       held_regroup_run[2*p +: 2]    = late_fill_valid[p] ? ctx_resume_mask[2*f +: 2] : 2'b00;
       held_regroup_buffer[2*p +: 2] = ctx_resume_pc[10*f + 8 +: 2];
     end
@@ -908,6 +904,12 @@ module vpu_scheduler
         end else if (late_branches[p]) begin
           normal_stop[2*p +: 2]  = lost;
           normal_fault[2*p +: 2] = lost;
+          // A pair with a pending entry and a running lane has no lane
+          // waiting, so its waiting word is free to hold a queued jump
+          if (held_pend_valid[p]) begin
+            normal_wait_buffer[2*p +: 2] = late_target[10*b + 8 +: 2];
+            normal_wait_pc[8*p +: 8]     = late_target[10*b +: 8];
+          end
           if (late_same[b] && late_any_taken[b]) begin
             normal_run[2*p +: 2] = t;
             want_pend            = n != 2'b00;
@@ -923,9 +925,6 @@ module vpu_scheduler
             may_queue            = !late_divided[b];
             want_pc              = late_target[10*b +: 10];
             want_mask            = t;
-
-            normal_resume_pc[10*p +: 10] = late_target[10*b +: 10];
-            normal_resume_mask[2*p +: 2] = t;
           end else begin
             normal_run[2*p +: 2] = n;
           end
@@ -1091,9 +1090,6 @@ module vpu_scheduler
   assign cmd_pend_clear  = late_launch_group & {8{late_launch}};
   assign cmd_pend_queue  = normal_pend_queue & running_pairs;
   assign cmd_pend_load   = (late_branches | late_suspends) & running_pairs;
-  // A launch hands a queued jump, kept in the resume fields, to the pending entry
-  assign cmd_pend_pc     = late_launch ? held_resume_pc : normal_pend_pc;
-  assign cmd_pend_mask   = late_launch ? held_resume_mask : normal_pend_mask;
   assign cmd_suspend     = late_suspends & running_pairs;
   assign cmd_class       = normal_class;
 
@@ -1109,6 +1105,11 @@ module vpu_scheduler
       barrier_resume_pc[10*p +: 10] = {b, held_wait_pc[8*p +: 8]};
     end
   end
+
+  // A launch hands a queued jump, kept in the pair's waiting word, to the
+  // pending entry. It holds the lanes that the launched entry does not.
+  assign cmd_pend_pc     = late_launch ? barrier_resume_pc : normal_pend_pc;
+  assign cmd_pend_mask   = late_launch ? ~held_pend_mask : normal_pend_mask;
 
   assign cmd_resume_pc   = late_barrier ? barrier_resume_pc : normal_resume_pc;
   assign cmd_resume_mask = late_barrier ? held_wait : normal_resume_mask;
@@ -1183,6 +1184,16 @@ module vpu_scheduler
       for (int p = 0; p < PAIRS; p++) begin
         assert (!(normal_pend_write[p] && held_pend_valid[p]) || normal_pend_pc[10*p +: 10] == held_pend_pc[10*p +: 10])
           else $error("pair %0d joins its pending entry at another word", p);
+      end
+    end
+  end
+
+  // A queued jump takes the lanes that its entry does not, and none waits
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && late_running) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        assert (!normal_pend_queue[p] || (held_wait[2*p +: 2] == 2'b00 && late_taken[2*p +: 2] == ~held_pend_mask[2*p +: 2]))
+          else $error("pair %0d queues a jump beside a waiting lane or into its entry's lanes", p);
       end
     end
   end
