@@ -29,7 +29,9 @@ $(foreach level,$(LEVELS),$(call record,$(C0)/$(level)/synth.digest,$(RTL_$(leve
 endif
 
 # ---------------------------------------------------------------- synthesis
-$(C0)/%/synth.v: $(B1_RTL)/.patched $(C0)/%/synth.digest
+# The digest holds A0's sources and B1's patch, so the patched copy is needed but its date is not: a copy written
+# again for a change elsewhere in the RTL leaves the levels that it does not touch alone.
+$(C0)/%/synth.v: $(C0)/%/synth.digest | $(B1_RTL)/.patched
 	mkdir -p $(C0)/$*
 	$(call synthesize_sdc,$*,$(C0)/$*,constraints/c0/$*/func.sdc,$(RTL_$*_c0)) > $(C0)/$*/synth.log 2>&1 || \
 	    (tail -20 $(C0)/$*/synth.log; exit 1)
