@@ -25,11 +25,14 @@ set reserve_pins {}
 set place_options {-keep_resize_below_overflow 0}
 
 # ---------------------------------------------------------------- global route
-# With the operation rows thinned, a route with the band's stream pins where the pin placer had put them left two
-# to three horizontal edges a track over on M5 strap columns in the strip, and 200 full rounds of the router left the
-# same. With A0's pins the route leaves none; the rounds stay (run c0_closure).
-set route_adjust   0.25
-set groute_options {-congestion_iterations 200}
+# The strip's M5 strap pairs take 6 of a gcell's 21 horizontal tracks with their via stacks to the rails, and the
+# gcells beside them are left one track over where the issue logic is dense: two to three in C0's third attempt,
+# none with A0's pins, and one to six with the scheduler mends of issue 23 (run scheduler_fixes), whatever 200 full
+# rounds of the router do. The stage accepts up to eight such edges, and the detailed route must still end with no
+# violation.
+set route_adjust         0.25
+set groute_options       {-congestion_iterations 200}
+set route_overflow_limit 8
 
 # Repair leaves the scan-enable tree alone while case analysis holds scan_en, and the first whole sign-off run read
 # 35 scan-enable pins at 327.7 ps against 320 ps behind one BUFx2. The global-route repair frees scan_en and keeps
