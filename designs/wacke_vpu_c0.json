@@ -55,11 +55,8 @@
       "+test=byte_store-bank_conflict-malformed-illegal-narrow_store",
       "+test=apb_busy-skid-table",
       "+test=resets",
-      "+test=egress_mixed-status_idle-redirect_join",
-      "+test=regroup_sync",
-      "+test=loop_exit-second_entry",
-      "+test=split_return",
-      "+test=sync_stop-stop_stop-stop_jalr-sync_sus",
+      "+test=sync_stop-stop_stop-stop_jalr-sync_sus-split_return-loop_exit-second_entry",
+      "+test=regroup_sync-egress_mixed-status_idle-redirect_join",
       "+test=b1_ctrl",
       "+test=b1_regroup"
     ],
