@@ -29,7 +29,8 @@ RTL_wacke_vpu    = $(COMMON) $(call sources,scratchpad) $(call sources,cluster) 
 
 # ---------------------------------------------------------------- stage inputs
 # $(call INPUTS_STAGE,LEVEL): the sources that a stage reads beside the database of the stage before it.
-INPUTS_common    = flow/common.tcl flow/checks.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc
+INPUTS_common    = flow/common.tcl flow/checks.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc \
+                   $(wildcard flow/$(1)/a0_pins.tcl)
 INPUTS_synth     = $(RTL_$(1)) constraints/$(1)/func.sdc tools/synth.tcl
 INPUTS_floorplan = flow/floorplan.tcl flow/$(1)/floorplan.tcl flow/lane_pins.tcl flow/pdn.tcl flow/spares.tcl flow/scan_swap.tcl $(INPUTS_common)
 INPUTS_place     = flow/place.tcl flow/scan_stitch.tcl $(INPUTS_common)

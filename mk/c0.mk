@@ -159,9 +159,11 @@ c0-build: c0-partitions c0-top c0-handoff doc/images/c0_wacke_vpu_final.png
 C0_TOP_PINS = 'apb_*' clk pclk rst_n presetn 'scan_*' test_mode
 
 c0-pin-tables: build/scratchpad/final.def build/wacke_vpu/final.def
-	python3 scripts/pin_table.py --def build/scratchpad/final.def --pattern 's_axis_*' --pattern 'm_axis_*' \
-	    --out flow/c0/scratchpad/a0_pins.tcl
-	python3 scripts/pin_table.py --def build/wacke_vpu/final.def $(addprefix --pattern ,$(C0_TOP_PINS)) \
-	    --out flow/c0/wacke_vpu/a0_pins.tcl
+	for folder in flow flow/c0; do \
+	    python3 scripts/pin_table.py --def build/scratchpad/final.def --pattern 's_axis_*' --pattern 'm_axis_*' \
+	        --out $$folder/scratchpad/a0_pins.tcl && \
+	    python3 scripts/pin_table.py --def build/wacke_vpu/final.def $(addprefix --pattern ,$(C0_TOP_PINS)) \
+	        --out $$folder/wacke_vpu/a0_pins.tcl || exit 1; \
+	done
 
 .PHONY: c0-pin-tables

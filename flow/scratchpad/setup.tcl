@@ -9,6 +9,10 @@ set partitions {}
 set threads 8
 
 # ---------------------------------------------------------------- floorplan
+# The stream pins stand where release 1.0 put them, so that the top's stream ports, which face them, keep their
+# places whatever the pin placer would choose for a changed netlist.
+set fixed_pins flow/scratchpad/a0_pins.tcl
+
 set utilization   0.48
 set spare_share   0.02
 set core_margin   0.54

@@ -16,6 +16,10 @@ set threads 8
 # a strip of 46 um was too small. The die is locked at 248 x 293.49 um, so the strip gives up what the band gains.
 set die_width    248.0
 set edge_gap     8.0
+
+# The ports that the floorplan leaves to the pin placer stand where release 1.0 put them, so that the chip keeps
+# its pins whatever the placer would choose for a changed netlist.
+set fixed_pins flow/wacke_vpu/a0_pins.tcl
 set strip_height 52.11
 set channel      8.0
 set core_margin  0.54
