@@ -28,18 +28,18 @@ scratchpad,bench_cycles,4977
 scratchpad,bench_egress_peak_beats_per_cycle,1
 scratchpad,bench_handled_gbps,50.39
 scratchpad,bench_lane_ops_per_cycle,6.45
-scratchpad,cell_area_um2,10884.7
+scratchpad,cell_area_um2,10827.9
 scratchpad,core_area_um2,31795.5
 scratchpad,die_area_um2,32197
 scratchpad,excepted_endpoints,0
 scratchpad,exceptions,4
-scratchpad,hold_slack_ns,0.020749
+scratchpad,hold_slack_ns,0.019282
 scratchpad,period_ns,1.176
-scratchpad,power_mw,85.7596
-scratchpad,setup_slack_ns,0.021953
-scratchpad,synth_cells,53282
+scratchpad,power_mw,85.4361
+scratchpad,setup_slack_ns,0.059354
+scratchpad,synth_cells,53186
 scratchpad,timed_endpoints,62480
-scratchpad,wire_length_um,754209
+scratchpad,wire_length_um,757555
 scratchpad_b1,bench_b1_regroup_long_first_cycles,9522
 scratchpad_b1,bench_b1_regroup_short_first_cycles,10351
 scratchpad_b1,bench_conversion_gbps,71.35
@@ -66,36 +66,36 @@ scratchpad_c0,bench_cycles,4997
 scratchpad_c0,bench_egress_peak_beats_per_cycle,1
 scratchpad_c0,bench_handled_gbps,59.02
 scratchpad_c0,bench_lane_ops_per_cycle,6.48
-scratchpad_c0,cell_area_um2,10779.6
+scratchpad_c0,cell_area_um2,10839.5
 scratchpad_c0,core_area_um2,31795.5
 scratchpad_c0,die_area_um2,32197
 scratchpad_c0,excepted_endpoints,4
 scratchpad_c0,exceptions,6
-scratchpad_c0,hold_slack_ns,0.018362
+scratchpad_c0,hold_slack_ns,0.01817
 scratchpad_c0,period_ns,1
-scratchpad_c0,power_mw,100.837
-scratchpad_c0,setup_slack_ns,0.037048
-scratchpad_c0,synth_cells,53933
+scratchpad_c0,power_mw,100.425
+scratchpad_c0,setup_slack_ns,0.012045
+scratchpad_c0,synth_cells,54123
 scratchpad_c0,timed_endpoints,62476
-scratchpad_c0,wire_length_um,770046
+scratchpad_c0,wire_length_um,783673
 wacke_vpu,bench_conversion_gbps,71.26
 wacke_vpu,bench_cycles,4977
 wacke_vpu,bench_egress_peak_beats_per_cycle,1
 wacke_vpu,bench_handled_gbps,50.39
 wacke_vpu,bench_lane_ops_per_cycle,6.45
-wacke_vpu,cell_area_um2,6773.3
+wacke_vpu,cell_area_um2,6998.31
 wacke_vpu,core_area_um2,72192.5
 wacke_vpu,die_area_um2,72785.5
 wacke_vpu,excepted_endpoints,746
 wacke_vpu,exceptions,28
-wacke_vpu,hold_slack_ns,0.015248
+wacke_vpu,hold_slack_ns,0.018638
 wacke_vpu,max_delays_ns,11.176
 wacke_vpu,period_ns,1.176
-wacke_vpu,power_mw,233.679
-wacke_vpu,setup_slack_ns,0.062025
-wacke_vpu,synth_cells,30558
-wacke_vpu,timed_endpoints,34044
-wacke_vpu,wire_length_um,457868
+wacke_vpu,power_mw,233.712
+wacke_vpu,setup_slack_ns,0.086833
+wacke_vpu,synth_cells,32315
+wacke_vpu,timed_endpoints,34840
+wacke_vpu,wire_length_um,485608
 wacke_vpu_b1,bench_b1_regroup_long_first_cycles,9522
 wacke_vpu_b1,bench_b1_regroup_short_first_cycles,10351
 wacke_vpu_b1,bench_conversion_gbps,71.35
