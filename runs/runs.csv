@@ -155,3 +155,15 @@ release_1_1,c0,CI steps trial,,,,,,,,,clean clone with an empty HOME: design ste
 release_1_1,scratchpad_c0,signoff release,,,,,,,,,SIGNOFF PASS 28 passed at 19ce244 (118 minutes on 7 jobs beside the top's runs)
 release_1_1,wacke_vpu_c0,signoff whole (record),30790,,,52.8,,18.4,,0,SIGNOFF OPEN 28 passed at 7428834, goals only (payload 59.02 Gb/s); levels passed; drop 1.60%; power 276.7 mW; mutants 26/30 and 20/20; 56 minutes on 8 jobs
 release_1_1,all,flat timing after the make refactor,,,,,,,,,make flat-timing / b1-flat-timing / c0-flat-timing at 15fb799 print the same flat lines as before the sessions were written once (6705e73)
+scheduler_fixes,all,rebuild,,,,,,,,,A0 and B1 from 9642a81 into an empty folder; clusters equal release 1.1; C0 built twice from empty folders to the same twelve final files
+scheduler_fixes,wacke_vpu,final (flow),32315,,,79.8,0.0,19.1,0,0,A0 top; 0 congested gcell edges after route and repair
+scheduler_fixes,wacke_vpu_c0,final (flow),32383,,,10.9,0.0,20.1,2,0,C0 top at 1.0 ns; 6 single-track edges after global route and 2 after repair (8 accepted)
+scheduler_fixes,lane_cluster,signoff whole (record),9262,,,54.3,,21.7,,0,SIGNOFF PASS 27 passed at 9642a81; 13 minutes on 4 jobs
+scheduler_fixes,scratchpad,signoff whole (record),53186,,,59.4,,19.3,,0,SIGNOFF PASS 27 passed at 9642a81; 34 minutes on 8 jobs
+scheduler_fixes,wacke_vpu,signoff whole (record),32315,,,86.8,,18.6,,0,SIGNOFF OPEN 28 passed at 9642a81; goals only (payload 50.39 Gb/s); levels passed; drop 1.35%; power 233.7 mW; mutants 27/30 and 20/20
+scheduler_fixes,scratchpad_b1,signoff whole (record),53340,,,57.0,,18.6,,0,SIGNOFF PASS 28 passed at 9642a81; 40 minutes on 6 jobs
+scheduler_fixes,wacke_vpu_b1,signoff whole (record),32321,,,87.9,,18.6,,0,SIGNOFF OPEN 29 passed at 9642a81; goals only (payload 50.39 Gb/s); levels passed
+scheduler_fixes,lane_cluster_c0,signoff whole (record),9579,,,17.5,,18.6,,0,SIGNOFF PASS 27 passed at 9642a81; 10 minutes on 4 jobs
+scheduler_fixes,scratchpad_c0,signoff whole (record),54123,,,12.0,,18.2,,0,SIGNOFF PASS 27 passed at 9642a81; 47 minutes on 8 jobs; bench runs 44 s
+scheduler_fixes,wacke_vpu_c0,signoff whole (record),32383,,,31.0,,19.5,,0,SIGNOFF OPEN 28 passed at 9642a81; goals only (payload 59.02 Gb/s); levels passed; drop 1.60%; power 276.8 mW
+scheduler_fixes,all,own checks,,,,,,,,,every own check of A0 B1 and C0 passed on the run's databases (flat A0 +50.3 / +19.1 ps; C0 +14.0 / +20.1 ps; pins equal)

@@ -136,3 +136,71 @@ stage's repair. The stage now accepts up to eight such edges; the detailed
 route closes them with 0 violations. The cause (the via stacks under dense
 issue registers) is named, not removed: this is a weakness of C0 that the
 README lists. A0's top routes with 0 congested edges after route and repair.
+
+7 Layout
+========
+
+Every level of A0, B1 and C0 was built from commit 9642a81 into an empty
+build folder (``make final views top-final handoff``, the B1 targets and ``make
+c0-build``, with the release guard off). The lane clusters of A0 and C0 came
+out equal to release 1.1's, and a second C0 build from an empty folder gave all
+twelve of C0's final files again byte for byte. Table 4 gives the flow's final
+slack on the final extraction.
+
+.. table:: Table 4. Final slack, flow (ps)
+
+   ===============  ===============  ===============
+   Level            setup at SS      hold at FF
+   ===============  ===============  ===============
+   A0 cluster       +47.3            +22.3
+   A0 scratchpad    +49.3            +21.0
+   A0 top           +79.8            +19.1
+   C0 cluster       +10.9            +20.0
+   C0 scratchpad    +13.3            +20.1
+   C0 top           +10.9            +20.1
+   ===============  ===============  ===============
+
+B1's patch found one changed endpoint in the scratchpad (``ingress_win``) and
+three at the top, as its two changes have; it used 11 spare gates in the
+scratchpad and 33 gates and a flop at the top, and routed 39 and 89 changed
+nets with 0 violations. ``make b1-compare`` found no layer changed in the
+clusters and none at M1 or beneath.
+
+8 Sign-off
+==========
+
+The whole sign-off runs of Table 5 ran on these databases with ``--record``,
+at most two at a time; each top's run started after its partitions' runs had
+passed. Their report lines are under ``runs/excerpts/release_1_2/``.
+
+.. table:: Table 5. Whole sign-off runs
+
+   ===============  ===========================  ========  =============================
+   Level            Verdict                      Minutes   Open
+   ===============  ===========================  ========  =============================
+   lane_cluster     SIGNOFF PASS, 27 passed      13        none
+   scratchpad       SIGNOFF PASS, 27 passed      34        none
+   wacke_vpu        SIGNOFF OPEN, 28 passed      24        goals: handled payload
+   scratchpad_b1    SIGNOFF PASS, 28 passed      40        none
+   wacke_vpu_b1     SIGNOFF OPEN, 29 passed      22        goals: handled payload
+   lane_cluster_c0  SIGNOFF PASS, 27 passed      10        none
+   scratchpad_c0    SIGNOFF PASS, 27 passed      47        none
+   wacke_vpu_c0     SIGNOFF OPEN, 28 passed      23        goals: handled payload
+   ===============  ===========================  ========  =============================
+
+The own checks passed on the same databases, each target run on its own:
+scan shift, the four-state runs of RTL and netlist, flat timing (A0 func SS
+setup +50.3 ps, FF hold +19.1 ps, port skew 30.9 and 12.0 ps), the floorplan
+check, both reserves (``ingress_win`` +533.1 ps; ``regroup_select`` +659.1 ps
+out, +697.1 ps in), B1's timing (+122.7 ps left through ``ingress_win`` after
+its cone), B1's layer comparison and own checks, the targets of A0 and C0,
+C0's flat timing (SS setup +14.0 ps, FF hold +20.1 ps), scan shift, four-state
+runs and equivalence, and the pin comparison of C0's top LEF with A0's (equal).
+
+9 Not run
+=========
+
+No whole run with ``--release`` was made on these databases, nor ``make
+signoff`` or ``make signoff-c0`` whole from a clean checkout, nor the CI
+command on a clean clone. The mutants that survive at the tops (7, 16 and 21)
+were neither proved equivalent nor given a better test.

@@ -47,18 +47,18 @@ scratchpad_b1,bench_cycles,4977
 scratchpad_b1,bench_egress_peak_beats_per_cycle,1
 scratchpad_b1,bench_handled_gbps,50.39
 scratchpad_b1,bench_lane_ops_per_cycle,6.45
-scratchpad_b1,cell_area_um2,10884.7
+scratchpad_b1,cell_area_um2,10827.9
 scratchpad_b1,core_area_um2,31795.5
 scratchpad_b1,die_area_um2,32197
 scratchpad_b1,excepted_endpoints,0
 scratchpad_b1,exceptions,4
-scratchpad_b1,hold_slack_ns,0.020749
+scratchpad_b1,hold_slack_ns,0.018594
 scratchpad_b1,period_ns,1.176
-scratchpad_b1,power_mw,85.7626
-scratchpad_b1,setup_slack_ns,0.02098
-scratchpad_b1,synth_cells,53179
+scratchpad_b1,power_mw,85.4386
+scratchpad_b1,setup_slack_ns,0.056977
+scratchpad_b1,synth_cells,53340
 scratchpad_b1,timed_endpoints,62480
-scratchpad_b1,wire_length_um,754781
+scratchpad_b1,wire_length_um,758190
 scratchpad_c0,bench_b1_regroup_long_first_cycles,9522
 scratchpad_c0,bench_b1_regroup_short_first_cycles,10351
 scratchpad_c0,bench_conversion_gbps,83.91
@@ -103,19 +103,19 @@ wacke_vpu_b1,bench_cycles,4977
 wacke_vpu_b1,bench_egress_peak_beats_per_cycle,1
 wacke_vpu_b1,bench_handled_gbps,50.39
 wacke_vpu_b1,bench_lane_ops_per_cycle,6.45
-wacke_vpu_b1,cell_area_um2,6773.3
+wacke_vpu_b1,cell_area_um2,6998.31
 wacke_vpu_b1,core_area_um2,72192.5
 wacke_vpu_b1,die_area_um2,72785.5
 wacke_vpu_b1,excepted_endpoints,748
 wacke_vpu_b1,exceptions,28
-wacke_vpu_b1,hold_slack_ns,0.015244
+wacke_vpu_b1,hold_slack_ns,0.018637
 wacke_vpu_b1,max_delays_ns,11.176
 wacke_vpu_b1,period_ns,1.176
-wacke_vpu_b1,power_mw,233.683
-wacke_vpu_b1,setup_slack_ns,0.063909
-wacke_vpu_b1,synth_cells,30603
-wacke_vpu_b1,timed_endpoints,34046
-wacke_vpu_b1,wire_length_um,459434
+wacke_vpu_b1,power_mw,233.715
+wacke_vpu_b1,setup_slack_ns,0.087945
+wacke_vpu_b1,synth_cells,32321
+wacke_vpu_b1,timed_endpoints,34842
+wacke_vpu_b1,wire_length_um,487088
 wacke_vpu_c0,bench_b1_regroup_long_first_cycles,9522
 wacke_vpu_c0,bench_b1_regroup_short_first_cycles,10351
 wacke_vpu_c0,bench_conversion_gbps,83.91
@@ -123,16 +123,16 @@ wacke_vpu_c0,bench_cycles,4997
 wacke_vpu_c0,bench_egress_peak_beats_per_cycle,1
 wacke_vpu_c0,bench_handled_gbps,59.02
 wacke_vpu_c0,bench_lane_ops_per_cycle,6.48
-wacke_vpu_c0,cell_area_um2,6499.5
+wacke_vpu_c0,cell_area_um2,6710.93
 wacke_vpu_c0,core_area_um2,72192.5
 wacke_vpu_c0,die_area_um2,72785.5
 wacke_vpu_c0,excepted_endpoints,764
 wacke_vpu_c0,exceptions,30
-wacke_vpu_c0,hold_slack_ns,0.018425
+wacke_vpu_c0,hold_slack_ns,0.019515
 wacke_vpu_c0,max_delays_ns,11
 wacke_vpu_c0,period_ns,1
-wacke_vpu_c0,power_mw,276.724
-wacke_vpu_c0,setup_slack_ns,0.052822
-wacke_vpu_c0,synth_cells,30790
-wacke_vpu_c0,timed_endpoints,34026
-wacke_vpu_c0,wire_length_um,442452
+wacke_vpu_c0,power_mw,276.842
+wacke_vpu_c0,setup_slack_ns,0.030952
+wacke_vpu_c0,synth_cells,32383
+wacke_vpu_c0,timed_endpoints,34822
+wacke_vpu_c0,wire_length_um,479812
