@@ -348,6 +348,11 @@ Each stream's 603 pins take about 35 um of edge on M4 and M6 together at the
 enters the partition beside its register. The 8 um gap between the die edge
 and the band leaves a column of rows for the port buffers.
 
+The top's ports of Table 10 and the band's stream pins stand where release
+1.0 placed them, in every revision: each is placed from a committed table of
+release 1.0's databases (``make c0-pin-tables`` writes the tables that A0 and
+C0 read), so that the tops' abstracts of A0, B1 and C0 stay equal.
+
 5.2 Instruction buffers
 -----------------------
 
@@ -502,19 +507,16 @@ outline or place would cause.
 Revision C0 keeps A0's floorplan. Its die, top pins and M7 straps are A0's
 by requirement, so that the chip can take either part, and C0's top LEF
 equals A0's in its outline, every signal pin and both supply pins (``make
-c0-pins``, run ``release_1_1``). The partitions' outlines and channels have
+c0-pins``, run ``scheduler_fixes``). The partitions' outlines and channels have
 not moved. Flat timing of A0's databases at 1000 ps gave every crossing
 between levels at least +22.4 ps as built (run ``fast_grade_timing``), so no
 partition needed to move for the shorter period.
 
-The top's stream ports face the band's stream pins, so the band's stream
-pins are placed as A0's from a table of A0's release database, and so are the
-top's APB, clock, reset, scan and test ports. The pin placer had put the
-band's stream pins elsewhere for C0's netlist, and the top's LEF then
-differed from A0's in 1,847 rectangles (run ``c0_closure``). The
-partitions' other pins, which the pin placer places for C0's netlists, may
-stand elsewhere than A0's; the lane pins and the cluster's operation pins
-keep A0's rule (section 4).
+The band's stream pins and the top's APB, clock, reset, scan and test ports
+are placed from the same tables as A0's (section 5.1). The partitions' other
+pins, which the pin placer places for C0's netlists, may stand elsewhere than
+A0's; the lane pins and the cluster's operation pins keep A0's rule (section
+4).
 
 Global placement keeps the 14 um of the strip above the north clusters'
 operation pins, within 42 um of their inner corners, at half density. The

@@ -81,30 +81,27 @@ chip's constraints treat them as asynchronous.
 Table 3 gives the insertion delay from each clock pin to the earliest and the
 latest register of its domain (``min_clock_tree_path`` and
 ``max_clock_tree_path``), for a rising edge with a transition of 0 and of
-40 ps at the pin. The figures come from A0's Liberty views of run
-``release_signoff`` (``make handoff``), which also hold the falling edge and
-transitions up to 320 ps. Run ``release_1_0`` wrote both revisions' hand-off
-views again from a clean checkout, and every GDS, LEF and Liberty view of
-both has the same SHA-256 as that run's. The chip's clock tree is balanced to the unit's
-registers with them.
+40 ps at the pin. The figures come from A0's Liberty views of release 1.2
+(``make handoff``, run ``scheduler_fixes``), which also hold the falling
+edge and transitions up to 320 ps. The chip's clock tree is balanced to the
+unit's registers with them.
 
-.. table:: Table 3. Insertion delay of A0, run release_signoff
+.. table:: Table 3. Insertion delay of A0, run scheduler_fixes
 
    =========  =====================  ==================  ==================
    Clock      Corner                 Min / max, 0 ps     Min / max, 40 ps
    =========  =====================  ==================  ==================
-   ``clk``    SS, 0.63 V, 100 C      558.6 / 636.5 ps    573.0 / 650.8 ps
-   ``clk``    TT, 0.70 V, 25 C       392.9 / 447.3 ps    404.9 / 459.4 ps
-   ``clk``    FF, 0.77 V, 0 C        295.9 / 343.8 ps    305.4 / 353.2 ps
-   ``pclk``   SS, 0.63 V, 100 C      75.5 / 82.0 ps      90.5 / 97.0 ps
-   ``pclk``   TT, 0.70 V, 25 C       53.9 / 58.7 ps      67.4 / 72.2 ps
-   ``pclk``   FF, 0.77 V, 0 C        41.4 / 45.3 ps      52.6 / 56.4 ps
+   ``clk``    SS, 0.63 V, 100 C      584.9 / 659.1 ps    599.2 / 673.4 ps
+   ``clk``    TT, 0.70 V, 25 C       407.1 / 462.4 ps    419.2 / 474.5 ps
+   ``clk``    FF, 0.77 V, 0 C        305.5 / 349.8 ps    315.0 / 359.2 ps
+   ``pclk``   SS, 0.63 V, 100 C      74.8 / 80.7 ps      89.8 / 95.7 ps
+   ``pclk``   TT, 0.70 V, 25 C       53.4 / 57.5 ps      66.9 / 70.9 ps
+   ``pclk``   FF, 0.77 V, 0 C        41.1 / 44.4 ps      52.2 / 55.5 ps
    =========  =====================  ==================  ==================
 
 B1's views (``make b1-handoff``, same run) give the same figures but for the
-latest ``clk`` register, which is the spare flop that now holds the control
-bit: 640.0 ps at SS, 449.7 ps at TT and 343.9 ps at FF for a transition of
-0 ps (654.3, 461.8 and 353.3 ps at 40 ps).
+latest ``clk`` register: 659.7 ps at SS, 462.8 ps at TT and 350.0 ps at FF
+for a transition of 0 ps (674.0, 474.9 and 359.5 ps at 40 ps).
 
 4 Resets and test
 =================
@@ -178,23 +175,23 @@ partitions and the top, and the chip's own drop above M7 comes on top of it.
 
 Because the drops of a partition and of the top add, each partition is given
 1.5% of the specification's 3% and the top 1.5%. Table 5 gives each level's
-share and the drop measured on it in the release runs of run
-``release_1_0_1``, for A0 and for B1. The top's drop is judged with the
+share and the drop measured on it in the whole sign-off runs of run
+``scheduler_fixes``, for A0 and for B1. The top's drop is judged with the
 partitions' power taken from their own runs, and the lane cluster's power
 comes from its own testbench's random workload (29.78 mW, against 27.34 mW on
-the top-level workload in release 1.0, when the top read 1.23% and 1.24%). A
+the top-level workload). A
 cell of a cluster sees the top's drop and its own, 1.99% on VDD and 2.02% on
 VSS in A0 (``make targets``), and the same in B1, whose top and clusters drop
 as A0's. These figures are estimates, because the macro power rests on the
 macros' typical view and the specification's figures.
 
-.. table:: Table 5. Static drop by level, run ``release_1_0_1``
+.. table:: Table 5. Static drop by level, run ``scheduler_fixes``
 
    ================  =====  ======  ======  ==============  ==============
    Level             Share  A0 VDD  A0 VSS  B1 VDD          B1 VSS
    ================  =====  ======  ======  ==============  ==============
    ``lane_cluster``  1.5%   0.65%   0.66%   as A0           as A0
-   ``scratchpad``    1.5%   0.34%   0.34%   0.34%           0.34%
+   ``scratchpad``    1.5%   0.30%   0.32%   0.30%           0.32%
    ``wacke_vpu``     1.5%   1.34%   1.35%   1.34%           1.35%
    ================  =====  ======  ======  ==============  ==============
 
@@ -334,7 +331,7 @@ Table 8 gives what changes for the chip between A0 and C0.
    Macro power, 256x32 and 64x64        2 and 1.5 mW              2.36 and 1.77 mW
    SLVT cells                           none                      at most 25% of the cells of each level
    Insertion delay                      Table 3                   Table 9
-   Top LEF against A0's by the check    reference                 equal (``make c0-pins``, run ``release_1_1``)
+   Top LEF against A0's by the check    reference                 equal (``make c0-pins``, run ``scheduler_fixes``)
    ===================================  ========================  ================================================
 
 The budgets of Table 2 are the same in nanoseconds, because the chip's wires
@@ -348,22 +345,22 @@ change. C0 times the setup of the scan chain ends in shift alone, with the
 ---------
 
 Table 9 gives C0's insertion delay, read from C0's Liberty views as Table 3
-reads A0's (``make c0-handoff``, commit 9aeaede, run ``release_1_1``). A
-chip that takes C0 balances its clock tree to these figures. C0's ``clk``
-tree is about 26 ps shorter than A0's at SS at the earliest register, and
-its ``pclk`` tree about 35 ps longer.
+reads A0's (``make c0-handoff``, commit 9642a81, run ``scheduler_fixes``).
+A chip that takes C0 balances its clock tree to these figures. C0's ``clk``
+tree is about 48 ps shorter than A0's at SS at the earliest register, and
+its ``pclk`` tree about 3 ps shorter.
 
-.. table:: Table 9. Insertion delay of C0, run release_1_1
+.. table:: Table 9. Insertion delay of C0, run scheduler_fixes
 
    =========  =====================  ==================  ==================
    Clock      Corner                 Min / max, 0 ps     Min / max, 40 ps
    =========  =====================  ==================  ==================
-   ``clk``    SS, 0.63 V, 100 C      532.6 / 642.4 ps    546.8 / 656.6 ps
-   ``clk``    TT, 0.70 V, 25 C       381.9 / 454.2 ps    394.0 / 466.3 ps
-   ``clk``    FF, 0.77 V, 0 C        291.8 / 346.9 ps    301.3 / 356.4 ps
-   ``pclk``   SS, 0.63 V, 100 C      110.8 / 117.6 ps    125.7 / 132.5 ps
-   ``pclk``   TT, 0.70 V, 25 C       80.0 / 84.4 ps      93.2 / 97.6 ps
-   ``pclk``   FF, 0.77 V, 0 C        61.9 / 65.3 ps      72.7 / 76.1 ps
+   ``clk``    SS, 0.63 V, 100 C      536.4 / 632.5 ps    550.6 / 646.7 ps
+   ``clk``    TT, 0.70 V, 25 C       381.4 / 444.8 ps    393.5 / 456.9 ps
+   ``clk``    FF, 0.77 V, 0 C        291.3 / 338.2 ps    300.8 / 347.6 ps
+   ``pclk``   SS, 0.63 V, 100 C      72.3 / 77.9 ps      87.3 / 92.8 ps
+   ``pclk``   TT, 0.70 V, 25 C       51.3 / 55.3 ps      64.9 / 68.9 ps
+   ``pclk``   FF, 0.77 V, 0 C        39.2 / 42.4 ps      50.6 / 53.7 ps
    =========  =====================  ==================  ==================
 
 8.2 Power and threshold voltages
@@ -379,11 +376,11 @@ The chip's own drop above M7 comes on top of it, as in A0.
 C0 may use SLVT cells on up to 25% of the cells of each level, on logic
 cells of paths that miss setup once sizing and buffering are done, and
 never on flops or clock gates ("Wacke-VPU specification", section 13.6).
-In C0's release databases no cell needed SLVT. C0 uses more LVT cells than
-A0 (46% of the cluster's cells against 26%, 16% of the scratchpad's against
-2%), so its cells leak more at TT, though the macros' leakage, the same in
+In C0's databases of release 1.2 only 8 cells of the top are SLVT, and none
+of a partition. C0 uses more LVT cells than A0 (46% of the cluster's cells
+against 26%, 11% of the scratchpad's against 3%), so its cells leak more at TT, though the macros' leakage, the same in
 both, dominates every level. Table 10 gives C0's figures by level, from the
-sign-off runs and ``make c0-targets`` of run ``release_1_1``; the leakage is
+sign-off runs and ``make c0-targets`` of run ``scheduler_fixes``; the leakage is
 the standard cells' alone.
 
 .. table:: Table 10. Drop, SLVT share and leakage of C0
@@ -392,8 +389,8 @@ the standard cells' alone.
    Level             Share  Drop VDD / VSS  SLVT cells   Leakage at TT, A0 / C0
    ================  =====  ==============  ===========  ======================
    ``lane_cluster``  1.2%   0.80 / 0.78%    0 of 12,178  3.8 / 6.3 uW
-   ``scratchpad``    1.2%   0.41 / 0.36%    0 of 68,609  10.9 / 18.9 uW
-   ``wacke_vpu``     1.8%   1.59 / 1.60%    0 of 43,264  10.3 / 10.6 uW
+   ``scratchpad``    1.2%   0.49 / 0.47%    0 of 69,363  11.3 / 16.7 uW
+   ``wacke_vpu``     1.8%   1.59 / 1.60%    8 of 45,789  10.1 / 12.4 uW
    ================  =====  ==============  ===========  ======================
 
 8.3 Control bit

@@ -62,7 +62,7 @@ and 1.1, whose databases this release replaces, stay in [runs/release_1_0_1.rst]
 | Die outline (make targets, c0-pins) | aspect at most 1.3; locked 72,786 um2 | 248 x 293.49 um (72,786 um2), aspect 1.18 | top LEF equal to A0's | top LEF equal to A0's in outline, 1,313 signal pins and both supply pins |
 | Channels between partitions | at most 10 um | widest 8.23 um | as A0 | widest 8.23 um |
 | Starting utilization | cluster 56%, scratchpad 48% | 53.5%, 47.9% | as A0 | 54.0%, 48.0% |
-| SLVT share | at most 25% at every level | 0% at every level | as A0 | 0% at every level |
+| SLVT share | at most 25% at every level | 0% at every level | as A0 | 0% in the partitions; 8 of 45,789 cells at the top (0.02%) |
 | Spare cells | about 2%, at most 30 um from a set | 2.15%, 2.05%, 1.76% of cell area; 20.4, 27.5, 28.1 um (cluster, scratchpad, top) | 11 used in the scratchpad; 33 gates and a flop at the top | 2.00%, 2.04%, 1.83%; 20.4, 27.5, 28.1 um |
 | Static drop (VDD / VSS) | 1.5% per level, 3% together (C0: 1.2%, 1.2%, 1.8%) | cluster 0.65 / 0.66%, scratchpad 0.30 / 0.32%, top 1.34 / 1.35%; 1.99 / 2.02% together | scratchpad 0.30 / 0.32%, top 1.34 / 1.35% | cluster 0.80 / 0.78%, scratchpad 0.49 / 0.47%, top 1.59 / 1.60%; 2.39 / 2.38% together |
 | Coverage, lines / branches | 90% at every level | cluster 100 / 100%, scratchpad 100 / 100%, top 99.1 / 98.1% | scratchpad 100 / 100%, top 99.1 / 98.1% | cluster 100 / 100%, scratchpad 100 / 100%, top 99.1 / 98.1% |
@@ -126,6 +126,7 @@ Weaknesses of C0, known and not fixed:
 - The top's equivalence to B1's RTL is proved in two steps, through its synthesized netlist, because the direct proof
   of its final netlist found no answer within 900 s.
 - The lane cluster took 728 hold cells against A0's 533, since its paths are shorter against the clock.
+- The top holds 8 SLVT cells (0.02% of its 45,789); which step of the layout chose them was not traced.
 - The scratchpad's starting utilization is 48.0% (9,653 um2 of cells and 5,618 of macros in 31,795), which the check
   compares to the whole percent against the 48% allowed.
 
