@@ -166,6 +166,10 @@ scratchpad and 33 gates and a flop at the top, and routed 39 and 89 changed
 nets with 0 violations. ``make b1-compare`` found no layer changed in the
 clusters and none at M1 or beneath.
 
+C0's top holds 8 SLVT cells of 45,789 (``make c0-targets``), where release
+1.1's held none; no partition holds any. Which step chose them was not
+traced.
+
 8 Sign-off
 ==========
 
