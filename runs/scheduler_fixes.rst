@@ -167,8 +167,10 @@ nets with 0 violations. ``make b1-compare`` found no layer changed in the
 clusters and none at M1 or beneath.
 
 C0's top holds 8 SLVT cells of 45,789 (``make c0-targets``), where release
-1.1's held none; no partition holds any. Which step chose them was not
-traced.
+1.1's held none; no partition holds any. All eight are buffers that repair
+inserted (seven ``BUFx2`` and one ``BUFx3``, named ``load_slew*``,
+``wire*`` and ``rebuffer*``), where the Vt plan takes SLVT only by its late
+swap; the flow did not bar SLVT from repair's buffers.
 
 8 Sign-off
 ==========

@@ -126,7 +126,9 @@ Weaknesses of C0, known and not fixed:
 - The top's equivalence to B1's RTL is proved in two steps, through its synthesized netlist, because the direct proof
   of its final netlist found no answer within 900 s.
 - The lane cluster took 728 hold cells against A0's 533, since its paths are shorter against the clock.
-- The top holds 8 SLVT cells (0.02% of its 45,789); which step of the layout chose them was not traced.
+- C0's top holds 8 SLVT cells (0.02% of its 45,789): buffers that repair inserted (`load_slew*`, `wire*`,
+  `rebuffer*`), where the Vt plan (specification, section 13.6) takes SLVT only by the late swap on paths that miss
+  setup; the flow did not bar SLVT from repair's buffers.
 - The scratchpad's starting utilization is 48.0% (9,653 um2 of cells and 5,618 of macros in 31,795), which the check
   compares to the whole percent against the 48% allowed.
 
