@@ -167,3 +167,4 @@ scheduler_fixes,lane_cluster_c0,signoff whole (record),9579,,,17.5,,18.6,,0,SIGN
 scheduler_fixes,scratchpad_c0,signoff whole (record),54123,,,12.0,,18.2,,0,SIGNOFF PASS 27 passed at 9642a81; 47 minutes on 8 jobs; bench runs 44 s
 scheduler_fixes,wacke_vpu_c0,signoff whole (record),32383,,,31.0,,19.5,,0,SIGNOFF OPEN 28 passed at 9642a81; goals only (payload 59.02 Gb/s); levels passed; drop 1.60%; power 276.8 mW
 scheduler_fixes,all,own checks,,,,,,,,,every own check of A0 B1 and C0 passed on the run's databases (flat A0 +50.3 / +19.1 ps; C0 +14.0 / +20.1 ps; pins equal)
+scheduler_fixes,all,CI trial,,,,,,,,,.ci/run on a clean clone of 03ed0fd with an empty HOME: ci: 21 passed 0 failed in 21 minutes

@@ -207,6 +207,7 @@ runs and equivalence, and the pin comparison of C0's top LEF with A0's (equal).
 =========
 
 No whole run with ``--release`` was made on these databases, nor ``make
-signoff`` or ``make signoff-c0`` whole from a clean checkout, nor the CI
-command on a clean clone. The mutants that survive at the tops (7, 16 and 21)
+signoff`` or ``make signoff-c0`` whole from a clean checkout. The CI
+command, ``.ci/run`` on a clean clone of commit 03ed0fd with an empty HOME,
+ended with ``ci: 21 passed, 0 failed`` in 21 minutes. The mutants that survive at the tops (7, 16 and 21)
 were neither proved equivalent nor given a better test.

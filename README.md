@@ -91,8 +91,8 @@ open. The project's own checks pass on the same databases, each target run on it
 four-state-netlist flat-timing check-floorplan reserve-scratchpad reserve-wacke_vpu b1-timing b1-compare b1-own
 targets` and `make c0-pins c0-flat-timing c0-scan-shift c0-four-state c0-four-state-netlist c0-equiv` and C0's
 three targets checks. Not run for this release: the whole runs with `--release` (releases 1.0.1 and 1.1 had them
-on their own databases), `make signoff` and `make signoff-c0` whole from a clean checkout, and the CI command on a
-clean clone. The B1 patch and its ECO scripts are all still used by the build; none became unused with the new
+on their own databases), and `make signoff` and `make signoff-c0` whole from a clean checkout. The CI command passed on a
+clean clone of commit 03ed0fd (`ci: 21 passed, 0 failed`). The B1 patch and its ECO scripts are all still used by the build; none became unused with the new
 layout.
 
 Open, as [signoff/pending](signoff/pending) lists them: the handled payload (50.39 Gb/s against the 100 Gb/s goal
@@ -160,8 +160,8 @@ early sign-off checks at every level and holds both placements to the floorplan
 and scan targets. Beside those
 steps it runs C0's lock, design and bench checks and C0's early checks at
 every level, which synthesize B1's RTL at 1.0 ns and place the C0 scratchpad.
-It ends with `ci: N passed, N failed`. The last trial on a clean clone, at commit d78eb72 with HOME an empty folder and the
-mutants on 12 jobs beside two whole sign-off runs, ended with `ci: 14 passed, 0 failed` after 76 minutes.
+It ends with `ci: N passed, N failed`. The last trial, `.ci/run` on a clean clone of commit 03ed0fd with HOME an empty
+folder and nothing else running, ended with `ci: 21 passed, 0 failed` after 21 minutes (run `scheduler_fixes`).
 
 The layout and the hand-off views are built by `make final` (both partitions
 to GDS), `make views` (their LEF, GDS and Liberty per corner), `make
