@@ -44,32 +44,32 @@ and 1.1, whose databases this release replaces, stay in [runs/release_1_0_1.rst]
 [runs/release_1_1.rst](runs/release_1_1.rst); [releases.toml](releases.toml) lists every release's digests and
 [runs/runs.csv](runs/runs.csv) the runs.
 
-| Target | Specification | A0 | B1 | C0 (1.0 ns) |
-|---|---|---|---|---|
-| Clock at SS, setup after routing | 1.176 ns (C0: 1.0 ns), no negative slack | cluster +54.3 ps, scratchpad +59.4 ps, top +86.8 ps | scratchpad +57.0 ps, top +87.9 ps | cluster +17.5 ps, scratchpad +12.0 ps, top +31.0 ps |
-| Hold after routing, every corner | no negative slack | cluster +21.7 ps, scratchpad +19.3 ps, top +18.6 ps | scratchpad +18.6 ps, top +18.6 ps | cluster +18.6 ps, scratchpad +18.2 ps, top +19.5 ps |
-| Flat timing across the hierarchy (make flat-timing, b1-own, c0-flat-timing) | no negative slack, both modes, SS and FF | func SS setup +50.3 ps, FF hold +19.1 ps; across partitions +61.7 / +20.3 ps (flow) | func SS setup +50.3 ps, FF hold +19.1 ps; across partitions +61.1 / +20.3 ps (flow) | func SS setup +14.0 ps, hold +33.5 ps; FF hold +20.1 ps; across partitions +14.0 / +23.0 ps (flow) |
-| Skew at the port registers (flat, flow) | 5% of the period (58.8 ps; C0 50 ps) | 30.9 ps at SS, 12.0 ps at FF | 31.1 ps at SS, 12.1 ps at FF | 34.1 ps at SS, 18.8 ps at FF |
-| Top global route | no overflow | 0 congested gcell edges after route and after repair; detailed route 0 violations | changed nets only (89 at the top, 39 in the scratchpad), 0 violations | 6 single-track edges after route, 2 after repair, 8 accepted (a weakness below); detailed route 0 violations |
-| Handled payload, sustained workload | 100 Gb/s | 50.39 Gb/s (open) | 50.39 Gb/s (open) | 59.02 Gb/s (open; its own pending row) |
-| Conversion stream alone | reported only | 71.26 Gb/s | 71.35 Gb/s | 83.91 Gb/s |
-| Egress peak, banks free | one 512-bit beat a cycle | 1.000 beats a cycle | 1.000 beats a cycle | 1.000 beats a cycle |
-| Lane operations a cycle at the copy's peak | 16 | 15.37 with the copy unrolled over a packet, 14.70 with the copy loop (open; run copy_peak at 00501fd, on the RTL before the mends, not measured again) | not measured | not measured; 6.48 a cycle over the workload's window |
-| Load latency without a bank conflict | at most 9 cycles | 6 cycles, RTL assertion in every bench run | as A0 | as A0 |
-| Branch redirect latency | at most 8 cycles | 6 cycles; the RTL assertion holds every redirect to 8 cycles, and to 10 for a pair that joins a fragment in its load-use bubble (specification, section 5.2), in every bench run | as A0 | as A0 |
-| Setup reserve through `ingress_win` (make reserve, b1-timing) | 480 ps (the B1 cone's need, 400 ps planned) | +533.1 ps (1,608 endpoints; flow) | +122.7 ps left after the cone, +585.5 ps at FF (flow) | none kept: B1's cones are in C0's RTL |
-| Setup reserve on `regroup_select` | 400 ps | +659.1 ps out, +697.1 ps in (flow) | +658.6 ps through it, +509.4 ps into it (flow) | none kept, as above |
-| Die outline (make targets, c0-pins) | aspect at most 1.3; locked 72,786 um2 | 248 x 293.49 um (72,786 um2), aspect 1.18 | top LEF equal to A0's | top LEF equal to A0's in outline, 1,313 signal pins and both supply pins |
-| Channels between partitions | at most 10 um | widest 8.23 um | as A0 | widest 8.23 um |
-| Starting utilization | cluster 56%, scratchpad 48% | 53.5%, 47.9% | as A0 | 54.0%, 48.0% |
-| SLVT share | at most 25% at every level | 0% at every level | as A0 | 0% in the partitions; 8 of 45,789 cells at the top (0.02%) |
-| Spare cells | about 2%, at most 30 um from a set | 2.15%, 2.05%, 1.76% of cell area; 20.4, 27.5, 28.1 um (cluster, scratchpad, top) | 11 used in the scratchpad; 33 gates and a flop at the top | 2.00%, 2.04%, 1.83%; 20.4, 27.5, 28.1 um |
-| Static drop (VDD / VSS) | 1.5% per level, 3% together (C0: 1.2%, 1.2%, 1.8%) | cluster 0.65 / 0.66%, scratchpad 0.30 / 0.32%, top 1.34 / 1.35%; 1.99 / 2.02% together | scratchpad 0.30 / 0.32%, top 1.34 / 1.35% | cluster 0.80 / 0.78%, scratchpad 0.49 / 0.47%, top 1.59 / 1.60%; 2.39 / 2.38% together |
-| Coverage, lines / branches | 90% at every level | cluster 100 / 100%, scratchpad 100 / 100%, top 99.1 / 98.1% | scratchpad 100 / 100%, top 99.1 / 98.1% | cluster 100 / 100%, scratchpad 100 / 100%, top 99.1 / 98.1% |
-| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | cluster 30 / 19, scratchpad 28 / 19, top 27 / 20 | scratchpad 29 / 19, top 27 / 20 | cluster 30 / 19, scratchpad 29 / 19, top 27 / 20 |
-| Power on the workload, TT | reported | cluster 29.8 mW (its own bench), scratchpad 85.4 mW, top 233.7 mW with its partitions | scratchpad 85.4 mW, top 233.7 mW | cluster 35.3 mW, scratchpad 100.4 mW, top 276.8 mW |
-| Layers changed from A0 (make b1-compare) | none at M1 or beneath; none in the clusters | - | none at M1 or beneath; none in the clusters; V1 to M6 in the scratchpad, V1 to M7 at the top | every layer (a full-layer revision) |
-| Cells | about 109,000 | 122,549 synthesized (4 x 9,262 + 53,186 + 32,315) | as A0 (spares reused) | 124,822 synthesized (4 x 9,579 + 54,123 + 32,383) |
+| Target | Specification | A0 | B1 | C0 (1.0 ns) | Run, commit |
+|---|---|---|---|---|---|
+| Clock at SS, setup after routing | 1.176 ns (C0: 1.0 ns), no negative slack | cluster +54.3 ps, scratchpad +59.4 ps, top +86.8 ps | scratchpad +57.0 ps, top +87.9 ps | cluster +17.5 ps, scratchpad +12.0 ps, top +31.0 ps | scheduler_fixes, 9642a81 |
+| Hold after routing, every corner | no negative slack | cluster +21.7 ps, scratchpad +19.3 ps, top +18.6 ps | scratchpad +18.6 ps, top +18.6 ps | cluster +18.6 ps, scratchpad +18.2 ps, top +19.5 ps | scheduler_fixes, 9642a81 |
+| Flat timing across the hierarchy (make flat-timing, b1-own, c0-flat-timing) | no negative slack, both modes, SS and FF | func SS setup +50.3 ps, FF hold +19.1 ps; across partitions +61.7 / +20.3 ps (flow) | func SS setup +50.3 ps, FF hold +19.1 ps; across partitions +61.1 / +20.3 ps (flow) | func SS setup +14.0 ps, hold +33.5 ps; FF hold +20.1 ps; across partitions +14.0 / +23.0 ps (flow) | scheduler_fixes, 9642a81 |
+| Skew at the port registers (flat, flow) | 5% of the period (58.8 ps; C0 50 ps) | 30.9 ps at SS, 12.0 ps at FF | 31.1 ps at SS, 12.1 ps at FF | 34.1 ps at SS, 18.8 ps at FF | scheduler_fixes, 9642a81 |
+| Top global route | no overflow | 0 congested gcell edges after route and after repair; detailed route 0 violations | changed nets only (89 at the top, 39 in the scratchpad), 0 violations | 6 single-track edges after route, 2 after repair, 8 accepted (a weakness below); detailed route 0 violations | scheduler_fixes, 9642a81 |
+| Handled payload, sustained workload | 100 Gb/s | 50.39 Gb/s (open) | 50.39 Gb/s (open) | 59.02 Gb/s (open; its own pending row) | scheduler_fixes, 9642a81 |
+| Conversion stream alone | reported only | 71.26 Gb/s | 71.35 Gb/s | 83.91 Gb/s | scheduler_fixes, 9642a81 |
+| Egress peak, banks free | one 512-bit beat a cycle | 1.000 beats a cycle | 1.000 beats a cycle | 1.000 beats a cycle | scheduler_fixes, 9642a81 |
+| Lane operations a cycle at the copy's peak | 16 | 15.37 with the copy unrolled over a packet, 14.70 with the copy loop (open; run copy_peak at 00501fd, on the RTL before the mends, not measured again) | not measured | not measured; 6.48 a cycle over the workload's window | copy_peak, 00501fd (A0); scheduler_fixes, 9642a81 (C0) |
+| Load latency without a bank conflict | at most 9 cycles | 6 cycles, RTL assertion in every bench run | as A0 | as A0 | scheduler_fixes, 9642a81 |
+| Branch redirect latency | at most 8 cycles | 6 cycles; the RTL assertion holds every redirect to 8 cycles, and to 10 for a pair that joins a fragment in its load-use bubble (specification, section 5.2), in every bench run | as A0 | as A0 | scheduler_fixes, 9642a81 |
+| Setup reserve through `ingress_win` (make reserve, b1-timing) | 480 ps (the B1 cone's need, 400 ps planned) | +533.1 ps (1,608 endpoints; flow) | +122.7 ps left after the cone, +585.5 ps at FF (flow) | none kept: B1's cones are in C0's RTL | scheduler_fixes, 9642a81 |
+| Setup reserve on `regroup_select` | 400 ps | +659.1 ps out, +697.1 ps in (flow) | +658.6 ps through it, +509.4 ps into it (flow) | none kept, as above | scheduler_fixes, 9642a81 |
+| Die outline (make targets, c0-pins) | aspect at most 1.3; locked 72,786 um2 | 248 x 293.49 um (72,786 um2), aspect 1.18 | top LEF equal to A0's | top LEF equal to A0's in outline, 1,313 signal pins and both supply pins | scheduler_fixes, 9642a81 |
+| Channels between partitions | at most 10 um | widest 8.23 um | as A0 | widest 8.23 um | scheduler_fixes, 9642a81 |
+| Starting utilization | cluster 56%, scratchpad 48% | 53.5%, 47.9% | as A0 | 54.0%, 48.0% | scheduler_fixes, 9642a81 |
+| SLVT share | at most 25% at every level | 0% at every level | as A0 | 0% in the partitions; 8 of 45,789 cells at the top (0.02%) | scheduler_fixes, 9642a81 |
+| Spare cells | about 2%, at most 30 um from a set | 2.15%, 2.05%, 1.76% of cell area; 20.4, 27.5, 28.1 um (cluster, scratchpad, top) | 11 used in the scratchpad; 33 gates and a flop at the top | 2.00%, 2.04%, 1.83%; 20.4, 27.5, 28.1 um | scheduler_fixes, 9642a81 |
+| Static drop (VDD / VSS) | 1.5% per level, 3% together (C0: 1.2%, 1.2%, 1.8%) | cluster 0.65 / 0.66%, scratchpad 0.30 / 0.32%, top 1.34 / 1.35%; 1.99 / 2.02% together | scratchpad 0.30 / 0.32%, top 1.34 / 1.35% | cluster 0.80 / 0.78%, scratchpad 0.49 / 0.47%, top 1.59 / 1.60%; 2.39 / 2.38% together | scheduler_fixes, 9642a81 |
+| Coverage, lines / branches | 90% at every level | cluster 100 / 100%, scratchpad 100 / 100%, top 99.1 / 98.1% | scratchpad 100 / 100%, top 99.1 / 98.1% | cluster 100 / 100%, scratchpad 100 / 100%, top 99.1 / 98.1% | scheduler_fixes, 9642a81 |
+| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | cluster 30 / 19, scratchpad 28 / 19, top 27 / 20 | scratchpad 29 / 19, top 27 / 20 | cluster 30 / 19, scratchpad 29 / 19, top 27 / 20 | scheduler_fixes, 9642a81 |
+| Power on the workload, TT | reported | cluster 29.8 mW (its own bench), scratchpad 85.4 mW, top 233.7 mW with its partitions | scratchpad 85.4 mW, top 233.7 mW | cluster 35.3 mW, scratchpad 100.4 mW, top 276.8 mW | scheduler_fixes, 9642a81 |
+| Layers changed from A0 (make b1-compare) | none at M1 or beneath; none in the clusters | - | none at M1 or beneath; none in the clusters; V1 to M6 in the scratchpad, V1 to M7 at the top | every layer (a full-layer revision) | scheduler_fixes, 9642a81 |
+| Cells | about 109,000 | 122,549 synthesized (4 x 9,262 + 53,186 + 32,315) | as A0 (spares reused) | 124,822 synthesized (4 x 9,579 + 54,123 + 32,383) | scheduler_fixes, 9642a81 |
 
 ## Status
 
@@ -91,9 +91,9 @@ open. The project's own checks pass on the same databases, each target run on it
 four-state-netlist flat-timing check-floorplan reserve-scratchpad reserve-wacke_vpu b1-timing b1-compare b1-own
 targets` and `make c0-pins c0-flat-timing c0-scan-shift c0-four-state c0-four-state-netlist c0-equiv` and C0's
 three targets checks. Not run for this release: the whole runs with `--release` (releases 1.0.1 and 1.1 had them
-on their own databases), and `make signoff` and `make signoff-c0` whole from a clean checkout. The CI command passed on a
-clean clone of commit 03ed0fd (`ci: 21 passed, 0 failed`). The B1 patch and its ECO scripts are all still used by the build; none became unused with the new
-layout.
+on their own databases), and `make signoff` and `make signoff-c0` whole from a clean checkout. The CI command's
+last trial is given under "Build and test". The B1 patch and its ECO scripts are all still used by the build; none
+became unused with the new layout.
 
 Open, as [signoff/pending](signoff/pending) lists them: the handled payload (50.39 Gb/s against the 100 Gb/s goal
 in A0 and B1, 59.02 Gb/s in C0; the handlers' own code bounds the workload at 75.4 Gb/s,
