@@ -172,7 +172,12 @@ A transfer that takes every lane of a fragment to one target divides nothing.
 When that target is in a buffer that another fragment follows at another word,
 each pair waits in its pending entry. The running lane of a split pair, whose
 entry already holds its other lane, waits behind that entry instead and becomes
-the entry when the entry is launched.
+the entry when the entry is launched. Not-taken lanes wait at the branch's next
+word, or at the word after it when the slot's fall-through turn (section 5.2)
+has already issued the next word to them. When the two lanes of a pair leave
+one branch at different iterations and only one of those turns issued, as when
+an APB access took the other (section 3.4), the later lane waits behind the
+entry in the same way, and each lane executes the next word once.
 
 A pair whose two lanes disagree is split. It runs one path under its lane mask
 and keeps the other lane's PC and mask in its pending entry. There is one

@@ -210,8 +210,9 @@ The state of each slot and of each context is listed in Table 4.
                         buffer)
    slot, per buffer     word PC
    context (32)         state (free, active, suspended, parked), packet, stopped lanes, store
-                        count, pending entry (valid, PC, mask), jump queued, tag (class,
-                        timestamp, resume PC, resume mask), late-word flag and its slot
+                        count, pending entry (valid, PC, mask, one-past flag), jump queued
+                        and its one-past flag, tag (class, timestamp, resume PC, resume
+                        mask), late-word flag and its slot
    status table         long and short rows (per pair: valid, register set), last selection,
                         one bound word per buffer
    packet table (8)     valid, dispatched, {base row, ``tuser``}, stopped lanes
@@ -278,8 +279,19 @@ PC that the context's entry already holds joins the entry's mask. A transfer
 that takes every lane of its fragment and must park while the entry is held
 is queued behind the entry. The pair has no waiting lane then, so its waiting
 buffer and word keep the jump's PC. When the entry is launched, that PC becomes
-the entry, with the pair's lanes outside the launched mask. Any other lane set
-that needs an entry at another PC stops with a fault, and the entry is kept.
+the entry, with the pair's lanes outside the launched mask.
+
+Not-taken lanes go to their entry at seq of b, which is the branch's next word
+when the slot's fall-through turn did not consume it (an APB access may take
+that turn, section 8) and the word after it when it did. The entry keeps a
+one-past flag, set when its PC is the word after the next word. When the two
+lanes of a pair leave one branch at different iterations and only one of the
+two turns consumed the next word, the later lane needs the other of the two
+words: it is queued behind the entry as a transfer is, with its own flag, and
+each lane executes the next word once. The test compares the entry's PC with
+seq as the other outcome of the turn would have left it, and the entry's flag
+with this turn's. Any other lane set that needs an entry at another PC stops
+with a fault, and the entry is kept.
 
 A ``vpu.sync`` turns the fragment's running lanes into waiting lanes of their
 pair, at the word after the instruction in their buffer, and the pair keeps

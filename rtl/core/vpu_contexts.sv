@@ -22,6 +22,7 @@ module vpu_contexts
   input  logic [7:0]    cmd_pend_load,
   input  logic [79:0]   cmd_pend_pc,
   input  logic [15:0]   cmd_pend_mask,
+  input  logic [7:0]    cmd_pend_after,
   input  logic [7:0]    cmd_suspend,
   input  logic [7:0]    cmd_barrier,
   input  logic [7:0]    cmd_class,
@@ -47,6 +48,7 @@ module vpu_contexts
   output logic [31:0]   ctx_pend_valid,
   output logic [319:0]  ctx_pend_pc,
   output logic [63:0]   ctx_pend_mask,
+  output logic [31:0]   ctx_pend_after,
   output logic [31:0]   ctx_stores_zero,
   output logic [31:0]   ctx_class,
   output logic [191:0]  ctx_stamp,
@@ -74,6 +76,8 @@ module vpu_contexts
   logic       pend_queued [CONTEXTS];
   logic [9:0] pend_pc     [CONTEXTS];
   logic [1:0] pend_mask   [CONTEXTS];
+  logic       pend_after  [CONTEXTS];
+  logic       queue_after [CONTEXTS];
   logic       class_long  [CONTEXTS];
   logic [5:0] when        [CONTEXTS];
   logic [9:0] resume_pc   [CONTEXTS];
@@ -94,6 +98,7 @@ module vpu_contexts
   logic [7:0]  late_pend_load;
   logic [79:0] late_pend_pc;
   logic [15:0] late_pend_mask;
+  logic [7:0]  late_pend_after;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -112,6 +117,7 @@ module vpu_contexts
     late_regset    <= cmd_regset;
     late_pend_pc   <= cmd_pend_pc;
     late_pend_mask <= cmd_pend_mask;
+    late_pend_after <= cmd_pend_after;
   end
 
   // ---------------------------------------------------------------- packet barrier
@@ -246,6 +252,17 @@ module vpu_contexts
       end else if (late_hit && late_pend_write[P]) begin
         pend_mask[k] <= pend_mask[k] | late_pend_mask[2*P +: 2];
       end
+      // Whether the entry's word is the one after its branch's next word, its
+      // lanes having executed that word in the slot's fall-through turn, and
+      // the same of a jump queued behind it
+      if (late_hit && late_pend_clear[P] && pend_queued[k]) begin
+        pend_after[k] <= queue_after[k];
+      end else if (late_hit && late_pend_load[P] && !pend_valid[k]) begin
+        pend_after[k] <= late_pend_after[P];
+      end
+      if (late_hit && late_pend_queue[P]) begin
+        queue_after[k] <= late_pend_after[P];
+      end
       if (hit && (cmd_suspend[P] || cmd_barrier[P])) begin
         resume_pc[k]   <= cmd_resume_pc[10*P +: 10];
         resume_mask[k] <= cmd_resume_mask[2*P +: 2];
@@ -316,6 +333,7 @@ module vpu_contexts
       ctx_pend_valid[k]          = pend_valid[k];
       ctx_pend_pc[10*k +: 10]    = pend_pc[k];
       ctx_pend_mask[2*k +: 2]    = pend_mask[k];
+      ctx_pend_after[k]          = pend_after[k];
       ctx_stores_zero[k]         = stores[k] == '0;
       ctx_class[k]               = class_long[k];
       ctx_stamp[6*k +: 6]        = when[k];

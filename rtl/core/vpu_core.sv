@@ -181,6 +181,7 @@ module vpu_core
   logic [31:0]  ctx_pend_valid;
   logic [319:0] ctx_pend_pc;
   logic [63:0]  ctx_pend_mask;
+  logic [31:0]  ctx_pend_after;
   logic [31:0]  ctx_stores_zero;
   logic [31:0]  ctx_class;
   logic [191:0] ctx_stamp;
@@ -211,6 +212,7 @@ module vpu_core
   logic [7:0]   cmd_pend_load;
   logic [79:0]  cmd_pend_pc;
   logic [15:0]  cmd_pend_mask;
+  logic [7:0]   cmd_pend_after;
   logic [7:0]   cmd_suspend;
   logic [7:0]   cmd_barrier;
   logic [7:0]   cmd_class;
@@ -335,6 +337,7 @@ module vpu_core
     .ctx_pend_valid  (ctx_pend_valid),
     .ctx_pend_pc     (ctx_pend_pc),
     .ctx_pend_mask   (ctx_pend_mask),
+    .ctx_pend_after  (ctx_pend_after),
     .ctx_stores_zero (ctx_stores_zero),
     .ctx_resume_pc   (ctx_resume_pc),
     .ctx_resume_mask (ctx_resume_mask),
@@ -370,6 +373,7 @@ module vpu_core
     .cmd_pend_load   (cmd_pend_load),
     .cmd_pend_pc     (cmd_pend_pc),
     .cmd_pend_mask   (cmd_pend_mask),
+    .cmd_pend_after  (cmd_pend_after),
     .cmd_suspend     (cmd_suspend),
     .cmd_barrier     (cmd_barrier),
     .cmd_class       (cmd_class),
@@ -398,6 +402,7 @@ module vpu_core
     .cmd_pend_load    (cmd_pend_load),
     .cmd_pend_pc      (cmd_pend_pc),
     .cmd_pend_mask    (cmd_pend_mask),
+    .cmd_pend_after   (cmd_pend_after),
     .cmd_suspend      (cmd_suspend),
     .cmd_barrier      (cmd_barrier),
     .cmd_class        (cmd_class),
@@ -417,6 +422,7 @@ module vpu_core
     .ctx_pend_valid   (ctx_pend_valid),
     .ctx_pend_pc      (ctx_pend_pc),
     .ctx_pend_mask    (ctx_pend_mask),
+    .ctx_pend_after   (ctx_pend_after),
     .ctx_stores_zero  (ctx_stores_zero),
     .ctx_class        (ctx_class),
     .ctx_stamp        (ctx_stamp),

@@ -32,6 +32,7 @@ module vpu_scheduler
   input  logic [31:0]   ctx_pend_valid,
   input  logic [319:0]  ctx_pend_pc,
   input  logic [63:0]   ctx_pend_mask,
+  input  logic [31:0]   ctx_pend_after,
   input  logic [31:0]   ctx_stores_zero,
   input  logic [319:0]  ctx_resume_pc,
   input  logic [63:0]   ctx_resume_mask,
@@ -79,6 +80,7 @@ module vpu_scheduler
   output logic [7:0]    cmd_pend_load,
   output logic [79:0]   cmd_pend_pc,
   output logic [15:0]   cmd_pend_mask,
+  output logic [7:0]    cmd_pend_after,
   output logic [7:0]    cmd_suspend,
   output logic [7:0]    cmd_barrier,
   output logic [7:0]    cmd_class,
@@ -149,6 +151,8 @@ module vpu_scheduler
   logic [7:0]  late_suspends;
   logic [7:0]  late_branches;
   logic [31:0] late_seq_word;
+  logic [31:0] late_alt_word;
+  logic [3:0]  late_consumed;
   logic [7:0]  late_wait_clash;
   logic [7:0]  late_wait_apart;
   logic [31:0] late_pc;
@@ -478,6 +482,7 @@ module vpu_scheduler
   logic [3:0]  any_taken;
   logic [3:0]  divided;
   logic [31:0] seq_word;
+  logic [31:0] alt_word;
 
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
@@ -505,6 +510,8 @@ module vpu_scheduler
       any_taken[b]            = (counted_taken & counted) != '0;
       divided[b]              = (~counted_taken & ahead_counted[16*b +: 16]) != '0;
       seq_word[8*b +: 8]      = now_consumed[b] ? ahead_pc_next[8*b +: 8] : pc[8*b +: 8];
+      // the sequential word had the fall-through turn gone the other way
+      alt_word[8*b +: 8]      = now_consumed[b] ? pc[8*b +: 8] : ahead_pc_next[8*b +: 8];
     end
   end
 
@@ -750,6 +757,8 @@ module vpu_scheduler
     late_suspends      <= ahead_suspends;
     late_branches      <= ahead_branches;
     late_seq_word      <= seq_word;
+    late_alt_word      <= alt_word;
+    late_consumed      <= now_consumed;
     late_wait_clash    <= wait_clash;
     late_wait_apart    <= wait_apart;
     late_pc            <= fetch_word;
@@ -785,6 +794,7 @@ module vpu_scheduler
   logic [7:0]  held_pend_valid;
   logic [79:0] held_pend_pc;
   logic [15:0] held_pend_mask;
+  logic [7:0]  held_pend_after;
   logic [15:0] held_regroup_run;
   logic [15:0] held_regroup_buffer;
 
@@ -797,6 +807,7 @@ module vpu_scheduler
       held_pend_valid[p]            = ctx_pend_valid[k];
       held_pend_pc[10*p +: 10]      = ctx_pend_pc[10*k +: 10];
       held_pend_mask[2*p +: 2]      = ctx_pend_mask[2*k +: 2];
+      held_pend_after[p]            = ctx_pend_after[k];
       held_regroup_run[2*p +: 2]    = late_fill_valid[p] ? ctx_resume_mask[2*f +: 2] : 2'b00;
       held_regroup_buffer[2*p +: 2] = ctx_resume_pc[10*f + 8 +: 2];
     end
@@ -827,6 +838,8 @@ module vpu_scheduler
   logic [7:0]  normal_pend_queue;
   logic [79:0] normal_pend_pc;
   logic [15:0] normal_pend_mask;
+  logic [7:0]  normal_pend_after;
+  logic [15:0] normal_queue_mask;
   logic [7:0]  normal_class;
   logic [79:0] normal_resume_pc;
   logic [15:0] normal_resume_mask;
@@ -845,6 +858,8 @@ module vpu_scheduler
     normal_pend_queue  = '0;
     normal_pend_pc     = '0;
     normal_pend_mask   = '0;
+    normal_pend_after  = '0;
+    normal_queue_mask  = '0;
     normal_class       = '0;
     normal_resume_pc   = '0;
     normal_resume_mask = '0;
@@ -862,6 +877,8 @@ module vpu_scheduler
       logic       may_queue;
       logic [9:0] want_pc;
       logic       want_join;
+      logic       want_after;
+      logic       one_apart;
       logic [1:0] want_mask;
       b         = held_buffer[2*p +: 2];
       m         = held_run[2*p +: 2];
@@ -874,6 +891,13 @@ module vpu_scheduler
       may_queue = 1'b0;
       want_pc   = fall_pc;
       want_mask = n;
+      // Lanes that leave by the fall-through path wait at the branch's next
+      // word, or at the word after it once the slot's fall-through turn has
+      // issued that word to them. A lane of the pair may have left the same
+      // branch at another iteration with that turn gone the other way, so its
+      // entry holds the other of the two words; such lanes wait behind it.
+      want_after = late_consumed[b];
+      one_apart  = held_pend_pc[10*p +: 10] == {b, late_alt_word[8*b +: 8]} && held_pend_after[p] != late_consumed[b];
 
       if (m != 2'b00) begin
         if (late_fault[b]) begin
@@ -905,25 +929,29 @@ module vpu_scheduler
           normal_stop[2*p +: 2]  = lost;
           normal_fault[2*p +: 2] = lost;
           // A pair with a pending entry and a running lane has no lane
-          // waiting, so its waiting word is free to hold a queued jump
+          // waiting, so its waiting word is free to hold a queued jump: the
+          // target of a parked branch, or the fall-through word
           if (held_pend_valid[p]) begin
-            normal_wait_buffer[2*p +: 2] = late_target[10*b + 8 +: 2];
-            normal_wait_pc[8*p +: 8]     = late_target[10*b +: 8];
+            normal_wait_buffer[2*p +: 2] = late_park[b] ? late_target[10*b + 8 +: 2] : b;
+            normal_wait_pc[8*p +: 8]     = late_park[b] ? late_target[10*b +: 8] : late_seq_word[8*b +: 8];
           end
           if (late_same[b] && late_any_taken[b]) begin
             normal_run[2*p +: 2] = t;
             want_pend            = n != 2'b00;
+            may_queue            = one_apart;
             normal_expect[p]     = t != 2'b00;
           end else if (late_move[b] && t != 2'b00) begin
             normal_run[2*p +: 2]    = t;
             normal_buffer[2*p +: 2] = late_target[10*b + 8 +: 2];
             want_pend               = n != 2'b00;
+            may_queue               = one_apart;
             normal_expect[p]        = 1'b1;
           end else if (late_park[b] && t != 2'b00) begin
             normal_run[2*p +: 2] = n;
             want_pend            = 1'b1;
             may_queue            = !late_divided[b];
             want_pc              = late_target[10*b +: 10];
+            want_after           = 1'b0;
             want_mask            = t;
           end else begin
             normal_run[2*p +: 2] = n;
@@ -938,8 +966,10 @@ module vpu_scheduler
       // waiting for the lanes' outcome.
       want_join = late_branches[p] && late_park[b] ? held_pend_pc[10*p +: 10] == late_target[10*b +: 10]
                                                    : held_pend_pc[10*p +: 10] == fall_pc;
+      normal_pend_after[p] = want_after;
       if (want_pend && held_pend_valid[p] && !want_join && may_queue) begin
-        normal_pend_queue[p] = 1'b1;
+        normal_pend_queue[p]         = 1'b1;
+        normal_queue_mask[2*p +: 2]  = want_mask;
       end else if (want_pend && held_pend_valid[p] && !want_join) begin
         normal_stop[2*p +: 2]  = normal_stop[2*p +: 2] | want_mask;
         normal_fault[2*p +: 2] = normal_fault[2*p +: 2] | want_mask;
@@ -1110,6 +1140,7 @@ module vpu_scheduler
   // pending entry. It holds the lanes that the launched entry does not.
   assign cmd_pend_pc     = late_launch ? barrier_resume_pc : normal_pend_pc;
   assign cmd_pend_mask   = late_launch ? ~held_pend_mask : normal_pend_mask;
+  assign cmd_pend_after  = normal_pend_after;
 
   assign cmd_resume_pc   = late_barrier ? barrier_resume_pc : normal_resume_pc;
   assign cmd_resume_mask = late_barrier ? held_wait : normal_resume_mask;
@@ -1192,7 +1223,7 @@ module vpu_scheduler
   always_ff @(posedge clk) begin
     if (reset_seen && !rst && late_running) begin
       for (int p = 0; p < PAIRS; p++) begin
-        assert (!normal_pend_queue[p] || (held_wait[2*p +: 2] == 2'b00 && late_taken[2*p +: 2] == ~held_pend_mask[2*p +: 2]))
+        assert (!normal_pend_queue[p] || (held_wait[2*p +: 2] == 2'b00 && normal_queue_mask[2*p +: 2] == ~held_pend_mask[2*p +: 2]))
           else $error("pair %0d queues a jump beside a waiting lane or into its entry's lanes", p);
       end
     end
