@@ -54,7 +54,8 @@
       "+test=apb_busy-skid-table",
       "+test=resets",
       "+test=sync_stop-stop_stop-stop_jalr-sync_sus-split_return-loop_exit-second_entry",
-      "+test=regroup_sync-egress_mixed-status_idle-redirect_join"
+      "+test=regroup_sync-egress_mixed-status_idle-redirect_join",
+      "+test=lost_turn"
     ]
   },
   "spec": "doc/spec.rst",

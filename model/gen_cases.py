@@ -34,6 +34,8 @@ image, which every case loads. Entry points (buffer:word):
                            halfword stores
     loop_exit      0:48    alone in its image, a loop of (lane & 7) + 1
                            iterations, then a barrier
+    lost_turn      0:48    alone in its image, a loop of (lane & 15) + 1
+                           iterations left to an ALU operation, then a barrier
     second_entry   0:0     alone in its image, lanes 1, 5, 9 and 13 fault
                            at a second divergence of their pair
 
@@ -117,6 +119,10 @@ another without a reset. Cases:
     loop_exit      6 loop_exit packets of assorted lengths, each run alone, the
                    two lanes of every pair leaving the loop at different
                    iterations
+    lost_turn      24 lost_turn packets of 129 to 2,048 bytes, each run
+                   alone while the APB master reads words 0:48 to 0:63 back to
+                   back, so that some fall-through turns of the loop's branch
+                   are lost
     second_entry   6 second_entry packets of assorted lengths, back to back
                    (4 faults each)
     regroup_sync   8 packets, even lengths under 1,000 bytes and odd ones over
@@ -169,6 +175,7 @@ OWN_IMAGE_HANDLERS = ("copy_unrolled", "convert_narrow")
 ALONE_HANDLERS = {"sync_stop": ("sync_stop", "sus_stop"), "stop_stop": ("stop_stop",),
                   "stop_jalr": ("stop_jalr",), "sync_sus": ("sync_sus", "sync_jalr"),
                   "split_return": ("split_return",), "loop_exit": ("loop_exit",),
+                  "lost_turn": ("lost_turn",),
                   "second_entry": ("second_entry",), "regroup_sync": ("regroup_sync",),
                   "egress_mixed": ("stop_only",), "status_idle": ("stop_only",),
                   "redirect_join": ("redirect_join",)}
@@ -551,6 +558,12 @@ def case_loop_exit(rng):
             for length in (128, 65, 1024, 700, 2048, 100)]
 
 
+def case_lost_turn(rng):
+    entry = alone_entry("lost_turn")
+    lengths = [129, 2048] + [rng.randint(129, 2048) for _ in range(22)]
+    return [PacketSpec("lost_turn", length, random_rows(rng, length), entry=entry) for length in lengths]
+
+
 def case_second_entry(rng):
     entry = alone_entry("second_entry")
     return [PacketSpec("second_entry", length, random_rows(rng, length), entry=entry)
@@ -610,6 +623,7 @@ CASES = {
     "sync_sus": case_sync_sus,
     "split_return": case_split_return,
     "loop_exit": case_loop_exit,
+    "lost_turn": case_lost_turn,
     "second_entry": case_second_entry,
     "regroup_sync": case_regroup_sync,
     "egress_mixed": case_egress_mixed,

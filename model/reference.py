@@ -263,6 +263,16 @@ def loop_exit_rows(rows, length):
     return bytes_of(result)
 
 
+def lost_turn_rows(rows, length):
+    if len(rows) < 2 * 64:
+        raise ValueError("lost_turn needs two rows")
+    result = words_of(rows)
+    for lane in range(16):
+        result[lane] = (result[lane] + 3 * ((lane & 15) + 1)) & MASK32
+        result[16 + lane] = lane
+    return bytes_of(result)
+
+
 def second_entry_rows(rows, length):
     if len(rows) < 2 * 64:
         raise ValueError("second_entry needs two rows")
@@ -325,6 +335,7 @@ HANDLERS = {
     "sync_jalr": sync_sus_rows,
     "split_return": split_return_rows,
     "loop_exit": loop_exit_rows,
+    "lost_turn": lost_turn_rows,
     "second_entry": second_entry_rows,
     "regroup_sync": regroup_sync_rows,
     "stop_only": stop_only_rows,

@@ -819,6 +819,24 @@ module vpu_tb;
   // ===========================================================================
   // Stream cases
   // ===========================================================================
+  // Reads words first to last of a buffer back to back, each checked against the program, until the packets
+  // offered have left; the only APB accesses meanwhile are these.
+  int buffer_reads = 0;
+
+  task automatic read_buffer_in_traffic(input int buffer, input int first, input int last);
+    logic [31:0] data;
+    int          word;
+    word = first;
+    while (!failed && !(egress_next >= egress_limit && !ingress_busy)) begin
+      reg_read(ibuf_address(buffer, word), data);
+      if (data !== program_word[256 * buffer + word][31:0])
+        fail($sformatf("%s: buffer %0d word %0d reads %h in traffic, expected %h", case_name, buffer, word,
+                       data, program_word[256 * buffer + word][31:0]));
+      buffer_reads++;
+      word = word == last ? first : word + 1;
+    end
+  endtask
+
   task automatic run_stream_case(input int egress_mode, input string figure);
     longint window;
     bit     held;
@@ -848,6 +866,14 @@ module vpu_tb;
         start_stream(p, p + 1, 1'b0);
         if (p + 1 < packet_total) wait_drained();
       end
+    end else if (case_name == "lost_turn") begin
+      // each packet runs alone while the APB master reads its buffer, which takes turns of the slot
+      for (int p = 0; p < packet_total && !failed; p++) begin
+        start_stream(p, p + 1, 1'b0);
+        read_buffer_in_traffic(0, 48, 63);
+        if (p + 1 < packet_total) wait_drained();
+      end
+      if (!failed) $display("CASE lost_turn: %0d buffer reads during traffic", buffer_reads);
     end else if (case_name == "regroup_sync") begin
       // every packet is resident before the first is dispatched
       reg_write(CTRL, 32'h0);
@@ -1603,7 +1629,7 @@ module vpu_tb;
       "workload", "conversion", "load_use", "shared_buffer", "split", "split_late", "lone_packet",
       "byte_store", "bank_conflict", "malformed", "sizes", "illegal", "narrow_store", "sync_stop",
       "stop_stop", "stop_jalr", "sync_sus", "split_return", "loop_exit", "second_entry", "regroup_sync",
-      "redirect_join":
+      "redirect_join", "lost_turn":
                      run_step(STEP_STREAM);
       "table":       run_step(STEP_TABLE);
       "copy", "copy_unrolled": run_step(STEP_COPY);
