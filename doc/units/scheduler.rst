@@ -205,14 +205,15 @@ The state of each slot and of each context is listed in Table 4.
    Scope                Fields
    ===================  ==========================================================================
    slot, per pair       present, running lane mask, buffer, register set, waiting lane mask,
-                        waiting buffer, waiting word (or the PC of a queued jump)
+                        waiting buffer, waiting word (or the PC of a queued jump and its
+                        one-past flag)
    slot                 waiting words mixed (pairs of two packets wait at two words of one
                         buffer)
    slot, per buffer     word PC
    context (32)         state (free, active, suspended, parked), packet, stopped lanes, store
-                        count, pending entry (valid, PC, mask, one-past flag), jump queued
-                        and its one-past flag, tag (class, timestamp, resume PC, resume
-                        mask), late-word flag and its slot
+                        count, pending entry (valid, PC, mask, one-past flag), jump queued,
+                        tag (class, timestamp, resume PC, resume mask), late-word flag and its
+                        slot
    status table         long and short rows (per pair: valid, register set), last selection,
                         one bound word per buffer
    packet table (8)     valid, dispatched, {base row, ``tuser``}, stopped lanes
@@ -287,10 +288,10 @@ that turn, section 8) and the word after it when it did. The entry keeps a
 one-past flag, set when its PC is the word after the next word. When the two
 lanes of a pair leave one branch at different iterations and only one of the
 two turns consumed the next word, the later lane needs the other of the two
-words: it is queued behind the entry as a transfer is, with its own flag, and
-each lane executes the next word once. The test compares the entry's PC with
-seq as the other outcome of the turn would have left it, and the entry's flag
-with this turn's. Any other lane set that needs an entry at another PC stops
+words: it is queued behind the entry as a transfer is, its flag kept beside
+the queued PC, and each lane executes the next word once. The test takes the
+entry's flag and this turn's to differ, and the entry's PC to be seq plus one
+(its flag set) or minus one (this turn's set), in the fragment's buffer. Any other lane set that needs an entry at another PC stops
 with a fault, and the entry is kept.
 
 A ``vpu.sync`` turns the fragment's running lanes into waiting lanes of their

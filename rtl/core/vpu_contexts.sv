@@ -77,7 +77,6 @@ module vpu_contexts
   logic [9:0] pend_pc     [CONTEXTS];
   logic [1:0] pend_mask   [CONTEXTS];
   logic       pend_after  [CONTEXTS];
-  logic       queue_after [CONTEXTS];
   logic       class_long  [CONTEXTS];
   logic [5:0] when        [CONTEXTS];
   logic [9:0] resume_pc   [CONTEXTS];
@@ -245,23 +244,15 @@ module vpu_contexts
       end
       // Loaded on every redirect of the pair while no entry is held, so that
       // the enable does not wait for the pending decision. At a launch the
-      // scheduler sends a queued jump.
+      // scheduler sends a queued jump. The one-past flag tells that the word
+      // is the one after its branch's next word, its lanes having executed
+      // that word in the slot's fall-through turn.
       if (late_hit && ((late_pend_load[P] && !pend_valid[k]) || (late_pend_clear[P] && pend_queued[k]))) begin
-        pend_pc[k]   <= late_pend_pc[10*P +: 10];
-        pend_mask[k] <= late_pend_mask[2*P +: 2];
+        pend_pc[k]    <= late_pend_pc[10*P +: 10];
+        pend_mask[k]  <= late_pend_mask[2*P +: 2];
+        pend_after[k] <= late_pend_after[P];
       end else if (late_hit && late_pend_write[P]) begin
         pend_mask[k] <= pend_mask[k] | late_pend_mask[2*P +: 2];
-      end
-      // Whether the entry's word is the one after its branch's next word, its
-      // lanes having executed that word in the slot's fall-through turn, and
-      // the same of a jump queued behind it
-      if (late_hit && late_pend_clear[P] && pend_queued[k]) begin
-        pend_after[k] <= queue_after[k];
-      end else if (late_hit && late_pend_load[P] && !pend_valid[k]) begin
-        pend_after[k] <= late_pend_after[P];
-      end
-      if (late_hit && late_pend_queue[P]) begin
-        queue_after[k] <= late_pend_after[P];
       end
       if (hit && (cmd_suspend[P] || cmd_barrier[P])) begin
         resume_pc[k]   <= cmd_resume_pc[10*P +: 10];

@@ -106,7 +106,9 @@ module vpu_scheduler
   // its new state is completed, and that state enters at stage 2. Stage 1 is
   // the slot at the issue stage, which is also decided next. A waiting pair
   // keeps its own word, because pairs of different packets can wait at
-  // different words of one buffer, and such a slot is marked mixed.
+  // different words of one buffer, and such a slot is marked mixed. A pair
+  // with a pending entry and no waiting lane keeps a queued jump's word and
+  // one-past flag there instead.
   logic [7:0]  ring_here        [4];
   logic [15:0] ring_run         [4];
   logic [15:0] ring_buffer      [4];
@@ -116,6 +118,7 @@ module vpu_scheduler
   logic [31:0] ring_pc          [3];
   logic        ring_wait_mixed  [4];
   logic [63:0] ring_wait_pc     [4];
+  logic [7:0]  ring_wait_after  [4];
 
   logic [15:0] run;
   logic [15:0] regset;
@@ -151,7 +154,6 @@ module vpu_scheduler
   logic [7:0]  late_suspends;
   logic [7:0]  late_branches;
   logic [31:0] late_seq_word;
-  logic [31:0] late_alt_word;
   logic [3:0]  late_consumed;
   logic [7:0]  late_wait_clash;
   logic [7:0]  late_wait_apart;
@@ -482,7 +484,6 @@ module vpu_scheduler
   logic [3:0]  any_taken;
   logic [3:0]  divided;
   logic [31:0] seq_word;
-  logic [31:0] alt_word;
 
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
@@ -510,8 +511,6 @@ module vpu_scheduler
       any_taken[b]            = (counted_taken & counted) != '0;
       divided[b]              = (~counted_taken & ahead_counted[16*b +: 16]) != '0;
       seq_word[8*b +: 8]      = now_consumed[b] ? ahead_pc_next[8*b +: 8] : pc[8*b +: 8];
-      // the sequential word had the fall-through turn gone the other way
-      alt_word[8*b +: 8]      = now_consumed[b] ? pc[8*b +: 8] : ahead_pc_next[8*b +: 8];
     end
   end
 
@@ -757,7 +756,6 @@ module vpu_scheduler
     late_suspends      <= ahead_suspends;
     late_branches      <= ahead_branches;
     late_seq_word      <= seq_word;
-    late_alt_word      <= alt_word;
     late_consumed      <= now_consumed;
     late_wait_clash    <= wait_clash;
     late_wait_apart    <= wait_apart;
@@ -779,7 +777,9 @@ module vpu_scheduler
   logic [15:0] held_wait_buffer;
   logic        held_wait_mixed;
   logic [63:0] held_wait_pc;
+  logic [7:0]  held_wait_after;
 
+  assign held_wait_after  = ring_wait_after[3];
   assign held_here        = ring_here[3];
   assign held_run         = ring_run[3];
   assign held_buffer      = ring_buffer[3];
@@ -832,6 +832,7 @@ module vpu_scheduler
   logic [7:0]  normal_here;
   logic        normal_wait_mixed;
   logic [63:0] normal_wait_pc;
+  logic [7:0]  normal_wait_after;
   logic [15:0] normal_stop;
   logic [15:0] normal_fault;
   logic [7:0]  normal_pend_write;
@@ -851,6 +852,7 @@ module vpu_scheduler
     normal_wait        = held_wait;
     normal_wait_buffer = held_wait_buffer;
     normal_wait_pc     = held_wait_pc;
+    normal_wait_after  = held_wait_after;
     normal_wait_mixed  = held_wait_mixed;
     normal_stop        = '0;
     normal_fault       = '0;
@@ -876,9 +878,13 @@ module vpu_scheduler
       logic       want_pend;
       logic       may_queue;
       logic [9:0] want_pc;
+      logic       park_word;
+      logic [9:0] queue_pc;
       logic       want_join;
       logic       want_after;
       logic       one_apart;
+      logic [7:0] apart_diff;
+      logic [6:0] apart_low;
       logic [1:0] want_mask;
       b         = held_buffer[2*p +: 2];
       m         = held_run[2*p +: 2];
@@ -896,8 +902,22 @@ module vpu_scheduler
       // issued that word to them. A lane of the pair may have left the same
       // branch at another iteration with that turn gone the other way, so its
       // entry holds the other of the two words; such lanes wait behind it.
-      want_after = late_consumed[b];
-      one_apart  = held_pend_pc[10*p +: 10] == {b, late_alt_word[8*b +: 8]} && held_pend_after[p] != late_consumed[b];
+      // Only a parked branch waits at its target, so the word is picked
+      // without waiting for the lanes' outcome.
+      park_word  = late_branches[p] && late_park[b];
+      queue_pc   = park_word ? late_target[10*b +: 10] : fall_pc;
+      want_after = !park_word && late_consumed[b];
+      // With the entry's flag set and this turn's clear, the entry's word is
+      // the fall word plus one, and with the flags the other way round minus
+      // one. The higher word is the lower plus one exactly when the two differ
+      // in a run of low bits (bit 0 up), and the lower word has a one at each
+      // bit of the run below the next and a zero at the run's top bit; a run
+      // of all eight bits is either 7F to 80 or the wrap from FF to 00. Where
+      // the words differ, the entry's bit xor its flag is the lower word's.
+      apart_diff = held_pend_pc[10*p +: 8] ^ late_seq_word[8*b +: 8];
+      apart_low  = held_pend_pc[10*p +: 7] ^ {7{held_pend_after[p]}};
+      one_apart  = held_pend_pc[10*p + 8 +: 2] == b && held_pend_after[p] != late_consumed[b] && apart_diff[0] &&
+                   (apart_diff[7:1] & ~apart_diff[6:0]) == 7'd0 && ((apart_low ^ apart_diff[7:1]) & apart_diff[6:0]) == 7'd0;
 
       if (m != 2'b00) begin
         if (late_fault[b]) begin
@@ -932,8 +952,9 @@ module vpu_scheduler
           // waiting, so its waiting word is free to hold a queued jump: the
           // target of a parked branch, or the fall-through word
           if (held_pend_valid[p]) begin
-            normal_wait_buffer[2*p +: 2] = late_park[b] ? late_target[10*b + 8 +: 2] : b;
-            normal_wait_pc[8*p +: 8]     = late_park[b] ? late_target[10*b +: 8] : late_seq_word[8*b +: 8];
+            normal_wait_buffer[2*p +: 2] = queue_pc[9:8];
+            normal_wait_pc[8*p +: 8]     = queue_pc[7:0];
+            normal_wait_after[p]         = want_after;
           end
           if (late_same[b] && late_any_taken[b]) begin
             normal_run[2*p +: 2] = t;
@@ -951,7 +972,6 @@ module vpu_scheduler
             want_pend            = 1'b1;
             may_queue            = !late_divided[b];
             want_pc              = late_target[10*b +: 10];
-            want_after           = 1'b0;
             want_mask            = t;
           end else begin
             normal_run[2*p +: 2] = n;
@@ -960,12 +980,10 @@ module vpu_scheduler
       end
 
       // Lanes that wait at the word of the pair's pending entry join its
-      // mask. A jump that divides no fragment waits behind the entry. Any
-      // other need of a second entry stops those lanes with a fault. Only a
-      // parked branch waits at its target, so the word is picked without
-      // waiting for the lanes' outcome.
-      want_join = late_branches[p] && late_park[b] ? held_pend_pc[10*p +: 10] == late_target[10*b +: 10]
-                                                   : held_pend_pc[10*p +: 10] == fall_pc;
+      // mask. A jump that divides no fragment, or lanes one word apart from
+      // the entry as above, wait behind the entry. Any other need of a second
+      // entry stops those lanes with a fault.
+      want_join = held_pend_pc[10*p +: 10] == queue_pc;
       normal_pend_after[p] = want_after;
       if (want_pend && held_pend_valid[p] && !want_join && may_queue) begin
         normal_pend_queue[p]         = 1'b1;
@@ -992,6 +1010,7 @@ module vpu_scheduler
   logic [15:0] next_wait_buffer;
   logic        next_wait_mixed;
   logic [63:0] next_wait_pc;
+  logic [7:0]  next_wait_after;
 
   always_comb begin
     next_here        = held_here;
@@ -1002,6 +1021,7 @@ module vpu_scheduler
     next_wait_buffer = held_wait_buffer;
     next_wait_mixed  = held_wait_mixed;
     next_wait_pc     = held_wait_pc;
+    next_wait_after  = held_wait_after;
 
     if (late_regroup) begin
       next_here       = late_fill_valid;
@@ -1045,6 +1065,7 @@ module vpu_scheduler
       next_wait_buffer = normal_wait_buffer;
       next_wait_mixed  = normal_wait_mixed;
       next_wait_pc     = normal_wait_pc;
+      next_wait_after  = normal_wait_after;
     end else if (late_free) begin
       next_here       = '0;
       next_wait_mixed = 1'b0;
@@ -1085,20 +1106,24 @@ module vpu_scheduler
     ring_wait_buffer[0] <= ring_wait_buffer[1];
     ring_pc[0]          <= ring_pc[1];
     ring_wait_pc[0]     <= ring_wait_pc[1];
+    ring_wait_after[0]  <= ring_wait_after[1];
     ring_buffer[1]      <= ring_buffer[2];
     ring_regset[1]      <= ring_regset[2];
     ring_wait_buffer[1] <= ring_wait_buffer[2];
     ring_pc[1]          <= ring_pc[2];
     ring_wait_pc[1]     <= ring_wait_pc[2];
+    ring_wait_after[1]  <= ring_wait_after[2];
     ring_buffer[2]      <= next_buffer;
     ring_regset[2]      <= next_regset;
     ring_wait_buffer[2] <= next_wait_buffer;
     ring_pc[2]          <= late_pc;
     ring_wait_pc[2]     <= next_wait_pc;
+    ring_wait_after[2]  <= next_wait_after;
     ring_buffer[3]      <= ring_buffer[0];
     ring_regset[3]      <= ring_regset[0];
     ring_wait_buffer[3] <= ring_wait_buffer[0];
     ring_wait_pc[3]     <= ring_wait_pc[0];
+    ring_wait_after[3]  <= ring_wait_after[0];
   end
 
   // ---------------------------------------------------------------- issue views
@@ -1140,7 +1165,7 @@ module vpu_scheduler
   // pending entry. It holds the lanes that the launched entry does not.
   assign cmd_pend_pc     = late_launch ? barrier_resume_pc : normal_pend_pc;
   assign cmd_pend_mask   = late_launch ? ~held_pend_mask : normal_pend_mask;
-  assign cmd_pend_after  = normal_pend_after;
+  assign cmd_pend_after  = late_launch ? held_wait_after : normal_pend_after;
 
   assign cmd_resume_pc   = late_barrier ? barrier_resume_pc : normal_resume_pc;
   assign cmd_resume_mask = late_barrier ? held_wait : normal_resume_mask;
