@@ -77,6 +77,27 @@ foreach {west east} {u_cluster0 u_cluster1 u_cluster2 u_cluster3} {
     create_blockage -soft -region [list [microns [$band_box xMin]] [microns $y_low] [microns [$band_box xMax]] [microns $y_high]]
 }
 
+# ---------------------------------------------------------------- operation pins
+# The issue logic's wires come down to each northern cluster's operation pins through the strip's lowest rows, and
+# with the scheduler's entry tests of issue 28 global placement filled those rows above the north-east cluster's pins
+# so that the route left three gcell edges a track or two over there (x 141 to 146 um, y 243 to 247 um). A partial
+# blockage at half density over the rows of the lowest 4.32 um above each pin field leaves them their tracks; the
+# place stage removes it with the others.
+foreach name {u_cluster0 u_cluster1} {
+    set inst [$block findInst $name]
+    set x_low  {}
+    set x_high {}
+    foreach iterm [$inst getITerms] {
+        if {![string match {issue_op*} [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        if {$x_low eq "" || [$box xMin] < $x_low} { set x_low [$box xMin] }
+        if {$x_high eq "" || [$box xMax] > $x_high} { set x_high [$box xMax] }
+    }
+    if {$x_low eq ""} { error "$name has no operation pins" }
+    set y_low [microns [[$inst getBBox] yMax]]
+    create_blockage -region [list [microns $x_low] $y_low [microns $x_high] [expr {$y_low + 4.32}]] -max_density 50
+}
+
 # ---------------------------------------------------------------- instruction buffers
 # The four buffers stand in pairs at the two ends of the strip, at its north edge, with every pin edge toward the
 # centre. A buffer cuts the strip's horizontal routing down to M6 over it and the rows below it, so none stands between
