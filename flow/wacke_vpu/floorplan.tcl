@@ -141,8 +141,11 @@ if {[info exists fixed_pins]} { source $fixed_pins }
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.096
 
 # ---------------------------------------------------------------- spare regions
-# The scheduler and APB registers at the centre of the strip get denser spare sets.
-set spare_regions [list [list [expr {$centre - 40}] [expr {$die_height - $strip_height}] [expr {$centre + 40}] [expr {$die_height - $core_margin}]]]
+# The scheduler at the centre of the strip and the APB registers get denser spare sets. The APB pins stand at 156 to
+# 164 um (release 1.0's table) and the APB logic east of them, at 155 to 214 um; on the sets of the coarse lattice there
+# the B1 cone of the read data's bit 1 ran eight gates through sets 40 um apart and missed setup at SS by 53.9 ps
+# (run lost_turn). The region reaches 96 um east of the centre to cover it.
+set spare_regions [list [list [expr {$centre - 40}] [expr {$die_height - $strip_height}] [expr {$centre + 96}] [expr {$die_height - $core_margin}]]]
 
 # ---------------------------------------------------------------- nets between partitions
 # A net from one partition to another crosses one channel and is driven by a partition's output register. Placement
