@@ -403,6 +403,15 @@ after its repair, and the route stage stops on the first one (run
 ``top_channels``). This still holds with the 52.11 um strip and the placement
 target of section 2.3 (run ``band_height``).
 
+Global placement also keeps the strip's lowest 4.32 um above each northern
+cluster's operation pins, over the pins' own extent, at half density; the
+partial blockage is removed with the others once global placement is done.
+With the scheduler's larger netlist of run ``lost_turn`` the issue logic
+filled those rows above the north-east cluster's pins, and the route left
+three gcell edges a track or two over there (x 141 to 146 um, y 243 to
+247 um); with the blockage it leaves none, before or after its repair (run
+``lost_turn``).
+
 6 Power grid
 ============
 
@@ -521,7 +530,8 @@ A0's; the lane pins and the cluster's operation pins keep A0's rule (section
 Global placement keeps the 14 um of the strip above the north clusters'
 operation pins, within 42 um of their inner corners, at half density. The
 issue logic gathered there and the top's first routes left horizontal gcell
-edges a track over in those rows (run ``c0_closure``).
+edges a track over in those rows (run ``c0_closure``). C0's floorplan adds this
+to A0's, so A0's lower blockage over the pins (section 5.4) stands in C0 too.
 
 C0's netlists are B1's RTL synthesized for 1.0 ns. Table 14 gives their
 utilization at the start, as the starting utilization check counts it on

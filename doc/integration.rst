@@ -81,27 +81,26 @@ chip's constraints treat them as asynchronous.
 Table 3 gives the insertion delay from each clock pin to the earliest and the
 latest register of its domain (``min_clock_tree_path`` and
 ``max_clock_tree_path``), for a rising edge with a transition of 0 and of
-40 ps at the pin. The figures come from A0's Liberty views of release 1.2
-(``make handoff``, run ``scheduler_fixes``), which also hold the falling
+40 ps at the pin. The figures come from A0's Liberty views of release 1.3
+(``make handoff``, run ``lost_turn``), which also hold the falling
 edge and transitions up to 320 ps. The chip's clock tree is balanced to the
 unit's registers with them.
 
-.. table:: Table 3. Insertion delay of A0, run scheduler_fixes
+.. table:: Table 3. Insertion delay of A0, run lost_turn
 
    =========  =====================  ==================  ==================
    Clock      Corner                 Min / max, 0 ps     Min / max, 40 ps
    =========  =====================  ==================  ==================
-   ``clk``    SS, 0.63 V, 100 C      584.9 / 659.1 ps    599.2 / 673.4 ps
-   ``clk``    TT, 0.70 V, 25 C       407.1 / 462.4 ps    419.2 / 474.5 ps
-   ``clk``    FF, 0.77 V, 0 C        305.5 / 349.8 ps    315.0 / 359.2 ps
-   ``pclk``   SS, 0.63 V, 100 C      74.8 / 80.7 ps      89.8 / 95.7 ps
-   ``pclk``   TT, 0.70 V, 25 C       53.4 / 57.5 ps      66.9 / 70.9 ps
-   ``pclk``   FF, 0.77 V, 0 C        41.1 / 44.4 ps      52.2 / 55.5 ps
+   ``clk``    SS, 0.63 V, 100 C      590.5 / 672.7 ps    604.9 / 687.0 ps
+   ``clk``    TT, 0.70 V, 25 C       414.9 / 482.6 ps    426.9 / 494.7 ps
+   ``clk``    FF, 0.77 V, 0 C        314.1 / 372.5 ps    323.6 / 382.0 ps
+   ``pclk``   SS, 0.63 V, 100 C      74.5 / 80.5 ps      89.5 / 95.5 ps
+   ``pclk``   TT, 0.70 V, 25 C       53.1 / 57.5 ps      66.6 / 71.0 ps
+   ``pclk``   FF, 0.77 V, 0 C        40.8 / 44.4 ps      52.0 / 55.6 ps
    =========  =====================  ==================  ==================
 
-B1's views (``make b1-handoff``, same run) give the same figures but for the
-latest ``clk`` register: 659.7 ps at SS, 462.8 ps at TT and 350.0 ps at FF
-for a transition of 0 ps (674.0, 474.9 and 359.5 ps at 40 ps).
+B1's views (``make b1-handoff``, same run) give the same figures to the
+tenth of a picosecond.
 
 4 Resets and test
 =================
@@ -345,22 +344,22 @@ change. C0 times the setup of the scan chain ends in shift alone, with the
 ---------
 
 Table 9 gives C0's insertion delay, read from C0's Liberty views as Table 3
-reads A0's (``make c0-handoff``, commit 9642a81, run ``scheduler_fixes``).
+reads A0's (``make c0-handoff``, commit 14b0e4a, run ``lost_turn``).
 A chip that takes C0 balances its clock tree to these figures. C0's ``clk``
-tree is about 48 ps shorter than A0's at SS at the earliest register, and
-its ``pclk`` tree about 3 ps shorter.
+tree is about 12 ps shorter than A0's at SS at the earliest register, and
+its ``pclk`` tree about 1 ps longer.
 
-.. table:: Table 9. Insertion delay of C0, run scheduler_fixes
+.. table:: Table 9. Insertion delay of C0, run lost_turn
 
    =========  =====================  ==================  ==================
    Clock      Corner                 Min / max, 0 ps     Min / max, 40 ps
    =========  =====================  ==================  ==================
-   ``clk``    SS, 0.63 V, 100 C      536.4 / 632.5 ps    550.6 / 646.7 ps
-   ``clk``    TT, 0.70 V, 25 C       381.4 / 444.8 ps    393.5 / 456.9 ps
-   ``clk``    FF, 0.77 V, 0 C        291.3 / 338.2 ps    300.8 / 347.6 ps
-   ``pclk``   SS, 0.63 V, 100 C      72.3 / 77.9 ps      87.3 / 92.8 ps
-   ``pclk``   TT, 0.70 V, 25 C       51.3 / 55.3 ps      64.9 / 68.9 ps
-   ``pclk``   FF, 0.77 V, 0 C        39.2 / 42.4 ps      50.6 / 53.7 ps
+   ``clk``    SS, 0.63 V, 100 C      578.1 / 670.3 ps    592.4 / 684.6 ps
+   ``clk``    TT, 0.70 V, 25 C       405.8 / 472.2 ps    417.9 / 484.4 ps
+   ``clk``    FF, 0.77 V, 0 C        306.4 / 359.4 ps    315.9 / 368.9 ps
+   ``pclk``   SS, 0.63 V, 100 C      75.1 / 81.4 ps      90.0 / 96.4 ps
+   ``pclk``   TT, 0.70 V, 25 C       54.1 / 58.9 ps      67.7 / 72.4 ps
+   ``pclk``   FF, 0.77 V, 0 C        41.9 / 46.0 ps      53.1 / 57.2 ps
    =========  =====================  ==================  ==================
 
 8.2 Power and threshold voltages

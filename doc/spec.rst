@@ -575,8 +575,9 @@ Sets stand at the centres of equal tiles of at most the lattice pitch, 40 um
 (30 um in the lane cluster), so that no point of a tile is more than 28 um
 (40 um divided by the square root of 2) from its centre. A second lattice of
 20 um covers the centre of the scratchpad band (72 um wide, beside the
-arbitration control) and the centre of the top strip (80 um wide, beside the
-scheduler and APB registers), where the B1 changes land. A point that falls on
+arbitration control) and the top strip from 40 um west of its centre to 96 um
+east of it (136 um wide, over the scheduler and the APB registers, which stand
+east of the APB pins), where the B1 changes land. A point that falls on
 an SRAM or a partition moves just beyond its edge, which can leave some places
 a little farther from their set, so the distance is measured against the
 specification's 30 um. A set fills the rows nearest its point within a window
