@@ -183,7 +183,7 @@ commit.
    floorplan check                      R11         run on the placed scratchpad and lane cluster
                                                     by CI and ``make signoff``, both passing
                                                     (``make check-floorplan``, run
-                                                    ``scheduler_fixes``); channels measured 7.97
+                                                    ``lost_turn``); channels measured 7.97
                                                     to 8.23 um, aspect 1.18 (run ``layout_second``)
    A0 hook slack                        R9          ``make reserve`` passed on the final databases
                                                     (run ``layout_second``): ``ingress_win``

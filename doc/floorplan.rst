@@ -516,7 +516,7 @@ outline or place would cause.
 Revision C0 keeps A0's floorplan. Its die, top pins and M7 straps are A0's
 by requirement, so that the chip can take either part, and C0's top LEF
 equals A0's in its outline, every signal pin and both supply pins (``make
-c0-pins``, run ``scheduler_fixes``). The partitions' outlines and channels have
+c0-pins``, run ``lost_turn``). The partitions' outlines and channels have
 not moved. Flat timing of A0's databases at 1000 ps gave every crossing
 between levels at least +22.4 ps as built (run ``fast_grade_timing``), so no
 partition needed to move for the shorter period.

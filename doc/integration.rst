@@ -175,7 +175,7 @@ partitions and the top, and the chip's own drop above M7 comes on top of it.
 Because the drops of a partition and of the top add, each partition is given
 1.5% of the specification's 3% and the top 1.5%. Table 5 gives each level's
 share and the drop measured on it in the whole sign-off runs of run
-``scheduler_fixes``, for A0 and for B1. The top's drop is judged with the
+``lost_turn``, for A0 and for B1. The top's drop is judged with the
 partitions' power taken from their own runs, and the lane cluster's power
 comes from its own testbench's random workload (29.78 mW, against 27.34 mW on
 the top-level workload). A
@@ -184,7 +184,7 @@ VSS in A0 (``make targets``), and the same in B1, whose top and clusters drop
 as A0's. These figures are estimates, because the macro power rests on the
 macros' typical view and the specification's figures.
 
-.. table:: Table 5. Static drop by level, run ``scheduler_fixes``
+.. table:: Table 5. Static drop by level, run ``lost_turn``
 
    ================  =====  ======  ======  ==============  ==============
    Level             Share  A0 VDD  A0 VSS  B1 VDD          B1 VSS
@@ -330,7 +330,7 @@ Table 8 gives what changes for the chip between A0 and C0.
    Macro power, 256x32 and 64x64        2 and 1.5 mW              2.36 and 1.77 mW
    SLVT cells                           none                      at most 25% of the cells of each level
    Insertion delay                      Table 3                   Table 9
-   Top LEF against A0's by the check    reference                 equal (``make c0-pins``, run ``scheduler_fixes``)
+   Top LEF against A0's by the check    reference                 equal (``make c0-pins``, run ``lost_turn``)
    ===================================  ========================  ================================================
 
 The budgets of Table 2 are the same in nanoseconds, because the chip's wires
@@ -375,11 +375,11 @@ The chip's own drop above M7 comes on top of it, as in A0.
 C0 may use SLVT cells on up to 25% of the cells of each level, on logic
 cells of paths that miss setup once sizing and buffering are done, and
 never on flops or clock gates ("Wacke-VPU specification", section 13.6).
-In C0's databases of release 1.2 only 8 cells of the top are SLVT, and none
+In C0's databases of release 1.3 only 9 cells of the top are SLVT, and none
 of a partition. C0 uses more LVT cells than A0 (46% of the cluster's cells
 against 26%, 11% of the scratchpad's against 3%), so its cells leak more at TT, though the macros' leakage, the same in
 both, dominates every level. Table 10 gives C0's figures by level, from the
-sign-off runs and ``make c0-targets`` of run ``scheduler_fixes``; the leakage is
+sign-off runs and ``make c0-targets`` of run ``lost_turn``; the leakage is
 the standard cells' alone.
 
 .. table:: Table 10. Drop, SLVT share and leakage of C0
@@ -389,7 +389,7 @@ the standard cells' alone.
    ================  =====  ==============  ===========  ======================
    ``lane_cluster``  1.2%   0.80 / 0.78%    0 of 12,178  3.8 / 6.3 uW
    ``scratchpad``    1.2%   0.49 / 0.47%    0 of 69,363  11.3 / 16.7 uW
-   ``wacke_vpu``     1.8%   1.59 / 1.60%    8 of 45,789  10.1 / 12.4 uW
+   ``wacke_vpu``     1.8%   1.59 / 1.60%    9 of 46,557  10.6 / 13.1 uW
    ================  =====  ==============  ===========  ======================
 
 8.3 Control bit

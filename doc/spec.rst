@@ -877,8 +877,8 @@ continue the SLVT cells' own implant.
 
 Run ``fast_grade_timing`` estimated that every class of path inside the
 unit reaches 1000 ps with SLVT on at most 15.9% of any level's cells. In
-C0's databases of release 1.2, 8 of the top's 45,789 cells are SLVT and
-none of a partition's (``make c0-targets``, run ``scheduler_fixes``): eight
+C0's databases of release 1.3, 9 of the top's 46,557 cells are SLVT and
+none of a partition's (``make c0-targets``, run ``lost_turn``): nine
 buffers that repair inserted, outside this plan, since the flow does not bar
 SLVT from repair's buffers.
 

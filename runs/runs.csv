@@ -168,3 +168,18 @@ scheduler_fixes,scratchpad_c0,signoff whole (record),54123,,,12.0,,18.2,,0,SIGNO
 scheduler_fixes,wacke_vpu_c0,signoff whole (record),32383,,,31.0,,19.5,,0,SIGNOFF OPEN 28 passed at 9642a81; goals only (payload 59.02 Gb/s); levels passed; drop 1.60%; power 276.8 mW
 scheduler_fixes,all,own checks,,,,,,,,,every own check of A0 B1 and C0 passed on the run's databases (flat A0 +50.3 / +19.1 ps; C0 +14.0 / +20.1 ps; pins equal)
 scheduler_fixes,all,CI trial,,,,,,,,,.ci/run on a clean clone of 03ed0fd with an empty HOME: ci: 21 passed 0 failed in 21 minutes
+lost_turn,wacke_vpu,synthesis,32863,,,,,,,,size check's logic cells of the top with the first form of the scheduler mend 33189 (over 33000); second form 32863 (A0) 32899 (B1) 32901 (C0)
+lost_turn,wacke_vpu,global route trial,,,,86.2,0.0,19.1,0,,3 congested edges at route adjustment 0.2; 4 at 0.15; 3 with 200 router rounds; 0 with a half-density partial blockage over the strip rows above the northern clusters' operation pins (30%: 0; +32.4 ps)
+lost_turn,wacke_vpu_b1,b1 eco,,,,-53.9,-53.9,,,0,first B1 patch on the new A0 top: read-data cone of resp_rdata[1] through coarse spare sets; +314.9 ps once the dense spare lattice reached over the APB logic (14b0e4a)
+lost_turn,wacke_vpu,final (flow),32863,,,53.0,0.0,17.0,0,0,A0 top at 14b0e4a; 0 congested gcell edges after route and repair
+lost_turn,wacke_vpu_c0,final (flow),32901,,,11.8,0.0,20.1,3,0,C0 top at 14b0e4a; 1 congested edge after global route and 3 after repair (8 accepted)
+lost_turn,lane_cluster,signoff whole (record),9262,,,54.3,,21.7,,0,SIGNOFF PASS 27 passed; database equal to release 1.2; 11 minutes on 4 jobs
+lost_turn,scratchpad,signoff whole (record),53186,,,59.4,,19.3,,0,SIGNOFF PASS 27 passed; database equal to release 1.2; 33 minutes on 8 jobs
+lost_turn,wacke_vpu,signoff whole (record),32867,,,76.6,,16.9,,0,SIGNOFF OPEN 28 passed at 14b0e4a; goals only (payload 50.39 Gb/s); levels passed; drop 1.35%; power 233.9 mW; mutants 27/30 and 20/20
+lost_turn,scratchpad_b1,signoff whole (record),53340,,,57.0,,18.6,,0,SIGNOFF PASS 28 passed; database equal to release 1.2; 40 minutes on 6 jobs; bench runs 41 s
+lost_turn,wacke_vpu_b1,signoff whole (first),32903,,,,,,,0,SIGNOFF FAIL 28 passed: electrical (4 spare pins over the slew limit; 0.540 ns at SS); B1 patch at 14b0e4a before repeaters
+lost_turn,wacke_vpu_b1,signoff whole (record),32903,,,77.7,,16.9,,0,SIGNOFF OPEN 29 passed at 23c47ff; goals only (payload 50.39 Gb/s); levels passed; 2 spare repeaters
+lost_turn,lane_cluster_c0,signoff whole (record),9579,,,17.5,,18.6,,0,SIGNOFF PASS 27 passed; database equal to release 1.2; 11 minutes on 4 jobs
+lost_turn,scratchpad_c0,signoff whole (record),54123,,,12.0,,18.2,,0,SIGNOFF PASS 27 passed; database equal to release 1.2; 46 minutes on 8 jobs
+lost_turn,wacke_vpu_c0,signoff whole (record),32905,,,12.1,,19.7,,0,SIGNOFF OPEN 28 passed at 14b0e4a; goals only (payload 59.02 Gb/s); levels passed; drop 1.60%; power 277.0 mW; 9 SLVT repair buffers
+lost_turn,all,own checks,,,,,,,,,every own check of A0 B1 and C0 passed on the run's databases (flat A0 +45.0 / +16.3 ps; B1 +46.2 / +16.3 ps; C0 +5.0 / +20.1 ps; pins equal)

@@ -83,19 +83,19 @@ wacke_vpu,bench_cycles,4977
 wacke_vpu,bench_egress_peak_beats_per_cycle,1
 wacke_vpu,bench_handled_gbps,50.39
 wacke_vpu,bench_lane_ops_per_cycle,6.45
-wacke_vpu,cell_area_um2,6998.31
+wacke_vpu,cell_area_um2,7072.52
 wacke_vpu,core_area_um2,72192.5
 wacke_vpu,die_area_um2,72785.5
 wacke_vpu,excepted_endpoints,746
 wacke_vpu,exceptions,28
-wacke_vpu,hold_slack_ns,0.018638
+wacke_vpu,hold_slack_ns,0.016908
 wacke_vpu,max_delays_ns,11.176
 wacke_vpu,period_ns,1.176
-wacke_vpu,power_mw,233.712
-wacke_vpu,setup_slack_ns,0.086833
-wacke_vpu,synth_cells,32315
-wacke_vpu,timed_endpoints,34840
-wacke_vpu,wire_length_um,485608
+wacke_vpu,power_mw,233.892
+wacke_vpu,setup_slack_ns,0.076635
+wacke_vpu,synth_cells,32867
+wacke_vpu,timed_endpoints,35160
+wacke_vpu,wire_length_um,488861
 wacke_vpu_b1,bench_b1_regroup_long_first_cycles,9522
 wacke_vpu_b1,bench_b1_regroup_short_first_cycles,10351
 wacke_vpu_b1,bench_conversion_gbps,71.35
@@ -103,19 +103,19 @@ wacke_vpu_b1,bench_cycles,4977
 wacke_vpu_b1,bench_egress_peak_beats_per_cycle,1
 wacke_vpu_b1,bench_handled_gbps,50.39
 wacke_vpu_b1,bench_lane_ops_per_cycle,6.45
-wacke_vpu_b1,cell_area_um2,6998.31
+wacke_vpu_b1,cell_area_um2,7072.52
 wacke_vpu_b1,core_area_um2,72192.5
 wacke_vpu_b1,die_area_um2,72785.5
 wacke_vpu_b1,excepted_endpoints,748
 wacke_vpu_b1,exceptions,28
-wacke_vpu_b1,hold_slack_ns,0.018637
+wacke_vpu_b1,hold_slack_ns,0.016907
 wacke_vpu_b1,max_delays_ns,11.176
 wacke_vpu_b1,period_ns,1.176
-wacke_vpu_b1,power_mw,233.715
-wacke_vpu_b1,setup_slack_ns,0.087945
-wacke_vpu_b1,synth_cells,32321
-wacke_vpu_b1,timed_endpoints,34842
-wacke_vpu_b1,wire_length_um,487088
+wacke_vpu_b1,power_mw,233.895
+wacke_vpu_b1,setup_slack_ns,0.077666
+wacke_vpu_b1,synth_cells,32903
+wacke_vpu_b1,timed_endpoints,35162
+wacke_vpu_b1,wire_length_um,489897
 wacke_vpu_c0,bench_b1_regroup_long_first_cycles,9522
 wacke_vpu_c0,bench_b1_regroup_short_first_cycles,10351
 wacke_vpu_c0,bench_conversion_gbps,83.91
@@ -123,16 +123,16 @@ wacke_vpu_c0,bench_cycles,4997
 wacke_vpu_c0,bench_egress_peak_beats_per_cycle,1
 wacke_vpu_c0,bench_handled_gbps,59.02
 wacke_vpu_c0,bench_lane_ops_per_cycle,6.48
-wacke_vpu_c0,cell_area_um2,6710.93
+wacke_vpu_c0,cell_area_um2,6842.73
 wacke_vpu_c0,core_area_um2,72192.5
 wacke_vpu_c0,die_area_um2,72785.5
 wacke_vpu_c0,excepted_endpoints,764
 wacke_vpu_c0,exceptions,30
-wacke_vpu_c0,hold_slack_ns,0.019515
+wacke_vpu_c0,hold_slack_ns,0.019749
 wacke_vpu_c0,max_delays_ns,11
 wacke_vpu_c0,period_ns,1
-wacke_vpu_c0,power_mw,276.842
-wacke_vpu_c0,setup_slack_ns,0.030952
-wacke_vpu_c0,synth_cells,32383
-wacke_vpu_c0,timed_endpoints,34822
-wacke_vpu_c0,wire_length_um,479812
+wacke_vpu_c0,power_mw,276.954
+wacke_vpu_c0,setup_slack_ns,0.012062
+wacke_vpu_c0,synth_cells,32905
+wacke_vpu_c0,timed_endpoints,35142
+wacke_vpu_c0,wire_length_um,470625

@@ -30,70 +30,77 @@ closed.
 
 ## Targets and results
 
-Release 1.2 mends seven defects of the scheduler, the egress and the status register in A0's RTL, which B1's patch
-and C0 carry, and C0's clock balance, which took A0's partition views; each RTL mend has a case of the top-level
-testbench that failed before it ([runs/scheduler_fixes.rst](runs/scheduler_fixes.rst)). Every level of A0, B1 and
-C0 was laid out again from commit 9642a81, with A0's top pins and the band's stream pins held to release 1.0's, so
-that the A0, B1 and C0 top abstracts stay equal (`make c0-pins`). The figures below come from that build, run
-`scheduler_fixes`: the whole sign-off runs of the status table (commit 9642a81, records committed after it) and the
-own checks run on the same databases. The lane clusters of A0 and C0 rebuilt to release 1.1's databases byte for
-byte, and C0 rebuilt a second time from an empty folder to the same digests. The SRAM macros have a typical timing
-view only, so every slack into or out of them is an estimate. Figures marked "flow" are the layout tool's or the
-project's own timing on the final extraction; the others are the sign-off command's. The records of releases 1.0.1
-and 1.1, whose databases this release replaces, stay in [runs/release_1_0_1.rst](runs/release_1_0_1.rst) and
-[runs/release_1_1.rst](runs/release_1_1.rst); [releases.toml](releases.toml) lists every release's digests and
+Release 1.3 queues, behind its pair's pending entry, a lane that leaves a loop by the fall-through path one word
+apart from that entry because one of the two lanes' fall-through turns was lost (an APB read of the buffer takes
+such a turn); the rule is in the specification, sections 3.2 and 3.4. The mend is in A0's RTL, which B1's patch
+and C0 carry, and the top-level testbench's case `lost_turn` failed before it on A0 and B1
+([runs/lost_turn.rst](runs/lost_turn.rst)). The three tops were laid out again, with a partial blockage over the
+strip's rows above the northern clusters' operation pins, the dense spare lattice reaching over the APB logic, and
+spare repeaters on B1's long patch nets; every partition's final files equal release 1.2's. The figures below come
+from run `lost_turn`: the whole sign-off runs of the status table (A0 and C0 tops from commit 14b0e4a, B1 from
+23c47ff, with `--record`) and the own checks run on the same databases. The SRAM macros have a typical timing view
+only, so every slack into or out of them is an estimate. Figures marked "flow" are the layout tool's or the
+project's own timing on the final extraction; the others are the sign-off command's. The records of earlier
+releases stay in runs/ ([runs/scheduler_fixes.rst](runs/scheduler_fixes.rst) for release 1.2, whose partition
+figures this release keeps); [releases.toml](releases.toml) lists every release's digests and
 [runs/runs.csv](runs/runs.csv) the runs.
 
 | Target | Specification | A0 | B1 | C0 (1.0 ns) | Run, commit |
 |---|---|---|---|---|---|
-| Clock at SS, setup after routing | 1.176 ns (C0: 1.0 ns), no negative slack | cluster +54.3 ps, scratchpad +59.4 ps, top +86.8 ps | scratchpad +57.0 ps, top +87.9 ps | cluster +17.5 ps, scratchpad +12.0 ps, top +31.0 ps | scheduler_fixes, 9642a81 |
-| Hold after routing, every corner | no negative slack | cluster +21.7 ps, scratchpad +19.3 ps, top +18.6 ps | scratchpad +18.6 ps, top +18.6 ps | cluster +18.6 ps, scratchpad +18.2 ps, top +19.5 ps | scheduler_fixes, 9642a81 |
-| Flat timing across the hierarchy (make flat-timing, b1-own, c0-flat-timing) | no negative slack, both modes, SS and FF | func SS setup +50.3 ps, FF hold +19.1 ps; across partitions +61.7 / +20.3 ps (flow) | func SS setup +50.3 ps, FF hold +19.1 ps; across partitions +61.1 / +20.3 ps (flow) | func SS setup +14.0 ps, hold +33.5 ps; FF hold +20.1 ps; across partitions +14.0 / +23.0 ps (flow) | scheduler_fixes, 9642a81 |
-| Skew at the port registers (flat, flow) | 5% of the period (58.8 ps; C0 50 ps) | 30.9 ps at SS, 12.0 ps at FF | 31.1 ps at SS, 12.1 ps at FF | 34.1 ps at SS, 18.8 ps at FF | scheduler_fixes, 9642a81 |
-| Top global route | no overflow | 0 congested gcell edges after route and after repair; detailed route 0 violations | changed nets only (89 at the top, 39 in the scratchpad), 0 violations | 6 single-track edges after route, 2 after repair, 8 accepted (a weakness below); detailed route 0 violations | scheduler_fixes, 9642a81 |
-| Handled payload, sustained workload | 100 Gb/s | 50.39 Gb/s (open) | 50.39 Gb/s (open) | 59.02 Gb/s (open; its own pending row) | scheduler_fixes, 9642a81 |
-| Conversion stream alone | reported only | 71.26 Gb/s | 71.35 Gb/s | 83.91 Gb/s | scheduler_fixes, 9642a81 |
-| Egress peak, banks free | one 512-bit beat a cycle | 1.000 beats a cycle | 1.000 beats a cycle | 1.000 beats a cycle | scheduler_fixes, 9642a81 |
-| Lane operations a cycle at the copy's peak | 16 | 15.37 with the copy unrolled over a packet, 14.70 with the copy loop (open; run copy_peak at 00501fd, on the RTL before the mends, not measured again) | not measured | not measured; 6.48 a cycle over the workload's window | copy_peak, 00501fd (A0); scheduler_fixes, 9642a81 (C0) |
-| Load latency without a bank conflict | at most 9 cycles | 6 cycles, RTL assertion in every bench run | as A0 | as A0 | scheduler_fixes, 9642a81 |
-| Branch redirect latency | at most 8 cycles | 6 cycles; the RTL assertion holds every redirect to 8 cycles, and to 10 for a pair that joins a fragment in its load-use bubble (specification, section 5.2), in every bench run | as A0 | as A0 | scheduler_fixes, 9642a81 |
-| Setup reserve through `ingress_win` (make reserve, b1-timing) | 480 ps (the B1 cone's need, 400 ps planned) | +533.1 ps (1,608 endpoints; flow) | +122.7 ps left after the cone, +585.5 ps at FF (flow) | none kept: B1's cones are in C0's RTL | scheduler_fixes, 9642a81 |
-| Setup reserve on `regroup_select` | 400 ps | +659.1 ps out, +697.1 ps in (flow) | +658.6 ps through it, +509.4 ps into it (flow) | none kept, as above | scheduler_fixes, 9642a81 |
-| Die outline (make targets, c0-pins) | aspect at most 1.3; locked 72,786 um2 | 248 x 293.49 um (72,786 um2), aspect 1.18 | top LEF equal to A0's | top LEF equal to A0's in outline, 1,313 signal pins and both supply pins | scheduler_fixes, 9642a81 |
-| Channels between partitions | at most 10 um | widest 8.23 um | as A0 | widest 8.23 um | scheduler_fixes, 9642a81 |
-| Starting utilization | cluster 56%, scratchpad 48% | 53.5%, 47.9% | as A0 | 54.0%, 48.0% | scheduler_fixes, 9642a81 |
-| SLVT share | at most 25% at every level | 0% at every level | as A0 | 0% in the partitions; 8 of 45,789 cells at the top (0.02%) | scheduler_fixes, 9642a81 |
-| Spare cells | about 2%, at most 30 um from a set | 2.15%, 2.05%, 1.76% of cell area; 20.4, 27.5, 28.1 um (cluster, scratchpad, top) | 11 used in the scratchpad; 33 gates and a flop at the top | 2.00%, 2.04%, 1.83%; 20.4, 27.5, 28.1 um | scheduler_fixes, 9642a81 |
-| Static drop (VDD / VSS) | 1.5% per level, 3% together (C0: 1.2%, 1.2%, 1.8%) | cluster 0.65 / 0.66%, scratchpad 0.30 / 0.32%, top 1.34 / 1.35%; 1.99 / 2.02% together | scratchpad 0.30 / 0.32%, top 1.34 / 1.35% | cluster 0.80 / 0.78%, scratchpad 0.49 / 0.47%, top 1.59 / 1.60%; 2.39 / 2.38% together | scheduler_fixes, 9642a81 |
-| Coverage, lines / branches | 90% at every level | cluster 100 / 100%, scratchpad 100 / 100%, top 99.1 / 98.1% | scratchpad 100 / 100%, top 99.1 / 98.1% | cluster 100 / 100%, scratchpad 100 / 100%, top 99.1 / 98.1% | scheduler_fixes, 9642a81 |
-| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | cluster 30 / 19, scratchpad 28 / 19, top 27 / 20 | scratchpad 29 / 19, top 27 / 20 | cluster 30 / 19, scratchpad 29 / 19, top 27 / 20 | scheduler_fixes, 9642a81 |
-| Power on the workload, TT | reported | cluster 29.8 mW (its own bench), scratchpad 85.4 mW, top 233.7 mW with its partitions | scratchpad 85.4 mW, top 233.7 mW | cluster 35.3 mW, scratchpad 100.4 mW, top 276.8 mW | scheduler_fixes, 9642a81 |
-| Layers changed from A0 (make b1-compare) | none at M1 or beneath; none in the clusters | - | none at M1 or beneath; none in the clusters; V1 to M6 in the scratchpad, V1 to M7 at the top | every layer (a full-layer revision) | scheduler_fixes, 9642a81 |
-| Cells | about 109,000 | 122,549 synthesized (4 x 9,262 + 53,186 + 32,315) | as A0 (spares reused) | 124,822 synthesized (4 x 9,579 + 54,123 + 32,383) | scheduler_fixes, 9642a81 |
+| Clock at SS, setup after routing | 1.176 ns (C0: 1.0 ns), no negative slack | cluster +54.3 ps, scratchpad +59.4 ps, top +76.6 ps | scratchpad +57.0 ps, top +77.7 ps | cluster +17.5 ps, scratchpad +12.0 ps, top +12.1 ps | lost_turn, 14b0e4a (B1 top 23c47ff) |
+| Hold after routing, every corner | no negative slack | cluster +21.7 ps, scratchpad +19.3 ps, top +16.9 ps | scratchpad +18.6 ps, top +16.9 ps | cluster +18.6 ps, scratchpad +18.2 ps, top +19.7 ps | lost_turn, 14b0e4a (B1 top 23c47ff) |
+| Flat timing across the hierarchy (make flat-timing, b1-own, c0-flat-timing) | no negative slack, both modes, SS and FF | func SS setup +45.0 ps, FF hold +16.3 ps; across partitions +45.0 / +24.4 ps (flow) | func SS setup +46.2 ps, FF hold +16.3 ps; across partitions +46.2 / +23.8 ps (flow) | func SS setup +5.0 ps, hold +33.1 ps; FF hold +20.1 ps; across partitions +5.0 / +23.4 ps (flow) | lost_turn, 14b0e4a (B1 top 23c47ff) |
+| Skew at the port registers (flat, flow) | 5% of the period (58.8 ps; C0 50 ps) | 29.3 ps at SS, 17.7 ps at FF | 29.0 ps at SS, 17.5 ps at FF | 33.1 ps at SS, 24.8 ps at FF | lost_turn, 14b0e4a (B1 top 23c47ff) |
+| Top global route | no overflow | 0 congested gcell edges after route and after repair; detailed route 0 violations | changed nets only (101 at the top, 39 in the scratchpad), 0 violations | 1 single-track edge after route, 3 after repair, 8 accepted (a weakness below); detailed route 0 violations | lost_turn, 14b0e4a (B1 top 23c47ff) |
+| Handled payload, sustained workload | 100 Gb/s | 50.39 Gb/s (open) | 50.39 Gb/s (open) | 59.02 Gb/s (open; its own pending row) | lost_turn, 14b0e4a (B1 top 23c47ff) |
+| Conversion stream alone | reported only | 71.26 Gb/s | 71.35 Gb/s | 83.91 Gb/s | lost_turn, 14b0e4a (B1 top 23c47ff) |
+| Egress peak, banks free | one 512-bit beat a cycle | 1.000 beats a cycle | 1.000 beats a cycle | 1.000 beats a cycle | lost_turn, 14b0e4a (B1 top 23c47ff) |
+| Lane operations a cycle at the copy's peak | 16 | 15.37 with the copy unrolled over a packet, 14.70 with the copy loop (open; run copy_peak at 00501fd, on the RTL before the mends of releases 1.2 and 1.3, not measured again) | not measured | not measured; 6.48 a cycle over the workload's window | copy_peak, 00501fd (A0); lost_turn, 14b0e4a (C0) |
+| Load latency without a bank conflict | at most 9 cycles | 6 cycles, RTL assertion in every bench run | as A0 | as A0 | lost_turn, 14b0e4a |
+| Branch redirect latency | at most 8 cycles | 6 cycles; the RTL assertion holds every redirect to 8 cycles, and to 10 for a pair that joins a fragment in its load-use bubble (specification, section 5.2), in every bench run | as A0 | as A0 | lost_turn, 14b0e4a |
+| Setup reserve through `ingress_win` (make reserve, b1-timing) | 480 ps (the B1 cone's need, 400 ps planned) | +533.1 ps (1,608 endpoints; flow) | +122.7 ps left after the cone, +585.5 ps at FF (flow) | none kept: B1's cones are in C0's RTL | lost_turn, 14b0e4a |
+| Setup reserve on `regroup_select` | 400 ps | +550.2 ps out, +663.0 ps in (flow) | +550.1 ps through it, +480.8 ps into it (flow) | none kept, as above | lost_turn, 14b0e4a (B1 top 23c47ff) |
+| Die outline (make targets, c0-pins) | aspect at most 1.3; locked 72,786 um2 | 248 x 293.49 um (72,786 um2), aspect 1.18 | top LEF equal to A0's | top LEF equal to A0's in outline, 1,313 signal pins and both supply pins | lost_turn, 14b0e4a |
+| Channels between partitions | at most 10 um | widest 8.23 um | as A0 | widest 8.23 um | lost_turn, 14b0e4a |
+| Starting utilization | cluster 56%, scratchpad 48% | 53.5%, 47.9% | as A0 | 54.0%, 48.0% | lost_turn, 14b0e4a |
+| SLVT share | at most 25% at every level | 0% at every level | as A0 | 0% in the partitions; 9 of 46,557 cells (0.02%) at the top | lost_turn, 14b0e4a |
+| Spare cells | about 2%, at most 30 um from a set | 2.15%, 2.05%, 2.02% of cell area; 20.4, 27.5, 28.1 um (cluster, scratchpad, top) | 11 used in the scratchpad; 34 gates, 2 repeaters and a flop at the top | 2.00%, 2.04%, 2.09%; 20.4, 27.5, 28.1 um | lost_turn, 14b0e4a (B1 top 23c47ff) |
+| Static drop (VDD / VSS) | 1.5% per level, 3% together (C0: 1.2%, 1.2%, 1.8%) | cluster 0.65 / 0.66%, scratchpad 0.30 / 0.32%, top 1.34 / 1.35%; 1.99 / 2.02% together | scratchpad 0.30 / 0.32%, top 1.34 / 1.35% | cluster 0.80 / 0.78%, scratchpad 0.49 / 0.47%, top 1.59 / 1.60%; 2.39 / 2.38% together | lost_turn, 14b0e4a (B1 top 23c47ff) |
+| Coverage, lines / branches | 90% at every level | cluster 100 / 100%, scratchpad 100 / 100%, top 99.2 / 98.2% | scratchpad 100 / 100%, top 99.2 / 98.2% | cluster 100 / 100%, scratchpad 100 / 100%, top 99.2 / 98.2% | lost_turn, 14b0e4a (B1 top 23c47ff) |
+| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | cluster 30 / 19, scratchpad 28 / 19, top 27 / 20 | scratchpad 29 / 19, top 27 / 20 | cluster 30 / 19, scratchpad 29 / 19, top 27 / 20 | lost_turn, 14b0e4a (B1 top 23c47ff) |
+| Power on the workload, TT | reported | cluster 29.8 mW (its own bench), scratchpad 85.4 mW, top 233.9 mW with its partitions | scratchpad 85.4 mW, top 233.9 mW | cluster 35.3 mW, scratchpad 100.4 mW, top 277.0 mW | lost_turn, 14b0e4a (B1 top 23c47ff) |
+| Layers changed from A0 (make b1-compare) | none at M1 or beneath; none in the clusters | - | none at M1 or beneath; none in the clusters; V1 to M6 in the scratchpad, V1 to M7 at the top | every layer (a full-layer revision) | lost_turn, 23c47ff |
+| Cells | about 109,000 | 123,101 synthesized (4 x 9,262 + 53,186 + 32,867) | as A0 (spares reused) | 125,344 synthesized (4 x 9,579 + 54,123 + 32,905) | lost_turn, 14b0e4a |
 
 ## Status
 
-Whole sign-off runs, both modes (`func`, `shift`), run `scheduler_fixes`, commit 9642a81, with `--record`:
+Whole sign-off runs, both modes (`func`, `shift`), run `lost_turn`, with `--record` (the A0 and C0 tops at commit
+14b0e4a, the B1 top at 23c47ff, the partitions on databases equal to release 1.2's):
 
 | Level | Verdict | Failed or open | Report lines |
 |---|---|---|---|
-| lane_cluster (A0, and B1's clusters) | SIGNOFF PASS, 27 passed | none | [lane_cluster.txt](runs/excerpts/release_1_2/lane_cluster.txt) |
-| scratchpad (A0) | SIGNOFF PASS, 27 passed | none | [scratchpad.txt](runs/excerpts/release_1_2/scratchpad.txt) |
-| wacke_vpu (A0) | SIGNOFF OPEN, 28 passed | goals only: the handled payload (its pending row); levels passed on both partitions | [wacke_vpu.txt](runs/excerpts/release_1_2/wacke_vpu.txt) |
-| scratchpad_b1 | SIGNOFF PASS, 28 passed | none | [scratchpad_b1.txt](runs/excerpts/release_1_2/scratchpad_b1.txt) |
-| wacke_vpu_b1 | SIGNOFF OPEN, 29 passed | goals only: the same payload row; levels passed on A0's cluster and B1's scratchpad | [wacke_vpu_b1.txt](runs/excerpts/release_1_2/wacke_vpu_b1.txt) |
-| lane_cluster_c0 | SIGNOFF PASS, 27 passed | none | [lane_cluster_c0.txt](runs/excerpts/release_1_2/lane_cluster_c0.txt) |
-| scratchpad_c0 | SIGNOFF PASS, 27 passed | none | [scratchpad_c0.txt](runs/excerpts/release_1_2/scratchpad_c0.txt) |
-| wacke_vpu_c0 | SIGNOFF OPEN, 28 passed | goals only: the handled payload at 1.0 ns (its pending row); levels passed on both C0 partitions | [wacke_vpu_c0.txt](runs/excerpts/release_1_2/wacke_vpu_c0.txt) |
+| lane_cluster (A0, and B1's clusters) | SIGNOFF PASS, 27 passed | none | [lane_cluster.txt](runs/excerpts/release_1_3/lane_cluster.txt) |
+| scratchpad (A0) | SIGNOFF PASS, 27 passed | none | [scratchpad.txt](runs/excerpts/release_1_3/scratchpad.txt) |
+| wacke_vpu (A0) | SIGNOFF OPEN, 28 passed | goals only: the handled payload (its pending row); levels passed on both partitions | [wacke_vpu.txt](runs/excerpts/release_1_3/wacke_vpu.txt) |
+| scratchpad_b1 | SIGNOFF PASS, 28 passed | none | [scratchpad_b1.txt](runs/excerpts/release_1_3/scratchpad_b1.txt) |
+| wacke_vpu_b1 | SIGNOFF OPEN, 29 passed | goals only: the same payload row; levels passed on A0's cluster and B1's scratchpad | [wacke_vpu_b1.txt](runs/excerpts/release_1_3/wacke_vpu_b1.txt) |
+| lane_cluster_c0 | SIGNOFF PASS, 27 passed | none | [lane_cluster_c0.txt](runs/excerpts/release_1_3/lane_cluster_c0.txt) |
+| scratchpad_c0 | SIGNOFF PASS, 27 passed | none | [scratchpad_c0.txt](runs/excerpts/release_1_3/scratchpad_c0.txt) |
+| wacke_vpu_c0 | SIGNOFF OPEN, 28 passed | goals only: the handled payload at 1.0 ns (its pending row); levels passed on both C0 partitions | [wacke_vpu_c0.txt](runs/excerpts/release_1_3/wacke_vpu_c0.txt) |
+
+The first whole run of `wacke_vpu_b1` in this run failed its electrical check on four spare pins of the B1 patch (slew
+up to 0.540 ns at SS against 0.32 ns); its lines are kept in
+[wacke_vpu_b1_first.txt](runs/excerpts/release_1_3/wacke_vpu_b1_first.txt), and the patch's repeaters (commit
+23c47ff) mended it before the run above.
 
 Every partition of the three revisions is signed off. No top is signed off while the handled-payload goal stays
 open. The project's own checks pass on the same databases, each target run on its own: `make scan-shift four-state
 four-state-netlist flat-timing check-floorplan reserve-scratchpad reserve-wacke_vpu b1-timing b1-compare b1-own
-targets` and `make c0-pins c0-flat-timing c0-scan-shift c0-four-state c0-four-state-netlist c0-equiv` and C0's
-three targets checks. Not run for this release: the whole runs with `--release` (releases 1.0.1 and 1.1 had them
-on their own databases), and `make signoff` and `make signoff-c0` whole from a clean checkout. The CI command's
-last trial is given under "Build and test". The B1 patch and its ECO scripts are all still used by the build; none
-became unused with the new layout.
+targets b1-bench` and `make c0-pins c0-flat-timing c0-scan-shift c0-four-state c0-four-state-netlist c0-equiv
+c0-targets`. Not run for this release: the whole runs with `--release`, `make signoff` and `make signoff-c0` whole
+from a clean checkout, and a rebuild of the three tops from an empty folder (the partitions rebuilt to release 1.2's
+files). The CI command's last trial is given under "Build and test". The B1 patch and its ECO scripts are all still
+used by the build; none became unused with the new layout.
 
 Open, as [signoff/pending](signoff/pending) lists them: the handled payload (50.39 Gb/s against the 100 Gb/s goal
 in A0 and B1, 59.02 Gb/s in C0; the handlers' own code bounds the workload at 75.4 Gb/s,
@@ -102,31 +109,36 @@ each thread of the unrolled copy gives up the turn after its first load and the 
 window always holds one such turn).
 
 Weaknesses of this release, known and not fixed:
-- Mutants that survive the design's own bench in run `scheduler_fixes`: at every top 7 (`above[7]` of a bank's
-  round-robin arbiter), 16 (`clear_short[5]` of the status table) and 21 (a packet compare of the packet table's
-  busy flag); the scratchpad's 0 (a constant of the request encoding), 15 (A0 only) and control
-  100 (a request-queue gate); the cluster's control mutant 108. None was proved equivalent or given a better test.
+- Mutants that survive the design's own bench in run `lost_turn` (as in run `scheduler_fixes`): at every top 7
+  (`above[7]` of a bank's round-robin arbiter), 16 (`clear_short[5]` of the status table) and 21 (a packet compare
+  of the packet table's busy flag); the scratchpad's 0 (a constant of the request encoding), 15 (A0 only) and
+  control 100 (a request-queue gate); the cluster's control mutant 108. None was proved equivalent or given a better
+  test; issue 28 allowed no bench change beyond its case.
+- The one-word-apart queue of release 1.3 is exercised by the case `lost_turn` alone (both orders of the lost turn,
+  each several times); a lost turn at a loop whose body suspends (`vpu.sus`) between the two exits was not tested.
 - A slot that holds pairs of two packets parks at their barriers (Table 1 of
   [runs/scheduler_fixes.rst](runs/scheduler_fixes.rst)); only the case `regroup_sync` exercises that path, and its
   cost to the workload was not measured apart.
 - A0's and C0's pin tables are two committed copies of the same table, written together by `make c0-pin-tables`.
-- Hold at sign-off is +18.2 to +19.5 ps at every level but A0's cluster, under the flow's own 20 ps margin.
-- The scratchpad_c0 run's bench took 44 seconds, over the 40 seconds that the sign-off command asks for; no other
-  run of this release noted its bench over 40 seconds.
+- Hold at sign-off is +16.9 to +19.7 ps at every level but A0's cluster, under the flow's own 20 ps margin; at the
+  A0 and B1 tops +16.9 ps.
+- The bench's runs took 41 to 50 seconds in all in the runs of the tops and of scratchpad_b1, over the 40 seconds
+  that the sign-off command asks for, since the case `lost_turn` was added; release 1.2's runs of those levels noted
+  no such time.
 - The workload's window takes 4,977 to 5,014 cycles depending on the period given, so at some periods the
   handled-payload floor stands only 0.03% under the figure (run `workload_window`); the bench's rate floors are
   unchanged.
 
 Weaknesses of C0, known and not fixed:
 - The top's global route accepts up to eight single-track overflows beside the strip's M5 strap pairs, whose via
-  stacks take 6 of the 21 tracks there (6 after route, 2 after repair in this run); the detailed route closes them,
+  stacks take 6 of the 21 tracks there (1 after route, 3 after repair in this run); the detailed route closes them,
   but their cause is named, not removed.
 - The macros' clock targets (10 ps after their registers in the partitions, 30 ps before them at the top) rest on
   the macros' typical views, like every slack into or out of a macro.
 - The top's equivalence to B1's RTL is proved in two steps, through its synthesized netlist, because the direct proof
   of its final netlist found no answer within 900 s.
 - The lane cluster took 728 hold cells against A0's 533, since its paths are shorter against the clock.
-- C0's top holds 8 SLVT cells (0.02% of its 45,789): buffers that repair inserted (`load_slew*`, `wire*`,
+- C0's top holds 9 SLVT cells (0.02% of its 46,557): buffers that repair inserted (`load_slew*`, `wire*`,
   `rebuffer*`), where the Vt plan (specification, section 13.6) takes SLVT only by the late swap on paths that miss
   setup; the flow did not bar SLVT from repair's buffers.
 - The scratchpad's starting utilization is 48.0% (9,653 um2 of cells and 5,618 of macros in 31,795), which the check
@@ -136,10 +148,12 @@ Weaknesses of A0 and B1, known and not fixed:
 - The lane cluster's own sign-off no longer runs the top-level cases at `u_cluster0`; they reach the clusters only
   in the tops' runs. The cluster's power is taken from its own bench's random workload (29.78 mW against 27.34 mW on
   the top-level workload).
-- The top's route adjustment is 0.2, lowered to clear one to three single-track overflows whose cause (the strip's
-  lowest rows above the north-east cluster's operation pins) was not fixed. The top's largest group of added cells,
+- The top's route adjustment is 0.2, lowered earlier to clear one to three single-track overflows in the strip's
+  lowest rows above the north-east cluster's operation pins. Release 1.3 keeps those rows at half density in global
+  placement, which cleared the three edges that the larger scheduler left there, but the adjustment was not raised
+  again to see whether the blockage alone suffices. The top's largest group of added cells,
   the buffers of timing-driven placement, was not reduced. The B1 patch script takes a net of A0 for a B1 net on
-  equal support and random patterns where the support is wider than 16 inputs (two such nets at the top); the
+  equal support and random patterns where the support is wider than 16 inputs (three such nets at the top); the
   sign-off command's equivalence check then proves the patched netlist. The top's detailed-route make record is left
   out of the generic stage records by name.
 - B1's reserve through `ingress_win` leaves +122.7 ps after the cone at SS.
