@@ -196,3 +196,9 @@ of 46,557, all buffers that repair inserted.
 
 Not run: the whole runs with ``--release``, ``make signoff`` and ``make
 signoff-c0`` whole, and a rebuild of the three tops from an empty folder.
+
+9 CI trial
+==========
+
+``.ci/run`` on a clean clone of commit 43b426d, with HOME an empty folder and
+nothing else running, ended with ``ci: 21 passed, 0 failed`` after 20 minutes.

@@ -183,3 +183,4 @@ lost_turn,lane_cluster_c0,signoff whole (record),9579,,,17.5,,18.6,,0,SIGNOFF PA
 lost_turn,scratchpad_c0,signoff whole (record),54123,,,12.0,,18.2,,0,SIGNOFF PASS 27 passed; database equal to release 1.2; 46 minutes on 8 jobs
 lost_turn,wacke_vpu_c0,signoff whole (record),32905,,,12.1,,19.7,,0,SIGNOFF OPEN 28 passed at 14b0e4a; goals only (payload 59.02 Gb/s); levels passed; drop 1.60%; power 277.0 mW; 9 SLVT repair buffers
 lost_turn,all,own checks,,,,,,,,,every own check of A0 B1 and C0 passed on the run's databases (flat A0 +45.0 / +16.3 ps; B1 +46.2 / +16.3 ps; C0 +5.0 / +20.1 ps; pins equal)
+lost_turn,all,CI trial,,,,,,,,,.ci/run on a clean clone of 43b426d with an empty HOME: ci: 21 passed 0 failed in 20 minutes
