@@ -253,24 +253,21 @@ def split_return_rows(rows, length):
     return bytes_of(result)
 
 
-def loop_exit_rows(rows, length):
-    if len(rows) < 2 * 64:
-        raise ValueError("loop_exit needs two rows")
-    result = words_of(rows)
-    for lane in range(16):
-        result[lane] = (result[lane] + 3 * ((lane & 7) + 1)) & MASK32
-        result[16 + lane] = lane
-    return bytes_of(result)
+def loop_rows(name, mask):
+    """A loop of (lane & mask) + 1 iterations adds 3 to word l of row 0, then lane l writes l to word l of row 1."""
+    def rows_of(rows, length):
+        if len(rows) < 2 * 64:
+            raise ValueError("%s needs two rows" % name)
+        result = words_of(rows)
+        for lane in range(16):
+            result[lane] = (result[lane] + 3 * ((lane & mask) + 1)) & MASK32
+            result[16 + lane] = lane
+        return bytes_of(result)
+    return rows_of
 
 
-def lost_turn_rows(rows, length):
-    if len(rows) < 2 * 64:
-        raise ValueError("lost_turn needs two rows")
-    result = words_of(rows)
-    for lane in range(16):
-        result[lane] = (result[lane] + 3 * ((lane & 15) + 1)) & MASK32
-        result[16 + lane] = lane
-    return bytes_of(result)
+loop_exit_rows = loop_rows("loop_exit", 7)
+lost_turn_rows = loop_rows("lost_turn", 15)
 
 
 def second_entry_rows(rows, length):
