@@ -55,7 +55,8 @@
       "+test=resets",
       "+test=sync_stop-stop_stop-stop_jalr-sync_sus-split_return-loop_exit-second_entry",
       "+test=regroup_sync-egress_mixed-status_idle-redirect_join",
-      "+test=lost_turn"
+      "+test=lost_turn",
+      "+test=bubble_read"
     ]
   },
   "spec": "doc/spec.rst",

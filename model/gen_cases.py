@@ -133,6 +133,10 @@ another without a reset. Cases:
                    bytes, handled while egress is stalled
     status_idle    136 one-row stop_only packets, each run alone
     redirect_join  6 redirect_join packets of assorted lengths, each run alone
+    bubble_read    160 redirect_join packets of 65 to 400 bytes, back to back,
+                   while the APB master reads words 1:32 to 1:63 in random
+                   order, back to back, so that some turns after the joined
+                   pairs' load-use bubble are lost
 """
 
 import argparse
@@ -178,7 +182,7 @@ ALONE_HANDLERS = {"sync_stop": ("sync_stop", "sus_stop"), "stop_stop": ("stop_st
                   "lost_turn": ("lost_turn",),
                   "second_entry": ("second_entry",), "regroup_sync": ("regroup_sync",),
                   "egress_mixed": ("stop_only",), "status_idle": ("stop_only",),
-                  "redirect_join": ("redirect_join",)}
+                  "redirect_join": ("redirect_join",), "bubble_read": ("redirect_join",)}
 
 
 @functools.lru_cache(maxsize=None)
@@ -598,6 +602,12 @@ def case_redirect_join(rng):
             for length in (128, 65, 700, 1024, 2048, 100)]
 
 
+def case_bubble_read(rng):
+    entry = alone_entry("redirect_join")
+    lengths = [65, 400] + [rng.randint(65, 400) for _ in range(158)]
+    return [PacketSpec("redirect_join", length, random_rows(rng, length), entry=entry) for length in lengths]
+
+
 CASES = {
     "workload": case_workload,
     "conversion": case_conversion,
@@ -629,6 +639,7 @@ CASES = {
     "egress_mixed": case_egress_mixed,
     "status_idle": case_status_idle,
     "redirect_join": case_redirect_join,
+    "bubble_read": case_bubble_read,
 }
 
 

@@ -820,20 +820,29 @@ module vpu_tb;
   // Stream cases
   // ===========================================================================
   // Reads words first to last of a buffer back to back, each checked against the program, until the packets
-  // offered have left; the only APB accesses meanwhile are these.
+  // offered have left; the only APB accesses meanwhile are these. The words are read in turn, or in an order
+  // drawn by a fixed xorshift sequence, the same in every simulator, when shuffled is set.
   int buffer_reads = 0;
 
-  task automatic read_buffer_in_traffic(input int buffer, input int first, input int last);
+  task automatic read_buffer_in_traffic(input int buffer, input int first, input int last, input bit shuffled);
     logic [31:0] data;
+    logic [31:0] draw;
     int          word;
     word = first;
+    draw = 32'h2545_F491;
     while (!failed && !(egress_next >= egress_limit && !ingress_busy)) begin
+      if (shuffled) begin
+        draw = draw ^ (draw << 13);
+        draw = draw ^ (draw >> 17);
+        draw = draw ^ (draw << 5);
+        word = first + int'(draw % 32'(last - first + 1));
+      end
       reg_read(ibuf_address(buffer, word), data);
       if (data !== program_word[256 * buffer + word][31:0])
         fail($sformatf("%s: buffer %0d word %0d reads %h in traffic, expected %h", case_name, buffer, word,
                        data, program_word[256 * buffer + word][31:0]));
       buffer_reads++;
-      word = word == last ? first : word + 1;
+      if (!shuffled) word = word == last ? first : word + 1;
     end
   endtask
 
@@ -870,10 +879,21 @@ module vpu_tb;
       // each packet runs alone while the APB master reads its buffer, which takes turns of the slot
       for (int p = 0; p < packet_total && !failed; p++) begin
         start_stream(p, p + 1, 1'b0);
-        read_buffer_in_traffic(0, 48, 63);
+        read_buffer_in_traffic(0, 48, 63, 1'b0);
         if (p + 1 < packet_total) wait_drained();
       end
       if (!failed) $display("CASE lost_turn: %0d buffer reads during traffic", buffer_reads);
+    end else if (case_name == "bubble_read") begin
+      // the packets are offered back to back while the APB master reads the handler's buffer, which takes turns of
+      // the slot, among them some that follow a joined pair's load-use bubble
+      for (int w = 256 + 32; w <= 256 + 63; w++)
+        if (loaded_word[w] !== program_word[w][31:0]) begin
+          reg_write(ibuf_address(w / 256, w % 256), program_word[w][31:0]);
+          loaded_word[w] = program_word[w][31:0];
+        end
+      start_stream(0, packet_total, 1'b0);
+      read_buffer_in_traffic(1, 32, 63, 1'b1);
+      if (!failed) $display("CASE bubble_read: %0d buffer reads during traffic", buffer_reads);
     end else if (case_name == "regroup_sync") begin
       // every packet is resident before the first is dispatched
       reg_write(CTRL, 32'h0);
@@ -1629,7 +1649,7 @@ module vpu_tb;
       "workload", "conversion", "load_use", "shared_buffer", "split", "split_late", "lone_packet",
       "byte_store", "bank_conflict", "malformed", "sizes", "illegal", "narrow_store", "sync_stop",
       "stop_stop", "stop_jalr", "sync_sus", "split_return", "loop_exit", "second_entry", "regroup_sync",
-      "redirect_join", "lost_turn":
+      "redirect_join", "lost_turn", "bubble_read":
                      run_step(STEP_STREAM);
       "table":       run_step(STEP_TABLE);
       "copy", "copy_unrolled": run_step(STEP_COPY);
