@@ -8,7 +8,7 @@
    input  logic               ibuf_req,
    input  logic               ibuf_write,
    input  logic [9:0]         ibuf_addr,
-@@ -439,6 +440,7 @@
+@@ -445,6 +446,7 @@
      .bind_valid     (bind_valid),
      .bind_target    (bind_target),
      .bind_next      (bind_next),

@@ -182,6 +182,7 @@ module vpu_core
   logic [31:0]  ctx_pend_valid;
   logic [319:0] ctx_pend_pc;
   logic [63:0]  ctx_pend_mask;
+  logic [31:0]  ctx_pend_after;
   logic [31:0]  ctx_stores_zero;
   logic [31:0]  ctx_class;
   logic [191:0] ctx_stamp;
@@ -212,6 +213,7 @@ module vpu_core
   logic [7:0]   cmd_pend_load;
   logic [79:0]  cmd_pend_pc;
   logic [15:0]  cmd_pend_mask;
+  logic [7:0]   cmd_pend_after;
   logic [7:0]   cmd_suspend;
   logic [7:0]   cmd_barrier;
   logic [7:0]   cmd_class;
@@ -336,6 +338,7 @@ module vpu_core
     .ctx_pend_valid  (ctx_pend_valid),
     .ctx_pend_pc     (ctx_pend_pc),
     .ctx_pend_mask   (ctx_pend_mask),
+    .ctx_pend_after  (ctx_pend_after),
     .ctx_stores_zero (ctx_stores_zero),
     .ctx_resume_pc   (ctx_resume_pc),
     .ctx_resume_mask (ctx_resume_mask),
@@ -371,6 +374,7 @@ module vpu_core
     .cmd_pend_load   (cmd_pend_load),
     .cmd_pend_pc     (cmd_pend_pc),
     .cmd_pend_mask   (cmd_pend_mask),
+    .cmd_pend_after  (cmd_pend_after),
     .cmd_suspend     (cmd_suspend),
     .cmd_barrier     (cmd_barrier),
     .cmd_class       (cmd_class),
@@ -399,6 +403,7 @@ module vpu_core
     .cmd_pend_load    (cmd_pend_load),
     .cmd_pend_pc      (cmd_pend_pc),
     .cmd_pend_mask    (cmd_pend_mask),
+    .cmd_pend_after   (cmd_pend_after),
     .cmd_suspend      (cmd_suspend),
     .cmd_barrier      (cmd_barrier),
     .cmd_class        (cmd_class),
@@ -418,6 +423,7 @@ module vpu_core
     .ctx_pend_valid   (ctx_pend_valid),
     .ctx_pend_pc      (ctx_pend_pc),
     .ctx_pend_mask    (ctx_pend_mask),
+    .ctx_pend_after   (ctx_pend_after),
     .ctx_stores_zero  (ctx_stores_zero),
     .ctx_class        (ctx_class),
     .ctx_stamp        (ctx_stamp),
@@ -591,20 +597,62 @@ module vpu_core
   // issues with the fragment. When another pair of the fragment loaded in the
   // slot's previous turn and the word writes a register or reads the load's
   // destination, the fragment's turn is a load-use bubble, and the joined
-  // pair must issue at the slot's next turn instead.
+  // pair must issue at the slot's next turn instead. That turn reads the word
+  // again as a sequential read, which an APB access to the buffer may take;
+  // the pair then issues at the slot's turn after that.
   logic [3:0]  read_1;
   logic [7:0]  join_bubble;
   logic [7:0]  defer_1;
   logic [7:0]  defer_2;
   logic [7:0]  defer_3;
   logic [7:0]  defer_4;
+  logic [7:0]  carried_1;
+  logic [7:0]  carried_2;
+  logic [7:0]  carried_3;
+  logic [7:0]  carried_4;
   logic [79:0] defer_pc_1;
   logic [79:0] defer_pc_2;
   logic [79:0] defer_pc_3;
   logic [79:0] defer_pc_4;
+  logic [7:0]  carry;
 
   always_ff @(posedge clk) begin
     read_1 <= dec_valid;
+  end
+
+  // A buffer read of the slot's turn is displaced when the turn asked for it,
+  // no word came, and the buffer's cycle went to an APB access. The APB
+  // answer is acknowledged three edges after the decision that gave it the
+  // cycle, while the address is still held.
+  logic [3:0] asked_1;
+  logic [3:0] asked_2;
+  logic [3:0] asked_3;
+  logic [3:0] asked_4;
+  logic       ack_1;
+  logic [1:0] ack_buffer_1;
+  logic [3:0] displaced;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      asked_1 <= '0;
+      asked_2 <= '0;
+      asked_3 <= '0;
+      asked_4 <= '0;
+      ack_1   <= 1'b0;
+    end else begin
+      asked_1 <= fetch_enable;
+      asked_2 <= asked_1;
+      asked_3 <= asked_2;
+      asked_4 <= asked_3;
+      ack_1   <= ibuf_ack;
+    end
+    ack_buffer_1 <= buffer_addr[9:8];
+  end
+
+  always_comb begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      displaced[b] = asked_4[b] && !read_1[b] && ack_1 && ack_buffer_1 == b[1:0];
+    end
   end
 
   always_comb begin
@@ -623,24 +671,38 @@ module vpu_core
         end
       end
       join_bubble[p] = held && read_1[pc[9:8]] && !issue_op[OPW*p + OP_VALID] && issue_op[OPW*p + OP_PC +: 10] == pc;
+      // a deferred pair whose turn lost its read is carried to the slot's next turn, once
+      carry[p]       = defer_4[p] && !carried_4[p] && !issue_late && !now_fault[defer_pc_4[10*p + 8 +: 2]] &&
+                       displaced[defer_pc_4[10*p + 8 +: 2]] && !issue_op[OPW*p + OP_VALID];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      defer_1 <= '0;
-      defer_2 <= '0;
-      defer_3 <= '0;
-      defer_4 <= '0;
+      defer_1   <= '0;
+      defer_2   <= '0;
+      defer_3   <= '0;
+      defer_4   <= '0;
+      carried_1 <= '0;
+      carried_2 <= '0;
+      carried_3 <= '0;
+      carried_4 <= '0;
     end else begin
       for (int p = 0; p < PAIRS; p++) begin
-        defer_1[p] <= expect_3[p] && join_bubble[p] && !issue_late && !now_fault[expect_pc_3[10*p + 8 +: 2]];
+        defer_1[p] <= carry[p] ||
+                      (expect_3[p] && join_bubble[p] && !issue_late && !now_fault[expect_pc_3[10*p + 8 +: 2]]);
       end
-      defer_2 <= defer_1;
-      defer_3 <= defer_2;
-      defer_4 <= defer_3;
+      defer_2   <= defer_1;
+      defer_3   <= defer_2;
+      defer_4   <= defer_3;
+      carried_1 <= carry;
+      carried_2 <= carried_1;
+      carried_3 <= carried_2;
+      carried_4 <= carried_3;
     end
-    defer_pc_1 <= expect_pc_3;
+    for (int p = 0; p < PAIRS; p++) begin
+      defer_pc_1[10*p +: 10] <= carry[p] ? defer_pc_4[10*p +: 10] : expect_pc_3[10*p +: 10];
+    end
     defer_pc_2 <= defer_pc_1;
     defer_pc_3 <= defer_pc_2;
     defer_pc_4 <= defer_pc_3;
@@ -653,9 +715,9 @@ module vpu_core
           assert (issue_op[OPW*p + OP_VALID] && issue_op[OPW*p + OP_PC +: 10] == expect_pc_3[10*p +: 10])
             else $error("pair %0d redirect to %h not issued within eight cycles", p, expect_pc_3[10*p +: 10]);
         end
-        if (defer_4[p] && !issue_late && !now_fault[defer_pc_4[10*p + 8 +: 2]]) begin
+        if (defer_4[p] && !carry[p] && !issue_late && !now_fault[defer_pc_4[10*p + 8 +: 2]]) begin
           assert (issue_op[OPW*p + OP_VALID] && issue_op[OPW*p + OP_PC +: 10] == defer_pc_4[10*p +: 10])
-            else $error("pair %0d redirect to %h not issued in the turn after its fragment's load-use bubble", p, defer_pc_4[10*p +: 10]);
+            else $error("pair %0d redirect to %h not issued in the slot's turn that reads the word after its fragment's load-use bubble", p, defer_pc_4[10*p +: 10]);
         end
       end
     end
