@@ -79,7 +79,7 @@ foreach {west east} {u_cluster0 u_cluster1 u_cluster2 u_cluster3} {
 
 # ---------------------------------------------------------------- operation pins
 # The issue logic's wires come down to each northern cluster's operation pins through the strip's lowest rows, and
-# with the scheduler's entry tests of issue 28 global placement filled those rows above the north-east cluster's pins
+# with the scheduler's entry tests of run lost_turn global placement filled those rows above the north-east cluster's pins
 # so that the route left three gcell edges a track or two over there (x 141 to 146 um, y 243 to 247 um). A partial
 # blockage at half density over the rows of the lowest 4.32 um above each pin field leaves them their tracks; the
 # place stage removes it with the others.

@@ -27,7 +27,7 @@ set place_options {-keep_resize_below_overflow 0}
 # ---------------------------------------------------------------- global route
 # The strip's M5 strap pairs take 6 of a gcell's 21 horizontal tracks with their via stacks to the rails, and the
 # gcells beside them are left one track over where the issue logic is dense: two to three in C0's third attempt,
-# none with A0's pins, and one to six with the scheduler mends of issue 23 (run scheduler_fixes), whatever 200 full
+# none with A0's pins, and one to six with the scheduler mends of run scheduler_fixes, whatever 200 full
 # rounds of the router do. The stage accepts up to eight such edges, and the detailed route must still end with no
 # violation.
 set route_adjust         0.25
