@@ -45,8 +45,7 @@
       "+test=resets",
       "+test=sync_stop-stop_stop-stop_jalr-sync_sus-split_return-loop_exit-second_entry",
       "+test=regroup_sync-egress_mixed-status_idle-redirect_join",
-      "+test=lost_turn",
-      "+test=bubble_read"
+      "+test=lost_turn-bubble_read"
     ],
     "instance": "dut.u_scratchpad"
   },

@@ -57,8 +57,7 @@
       "+test=resets",
       "+test=sync_stop-stop_stop-stop_jalr-sync_sus-split_return-loop_exit-second_entry",
       "+test=regroup_sync-egress_mixed-status_idle-redirect_join",
-      "+test=lost_turn",
-      "+test=bubble_read",
+      "+test=lost_turn-bubble_read",
       "+test=b1_ctrl",
       "+test=b1_regroup"
     ],

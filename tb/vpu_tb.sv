@@ -877,6 +877,7 @@ module vpu_tb;
       end
     end else if (case_name == "lost_turn") begin
       // each packet runs alone while the APB master reads its buffer, which takes turns of the slot
+      buffer_reads = 0;
       for (int p = 0; p < packet_total && !failed; p++) begin
         start_stream(p, p + 1, 1'b0);
         read_buffer_in_traffic(0, 48, 63, 1'b0);
@@ -892,6 +893,7 @@ module vpu_tb;
           loaded_word[w] = program_word[w][31:0];
         end
       start_stream(0, packet_total, 1'b0);
+      buffer_reads = 0;
       read_buffer_in_traffic(1, 32, 63, 1'b1);
       if (!failed) $display("CASE bubble_read: %0d buffer reads during traffic", buffer_reads);
     end else if (case_name == "regroup_sync") begin
