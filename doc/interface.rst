@@ -502,7 +502,8 @@ of 8. A pair whose new path is the next word of another fragment of its slot
 issues with that fragment. When that turn is the fragment's load-use bubble,
 because another of its pairs loaded in the slot's previous turn and the word
 writes a register or reads the load's destination, the pair issues one turn
-later, 10 cycles after its outcome. "Wacke-VPU specification", section 5,
+later, 10 cycles after its outcome, or a turn later still when an APB access
+takes that turn's read (Table 11). "Wacke-VPU specification", section 5,
 gives the stages.
 
 8.2 Revision B1

@@ -422,10 +422,11 @@ A pair whose new path is the next word of another fragment of its slot joins
 that fragment and issues with it. When another pair of the fragment loaded in
 the slot's previous turn and the word writes a register or reads the load's
 destination, that turn is the fragment's load-use bubble (section 5.1), and
-the joined pair issues at the slot's next turn, 10 cycles after its outcome.
-A fragment consumes a word for all its pairs or for none, so the bubble that
-keeps the load's register write right holds the joined pair too. The word has
-still reached the issue stage within the 6 cycles, and the extra turn is a
+the joined pair issues at the slot's next turn, 10 cycles after its outcome,
+or a turn later still when an APB access takes that turn's read (section
+3.4). A fragment consumes a word for all its pairs or for none, so the bubble
+that keeps the load's register write right holds the joined pair too. The word
+has still reached the issue stage within the 6 cycles, and the extra turn is a
 load-use bubble, not redirect latency.
 
 6 Throughput

@@ -184,3 +184,11 @@ lost_turn,scratchpad_c0,signoff whole (record),54123,,,12.0,,18.2,,0,SIGNOFF PAS
 lost_turn,wacke_vpu_c0,signoff whole (record),32905,,,12.1,,19.7,,0,SIGNOFF OPEN 28 passed at 14b0e4a; goals only (payload 59.02 Gb/s); levels passed; drop 1.60%; power 277.0 mW; 9 SLVT repair buffers
 lost_turn,all,own checks,,,,,,,,,every own check of A0 B1 and C0 passed on the run's databases (flat A0 +45.0 / +16.3 ps; B1 +46.2 / +16.3 ps; C0 +5.0 / +20.1 ps; pins equal)
 lost_turn,all,CI trial,,,,,,,,,.ci/run on a clean clone of 43b426d with an empty HOME: ci: 21 passed 0 failed in 20 minutes
+bubble_read,all,synthesis,,,,,,,,,every synthesized netlist of A0 B1 and C0 byte-equal between clean clones of 23c47ff (release 1.3) and bb354bd (check mended); top cells 32876 / 32912 / 32914 by synthesis
+bubble_read,wacke_vpu,signoff design and bench,,,,,,,,,lock design bench passed at a1bd9b9 (11 runs; payload 50.39 Gb/s in 4977 cycles)
+bubble_read,wacke_vpu_b1,signoff design and bench,,,,,,,,,lock design bench passed at a1bd9b9 (12 runs; bench 50 s in all)
+bubble_read,wacke_vpu_c0,signoff design and bench,,,,,,,,,lock design bench passed at a1bd9b9 (12 runs; bench 57 s in all; payload 59.02 Gb/s)
+bubble_read,scratchpad,signoff design and bench,,,,,,,,,lock design bench passed at a1bd9b9 (11 runs)
+bubble_read,scratchpad_b1,signoff design and bench,,,,,,,,,lock design bench passed at a1bd9b9 (12 runs)
+bubble_read,scratchpad_c0,signoff design and bench,,,,,,,,,lock design bench passed at a1bd9b9 (12 runs; bench 41 s in all)
+bubble_read,all,rebuild under the release guard,,,,,,,,,make final views top-final handoff b1-rtl b1-synth b1-layout b1-handoff c0-build at 2249f76 redid the A0 top from synthesis and B1's patch and C0's top: final DEF netlist SPEF and GDS of all 8 levels equal release 1.3

@@ -69,7 +69,7 @@ synthesis as the mends were cut.
    ===========================================  ========  ========
    RTL                                          A0        C0
    ===========================================  ========  ========
-   before issue 23                              30,567    30,790
+   before the mends                             30,567    30,790
    all mends merged                             33,588    33,731
    queue copy and per-packet compare cut        32,774    33,057
    ===========================================  ========  ========

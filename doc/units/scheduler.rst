@@ -617,7 +617,9 @@ synthesis.
                                      launched entries agree on their word (one PC per buffer and slot)
    ``vpu_core``                      a taken redirect of a continuing pair is in the issue register with its
                                      target four edges after the capture (at most eight cycles after the
-                                     branch issued), unless the turn is held late or the word is illegal
+                                     branch issued), unless the turn is held late or the word is illegal; a
+                                     pair that joins a fragment in its load-use bubble is there at the slot's
+                                     next turn, or at the turn after when an APB access takes that turn's read
    ``vpu_core``                      the turn after a load writes no register and reads no load destination
    ``vpu_core``                      outcomes carry the slot being decided
    ``vpu_fetch``                     no redirect read is displaced by an APB access

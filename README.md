@@ -30,20 +30,15 @@ closed.
 
 ## Targets and results
 
-Release 1.3 queues, behind its pair's pending entry, a lane that leaves a loop by the fall-through path one word
-apart from that entry because one of the two lanes' fall-through turns was lost (an APB read of the buffer takes
-such a turn); the rule is in the specification, sections 3.2 and 3.4. The mend is in A0's RTL, which B1's patch
-and C0 carry, and the top-level testbench's case `lost_turn` failed before it on A0 and B1
-([runs/lost_turn.rst](runs/lost_turn.rst)). The three tops were laid out again, with a partial blockage over the
-strip's rows above the northern clusters' operation pins, the dense spare lattice reaching over the APB logic, and
-spare repeaters on B1's long patch nets; every partition's final files equal release 1.2's. The figures below come
-from run `lost_turn`: the whole sign-off runs of the status table (A0 and C0 tops from commit 14b0e4a, B1 from
-23c47ff, with `--record`) and the own checks run on the same databases. The SRAM macros have a typical timing view
-only, so every slack into or out of them is an estimate. Figures marked "flow" are the layout tool's or the
-project's own timing on the final extraction; the others are the sign-off command's. The records of earlier
-releases stay in runs/ ([runs/scheduler_fixes.rst](runs/scheduler_fixes.rst) for release 1.2, whose partition
-figures this release keeps); [releases.toml](releases.toml) lists every release's digests and
-[runs/runs.csv](runs/runs.csv) the runs.
+The figures below come from run `lost_turn` of release 1.3: the whole sign-off runs of the status table (A0 and C0
+tops from commit 14b0e4a, B1 from 23c47ff, with `--record`) and the own checks run on the same databases; every
+partition's final files equal release 1.2's. The row of the branch redirect latency comes from run `bubble_read`,
+the benches of commit bb354bd, whose synthesized netlists equal release 1.3's at every level of the three
+revisions ([runs/bubble_read.rst](runs/bubble_read.rst)). The SRAM macros have a typical timing view only, so every
+slack into or out of them is an estimate. Figures marked "flow" are the layout tool's or the project's own timing on
+the final extraction; the others are the sign-off command's. The records of earlier releases stay in runs/
+([runs/scheduler_fixes.rst](runs/scheduler_fixes.rst) for release 1.2, whose partition figures this release keeps);
+[releases.toml](releases.toml) lists every release's digests and [runs/runs.csv](runs/runs.csv) the runs.
 
 | Target | Specification | A0 | B1 | C0 (1.0 ns) | Run, commit |
 |---|---|---|---|---|---|
@@ -57,7 +52,7 @@ figures this release keeps); [releases.toml](releases.toml) lists every release'
 | Egress peak, banks free | one 512-bit beat a cycle | 1.000 beats a cycle | 1.000 beats a cycle | 1.000 beats a cycle | lost_turn, 14b0e4a (B1 top 23c47ff) |
 | Lane operations a cycle at the copy's peak | 16 | 15.37 with the copy unrolled over a packet, 14.70 with the copy loop (open; run copy_peak at 00501fd, on the RTL before the mends of releases 1.2 and 1.3, not measured again) | not measured | not measured; 6.48 a cycle over the workload's window | copy_peak, 00501fd (A0); lost_turn, 14b0e4a (C0) |
 | Load latency without a bank conflict | at most 9 cycles | 6 cycles, RTL assertion in every bench run | as A0 | as A0 | lost_turn, 14b0e4a |
-| Branch redirect latency | at most 8 cycles | 6 cycles; the RTL assertion holds every redirect to 8 cycles, and to 10 for a pair that joins a fragment in its load-use bubble (specification, section 5.2), in every bench run | as A0 | as A0 | lost_turn, 14b0e4a |
+| Branch redirect latency | at most 8 cycles | 6 cycles; the RTL assertion holds every redirect to 8 cycles, a pair that joins a fragment in its load-use bubble to 10, and such a pair to 14 when an APB access takes the read of the slot's turn after the bubble (specification, sections 3.4 and 5.2), in every bench run | as A0 | as A0 | bubble_read, bb354bd |
 | Setup reserve through `ingress_win` (make reserve, b1-timing) | 480 ps (the B1 cone's need, 400 ps planned) | +533.1 ps (1,608 endpoints; flow) | +122.7 ps left after the cone, +585.5 ps at FF (flow) | none kept: B1's cones are in C0's RTL | lost_turn, 14b0e4a |
 | Setup reserve on `regroup_select` | 400 ps | +550.2 ps out, +663.0 ps in (flow) | +550.1 ps through it, +480.8 ps into it (flow) | none kept, as above | lost_turn, 14b0e4a (B1 top 23c47ff) |
 | Die outline (make targets, c0-pins) | aspect at most 1.3; locked 72,786 um2 | 248 x 293.49 um (72,786 um2), aspect 1.18 | top LEF equal to A0's | top LEF equal to A0's in outline, 1,313 signal pins and both supply pins | lost_turn, 14b0e4a |
@@ -102,6 +97,11 @@ from a clean checkout, and a rebuild of the three tops from an empty folder (the
 files). The CI command's last trial is given under "Build and test". The B1 patch and its ECO scripts are all still
 used by the build; none became unused with the new layout.
 
+The redirect check's mend after release 1.3 (run `bubble_read`, commit bb354bd) is simulation-only: every level's
+synthesized netlist of A0, B1 and C0 equals release 1.3's, and the main build, redone from the changed sources, gave
+final files equal to release 1.3's at every level. The databases and sign-off runs above therefore stand for the
+current commit; no layout or whole sign-off run was made for the mend.
+
 Open, as [signoff/pending](signoff/pending) lists them: the handled payload (50.39 Gb/s against the 100 Gb/s goal
 in A0 and B1, 59.02 Gb/s in C0; the handlers' own code bounds the workload at 75.4 Gb/s,
 [runs/payload_account.rst](runs/payload_account.rst)) and the copy's peak (15.37 lane operations a cycle against 16:
@@ -113,9 +113,15 @@ Weaknesses of this release, known and not fixed:
   (`above[7]` of a bank's round-robin arbiter), 16 (`clear_short[5]` of the status table) and 21 (a packet compare
   of the packet table's busy flag); the scratchpad's 0 (a constant of the request encoding), 15 (A0 only) and
   control 100 (a request-queue gate); the cluster's control mutant 108. None was proved equivalent or given a better
-  test; issue 28 allowed no bench change beyond its case.
+  test.
 - The one-word-apart queue of release 1.3 is exercised by the case `lost_turn` alone (both orders of the lost turn,
   each several times); a lost turn at a loop whose body suspends (`vpu.sus`) between the two exits was not tested.
+- The redirect check's carry over a turn whose read an APB access took is exercised by the case `bubble_read` alone:
+  one such turn in its bench group on A0 and on B1 ([runs/bubble_read.rst](runs/bubble_read.rst)). The random
+  handlers that suspend to another buffer and jump back after a load, which meet the same case, are not in the bench.
+- `make b1-patch-check`, which holds B1's modules in `eco/b1/rtl/` to the patched copy, runs in neither CI nor
+  `make signoff`; B1's copy of `vpu_core.sv` missed release 1.3's mend without a failing step (mended in commit
+  bb354bd; the build reads the patch, so no result was affected).
 - A slot that holds pairs of two packets parks at their barriers (Table 1 of
   [runs/scheduler_fixes.rst](runs/scheduler_fixes.rst)); only the case `regroup_sync` exercises that path, and its
   cost to the workload was not measured apart.
@@ -124,7 +130,8 @@ Weaknesses of this release, known and not fixed:
   A0 and B1 tops +16.9 ps.
 - The bench's runs took 41 to 50 seconds in all in the runs of the tops and of scratchpad_b1, over the 40 seconds
   that the sign-off command asks for, since the case `lost_turn` was added; release 1.2's runs of those levels noted
-  no such time.
+  no such time. With the case `bubble_read` the design runs of run `bubble_read` took 50 s (wacke_vpu_b1), 57 s
+  (wacke_vpu_c0) and 41 s (scratchpad_c0).
 - The workload's window takes 4,977 to 5,014 cycles depending on the period given, so at some periods the
   handled-payload floor stands only 0.03% under the figure (run `workload_window`); the bench's rate floors are
   unchanged.
