@@ -181,8 +181,9 @@ early sign-off checks at every level and holds both placements to the floorplan
 and scan targets. Beside those
 steps it runs C0's lock, design and bench checks and C0's early checks at
 every level, which synthesize B1's RTL at 1.0 ns and place the C0 scratchpad.
-It ends with `ci: N passed, N failed`. The last trial, `.ci/run` on a clean clone of commit 43b426d with HOME an empty
-folder and nothing else running, ended with `ci: 21 passed, 0 failed` after 20 minutes (run `lost_turn`).
+It ends with `ci: N passed, N failed`. The last trial, `.ci/run` on a clean clone of commit 0f37a0f with HOME an empty
+folder and nothing else running, ended with `ci: 21 passed, 0 failed` after 23 minutes (run `bubble_read`); its
+coverage and mutant figures of A0's three levels equal those of run `lost_turn`, with the same survivors.
 
 The layout and the hand-off views are built by `make final` (both partitions
 to GDS), `make views` (their LEF, GDS and Liberty per corner), `make
