@@ -32,11 +32,11 @@ closed.
 
 The figures below come from run `lost_turn` of release 1.3: the whole sign-off runs of the status table (A0 and C0
 tops from commit 14b0e4a, B1 from 23c47ff, with `--record`) and the own checks run on the same databases; every
-partition's final files equal release 1.2's. The row of the branch redirect latency comes from run `bubble_read`,
-the benches of commit bb354bd, whose synthesized netlists equal release 1.3's at every level of the three
-revisions ([runs/bubble_read.rst](runs/bubble_read.rst)). The SRAM macros have a typical timing view only, so every
-slack into or out of them is an estimate. Figures marked "flow" are the layout tool's or the project's own timing on
-the final extraction; the others are the sign-off command's. The records of earlier releases stay in runs/
+partition's final files equal release 1.2's. The row of the branch redirect latency comes from run `bubble_read`:
+the benches at commit a1bd9b9, whose RTL is that of bb354bd, where every level's synthesized netlist of the three
+revisions equals release 1.3's ([runs/bubble_read.rst](runs/bubble_read.rst)). The SRAM macros have a typical
+timing view only, so every slack into or out of them is an estimate. Figures marked "flow" are the layout tool's or
+the project's own timing on the final extraction; the others are the sign-off command's. The records of earlier releases stay in runs/
 ([runs/scheduler_fixes.rst](runs/scheduler_fixes.rst) for release 1.2, whose partition figures this release keeps);
 [releases.toml](releases.toml) lists every release's digests and [runs/runs.csv](runs/runs.csv) the runs.
 
@@ -52,7 +52,7 @@ the final extraction; the others are the sign-off command's. The records of earl
 | Egress peak, banks free | one 512-bit beat a cycle | 1.000 beats a cycle | 1.000 beats a cycle | 1.000 beats a cycle | lost_turn, 14b0e4a (B1 top 23c47ff) |
 | Lane operations a cycle at the copy's peak | 16 | 15.37 with the copy unrolled over a packet, 14.70 with the copy loop (open; run copy_peak at 00501fd, on the RTL before the mends of releases 1.2 and 1.3, not measured again) | not measured | not measured; 6.48 a cycle over the workload's window | copy_peak, 00501fd (A0); lost_turn, 14b0e4a (C0) |
 | Load latency without a bank conflict | at most 9 cycles | 6 cycles, RTL assertion in every bench run | as A0 | as A0 | lost_turn, 14b0e4a |
-| Branch redirect latency | at most 8 cycles | 6 cycles; the RTL assertion holds every redirect to 8 cycles, a pair that joins a fragment in its load-use bubble to 10, and such a pair to 14 when an APB access takes the read of the slot's turn after the bubble (specification, sections 3.4 and 5.2), in every bench run | as A0 | as A0 | bubble_read, bb354bd |
+| Branch redirect latency | at most 8 cycles | 6 cycles; the RTL assertion holds every redirect to 8 cycles, a pair that joins a fragment in its load-use bubble to 10, and such a pair to 14 when an APB access takes the read of the slot's turn after the bubble (specification, sections 3.4 and 5.2), in every bench run | as A0 | as A0 | bubble_read, a1bd9b9 |
 | Setup reserve through `ingress_win` (make reserve, b1-timing) | 480 ps (the B1 cone's need, 400 ps planned) | +533.1 ps (1,608 endpoints; flow) | +122.7 ps left after the cone, +585.5 ps at FF (flow) | none kept: B1's cones are in C0's RTL | lost_turn, 14b0e4a |
 | Setup reserve on `regroup_select` | 400 ps | +550.2 ps out, +663.0 ps in (flow) | +550.1 ps through it, +480.8 ps into it (flow) | none kept, as above | lost_turn, 14b0e4a (B1 top 23c47ff) |
 | Die outline (make targets, c0-pins) | aspect at most 1.3; locked 72,786 um2 | 248 x 293.49 um (72,786 um2), aspect 1.18 | top LEF equal to A0's | top LEF equal to A0's in outline, 1,313 signal pins and both supply pins | lost_turn, 14b0e4a |
