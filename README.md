@@ -36,9 +36,10 @@ partition's final files equal release 1.2's. The row of the branch redirect late
 the benches at commit a1bd9b9, whose RTL is that of bb354bd, where every level's synthesized netlist of the three
 revisions equals release 1.3's ([runs/bubble_read.rst](runs/bubble_read.rst)). The SRAM macros have a typical
 timing view only, so every slack into or out of them is an estimate. Figures marked "flow" are the layout tool's or
-the project's own timing on the final extraction; the others are the sign-off command's. The records of earlier releases stay in runs/
-([runs/scheduler_fixes.rst](runs/scheduler_fixes.rst) for release 1.2, whose partition figures this release keeps);
-[releases.toml](releases.toml) lists every release's digests and [runs/runs.csv](runs/runs.csv) the runs.
+the project's own timing on the final extraction; the others are the sign-off command's. The records of earlier
+releases stay in runs/ ([runs/scheduler_fixes.rst](runs/scheduler_fixes.rst) for release 1.2, whose partition
+figures this release keeps); [releases.toml](releases.toml) lists every release's digests and
+[runs/runs.csv](runs/runs.csv) the runs.
 
 | Target | Specification | A0 | B1 | C0 (1.0 ns) | Run, commit |
 |---|---|---|---|---|---|
