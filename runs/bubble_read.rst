@@ -126,6 +126,10 @@ the command notes any over 40 s.
    scratchpad_c0   12    15 of 15 passed       41 s
    ==============  ====  ====================  ===============================
 
+The lines of each run are in ``runs/excerpts/bubble_read/``, with those of the
+first run of ``wacke_vpu_b1`` (commit 2249f76), which failed its design check
+on 13 bench runs before the two APB-read cases shared a group.
+
 Not run for this change: whole sign-off runs, coverage and mutants but in the
 CI trial (README, "Build and test"), and the case on C0's build of B1's RTL
 before the mend (C0's bench passed after it).

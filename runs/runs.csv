@@ -193,3 +193,4 @@ bubble_read,scratchpad_b1,signoff design and bench,,,,,,,,,lock design bench pas
 bubble_read,scratchpad_c0,signoff design and bench,,,,,,,,,lock design bench passed at a1bd9b9 (12 runs; bench 41 s in all)
 bubble_read,all,rebuild under the release guard,,,,,,,,,make final views top-final handoff b1-rtl b1-synth b1-layout b1-handoff c0-build at 2249f76 redid the A0 top from synthesis and B1's patch and C0's top: final DEF netlist SPEF and GDS of all 8 levels equal release 1.3
 bubble_read,all,CI trial,,,,,,,,,.ci/run on a clean clone of 0f37a0f with an empty HOME: ci: 21 passed 0 failed in 23 minutes; A0 coverage and mutants as in run lost_turn (top 99.2 / 98.2 percent; mutants 27 / 20; same survivors)
+bubble_read,wacke_vpu_b1,signoff design and bench (first),,,,,,,,,SIGNOFF FAIL at 2249f76: design bench/runs 13 runs (at most 12) with bubble_read as a group of its own; bench 17 of 17 passed (54 s); mended by a1bd9b9
