@@ -59,6 +59,9 @@ The cases in ALONE_HANDLERS load an image of their own handlers instead:
     redirect_join  1:32    alone in its image, pairs 1 to 7 branch to 0:40
                            and jump back to 1:55, where pair 0 arrives from
                            its load
+    round_robin    0:0     alone in its image, one lane's store at each bank,
+                           then a barrier and every lane's store to one word
+                           of the bank of length bits 7:4
 
 Each case folder holds four files, read with $readmemh. Every file starts
 with a comment line.
@@ -137,6 +140,10 @@ another without a reset. Cases:
                    while the APB master reads words 1:32 to 1:63 in random
                    order, back to back, so that some turns after the joined
                    pairs' load-use bubble are lost
+    round_robin    32 round_robin packets of 66 to 2,032 bytes, each run
+                   alone, two for each lane that a bank granted last before
+                   the burst; the expected word of the burst is the round
+                   robin's (the model's settle_bursts)
 """
 
 import argparse
@@ -182,7 +189,8 @@ ALONE_HANDLERS = {"sync_stop": ("sync_stop", "sus_stop"), "stop_stop": ("stop_st
                   "lost_turn": ("lost_turn",),
                   "second_entry": ("second_entry",), "regroup_sync": ("regroup_sync",),
                   "egress_mixed": ("stop_only",), "status_idle": ("stop_only",),
-                  "redirect_join": ("redirect_join",), "bubble_read": ("redirect_join",)}
+                  "redirect_join": ("redirect_join",), "bubble_read": ("redirect_join",),
+                  "round_robin": ("round_robin",)}
 
 
 @functools.lru_cache(maxsize=None)
@@ -608,6 +616,22 @@ def case_bubble_read(rng):
     return [PacketSpec("redirect_join", length, random_rows(rng, length), entry=entry) for length in lengths]
 
 
+def case_round_robin(rng):
+    # Two packets for each lane P, at bank b = (5 P + 3) & 15 and then (7 P + 6) & 15; the length carries b in
+    # bits 7:4, c = (b - P) & 15 in bits 3:0 and 0 to 7 above them, and is at least 64 (row 0 whole)
+    entry = alone_entry("round_robin")
+    specs = []
+    for turn, (scale, offset) in enumerate(((5, 3), (7, 6))):
+        for lane in range(16):
+            bank = (scale * lane + offset) & 15
+            shift = (bank - lane) & 15
+            length = 256 * rng.randint(0, 7) + 16 * bank + shift
+            if length < 64:
+                length += 256
+            specs.append(PacketSpec("round_robin", length, random_rows(rng, length), entry=entry))
+    return specs
+
+
 CASES = {
     "workload": case_workload,
     "conversion": case_conversion,
@@ -640,6 +664,7 @@ CASES = {
     "status_idle": case_status_idle,
     "redirect_join": case_redirect_join,
     "bubble_read": case_bubble_read,
+    "round_robin": case_round_robin,
 }
 
 

@@ -308,6 +308,20 @@ def redirect_join_rows(rows, length):
     return bytes_of(result)
 
 
+def round_robin_rows(rows, length):
+    """Words 0 to 15 of row 0: lane (w - c) & 15 wrote 0x100 + lane to word w, then the burst left
+    0x500 + P in word b, P = (b - c) & 15 being the lane that used bank b before it."""
+    if len(rows) < 64:
+        raise ValueError("round_robin needs a row")
+    result = words_of(rows)
+    shift = length & 15
+    bank = (length >> 4) & 15
+    for word in range(16):
+        result[word] = 0x100 + ((word - shift) & 15)
+    result[bank] = 0x500 + ((bank - shift) & 15)
+    return bytes_of(result)
+
+
 HANDLERS = {
     "filter": filter_rows,
     "reduction": reduction_rows,
@@ -337,6 +351,7 @@ HANDLERS = {
     "regroup_sync": regroup_sync_rows,
     "stop_only": stop_only_rows,
     "redirect_join": redirect_join_rows,
+    "round_robin": round_robin_rows,
 }
 
 FAULTS_PER_PACKET = {"fault": 16, "illegal": 16, "second_entry": 4}

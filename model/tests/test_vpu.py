@@ -148,6 +148,42 @@ class Threads(unittest.TestCase):
         with self.assertRaises(ModelError):
             vpu.run(program, beats(64))
 
+    # Lane l stores to word (l + 3) & 15 of row 0, so lane 2 alone uses bank 5; after a barrier every lane
+    # stores 0x500 + l to word 5, and the round robin from the lane after lane 2 leaves lane 2's word.
+    BURST = """
+        .org 0, 0
+        vpu.info x1, 0
+        vpu.info x2, 1
+        addi  x6, x1, 3
+        andi  x6, x6, 15
+        slli  x6, x6, 2
+        add   x6, x6, x2
+        sw    x1, 0(x6)
+        {between}
+        vpu.sync
+        addi  x9, x1, 0x500
+        sw    x9, 20(x2)
+        vpu.stop
+    """
+
+    def burst_word(self, between=""):
+        program, _ = assemble_text(self.BURST.format(between=between))
+        result = vpu.run(program, beats(64))
+        return int.from_bytes(result.egress[0][3][20:24], "little")
+
+    def test_burst_leaves_the_word_of_the_lane_last_granted(self):
+        self.assertEqual(self.burst_word(), 0x502)
+
+    def test_burst_after_two_lanes_at_its_bank_is_a_race(self):
+        # every lane also loads word 5 before the barrier, so the last lane granted at bank 5 is not known
+        with self.assertRaises(ModelError):
+            self.burst_word("lw x10, 20(x2)")
+
+    def test_burst_after_a_taken_branch_is_a_race(self):
+        # a taken branch may split the iteration, so its stores need not reach the bank in one cycle
+        with self.assertRaises(ModelError):
+            self.burst_word("beq x0, x0, 4")
+
     def test_access_outside_the_packet_is_reported(self):
         program, _ = assemble_text("""
             .org 0, 0
