@@ -44,7 +44,7 @@
       "+test=apb_busy-skid-table",
       "+test=resets",
       "+test=sync_stop-stop_stop-stop_jalr-sync_sus-split_return-loop_exit-second_entry",
-      "+test=regroup_sync-egress_mixed-status_idle-redirect_join",
+      "+test=regroup_sync-egress_mixed-status_idle-redirect_join-round_robin",
       "+test=lost_turn-bubble_read"
     ],
     "instance": "dut.u_scratchpad"

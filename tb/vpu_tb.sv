@@ -869,8 +869,8 @@ module vpu_tb;
       if (!failed) $display("CASE lone_packet: first packet finished alone at cycle %0d",
                             last_egress_cycle);
       start_stream(1, packet_total, 1'b0);
-    end else if (case_name == "loop_exit" || case_name == "redirect_join") begin
-      // each packet runs alone
+    end else if (case_name == "loop_exit" || case_name == "redirect_join" || case_name == "round_robin") begin
+      // each packet runs alone (round_robin: another packet's lanes would move a bank's round-robin pointer)
       for (int p = 0; p < packet_total; p++) begin
         start_stream(p, p + 1, 1'b0);
         if (p + 1 < packet_total) wait_drained();
@@ -1651,7 +1651,7 @@ module vpu_tb;
       "workload", "conversion", "load_use", "shared_buffer", "split", "split_late", "lone_packet",
       "byte_store", "bank_conflict", "malformed", "sizes", "illegal", "narrow_store", "sync_stop",
       "stop_stop", "stop_jalr", "sync_sus", "split_return", "loop_exit", "second_entry", "regroup_sync",
-      "redirect_join", "lost_turn", "bubble_read":
+      "redirect_join", "lost_turn", "bubble_read", "round_robin":
                      run_step(STEP_STREAM);
       "table":       run_step(STEP_TABLE);
       "copy", "copy_unrolled": run_step(STEP_COPY);
