@@ -60,8 +60,8 @@ The cases in ALONE_HANDLERS load an image of their own handlers instead:
                            and jump back to 1:55, where pair 0 arrives from
                            its load
     round_robin    0:0     alone in its image, one lane's store at each bank,
-                           then a barrier and every lane's store to one word
-                           of the bank of length bits 7:4
+                           then at each bank in turn, after a barrier, every
+                           lane's store to one word
 
 Each case folder holds four files, read with $readmemh. Every file starts
 with a comment line.
@@ -140,10 +140,11 @@ another without a reset. Cases:
                    while the APB master reads words 1:32 to 1:63 in random
                    order, back to back, so that some turns after the joined
                    pairs' load-use bubble are lost
-    round_robin    32 round_robin packets of 66 to 2,032 bytes, each run
-                   alone, two for each lane that a bank granted last before
-                   the burst; the expected word of the burst is the round
-                   robin's (the model's settle_bursts)
+    round_robin    16 round_robin packets of 209 to 1,993 bytes, each run
+                   alone, one for each length & 15, so that every bank meets
+                   every lane as the last one granted before its burst; the
+                   expected word of each burst is the round robin's (the
+                   model's settle_bursts)
 """
 
 import argparse
@@ -617,19 +618,13 @@ def case_bubble_read(rng):
 
 
 def case_round_robin(rng):
-    # Two packets for each lane P, at bank b = (5 P + 3) & 15 and then (7 P + 6) & 15; the length carries b in
-    # bits 7:4, c = (b - P) & 15 in bits 3:0 and 0 to 7 above them, and is at least 64 (row 0 whole)
+    # One packet for each c = length & 15, so that every bank sees every lane as the last one granted
+    # before its burst; 128 to 2,047 bytes drawn
     entry = alone_entry("round_robin")
-    specs = []
-    for turn, (scale, offset) in enumerate(((5, 3), (7, 6))):
-        for lane in range(16):
-            bank = (scale * lane + offset) & 15
-            shift = (bank - lane) & 15
-            length = 256 * rng.randint(0, 7) + 16 * bank + shift
-            if length < 64:
-                length += 256
-            specs.append(PacketSpec("round_robin", length, random_rows(rng, length), entry=entry))
-    return specs
+    shifts = list(range(16))
+    rng.shuffle(shifts)
+    return [PacketSpec("round_robin", length, random_rows(rng, length), entry=entry)
+            for length in (128 + 16 * rng.randint(0, 119) + shift for shift in shifts)]
 
 
 CASES = {

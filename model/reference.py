@@ -309,16 +309,15 @@ def redirect_join_rows(rows, length):
 
 
 def round_robin_rows(rows, length):
-    """Words 0 to 15 of row 0: lane (w - c) & 15 wrote 0x100 + lane to word w, then the burst left
-    0x500 + P in word b, P = (b - c) & 15 being the lane that used bank b before it."""
-    if len(rows) < 64:
-        raise ValueError("round_robin needs a row")
+    """Row 0: lane (w - c) & 15 wrote 0x100 + lane to word w; row 1: the burst at bank w left 0x500 + P in
+    word w, P = (w - c) & 15 being the lane that used bank w before it."""
+    if len(rows) < 2 * 64:
+        raise ValueError("round_robin needs two rows")
     result = words_of(rows)
     shift = length & 15
-    bank = (length >> 4) & 15
     for word in range(16):
         result[word] = 0x100 + ((word - shift) & 15)
-    result[bank] = 0x500 + ((bank - shift) & 15)
+        result[16 + word] = 0x500 + ((word - shift) & 15)
     return bytes_of(result)
 
 

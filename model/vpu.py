@@ -104,6 +104,7 @@ def run_packet(packet, program, memory, lanes=LANES, strict=True, step_limit=STE
     threads = [Thread(lane, packet.entry, context, program, memory, strict) for lane in range(lanes)]
     packet.threads = threads
     settled = set()
+    pointers = {}
     steps = 0
     while True:
         progressed = False
@@ -120,14 +121,14 @@ def run_packet(packet, program, memory, lanes=LANES, strict=True, step_limit=STE
         if not live:
             break
         if all(thread.state == AT_SYNC for thread in live):
-            settled |= settle_bursts(threads, memory, packet.syncs)
+            settled |= settle_bursts(threads, memory, packet.syncs, pointers)
             packet.syncs += 1
             for thread in live:
                 thread.pass_barrier()
             continue
         if not progressed:
             raise ModelError("no thread can move")
-    settled |= settle_bursts(threads, memory, packet.syncs)
+    settled |= settle_bursts(threads, memory, packet.syncs, pointers)
     packet.faults = sum(1 for thread in threads if thread.state == FAULTED)
     if strict:
         outside = find_foreign_accesses(threads, packet.base_row, packet.rows)
@@ -164,47 +165,58 @@ def bank_of(address):
     return (address >> 2) & (LANES - 1)
 
 
-def settle_bursts(threads, memory, epoch):
+def settle_bursts(threads, memory, epoch, pointers):
     """Gives each burst of the epoch the word that the bank's round robin leaves.
 
     A burst is a word that every lane of the packet stores once in the epoch, each at one word PC, on a path
     that took no branch, jump or vpu.sus since the entry, with no other access to the word's bank in the
     epoch. The iteration then runs as one fragment in one slot, its lanes issue that store in one turn and
     their requests reach the bank in one cycle. The bank grants lanes by round robin from the lane after
-    the last one granted (section 4.2 of the scratchpad's unit description). Where exactly one lane used the
-    bank in the epoch before, and only by stores, which the vpu.sync saw complete, that lane is the last one
-    granted, so its store of the burst comes last and stays. That holds for a packet handled alone, since
-    another packet's lanes would move the bank's pointer, and the bench runs the cases with bursts one
-    packet at a time. Returns the (word address, epoch) of each burst settled; a burst whose last lane
+    the last one granted (section 4.2 of the scratchpad's unit description), so the store of the last lane
+    granted before the burst comes last and stays. pointers holds that lane for each bank, as the packet's
+    earlier epochs left it: the lane of a settled burst, or the one lane whose stores alone used the bank
+    in the last epoch that used it (the vpu.sync saw them complete); a bank used otherwise, or not yet, has
+    no known lane. That holds for a packet handled alone, since another packet's lanes would move the
+    bank's pointer, and the bench runs the cases with bursts one packet at a time. Returns the (word
+    address, epoch) of each burst settled and brings pointers up to the epoch's end; a burst whose last lane
     cannot be told is left unsettled, and the race check reports it.
     """
-    if epoch == 0 or len(threads) != LANES:
-        return set()
+    accesses = {}
+    for thread in threads:
+        for access in thread.accesses:
+            if access[3] == epoch:
+                accesses.setdefault(bank_of(access[0]), []).append((thread.lane, access))
     stores = {}
     for thread in threads:
         for address, value, word_pc, store_epoch, straight in thread.word_stores:
             if store_epoch == epoch:
                 stores.setdefault(address, []).append((thread.lane, value, word_pc, straight))
     settled = set()
+    ends = {}
     for address, writers in stores.items():
+        bank = bank_of(address)
+        last = pointers.get(bank)
         lanes = sorted(lane for lane, _, _, _ in writers)
-        if lanes != list(range(LANES)) or len({word_pc for _, _, word_pc, _ in writers}) != 1 \
+        if last is None or len(threads) != LANES or lanes != list(range(LANES)) \
+                or len({word_pc for _, _, word_pc, _ in writers}) != 1 \
                 or not all(straight for _, _, _, straight in writers):
             continue
-        bank = bank_of(address)
-        same_epoch = [(thread.lane, access) for thread in threads for access in thread.accesses
-                      if access[3] == epoch and bank_of(access[0]) == bank]
-        if any(access[0] != address or not access[2] or access[1] != 4 for _, access in same_epoch) \
-                or len(same_epoch) != LANES:
+        at_bank = accesses[bank]
+        if len(at_bank) != LANES or any(access[0] != address or not access[2] or access[1] != 4
+                                        for _, access in at_bank):
             continue
-        before = [(thread.lane, access[2]) for thread in threads for access in thread.accesses
-                  if access[3] == epoch - 1 and bank_of(access[0]) == bank]
-        if len({lane for lane, _ in before}) != 1 or not all(write for _, write in before):
-            continue
-        last = before[0][0]
         value = next(value for lane, value, _, _ in writers if lane == last)
         memory[address:address + 4] = value.to_bytes(4, "little")
         settled.add((address, epoch))
+        ends[bank] = last
+    for bank, at_bank in accesses.items():
+        users = {lane for lane, _ in at_bank}
+        if bank in ends:
+            pointers[bank] = ends[bank]
+        elif len(users) == 1 and all(access[2] for _, access in at_bank):
+            pointers[bank] = users.pop()
+        else:
+            pointers[bank] = None
     return settled
 
 

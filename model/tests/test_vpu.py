@@ -174,6 +174,14 @@ class Threads(unittest.TestCase):
     def test_burst_leaves_the_word_of_the_lane_last_granted(self):
         self.assertEqual(self.burst_word(), 0x502)
 
+    def test_burst_takes_the_lane_of_the_last_epoch_at_its_bank(self):
+        # a second burst, at bank 6, after the one at bank 5: lane 3 last used bank 6, two epochs before
+        program, _ = assemble_text(self.BURST.format(between="").replace(
+            "        vpu.stop", "        vpu.sync\n        sw    x9, 24(x2)\n        vpu.stop"))
+        row = vpu.run(program, beats(64)).egress[0][3]
+        self.assertEqual([int.from_bytes(row[20:24], "little"), int.from_bytes(row[24:28], "little")],
+                         [0x502, 0x503])
+
     def test_burst_after_two_lanes_at_its_bank_is_a_race(self):
         # every lane also loads word 5 before the barrier, so the last lane granted at bank 5 is not known
         with self.assertRaises(ModelError):
