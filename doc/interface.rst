@@ -377,15 +377,22 @@ where it is defined. Otherwise the outcome is not specified.
 
 Table 11 gives the outcome wherever two requests can meet on one address or
 resource, or states that the order between them is free. A free order means
-that either order can occur and a test must accept both.
+that either order can occur, so a handler must not rely on it and a test of a
+handler's result must accept both. The order between lanes at one bank is
+free in that sense only: the scratchpad fixes it (section 4.2 of the
+scratchpad's unit description), but it depends on the accesses of every
+resident packet. The bench's case ``round_robin`` holds the scratchpad to it,
+on packets handled one at a time.
 
 .. table:: Table 11. Requests that meet
 
    =========================================  ======================================================
    Requests                                   Outcome
    =========================================  ======================================================
-   lanes at one bank in one cycle             one lane is granted by round robin and the others
-                                              wait at their queue heads (order between lanes free)
+   lanes at one bank in one cycle             one lane is granted by round robin from the lane
+                                              after the last one granted at that bank, and the
+                                              others wait at their queue heads (order between
+                                              lanes free)
    ingress row write, pending                 the bank grants in the fixed order ingress row write,
    read-modify-write, egress row read and     pending read-modify-write, egress row read, lane (B1
    lanes at one bank                          changes the ingress rank, section 8.2)
