@@ -379,10 +379,10 @@ Table 11 gives the outcome wherever two requests can meet on one address or
 resource, or states that the order between them is free. A free order means
 that either order can occur, so a handler must not rely on it and a test of a
 handler's result must accept both. The order between lanes at one bank is
-free in that sense only: the scratchpad fixes it (section 4.2 of the
-scratchpad's unit description), but it depends on the accesses of every
-resident packet. The bench's case ``round_robin`` holds the scratchpad to it,
-on packets handled one at a time.
+free in that sense only: the scratchpad fixes it (section 4.2 of "Scratchpad
+partition"), but it depends on the accesses of every resident packet. The
+bench's case ``round_robin`` holds the scratchpad to it, on packets handled one
+at a time.
 
 .. table:: Table 11. Requests that meet
 

@@ -172,7 +172,7 @@ def settle_bursts(threads, memory, epoch, pointers):
     that took no branch, jump or vpu.sus since the entry, with no other access to the word's bank in the
     epoch. The iteration then runs as one fragment in one slot, its lanes issue that store in one turn and
     their requests reach the bank in one cycle. The bank grants lanes by round robin from the lane after
-    the last one granted (section 4.2 of the scratchpad's unit description), so the store of the last lane
+    the last one granted (section 4.2 of "Scratchpad partition"), so the store of the last lane
     granted before the burst comes last and stays. pointers holds that lane for each bank, as the packet's
     earlier epochs left it: the lane of a settled burst, or the one lane whose stores alone used the bank
     in the last epoch that used it (the vpu.sync saw them complete); a bank used otherwise, or not yet, has

@@ -194,3 +194,18 @@ bubble_read,scratchpad_c0,signoff design and bench,,,,,,,,,lock design bench pas
 bubble_read,all,rebuild under the release guard,,,,,,,,,make final views top-final handoff b1-rtl b1-synth b1-layout b1-handoff c0-build at 2249f76 redid the A0 top from synthesis and B1's patch and C0's top: final DEF netlist SPEF and GDS of all 8 levels equal release 1.3
 bubble_read,all,CI trial,,,,,,,,,.ci/run on a clean clone of 0f37a0f with an empty HOME: ci: 21 passed 0 failed in 23 minutes; A0 coverage and mutants as in run lost_turn (top 99.2 / 98.2 percent; mutants 27 / 20; same survivors)
 bubble_read,wacke_vpu_b1,signoff design and bench (first),,,,,,,,,SIGNOFF FAIL at 2249f76: design bench/runs 13 runs (at most 12) with bubble_read as a group of its own; bench 17 of 17 passed (54 s); mended by a1bd9b9
+round_robin,wacke_vpu,simulator case,,,,,,,,,case round_robin at f94b70f: A0 and B1 pass (16 packets); fails with spad_round_robin.sv line 44 '!(advance)' on A0 and B1 and with bank 2 above[7] held at 1 on A0
+round_robin,all,rebuild under the release guard,,,,,,,,,make final views top-final handoff b1-rtl b1-synth b1-layout b1-handoff c0-build at 3a8e820 from an empty build folder on a new machine: final DEF netlist SPEF and GDS of all 8 levels equal release 1.3
+round_robin,wacke_vpu,signoff mutants (first form),,,,,,,,,mutants at 3a8e820: 27 / 20 caught; survivors 7 16 21
+round_robin,wacke_vpu,signoff mutants,,,,,,,,,mutants at f94b70f: 28 / 20 caught; survivors 16 21
+round_robin,wacke_vpu_b1,signoff mutants,,,,,,,,,mutants at f94b70f: 28 / 20 caught; survivors 16 21
+round_robin,wacke_vpu_c0,signoff mutants,,,,,,,,,mutants at f94b70f: 28 / 20 caught; survivors 16 21
+round_robin,scratchpad,signoff mutants,,,,,,,,,mutants at f94b70f: 29 / 19 caught; survivors 0 and control 100
+round_robin,scratchpad_b1,signoff mutants,,,,,,,,,mutants at f94b70f: 29 / 19 caught (28 / 19 by the top-level bench alone; mutant 8 by the B1 unit bench); survivors 0 and control 100
+round_robin,scratchpad_c0,signoff mutants,,,,,,,,,mutants at f94b70f: 29 / 19 caught (28 / 19 by the top-level bench alone; mutant 8 by the B1 unit bench); survivors 0 and control 100
+round_robin,wacke_vpu,signoff design and bench,,,,,,,,,lock design bench passed at 25f6e7a (10 runs; payload 50.39 Gb/s in 4977 cycles; no time note)
+round_robin,wacke_vpu_b1,signoff design and bench,,,,,,,,,lock design bench passed at 25f6e7a (12 runs; bench 43 s in all)
+round_robin,wacke_vpu_c0,signoff design and bench,,,,,,,,,lock design bench passed at 25f6e7a (12 runs; bench 45 s in all; payload 59.02 Gb/s)
+round_robin,scratchpad,signoff design and bench,,,,,,,,,lock design bench passed at 25f6e7a (10 runs; no time note)
+round_robin,scratchpad_b1,signoff design and bench,,,,,,,,,lock design bench passed at 25f6e7a (12 runs; bench 45 s in all)
+round_robin,scratchpad_c0,signoff design and bench,,,,,,,,,lock design bench passed at 25f6e7a (12 runs; bench 48 s in all)

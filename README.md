@@ -34,11 +34,13 @@ The figures below come from run `lost_turn` of release 1.3: the whole sign-off r
 tops from commit 14b0e4a, B1 from 23c47ff, with `--record`) and the own checks run on the same databases; every
 partition's final files equal release 1.2's. The row of the branch redirect latency comes from run `bubble_read`:
 the benches at commit a1bd9b9, whose RTL is that of bb354bd, where every level's synthesized netlist of the three
-revisions equals release 1.3's ([runs/bubble_read.rst](runs/bubble_read.rst)). The SRAM macros have a typical
-timing view only, so every slack into or out of them is an estimate. Figures marked "flow" are the layout tool's or
-the project's own timing on the final extraction; the others are the sign-off command's. The records of earlier
-releases stay in runs/ ([runs/scheduler_fixes.rst](runs/scheduler_fixes.rst) for release 1.2, whose partition
-figures this release keeps); [releases.toml](releases.toml) lists every release's digests and
+revisions equals release 1.3's ([runs/bubble_read.rst](runs/bubble_read.rst)). The row of the mutants comes from
+run `round_robin`: the mutant checks of the tops and scratchpads at commit f94b70f, with the case `round_robin` in
+the bench ([runs/round_robin.rst](runs/round_robin.rst)); the clusters' figures are run `lost_turn`'s. The SRAM
+macros have a typical timing view only, so every slack into or out of them is an estimate. Figures marked "flow"
+are the layout tool's or the project's own timing on the final extraction; the others are the sign-off command's.
+The records of earlier releases stay in runs/ ([runs/scheduler_fixes.rst](runs/scheduler_fixes.rst) for release
+1.2, whose partition figures this release keeps); [releases.toml](releases.toml) lists every release's digests and
 [runs/runs.csv](runs/runs.csv) the runs.
 
 | Target | Specification | A0 | B1 | C0 (1.0 ns) | Run, commit |
@@ -63,7 +65,7 @@ figures this release keeps); [releases.toml](releases.toml) lists every release'
 | Spare cells | about 2%, at most 30 um from a set | 2.15%, 2.05%, 2.02% of cell area; 20.4, 27.5, 28.1 um (cluster, scratchpad, top) | 11 used in the scratchpad; 34 gates, 2 repeaters and a flop at the top | 2.00%, 2.04%, 2.09%; 20.4, 27.5, 28.1 um | lost_turn, 14b0e4a (B1 top 23c47ff) |
 | Static drop (VDD / VSS) | 1.5% per level, 3% together (C0: 1.2%, 1.2%, 1.8%) | cluster 0.65 / 0.66%, scratchpad 0.30 / 0.32%, top 1.34 / 1.35%; 1.99 / 2.02% together | scratchpad 0.30 / 0.32%, top 1.34 / 1.35% | cluster 0.80 / 0.78%, scratchpad 0.49 / 0.47%, top 1.59 / 1.60%; 2.39 / 2.38% together | lost_turn, 14b0e4a (B1 top 23c47ff) |
 | Coverage, lines / branches | 90% at every level | cluster 100 / 100%, scratchpad 100 / 100%, top 99.2 / 98.2% | scratchpad 100 / 100%, top 99.2 / 98.2% | cluster 100 / 100%, scratchpad 100 / 100%, top 99.2 / 98.2% | lost_turn, 14b0e4a (B1 top 23c47ff) |
-| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | cluster 30 / 19, scratchpad 28 / 19, top 27 / 20 | scratchpad 29 / 19, top 27 / 20 | cluster 30 / 19, scratchpad 29 / 19, top 27 / 20 | lost_turn, 14b0e4a (B1 top 23c47ff) |
+| Mutants caught, all / control | at least 26 of 30 / 14 of 20 | cluster 30 / 19, scratchpad 29 / 19, top 28 / 20 | scratchpad 29 / 19 (28 / 19 by the top-level bench alone), top 28 / 20 | cluster 30 / 19, scratchpad 29 / 19 (28 / 19 by the top-level bench alone), top 28 / 20 | round_robin, f94b70f (clusters lost_turn, 14b0e4a) |
 | Power on the workload, TT | reported | cluster 29.8 mW (its own bench), scratchpad 85.4 mW, top 233.9 mW with its partitions | scratchpad 85.4 mW, top 233.9 mW | cluster 35.3 mW, scratchpad 100.4 mW, top 277.0 mW | lost_turn, 14b0e4a (B1 top 23c47ff) |
 | Layers changed from A0 (make b1-compare) | none at M1 or beneath; none in the clusters | - | none at M1 or beneath; none in the clusters; V1 to M6 in the scratchpad, V1 to M7 at the top | every layer (a full-layer revision) | lost_turn, 23c47ff |
 | Cells | about 109,000 | 123,101 synthesized (4 x 9,262 + 53,186 + 32,867) | as A0 (spares reused) | 125,344 synthesized (4 x 9,579 + 54,123 + 32,905) | lost_turn, 14b0e4a |
@@ -103,6 +105,16 @@ synthesized netlist of A0, B1 and C0 equals release 1.3's, and the main build, r
 final files equal to release 1.3's at every level. The databases and sign-off runs above therefore stand for the
 current commit; no layout or whole sign-off run was made for the mend.
 
+The case `round_robin` after it (run `round_robin`, commits 5627597 to f94b70f,
+[runs/round_robin.rst](runs/round_robin.rst)) changes the bench, its cases and the model, and no RTL: sixteen lanes
+store one word of each bank in turn after one lane used the bank, so the word left shows the bank's round-robin
+order ("Wacke-VPU interface", section 6; "Scratchpad partition", section 4.2). It fails with
+line 44 of `spad_round_robin.sv` made `end else if (!(advance)) begin`, a fault that had passed every test of CI.
+The mutant row above comes from the mutant checks of the six top and scratchpad levels at f94b70f; the bench's lock,
+design and bench checks passed at all six with the figures of run `lost_turn`. A rebuild of every level on a new
+machine gave final files equal to release 1.3's. Coverage and whole sign-off runs were not run again but in the CI
+trial (A0's levels).
+
 Open, as [signoff/pending](signoff/pending) lists them: the handled payload (50.39 Gb/s against the 100 Gb/s goal
 in A0 and B1, 59.02 Gb/s in C0; the handlers' own code bounds the workload at 75.4 Gb/s,
 [runs/payload_account.rst](runs/payload_account.rst)) and the copy's peak (15.37 lane operations a cycle against 16:
@@ -110,11 +122,16 @@ each thread of the unrolled copy gives up the turn after its first load and the 
 window always holds one such turn).
 
 Weaknesses of this release, known and not fixed:
-- Mutants that survive the design's own bench in run `lost_turn` (as in run `scheduler_fixes`): at every top 7
-  (`above[7]` of a bank's round-robin arbiter), 16 (`clear_short[5]` of the status table) and 21 (a packet compare
-  of the packet table's busy flag); the scratchpad's 0 (a constant of the request encoding), 15 (A0 only) and
-  control 100 (a request-queue gate); the cluster's control mutant 108. None was proved equivalent or given a better
-  test.
+- Mutants that survive the design's own bench in run `round_robin`: at every top 16 (`clear_short[5]` of the status
+  table) and 21 (a packet compare of the packet table's busy flag); at every scratchpad 0 (a constant of the request
+  encoding) and control 100 (a request-queue gate); the cluster's control mutant 108 (run `lost_turn`, not run
+  again). None was proved equivalent or given a better test. B1's and C0's scratchpad mutant 8 (`lane_waiting` held
+  at 0 in B1's row-write rule) is caught only by B1's unit bench of the scratchpad, since the top's ports do not show
+  which of a row and a lane took a bank. The top's mutant 7 (`above[7]` of a bank's
+  round-robin arbiter) and the scratchpad's 15 (a bank's arbiter advancing without a request), which survived run
+  `lost_turn`, are caught by the case `round_robin`.
+- The case `round_robin` checks the round-robin order only on packets handled one at a time, with the sixteen lanes
+  of one iteration at one bank; the order among lanes of different packets is not checked by any case.
 - The one-word-apart queue of release 1.3 is exercised by the case `lost_turn` alone (both orders of the lost turn,
   each several times); a lost turn at a loop whose body suspends (`vpu.sus`) between the two exits was not tested.
 - The redirect check's carry over a turn whose read an APB access took is exercised by the case `bubble_read` alone:
@@ -132,7 +149,9 @@ Weaknesses of this release, known and not fixed:
 - The bench's runs took 41 to 50 seconds in all in the runs of the tops and of scratchpad_b1, over the 40 seconds
   that the sign-off command asks for, since the case `lost_turn` was added; release 1.2's runs of those levels noted
   no such time. With the case `bubble_read` the design runs of run `bubble_read` took 50 s (wacke_vpu_b1), 57 s
-  (wacke_vpu_c0) and 41 s (scratchpad_c0).
+  (wacke_vpu_c0) and 41 s (scratchpad_c0). With the case `round_robin`, on a new machine, those of run `round_robin`
+  took 43 s (wacke_vpu_b1), 45 s (wacke_vpu_c0), 45 s (scratchpad_b1) and 48 s (scratchpad_c0); wacke_vpu and
+  scratchpad stayed at 40 s or under.
 - The workload's window takes 4,977 to 5,014 cycles depending on the period given, so at some periods the
   handled-payload floor stands only 0.03% under the figure (run `workload_window`); the bench's rate floors are
   unchanged.
