@@ -20,14 +20,13 @@ partition"). The one-line fault of ``spad_round_robin.sv``
 
 holds the pointer while the bank grants a lane and moves it in every other
 cycle: to zero in an idle cycle, past the lane that would have been granted
-in a cycle that the bank gives to another access. It passed every bench of
-CI. No bench case set up lanes that meet at one bank after a known last
-grant, and no outcome of the existing cases depends on the order between
-lanes at a bank: the specification leaves that order free for handlers
-("Wacke-VPU interface", section 6), so every handler of the benches avoids a same-word
-store by two lanes without a barrier between, and the model refuses one as a
-race. The fault changes only which lane waits, and the cases check data and
-counts, not the cycle at which a lane is granted.
+in a cycle that the bank gives to another access. It changes only which lane
+waits, and it reaches the top's ports only through the order between lanes
+at a bank. The specification leaves that order free for handlers
+("Wacke-VPU interface", section 6), so every other handler of the benches
+avoids a same-word store by two lanes without a barrier between, and the
+model refuses one as a race; the other cases check data and counts, not the
+cycle at which a lane is granted, and none of them shows the fault.
 
 The order becomes visible at the ports where two lanes store one word in one
 cycle: the lane granted last leaves its word (rule 2 in section 9 of
@@ -40,17 +39,11 @@ before it, every lane stores 0x500 + l to word b of row 1. The iteration has
 not diverged, so the sixteen stores issue in one turn and reach bank b in one
 cycle; the round robin from the lane after P grants lane P last, and word b
 of row 1 must leave as 0x500 + P. With the fault the pointer is at zero after
-the barrier's idle cycles, lane 15 comes last and every word of row 1 is
-0x50F. The case ``round_robin`` has 16 packets of 209 to 1,993 bytes, one for
+the barrier's idle cycles, so lane 15 comes last unless a cycle of the burst
+goes to another access, and the word is 0x50F instead. The case ``round_robin`` has 16 packets of 209 to 1,993 bytes, one for
 each c, so that every bank meets every lane as the last one granted before its
 burst; each packet is offered after the one before has left, since another
 packet's lanes would move the pointers.
-
-A first form of the case (commit 5627597) stored one burst a packet, at a
-bank taken from the length, over 32 packets; it caught the fault but met only
-two lanes P at each bank, and the sign-off command's surviving mutant 7 of the
-top (bit 7 of bank 2's pointer stuck at 1, which matters only for P of 7 or
-more) still survived it. The form above replaced it.
 
 The model settles such a store (``settle_bursts`` in the model): where every
 lane stores a word once in an epoch at one PC, on a path that took no
@@ -88,6 +81,10 @@ copy of ``spad_round_robin.sv`` (bit 7 of bank 2's pointer held at 1).
                                                             00000506, expected 0000050f
    ===================  ==================================  ======================================
 
+On A0's RTL with the fault at line 44, each of the ten bench groups of the
+top's list without ``round_robin`` passed in the simulator (commit 717e534),
+so no other case shows the fault.
+
 A probe of A0's banks in the case's run (a scratch copy of ``spad_bank.sv``
 that prints each cycle in which more than one lane requests, not committed)
 saw all sixteen requests of each of the 256 bursts arrive in one cycle, and
@@ -103,8 +100,7 @@ of runs of each list (12 at B1 and C0, the sign-off command's most).
 The mutant checks (``make mutants-LEVEL``, the sign-off command's draw) ran
 at commit f94b70f on the six levels whose bench lists hold the case, two at a
 time at 7 or 8 cores each. Table 2 gives their outcome beside run
-``lost_turn``'s. A run of the top's mutants at commit 3a8e820, with the first
-form of the case, caught 27 of 30, with mutant 7 among the survivors.
+``lost_turn``'s.
 
 .. table:: Table 2. Mutants caught, all / control
 
@@ -162,5 +158,13 @@ netlist, SPEF and GDS of every level of A0, B1 and C0 equal to release 1.3's.
 No RTL changed, so no layout, equivalence or whole sign-off run was needed
 for the case, and none was made.
 
-Not run for this change: coverage (but A0's levels in the CI trial), the
-cluster's mutants (its bench does not hold the case) and whole sign-off runs.
+The CI command, ``.ci/run`` on a clean clone of commit 717e534 with HOME an
+empty folder and nothing else running, ended with ``ci: 21 passed, 0 failed``
+after 23 minutes. Its coverage of A0's three levels equals run
+``lost_turn``'s (cluster and scratchpad 100 / 100%, top 99.2 / 98.2% of lines
+and branches), and its mutants are those of Table 2 for A0 (the cluster
+30 / 19, with control mutant 108 surviving as before).
+
+Not run for this change: coverage of B1's and C0's levels, the mutants of
+C0's cluster (the cluster's bench does not hold the case) and whole sign-off
+runs.

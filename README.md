@@ -109,7 +109,7 @@ The case `round_robin` after it (run `round_robin`, commits 5627597 to f94b70f,
 [runs/round_robin.rst](runs/round_robin.rst)) changes the bench, its cases and the model, and no RTL: sixteen lanes
 store one word of each bank in turn after one lane used the bank, so the word left shows the bank's round-robin
 order ("Wacke-VPU interface", section 6; "Scratchpad partition", section 4.2). It fails with
-line 44 of `spad_round_robin.sv` made `end else if (!(advance)) begin`, a fault that had passed every test of CI.
+line 44 of `spad_round_robin.sv` made `end else if (!(advance)) begin`, which no other case shows.
 The mutant row above comes from the mutant checks of the six top and scratchpad levels at f94b70f; the bench's lock,
 design and bench checks passed at all six with the figures of run `lost_turn`. A rebuild of every level on a new
 machine gave final files equal to release 1.3's. Coverage and whole sign-off runs were not run again but in the CI
@@ -201,9 +201,10 @@ early sign-off checks at every level and holds both placements to the floorplan
 and scan targets. Beside those
 steps it runs C0's lock, design and bench checks and C0's early checks at
 every level, which synthesize B1's RTL at 1.0 ns and place the C0 scratchpad.
-It ends with `ci: N passed, N failed`. The last trial, `.ci/run` on a clean clone of commit 0f37a0f with HOME an empty
-folder and nothing else running, ended with `ci: 21 passed, 0 failed` after 23 minutes (run `bubble_read`); its
-coverage and mutant figures of A0's three levels equal those of run `lost_turn`, with the same survivors.
+It ends with `ci: N passed, N failed`. The last trial, `.ci/run` on a clean clone of commit 717e534 with HOME an empty
+folder and nothing else running, ended with `ci: 21 passed, 0 failed` after 23 minutes (run `round_robin`); its
+coverage figures of A0's three levels equal those of run `lost_turn` (top 99.2 / 98.2%), and its mutant figures
+those of run `round_robin` (cluster 30 / 19, scratchpad 29 / 19, top 28 / 20), with the same survivors.
 
 The layout and the hand-off views are built by `make final` (both partitions
 to GDS), `make views` (their LEF, GDS and Liberty per corner), `make
