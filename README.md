@@ -108,9 +108,8 @@ current commit; no layout or whole sign-off run was made for the mend.
 The case `round_robin` after it (run `round_robin`, commits 5627597 to f94b70f,
 [runs/round_robin.rst](runs/round_robin.rst)) changes the bench, its cases and the model, and no RTL: sixteen lanes
 store one word of each bank in turn after one lane used the bank, so the word left shows the bank's round-robin
-order ("Wacke-VPU interface", section 6; "Scratchpad partition", section 4.2). It fails with
-line 44 of `spad_round_robin.sv` made `end else if (!(advance)) begin`, which no other case shows.
-The mutant row above comes from the mutant checks of the six top and scratchpad levels at f94b70f; the bench's lock,
+order ("Wacke-VPU interface", section 6; "Scratchpad partition", section 4.2). It fails with line 44 of
+`spad_round_robin.sv` made `end else if (!(advance)) begin`, which no other case shows. The mutant row above comes from the mutant checks of the six top and scratchpad levels at f94b70f; the bench's lock,
 design and bench checks passed at all six with the figures of run `lost_turn`. A rebuild of every level on a new
 machine gave final files equal to release 1.3's. Coverage and whole sign-off runs were not run again but in the CI
 trial (A0's levels).
@@ -127,9 +126,8 @@ Weaknesses of this release, known and not fixed:
   encoding) and control 100 (a request-queue gate); the cluster's control mutant 108 (run `lost_turn`, not run
   again). None was proved equivalent or given a better test. B1's and C0's scratchpad mutant 8 (`lane_waiting` held
   at 0 in B1's row-write rule) is caught only by B1's unit bench of the scratchpad, since the top's ports do not show
-  which of a row and a lane took a bank. The top's mutant 7 (`above[7]` of a bank's
-  round-robin arbiter) and the scratchpad's 15 (a bank's arbiter advancing without a request), which survived run
-  `lost_turn`, are caught by the case `round_robin`.
+  which of a row and a lane took a bank. The top's mutant 7 (`above[7]` of a bank's round-robin arbiter) and A0's
+  scratchpad's 15 (a bank's arbiter advancing without a request) are caught by the case `round_robin`.
 - The case `round_robin` checks the round-robin order only on packets handled one at a time, with the sixteen lanes
   of one iteration at one bank; the order among lanes of different packets is not checked by any case.
 - The one-word-apart queue of release 1.3 is exercised by the case `lost_turn` alone (both orders of the lost turn,
