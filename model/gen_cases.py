@@ -673,7 +673,7 @@ def build_case(name, program, entries):
     beats = []
     for spec in specs:
         beats.extend(beats_of(spec, entries))
-    result = vpu.run(program, beats)
+    result = vpu.run(program, beats, alone=name in vpu.ALONE_CASES)
 
     handled = [spec for spec in specs if spec.beats is None]
     if len(handled) != len(result.accepted):

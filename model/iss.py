@@ -319,9 +319,8 @@ class Thread:
         self.control = []          # (word pc, taken) of every control op
         self.suspensions = []      # (word pc, taken, class)
         self.accesses = []         # (address, size, write, order key)
-        self.word_stores = []      # (address, value, word pc, epoch, straight)
+        self.word_stores = []      # (address, value, word pc, epoch, no transfer taken before)
         self.epoch = 0
-        self.transferred = False   # a branch, jump or vpu.sus was taken since the entry
 
     def pass_barrier(self):
         """The packet passed a vpu.sync: the next epoch starts."""
@@ -368,8 +367,8 @@ class Thread:
             address &= ~3
             memory[address:address + 4] = (value & MASK32).to_bytes(4, "little")
             self.accesses.append((address, 4, True, self.order_key()))
-            self.word_stores.append((address, value & MASK32, self.pc >> 2, self.epoch,
-                                     not self.transferred))
+            straight = not any(taken for _, taken in self.control)
+            self.word_stores.append((address, value & MASK32, self.pc >> 2, self.epoch, straight))
         elif funct3 == 1:
             address &= ~1
             memory[address] = value & 0xFF
@@ -421,16 +420,13 @@ class Thread:
             taken = condition_holds(op.funct3, self.read(op.rs1), self.read(op.rs2))
             self.control.append((word_pc, taken))
             if taken:
-                self.transferred = True
                 next_pc = (self.pc + op.imm) & PC_MASK & ~3
         elif kind == "jal":
             self.control.append((word_pc, True))
-            self.transferred = True
             self.write(op.rd, next_pc)
             next_pc = (self.pc + op.imm) & PC_MASK & ~3
         elif kind == "jalr":
             self.control.append((word_pc, True))
-            self.transferred = True
             target = (((self.read(op.rs1) + op.imm) & MASK32) >> 2) & 0x3FF
             self.write(op.rd, next_pc)
             next_pc = target << 2
@@ -445,7 +441,6 @@ class Thread:
             self.suspensions.append((word_pc, taken,
                                      op.class_taken if taken else op.class_not_taken))
             if taken:
-                self.transferred = True
                 next_pc = op.target << 2
         elif kind == "sync":
             self.control.append((word_pc, False))

@@ -213,7 +213,7 @@ def check_packet(program, entry, length, data, base_row=0, lanes=16):
 def check_case(folder):
     program = vpu.read_program(os.path.join(folder, "programs.hex"))
     beats = vpu.read_ingress(os.path.join(folder, "ingress.hex"))
-    result = vpu.run(program, beats)
+    result = vpu.run(program, beats, alone=vpu.runs_alone(folder))
     findings = []
     for packet in result.accepted:
         data = b"".join(beat.data for beat in packet.beats)

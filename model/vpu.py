@@ -99,7 +99,7 @@ def frame(beats):
 # Handler execution
 # ------------------------------------------------------------------------------
 
-def run_packet(packet, program, memory, lanes=LANES, strict=True, step_limit=STEP_LIMIT):
+def run_packet(packet, program, memory, lanes=LANES, strict=True, step_limit=STEP_LIMIT, alone=False):
     context = Context(packet.base_row * ROW_BYTES, packet.length, packet.entry)
     threads = [Thread(lane, packet.entry, context, program, memory, strict) for lane in range(lanes)]
     packet.threads = threads
@@ -121,14 +121,16 @@ def run_packet(packet, program, memory, lanes=LANES, strict=True, step_limit=STE
         if not live:
             break
         if all(thread.state == AT_SYNC for thread in live):
-            settled |= settle_bursts(threads, memory, packet.syncs, pointers)
+            if alone:
+                settled |= settle_bursts(threads, memory, packet.syncs, pointers)
             packet.syncs += 1
             for thread in live:
                 thread.pass_barrier()
             continue
         if not progressed:
             raise ModelError("no thread can move")
-    settled |= settle_bursts(threads, memory, packet.syncs, pointers)
+    if alone:
+        settled |= settle_bursts(threads, memory, packet.syncs, pointers)
     packet.faults = sum(1 for thread in threads if thread.state == FAULTED)
     if strict:
         outside = find_foreign_accesses(threads, packet.base_row, packet.rows)
@@ -177,7 +179,7 @@ def settle_bursts(threads, memory, epoch, pointers):
     earlier epochs left it: the lane of a settled burst, or the one lane whose stores alone used the bank
     in the last epoch that used it (the vpu.sync saw them complete); a bank used otherwise, or not yet, has
     no known lane. That holds for a packet handled alone, since another packet's lanes would move the
-    bank's pointer, and the bench runs the cases with bursts one packet at a time. Returns the (word
+    bank's pointer, so run_packet settles bursts only when told that the packets run alone. Returns the (word
     address, epoch) of each burst settled and brings pointers up to the epoch's end; a burst whose last lane
     cannot be told is left unsettled, and the race check reports it.
     """
@@ -260,8 +262,10 @@ def egress_beats(packet, memory):
     return beats
 
 
-def run(program, beats, lanes=LANES, strict=True, memory=None, first_row=0):
-    """Whole-unit prediction from reset (write pointer at first_row): returns a Result."""
+def run(program, beats, lanes=LANES, strict=True, memory=None, first_row=0, alone=False):
+    """Whole-unit prediction from reset (write pointer at first_row): returns a Result. alone states that
+    the bench offers each packet after the one before has left, which settle_bursts needs; without it a
+    store of one word by two lanes without a barrier between is always a race."""
     if len(program) != 1024:
         raise ValueError("the program image holds 1024 words")
     memory = bytearray(SCRATCHPAD_BYTES) if memory is None else memory
@@ -278,7 +282,7 @@ def run(program, beats, lanes=LANES, strict=True, memory=None, first_row=0):
         for index, beat in enumerate(packet.beats):
             row = (packet.base_row + index) % ROWS
             memory[row * ROW_BYTES:(row + 1) * ROW_BYTES] = beat.data
-        run_packet(packet, program, memory, lanes, strict)
+        run_packet(packet, program, memory, lanes, strict, alone=alone)
         result.faults += packet.faults
         result.bytes_handled += packet.length
         result.egress.extend(egress_beats(packet, memory))
@@ -414,13 +418,23 @@ def check_arbitration(folder, revision):
     return []
 
 
+# Cases whose packets the bench offers one at a time, each after the one before has left, and whose
+# expected words the model may therefore take from the banks' round robin (settle_bursts)
+ALONE_CASES = ("round_robin",)
+
+
+def runs_alone(folder):
+    """True for a case folder whose packets the bench offers one at a time."""
+    return os.path.basename(os.path.normpath(folder)) in ALONE_CASES
+
+
 def check_case(folder, lanes=LANES, revision="a0"):
     """Re-predicts one case folder; returns a list of differences."""
     if not os.path.exists(os.path.join(folder, "programs.hex")):
         return check_arbitration(folder, revision)
     program = read_program(os.path.join(folder, "programs.hex"))
     beats = read_ingress(os.path.join(folder, "ingress.hex"))
-    result = run(program, beats, lanes)
+    result = run(program, beats, lanes, alone=runs_alone(folder))
     expected = [egress_line(*beat) for beat in result.egress]
     stored = hex_lines(os.path.join(folder, "egress.hex"))
     problems = []

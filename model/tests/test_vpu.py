@@ -168,7 +168,7 @@ class Threads(unittest.TestCase):
 
     def burst_word(self, between=""):
         program, _ = assemble_text(self.BURST.format(between=between))
-        result = vpu.run(program, beats(64))
+        result = vpu.run(program, beats(64), alone=True)
         return int.from_bytes(result.egress[0][3][20:24], "little")
 
     def test_burst_leaves_the_word_of_the_lane_last_granted(self):
@@ -178,9 +178,14 @@ class Threads(unittest.TestCase):
         # a second burst, at bank 6, after the one at bank 5: lane 3 last used bank 6, two epochs before
         program, _ = assemble_text(self.BURST.format(between="").replace(
             "        vpu.stop", "        vpu.sync\n        sw    x9, 24(x2)\n        vpu.stop"))
-        row = vpu.run(program, beats(64)).egress[0][3]
+        row = vpu.run(program, beats(64), alone=True).egress[0][3]
         self.assertEqual([int.from_bytes(row[20:24], "little"), int.from_bytes(row[24:28], "little")],
                          [0x502, 0x503])
+
+    def test_burst_is_a_race_unless_the_packets_run_alone(self):
+        program, _ = assemble_text(self.BURST.format(between=""))
+        with self.assertRaises(ModelError):
+            vpu.run(program, beats(64))
 
     def test_burst_after_two_lanes_at_its_bank_is_a_race(self):
         # every lane also loads word 5 before the barrier, so the last lane granted at bank 5 is not known
