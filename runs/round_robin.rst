@@ -52,9 +52,12 @@ epoch, the word is that of the last lane granted at the bank before, which
 the model keeps over the packet's epochs (a settled burst's lane, or the one
 lane whose stores alone used the bank in the last epoch that used it). Any
 other store of one word by two lanes without a barrier is still a race, which
-the model refuses. Four unit tests of the model cover the rule: a settled
-burst, a second burst after an epoch that did not use its bank, and two that
-are refused (after every lane loaded the bank, and after a taken branch).
+the model refuses, and so is every burst of a case that the bench does not
+run one packet at a time (the model settles bursts only for the cases it
+lists as run alone, ``round_robin`` alone). Five unit tests of the model
+cover the rule: a settled burst, a second burst after an epoch that did not
+use its bank, and three that are refused (without the packets run alone,
+after every lane loaded the bank, and after a taken branch).
 ``reference.py`` computes the case's result directly from the length.
 
 2 Runs
