@@ -211,3 +211,5 @@ round_robin,scratchpad_b1,signoff design and bench,,,,,,,,,lock design bench pas
 round_robin,scratchpad_c0,signoff design and bench,,,,,,,,,lock design bench passed at 25f6e7a (12 runs; bench 48 s in all)
 round_robin,all,CI trial,,,,,,,,,.ci/run on a clean clone of 717e534 with an empty HOME: ci: 21 passed 0 failed in 23 minutes; A0 coverage as in run lost_turn (top 99.2 / 98.2 percent); mutants cluster 30 / 19 scratchpad 29 / 19 top 28 / 20
 round_robin,wacke_vpu,simulator groups on the fault,,,,,,,,,the ten bench groups of design.json without round_robin on A0 RTL with spad_round_robin.sv line 44 '!(advance)' at 717e534: all ten BENCH PASS
+round_robin,wacke_vpu,signoff design and bench (after the model's review),,,,,,,,,lock design bench passed at 4559b75 (the model settles bursts only for cases run alone; case files unchanged)
+round_robin,scratchpad,signoff design and bench (after the model's review),,,,,,,,,lock design bench passed at 4559b75
